@@ -29,6 +29,7 @@ package bank_group_pkg;
   localparam logic [1:0] UPDATE_INSERT = 2'd0;
   localparam logic [1:0] UPDATE_CLEAR = 2'd1;
   localparam logic [1:0] UPDATE_MOVE = 2'd2;
+  localparam logic [1:0] UPDATE_MOVE_GIVEN = 2'd3;
 
   // Data bank operation, one per bank per slot
   localparam logic [1:0] BANK_IDLE = 2'd0;
