@@ -1,0 +1,52 @@
+// Core and ring reset synchronizers with their test-mode bypass. The core reset
+// passes one distribution register on its way to every partition and to the
+// top's own logic, so all core flops see it on the same edge. The ring reset
+// has no distribution stage, because a frame may start on the third ring edge
+// after release.
+module reset_control (
+  input  logic       clk,
+  input  logic       ring_clk,
+  input  logic       rst_n,
+  input  logic       ring_rst_n,
+  input  logic       test_mode,
+  output logic       core_rst_n,
+  output logic [4:0] partition_rst_n,
+  output logic       ring_logic_rst_n
+);
+
+  logic       core_sync;
+  logic       ring_sync;
+  logic [5:0] core_distribution;
+
+  // Synchronizers, no reset of their own
+  sync_cell #(
+    .STAGES      (2),
+    .RESET_VALUE (1'b0)
+  ) u_core_sync (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     (rst_n),
+    .q     (core_sync)
+  );
+
+  sync_cell #(
+    .STAGES      (2),
+    .RESET_VALUE (1'b0)
+  ) u_ring_sync (
+    .clk   (ring_clk),
+    .rst_n (1'b1),
+    .d     (ring_rst_n),
+    .q     (ring_sync)
+  );
+
+  // One copy per partition and one for the top
+  always_ff @(posedge clk) begin
+    core_distribution <= {6{core_sync}};
+  end
+
+  // Scan capture takes the resets from the pins
+  assign partition_rst_n = test_mode ? {5{rst_n}} : core_distribution[4:0];
+  assign core_rst_n = test_mode ? rst_n : core_distribution[5];
+  assign ring_logic_rst_n = test_mode ? ring_rst_n : ring_sync;
+
+endmodule

@@ -1,0 +1,950 @@
+// Slot scheduler. Every cycle it builds the next command for the nine banks:
+// the table clear after reset, a replay or join for a lookup whose read failed
+// parity three edges ago, the replay of a failed update read, or a normal slot
+// with both lookups and at most one update read, pending write or repair write
+// on the banks they leave free. Everything except the flags of the check stage
+// is known from registers, so each candidate command is formed early and the
+// flags only pick among them.
+module scheduler
+  import bank_group_pkg::*;
+#(
+  // 1 registers the partition flags before use, which moves every replay one slot later
+  parameter int FLAG_STAGES = 0
+) (
+  input  logic                         clk,
+  input  logic                         rst_n,
+  input  logic                         test_mode,
+
+  // Start-up
+  input  logic                         config_update,
+  output logic                         core_ready,
+  output logic                         config_request,
+
+  // Lookups at the bucket stage
+  input  logic [1:0]                   bucket_valid,
+  input  logic [1:0][BANK_W-1:0]       bucket_bank,
+  input  logic [1:0][ROW_W-1:0]        bucket_row,
+  input  logic [1:0][WAYS-1:0]         forward_skip,
+  output logic [1:0]                   issue,
+  output logic                         issue_rebuilt,
+  output logic                         slot_taken,
+
+  // Update head
+  input  logic                         head_ready,
+  input  logic                         head_overdue,
+  input  logic [BANK_W-1:0]            head_bank,
+  input  logic [ROW_W-1:0]             head_row,
+  input  logic [1:0]                   head_op,
+  input  logic [WAY_W-1:0]             head_way,
+  input  logic [WAY_W-1:0]             head_dest_way,
+  input  logic [ENTRY_W-1:0]           head_entry,
+  output logic                         grant,
+
+  // Pending-write buffer
+  input  logic                         free_valid,
+  input  logic [1:0]                   free_index,
+  input  logic                         row_busy,
+  input  logic                         write_valid,
+  input  logic                         write_overdue,
+  input  logic [1:0]                   write_index,
+  input  logic [BANK_W-1:0]            write_bank,
+  input  logic [ROW_W-1:0]             write_row,
+  input  logic [WAYS-1:0]              write_ways,
+  input  logic [WAYS-1:0]              write_zero_ways,
+  output logic                         write_issue,
+  input  logic                         replay_valid,
+  input  logic [1:0]                   replay_index,
+  input  logic [BANK_W-1:0]            replay_bank,
+  input  logic [ROW_W-1:0]             replay_row,
+  input  logic [1:0]                   replay_op,
+  input  logic [WAY_W-1:0]             replay_way,
+  input  logic [WAY_W-1:0]             replay_dest_way,
+  input  logic [ENTRY_W-1:0]           buffer_entry,
+  output logic                         replay_issue,
+  output logic                         check_valid,
+  output logic [1:0]                   check_index,
+  output logic                         check_old_failed,
+  output logic                         readback_update_valid,
+  output logic [1:0]                   readback_update_index,
+
+  // Partition flags and read-back
+  input  logic [PAIRS*2-1:0]           direct_flag,
+  input  logic [BANKS*WAYS-1:0]        bank_flags,
+  input  logic [WAYS-1:0]              parity_flags,
+  input  logic                         readback_valid,
+  input  logic [ENTRY_W-1:0]           readback_entry,
+  input  logic                         readback_flag,
+
+  // Next command
+  output logic [BANKS-1:0][1:0]        next_bank_op,
+  output logic [BANKS-1:0][ROW_W-1:0]  next_bank_row,
+  output logic [BANKS-1:0]             next_bus_enable,
+  output logic [BANKS-1:0][WAYS-1:0]   next_write_ways,
+  output logic [BANKS-1:0][WAYS-1:0]   next_zero_ways,
+  output logic [1:0]                   next_lookup_valid,
+  output logic [1:0][BANK_W-1:0]       next_lookup_bank,
+  output logic [1:0][WAYS-1:0]         next_lookup_skip,
+  output logic [2:0]                   next_parity_op,
+  output logic [ROW_W-1:0]             next_parity_row,
+  output logic                         next_include_parity,
+  output logic                         next_pipe,
+  output logic [WAYS-1:0]              next_skip_ways,
+  output logic [1:0]                   next_replay_pipes,
+  output logic                         next_replay_age,
+  output logic [1:0][WAYS-1:0]         next_replay_skip_ways,
+  output logic [1:0]                   next_update_op,
+  output logic [WAY_W-1:0]             next_update_way,
+  output logic [WAY_W-1:0]             next_update_dest_way,
+  output logic [1:0]                   next_buffer_index,
+  output logic [WAY_W-1:0]             next_readback_way,
+  output logic [ENTRY_W-1:0]           next_write_entry,
+
+  // Flagged lookups, aligned with their normal results at c+5
+  output logic [1:0]                   fate_waiting,
+  output logic [1:0]                   fate_failed,
+  output logic [1:0]                   direct_errors
+);
+
+  // Record stage whose flags arrive in this cycle
+  localparam int CHECK = 3 + FLAG_STAGES;
+  localparam int RECORDS = CHECK + 1;
+  localparam bit DEFER = FLAG_STAGES == 0;
+  localparam logic NEW_AGE = FLAG_STAGES != 0;
+  localparam int FATE_STAGES = 2 - FLAG_STAGES;
+  localparam int TAG_STAGES = 6;
+  localparam int FORCE_SPACING = 5;
+  localparam int REPAIRS = 3;
+
+  localparam logic [1:0] KIND_REBUILD = 2'd0;
+  localparam logic [1:0] KIND_DIRECT = 2'd1;
+  localparam logic [1:0] KIND_JOIN = 2'd2;
+
+  localparam logic [1:0] REPAIR_IDLE = 2'd0;
+  localparam logic [1:0] REPAIR_WAIT = 2'd1;
+  localparam logic [1:0] REPAIR_READY = 2'd2;
+
+  function automatic logic [WAYS-1:0] way_mask(input logic [WAY_W-1:0] way);
+    logic [WAYS-1:0] mask;
+    for (int w = 0; w < WAYS; w++) begin
+      mask[w] = way == WAY_W'(w);
+    end
+    return mask;
+  endfunction
+
+  function automatic logic [WAY_W-1:0] lowest_way(input logic [WAYS-1:0] ways);
+    logic [WAY_W-1:0] way;
+    way = '0;
+    for (int w = WAYS - 1; w >= 0; w--) begin
+      if (ways[w]) begin
+        way = WAY_W'(w);
+      end
+    end
+    return way;
+  endfunction
+
+  // Table clear and start-up
+  logic             clearing;
+  logic [ROW_W-1:0] clear_row;
+  logic             config_seen;
+  logic             running;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      clearing <= 1'b1;
+      clear_row <= '0;
+      config_seen <= 1'b0;
+      running <= 1'b0;
+    end else begin
+      if (clearing) begin
+        clear_row <= clear_row + 1'b1;
+        if (clear_row == '1) begin
+          clearing <= 1'b0;
+        end
+      end
+      if (config_update) begin
+        config_seen <= 1'b1;
+      end
+      running <= !clearing && config_seen;
+    end
+  end
+
+  assign core_ready = running;
+  assign config_request = !config_seen;
+
+  // Flags, registered here when FLAG_STAGES is 1
+  logic [PAIRS*2-1:0]    flag_direct;
+  logic [BANKS*WAYS-1:0] flag_bank;
+  logic [WAYS-1:0]       flag_parity;
+
+  if (FLAG_STAGES == 0) begin : g_flags_direct
+    assign flag_direct = direct_flag;
+    assign flag_bank = bank_flags;
+    assign flag_parity = parity_flags;
+  end else begin : g_flags_registered
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        flag_direct <= '0;
+        flag_bank <= '0;
+        flag_parity <= '0;
+      end else begin
+        flag_direct <= direct_flag;
+        flag_bank <= bank_flags;
+        flag_parity <= parity_flags;
+      end
+    end
+  end
+
+  // Slot records, stage 0 registered with the command
+  logic [RECORDS-1:0][1:0]             record_valid;
+  logic [RECORDS-1:0][1:0][BANK_W-1:0] record_bank;
+  logic [RECORDS-1:0][1:0][ROW_W-1:0]  record_row;
+  logic [RECORDS-1:0][1:0][WAYS-1:0]   record_skip;
+  logic [RECORDS-1:0]                  record_rebuilt;
+  logic [RECORDS-1:0]                  record_shared;
+  logic [RECORDS-1:0]                  record_update;
+  logic [RECORDS-1:0][BANK_W-1:0]      record_update_bank;
+  logic [RECORDS-1:0][WAYS-1:0]        record_update_ways;
+  logic [RECORDS-1:0][1:0]             record_update_index;
+
+  // Deferred replay for the next slot
+  logic                  deferred_valid;
+  logic [1:0]            deferred_kind;
+  logic [BANK_W-1:0]     deferred_bank;
+  logic [ROW_W-1:0]      deferred_row;
+  logic [1:0]            deferred_pipes;
+  logic [1:0][WAYS-1:0]  deferred_skip;
+  logic [WAY_W-1:0]      deferred_readback_way;
+
+  // Row held in the parity partition by the last lookup replay
+  logic                  held_valid;
+  logic [BANK_W-1:0]     held_bank;
+  logic [ROW_W-1:0]      held_row;
+
+  // Repair writes waiting for their read-back or for a free bank
+  logic [1:0]            repair_state [REPAIRS];
+  logic [BANK_W-1:0]     repair_bank [REPAIRS];
+  logic [ROW_W-1:0]      repair_row [REPAIRS];
+  logic [WAY_W-1:0]      repair_way [REPAIRS];
+  logic [ENTRY_W-1:0]    repair_data [REPAIRS];
+
+  // Read-back owners, stage 5 meets the read-back port
+  logic [TAG_STAGES-1:0]      tag_valid;
+  logic [TAG_STAGES-1:0]      tag_update;
+  logic [TAG_STAGES-1:0][1:0] tag_index;
+
+  logic [2:0]            since_forced;
+
+  // Check stage
+  logic [1:0]              check_lookup;
+  logic [1:0][BANK_W-1:0]  check_bank;
+  logic [1:0][ROW_W-1:0]   check_row;
+  logic [1:0][WAYS-1:0]    check_skip;
+  logic                    check_rebuilt;
+  logic                    check_shared;
+  logic [1:0]              pair_a;
+  logic [1:0]              pair_b;
+  logic                    flag_a0;
+  logic                    flag_a1;
+  logic                    need_a;
+  logic [1:0]              pipes_a;
+  logic [1:0][WAYS-1:0]    skip_a;
+  logic                    separate_b;
+  logic                    direct_b;
+  logic                    rebuild_b;
+  logic                    need_b;
+  logic [1:0]              kind_b;
+  logic [1:0][WAYS-1:0]    skip_b;
+  logic [BANKS*WAYS-1:0]   contributing;
+  logic [WAY_W-1:0]        readback_way_a;
+  logic [WAY_W-1:0]        readback_way_b;
+
+  assign check_lookup = record_valid[CHECK];
+  assign check_bank = record_bank[CHECK];
+  assign check_row = record_row[CHECK];
+  assign check_skip = record_skip[CHECK];
+  assign check_rebuilt = record_rebuilt[CHECK];
+  assign check_shared = record_shared[CHECK];
+  assign pair_a = check_bank[0][BANK_W-1:1];
+  assign pair_b = check_bank[1][BANK_W-1:1];
+
+  // Pipe 0, with pipe 1 when both shared its read
+  assign flag_a0 = check_lookup[0] && flag_direct[2 * pair_a];
+  assign flag_a1 = check_shared && flag_direct[2 * pair_a + 1];
+  assign need_a = flag_a0 || flag_a1;
+  assign pipes_a = {flag_a1, flag_a0};
+  assign skip_a = check_skip;
+
+  // Pipe 1 alone: a direct read, or a rebuild whose sources failed
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      for (int w = 0; w < WAYS; w++) begin
+        contributing[b * WAYS + w] = check_bank[1] != BANK_W'(b) && !check_skip[1][w];
+      end
+    end
+  end
+
+  assign separate_b = check_lookup[1] && !check_shared;
+  assign direct_b = separate_b && !check_rebuilt && flag_direct[2 * pair_b + 1];
+  assign rebuild_b = separate_b && check_rebuilt && (|(flag_bank & contributing) || |(flag_parity & ~check_skip[1]));
+  assign need_b = direct_b || rebuild_b;
+  assign kind_b = rebuild_b ? KIND_DIRECT : KIND_REBUILD;
+  assign skip_b = {check_skip[1], {WAYS{1'b0}}};
+
+  assign readback_way_a = lowest_way(flag_bank[check_bank[0] * WAYS +: WAYS]);
+  assign readback_way_b = lowest_way(flag_bank[check_bank[1] * WAYS +: WAYS]);
+
+  // Direct-read failures for the counter, registered off the flag path
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      direct_errors <= '0;
+    end else begin
+      direct_errors <= 2'(flag_a0) + 2'(flag_a1) + 2'(direct_b);
+    end
+  end
+
+  // Update read checks: old entry or parity entry of a changed way failed
+  logic [BANK_W-1:0] check_update_bank;
+  logic [WAYS-1:0]   check_update_ways;
+  logic              check_update_old;
+  logic              check_update_parity;
+
+  assign check_update_bank = record_update_bank[CHECK];
+  assign check_update_ways = record_update_ways[CHECK];
+  assign check_update_old = |(flag_bank[check_update_bank * WAYS +: WAYS] & check_update_ways);
+  assign check_update_parity = |(flag_parity & check_update_ways);
+  assign check_valid = record_update[CHECK] && (check_update_old || check_update_parity);
+  assign check_index = record_update_index[CHECK];
+  assign check_old_failed = check_update_old;
+
+  // Joins. A replay issued in this slot replaces the held row for the next one.
+  logic join_a;
+  logic join_b;
+  logic deferred_replays;
+  logic behind_a;
+  logic behind_b;
+
+  assign join_a = held_valid && held_bank == check_bank[0] && held_row == check_row[0];
+  assign join_b = held_valid && held_bank == check_bank[1] && held_row == check_row[1];
+  assign deferred_replays = deferred_valid && deferred_kind != KIND_JOIN;
+  assign behind_a = deferred_replays ? (deferred_bank == check_bank[0] && deferred_row == check_row[0]) : join_a;
+  assign behind_b = deferred_replays ? (deferred_bank == check_bank[1] && deferred_row == check_row[1]) : join_b;
+
+  // Replay selection. The deferred replay goes first, a join goes before a
+  // replay because the replay replaces the held row, and a need that finds no
+  // slot within the parity partition's key history fails.
+  logic take_a;
+  logic take_b;
+  logic defer_a;
+  logic defer_b;
+  logic fail_a;
+  logic fail_b;
+
+  always_comb begin
+    take_a = 1'b0;
+    take_b = 1'b0;
+    defer_a = 1'b0;
+    defer_b = 1'b0;
+    fail_a = 1'b0;
+    fail_b = 1'b0;
+    if (deferred_valid) begin
+      defer_a = need_a;
+      defer_b = need_b && !need_a;
+      fail_b = need_b && need_a;
+    end else if (need_a && need_b) begin
+      if (join_b && !join_a) begin
+        take_b = 1'b1;
+        defer_a = DEFER;
+        fail_a = !DEFER;
+      end else begin
+        take_a = 1'b1;
+        defer_b = DEFER;
+        fail_b = !DEFER;
+      end
+    end else begin
+      take_a = need_a;
+      take_b = need_b;
+    end
+  end
+
+  // The lookup replay or join of this slot, for the replay bookkeeping
+  logic                 lookup_now;
+  logic [1:0]           now_kind;
+  logic [BANK_W-1:0]    now_bank;
+  logic [ROW_W-1:0]     now_row;
+  logic [WAY_W-1:0]     now_readback_way;
+  logic                 replay_now;
+
+  always_comb begin
+    if (deferred_valid) begin
+      now_kind = deferred_kind;
+      now_bank = deferred_bank;
+      now_row = deferred_row;
+      now_readback_way = deferred_readback_way;
+    end else if (take_a) begin
+      now_kind = join_a ? KIND_JOIN : KIND_REBUILD;
+      now_bank = check_bank[0];
+      now_row = check_row[0];
+      now_readback_way = readback_way_a;
+    end else begin
+      now_kind = join_b ? KIND_JOIN : kind_b;
+      now_bank = check_bank[1];
+      now_row = check_row[1];
+      now_readback_way = readback_way_b;
+    end
+  end
+
+  assign lookup_now = deferred_valid || take_a || take_b;
+  assign replay_now = lookup_now && now_kind != KIND_JOIN;
+
+  // Fates of the check stage's lookups
+  logic [1:0] fate_waiting_now;
+  logic [1:0] fate_failed_now;
+
+  always_comb begin
+    fate_waiting_now[0] = flag_a0 && (take_a || defer_a);
+    fate_failed_now[0] = flag_a0 && fail_a;
+    if (check_shared) begin
+      fate_waiting_now[1] = flag_a1 && (take_a || defer_a);
+      fate_failed_now[1] = flag_a1 && fail_a;
+    end else begin
+      fate_waiting_now[1] = need_b && (take_b || defer_b);
+      fate_failed_now[1] = need_b && fail_b;
+    end
+  end
+
+  // Normal slot, from registers only
+  logic                 lookup0;
+  logic                 lookup1;
+  logic                 same_bank;
+  logic                 same_row;
+  logic                 conflict;
+  logic                 read_ready;
+  logic                 forced_write;
+  logic                 forced_read;
+  logic                 forced;
+  logic [BANK_W-1:0]    forced_bank;
+  logic [BANKS-1:0]     lookup_busy;
+  logic [1:0]           normal_issue;
+  logic                 normal_rebuild;
+  logic                 normal_repair;
+  logic                 normal_write;
+  logic                 normal_read;
+  logic [1:0]           join_issue;
+  logic                 repair_ready;
+  logic [1:0]           repair_index;
+
+  assign lookup0 = running && bucket_valid[0];
+  assign lookup1 = running && bucket_valid[1];
+  assign same_bank = bucket_bank[0] == bucket_bank[1];
+  assign same_row = bucket_row[0] == bucket_row[1];
+  assign conflict = lookup0 && lookup1 && same_bank && !same_row;
+  assign read_ready = running && head_ready && free_valid && !row_busy;
+  assign forced_write = write_valid && write_overdue;
+  assign forced_read = read_ready && head_overdue;
+  assign forced = since_forced >= 3'(FORCE_SPACING) && (forced_write || forced_read);
+  assign forced_bank = forced_write ? write_bank : head_bank;
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      lookup_busy[b] = conflict
+                    || (lookup0 && bucket_bank[0] == BANK_W'(b))
+                    || (lookup1 && bucket_bank[1] == BANK_W'(b));
+    end
+  end
+
+  // Lowest repair whose bank the lookups leave free
+  always_comb begin
+    repair_ready = 1'b0;
+    repair_index = '0;
+    for (int i = REPAIRS - 1; i >= 0; i--) begin
+      if (repair_state[i] == REPAIR_READY && !lookup_busy[repair_bank[i]]) begin
+        repair_ready = 1'b1;
+        repair_index = 2'(i);
+      end
+    end
+  end
+
+  // A forced slot holds pipe 1, and pipe 0 when it reads the forced bank
+  always_comb begin
+    if (forced) begin
+      normal_issue[0] = lookup0 && bucket_bank[0] != forced_bank;
+      normal_issue[1] = 1'b0;
+      normal_rebuild = 1'b0;
+      normal_repair = 1'b0;
+      normal_write = forced_write;
+      normal_read = !forced_write;
+    end else begin
+      normal_issue[0] = lookup0;
+      normal_issue[1] = lookup1;
+      normal_rebuild = conflict;
+      normal_repair = repair_ready;
+      normal_write = !normal_repair && write_valid && !conflict && !lookup_busy[write_bank];
+      normal_read = !normal_repair && !normal_write && read_ready && !conflict && !lookup_busy[head_bank];
+    end
+  end
+
+  // A join slot has no rebuild, so pipe 1 waits if it needs one
+  assign join_issue[0] = lookup0;
+  assign join_issue[1] = lookup1 && !conflict;
+
+  // Candidate commands, all formed from registers
+  typedef struct packed {
+    logic [BANKS-1:0][1:0]       bank_op;
+    logic [BANKS-1:0][ROW_W-1:0] bank_row;
+    logic [BANKS-1:0]            bus_enable;
+    logic [BANKS-1:0][WAYS-1:0]  write_ways;
+    logic [BANKS-1:0][WAYS-1:0]  zero_ways;
+    logic [1:0]                  lookup_valid;
+    logic [2:0]                  parity_op;
+    logic [ROW_W-1:0]            parity_row;
+    logic                        include_parity;
+    logic [1:0]                  replay_pipes;
+    logic                        replay_age;
+    logic [1:0][WAYS-1:0]        replay_skip_ways;
+    logic [1:0]                  update_op;
+    logic [WAY_W-1:0]            update_way;
+    logic [WAY_W-1:0]            update_dest_way;
+    logic [1:0]                  buffer_index;
+    logic [WAY_W-1:0]            readback_way;
+    logic [1:0]                  issue;
+    logic                        rebuilt;
+    logic                        grant;
+    logic                        write;
+    logic                        repair;
+    logic                        forced;
+    logic                        update_replay;
+    logic                        taken;
+  } command_t;
+
+  // Direct reads of the issued lookups, and the other banks for a rebuild
+  function automatic command_t lookup_command(input logic [1:0] lookup_issue, input logic rebuild,
+                                              input logic [1:0][BANK_W-1:0] banks, input logic [1:0][ROW_W-1:0] rows);
+    command_t command;
+    command = '0;
+    command.issue = lookup_issue;
+    command.rebuilt = rebuild;
+    command.lookup_valid = {lookup_issue[1] && !rebuild, lookup_issue[0]};
+    for (int b = 0; b < BANKS; b++) begin
+      if (rebuild && banks[0] != BANK_W'(b)) begin
+        command.bank_op[b] = BANK_READ;
+        command.bank_row[b] = rows[1];
+        command.bus_enable[b] = 1'b1;
+      end
+      if (lookup_issue[1] && !rebuild && banks[1] == BANK_W'(b)) begin
+        command.bank_op[b] = BANK_READ;
+        command.bank_row[b] = rows[1];
+      end
+      if (lookup_issue[0] && banks[0] == BANK_W'(b)) begin
+        command.bank_op[b] = BANK_READ;
+        command.bank_row[b] = rows[0];
+      end
+    end
+    if (rebuild) begin
+      command.parity_op = PARITY_LOOKUP_REBUILD;
+      command.parity_row = rows[1];
+      command.include_parity = 1'b1;
+    end
+    return command;
+  endfunction
+
+  // A stolen slot reads every bank but the named one onto the buses, or only
+  // the named one for a direct replay
+  function automatic command_t stolen_command(input logic [BANK_W-1:0] bank, input logic [ROW_W-1:0] row,
+                                              input logic direct);
+    command_t command;
+    command = '0;
+    command.taken = 1'b1;
+    for (int b = 0; b < BANKS; b++) begin
+      if ((bank == BANK_W'(b)) == direct) begin
+        command.bank_op[b] = BANK_READ;
+        command.bus_enable[b] = 1'b1;
+      end
+      command.bank_row[b] = row;
+    end
+    command.parity_row = row;
+    return command;
+  endfunction
+
+  // Lookup replay or join. A join keeps the slot's direct lookups.
+  function automatic command_t replay_command(input logic [1:0] kind, input logic [BANK_W-1:0] bank,
+                                              input logic [ROW_W-1:0] row, input logic [1:0] pipes,
+                                              input logic [1:0][WAYS-1:0] skip, input logic age,
+                                              input command_t join_lookups);
+    command_t command;
+    if (kind == KIND_JOIN) begin
+      command = join_lookups;
+      command.parity_op = PARITY_JOIN;
+      command.parity_row = row;
+    end else begin
+      command = stolen_command(bank, row, kind == KIND_DIRECT);
+      command.parity_op = PARITY_REPLAY;
+      command.include_parity = kind == KIND_REBUILD;
+    end
+    command.replay_pipes = pipes;
+    command.replay_age = age;
+    command.replay_skip_ways = skip;
+    return command;
+  endfunction
+
+  command_t normal_command;
+  command_t update_command;
+  command_t quiet_command;
+  command_t join_lookups;
+  command_t deferred_command;
+  command_t a_command;
+  command_t b_command;
+  command_t both_command;
+  command_t command;
+
+  // Table clear, or lookups with a forced or free update read, pending write or repair
+  always_comb begin
+    normal_command = lookup_command(normal_issue, normal_rebuild, bucket_bank, bucket_row);
+    normal_command.grant = normal_read;
+    normal_command.write = normal_write;
+    normal_command.repair = normal_repair;
+    normal_command.forced = forced;
+    normal_command.taken = forced;
+    normal_command.update_op = head_op;
+    normal_command.update_way = head_way;
+    normal_command.update_dest_way = head_dest_way;
+    normal_command.buffer_index = free_index;
+    normal_command.readback_way = head_way;
+    for (int b = 0; b < BANKS; b++) begin
+      if (normal_read && head_bank == BANK_W'(b)) begin
+        normal_command.bank_op[b] = BANK_READ;
+        normal_command.bank_row[b] = head_row;
+        normal_command.bus_enable[b] = 1'b1;
+      end
+      if (normal_write && write_bank == BANK_W'(b)) begin
+        normal_command.bank_op[b] = BANK_WRITE;
+        normal_command.bank_row[b] = write_row;
+        normal_command.write_ways[b] = write_ways;
+        normal_command.zero_ways[b] = write_zero_ways;
+      end
+      if (normal_repair && repair_bank[repair_index] == BANK_W'(b)) begin
+        normal_command.bank_op[b] = BANK_WRITE;
+        normal_command.bank_row[b] = repair_row[repair_index];
+        normal_command.write_ways[b] = way_mask(repair_way[repair_index]);
+      end
+    end
+    if (normal_read) begin
+      normal_command.parity_op = PARITY_UPDATE_READ;
+      normal_command.parity_row = head_row;
+    end else if (normal_write) begin
+      normal_command.parity_op = PARITY_WRITE;
+      normal_command.parity_row = write_row;
+      normal_command.buffer_index = write_index;
+    end
+    if (clearing) begin
+      normal_command = '0;
+      for (int b = 0; b < BANKS; b++) begin
+        normal_command.bank_op[b] = BANK_WRITE;
+        normal_command.bank_row[b] = clear_row;
+        normal_command.write_ways[b] = '1;
+        normal_command.zero_ways[b] = '1;
+      end
+      normal_command.parity_op = PARITY_CLEAR;
+      normal_command.parity_row = clear_row;
+    end
+  end
+
+  // Replay of an update read whose old data or parity failed
+  always_comb begin
+    update_command = stolen_command(replay_bank, replay_row, 1'b0);
+    update_command.parity_op = PARITY_UPDATE_READ;
+    update_command.include_parity = 1'b1;
+    update_command.update_op = replay_op;
+    update_command.update_way = replay_way;
+    update_command.update_dest_way = replay_dest_way;
+    update_command.buffer_index = replay_index;
+    update_command.readback_way = replay_way;
+    update_command.update_replay = 1'b1;
+  end
+
+  assign quiet_command = (running && replay_valid) ? update_command : normal_command;
+  assign join_lookups = lookup_command(join_issue, 1'b0, bucket_bank, bucket_row);
+
+  // The read-back way of a new replay comes from the flags themselves
+  always_comb begin
+    deferred_command = replay_command(deferred_kind, deferred_bank, deferred_row, deferred_pipes, deferred_skip, 1'b1, join_lookups);
+    deferred_command.readback_way = deferred_readback_way;
+    a_command = replay_command(join_a ? KIND_JOIN : KIND_REBUILD, check_bank[0], check_row[0], pipes_a, skip_a, NEW_AGE, join_lookups);
+    a_command.readback_way = readback_way_a;
+    b_command = replay_command(join_b ? KIND_JOIN : (check_rebuilt ? KIND_DIRECT : KIND_REBUILD), check_bank[1], check_row[1], 2'b10,
+                               skip_b, NEW_AGE, join_lookups);
+    b_command.readback_way = readback_way_b;
+    both_command = (join_b && !join_a) ? b_command : a_command;
+  end
+
+  // The flags pick the command
+  always_comb begin
+    if (deferred_valid) begin
+      command = deferred_command;
+    end else if (need_a) begin
+      command = need_b ? both_command : a_command;
+    end else begin
+      command = need_b ? b_command : quiet_command;
+    end
+  end
+
+  // Slot outcome
+  logic       forced_issue;
+  logic       repair_issue;
+  logic       repair_create;
+  logic       repair_free;
+  logic [1:0] repair_free_index;
+
+  always_comb begin
+    repair_free = 1'b0;
+    repair_free_index = '0;
+    for (int i = REPAIRS - 1; i >= 0; i--) begin
+      if (repair_state[i] == REPAIR_IDLE) begin
+        repair_free = 1'b1;
+        repair_free_index = 2'(i);
+      end
+    end
+  end
+
+  assign issue = command.issue;
+  assign issue_rebuilt = command.rebuilt;
+  assign slot_taken = command.taken;
+  assign grant = command.grant;
+  assign write_issue = command.write;
+  assign repair_issue = command.repair;
+  assign forced_issue = command.forced;
+  assign replay_issue = command.update_replay;
+  assign repair_create = replay_now && now_kind == KIND_REBUILD && repair_free;
+
+  // Next command
+  assign next_bank_op = command.bank_op;
+  assign next_bank_row = command.bank_row;
+  assign next_bus_enable = command.bus_enable;
+  assign next_write_ways = command.write_ways;
+  assign next_zero_ways = command.zero_ways;
+  assign next_lookup_valid = command.lookup_valid;
+  assign next_lookup_bank = bucket_bank;
+  assign next_lookup_skip = forward_skip;
+  assign next_parity_op = command.parity_op;
+  assign next_parity_row = command.parity_row;
+  assign next_include_parity = command.include_parity;
+  assign next_pipe = 1'b1;
+  assign next_skip_ways = forward_skip[1];
+  assign next_replay_pipes = command.replay_pipes;
+  assign next_replay_age = command.replay_age;
+  assign next_replay_skip_ways = command.replay_skip_ways;
+  assign next_update_op = command.update_op;
+  assign next_update_way = command.update_way;
+  assign next_update_dest_way = command.update_dest_way;
+  assign next_buffer_index = command.buffer_index;
+  assign next_readback_way = command.readback_way;
+
+  // The write bus does not depend on the flags: lookup replays do not use it
+  always_comb begin
+    if (replay_valid || normal_write) begin
+      next_write_entry = buffer_entry;
+    end else if (normal_repair) begin
+      next_write_entry = repair_data[repair_index];
+    end else begin
+      next_write_entry = head_entry;
+    end
+  end
+
+  // Slot records
+  logic [WAYS-1:0] head_ways;
+
+  assign head_ways = way_mask(head_way) | (head_op == UPDATE_MOVE ? way_mask(head_dest_way) : '0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      record_valid <= '0;
+      record_rebuilt <= '0;
+      record_shared <= '0;
+      record_update <= '0;
+    end else begin
+      record_valid[0] <= issue;
+      record_rebuilt[0] <= issue_rebuilt;
+      record_shared[0] <= issue[0] && issue[1] && same_bank && same_row;
+      record_update[0] <= grant;
+      for (int s = 1; s < RECORDS; s++) begin
+        record_valid[s] <= record_valid[s-1];
+        record_rebuilt[s] <= record_rebuilt[s-1];
+        record_shared[s] <= record_shared[s-1];
+        record_update[s] <= record_update[s-1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    record_bank[0] <= bucket_bank;
+    record_row[0] <= bucket_row;
+    record_skip[0] <= forward_skip;
+    record_update_bank[0] <= head_bank;
+    record_update_ways[0] <= head_ways;
+    record_update_index[0] <= free_index;
+    for (int s = 1; s < RECORDS; s++) begin
+      record_bank[s] <= record_bank[s-1];
+      record_row[s] <= record_row[s-1];
+      record_skip[s] <= record_skip[s-1];
+      record_update_bank[s] <= record_update_bank[s-1];
+      record_update_ways[s] <= record_update_ways[s-1];
+      record_update_index[s] <= record_update_index[s-1];
+    end
+  end
+
+  // Deferred replay
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      deferred_valid <= 1'b0;
+    end else begin
+      deferred_valid <= DEFER && (defer_a || defer_b);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (defer_a) begin
+      deferred_kind <= (deferred_valid && behind_a) ? KIND_JOIN : KIND_REBUILD;
+      deferred_bank <= check_bank[0];
+      deferred_row <= check_row[0];
+      deferred_pipes <= pipes_a;
+      deferred_skip <= skip_a;
+      deferred_readback_way <= readback_way_a;
+    end else begin
+      deferred_kind <= (deferred_valid && behind_b) ? KIND_JOIN : kind_b;
+      deferred_bank <= check_bank[1];
+      deferred_row <= check_row[1];
+      deferred_pipes <= 2'b10;
+      deferred_skip <= skip_b;
+      deferred_readback_way <= readback_way_b;
+    end
+  end
+
+  // Held row. A later write to it makes it stale for joins.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_valid <= 1'b0;
+    end else if (clearing) begin
+      held_valid <= 1'b0;
+    end else if (replay_now) begin
+      held_valid <= 1'b1;
+    end else if (write_issue && write_bank == held_bank && write_row == held_row) begin
+      held_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (replay_now) begin
+      held_bank <= now_bank;
+      held_row <= now_row;
+    end
+  end
+
+  // Repairs of replayed direct reads. An update write to the same bank, row and
+  // way makes the rebuilt entry stale and cancels the repair. Writes to other
+  // ways of the row leave it alone, because the repair writes only its own way.
+  logic repair_readback;
+
+  assign repair_readback = tag_valid[TAG_STAGES-1] && !tag_update[TAG_STAGES-1];
+
+  for (genvar i = 0; i < REPAIRS; i++) begin : g_repair
+    logic               create_here;
+    logic               readback_here;
+    logic               cancel_here;
+    logic               data_clk;
+    logic [ENTRY_W-1:0] data;
+
+    assign create_here = repair_create && repair_free_index == 2'(i);
+    assign readback_here = repair_readback && tag_index[TAG_STAGES-1] == 2'(i) && repair_state[i] == REPAIR_WAIT;
+    assign cancel_here = repair_state[i] != REPAIR_IDLE && write_issue && write_bank == repair_bank[i] && write_row == repair_row[i]
+                      && |(write_ways & way_mask(repair_way[i]));
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        repair_state[i] <= REPAIR_IDLE;
+      end else if (cancel_here || (repair_issue && repair_index == 2'(i))) begin
+        repair_state[i] <= REPAIR_IDLE;
+      end else if (create_here) begin
+        repair_state[i] <= REPAIR_WAIT;
+      end else if (readback_here) begin
+        repair_state[i] <= (readback_valid && !readback_flag) ? REPAIR_READY : REPAIR_IDLE;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (create_here) begin
+        repair_bank[i] <= now_bank;
+        repair_row[i] <= now_row;
+        repair_way[i] <= now_readback_way;
+      end
+    end
+
+    clock_gate u_data_gate (
+      .clk         (clk),
+      .enable      (readback_here),
+      .test_enable (test_mode),
+      .gated_clk   (data_clk)
+    );
+
+    always_ff @(posedge data_clk) begin
+      data <= readback_entry;
+    end
+
+    assign repair_data[i] = data;
+  end
+
+  // Read-back owners
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tag_valid <= '0;
+    end else begin
+      tag_valid[0] <= grant || replay_issue || repair_create;
+      for (int s = 1; s < TAG_STAGES; s++) begin
+        tag_valid[s] <= tag_valid[s-1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    tag_update[0] <= grant || replay_issue;
+    tag_index[0] <= grant ? free_index : replay_issue ? replay_index : repair_free_index;
+    for (int s = 1; s < TAG_STAGES; s++) begin
+      tag_update[s] <= tag_update[s-1];
+      tag_index[s] <= tag_index[s-1];
+    end
+  end
+
+  assign readback_update_valid = tag_valid[TAG_STAGES-1] && tag_update[TAG_STAGES-1];
+  assign readback_update_index = tag_index[TAG_STAGES-1];
+
+  // Forced slot spacing
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      since_forced <= '1;
+    end else if (forced_issue) begin
+      since_forced <= 3'd1;
+    end else if (since_forced != '1) begin
+      since_forced <= since_forced + 3'd1;
+    end
+  end
+
+  // Fates, delayed to the normal result stage
+  logic [FATE_STAGES-1:0][1:0] fate_waiting_line;
+  logic [FATE_STAGES-1:0][1:0] fate_failed_line;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fate_waiting_line <= '0;
+      fate_failed_line <= '0;
+    end else begin
+      fate_waiting_line[0] <= fate_waiting_now;
+      fate_failed_line[0] <= fate_failed_now;
+      for (int s = 1; s < FATE_STAGES; s++) begin
+        fate_waiting_line[s] <= fate_waiting_line[s-1];
+        fate_failed_line[s] <= fate_failed_line[s-1];
+      end
+    end
+  end
+
+  assign fate_waiting = fate_waiting_line[FATE_STAGES-1];
+  assign fate_failed = fate_failed_line[FATE_STAGES-1];
+
+endmodule
