@@ -1,0 +1,51 @@
+# Murphi models of the bank_group scheduler
+
+RUMUR ?= rumur
+CC := gcc
+CFLAGS ?= -O2 -mcx16
+OUT ?= build
+
+RUNS := messages pipeline_one_row pipeline_one_way
+
+all: $(RUNS:%=$(OUT)/%.pass)
+
+clean:
+	rm -rf $(OUT)
+
+.PHONY: all clean
+.SECONDARY:
+
+$(OUT):
+	mkdir -p $@
+
+# The pipeline at 2 rows and 2 ways runs far past five minutes, so it is checked
+# once with one row and once with one way.
+$(OUT)/pipeline_one_row.m: pipeline.m | $(OUT)
+	sed 's/^  ROWS: [0-9]*;/  ROWS: 1;/' $< > $@
+
+$(OUT)/pipeline_one_way.m: pipeline.m | $(OUT)
+	sed 's/^  WAYS: [0-9]*;/  WAYS: 1;/' $< > $@
+
+$(OUT)/messages.m: messages.m | $(OUT)
+	cp $< $@
+
+# The pipeline clock rule is always enabled, so deadlock shows up as a broken wait bound.
+$(OUT)/messages.c: DEADLOCK := stuck
+$(OUT)/pipeline_%.c: DEADLOCK := off
+
+$(OUT)/%.c: $(OUT)/%.m
+	$(RUMUR) --quiet --deadlock-detection $(DEADLOCK) --counterexample-trace full --output $@ $<
+
+$(OUT)/%.verifier: $(OUT)/%.c
+	$(CC) $(CFLAGS) -o $@ $< -lpthread
+
+$(OUT)/%.pass: $(OUT)/%.verifier
+	@echo "checking $*"
+	@start=$$(date +%s); \
+	if ./$< > $(OUT)/$*.log 2>&1; then \
+	  echo "$*: $$(grep 'states,' $(OUT)/$*.log | grep -o '[0-9]* states'), $$(( $$(date +%s) - start )) s"; \
+	  touch $@; \
+	else \
+	  grep -A 3 'error trace for' $(OUT)/$*.log; grep 'not hit' $(OUT)/$*.log; \
+	  echo "$*: failed, full trace in $(OUT)/$*.log"; exit 1; \
+	fi
