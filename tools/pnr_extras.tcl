@@ -1,0 +1,10 @@
+# Settings that only laypnr understands, sourced by flow::extras at the start of every stage.
+# The flow itself uses OpenROAD's commands only, so it also runs in stock OpenROAD (where this
+# file is left out by FLOW_EXTRAS="").
+if {[info commands set_effort] ne ""} {
+    # The default effort: the figures in doc/flow_notes.rst were made with it.
+    set_effort normal
+}
+if {[info commands set_opt_config] ne "" && ![catch {set_opt_config -close_reachable 1}]} {
+    # Close the ends that can meet, also where others can't (laypnr's RSZ-9945).
+}
