@@ -1,0 +1,305 @@
+# Floorplan procs: outline, macros by query, M6 bands, pins by the plan, taps, power grid.
+# All positions come from flow/plan.json; objects are found by query.
+
+namespace eval fp {}
+
+# Die equals core: the partitions abut their channels, and the top is the die.
+proc fp::outline {} {
+    set p [flow::block_plan]
+    lassign [dict get $p size] w h
+    initialize_floorplan -die_area [list 0 0 $w $h] -core_area [list 0 0 $w $h] \
+        -site [dict get [flow::plan] site name]
+    source $flow::platform/openRoad/make_tracks.tcl
+    flow::log "outline $w x $h um"
+}
+
+proc fp::snap {v pitch offset} {
+    expr {$offset + $pitch * round(($v - $offset) / $pitch)}
+}
+
+# Macros of a partition: sorted by name (bank outer, way inner), then given the plan's slots
+# in order.  The query decides what is placed; the plan only says where.
+proc fp::place_macros {} {
+    set p [flow::block_plan]
+    set slots [dict get $p macro_slots]
+    set master [dict get $p macro_master]
+    set macros [flow::sort_by_name [flow::macros]]
+    if {[llength $macros] != [llength $slots]} {
+        flow::fail "[llength $macros] macros found, the plan has [llength $slots] slots"
+    }
+    # In name order the bank index varies slowest: macro i is bank i / ways, way i % ways.
+    set banks [llength [lsort -unique [lmap s $slots { expr {[dict exists $s bank] ? [dict get $s bank] : 0} }]]]
+    set ways [expr {[llength $slots] / $banks}]
+    set i 0
+    foreach inst $macros {
+        set bank [expr {$i / $ways}]
+        set way [expr {$i % $ways}]
+        incr i
+        set slot ""
+        foreach s $slots {
+            if {([dict exists $s bank] ? [dict get $s bank] : 0) == $bank && [dict get $s way] == $way} { set slot $s }
+        }
+        if {[[$inst getMaster] getName] ne $master} { flow::fail "[$inst getName] is no $master" }
+        set orient [dict get $slot orient]
+        if {$orient ni {R0 MY}} { flow::fail "slot orientation $orient: partitions keep R0 and MY" }
+        place_macro -macro_name [$inst getName] -location [list [dict get $slot x] [dict get $slot y]] \
+            -orientation $orient -exact
+        $inst setPlacementStatus FIRM
+        flow::log "macro [$inst getName] at [dict get $slot x] [dict get $slot y] $orient"
+    }
+}
+
+# The top: every block instance must have an entry in the plan (by its name).
+proc fp::place_blocks {} {
+    set p [flow::block_plan]
+    set entries {}
+    foreach e [dict get $p instances] { dict set entries [dict get $e name] $e }
+    set placed 0
+    foreach inst [flow::macros] {
+        set name [$inst getName]
+        if {![dict exists $entries $name]} { flow::fail "block instance $name has no place in flow/plan.json" }
+        set e [dict get $entries $name]
+        if {[[$inst getMaster] getName] ne [dict get $e block]} { flow::fail "$name is no [dict get $e block]" }
+        place_macro -macro_name $name -location [dict get $e origin] -orientation [dict get $e orient] -exact
+        $inst setPlacementStatus FIRM
+        incr placed
+        flow::log "block $name at [dict get $e origin] [dict get $e orient]"
+    }
+    if {$placed != [dict size $entries]} { flow::fail "$placed block instances found, the plan has [dict size $entries]" }
+}
+
+# M6 routing obstructions over the reserved bands (packet buses) and, in a partition, over
+# the top's own band; they run the block's full width.
+proc fp::m6_bands {} {
+    set p [flow::block_plan]
+    lassign [dict get $p size] w h
+    set n 0
+    foreach band [concat [dict get $p m6_reserved] [dict get $p m6_top_band]] {
+        lassign $band y0 y1
+        if {$flow::level eq "bank_group" && $band in [dict get $p m6_top_band]} continue
+        create_obstruction -region [list 0 $y0 $w $y1] -layer M6
+        incr n
+    }
+    flow::log "$n M6 bands obstructed"
+}
+
+# The top keeps off M6 over the partitions, but for its own band over each pair row.
+proc fp::m6_top_keepoff {} {
+    set p [flow::block_plan]
+    set own [dict get $p m6_top_band]
+    foreach inst [flow::macros] {
+        set bb [$inst getBBox]
+        set x0 [flow::to_um [$bb xMin]]; set x1 [flow::to_um [$bb xMax]]
+        set y [flow::to_um [$bb yMin]]; set y1 [flow::to_um [$bb yMax]]
+        foreach band [lsort -real -index 0 $own] {
+            lassign $band b0 b1
+            if {$b1 <= $y || $b0 >= $y1} continue
+            if {$b0 > $y} { create_obstruction -region [list $x0 $y $x1 $b0] -layer M6 }
+            set y $b1
+        }
+        if {$y < $y1} { create_obstruction -region [list $x0 $y $x1 $y1] -layer M6 }
+    }
+}
+
+# --- pins ----------------------------------------------------------------------------------
+
+proc fp::signal_bterms {} {
+    set found {}
+    foreach bt [[flow::block] getBTerms] {
+        if {[$bt getSigType] in {POWER GROUND}} continue
+        lappend found [$bt getName]
+    }
+    lsort -dictionary $found
+}
+
+# Port patterns: '*' is the only wildcard; brackets are a bus bit's own.
+proc fp::matches {name patterns} {
+    foreach pat $patterns {
+        if {[string match [string map {[ \\[ ] \\]} $pat] $name]} { return 1 }
+    }
+    return 0
+}
+
+# One pin on an edge: the coordinate along the edge, snapped to the layer's tracks.
+proc fp::pin_at {name edge layer along} {
+    set p [flow::block_plan]
+    lassign [dict get $p size] w h
+    set tr [dict get [flow::plan] tracks $layer]
+    set a [fp::snap $along [dict get $tr pitch] [dict get $tr offset]]
+    switch $edge {
+        N { set loc [list $a $h] }
+        S { set loc [list $a 0] }
+        W { set loc [list 0 $a] }
+        E { set loc [list $w $a] }
+    }
+    place_pin -pin_name $name -layer $layer -location $loc -force_to_die_boundary
+    return $a
+}
+
+proc fp::spread {names edge layer from to} {
+    set n [llength $names]
+    if {!$n} return
+    set step [expr {($to - $from) / double($n)}]
+    set pitch [dict get [flow::plan] tracks $layer pitch]
+    if {$step < $pitch} { flow::fail "[llength $names] pins on $edge $from..$to: closer than the $layer pitch" }
+    set i 0
+    foreach name $names {
+        fp::pin_at $name $edge $layer [expr {$from + ($i + 0.5) * $step}]
+        incr i
+    }
+}
+
+proc fp::stepped {names edge layer from step} {
+    set i 0
+    foreach name $names {
+        fp::pin_at $name $edge $layer [expr {$from + $i * $step}]
+        incr i
+    }
+}
+
+# The pair bus pins of a pair: bit i at from + i * step on the east edge (pair coordinates).
+proc fp::pair_bus_y {i} {
+    foreach g [dict get [flow::block_plan bank_pair] pins] {
+        if {"pair_bus*" in [dict get $g ports]} {
+            set tr [dict get [flow::plan] tracks [dict get $g layer]]
+            return [fp::snap [expr {[dict get $g from] + $i * [dict get $g step]}] [dict get $tr pitch] [dict get $tr offset]]
+        }
+    }
+    error "no pair_bus group in the plan"
+}
+
+# The parity partition's pair-bus pins follow the pairs' pins across the channels: slice s of
+# pair_bus comes from the pair instance whose bus_slice is s.
+proc fp::follow_pairs {names layer} {
+    set top [flow::block_plan bank_group]
+    set me {}
+    foreach e [dict get $top instances] { if {[dict get $e block] eq $flow::level} { set me $e } }
+    lassign [dict get $me origin] px py
+    lassign [dict get [flow::block_plan bank_pair] size] pw ph
+    set per [expr {[llength $names] / 4}]
+    foreach e [dict get $top instances] {
+        if {![dict exists $e bus_slice]} continue
+        set s [dict get $e bus_slice]
+        lassign [dict get $e origin] ix iy
+        set edge [expr {$ix < $px ? "W" : "E"}]
+        for {set i 0} {$i < $per} {incr i} {
+            set y [fp::pair_bus_y $i]
+            set die_y [expr {[dict get $e orient] in {R0 MY} ? $iy + $y : $iy + $ph - $y}]
+            fp::pin_at "pair_bus\[[expr {$s * $per + $i}]\]" $edge $layer [expr {$die_y - $py}]
+        }
+    }
+}
+
+proc fp::place_pins {} {
+    set left [fp::signal_bterms]
+    foreach g [dict get [flow::block_plan] pins] {
+        set names {}
+        set rest {}
+        foreach n $left {
+            if {[fp::matches $n [dict get $g ports]]} { lappend names $n } else { lappend rest $n }
+        }
+        set left $rest
+        set edge [dict get $g edge]
+        set layer [dict get $g layer]
+        if {[dict exists $g follow]} {
+            fp::follow_pairs $names $layer
+        } elseif {[dict exists $g at]} {
+            foreach n $names { fp::pin_at $n $edge $layer [dict get $g at] }
+        } elseif {[dict exists $g center]} {
+            set step [dict get $g step]
+            fp::stepped $names $edge $layer [expr {[dict get $g center] - $step * ([llength $names] - 1) / 2.0}] $step
+        } elseif {[dict exists $g step]} {
+            fp::stepped $names $edge $layer [dict get $g from] [dict get $g step]
+        } else {
+            fp::spread $names $edge $layer [dict get $g from] [dict get $g to]
+        }
+        flow::log "[llength $names] pins [dict get $g ports] on $edge/$layer"
+    }
+    if {[llength $left]} { flow::fail "pins with no place in the plan: [lrange $left 0 9]" }
+}
+
+# --- taps and keep-outs ----------------------------------------------------------------------
+
+# Rows are cut around each macro by its keep-out (no cell may lie there); taps every 25 um.
+proc fp::taps {} {
+    set p [flow::block_plan]
+    set halo [expr {[dict exists $p macro_halo] ? [dict get $p macro_halo] : 1.08}]
+    tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+        -halo_width_x $halo -halo_width_y $halo
+}
+
+# --- power ------------------------------------------------------------------------------------
+
+proc fp::connect_supplies {} {
+    add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+    add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+    global_connect
+    set_voltage_domain -name CORE -power VDD -ground VSS
+}
+
+# Partition: M1/M2 rails, M5 straps (down to the SRAMs' M4 pins by the macro grid), M6
+# straps outside the bands (the M6 obstructions keep them out) as the partition's supply pins.
+proc fp::pdn_partition {} {
+    fp::connect_supplies
+    define_pdn_grid -name core -voltage_domains CORE -pins M6
+    add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+    add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+    add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+    add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 0.512
+    add_pdn_connect -grid core -layers {M1 M2}
+    add_pdn_connect -grid core -layers {M2 M5}
+    add_pdn_connect -grid core -layers {M5 M6}
+    define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeram_256x128 -halo {0.5 0.5 0.5 0.5}
+    add_pdn_connect -grid sram -layers {M4 M5}
+    pdngen
+}
+
+# Top: its column's rails and straps as in a partition, then M7 to M9 over the whole die;
+# M7 joins the partitions' M6 supply pins.  M9 is fed at points on a regular pitch (signoff's
+# power.sources; doc/flow_notes.rst).
+proc fp::pdn_top {} {
+    fp::connect_supplies
+    set_layer_rc -layer M8 -resistance 8.4e-3
+    set_layer_rc -layer M9 -resistance 8.9e-3
+    define_pdn_grid -name core -voltage_domains CORE
+    add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+    add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+    add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+    add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 0.512
+    add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
+    add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
+    add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
+    add_pdn_connect -grid core -layers {M1 M2}
+    add_pdn_connect -grid core -layers {M2 M5}
+    add_pdn_connect -grid core -layers {M5 M6}
+    add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+    add_pdn_connect -grid core -layers {M7 M8}
+    add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+    define_pdn_grid -name blocks -voltage_domains CORE -macro -cells {bank_pair parity_bank}
+    add_pdn_connect -grid blocks -layers {M6 M7} -cut_pitch {0.34 0.08}
+    pdngen
+}
+
+# The top's own cells (as synthesized) in the west column: an exclusive region, so the
+# channels stay free for the repeaters that repair puts on the long wires (buffers added later
+# join no group).
+proc fp::fence {} {
+    set p [flow::block_plan]
+    if {![dict exists $p fence]} return
+    set f [dict get $p fence]
+    set block [flow::block]
+    set name [dict get $f name]
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType EXCLUSIVE
+    lassign [dict get $f box] x0 y0 x1 y1
+    odb::dbBox_create $region [flow::um $x0] [flow::um $y0] [flow::um $x1] [flow::um $y1]
+    set group [odb::dbGroup_create $region $name]
+    set n 0
+    foreach inst [[flow::block] getInsts] {
+        set m [$inst getMaster]
+        if {[$m isBlock] || [$inst isFixed]} continue
+        $group addInst $inst
+        incr n
+    }
+    flow::log "fence $name: $n cells in $x0 $y0 $x1 $y1"
+}

@@ -1,0 +1,32 @@
+# Stage 5: repair on placement wires, detailed placement, reports.
+source [file dirname [info script]]/../lib/common.tcl
+source [file dirname [info script]]/../lib/report.tcl
+
+flow::load 4_stitch
+flow::routing_layers
+# The flow's own fan-out bound (not in the SDC, so signoff's limits stay the specification's):
+# repair builds trees for scan_en and the other wide nets.
+set_max_fanout [dict get [flow::plan] max_fanout] [current_design]
+
+# Repeaters and slew repair in LVT/RVT: SLVT (at most 28% of a level's cells) is kept for
+# the critical paths that repair_timing sizes.
+proc repair_round {} {
+    estimate_parasitics -placement
+    set slvt [get_lib_cells *_ASAP7_75t_SL]
+    set_dont_use $slvt
+    repair_design -max_wire_length [dict get [flow::block_plan] max_wire_length]
+    unset_dont_use $slvt
+    flow::dont_use
+    repair_timing -setup -setup_margin 0
+    detailed_placement
+}
+repair_round
+# A second round on legal places: legalisation moves the repeaters that repair put over the
+# blocks (at the top) into the channels, far from where they were timed.
+repair_round
+check_placement -verbose
+flow::hook dplace
+estimate_parasitics -placement
+report::timing 5_dplace
+report::placed 5_dplace
+flow::save 5_dplace

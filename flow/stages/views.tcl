@@ -1,0 +1,44 @@
+# A partition's views for the top: its LEF abstract (VIEW_KIND=lef) or its Liberty view at one
+# corner (VIEW_KIND=lib, VIEW_CORNER=SS|TT|FF).  One session per corner: with several corners
+# loaded, every view would get the slow clock-to-output.  The timing view comes from the SDC
+# without set_driving_cell (SDC_VIEWS=1), in the functional mode.
+source [file dirname [info script]]/../lib/common.tcl
+
+set kind $::env(VIEW_KIND)
+set out $flow::build/views
+file mkdir $out
+flow::extras
+
+if {$kind eq "lef"} {
+    flow::read_libs SS
+    read_db $flow::dir/5_dplace.odb
+    # Until the partition is routed, its abstract covers M1 to M5 whole, and M6 but for the
+    # top's own band, so the top routes nothing over it there.  The covers stay 0.3 um inside
+    # the edge, where the pins are reached from outside.
+    set p [flow::block_plan]
+    lassign [dict get $p size] w h
+    set in 0.3
+    foreach layer {M1 M2 M3 M4 M5} {
+        create_obstruction -region [list $in $in [expr {$w - $in}] [expr {$h - $in}]] -layer $layer
+    }
+    set y $in
+    foreach band [lsort -real -index 0 [dict get $p m6_top_band]] {
+        lassign $band b0 b1
+        if {$b0 > $y} { create_obstruction -region [list $in $y [expr {$w - $in}] $b0] -layer M6 }
+        set y $b1
+    }
+    if {$y < $h - $in} { create_obstruction -region [list $in $y [expr {$w - $in}] [expr {$h - $in}]] -layer M6 }
+    write_abstract_lef $out/$flow::level.lef
+    flow::log "wrote $out/$flow::level.lef"
+} else {
+    set corner $::env(VIEW_CORNER)
+    flow::read_libs $corner
+    read_db $flow::dir/5_dplace.odb
+    set ::SDC_VIEWS 1
+    set ::env(SDC_VIEWS) 1
+    flow::constraints func
+    source $flow::platform/setRC.tcl
+    estimate_parasitics -placement
+    write_timing_model -library_name ${flow::level}_$corner -cell_name $flow::level $out/${flow::level}_$corner.lib
+    flow::log "wrote $out/${flow::level}_$corner.lib"
+}
