@@ -237,8 +237,8 @@ Where requests meet
      - The second update's read waits until the first update's write has
        been issued. Both take effect, in order.
    * - An update to a row in which a replay is in progress
-     - The replay's repair write is cancelled if the update's write to the
-       same bank and row is issued first. The update takes effect.
+     - The replay's repair write is cancelled if an update write to the
+       same bank, row and way is issued first. The update takes effect.
    * - Two parity errors in one cycle, or in consecutive cycles
      - Each is replayed in a slot of its own, and later lookups stall one
        cycle for each. Lookups of the same bank and row as an earlier

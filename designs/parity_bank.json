@@ -1,0 +1,76 @@
+{
+ "top": "parity_bank",
+ "files": [
+  "rtl/bank_group_pkg.sv",
+  "rtl/clock_gate.sv",
+  "rtl/parity_bank.sv",
+  "rtl/parity_match.sv",
+  "rtl/sram_256x128.sv"
+ ],
+ "inc": [],
+ "clocks": [
+  {
+   "port": "clk",
+   "period_ns": 1.0,
+   "target_ns": 1.0
+  }
+ ],
+ "reset": {
+  "port": "rst_n",
+  "active": "low",
+  "sync": true
+ },
+ "bench": {
+  "top": "bank_group_tb",
+  "files": [
+   "rtl/bank_group.sv",
+   "rtl/bank_pair.sv",
+   "rtl/command_fanout.sv",
+   "rtl/config_ring.sv",
+   "rtl/crc_hash.sv",
+   "rtl/error_counter.sv",
+   "rtl/lookup_front.sv",
+   "rtl/pending_buffer.sv",
+   "rtl/reset_control.sv",
+   "rtl/result_merge.sv",
+   "rtl/ring_crossing.sv",
+   "rtl/ring_node.sv",
+   "rtl/scheduler.sv",
+   "rtl/sync_cell.sv",
+   "rtl/update_engine.sv",
+   "tb/sram_fault_pkg.sv",
+   "tb/bank_group_model_pkg.sv",
+   "tb/bank_group_tb.sv"
+  ],
+  "inc": [],
+  "data": [],
+  "seconds": 40,
+  "plusargs": [
+   "+test=workload"
+  ],
+  "timescale": "1ns/1ps",
+  "instance": "dut.u_parity"
+ },
+ "spec": "doc/plan.rst",
+ "model": "tb/bank_group_model_pkg.sv",
+ "macros": [
+  "fakeram_256x128"
+ ],
+ "platform": "asap7",
+ "flow": {
+  "config": "Makefile",
+  "sdc": [
+   "constraints/parity_bank.sdc"
+  ]
+ },
+ "goal": {
+  "figure": null,
+  "claimed": null
+ },
+ "lineage": {
+  "kind": "own",
+  "documents": [
+   "Thesis on single-port SRAM dual-port memories, Section 3.1 and Appendix C"
+  ]
+ }
+}

@@ -1,0 +1,126 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had only the
+requirements and the plan, and who worked concrete cases through it. A second
+set of cases (C1 to C4) came from a later reading of the plan. Every finding
+below changed the plan or the specification, and none eased a requirement.
+The last column names the testbench run (``+test=NAME``), model or layout run
+that covers the case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Insert K1 at bank 2, row 9, way 0, then K2 at bank 6, row 9, way 0 one
+       cycle later. Both read the same parity entry before either writes, so
+       the later parity write loses K1's term. A rebuild of bank 2 at row 9
+       then returns the old empty entry, which is even, so the miss is
+       silent.
+     - high
+     - Row interlock: an update's read waits while an earlier update to the
+       same row, in any bank, is between its read and its write.
+     - ``+test=updates`` (two updates to one row and way in two banks, then
+       conflicting lookups of both keys), pipeline model
+   * - R2
+     - A hot flow on pipe 0 hits bank 3 every cycle. After 16 cycles pipe 1
+       is held, but pipe 0 still reads bank 3, so the update is never
+       granted and pipe 1 waits without bound.
+     - high
+     - The waiting update takes the next slot on its bank and the parity
+       bank. Pipe 1 is held, and pipe 0 too if it needs either bank.
+     - ``+test=starvation``
+   * - R3
+     - Both pipes fail parity in one cycle on different banks. The two
+       replays need two slots, and the second result arrives a cycle late,
+       on top of the next result. Three failures in a row push a lookup to
+       15 cycles.
+     - high
+     - In-order result buffer per pipe, a stall budget of two slots per
+       accepted lookup, and one replay for every in-flight lookup of the
+       same bank and row (joins). More than two errors within 12 cycles is
+       the listed exception to the bound.
+     - ``+test=errors``, pipeline model
+   * - R4
+     - A bit flips in the empty entry at bank 3, row 40, way 1. An insert
+       there computes the new parity from the corrupted old entry, so every
+       later rebuild at that row and way carries the error.
+     - high
+     - An update read whose old entry fails parity is replayed as a rebuild,
+       and the rebuilt entry is used as the old data. Data-only and
+       parity-only writes are in the command set from the base revision on.
+     - ``+test=errors`` (corrupt, update, then rebuild every bank at that row
+       and way)
+   * - R5
+     - ``rst_n`` falls just before an edge. The registered ready is still
+       high and a transfer is accepted while the accept register clears. The
+       reset reaches the parity partition one edge before a pair, so a data
+       slot is written without its parity.
+     - high
+     - Both resets are synchronized on both edges, and the core reset
+       reaches every partition through the same number of stages. In-flight
+       requests are dropped whole, and the core copies seed and enables from
+       the ring again before ready rises.
+     - ``+test=resets``
+   * - R6
+     - One command copy per partition, with both keys and the write entry,
+       is about 370 wires, and the north channel's west end would carry
+       about 990 against about 560 usable tracks.
+     - high
+     - Keys and the write entry travel once per partition row as shared
+       buses. The top may also route over each pair row on M6 in one band of
+       its own. The channel table in the plan gives each channel's wires and
+       tracks.
+     - global route of the top, floorplan check
+   * - R7
+     - The parity flag leaves an east pair at c+3 and must reach the top's
+       command registers at c+4, over up to 470 um and the grant logic.
+     - medium
+     - Timed first at placement. If it cannot close, the flag is registered
+       in the top and the replay moves one slot later.
+     - placed timing of the top at SS
+   * - R8
+     - At WAYS = 5 or 6, three stacked macros are 252 um tall and one macro
+       row per pair makes the die 2.6:1.
+     - medium
+     - WAYS = 4 is kept unless the first cell count calls for another value.
+     - cell-count table in the plan
+   * - C1
+     - Nothing initializes the SRAMs. A row and way whose nine power-up
+       words are all even has a nonzero syndrome that every update keeps,
+       so a later rebuild there returns a wrong, even entry.
+     - high
+     - After every core reset the scheduler writes zeros to every row of all
+       nine banks before any ready rises. A core reset empties the table.
+     - ``+test=resets`` (random power-up contents, then forced rebuilds)
+   * - C2
+     - An update has read entry O and waits with its new entry N. O then
+       flips a bit, a lookup replays, N is written, and the repair then
+       overwrites N with the rebuilt O. The insert is lost and the row's
+       syndrome is wrong.
+     - high
+     - A repair is cancelled if any update write to its bank, row and way
+       was issued since the replay's read.
+     - ``+test=errors`` (repair racing an update), pipeline model
+   * - C3
+     - One flipped bit in bank 3, row 9, way 1. Pipe 1 is rebuilt for a key
+       of bank 0 in row 9, and the bad contributor makes the rebuilt entry
+       fail parity, so a healthy entry is answered with an error.
+     - medium
+     - A rebuilt lookup whose contributing bank or parity row is flagged is
+       replayed as a direct read of its own bank.
+     - ``+test=errors``
+   * - C4
+     - Four pending writes reach 16 cycles in consecutive cycles, and each
+       holds pipe 1 for a slot. A pipe 1 lookup waits four slots and leaves
+       after 16 cycles.
+     - high
+     - Forced slots are at least five slots apart, so an accepted lookup
+       meets at most one.
+     - ``+test=starvation``

@@ -1,0 +1,35 @@
+include = ["signoff/bank_pair.limits.toml", "constraints/bank_pair.ports.toml"]
+design = "designs/bank_pair.json"
+
+[files]
+synth = "build/bank_pair/synth.v"
+def = "build/bank_pair/final.def"
+gds = "build/bank_pair/final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/bank_pair.sdc"]
+vars = { SDC_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bank_pair.sdc"]
+vars = { SDC_MODE = "shift" }
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/bank_pair.sdc"]
+vars = { SDC_MODE = "capture" }
+
+# Macros
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/fakeram_256x128.sv"]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched into chains by the layout flow"
