@@ -431,8 +431,8 @@ module bank_group
   logic [WAY_W-1:0]              parity_update_dest_way;
   logic [1:0]                    parity_buffer_index;
   logic [WAY_W-1:0]              parity_readback_way;
-  logic [2:0][2*KEY_W-1:0]       row_key;
-  logic [2:0][ENTRY_W-1:0]       row_entry;
+  logic [1:0][2*KEY_W-1:0]       row_key;
+  logic [1:0][ENTRY_W-1:0]       row_entry;
 
   command_fanout u_commands (
     .clk                     (clk),
@@ -616,8 +616,8 @@ module bank_group
     .cmd_update_dest_way  (parity_update_dest_way),
     .cmd_buffer_index     (parity_buffer_index),
     .cmd_readback_way     (parity_readback_way),
-    .lookup_key           (row_key[2]),
-    .write_entry          (row_entry[2]),
+    .lookup_key           (row_key[0]),
+    .write_entry          (row_entry[0]),
     .pair_bus             (pair_bus),
     .parity_flags         (parity_flags),
     .rebuild_valid        (rebuild_valid),

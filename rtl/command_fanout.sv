@@ -56,9 +56,9 @@ module command_fanout
   output logic [1:0]                           parity_buffer_index,
   output logic [WAY_W-1:0]                     parity_readback_way,
 
-  // Keys and write entry by partition row: north, south, parity
-  output logic [2:0][2*KEY_W-1:0]              row_key,
-  output logic [2:0][ENTRY_W-1:0]              row_entry
+  // Keys and write entry by partition row: north (u_pair0, u_pair1, u_parity), south
+  output logic [1:0][2*KEY_W-1:0]              row_key,
+  output logic [1:0][ENTRY_W-1:0]              row_entry
 );
 
   // Pair copies
@@ -110,7 +110,9 @@ module command_fanout
   end
 
   // Keys and write entry, one copy per partition row
-  for (genvar r = 0; r < 3; r++) begin : g_row
+  // u_parity taps the north copy, because a copy of its own took 336 more wires
+  // through the north channel, which has no tracks for them.
+  for (genvar r = 0; r < 2; r++) begin : g_row
     always_ff @(posedge clk) begin
       row_key[r] <= next_lookup_key;
       row_entry[r] <= next_write_entry;
