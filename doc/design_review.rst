@@ -3,8 +3,9 @@ Design review
 
 The plan was reviewed before design work by readers who had only the
 requirements and the plan, and who worked concrete cases through it. A second
-set of cases (C1 to C4) came from a later reading of the plan. Every finding
-below changed the plan or the specification, and none eased a requirement.
+set of cases (C1 to C4) came from a later reading of the plan, and R9 from
+the channel count of the first placed top. Every finding below changed the
+plan or the specification, and none eased a requirement.
 The last column names the testbench run (``+test=NAME``), model or layout run
 that covers the case.
 
@@ -124,3 +125,14 @@ that covers the case.
      - Forced slots are at least five slots apart, so an accepted lookup
        meets at most one.
      - ``+test=starvation``
+   * - R9
+     - Counting the placed top's nets per channel: the north channel is
+       6.48 um wide and offers 344 usable tracks, band included, against
+       936 signals at its west end, so R6's fix alone does not fit. 1,709
+       signals cross the column's east edge against 1,140 usable tracks.
+     - high
+     - The parity partition taps the north key and entry copy (336 fewer
+       north wires, done). North and south channels at 12 um, a wider top
+       M6 band over each pair row and the parity commands through the middle
+       channel (planned, not built).
+     - channel table in the plan; global route of the top (not run)

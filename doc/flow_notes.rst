@@ -96,7 +96,7 @@ write_entry                       away (the east pairs).  The key and entry buse
                                   170 ps less uncertainty holds one input buffer and the setup; it
                                   used 5-45 ps.  -min 20 ps: the top's fastest clock-to-output.
 rst_n                    in 600   The top's reset distribution register (one copy per partition),
-                                  used as a synchronous reset: 50 ps less than the commands for the
+                                  used as a synchronous reset: 200 ps less than the commands for the
                                   reset's buffer tree inside.
 direct_flag, bank_flags  out 850  Registered at c+3 next to their pins, they feed the top's scheduler
 (pairs), parity_flags             *combinationally* into its command registers: the tightest path
@@ -253,7 +253,7 @@ bank_group   15,788       26,678         6.3%    17.0%         +11.7 / +11.7   0
 
 \* standard cells over the core less the macros (with the macros: 50.9%, 61.9%, 86.2%).
 
-The flags into the top's command registers (func): u_pair1 +166 ps, u_pair3 +97 ps,
+The flags into the top's command registers (func): u_pair1 +127.8 ps (worst endpoint), u_pair3 +97 ps,
 u_pair0 +182 ps, u_pair2 +187 ps, u_parity +167 ps.  The equivalence checker proved all three placed,
 stitched netlists equal to the RTL (scan_en held 0; at the top after both resets).
 

@@ -350,3 +350,1127 @@ five partition clock pins and the top logic. The partitions build their own
 trees, with the SRAM clock pins on the register tree, and the top balances
 its branches against the insertion delay that each partition's timing view
 reports. The ring clock gets its own small tree in the top logic.
+
+Sizes and margins
+-----------------
+
+The bank group is built from four copies of ``bank_pair``, one
+``parity_bank`` and the top level logic in the west column. This section
+derives the sizes that follow from that split and the margins that each part
+keeps. Every figure comes from the placement run P1 (``make place-LEVEL``,
+the run that doc/flow_notes.rst reports). The tables of cells, registers,
+WAYS, areas, channels, pins, IR drop, SLVT and M6 bands are printed by
+``scripts/plan_figures.py`` from that run's ``build/`` directory, and the
+stage and port budget tables are taken from the reports and constraints
+named with them.
+
+Placement figures use ideal clocks and placement parasitics, and nothing is
+routed yet. Paths through an SRAM use its typical-only timing model with a
+10% derate. Timing, the area after routing and the power figures below are
+therefore estimates.
+
+Cell counts
+~~~~~~~~~~~
+
+We count standard cells at synthesis (``build/LEVEL/synth_cells.txt``, the
+netlists that P1 placed) and after detailed placement
+(``build/LEVEL/5_dplace.json``, taps left out). Synthesis lists the SRAMs,
+and at the top the five partitions, as cells too, so the standard-cell column
+leaves them out. The plan column is half the ``cells`` limit in each
+``signoff/LEVEL.limits.toml``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Synthesis, as reported
+     - Standard cells
+     - Registers
+     - Placed cells
+     - Plan
+     - Synthesis / plan
+   * - ``bank_pair`` (x4)
+     - 9,592
+     - 9,584
+     - 2,393
+     - 11,626
+     - 18,000
+     - 53%
+   * - ``parity_bank``
+     - 20,792
+     - 20,788
+     - 6,824
+     - 23,517
+     - 18,000
+     - 115%
+   * - ``bank_group``
+     - 15,788
+     - 15,783
+     - 4,999
+     - 26,678
+     - 13,000
+     - 121%
+   * - all, four pairs
+     -
+     - 74,907
+     - 21,395
+     - 96,699
+     - 103,000
+     - 73%
+
+Placement adds repeaters and resizes cells. A pair grows by 21%, the parity
+partition by 13% and the top by 69%, where placement added 10,598 buffers,
+most of them on the broadcast wires through the channels.
+
+The pair comes to about half of its estimate because it holds little beyond
+its SRAMs. Its registers are the command, key and entry registers at the
+pins, two more key stages for the compare, the rows that both pipes compare
+(992 bits) and the pair bus (512 bits). Its logic is the entry parity of
+eight ways, the 512-bit pair XOR and two compares of four 104-bit keys. The
+parity partition is 15% above its estimate because it has to remember more.
+Its key line keeps both pipes' keys for eight cycles (1,664 registers), so
+that a replay four or five slots later can compare against the keys of the
+slot it serves. It also holds the rebuilt, held and base rows (1,536), the
+four pending parity entries (2,048) and two more stages of the write entry.
+Its logic adds the XOR of four pair buses and the parity row, three compares
+and the new parity of an update. The top is 21% above its estimate, mostly in
+its 4,999 registers, which doc/top_notes.rst breaks down by module.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Register
+     - Bits
+     - Bits that follow WAYS
+   * - ``bank_pair``
+     - ``g_pipe.row_c3``
+     - 992
+     - 992
+   * - ``bank_pair``
+     - ``pair_bus``
+     - 512
+     - 512
+   * - ``bank_pair``
+     - ``g_pipe.key_c2``
+     - 208
+     - 0
+   * - ``bank_pair``
+     - ``g_pipe.key_c3``
+     - 208
+     - 0
+   * - ``bank_pair``
+     - ``key_c1``
+     - 208
+     - 0
+   * - ``bank_pair``
+     - ``write_entry_c1``
+     - 128
+     - 0
+   * - ``bank_pair``
+     - all others
+     - 137
+     - 48
+   * - ``bank_pair``
+     - all
+     - 2,393
+     - 1,552
+   * - ``parity_bank``
+     - ``g_buffer.entry_parity``
+     - 2,048
+     - 2,048
+   * - ``parity_bank``
+     - ``key_line``
+     - 1,664
+     - 0
+   * - ``parity_bank``
+     - ``base``
+     - 512
+     - 512
+   * - ``parity_bank``
+     - ``held_row``
+     - 512
+     - 512
+   * - ``parity_bank``
+     - ``parity_row``
+     - 512
+     - 512
+   * - ``parity_bank``
+     - ``rebuilt``
+     - 512
+     - 512
+   * - ``parity_bank``
+     - ``served_key``
+     - 208
+     - 0
+   * - ``parity_bank``
+     - ``readback_entry``
+     - 128
+     - 0
+   * - ``parity_bank``
+     - ``write_entry_c1``
+     - 128
+     - 0
+   * - ``parity_bank``
+     - ``write_entry_c2``
+     - 128
+     - 0
+   * - ``parity_bank``
+     - ``write_entry_c3``
+     - 128
+     - 0
+   * - ``parity_bank``
+     - ``rebuild_key``
+     - 104
+     - 0
+   * - ``parity_bank``
+     - all others
+     - 240
+     - 20
+   * - ``parity_bank``
+     - all
+     - 6,824
+     - 4,116
+
+Choice of WAYS
+~~~~~~~~~~~~~~
+
+WAYS sets the bucket size and the macro count, which is nine times WAYS. The
+specification requires 36 macros, so WAYS stays 4. By cell count alone a
+larger WAYS would come nearer the plan's 103,000, as the estimate below shows,
+but we add nothing to reach a size. The design therefore has 74,907 cells
+at synthesis (73% of the plan) and 96,699 after placement.
+
+For the estimate we split each partition into a fixed part and a per-way
+part. The fixed part is two cells for every register whose width does not
+follow WAYS (the flop and the inverter on its only output, QN). Every other
+cell counts as per-way logic, because nearly all of the logic in both
+partitions works on whole rows of WAYS entries. The top holds only way masks
+and is kept fixed. For example, the pair has 841 registers outside the
+per-way groups, so 1,682 fixed cells and (9,584 - 1,682) / 4 = 1,976 cells
+per way. The parity partition has 5,416 fixed cells and 3,843 per way.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Fixed cells
+     - Cells per way
+   * - ``bank_pair``
+     - 1,682
+     - 1,976
+   * - ``parity_bank``
+     - 5,416
+     - 3,843
+   * - ``bank_group``
+     - 15,783
+     - 0
+
+.. list-table::
+   :header-rows: 1
+
+   * - WAYS
+     - Macros
+     - Pair cells
+     - Parity cells
+     - All, four pairs
+     - Of 103,000
+   * - 3
+     - 27
+     - 7,608
+     - 16,945
+     - 63,162
+     - 61%
+   * - 4
+     - 36
+     - 9,584
+     - 20,788
+     - 74,907
+     - 73%
+   * - 5
+     - 45
+     - 11,560
+     - 24,631
+     - 86,652
+     - 84%
+   * - 6
+     - 54
+     - 13,535
+     - 28,474
+     - 98,397
+     - 96%
+
+WAYS = 5 would add about 11,700 cells (four pairs and the parity partition)
+and nine macros. At WAYS = 5 or 6 the die would also grow to about 2.6 times
+as long as it is high (review finding R8).
+
+Areas
+~~~~~
+
+The SRAM (``fakeram_256x128``) is 16.72 by 84 um, 1,404.48 um2. The
+partitions have no core margin, so the core is the outline. Cell area is that
+of the placed standard cells without the taps (0.108 by 0.27 um each).
+Utilization counts cells, taps and macros over the core, as signoff does. At
+the top the five partitions count as macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Outline (um)
+     - Core (um2)
+     - Macros (um2)
+     - Cells (um2)
+     - Taps (um2)
+     - Utilization
+     - Cells and taps over the free core
+   * - ``bank_pair``
+     - 209.952 x 123.12
+     - 25,849
+     - 11,236
+     - 1,772
+     - 136
+     - 50.9%
+     - 13.1%
+   * - ``parity_bank``
+     - 62.208 x 257.04
+     - 15,990
+     - 5,618
+     - 4,147
+     - 139
+     - 61.9%
+     - 41.3%
+   * - ``bank_group``
+     - 530.064 x 270.00
+     - 143,117
+     - 119,387
+     - 3,798
+     - 244
+     - 86.2%
+     - 17.0%
+
+The column is 24.192 by 270 um. The top level cells fill 37.8% of it after
+synthesis and 46.4% after placement, while the repeaters that placement put
+in the channels take another 766.7 um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Area (um2)
+     - Of the die
+     - Of the column
+   * - die
+     - 143,117.3
+     - 100%
+     -
+   * - partitions
+     - 119,387.1
+     - 83.4%
+     -
+   * - column
+     - 6,531.8
+     - 4.6%
+     - 100%
+   * - channels
+     - 17,198.4
+     - 12.0%
+     -
+   * - top cells at synthesis
+     - 2,467.9
+     -
+     - 37.8%
+   * - placed top cells in the column
+     - 3,031.3
+     -
+     - 46.4%
+   * - placed top cells in the channels
+     - 766.7
+     -
+     -
+
+The partition outlines were set for 55% utilization of the final netlist.
+Routing and its repair usually add 8 to 24% to the placed cell area, so we
+grow today's cells by that much and keep the taps and macros. For the pair,
+1,772 x 1.08 + 136 + 11,236 = 13,286 um2, and 13,286 / 0.55 = 24,157 um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition
+     - Outline (um2)
+     - Final cells, taps and macros (um2)
+     - Outline for 55% (um2)
+     - Utilization in today's outline
+     - Width for 55% at today's height (um)
+   * - ``bank_pair``
+     - 25,849
+     - 13,286 to 13,570
+     - 24,157 to 24,673
+     - 51.4% to 52.5%
+     - 196.2 to 200.4
+   * - ``parity_bank``
+     - 15,990
+     - 10,236 to 10,900
+     - 18,611 to 19,817
+     - 64.0% to 68.2%
+     - 72.4 to 77.1
+
+The pair's outline is 5 to 7% larger than 55% needs. Its width is set by the
+eight macros in one row (the last ends at x 189.92 um) and the pair-bus
+registers east of them, so we keep it. The parity partition will end at 64 to
+68%, above the target but below the 70% limit of ``flow/plan.json``. At 55%
+it would be 72 to 77 um wide instead of 62.208 um, and the die would widen by
+the same 10 to 15 um.
+
+The channels are all within the 12 um limit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel
+     - Width (um)
+     - Place
+   * - column
+     - 24.192
+     - top logic, west edge
+   * - north
+     - 6.480
+     - y 263.520 to 270.000
+   * - middle
+     - 10.800
+     - y 129.600 to 140.400
+   * - south
+     - 6.480
+     - y 0.000 to 6.480
+   * - vertical, west of u_parity
+     - 10.368
+     - x 234.144 to 244.512
+   * - vertical, east of u_parity
+     - 10.368
+     - x 306.720 to 317.088
+   * - east edge
+     - 3.024
+     - x 527.040 to 530.064
+
+Channel wires and tracks
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every signal between the column and a partition has to cross the column's
+east edge. Over the partitions the top may use only one M6 band in each
+pair row, and its M7 runs north and south, so these signals share the
+horizontal tracks of the north, middle and south channels and of the two top
+bands. We count the signals in the placed top
+(``build/bank_group/5_dplace.def``) and join nets through buffers and
+inverters, so that a repeated wire counts once. Each signal is placed at the
+partition pins it serves (``build/views/*.lef``) and runs in the channel that
+these pins face.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel
+     - Partitions
+     - Commands
+     - Keys and write entry
+     - Flags
+     - Results
+     - Reset
+     - Scan and test
+     - All
+   * - north
+     - ``u_pair0``
+     - 50
+     - 0
+     - 10
+     - 50
+     - 1
+     - 0
+     - 111
+   * - north
+     - ``u_pair0``, ``u_pair1``
+     - 0
+     - 336
+     - 0
+     - 0
+     - 0
+     - 0
+     - 336
+   * - north
+     - ``u_pair1``
+     - 50
+     - 0
+     - 10
+     - 50
+     - 1
+     - 0
+     - 111
+   * - north
+     - ``u_parity``
+     - 41
+     - 336
+     - 0
+     - 0
+     - 1
+     - 0
+     - 378
+   * - middle
+     - ``u_parity``
+     - 0
+     - 0
+     - 4
+     - 209
+     - 0
+     - 0
+     - 213
+   * - south
+     - ``u_pair2``
+     - 50
+     - 0
+     - 10
+     - 50
+     - 1
+     - 0
+     - 111
+   * - south
+     - ``u_pair2``, ``u_pair3``
+     - 0
+     - 336
+     - 0
+     - 0
+     - 0
+     - 0
+     - 336
+   * - south
+     - ``u_pair3``
+     - 50
+     - 0
+     - 10
+     - 50
+     - 1
+     - 0
+     - 111
+   * - south
+     - ``u_parity``
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 10
+     - 10
+
+The eight scan chain signals of ``u_parity`` go straight down to their ports
+under it, so the south channel carries 560 signals at its west end.
+
+The free tracks are the DEF's track grid in each channel less the tracks under
+the top's supply wires. M2 has seven tracks in each 0.27 um row, less the
+one under the rail, M4 has one every 0.048 um and M6 one every 0.064 um, less
+the 24 M6 tracks under the four straps of each 6.48 um channel. The top M6
+band over each pair row adds about 100 tracks to the channel beside it. We
+derate by 25%, the global router's layer adjustment for this kit
+(``route_adjustment`` in ``flow/plan.json``) and the figure the review used.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel
+     - Width (um)
+     - Free tracks M2 / M4 / M6
+     - Top M6 band
+     - Usable
+     - Signals, one key bus per row
+     - Load
+     - Signals, one copy per partition
+     - Load
+   * - north
+     - 6.48
+     - 147 / 135 / 77
+     - 100
+     - 344
+     - 936
+     - 272%
+     - 1,272
+     - 370%
+   * - middle
+     - 10.80
+     - 246 / 225 / 133
+     - 0
+     - 453
+     - 213
+     - 47%
+     - 213
+     - 47%
+   * - south
+     - 6.48
+     - 147 / 135 / 77
+     - 99
+     - 343
+     - 560
+     - 163%
+     - 896
+     - 261%
+
+Shared key and entry buses (review finding R6) take 336 signals out of each of
+the north and south channels, but the top still does not fit. The review
+assumed 12 um channels with about 560 usable tracks, and the floorplan gives
+the north and south channels 6.48 um. The west end of the north channel would
+carry 936 signals against 344 usable tracks, and the review's case of one
+copy per partition would carry 1,272 (the review estimated about 990).
+Moving signals between channels cannot help either, because 1,709 signals
+must cross the column's east edge, while the three channels and both bands
+offer 1,140 usable tracks (1,521 before derating). R6 is therefore still
+open, and global route of the top will overflow on this floorplan.
+
+The north channel gives 55 free tracks per micron. Two changes would go most
+of the way. ``u_parity`` could take the north row's key and entry bus, since
+its copy holds the same values, which takes 336 signals out of the north
+channel. North and south channels at the 12 um limit would offer about 570
+usable tracks each, band included. The north channel would then carry 600
+signals against about 570 tracks, and 559 (97%) if the parity partition's 41
+command signals came through the middle channel. That is still too full to
+route with confidence, so the broadcast from the column needs another
+arrangement before the top is routed.
+
+Since P1 the parity partition takes the north copy of the keys and write
+entry, so the north channel's west end carries 600 signals. The next
+floorplan widens the north and south channels to the 12 um limit and widens
+the top's own M6 band over each pair row from 6.4 um to about 19 um, which
+adds about 200 usable tracks to each of those channels, and brings the
+parity partition's commands in through the middle channel. The north channel
+would then carry 559 signals against about 770 usable tracks (73%). The band
+stays outside the reserved third, and the pair keeps about 59 um of M6 for
+its supply straps. This floorplan is not built yet, and this case stays open
+(review finding R9) until the top routes globally without overflow.
+
+The pair buses cross the vertical channels straight, each pin facing its
+partner at the same height, on M4 every 0.192 um (one track in four):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel
+     - Width (um)
+     - Pair-bus signals across
+     - Pin span, die y (um)
+   * - vertical, west of u_parity
+     - 10.368
+     - 1,024
+     - 19.5 to 250.5
+   * - vertical, east of u_parity
+     - 10.368
+     - 1,024
+     - 19.5 to 250.5
+
+No signal runs along the vertical channels, and the clock trunk is planned on
+M7 over ``u_parity``. The 3.024 um strip at the east edge carries the 16 scan
+chain signals of ``u_pair1`` and ``u_pair3`` and their ``scan_en`` and
+``test_mode`` to the south-east corner, against 194 vertical tracks on M3, M5
+and M7 before straps.
+
+Partition pins
+~~~~~~~~~~~~~~
+
+The table counts the pins of each partition by edge and layer in the placed
+partitions (``build/LEVEL/5_dplace.def``). The step is the distance between
+neighbouring pin centres along the edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Edge
+     - Layer
+     - Pins
+     - From, to (um)
+     - Step, median / least (um)
+     - Edge used
+     - Ports
+   * - ``bank_pair``
+     - E
+     - M4
+     - 512
+     - 12.0 to 110.1
+     - 0.192 / 0.192
+     - 80%
+     - ``pair_bus``
+   * - ``bank_pair``
+     - N
+     - M5
+     - 448
+     - 96.1 to 204.5
+     - 0.240 / 0.192
+     - 52%
+     - ``bank_flags``, ``clk``, ``cmd_*``, ``direct_flag``, ``lookup_key``, ``result_*``, ``rst_n``, ``write_entry``
+   * - ``bank_pair``
+     - W
+     - M4
+     - 10
+     - 3.0 to 19.1
+     - 1.776 / 1.776
+     - 13%
+     - ``scan_*``, ``test_mode``
+   * - ``parity_bank``
+     - E
+     - M4
+     - 1,024
+     - 13.0 to 244.0
+     - 0.192 / 0.144
+     - 90%
+     - ``pair_bus``
+   * - ``parity_bank``
+     - N
+     - M5
+     - 379
+     - 2.2 to 59.9
+     - 0.144 / 0.144
+     - 93%
+     - ``clk``, ``cmd_*``, ``lookup_key``, ``rst_n``, ``write_entry``
+   * - ``parity_bank``
+     - S
+     - M5
+     - 10
+     - 12.1 to 49.9
+     - 4.176 / 4.176
+     - 61%
+     - ``scan_*``, ``test_mode``
+   * - ``parity_bank``
+     - W
+     - M4
+     - 1,237
+     - 13.0 to 244.0
+     - 0.192 / 0.096
+     - 90%
+     - ``pair_bus``, ``parity_flags``, ``readback_*``, ``rebuild_*``, ``replay_*``
+
+The pair bus uses one M4 track in four on both sides of the vertical
+channels. The pair's north edge holds its other 448 pins at 0.24 um (five M5
+tracks) on half of its length. The parity partition's north edge is
+denser, with 379 pins at 0.144 um (three M5 tracks) on 58 um. Its results
+and flags sit at 0.096 um (two M4 tracks) around y 128.52, where the middle
+channel meets its west edge.
+
+Pipeline stage budgets at SS
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each stage has one 1,000 ps cycle at SS (0.63 V, 100 C). The constraints
+take 30 ps of setup uncertainty and derate cells and nets by 5% (the SRAM by
+10%), so a register-to-register stage has 970 ps, and the capture register's
+setup and the derate of the path delay come out of that. Where a stage starts
+or ends at a port, the port budget (next section) splits the 970 ps between
+the two sides, and the table gives the side's share.
+
+The slacks are those of ``build/LEVEL/5_dplace_func.rpt`` (mode ``func``).
+That report lists the ten worst endpoints of each level and, at the top, the
+worst path through each partition's flag pins. A stage whose endpoints are not
+among the ten worst has at least the tenth one's slack (top +45.0 ps, pair
++37.8 ps, parity +67.5 ps), and the table says so.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+     - Level
+     - Time (ps)
+     - Worst slack (ps)
+   * - 0
+     - lookup port to the accept register
+     - top
+     - 570
+     - at least +45.0
+   * - 1
+     - CRC of both keys into the bucket register
+     - top
+     - 970
+     - at least +45.0
+   * - c = 2
+     - scheduler into the command registers, from registers in the top
+     - top
+     - 970
+     - at least +45.0
+   * - c+1
+     - command registers to the partition pins
+     - top
+     - 800
+     - at least +45.0
+   * - c+1
+     - partition pin to the pin register
+     - pair, parity
+     - 170
+     - at least +37.8, +61.7 (``write_entry_c1[46]``)
+   * - c+2
+     - pin registers to the SRAM pins
+     - pair, parity
+     - 970
+     - at least +37.8, at least +67.5
+   * - c+3
+     - SRAM read, entry parity and pair XOR into the flag, bus and row
+       registers
+     - pair
+     - 970
+     - at least +37.8
+   * - c+3
+     - SRAM read into the parity row and its flags
+     - parity
+     - 970
+     - at least +67.5
+   * - c+3
+     - flag register to the pin
+     - pair, parity
+     - 120
+     - +29.2 (``direct_flag[1]``), +33.8 (``parity_flags[1]``)
+   * - c+3
+     - flag pins through the scheduler into the command registers
+     - top
+     - 850
+     - +97.0 (``u_pair3``), +127.8 (``u_pair1``), +167.2 (``u_parity``),
+       +182.0 (``u_pair0``), +187.0 (``u_pair2``)
+   * - c+3
+     - pair-bus register to the pin
+     - pair
+     - 320
+     - +126.2 (``pair_bus[430]``)
+   * - c+4
+     - key compare over the ways into the result registers
+     - pair
+     - 970
+     - at least +37.8
+   * - c+4
+     - four pair buses and the parity row XORed into the rebuilt row
+     - parity
+     - 590
+     - +63.3 (``rebuilt[389]``)
+   * - c+5
+     - rebuild, replay and join compares, read-back select
+     - parity
+     - 970
+     - at least +67.5
+   * - c+4, c+5
+     - result registers to the pins
+     - pair, parity
+     - 170
+     - at least +37.8, +67.0 (``readback_entry[91]``)
+   * - c+5 to c+10
+     - result line and forwarded compare
+     - top
+     - 970
+     - +44.1 (``u_merge1.line_data[0][4]``)
+   * - c+10
+     - output register to the lookup port
+     - top
+     - 570
+     - at least +45.0
+
+The path to watch is the flag path of ``u_pair3``, the far corner from the
+column, at +97.0 ps (finding R7). It closes, so the flags stay unregistered
+in the top. The worst endpoint of the top in ``func`` is not in the lookup
+pipeline. It is ``scan_out[3]`` at +11.7 ps, the end of one of ``u_pair0``'s
+chains against the 45% budget of the scan ports. An unstalled lookup leaves
+at edge 12, and the stall budget of two slots brings the bound to the
+required 14 cycles.
+
+Port and partition budgets
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The port budgets of the top are locked in
+``signoff/bank_group.limits.toml`` and set in
+``constraints/bank_group.sdc``. Every port is registered at its pin. The
+inside share is the period less the outside delay and 30 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Outside (ps)
+     - Inside (ps)
+     - Reason
+   * - ``lookup*``, in and out
+     - ``clk``
+     - 400
+     - 570
+     - the adjacent match stage drives and takes them
+   * - ``update*``, in and out
+     - ``clk``
+     - 500
+     - 470
+     - the learning engine sits across the die
+   * - ``ring_in*``, ``ring_out*``
+     - ``ring_clk``
+     - 4,500
+     - 5,470
+     - 45% of the 10 ns ring period, as for the scan ports
+   * - ``scan_*``, ``test_mode``, and every port in ``shift`` and
+       ``capture``
+     - ``clk``, ``ring_clk``
+     - 45% of the period
+     - 55% less 30
+     - the usual share for test ports
+   * - ``rst_n``, ``ring_rst_n`` in ``func``
+     - none
+     - none
+     - one period
+     - read only by their synchronizers, no hold check
+
+The budgets of the partitions are in ``constraints/LEVEL.sdc`` and, for
+signoff, in ``constraints/LEVEL.ports.toml``. The command, reset and bus
+inputs also have a 20 ps minimum delay, the fastest clock-to-output in the
+top. At the top the partitions appear through their timing views, so the top
+is timed with their real figures and not with these budgets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Ports
+     - Dir
+     - Outside (ps)
+     - Inside (ps)
+     - Reason
+   * - pair, parity
+     - ``cmd_*``, ``lookup_key``, ``write_entry``
+     - in
+     - 800
+     - 170
+     - from the command registers in the column, up to about 500 um away,
+       and registered at the pin
+   * - pair, parity
+     - ``rst_n``
+     - in
+     - 600
+     - 370
+     - the reset distribution register in the top, which then feeds a
+       reset tree inside
+   * - pair
+     - ``direct_flag``, ``bank_flags``
+     - out
+     - 850
+     - 120
+     - the scheduler uses them in the same cycle, so the partition
+       keeps only clock-to-output and one driver
+   * - parity
+     - ``parity_flags``
+     - out
+     - 850
+     - 120
+     - as the pairs' flags
+   * - pair
+     - ``pair_bus``
+     - out
+     - 650
+     - 320
+     - the bus register may sit up to 150 um from the east edge
+   * - parity
+     - ``pair_bus``
+     - in
+     - 380
+     - 590
+     - the pair's 350 ps and 30 ps across the channel, the rest for the
+       four-bus XOR
+   * - pair
+     - ``result_*``
+     - out
+     - 800
+     - 170
+     - to the result merge in the column, registered at the pin
+   * - parity
+     - ``rebuild_*``, ``replay_*``, ``readback_*``
+     - out
+     - 800
+     - 170
+     - as the pairs' results
+   * - pair, parity
+     - ``scan_*``, ``test_mode``
+     - in, out
+     - 45% of the period
+     - 55% less 30
+     - as the scan ports of the top
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+The static drop may be 3% of the supply on each rail, 1% inside each
+partition (``ir_drop_pct`` = 1.0 in the partitions' limits) and 2% in the
+grid of the top (2.0). Each active SRAM draws 4 mW. A rebuild reads all
+banks, so all macros of a partition can be active in one cycle, and signoff
+counts them so (``macro_mw`` adds 4 mW to each instance).
+
+We estimated cell power with a power report of each placed database at TT
+(0.7 V, 25 C), with the default activity of the timing engine (inputs toggle
+in 10% of cycles, propagated through the logic) and ideal clocks. Lookup keys
+are random, so the key and entry wires toggle more often than that, and the
+top's figure, two thirds of which is switching power, is probably low. The
+top's current is all of the die's, since the partitions are fed through its
+M7 to M9 grid. The resistance column is the drop allowed over the current,
+the largest lumped resistance of one rail from the level's supply pins to its
+cells. For the pair, 6.3 mV / 58.4 mA = 108 mOhm.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Macros (mW)
+     - Cells (mW)
+     - Total (mW)
+     - Current at 0.63 V (mA)
+     - Drop allowed (mV)
+     - Resistance at most (mOhm)
+     - Current at 0.70 V (mA)
+     - Drop allowed (mV)
+     - Resistance at most (mOhm)
+   * - ``bank_pair``
+     - 32
+     - 4.8
+     - 36.8
+     - 58.4
+     - 6.3
+     - 108
+     - 52.5
+     - 7.0
+     - 133
+   * - ``parity_bank``
+     - 16
+     - 16.1
+     - 32.1
+     - 51.0
+     - 6.3
+     - 124
+     - 45.9
+     - 7.0
+     - 153
+   * - ``bank_group``
+     - 144
+     - 76.0
+     - 220.0
+     - 349.2
+     - 12.6
+     - 36
+     - 314.3
+     - 14.0
+     - 45
+
+The specification states the drop at SS (0.63 V). Signoff measures it at its
+power corner, which is the typical one (TT, 0.7 V) unless ``[power] corner``
+is set, and none of ``signoff/*.toml`` sets it. Signoff also takes its
+activity from the workload run, not from this estimate.
+
+SLVT share
+~~~~~~~~~~
+
+SLVT may be at most 28% of the cells of each level (``slvt_share_max`` in
+``flow/plan.json``). Synthesis prices SLVT high and only timing repair uses
+it, so all three levels have ample margin after placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Placed cells
+     - SLVT
+     - LVT
+     - RVT
+     - SLVT share
+     - Limit
+   * - ``bank_pair``
+     - 11,626
+     - 743
+     - 1,716
+     - 9,167
+     - 6.4%
+     - 28%
+   * - ``parity_bank``
+     - 23,517
+     - 513
+     - 1,686
+     - 21,318
+     - 2.2%
+     - 28%
+   * - ``bank_group``
+     - 26,678
+     - 1,693
+     - 3,978
+     - 21,007
+     - 6.3%
+     - 28%
+
+Reserved M6 tracks
+~~~~~~~~~~~~~~~~~~
+
+A third of the M6 tracks over each partition is kept free for the switch's
+packet buses, in bands at fixed die heights (``m6_reserved`` in
+``flow/plan.json``). The bands are symmetric about each pair's centre line
+(61.56 um), so the mirrored copies line up. For example, the pair's band at
+6.808 to 17.816 um mirrors onto the one at 105.304 to 116.312 um. Each band
+is 11.008 um, 172 tracks at the 0.064 um pitch. The top level band in each
+pair row is the centre one, 58.36 to 64.76 um in pair coordinates, 100
+tracks. The parity partition has all ten bands at the same die heights.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition
+     - Height (um)
+     - M6 tracks
+     - Reserved tracks
+     - Reserved share
+     - Top band tracks
+     - Top share
+     - Symmetric
+   * - ``bank_pair``
+     - 123.12
+     - 1,924
+     - 688
+     - 35.8%
+     - 100
+     - 5.2%
+     - yes
+   * - ``parity_bank``
+     - 257.04
+     - 4,016
+     - 1,376
+     - 34.3%
+     - 200
+     - 5.0%
+     - yes
+
+The pair keeps 1,136 of its 1,924 M6 tracks (59%) for its straps and
+signals. In die coordinates the reserved bands run across the whole die, and
+the top level bands across each pair row:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band
+     - Die y (um)
+     - Height (um)
+   * - reserved
+     - 13.288 to 24.296
+     - 11.008
+   * - reserved
+     - 37.912 to 48.920
+     - 11.008
+   * - reserved
+     - 87.160 to 98.168
+     - 11.008
+   * - reserved
+     - 111.784 to 122.792
+     - 11.008
+   * - reserved
+     - 147.208 to 158.216
+     - 11.008
+   * - reserved
+     - 171.832 to 182.840
+     - 11.008
+   * - reserved
+     - 221.080 to 232.088
+     - 11.008
+   * - reserved
+     - 245.704 to 256.712
+     - 11.008
+   * - top
+     - 64.840 to 71.240
+     - 6.400
+   * - top
+     - 198.760 to 205.160
+     - 6.400

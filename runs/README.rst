@@ -36,7 +36,7 @@ placement parasitics.
      - not run
      - not run
      - not run
-     - 1,898
+     - 1,909
      - placement_p0_p1.rst
    * - P1
      - parity_bank
@@ -46,7 +46,7 @@ placement parasitics.
      - not run
      - not run
      - not run
-     - 4,271
+     - 4,286
      - placement_p0_p1.rst
    * - P1
      - bank_group
@@ -56,5 +56,5 @@ placement parasitics.
      - not run
      - not run
      - not run
-     - 4,080
+     - 4,043
      - placement_p0_p1.rst

@@ -47,8 +47,10 @@ from 650 to 800 ps, because the key broadcast to ``u_pair3`` could not fit in
 
 The replay flag path (finding R7) was timed at P1 from each partition's flag
 register to the top's command registers: ``u_pair0`` +182 ps, ``u_pair1``
-+166 ps, ``u_pair2`` +187 ps, ``u_pair3`` +97 ps, ``u_parity`` +167 ps. The
-flag therefore stays unregistered in the top, and the replay goes out at c+4.
++127.8 ps (its worst endpoint, in the scheduler, from
+``build/bank_group/5_dplace_func.rpt``), ``u_pair2`` +187 ps, ``u_pair3``
++97 ps, ``u_parity`` +167 ps. The flag therefore stays unregistered in the
+top, and the replay goes out at c+4.
 
 Not checked in these runs: hold, clock tree, routing, congestion. The figures
 come from ``build/LEVEL/5_dplace_func.rpt`` of ``make place-LEVEL``. The five
