@@ -92,8 +92,8 @@ update read. Forced slots are at least five slots apart.
 
 Everything the scheduler needs is in registers except the partition flags of
 the slot issued three edges earlier. We therefore build every candidate
-command from registers (the deferred replay, the replay or join of each pipe,
-the update replay and the normal slot) and let the flags pick one of them.
+command from registers (the oldest queued replay, the replay or join of each
+pipe, the update replay and the normal slot) and let the flags pick one of them.
 In block synthesis at the slow corner the flag logic took about 570 ps from
 the flag pins to the command registers, which leaves roughly 370 ps for the
 pairs' clock-to-output time and the wire from the east column. If that does
@@ -124,21 +124,43 @@ A flagged lookup is served by one of three commands.
      - join
      - none
 
-The top keeps a copy of the held row's bank and row. A replay sets it, and
-an update write to that bank and row clears it, because the held row is then
-stale. When two pipes need a replay in one cycle, one goes out at c+4 with age
-0 and the other at c+5 with age 1. A join goes before a replay, because the
-replay replaces the held row. A need that finds both slots taken, which takes
-three failing reads within two slots, cannot be served from the parity
-partition's key history and is answered with error = 1.
+A replay or join compares only the ways that the lookup flagged. The other
+ways come from the lookup's own read, whose compare already leaves out the
+ways that failed parity, and the lowest hit of the two wins. This matters
+when two ways of one row hold faults in different banks. The rebuilt row is
+then bad at the way of the other bank's fault, which the lookup's own read
+has right.
+
+The top keeps the held row's bank, row and kind, and the ways that are still
+current. A replay sets them. An update write to the held bank and row leaves
+the row in place and only takes its written ways out of the current set, so a
+lookup that read the bucket before the write can still join. A lookup joins
+only a row of the kind it would replay with. With faults at two ways of a
+row, a rebuilt row is bad where another bank failed, and a direct row is bad
+where its own bank failed, so the other kind would give a false error.
+
+When two pipes need a replay in one cycle, one goes out at c+4 with age 0.
+If the other pipe can join the held row, it rides in the same slot and
+compares the previous row, which the parity partition keeps for one more
+replay. Otherwise it waits in the replay queue. The queue has four entries
+and sends its oldest entry with every slot, so an entry's age (the slots it
+waited) is fixed when it is queued and is at most 4. The parity partition's
+key history reaches back that far, and ``cmd_replay_age`` carries an age per
+pipe. A need of the same bank and row as the replay just ahead of it in the
+queue is queued as a join. A join rides beside the queue's oldest entry only
+on a pipe with nothing queued, so that every pipe receives its replay results
+in order. A need that finds the queue full, which takes more than five failing
+reads of different rows in quick succession, is answered with error = 1.
 
 A rebuild replay also reads back its failing way (the lowest one flagged) and
-queues a repair write of the rebuilt entry. The repair queue has three
-entries. A repair is cancelled when an update write to the same bank, row and
-way is issued before it. An update write to another way of the row leaves
-the rebuilt entry current and does not cancel the repair. This is narrower
-than the interface page's wording (same bank and row), and the testbench
-relies on it. Faults in the parity bank are never repaired. A rebuilt lookup
+queues a repair write of the rebuilt entry. The repair queue has six entries,
+because a burst of replays can queue one repair per replay before a slot
+frees a bank, and a word already queued is not queued again. A repair is
+cancelled when an update write to the same bank, row and way is issued
+before it. An update write to another way of the row leaves the rebuilt
+entry current and does not cancel the repair. This is narrower than the
+interface page's wording (same bank and row), and the testbench relies on
+it. Faults in the parity bank are never repaired. A rebuilt lookup
 that meets one is served by a direct replay.
 
 Results
@@ -148,9 +170,9 @@ Every lookup leaves at a fixed edge, c+10, which is edge 12 for a lookup that
 was not stalled. Its forwarded compare travels along a result line with it,
 the array result joins it at c+5 (the direct results are registered once in
 the top), and a replay or join result registered in the parity partition at
-c+9 goes straight into the output register. A replay of age 1 arrives at c+10,
-so that lookup and the ones behind it wait in a two-entry queue and leave one
-cycle late. The two replay slots leave gaps that drain the queue again. We
+c+9 goes straight into the output register. A replay of age k arrives at
+c+9+k, so that lookup and the ones behind it wait in a five-entry queue and
+leave k cycles late. The replay slots leave gaps that drain the queue again. We
 chose the fixed edge over a reorder buffer that releases results as soon as
 they are ready, because with a continuous stream every replay would then add
 to the latency of all later lookups until the stream paused.
@@ -164,8 +186,8 @@ to the latency of all later lookups until the stream paused.
      - 12
    * - replayed or joined, age 0
      - 12
-   * - replayed or joined, age 1, or queued behind such a lookup
-     - 13
+   * - replayed or joined, age k, or queued behind such a lookup
+     - 12 + k
    * - each slot taken before the lookup's own command
      - +1
 
@@ -210,15 +232,21 @@ forwards once its source entry is known, from the first read-back, or from the
 replay's read-back when the bank's own entry had failed. A move whose parity
 entry failed is replayed as op 3 with the source entry on the write bus. The
 data write waits until the data has been forwarded for five cycles. A lookup
-issued before forwarding began can still be replayed up to five slots later,
-and its replay must read the array before the write lands, or it would see the
-update before a later lookup of the same bucket does. A pending write that
+issued before forwarding began is checked four slots later, and its replay
+must read the array before the write lands, or it would see the update before
+a later lookup of the same bucket does. A replay that waited in the replay
+queue is still ahead of the write, because no write is issued while the queue
+holds entries. A pending write that
 has been ready for 16 cycles, and an update head that has waited 16 cycles
 and may be granted, ask for a forced slot.
 
 Forwarding takes the bucket's pending entry (the row interlock leaves at most
 one per bucket), skips its changed ways in the array compare and compares its
 data entry in the top. The lowest hitting way wins across both.
+
+A pending entry is freed at the command edge of its write slot. Lookups issued
+in that slot still take the buffer's data, and those of the next slot read the
+SRAM at their c+2, after the write has landed at the write slot's c+2.
 
 Configuration ring
 ------------------
@@ -297,7 +325,9 @@ Size
 Synthesis of the top with the partitions as black boxes gave 15,736 cells,
 of which 4,999 are registers, against the plan's estimate of 13,000. Each
 register costs an inverter as well, because the scan flop has an inverted
-output only. The registers are spread as follows:
+output only. These figures predate the replay queue, the three added repair
+entries and the longer output queues, which add about 700 registers, 432 of
+them in the repair entries. The registers are spread as follows:
 
 .. list-table::
    :header-rows: 1

@@ -315,7 +315,8 @@ module bank_group
   logic                        next_pipe;
   logic [WAYS-1:0]             next_skip_ways;
   logic [1:0]                  next_replay_pipes;
-  logic                        next_replay_age;
+  logic [1:0][AGE_W-1:0]       next_replay_age;
+  logic [1:0]                  next_replay_previous;
   logic [1:0][WAYS-1:0]        next_replay_skip_ways;
   logic [1:0]                  next_update_op;
   logic [WAY_W-1:0]            next_update_way;
@@ -397,6 +398,7 @@ module bank_group
     .next_skip_ways        (next_skip_ways),
     .next_replay_pipes     (next_replay_pipes),
     .next_replay_age       (next_replay_age),
+    .next_replay_previous  (next_replay_previous),
     .next_replay_skip_ways (next_replay_skip_ways),
     .next_update_op        (next_update_op),
     .next_update_way       (next_update_way),
@@ -424,7 +426,8 @@ module bank_group
   logic                          parity_pipe;
   logic [WAYS-1:0]               parity_skip_ways;
   logic [1:0]                    parity_replay_pipes;
-  logic                          parity_replay_age;
+  logic [2*AGE_W-1:0]            parity_replay_age;
+  logic [1:0]                    parity_replay_previous;
   logic [2*WAYS-1:0]             parity_replay_skip_ways;
   logic [1:0]                    parity_update_op;
   logic [WAY_W-1:0]              parity_update_way;
@@ -452,6 +455,7 @@ module bank_group
     .next_skip_ways          (next_skip_ways),
     .next_replay_pipes       (next_replay_pipes),
     .next_replay_age         (next_replay_age),
+    .next_replay_previous    (next_replay_previous),
     .next_replay_skip_ways   (next_replay_skip_ways),
     .next_update_op          (next_update_op),
     .next_update_way         (next_update_way),
@@ -475,6 +479,7 @@ module bank_group
     .parity_skip_ways        (parity_skip_ways),
     .parity_replay_pipes     (parity_replay_pipes),
     .parity_replay_age       (parity_replay_age),
+    .parity_replay_previous  (parity_replay_previous),
     .parity_replay_skip_ways (parity_replay_skip_ways),
     .parity_update_op        (parity_update_op),
     .parity_update_way       (parity_update_way),
@@ -610,6 +615,7 @@ module bank_group
     .cmd_skip_ways        (parity_skip_ways),
     .cmd_replay_pipes     (parity_replay_pipes),
     .cmd_replay_age       (parity_replay_age),
+    .cmd_replay_previous  (parity_replay_previous),
     .cmd_replay_skip_ways (parity_replay_skip_ways),
     .cmd_update_op        (parity_update_op),
     .cmd_update_way       (parity_update_way),

@@ -19,6 +19,10 @@ package bank_group_pkg;
   localparam int ENTRY_SPARE_LSB = 125;
   localparam int ENTRY_PARITY_BIT = 127;
 
+  // Replays serve a slot 4 to 4 + REPLAY_AGES - 1 slots after it
+  localparam int REPLAY_AGES = 5;
+  localparam int AGE_W = 3;
+
   // Scan chains per level
   localparam int PART_SCAN_CHAINS = 4;
   localparam int TOP_CORE_CHAINS = 3;

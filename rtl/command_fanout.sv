@@ -21,7 +21,8 @@ module command_fanout
   input  logic                                 next_pipe,
   input  logic [WAYS-1:0]                      next_skip_ways,
   input  logic [1:0]                           next_replay_pipes,
-  input  logic                                 next_replay_age,
+  input  logic [1:0][AGE_W-1:0]                next_replay_age,
+  input  logic [1:0]                           next_replay_previous,
   input  logic [1:0][WAYS-1:0]                 next_replay_skip_ways,
   input  logic [1:0]                           next_update_op,
   input  logic [WAY_W-1:0]                     next_update_way,
@@ -48,7 +49,8 @@ module command_fanout
   output logic                                 parity_pipe,
   output logic [WAYS-1:0]                      parity_skip_ways,
   output logic [1:0]                           parity_replay_pipes,
-  output logic                                 parity_replay_age,
+  output logic [2*AGE_W-1:0]                   parity_replay_age,
+  output logic [1:0]                           parity_replay_previous,
   output logic [2*WAYS-1:0]                    parity_replay_skip_ways,
   output logic [1:0]                           parity_update_op,
   output logic [WAY_W-1:0]                     parity_update_way,
@@ -101,6 +103,7 @@ module command_fanout
     parity_skip_ways <= next_skip_ways;
     parity_replay_pipes <= next_replay_pipes;
     parity_replay_age <= next_replay_age;
+    parity_replay_previous <= next_replay_previous;
     parity_replay_skip_ways <= next_replay_skip_ways;
     parity_update_op <= next_update_op;
     parity_update_way <= next_update_way;

@@ -22,7 +22,8 @@ module parity_bank
   input  logic                      cmd_pipe,
   input  logic [WAYS-1:0]           cmd_skip_ways,
   input  logic [1:0]                cmd_replay_pipes,
-  input  logic                      cmd_replay_age,
+  input  logic [2*AGE_W-1:0]        cmd_replay_age,
+  input  logic [1:0]                cmd_replay_previous,
   input  logic [2*WAYS-1:0]         cmd_replay_skip_ways,
   input  logic [1:0]                cmd_update_op,
   input  logic [WAY_W-1:0]          cmd_update_way,
@@ -62,16 +63,17 @@ module parity_bank
   localparam int BUFFER_ENTRIES = 4;
 
   // The compare keys are taken from the key line at edge c+4. It then holds this
-  // command's own keys two stages back and those of the served slot, sampled four
-  // or five slots earlier, six or seven stages back.
+  // command's own keys two stages back and those of the served slot, sampled
+  // four or more slots earlier, six stages back and more.
   localparam int REBUILD_TAP = 2;
   localparam int REPLAY_TAP = 6;
-  localparam int KEY_DEPTH = REPLAY_TAP + 2;
+  localparam int KEY_DEPTH = REPLAY_TAP + REPLAY_AGES;
 
   typedef struct packed {
     logic                 pipe;
     logic [WAYS-1:0]      skip_ways;
     logic [1:0]           replay_pipes;
+    logic [1:0]           replay_previous;
     logic [1:0][WAYS-1:0] replay_skip_ways;
     logic [1:0]           update_op;
     logic [WAY_W-1:0]     update_way;
@@ -90,7 +92,7 @@ module parity_bank
   logic [2:0]            op_c1;
   logic [ROW_W-1:0]      row_c1;
   logic                  include_c1;
-  logic                  replay_age_c1;
+  logic [1:0][AGE_W-1:0] replay_age_c1;
   command_t              command_c1;
   logic [ENTRY_W-1:0]    write_entry_c1;
   logic [1:0][KEY_W-1:0] key_line [KEY_DEPTH];
@@ -110,6 +112,7 @@ module parity_bank
     command_c1.pipe <= cmd_pipe;
     command_c1.skip_ways <= cmd_skip_ways;
     command_c1.replay_pipes <= cmd_replay_pipes;
+    command_c1.replay_previous <= cmd_replay_previous;
     command_c1.replay_skip_ways <= cmd_replay_skip_ways;
     command_c1.update_op <= cmd_update_op;
     command_c1.update_way <= cmd_update_way;
@@ -135,8 +138,8 @@ module parity_bank
   logic [2:0] op_c4;
   logic       include_c2;
   logic       include_c3;
-  logic       replay_age_c2;
-  logic       replay_age_c3;
+  logic [1:0][AGE_W-1:0] replay_age_c2;
+  logic [1:0][AGE_W-1:0] replay_age_c3;
   command_t   command_c2;
   command_t   command_c3;
   command_t   command_c4;
@@ -280,6 +283,7 @@ module parity_bank
   logic                         base_clk;
   logic [WAYS-1:0][ENTRY_W-1:0] rebuilt;
   logic [WAYS-1:0][ENTRY_W-1:0] held_row;
+  logic [WAYS-1:0][ENTRY_W-1:0] previous_row;
   logic [WAYS-1:0][ENTRY_W-1:0] base;
 
   clock_gate u_rebuilt_gate (
@@ -308,9 +312,12 @@ module parity_bank
   end
 
   // A replay loads the held row with the same data as the rebuilt row, so its
-  // own compare and every later join read the held row.
+  // own compare and every later join read the held row. The row it replaces
+  // stays one more replay as the previous row, for a lookup that joins it in
+  // the same slot.
   always_ff @(posedge held_clk) begin
     held_row <= rebuilt_next;
+    previous_row <= held_row;
   end
 
   always_ff @(posedge base_clk) begin
@@ -332,18 +339,16 @@ module parity_bank
   always_ff @(posedge compare_key_clk) begin
     rebuild_key <= key_line[REBUILD_TAP][command_c3.pipe];
     for (int p = 0; p < 2; p++) begin
-      served_key[p] <= replay_age_c3 ? key_line[REPLAY_TAP+1][p] : key_line[REPLAY_TAP][p];
+      served_key[p] <= key_line[REPLAY_TAP + int'(replay_age_c3[p])][p];
     end
   end
 
-  // Entry parity of the rebuilt and held rows
+  // Entry parity of the rebuilt row
   logic [WAYS-1:0] rebuilt_bad;
-  logic [WAYS-1:0] held_bad;
 
   always_comb begin
     for (int w = 0; w < WAYS; w++) begin
       rebuilt_bad[w] = entry_parity_error(rebuilt[w]);
-      held_bad[w] = entry_parity_error(held_row[w]);
     end
   end
 
@@ -376,13 +381,23 @@ module parity_bank
   logic [1:0]               replay_flag_next;
 
   for (genvar p = 0; p < 2; p++) begin : g_replay
+    logic [WAYS-1:0][ENTRY_W-1:0] row;
+    logic [WAYS-1:0]              bad;
+
     assign replay_active[p] = (op_c4 == PARITY_REPLAY || op_c4 == PARITY_JOIN) && command_c4.replay_pipes[p];
+    assign row = command_c4.replay_previous[p] ? previous_row : held_row;
+
+    always_comb begin
+      for (int w = 0; w < WAYS; w++) begin
+        bad[w] = entry_parity_error(row[w]);
+      end
+    end
 
     parity_match u_replay_match (
       .active    (replay_active[p]),
       .key       (served_key[p]),
-      .row       (held_row),
-      .bad       (held_bad),
+      .row       (row),
+      .bad       (bad),
       .skip_ways (command_c4.replay_skip_ways[p]),
       .hit       (replay_hit_next[p]),
       .way       (replay_way_next[p]),

@@ -1,9 +1,9 @@
 // In-order results of one pipe. A lookup issued at c leaves at c+10: its
 // forwarded compare travels with it, the array result joins it at c+5, and a
 // replay or join result, registered in the parity partition at c+9, merges
-// into it on the way out. A replay that waited one slot arrives a cycle late,
-// so the lookup and those behind it wait in a two-entry queue until the next
-// empty slot lets it drain.
+// into it on the way out. A replay that waited for a slot arrives that many
+// cycles late, so the lookup and those behind it wait in a short queue until
+// empty slots let it drain.
 module result_merge
   import bank_group_pkg::*;
 #(
@@ -54,6 +54,7 @@ module result_merge
 
   localparam int COMPLETE = 5;
   localparam int LAST = 9 + FLAG_STAGES;
+  localparam int HOLD = REPLAY_AGES;
 
   typedef struct packed {
     logic                valid;
@@ -180,6 +181,9 @@ module result_merge
     if (fate_failed || (!fate_waiting && (!array_valid || array_flag))) begin
       completed = failed(at_complete);
     end else if (fate_waiting) begin
+      // The replay or join brings only the flagged ways, so the ways of the
+      // lookup's own read that passed parity are kept.
+      completed = merge(at_complete, array_valid && array_hit, array_way, array_action);
       completed.waiting = 1'b1;
     end else begin
       completed = merge(at_complete, array_hit, array_way, array_action);
@@ -202,9 +206,9 @@ module result_merge
   end
 
   // Output queue. The replay result belongs to the oldest waiting lookup.
-  slot_t               queue [2];
-  slot_t               candidate [3];
-  slot_t               queue_next [2];
+  slot_t               queue [HOLD];
+  slot_t               candidate [HOLD+1];
+  slot_t               queue_next [HOLD];
   logic                out_valid;
   logic                out_hit;
   logic [ACTION_W-1:0] out_action;
@@ -215,12 +219,13 @@ module result_merge
     logic sent;
     int   kept;
 
-    candidate[0] = queue[0];
-    candidate[1] = queue[1];
-    candidate[2] = at_last;
+    for (int i = 0; i < HOLD; i++) begin
+      candidate[i] = queue[i];
+    end
+    candidate[HOLD] = at_last;
 
     found = 1'b0;
-    for (int i = 0; i < 3; i++) begin
+    for (int i = 0; i <= HOLD; i++) begin
       if (!found && candidate[i].valid && candidate[i].waiting) begin
         found = 1'b1;
         if (replay_valid) begin
@@ -235,7 +240,7 @@ module result_merge
     out_action = '0;
     out_error = 1'b0;
     sent = 1'b0;
-    for (int i = 0; i < 3; i++) begin
+    for (int i = 0; i <= HOLD; i++) begin
       if (!sent && candidate[i].valid) begin
         sent = 1'b1;
         if (!candidate[i].waiting) begin
@@ -248,11 +253,12 @@ module result_merge
       end
     end
 
-    queue_next[0] = '0;
-    queue_next[1] = '0;
+    for (int i = 0; i < HOLD; i++) begin
+      queue_next[i] = '0;
+    end
     kept = 0;
-    for (int i = 0; i < 3; i++) begin
-      if (candidate[i].valid && kept < 2) begin
+    for (int i = 0; i <= HOLD; i++) begin
+      if (candidate[i].valid && kept < HOLD) begin
         queue_next[kept] = candidate[i];
         kept = kept + 1;
       end
@@ -261,11 +267,13 @@ module result_merge
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      queue[0] <= '0;
-      queue[1] <= '0;
+      for (int i = 0; i < HOLD; i++) begin
+        queue[i] <= '0;
+      end
     end else begin
-      queue[0] <= queue_next[0];
-      queue[1] <= queue_next[1];
+      for (int i = 0; i < HOLD; i++) begin
+        queue[i] <= queue_next[i];
+      end
     end
   end
 

@@ -90,7 +90,8 @@ module scheduler
   output logic                         next_pipe,
   output logic [WAYS-1:0]              next_skip_ways,
   output logic [1:0]                   next_replay_pipes,
-  output logic                         next_replay_age,
+  output logic [1:0][AGE_W-1:0]        next_replay_age,
+  output logic [1:0]                   next_replay_previous,
   output logic [1:0][WAYS-1:0]         next_replay_skip_ways,
   output logic [1:0]                   next_update_op,
   output logic [WAY_W-1:0]             next_update_way,
@@ -109,11 +110,13 @@ module scheduler
   localparam int CHECK = 3 + FLAG_STAGES;
   localparam int RECORDS = CHECK + 1;
   localparam bit DEFER = FLAG_STAGES == 0;
-  localparam logic NEW_AGE = FLAG_STAGES != 0;
+  localparam logic [AGE_W-1:0] NEW_AGE = AGE_W'(FLAG_STAGES);
+  localparam int QUEUE = REPLAY_AGES - 1;
   localparam int FATE_STAGES = 2 - FLAG_STAGES;
   localparam int TAG_STAGES = 6;
   localparam int FORCE_SPACING = 5;
-  localparam int REPAIRS = 3;
+  localparam int REPAIRS = 6;
+  localparam int REPAIR_W = 3;
 
   localparam logic [1:0] KIND_REBUILD = 2'd0;
   localparam logic [1:0] KIND_DIRECT = 2'd1;
@@ -206,7 +209,17 @@ module scheduler
   logic [RECORDS-1:0][WAYS-1:0]        record_update_ways;
   logic [RECORDS-1:0][1:0]             record_update_index;
 
-  // Deferred replay for the next slot
+  // Replays and joins waiting for a slot, oldest first. Every slot issues the
+  // oldest, so an entry's age is fixed when it is queued.
+  logic [QUEUE-1:0]                 queue_valid;
+  logic [1:0]                       queue_kind [QUEUE];
+  logic [BANK_W-1:0]                queue_bank [QUEUE];
+  logic [ROW_W-1:0]                 queue_row [QUEUE];
+  logic [1:0]                       queue_pipes [QUEUE];
+  logic [1:0][WAYS-1:0]             queue_skip [QUEUE];
+  logic [WAY_W-1:0]                 queue_readback_way [QUEUE];
+  logic [AGE_W-1:0]                 queue_age [QUEUE];
+
   logic                  deferred_valid;
   logic [1:0]            deferred_kind;
   logic [BANK_W-1:0]     deferred_bank;
@@ -214,11 +227,25 @@ module scheduler
   logic [1:0]            deferred_pipes;
   logic [1:0][WAYS-1:0]  deferred_skip;
   logic [WAY_W-1:0]      deferred_readback_way;
+  logic [AGE_W-1:0]      deferred_age;
 
-  // Row held in the parity partition by the last lookup replay
+  // Oldest entry, sent in this slot
+  assign deferred_valid = queue_valid[0];
+  assign deferred_kind = queue_kind[0];
+  assign deferred_bank = queue_bank[0];
+  assign deferred_row = queue_row[0];
+  assign deferred_pipes = queue_pipes[0];
+  assign deferred_skip = queue_skip[0];
+  assign deferred_readback_way = queue_readback_way[0];
+  assign deferred_age = queue_age[0];
+
+  // Row held in the parity partition by the last lookup replay, and its ways
+  // that no update write has replaced since
   logic                  held_valid;
+  logic [1:0]            held_kind;
   logic [BANK_W-1:0]     held_bank;
   logic [ROW_W-1:0]      held_row;
+  logic [WAYS-1:0]       held_ways;
 
   // Repair writes waiting for their read-back or for a free bank
   logic [1:0]            repair_state [REPAIRS];
@@ -230,7 +257,7 @@ module scheduler
   // Read-back owners, stage 5 meets the read-back port
   logic [TAG_STAGES-1:0]      tag_valid;
   logic [TAG_STAGES-1:0]      tag_update;
-  logic [TAG_STAGES-1:0][1:0] tag_index;
+  logic [TAG_STAGES-1:0][REPAIR_W-1:0] tag_index;
 
   logic [2:0]            since_forced;
 
@@ -247,14 +274,17 @@ module scheduler
   logic                    flag_a1;
   logic                    need_a;
   logic [1:0]              pipes_a;
+  logic [WAYS-1:0]         bank_ways_a;
+  logic [WAYS-1:0]         flagged_a;
   logic [1:0][WAYS-1:0]    skip_a;
   logic                    separate_b;
   logic                    direct_b;
   logic                    rebuild_b;
   logic                    need_b;
   logic [1:0]              kind_b;
+  logic [WAYS-1:0]         source_ways_b;
+  logic [WAYS-1:0]         flagged_b;
   logic [1:0][WAYS-1:0]    skip_b;
-  logic [BANKS*WAYS-1:0]   contributing;
   logic [WAY_W-1:0]        readback_way_a;
   logic [WAY_W-1:0]        readback_way_b;
 
@@ -267,31 +297,37 @@ module scheduler
   assign pair_a = check_bank[0][BANK_W-1:1];
   assign pair_b = check_bank[1][BANK_W-1:1];
 
-  // Pipe 0, with pipe 1 when both shared its read
+  // Pipe 0, with pipe 1 when both shared its read. A replay or join compares
+  // only the flagged ways, and the other ways come from the lookup's own read.
   assign flag_a0 = check_lookup[0] && flag_direct[2 * pair_a];
   assign flag_a1 = check_shared && flag_direct[2 * pair_a + 1];
   assign need_a = flag_a0 || flag_a1;
   assign pipes_a = {flag_a1, flag_a0};
-  assign skip_a = check_skip;
+  assign bank_ways_a = flag_bank[check_bank[0] * WAYS +: WAYS];
+  assign skip_a[0] = ~(bank_ways_a & ~check_skip[0]);
+  assign skip_a[1] = ~(bank_ways_a & ~check_skip[1]);
+  assign flagged_a = (flag_a0 ? ~skip_a[0] : '0) | (flag_a1 ? ~skip_a[1] : '0);
 
   // Pipe 1 alone: a direct read, or a rebuild whose sources failed
   always_comb begin
+    source_ways_b = flag_parity;
     for (int b = 0; b < BANKS; b++) begin
-      for (int w = 0; w < WAYS; w++) begin
-        contributing[b * WAYS + w] = check_bank[1] != BANK_W'(b) && !check_skip[1][w];
+      if (check_bank[1] != BANK_W'(b)) begin
+        source_ways_b = source_ways_b | flag_bank[b * WAYS +: WAYS];
       end
     end
   end
 
   assign separate_b = check_lookup[1] && !check_shared;
   assign direct_b = separate_b && !check_rebuilt && flag_direct[2 * pair_b + 1];
-  assign rebuild_b = separate_b && check_rebuilt && (|(flag_bank & contributing) || |(flag_parity & ~check_skip[1]));
+  assign rebuild_b = separate_b && check_rebuilt && |(source_ways_b & ~check_skip[1]);
   assign need_b = direct_b || rebuild_b;
   assign kind_b = rebuild_b ? KIND_DIRECT : KIND_REBUILD;
-  assign skip_b = {check_skip[1], {WAYS{1'b0}}};
+  assign flagged_b = (check_rebuilt ? source_ways_b : flag_bank[check_bank[1] * WAYS +: WAYS]) & ~check_skip[1];
+  assign skip_b = {~flagged_b, {WAYS{1'b1}}};
 
-  assign readback_way_a = lowest_way(flag_bank[check_bank[0] * WAYS +: WAYS]);
-  assign readback_way_b = lowest_way(flag_bank[check_bank[1] * WAYS +: WAYS]);
+  assign readback_way_a = lowest_way(flagged_a);
+  assign readback_way_b = lowest_way(flagged_b);
 
   // Direct-read failures for the counter, registered off the flag path
   always_ff @(posedge clk) begin
@@ -317,23 +353,62 @@ module scheduler
   assign check_old_failed = check_update_old;
 
   // Joins. A replay issued in this slot replaces the held row for the next one.
+  // A lookup joins only a row of the kind it would replay with, because with
+  // faults at two ways of the row the other kind is bad at its flagged ways.
   logic join_a;
   logic join_b;
   logic deferred_replays;
   logic behind_a;
   logic behind_b;
+  logic fits_a;
+  logic fits_b;
+  logic [1:0]         queued_pipes;
+  logic [2:0]         queue_count;
+  logic [2:0]         queue_kept;
+  logic [1:0]         last_kind;
+  logic [BANK_W-1:0]  last_bank;
+  logic [ROW_W-1:0]   last_row;
 
-  assign join_a = held_valid && held_bank == check_bank[0] && held_row == check_row[0];
-  assign join_b = held_valid && held_bank == check_bank[1] && held_row == check_row[1];
+  // The last queued entry is the one a new entry follows
+  always_comb begin
+    queued_pipes = '0;
+    queue_count = '0;
+    last_kind = KIND_JOIN;
+    last_bank = '0;
+    last_row = '0;
+    for (int i = 0; i < QUEUE; i++) begin
+      if (queue_valid[i]) begin
+        queued_pipes = queued_pipes | queue_pipes[i];
+        queue_count = queue_count + 3'd1;
+        last_kind = queue_kind[i];
+        last_bank = queue_bank[i];
+        last_row = queue_row[i];
+      end
+    end
+  end
+
+  assign queue_kept = deferred_valid ? queue_count - 3'd1 : 3'd0;
+
+  assign join_a = held_valid && held_kind == KIND_REBUILD && held_bank == check_bank[0] && held_row == check_row[0]
+               && !(|(flagged_a & ~held_ways));
+  assign join_b = held_valid && held_kind == kind_b && held_bank == check_bank[1] && held_row == check_row[1]
+               && !(|(flagged_b & ~held_ways));
   assign deferred_replays = deferred_valid && deferred_kind != KIND_JOIN;
-  assign behind_a = deferred_replays ? (deferred_bank == check_bank[0] && deferred_row == check_row[0]) : join_a;
-  assign behind_b = deferred_replays ? (deferred_bank == check_bank[1] && deferred_row == check_row[1]) : join_b;
+  assign behind_a = last_kind == KIND_REBUILD && last_bank == check_bank[0] && last_row == check_row[0];
+  assign behind_b = last_kind == kind_b && last_bank == check_bank[1] && last_row == check_row[1];
 
-  // Replay selection. The deferred replay goes first, a join goes before a
-  // replay because the replay replaces the held row, and a need that finds no
-  // slot within the parity partition's key history fails.
+  // A join can ride in the slot of the oldest queued entry, on a pipe with
+  // nothing queued, so that every pipe gets its replay results in order
+  assign fits_a = join_a && !(|(pipes_a & queued_pipes));
+  assign fits_b = join_b && !queued_pipes[1];
+
+  // Replay selection. The oldest queued entry goes first. A join rides beside
+  // a replay on the other pipe and compares the row that the replay replaces.
+  // A need that finds the queue full fails.
   logic take_a;
   logic take_b;
+  logic ride_a;
+  logic ride_b;
   logic defer_a;
   logic defer_b;
   logic fail_a;
@@ -342,19 +417,29 @@ module scheduler
   always_comb begin
     take_a = 1'b0;
     take_b = 1'b0;
+    ride_a = 1'b0;
+    ride_b = 1'b0;
     defer_a = 1'b0;
     defer_b = 1'b0;
     fail_a = 1'b0;
     fail_b = 1'b0;
     if (deferred_valid) begin
-      defer_a = need_a;
-      defer_b = need_b && !need_a;
-      fail_b = need_b && need_a;
+      if (need_a && fits_a) begin
+        ride_a = 1'b1;
+        defer_b = need_b;
+      end else if (need_b && fits_b) begin
+        ride_b = 1'b1;
+        defer_a = need_a;
+      end else begin
+        defer_a = need_a;
+        defer_b = need_b;
+      end
     end else if (need_a && need_b) begin
-      if (join_b && !join_a) begin
-        take_b = 1'b1;
-        defer_a = DEFER;
-        fail_a = !DEFER;
+      if (join_a != join_b) begin
+        take_a = !join_a;
+        take_b = !join_b;
+        ride_a = join_a;
+        ride_b = join_b;
       end else begin
         take_a = 1'b1;
         defer_b = DEFER;
@@ -363,6 +448,14 @@ module scheduler
     end else begin
       take_a = need_a;
       take_b = need_b;
+    end
+    if (queue_kept + 3'(defer_a) > 3'(QUEUE)) begin
+      defer_a = 1'b0;
+      fail_a = 1'b1;
+    end
+    if (queue_kept + 3'(defer_a) + 3'(defer_b) > 3'(QUEUE)) begin
+      defer_b = 1'b0;
+      fail_b = 1'b1;
     end
   end
 
@@ -401,13 +494,13 @@ module scheduler
   logic [1:0] fate_failed_now;
 
   always_comb begin
-    fate_waiting_now[0] = flag_a0 && (take_a || defer_a);
+    fate_waiting_now[0] = flag_a0 && (take_a || ride_a || defer_a);
     fate_failed_now[0] = flag_a0 && fail_a;
     if (check_shared) begin
-      fate_waiting_now[1] = flag_a1 && (take_a || defer_a);
+      fate_waiting_now[1] = flag_a1 && (take_a || ride_a || defer_a);
       fate_failed_now[1] = flag_a1 && fail_a;
     end else begin
-      fate_waiting_now[1] = need_b && (take_b || defer_b);
+      fate_waiting_now[1] = need_b && (take_b || ride_b || defer_b);
       fate_failed_now[1] = need_b && fail_b;
     end
   end
@@ -431,7 +524,7 @@ module scheduler
   logic                 normal_read;
   logic [1:0]           join_issue;
   logic                 repair_ready;
-  logic [1:0]           repair_index;
+  logic [REPAIR_W-1:0]  repair_index;
 
   assign lookup0 = running && bucket_valid[0];
   assign lookup1 = running && bucket_valid[1];
@@ -459,7 +552,7 @@ module scheduler
     for (int i = REPAIRS - 1; i >= 0; i--) begin
       if (repair_state[i] == REPAIR_READY && !lookup_busy[repair_bank[i]]) begin
         repair_ready = 1'b1;
-        repair_index = 2'(i);
+        repair_index = REPAIR_W'(i);
       end
     end
   end
@@ -499,7 +592,8 @@ module scheduler
     logic [ROW_W-1:0]            parity_row;
     logic                        include_parity;
     logic [1:0]                  replay_pipes;
-    logic                        replay_age;
+    logic [1:0][AGE_W-1:0]       replay_age;
+    logic [1:0]                  replay_previous;
     logic [1:0][WAYS-1:0]        replay_skip_ways;
     logic [1:0]                  update_op;
     logic [WAY_W-1:0]            update_way;
@@ -568,7 +662,7 @@ module scheduler
   // Lookup replay or join. A join keeps the slot's direct lookups.
   function automatic command_t replay_command(input logic [1:0] kind, input logic [BANK_W-1:0] bank,
                                               input logic [ROW_W-1:0] row, input logic [1:0] pipes,
-                                              input logic [1:0][WAYS-1:0] skip, input logic age,
+                                              input logic [1:0][WAYS-1:0] skip, input logic [AGE_W-1:0] age,
                                               input command_t join_lookups);
     command_t command;
     if (kind == KIND_JOIN) begin
@@ -581,8 +675,25 @@ module scheduler
       command.include_parity = kind == KIND_REBUILD;
     end
     command.replay_pipes = pipes;
-    command.replay_age = age;
+    command.replay_age = {age, age};
     command.replay_skip_ways = skip;
+    return command;
+  endfunction
+
+  // A join beside the slot's replay or join, on its own pipes. With a replay
+  // in the slot it compares the previous row.
+  function automatic command_t add_rider(input command_t slot, input logic [1:0] pipes, input logic [1:0][WAYS-1:0] skip,
+                                         input logic [AGE_W-1:0] age, input logic previous);
+    command_t command;
+    command = slot;
+    for (int p = 0; p < 2; p++) begin
+      if (pipes[p]) begin
+        command.replay_pipes[p] = 1'b1;
+        command.replay_skip_ways[p] = skip[p];
+        command.replay_age[p] = age;
+        command.replay_previous[p] = previous;
+      end
+    end
     return command;
   endfunction
 
@@ -591,6 +702,7 @@ module scheduler
   command_t quiet_command;
   command_t join_lookups;
   command_t deferred_command;
+  command_t deferred_ride_command;
   command_t a_command;
   command_t b_command;
   command_t both_command;
@@ -666,20 +778,27 @@ module scheduler
 
   // The read-back way of a new replay comes from the flags themselves
   always_comb begin
-    deferred_command = replay_command(deferred_kind, deferred_bank, deferred_row, deferred_pipes, deferred_skip, 1'b1, join_lookups);
+    deferred_command = replay_command(deferred_kind, deferred_bank, deferred_row, deferred_pipes, deferred_skip, deferred_age,
+                                      join_lookups);
     deferred_command.readback_way = deferred_readback_way;
     a_command = replay_command(join_a ? KIND_JOIN : KIND_REBUILD, check_bank[0], check_row[0], pipes_a, skip_a, NEW_AGE, join_lookups);
     a_command.readback_way = readback_way_a;
     b_command = replay_command(join_b ? KIND_JOIN : (check_rebuilt ? KIND_DIRECT : KIND_REBUILD), check_bank[1], check_row[1], 2'b10,
                                skip_b, NEW_AGE, join_lookups);
     b_command.readback_way = readback_way_b;
-    both_command = (join_b && !join_a) ? b_command : a_command;
+    if (ride_a) begin
+      deferred_ride_command = add_rider(deferred_command, pipes_a, skip_a, NEW_AGE, deferred_replays);
+      both_command = add_rider(b_command, pipes_a, skip_a, NEW_AGE, 1'b1);
+    end else begin
+      deferred_ride_command = add_rider(deferred_command, 2'b10, skip_b, NEW_AGE, deferred_replays);
+      both_command = ride_b ? add_rider(a_command, 2'b10, skip_b, NEW_AGE, 1'b1) : a_command;
+    end
   end
 
   // The flags pick the command
   always_comb begin
     if (deferred_valid) begin
-      command = deferred_command;
+      command = (ride_a || ride_b) ? deferred_ride_command : deferred_command;
     end else if (need_a) begin
       command = need_b ? both_command : a_command;
     end else begin
@@ -692,15 +811,20 @@ module scheduler
   logic       repair_issue;
   logic       repair_create;
   logic       repair_free;
-  logic [1:0] repair_free_index;
+  logic [REPAIR_W-1:0] repair_free_index;
+  logic       repair_known;
 
+  // A word already queued for repair is not queued twice
   always_comb begin
     repair_free = 1'b0;
     repair_free_index = '0;
+    repair_known = 1'b0;
     for (int i = REPAIRS - 1; i >= 0; i--) begin
       if (repair_state[i] == REPAIR_IDLE) begin
         repair_free = 1'b1;
-        repair_free_index = 2'(i);
+        repair_free_index = REPAIR_W'(i);
+      end else if (repair_bank[i] == now_bank && repair_row[i] == now_row && repair_way[i] == now_readback_way) begin
+        repair_known = 1'b1;
       end
     end
   end
@@ -713,7 +837,7 @@ module scheduler
   assign repair_issue = command.repair;
   assign forced_issue = command.forced;
   assign replay_issue = command.update_replay;
-  assign repair_create = replay_now && now_kind == KIND_REBUILD && repair_free;
+  assign repair_create = replay_now && now_kind == KIND_REBUILD && repair_free && !repair_known;
 
   // Next command
   assign next_bank_op = command.bank_op;
@@ -731,6 +855,7 @@ module scheduler
   assign next_skip_ways = forward_skip[1];
   assign next_replay_pipes = command.replay_pipes;
   assign next_replay_age = command.replay_age;
+  assign next_replay_previous = command.replay_previous;
   assign next_replay_skip_ways = command.replay_skip_ways;
   assign next_update_op = command.update_op;
   assign next_update_way = command.update_way;
@@ -791,34 +916,71 @@ module scheduler
     end
   end
 
-  // Deferred replay
+  // Replay queue. The oldest entry leaves with every slot, and new entries go
+  // in behind the others. A need of the same bank and row as the replay just
+  // ahead of it joins that replay's row.
+  logic               queue_a;
+  logic               queue_b;
+  logic [2:0]         place_a;
+  logic [2:0]         place_b;
+  logic [1:0]         entry_kind_a;
+  logic [1:0]         entry_kind_b;
+
+  assign queue_a = DEFER && defer_a;
+  assign queue_b = DEFER && defer_b;
+  assign place_a = queue_kept;
+  assign place_b = queue_kept + 3'(queue_a);
+  assign entry_kind_a = (deferred_valid && behind_a) ? KIND_JOIN : KIND_REBUILD;
+  assign entry_kind_b = (deferred_valid && !queue_a && behind_b) ? KIND_JOIN : kind_b;
+
+  // The queue is filled from the head, so it shifts on every edge
+  logic [QUEUE-1:0] queue_shifted;
+
+  assign queue_shifted = {1'b0, queue_valid[QUEUE-1:1]};
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      deferred_valid <= 1'b0;
+      queue_valid <= '0;
     end else begin
-      deferred_valid <= DEFER && (defer_a || defer_b);
+      for (int i = 0; i < QUEUE; i++) begin
+        queue_valid[i] <= queue_shifted[i] || (queue_a && place_a == 3'(i)) || (queue_b && place_b == 3'(i));
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (defer_a) begin
-      deferred_kind <= (deferred_valid && behind_a) ? KIND_JOIN : KIND_REBUILD;
-      deferred_bank <= check_bank[0];
-      deferred_row <= check_row[0];
-      deferred_pipes <= pipes_a;
-      deferred_skip <= skip_a;
-      deferred_readback_way <= readback_way_a;
-    end else begin
-      deferred_kind <= (deferred_valid && behind_b) ? KIND_JOIN : kind_b;
-      deferred_bank <= check_bank[1];
-      deferred_row <= check_row[1];
-      deferred_pipes <= 2'b10;
-      deferred_skip <= skip_b;
-      deferred_readback_way <= readback_way_b;
+    for (int i = 0; i < QUEUE - 1; i++) begin
+      queue_kind[i] <= queue_kind[i+1];
+      queue_bank[i] <= queue_bank[i+1];
+      queue_row[i] <= queue_row[i+1];
+      queue_pipes[i] <= queue_pipes[i+1];
+      queue_skip[i] <= queue_skip[i+1];
+      queue_readback_way[i] <= queue_readback_way[i+1];
+      queue_age[i] <= queue_age[i+1];
+    end
+    for (int i = 0; i < QUEUE; i++) begin
+      if (queue_a && place_a == 3'(i)) begin
+        queue_kind[i] <= entry_kind_a;
+        queue_bank[i] <= check_bank[0];
+        queue_row[i] <= check_row[0];
+        queue_pipes[i] <= pipes_a;
+        queue_skip[i] <= skip_a;
+        queue_readback_way[i] <= readback_way_a;
+        queue_age[i] <= AGE_W'(i + 1);
+      end else if (queue_b && place_b == 3'(i)) begin
+        queue_kind[i] <= entry_kind_b;
+        queue_bank[i] <= check_bank[1];
+        queue_row[i] <= check_row[1];
+        queue_pipes[i] <= 2'b10;
+        queue_skip[i] <= skip_b;
+        queue_readback_way[i] <= readback_way_b;
+        queue_age[i] <= AGE_W'(i + 1);
+      end
     end
   end
 
-  // Held row. A later write to it makes it stale for joins.
+  // Held row. An update write leaves it in place, and only the ways it writes
+  // can no longer be joined.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       held_valid <= 1'b0;
@@ -826,15 +988,17 @@ module scheduler
       held_valid <= 1'b0;
     end else if (replay_now) begin
       held_valid <= 1'b1;
-    end else if (write_issue && write_bank == held_bank && write_row == held_row) begin
-      held_valid <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
     if (replay_now) begin
+      held_kind <= now_kind;
       held_bank <= now_bank;
       held_row <= now_row;
+      held_ways <= '1;
+    end else if (write_issue && write_bank == held_bank && write_row == held_row) begin
+      held_ways <= held_ways & ~write_ways;
     end
   end
 
@@ -852,15 +1016,15 @@ module scheduler
     logic               data_clk;
     logic [ENTRY_W-1:0] data;
 
-    assign create_here = repair_create && repair_free_index == 2'(i);
-    assign readback_here = repair_readback && tag_index[TAG_STAGES-1] == 2'(i) && repair_state[i] == REPAIR_WAIT;
+    assign create_here = repair_create && repair_free_index == REPAIR_W'(i);
+    assign readback_here = repair_readback && tag_index[TAG_STAGES-1] == REPAIR_W'(i) && repair_state[i] == REPAIR_WAIT;
     assign cancel_here = repair_state[i] != REPAIR_IDLE && write_issue && write_bank == repair_bank[i] && write_row == repair_row[i]
                       && |(write_ways & way_mask(repair_way[i]));
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         repair_state[i] <= REPAIR_IDLE;
-      end else if (cancel_here || (repair_issue && repair_index == 2'(i))) begin
+      end else if (cancel_here || (repair_issue && repair_index == REPAIR_W'(i))) begin
         repair_state[i] <= REPAIR_IDLE;
       end else if (create_here) begin
         repair_state[i] <= REPAIR_WAIT;
@@ -905,7 +1069,7 @@ module scheduler
 
   always_ff @(posedge clk) begin
     tag_update[0] <= grant || replay_issue;
-    tag_index[0] <= grant ? free_index : replay_issue ? replay_index : repair_free_index;
+    tag_index[0] <= grant ? REPAIR_W'(free_index) : replay_issue ? REPAIR_W'(replay_index) : repair_free_index;
     for (int s = 1; s < TAG_STAGES; s++) begin
       tag_update[s] <= tag_update[s-1];
       tag_index[s] <= tag_index[s-1];
@@ -913,7 +1077,7 @@ module scheduler
   end
 
   assign readback_update_valid = tag_valid[TAG_STAGES-1] && tag_update[TAG_STAGES-1];
-  assign readback_update_index = tag_index[TAG_STAGES-1];
+  assign readback_update_index = tag_index[TAG_STAGES-1][1:0];
 
   // Forced slot spacing
   always_ff @(posedge clk) begin
