@@ -181,9 +181,11 @@ rebuild, replay, join, update read, write, clear or scrub read. Its rebuilt
 row is ``(cmd_include_parity ? parity row : 0) ^ bus0 ^ bus1 ^ bus2 ^ bus3``,
 registered at c+4. A lookup rebuild compares it against the key of
 ``cmd_pipe``. A replay compares it against the keys of the slot that it
-serves (4 or 5 slots earlier, by ``cmd_replay_age``) and holds it in the
-replay-row register, and a join compares the held row without any SRAM
-access. An update read takes the rebuilt row as the old row, forms the new
+serves (4 to 8 slots earlier, by ``cmd_replay_age``, three bits per pipe) and
+holds it in the replay-row register, and a join compares the held row without
+any SRAM access. A join that rides in the same slot as a new replay on the
+other pipe compares the row held before that replay
+(``cmd_replay_previous``, one bit per pipe). An update read takes the rebuilt row as the old row, forms the new
 entries (insert, clear, move, or move with the source given on
 ``write_entry``), computes the new parity of the changed ways and stores it
 in pending parity entry ``cmd_buffer_index``. A write stores that entry into
@@ -234,8 +236,13 @@ Replay
   A replay takes every bank for one slot. A rebuilt lookup whose contributing
   bank or parity row is flagged is replayed as a direct read of its own
   bank. Flagged lookups of the same bank and row as the replay held in the
-  parity partition join it and cost no slot. Two replays needed in one cycle
-  take two consecutive slots.
+  parity partition join it and cost no slot, provided the held row is of the
+  kind they would replay with. A replayed or joined lookup takes only its
+  flagged ways from the replay row and the other ways from its own read
+  (model rule CE-2), and an update write removes only the ways it writes
+  from the held row (CE-3). Replays that find no free slot wait in a
+  four-entry queue, so two replays needed in one cycle take two consecutive
+  slots.
 
 Repair write
   A replay of a flagged direct read writes the rebuilt entry back to the
