@@ -67,7 +67,8 @@
    "+test=ring",
    "+test=reset",
    "+test=power_up",
-   "+test=random",
+   "+test=random +seed=1",
+   "+test=random +seed=2",
    "+test=cases"
   ],
   "timescale": "1ns/1ps"

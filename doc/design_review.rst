@@ -27,8 +27,9 @@ that covers the case.
      - high
      - Row interlock: an update's read waits while an earlier update to the
        same row, in any bank, is between its read and its write.
-     - ``+test=updates`` (two updates to one row and way in two banks, then
-       conflicting lookups of both keys), pipeline model
+     - ``+test=conflicts`` (two updates to one row in two banks, with
+       rebuilds of every bank of that row while the writes drain and after),
+       pipeline model
    * - R2
      - A hot flow on pipe 0 hits bank 3 every cycle. After 16 cycles pipe 1
        is held, but pipe 0 still reads bank 3, so the update is never
@@ -36,7 +37,8 @@ that covers the case.
      - high
      - The waiting update takes the next slot on its bank and the parity
        bank. Pipe 1 is held, and pipe 0 too if it needs either bank.
-     - ``+test=starvation``
+     - ``+test=starvation`` (a hot key on each pipe and on both, with
+       updates to the hot bank)
    * - R3
      - Both pipes fail parity in one cycle on different banks. The two
        replays need two slots, and the second result arrives a cycle late,
@@ -47,7 +49,8 @@ that covers the case.
        accepted lookup, and one replay for every in-flight lookup of the
        same bank and row (joins). More than two errors within 12 cycles is
        the listed exception to the bound.
-     - ``+test=errors``, pipeline model
+     - ``+test=parity`` (two errors in one cycle, in consecutive cycles,
+       three in a row), ``+test=replay`` (shared replays), pipeline model
    * - R4
      - A bit flips in the empty entry at bank 3, row 40, way 1. An insert
        there computes the new parity from the corrupted old entry, so every
@@ -56,8 +59,8 @@ that covers the case.
      - An update read whose old entry fails parity is replayed as a rebuild,
        and the rebuilt entry is used as the old data. Data-only and
        parity-only writes are in the command set from the base revision on.
-     - ``+test=errors`` (corrupt, update, then rebuild every bank at that row
-       and way)
+     - ``+test=parity`` (a flip in the old data and in the old parity of every
+       kind of update, then rebuilds of every bank at that row and way)
    * - R5
      - ``rst_n`` falls just before an edge. The registered ready is still
        high and a transfer is accepted while the accept register clears. The
@@ -68,7 +71,8 @@ that covers the case.
        reaches every partition through the same number of stages. In-flight
        requests are dropped whole, and the core copies seed and enables from
        the ring again before ready rises.
-     - ``+test=resets``
+     - ``+test=reset`` (core reset in mid-traffic with updates in flight,
+       ring reset alone, first access after each)
    * - R6
      - One command copy per partition, with both keys and the write entry,
        is about 370 wires, and the north channel's west end would carry
@@ -99,7 +103,7 @@ that covers the case.
      - high
      - After every core reset the scheduler writes zeros to every row of all
        nine banks before any ready rises. A core reset empties the table.
-     - ``+test=resets`` (random power-up contents, then forced rebuilds)
+     - ``+test=power_up`` (random power-up contents, then forced rebuilds)
    * - C2
      - An update has read entry O and waits with its new entry N. O then
        flips a bit, a lookup replays, N is written, and the repair then
@@ -108,7 +112,8 @@ that covers the case.
      - high
      - A repair is cancelled if any update write to its bank, row and way
        was issued since the replay's read.
-     - ``+test=errors`` (repair racing an update), pipeline model
+     - ``+test=replay`` (a replay racing an update to the same bank and row at
+       offsets from -2 to +5 cycles), ``+test=cases`` (CE-2), pipeline model
    * - C3
      - One flipped bit in bank 3, row 9, way 1. Pipe 1 is rebuilt for a key
        of bank 0 in row 9, and the bad contributor makes the rebuilt entry
@@ -116,7 +121,8 @@ that covers the case.
      - medium
      - A rebuilt lookup whose contributing bank or parity row is flagged is
        replayed as a direct read of its own bank.
-     - ``+test=errors``
+     - ``+test=parity`` (a flip in an entry or parity entry used by a
+       rebuild)
    * - C4
      - Four pending writes reach 16 cycles in consecutive cycles, and each
        holds pipe 1 for a slot. A pipe 1 lookup waits four slots and leaves
@@ -124,7 +130,9 @@ that covers the case.
      - high
      - Forced slots are at least five slots apart, so an accepted lookup
        meets at most one.
-     - ``+test=starvation``
+     - ``+test=starvation`` (a burst of queued updates while both pipes hold
+       one bank, so that writes get only forced slots); the bench checks in
+       every run that two stalls are at least five cycles apart
    * - R9
      - Counting the placed top's nets per channel: the north channel is
        6.48 um wide and offers 344 usable tracks, band included, against
