@@ -79,7 +79,7 @@ order of priority:
      - every bank but the update's bank, parity with the buses
      - none
    * - forced
-     - the forced bank and the parity bank
+     - the forced bank, and the parity bank unless it is a repair
      - pipe 1 waits, pipe 0 waits if it reads the forced bank
    * - normal
      - both lookups, then one of repair, pending write or update read
@@ -87,8 +87,9 @@ order of priority:
 
 In a normal slot a repair goes before a pending write, and a pending write
 before an update read, because they share the write bus and at most one of
-them fits. A forced slot serves an overdue pending write before an overdue
-update read. Forced slots are at least five slots apart.
+them fits. A forced slot serves an overdue pending write first, then an
+overdue repair, then an overdue update read. Forced slots are at least five
+slots apart.
 
 Everything the scheduler needs is in registers except the partition flags of
 the slot issued three edges earlier. We therefore build every candidate
@@ -140,9 +141,11 @@ row, a rebuilt row is bad where another bank failed, and a direct row is bad
 where its own bank failed, so the other kind would give a false error.
 
 When two pipes need a replay in one cycle, one goes out at c+4 with age 0.
-If the other pipe can join the held row, it rides in the same slot and
-compares the previous row, which the parity partition keeps for one more
-replay. Otherwise it waits in the replay queue. The queue has four entries
+If the other pipe can join the held row and its word is already queued for
+repair, it rides in the same slot and compares the previous row, which the
+parity partition keeps for one more replay. A pipe that could join but has no
+repair queued takes the slot as a plain join instead, and the other pipe's
+replay waits in the replay queue. The queue has four entries
 and sends its oldest entry with every slot, so an entry's age (the slots it
 waited) is fixed when it is queued and is at most 4. The parity partition's
 key history reaches back that far, and ``cmd_replay_age`` carries an age per
@@ -153,11 +156,20 @@ in order. A need that finds the queue full, which takes more than five failing
 reads of different rows in quick succession, is answered with error = 1.
 
 A rebuild replay also reads back its failing way (the lowest one flagged) and
-queues a repair write of the rebuilt entry. The repair queue has six entries,
+queues a repair write of the rebuilt entry. A join of a rebuilt row does the
+same from the held row, because a word can fail after the replay that loaded
+the row (the replay repaired another way of it, for example) and would
+otherwise be joined on every later read and never written back. A rider
+beside a replay has no read-back port left, which is why it rides only when
+its word is already queued. The repair queue has six entries,
 because a burst of replays can queue one repair per replay before a slot
-frees a bank, and a word already queued is not queued again. A repair is
-cancelled when an update write to the same bank, row and way is issued
-before it. An update write to another way of the row leaves the rebuilt
+frees a bank, and a word already queued is not queued again. A repair takes
+a normal slot whose lookups leave its bank free. One that has been ready for
+16 cycles gets a forced slot, so that a hot bank cannot hold it back for
+good. A repair is cancelled when an update write to the same bank, row and
+way is issued before it. When that happens before the read-back has
+arrived, the entry stays reserved until the read-back passes, so the late
+read-back cannot fill a newer repair that reused the entry. An update write to another way of the row leaves the rebuilt
 entry current and does not cancel the repair. This is narrower than the
 interface page's wording (same bank and row), and the testbench relies on
 it. Faults in the parity bank are never repaired. A rebuilt lookup

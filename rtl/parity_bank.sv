@@ -411,15 +411,20 @@ module parity_bank
   logic [ENTRY_W-1:0] readback_next;
   logic               readback_bad;
 
-  assign readback_active = op_c4 == PARITY_REPLAY || op_c4 == PARITY_UPDATE_READ;
+  logic [WAYS-1:0][ENTRY_W-1:0] readback_row;
+
+  // A join has no rebuilt row of its own, so it reads back the held row that
+  // it compares. The scheduler repairs the joined word from it.
+  assign readback_active = op_c4 inside {PARITY_REPLAY, PARITY_JOIN, PARITY_UPDATE_READ};
+  assign readback_row = (op_c4 == PARITY_JOIN) ? held_row : rebuilt;
 
   always_comb begin
     readback_next = '0;
     readback_bad = 1'b0;
     for (int w = 0; w < WAYS; w++) begin
       if (command_c4.readback_way == WAY_W'(w)) begin
-        readback_next = rebuilt[w];
-        readback_bad = rebuilt_bad[w];
+        readback_next = readback_row[w];
+        readback_bad = entry_parity_error(readback_row[w]);
       end
     end
   end

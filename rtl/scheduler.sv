@@ -117,6 +117,7 @@ module scheduler
   localparam int FORCE_SPACING = 5;
   localparam int REPAIRS = 6;
   localparam int REPAIR_W = 3;
+  localparam int REPAIR_PATIENCE = 16;
 
   localparam logic [1:0] KIND_REBUILD = 2'd0;
   localparam logic [1:0] KIND_DIRECT = 2'd1;
@@ -125,6 +126,7 @@ module scheduler
   localparam logic [1:0] REPAIR_IDLE = 2'd0;
   localparam logic [1:0] REPAIR_WAIT = 2'd1;
   localparam logic [1:0] REPAIR_READY = 2'd2;
+  localparam logic [1:0] REPAIR_STALE = 2'd3;
 
   function automatic logic [WAYS-1:0] way_mask(input logic [WAY_W-1:0] way);
     logic [WAYS-1:0] mask;
@@ -253,6 +255,14 @@ module scheduler
   logic [ROW_W-1:0]      repair_row [REPAIRS];
   logic [WAY_W-1:0]      repair_way [REPAIRS];
   logic [ENTRY_W-1:0]    repair_data [REPAIRS];
+  logic [4:0]            repair_age [REPAIRS];
+  logic [REPAIRS-1:0]    repair_live;
+
+  always_comb begin
+    for (int i = 0; i < REPAIRS; i++) begin
+      repair_live[i] = repair_state[i] == REPAIR_WAIT || repair_state[i] == REPAIR_READY;
+    end
+  end
 
   // Read-back owners, stage 5 meets the read-back port
   logic [TAG_STAGES-1:0]      tag_valid;
@@ -397,10 +407,35 @@ module scheduler
   assign behind_a = last_kind == KIND_REBUILD && last_bank == check_bank[0] && last_row == check_row[0];
   assign behind_b = last_kind == kind_b && last_bank == check_bank[1] && last_row == check_row[1];
 
+  // A rider has no read-back of its own, so it rides only when its word is
+  // already queued for repair. Otherwise it joins in a slot of its own.
+  logic covered_a;
+  logic covered_b;
+  logic rides_a;
+  logic rides_b;
+
+  always_comb begin
+    covered_a = 1'b0;
+    covered_b = kind_b != KIND_REBUILD;
+    for (int i = 0; i < REPAIRS; i++) begin
+      if (repair_live[i] && repair_bank[i] == check_bank[0] && repair_row[i] == check_row[0]
+          && repair_way[i] == readback_way_a) begin
+        covered_a = 1'b1;
+      end
+      if (repair_live[i] && repair_bank[i] == check_bank[1] && repair_row[i] == check_row[1]
+          && repair_way[i] == readback_way_b) begin
+        covered_b = 1'b1;
+      end
+    end
+  end
+
+  assign rides_a = join_a && (covered_a || !DEFER);
+  assign rides_b = join_b && (covered_b || !DEFER);
+
   // A join can ride in the slot of the oldest queued entry, on a pipe with
   // nothing queued, so that every pipe gets its replay results in order
-  assign fits_a = join_a && !(|(pipes_a & queued_pipes));
-  assign fits_b = join_b && !queued_pipes[1];
+  assign fits_a = rides_a && !(|(pipes_a & queued_pipes));
+  assign fits_b = rides_b && !queued_pipes[1];
 
   // Replay selection. The oldest queued entry goes first. A join rides beside
   // a replay on the other pipe and compares the row that the replay replaces.
@@ -435,11 +470,16 @@ module scheduler
         defer_b = need_b;
       end
     end else if (need_a && need_b) begin
-      if (join_a != join_b) begin
-        take_a = !join_a;
-        take_b = !join_b;
-        ride_a = join_a;
-        ride_b = join_b;
+      if (rides_a && !join_b) begin
+        take_b = 1'b1;
+        ride_a = 1'b1;
+      end else if (rides_b && !join_a) begin
+        take_a = 1'b1;
+        ride_b = 1'b1;
+      end else if (join_b && !join_a) begin
+        take_b = 1'b1;
+        defer_a = DEFER;
+        fail_a = !DEFER;
       end else begin
         take_a = 1'b1;
         defer_b = DEFER;
@@ -525,6 +565,9 @@ module scheduler
   logic [1:0]           join_issue;
   logic                 repair_ready;
   logic [REPAIR_W-1:0]  repair_index;
+  logic                 forced_repair;
+  logic [REPAIR_W-1:0]  overdue_index;
+  logic [REPAIR_W-1:0]  repair_slot_index;
 
   assign lookup0 = running && bucket_valid[0];
   assign lookup1 = running && bucket_valid[1];
@@ -534,8 +577,17 @@ module scheduler
   assign read_ready = running && head_ready && free_valid && !row_busy;
   assign forced_write = write_valid && write_overdue;
   assign forced_read = read_ready && head_overdue;
-  assign forced = since_forced >= 3'(FORCE_SPACING) && (forced_write || forced_read);
-  assign forced_bank = forced_write ? write_bank : head_bank;
+  assign forced = since_forced >= 3'(FORCE_SPACING) && (forced_write || forced_repair || forced_read);
+
+  always_comb begin
+    if (forced_write) begin
+      forced_bank = write_bank;
+    end else if (forced_repair) begin
+      forced_bank = repair_bank[overdue_index];
+    end else begin
+      forced_bank = head_bank;
+    end
+  end
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
@@ -557,15 +609,29 @@ module scheduler
     end
   end
 
+  // Lowest repair that has waited too long for its bank
+  always_comb begin
+    forced_repair = 1'b0;
+    overdue_index = '0;
+    for (int i = REPAIRS - 1; i >= 0; i--) begin
+      if (repair_state[i] == REPAIR_READY && repair_age[i] >= 5'(REPAIR_PATIENCE)) begin
+        forced_repair = 1'b1;
+        overdue_index = REPAIR_W'(i);
+      end
+    end
+  end
+
+  assign repair_slot_index = forced ? overdue_index : repair_index;
+
   // A forced slot holds pipe 1, and pipe 0 when it reads the forced bank
   always_comb begin
     if (forced) begin
       normal_issue[0] = lookup0 && bucket_bank[0] != forced_bank;
       normal_issue[1] = 1'b0;
       normal_rebuild = 1'b0;
-      normal_repair = 1'b0;
+      normal_repair = !forced_write && forced_repair;
       normal_write = forced_write;
-      normal_read = !forced_write;
+      normal_read = !forced_write && !forced_repair;
     end else begin
       normal_issue[0] = lookup0;
       normal_issue[1] = lookup1;
@@ -733,10 +799,10 @@ module scheduler
         normal_command.write_ways[b] = write_ways;
         normal_command.zero_ways[b] = write_zero_ways;
       end
-      if (normal_repair && repair_bank[repair_index] == BANK_W'(b)) begin
+      if (normal_repair && repair_bank[repair_slot_index] == BANK_W'(b)) begin
         normal_command.bank_op[b] = BANK_WRITE;
-        normal_command.bank_row[b] = repair_row[repair_index];
-        normal_command.write_ways[b] = way_mask(repair_way[repair_index]);
+        normal_command.bank_row[b] = repair_row[repair_slot_index];
+        normal_command.write_ways[b] = way_mask(repair_way[repair_slot_index]);
       end
     end
     if (normal_read) begin
@@ -791,7 +857,11 @@ module scheduler
       both_command = add_rider(b_command, pipes_a, skip_a, NEW_AGE, 1'b1);
     end else begin
       deferred_ride_command = add_rider(deferred_command, 2'b10, skip_b, NEW_AGE, deferred_replays);
-      both_command = ride_b ? add_rider(a_command, 2'b10, skip_b, NEW_AGE, 1'b1) : a_command;
+      if (ride_b) begin
+        both_command = add_rider(a_command, 2'b10, skip_b, NEW_AGE, 1'b1);
+      end else begin
+        both_command = take_b ? b_command : a_command;
+      end
     end
   end
 
@@ -813,6 +883,7 @@ module scheduler
   logic       repair_free;
   logic [REPAIR_W-1:0] repair_free_index;
   logic       repair_known;
+  logic       repair_kind;
 
   // A word already queued for repair is not queued twice
   always_comb begin
@@ -823,7 +894,8 @@ module scheduler
       if (repair_state[i] == REPAIR_IDLE) begin
         repair_free = 1'b1;
         repair_free_index = REPAIR_W'(i);
-      end else if (repair_bank[i] == now_bank && repair_row[i] == now_row && repair_way[i] == now_readback_way) begin
+      end else if (repair_live[i] && repair_bank[i] == now_bank && repair_row[i] == now_row
+                   && repair_way[i] == now_readback_way) begin
         repair_known = 1'b1;
       end
     end
@@ -837,7 +909,9 @@ module scheduler
   assign repair_issue = command.repair;
   assign forced_issue = command.forced;
   assign replay_issue = command.update_replay;
-  assign repair_create = replay_now && now_kind == KIND_REBUILD && repair_free && !repair_known;
+  // A join of a replayed direct read repairs its word from the held row
+  assign repair_kind = now_kind == KIND_REBUILD || (now_kind == KIND_JOIN && held_kind == KIND_REBUILD);
+  assign repair_create = lookup_now && repair_kind && repair_free && !repair_known;
 
   // Next command
   assign next_bank_op = command.bank_op;
@@ -868,7 +942,7 @@ module scheduler
     if (replay_valid || normal_write) begin
       next_write_entry = buffer_entry;
     end else if (normal_repair) begin
-      next_write_entry = repair_data[repair_index];
+      next_write_entry = repair_data[repair_slot_index];
     end else begin
       next_write_entry = head_entry;
     end
@@ -1005,6 +1079,8 @@ module scheduler
   // Repairs of replayed direct reads. An update write to the same bank, row and
   // way makes the rebuilt entry stale and cancels the repair. Writes to other
   // ways of the row leave it alone, because the repair writes only its own way.
+  // A repair cancelled before its read-back waits stale for it, so that the
+  // read-back cannot land in a newer repair of the same entry.
   logic repair_readback;
 
   assign repair_readback = tag_valid[TAG_STAGES-1] && !tag_update[TAG_STAGES-1];
@@ -1017,19 +1093,37 @@ module scheduler
     logic [ENTRY_W-1:0] data;
 
     assign create_here = repair_create && repair_free_index == REPAIR_W'(i);
-    assign readback_here = repair_readback && tag_index[TAG_STAGES-1] == REPAIR_W'(i) && repair_state[i] == REPAIR_WAIT;
-    assign cancel_here = repair_state[i] != REPAIR_IDLE && write_issue && write_bank == repair_bank[i] && write_row == repair_row[i]
+    assign readback_here = repair_readback && tag_index[TAG_STAGES-1] == REPAIR_W'(i)
+                        && (repair_state[i] == REPAIR_WAIT || repair_state[i] == REPAIR_STALE);
+    assign cancel_here = repair_live[i] && write_issue && write_bank == repair_bank[i] && write_row == repair_row[i]
                       && |(write_ways & way_mask(repair_way[i]));
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         repair_state[i] <= REPAIR_IDLE;
-      end else if (cancel_here || (repair_issue && repair_index == REPAIR_W'(i))) begin
+      end else if (readback_here) begin
+        if (repair_state[i] == REPAIR_WAIT && !cancel_here && readback_valid && !readback_flag) begin
+          repair_state[i] <= REPAIR_READY;
+        end else begin
+          repair_state[i] <= REPAIR_IDLE;
+        end
+      end else if (cancel_here) begin
+        repair_state[i] <= (repair_state[i] == REPAIR_WAIT) ? REPAIR_STALE : REPAIR_IDLE;
+      end else if (repair_issue && repair_slot_index == REPAIR_W'(i)) begin
         repair_state[i] <= REPAIR_IDLE;
       end else if (create_here) begin
         repair_state[i] <= REPAIR_WAIT;
-      end else if (readback_here) begin
-        repair_state[i] <= (readback_valid && !readback_flag) ? REPAIR_READY : REPAIR_IDLE;
+      end
+    end
+
+    // Cycles spent ready, for the forced slot
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        repair_age[i] <= '0;
+      end else if (repair_state[i] != REPAIR_READY) begin
+        repair_age[i] <= '0;
+      end else if (repair_age[i] != 5'(REPAIR_PATIENCE)) begin
+        repair_age[i] <= repair_age[i] + 5'd1;
       end
     end
 
