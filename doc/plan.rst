@@ -247,9 +247,12 @@ Replay
 Repair write
   A replay of a flagged direct read writes the rebuilt entry back to the
   data bank (data only, parity unchanged), so a soft error is replayed once.
-  The repair is cancelled if any update write to that bank, row and way was
-  issued since the replay's read, because the rebuilt entry is then stale.
-  A write to another way of the row leaves the repaired entry valid.
+  A lookup that joins a held rebuilt row queues the same repair from the held
+  row. The repair is cancelled if any update write to that bank, row and way
+  was issued since the replay's read, because the rebuilt entry is then
+  stale. A write to another way of the row leaves the repaired entry valid.
+  A repair that has waited 16 cycles for its bank takes a forced slot, under
+  the same spacing as forced update slots.
 
 Stall budget
   Every slot taken from lookups, a replay or a forced slot, costs the
