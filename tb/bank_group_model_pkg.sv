@@ -238,17 +238,6 @@ package bank_group_model_pkg;
       updates_applied++;
       return 1;
     endfunction
-
-    function int occupied_ways(int bucket);
-      int count;
-      bucket_t data;
-      count = 0;
-      data = current(bucket);
-      for (int way = 0; way < MODEL_WAYS; way++)
-        if (data[128 * way + 124])
-          count++;
-      return count;
-    endfunction
   endclass
 
 endpackage

@@ -90,7 +90,7 @@ module bank_group_tb;
   localparam longint READY_AFTER_RESET = 300;
   localparam longint RESET_DROP_WINDOW = 6;
   localparam longint REGISTER_DELAY = 100;
-  localparam longint FORCED_AGE = 12;
+  localparam longint FORCED_AGE = 15;
   localparam longint FORCED_SPACING = 5;
   localparam longint STALL_WINDOW = 60;
   localparam logic [6:0] REG_SEED = 7'h00;
@@ -126,7 +126,7 @@ module bank_group_tb;
 
   error_event_t error_events [$];
 
-  // Seed changes, each with the window in which lookups may use either seed
+  // Seed changes
   typedef struct {
     longint start;
     longint stop;
@@ -139,16 +139,16 @@ module bank_group_tb;
   logic [31:0] epoch_seed = RESET_SEED;
   logic [31:0] core_seed = RESET_SEED;
 
-  // Visibility floor left by earlier lookups of each bucket
+  // Visibility floors
   int floor_index [BUCKETS];
   longint floor_cycle [BUCKETS];
   int floor_before [BUCKETS];
 
-  // Buckets in which some updates must be seen earlier than 128 cycles
+  // Earlier visibility
   longint strict_from [BUCKETS];
   int strict_index [BUCKETS];
 
-  // Buckets whose entry and a partner entry were both corrupted
+  // Double faults
   bit poisoned [BUCKETS];
   longint poisoned_from [BUCKETS];
 
@@ -367,7 +367,7 @@ module bank_group_tb;
     if (count == 1 && poisoned[bucket] && record.accepted > poisoned_from[bucket])
       fail($sformatf("%s: %s holds a double fault but the result has error = 0", text, describe(bucket)));
 
-    // Some allowed state of the bucket must give this answer
+    // Allowed states
     matched_index = -1;
     for (int choice = 0; choice < count; choice++) begin
       bucket = bucket_of(seeds[choice], record.key);
@@ -1022,7 +1022,7 @@ module bank_group_tb;
     return rng.key_in(core_seed, bucket_at(bank, row));
   endfunction
 
-  // Insert a fresh key into every way of a bucket
+  // Bucket fill
   function automatic void fill_bucket(int bank, int row, output key_t keys [4]);
     for (int way = 0; way < MODEL_WAYS; way++) begin
       keys[way] = key_at(bank, row);
@@ -1127,7 +1127,7 @@ module bank_group_tb;
     return 0;
   endfunction
 
-  // Every word of the nine banks against the model, after the writes have drained
+  // Array check
   function automatic void check_array(string where);
     int mismatches;
     logic [127:0] expected;
@@ -1282,6 +1282,7 @@ module bank_group_tb;
     direct_errors_max = 0;
     fault_allowances.delete();
     error_events.delete();
+    update_history.delete();
   endtask
 
   task automatic wait_ready();
@@ -1327,7 +1328,7 @@ module bank_group_tb;
     repeat (2) @(ring_tick_done);
   endtask
 
-  // Power-on with both resets low from time 0
+  // Power-on
   task automatic power_on();
     sram_fault_pkg::power_up_garbage = (test_name == "power_up");
     for (int port = 0; port < 3; port++) begin
@@ -1371,8 +1372,10 @@ module bank_group_tb;
   task automatic finish_run();
     stop_traffic();
     ring_idle();
-    $display("lookups accepted %0d, dropped in reset %0d, checked %0d, hits %0d, errors %0d, updates %0d, latency max %0d",
-             accepted_lookups, dropped_lookups, checked_lookups, hit_results, error_results, accepted_updates, latency_max);
+    $display("lookups accepted %0d, dropped in reset %0d, checked %0d, hits %0d, errors %0d, latency max %0d",
+             accepted_lookups, dropped_lookups, checked_lookups, hit_results, error_results, latency_max);
+    $display("updates accepted %0d, since the last reset applied %0d and ignored %0d",
+             accepted_updates, model.updates_applied, model.updates_ignored);
     if (inflight[0].size() != 0 || inflight[1].size() != 0)
       fail("lookups left without results");
     $display("FIGURE cycles %0d", cycle);
@@ -1582,6 +1585,28 @@ module bank_group_tb;
       stop_traffic();
     end
 
+    // Pipe 1 alternates between direct reads and rebuilds of the bucket
+    // while its update waits, so the two paths must agree on when it shows
+    phase("forwarding to rebuilt lookups");
+    for (int i = 0; i < 8; i++) begin
+      bank = (i + 3) % 8;
+      first = key_at(bank, 56 + i);
+      second = key_at(bank, 200 + i);
+      insert(first, rng.action(), i % 4);
+      for (int slot = 0; slot < 40; slot++) begin
+        if (slot % 2 == 0)
+          offer(0, second);
+        else
+          skip(0);
+        offer(1, first);
+      end
+      wait_lookups();
+      step(VISIBLE_AFTER);
+      lookup_rebuilt(first);
+      lookup_alone(1, first);
+      wait_lookups();
+    end
+
     phase("two banks, same row and way");
     fill_row(90, 2, row_keys);
     settle();
@@ -1591,6 +1616,13 @@ module bank_group_tb;
     insert(second, rng.action(), 2);
     for (int i = 0; i < 40; i++)
       lookup_rebuilt((i % 2) != 0 ? first : second);
+    wait_lookups();
+
+    // Rebuilds during the writes
+    insert(row_keys[1], rng.action(), 2);
+    insert(row_keys[5], rng.action(), 2);
+    for (int i = 0; i < 40; i++)
+      lookup_rebuilt(row_keys[(2 * i) % MODEL_BANKS]);
     wait_lookups();
     settle();
     row_keys[3] = first;
@@ -1769,7 +1801,7 @@ module bank_group_tb;
   // ---------------------------------------------------------------------------
   // Parity errors
 
-  // One flip read directly costs one replay slot and one count, and the word is repaired
+  // Direct-read flip
   task automatic direct_flip(int bank, int way, int row, int bit_index, int pipe, key_t key);
     longint stalls;
     int saved_duty;
@@ -1845,13 +1877,20 @@ module bank_group_tb;
     fill_row(7, 1, row_keys);
     settle();
     inject(sram_fault_pkg::PARITY_BANK, 1, 7, 11);
-    allow_fault(sram_fault_pkg::PARITY_BANK, 1, 7, 11);
     step(2);
     lookup_rebuilt(row_keys[0]);
     lookup_rebuilt(row_keys[5]);
     wait_directed();
     for (int i = 0; i < MODEL_BANKS; i++)
       lookup_alone(i % 2, row_keys[i]);
+    wait_directed();
+
+    // Nothing but an update of the row and way need mend a parity entry
+    row_keys[4] = key_at(4, 7);
+    insert(row_keys[4], rng.action(), 1);
+    settle();
+    for (int i = 0; i < MODEL_BANKS; i++)
+      lookup_rebuilt(row_keys[i]);
     wait_directed();
 
     // The update must mend the entry it writes and the parity entry, or a later
@@ -1874,8 +1913,6 @@ module bank_group_tb;
       fail("the update over a corrupted entry left the wrong word");
     direct_flip(3, 2, 9, 45, 0, row_keys[3]);
 
-    // Insert, clear of a full way, clear of an empty way, move into and out of
-    // the way, and an ignored update, each over a corrupted parity entry
     phase("parity flips under updates");
     for (int kind = 0; kind < 6; kind++) begin
       fill_row(50 + kind, 3, parity_rows[kind]);
@@ -1894,19 +1931,15 @@ module bank_group_tb;
     push_update(OP_MOVE, parity_rows[3][7], '0, 1, 3);
     push_update(OP_MOVE, parity_rows[4][7], '0, 3, 0);
     push_update(OP_RESERVED, parity_rows[5][7], '0, 3);
-    allow_fault(sram_fault_pkg::PARITY_BANK, 3, 55, 66);
+    push_update(OP_CLEAR, parity_rows[5][3], '0, 3);
     settle();
     for (int kind = 0; kind < 6; kind++)
       for (int i = 0; i < MODEL_BANKS; i++)
         lookup_rebuilt(parity_rows[kind][i]);
     wait_directed();
-    for (int kind = 0; kind < 5; kind++) begin
-      if (kind == 2)
-        fresh = key_at(5, 52);
-      else
-        fresh = parity_rows[kind][5];
-      direct_flip(5, kind == 2 ? 2 : 3, 50 + kind, 8 + kind, kind % 2, fresh);
-    end
+    miss = key_at(5, 52);
+    for (int kind = 0; kind < 5; kind++)
+      direct_flip(5, kind == 2 ? 2 : 3, 50 + kind, 8 + kind, kind % 2, kind == 2 ? miss : parity_rows[kind][5]);
 
     // Flips in one row at different ways leave every way rebuildable
     phase("flips at two ways of a row");
@@ -1915,7 +1948,6 @@ module bank_group_tb;
     settle();
     inject(0, 0, 45, 40);
     inject(1, 1, 45, 41);
-    allow_fault(0, 0, 45, 40);
     step(2);
     lookup_alone(0, bucket_b[1]);
     lookup_alone(1, bucket_b[0]);
@@ -1976,6 +2008,99 @@ module bank_group_tb;
     wait_directed();
     step(STALL_WINDOW);
     expect_stalls(stalls, 3, "three parity errors in a row");
+    expect_repaired(0, 2, 15);
+    expect_repaired(4, 0, 16);
+    expect_repaired(7, 3, 17);
+
+    phase("error bursts on pipe 1");
+    for (int burst = 0; burst < 2; burst++) begin
+      for (int i = 0; i < 4; i++)
+        fill_bucket(i + 2 * burst, 100 + 4 * burst + i, pair_keys[i]);
+      settle();
+      for (int i = 0; i < 4; i++)
+        inject(i + 2 * burst, i, 100 + 4 * burst + i, 90 + i);
+      step(2);
+      for (int i = 0; i < 3 + burst; i++)
+        lookup_alone(1, pair_keys[i][i]);
+      expect_direct_errors(3 + burst, 3 + burst);
+      wait_directed();
+      step(20);
+      for (int i = 0; i < 3 + burst; i++)
+        expect_repaired(i + 2 * burst, i, 100 + 4 * burst + i);
+      if (burst == 0) begin
+        lookup_alone(0, pair_keys[3][3]);
+        expect_direct_errors(1, 1);
+        wait_directed();
+        expect_repaired(3, 3, 103);
+      end
+    end
+
+    phase("pipe 1 results behind a late replay");
+    for (int i = 0; i < 4; i++)
+      fill_bucket(4 + i, 104 + i, pair_keys[i]);
+    settle();
+    duty_percent = 100;
+    for (int i = 0; i < 4; i++)
+      inject(4 + i, i, 104 + i, 60 + i);
+    step(2);
+    lookup_pair(pair_keys[0][0], pair_keys[1][1]);
+    offer(0, pair_keys[2][2]);
+    offer(0, pair_keys[3][3]);
+    for (int i = 0; i < 16; i++)
+      offer(1, background_keys[i]);
+    expect_direct_errors(4, 4);
+    wait_directed();
+    step(20);
+    for (int i = 0; i < 4; i++)
+      expect_repaired(4 + i, i, 104 + i);
+    duty_percent = 50;
+
+    // A failed rebuild on pipe 1 behind replays of pipe 0
+    for (int i = 0; i < 4; i++)
+      fill_bucket(i, 112 + i, pair_keys[i]);
+    fill_row(116, 1, row_keys);
+    settle();
+    duty_percent = 100;
+    for (int i = 0; i < 3; i++)
+      inject(i, i, 112 + i, 70 + i);
+    inject(2, 1, 116, 73);
+    step(2);
+    offer(0, pair_keys[0][0]);
+    offer(0, pair_keys[1][1]);
+    offer(0, pair_keys[2][2]);
+    offer(0, filler_key(5));
+    for (int i = 0; i < 3; i++)
+      skip(1);
+    offer(1, row_keys[5]);
+    for (int i = 0; i < 16; i++)
+      offer(1, background_keys[i]);
+    expect_direct_errors(3, 4);
+    wait_directed();
+    step(20);
+    for (int i = 0; i < 3; i++)
+      expect_repaired(i, i, 112 + i);
+    lookup_alone(0, row_keys[2]);
+    expect_direct_errors(0, 1);
+    wait_directed();
+    expect_repaired(2, 1, 116);
+    duty_percent = 50;
+
+    phase("errors between idle cycles");
+    duty_percent = 30;
+    fill_bucket(1, 110, bucket_a);
+    fill_bucket(6, 111, bucket_b);
+    settle();
+    for (int round = 0; round < 4; round++) begin
+      inject(1, round, 110, 20 + round);
+      inject(6, 3 - round, 111, 30 + round);
+      step(2);
+      lookup_pair(bucket_a[round], bucket_b[3 - round]);
+      expect_direct_errors(2, 2);
+      wait_directed();
+      step(30);
+      expect_repaired(1, round, 110);
+      expect_repaired(6, 3 - round, 111);
+    end
     duty_percent = 50;
 
     phase("double fault");
@@ -1988,6 +2113,7 @@ module bank_group_tb;
     allow_fault(2, 1, 40, 17);
     allow_fault(sram_fault_pkg::PARITY_BANK, 1, 40, 99);
     poison(2, 40);
+    duty_percent = 100;
     step(2);
     lookup_alone(0, row_keys[2]);
     wait_directed();
@@ -2011,10 +2137,36 @@ module bank_group_tb;
     expect_direct_errors(6, 13);
     if (error_results != 13)
       fail($sformatf("double fault: %0d error results, expected 13", error_results));
+    duty_percent = 50;
     lookup_rebuilt(row_keys[5]);
     wait_directed();
     lookup_alone(0, row_keys[5]);
     lookup_alone(1, row_keys[6]);
+    wait_directed();
+
+    // Flips at one way of two data banks: their buckets are lost, but a third
+    // bank of the row must still be answered, rebuilt or read
+    phase("double fault in two data banks");
+    fill_row(41, 2, row_keys);
+    settle();
+    inject(3, 2, 41, 5);
+    inject(6, 2, 41, 77);
+    allow_fault(3, 2, 41, 5);
+    allow_fault(6, 2, 41, 77);
+    poison(3, 41);
+    poison(6, 41);
+    step(2);
+    for (int i = 0; i < MODEL_BANKS; i++)
+      if (i != 3 && i != 6)
+        lookup_rebuilt(row_keys[i]);
+    wait_directed();
+    for (int i = 0; i < MODEL_BANKS; i++)
+      if (i != 3 && i != 6)
+        lookup_alone(i % 2, row_keys[i]);
+    wait_directed();
+    lookup_alone(0, row_keys[3]);
+    lookup_alone(1, row_keys[6]);
+    expect_direct_errors(2, 2);
     wait_directed();
 
     quiet();
@@ -2043,11 +2195,13 @@ module bank_group_tb;
     key_t bucket_a [4];
     key_t bucket_b [4];
     key_t bucket_c [4];
+    key_t bucket_d [4];
     key_t race [8][4];
     key_t held [12][4];
     key_t storm [6][4];
     int first_index;
     int second_index;
+    logic [5:0] touched;
     int length;
     key_t fresh;
     key_t other;
@@ -2187,8 +2341,7 @@ module bank_group_tb;
     end
     wait_directed();
 
-    // Two replays in one cycle, then a lookup joining one of them beside a
-    // new flagged lookup on the other pipe
+    // Two replays, then a join beside a new flagged lookup
     phase("join beside a new replay");
     fill_bucket(0, 44, bucket_a);
     fill_bucket(1, 45, bucket_b);
@@ -2204,13 +2357,33 @@ module bank_group_tb;
     expect_direct_errors(3, 4);
     wait_directed();
     step(20);
-    duty_percent = 50;
     expect_repaired(0, 0, 44);
     expect_repaired(1, 1, 45);
     expect_repaired(5, 1, 46);
 
-    // Flagged lookups of several rows meet in every combination, with replays
-    // of the same row in flight
+    // Shared replay, two new ones, then the join
+    fill_bucket(0, 47, bucket_a);
+    fill_bucket(1, 48, bucket_b);
+    fill_bucket(2, 49, bucket_c);
+    fill_bucket(5, 50, bucket_d);
+    settle();
+    inject(0, 0, 47, 43);
+    inject(1, 1, 48, 44);
+    inject(2, 2, 49, 45);
+    inject(5, 1, 50, 46);
+    step(2);
+    lookup_pair(bucket_d[1], bucket_d[2]);
+    lookup_pair(bucket_a[2], bucket_c[3]);
+    lookup_pair(bucket_d[0], bucket_b[1]);
+    expect_direct_errors(4, 6);
+    wait_directed();
+    step(20);
+    duty_percent = 50;
+    expect_repaired(0, 0, 47);
+    expect_repaired(1, 1, 48);
+    expect_repaired(2, 2, 49);
+    expect_repaired(5, 1, 50);
+
     phase("error storm");
     for (int round = 0; round < 4; round++) begin
       for (int i = 0; i < 6; i++)
@@ -2220,18 +2393,30 @@ module bank_group_tb;
       for (int i = 0; i < 6; i++)
         inject(i, (round + i) % 4, 60 + 6 * round + i, 40 + i);
       step(2);
+      touched = '0;
       for (int i = 0; i < 16; i++) begin
         first_index = rng.below(6);
         second_index = rng.below(6);
         way = rng.below(4);
         lookup_pair(storm[first_index][way], storm[second_index][(way + 1) % 4]);
+        touched[first_index] = 1;
+        touched[second_index] = 1;
       end
       expect_direct_errors(0, 32);
       wait_directed();
       step(40);
       duty_percent = 50;
       for (int i = 0; i < 6; i++)
-        allow_fault(i, (round + i) % 4, 60 + 6 * round + i, 40 + i);
+        if (touched[i])
+          expect_repaired(i, (round + i) % 4, 60 + 6 * round + i);
+
+      // Flips the pairs missed would stay, so every bucket is read once more
+      for (int i = 0; i < 6; i++)
+        lookup_alone(i % 2, storm[i][(round + i) % 4]);
+      expect_direct_errors(0, 6);
+      wait_directed();
+      for (int i = 0; i < 6; i++)
+        expect_repaired(i, (round + i) % 4, 60 + 6 * round + i);
     end
 
     quiet();
@@ -2434,6 +2619,13 @@ module bank_group_tb;
     step(300);
     expect_register(7'h00, RESET_SEED);
 
+    phase("seed and enable back to back");
+    update_every = 8;
+    write_seed_and_enable(32'h5A5A_1234, 3'b110, 1);
+    step(200);
+    write_seed_and_enable(RESET_SEED, 3'b111, 0);
+    step(200);
+
     phase("enables");
     update_every = 8;
     step(100);
@@ -2483,17 +2675,24 @@ module bank_group_tb;
                        where, pipe, ready_rise_cycle[pipe], first_accept_cycle[pipe]));
   endtask
 
-  // SEED and ENABLE frames sent while the core may still be clearing. Lookups
-  // before the window ends may use either seed, and updates wait for it.
-  task automatic write_during_clear(logic [31:0] seed, logic [2:0] enables);
+  // SEED and ENABLE frames one idle cycle apart, maybe while the core clears
+  // the table. Lookups before the window ends may use either seed, and
+  // updates wait for it.
+  task automatic write_seed_and_enable(logic [31:0] seed, logic [2:0] enables, bit seed_first);
     seed_change_t change;
     longint out_cycle;
+    logic [31:0] data;
+    int first_id;
+    int second_id;
     int saved_rate;
     saved_rate = update_every;
     update_every = 0;
-    updates_paused = 1;
-    if (update_valid === 1'b1)
+    if (core_starting && update_valid === 1'b1)
       fail("testbench left an update waiting across the reset");
+    wait_updates();
+    updates_paused = 1;
+    if (!core_starting)
+      wait_until(last_update_cycle + VISIBLE_AFTER + 2);
     change.start = cycle;
     change.stop = longint'(1) << 60;
     change.updates_from = longint'(1) << 60;
@@ -2502,8 +2701,18 @@ module bank_group_tb;
     seed_changes.push_back(change);
     enable_next = enables;
     enable_changing = 1;
-    ring_write(REG_SEED, seed, out_cycle);
-    ring_write(REG_ENABLE, 32'(enables), out_cycle);
+    if (!core_starting)
+      step(REGISTER_DELAY + 10);
+    if (seed_first) begin
+      first_id = ring_post({1'b1, REG_SEED}, seed);
+      second_id = ring_post({1'b1, REG_ENABLE}, 32'(enables));
+    end else begin
+      first_id = ring_post({1'b1, REG_ENABLE}, 32'(enables));
+      second_id = ring_post({1'b1, REG_SEED}, seed);
+    end
+    ring_wait(first_id, data);
+    ring_wait(second_id, data);
+    out_cycle = ring_done_cycle[second_id];
     seed_changes[seed_changes.size() - 1].stop = out_cycle + 2 * REGISTER_DELAY;
     seed_changes[seed_changes.size() - 1].updates_from = out_cycle + REGISTER_DELAY + 1;
     wait_until(out_cycle + REGISTER_DELAY + 1);
@@ -2557,8 +2766,6 @@ module bank_group_tb;
     check_first_requests("reset during the clear");
     step(200);
 
-    // The ring is free while the core clears the table, and what it writes
-    // then must reach the core
     phase("ring writes during the clear");
     update_every = 0;
     wait_updates();
@@ -2567,7 +2774,7 @@ module bank_group_tb;
     step(8);
     core_reset_release();
     step(20);
-    write_during_clear(32'h3C3C_0FF1, 3'b101);
+    write_seed_and_enable(32'h3C3C_0FF1, 3'b101, 1);
     update_every = 4;
     step(300);
     change_seed(RESET_SEED);
@@ -2628,7 +2835,7 @@ module bank_group_tb;
     check_counters("after the resets");
   endtask
 
-  // Random SRAM contents at power-up, cleared by the reset
+  // Power-up contents
   task automatic run_power_up();
     watchdog_cycles = 8000;
     check_array("right after reset");
@@ -2714,23 +2921,25 @@ module bank_group_tb;
   endtask
 
   // CE-2, lookups that join a held replay row after a write to another way
+  // Every second run also flips the word of B once it is written, so that the
+  // lookup of B flags the way that the held row has from before the write
   task automatic case_join_after_write();
-    key_t first [12];
-    key_t second [12];
+    key_t first [16];
+    key_t second [16];
     int bank;
     int row;
     int length;
     int gap;
-    for (int i = 0; i < 12; i++) begin
+    for (int i = 0; i < 16; i++) begin
       first[i] = key_at((3 * i) % 8, 80 + i);
       insert(first[i], rng.action(), 0);
     end
     settle();
-    for (int i = 0; i < 12; i++) begin
+    for (int i = 0; i < 16; i++) begin
       bank = (3 * i) % 8;
       row = 80 + i;
-      length = 26 + 2 * (i % 4);
-      gap = 1 + i / 4;
+      length = i % 2 == 1 ? 50 + 2 * (i % 4) : 26 + 2 * (i % 4);
+      gap = 1 + (i / 4) % 3;
       inject(bank, 0, row, 10 + i);
       step(2);
       offer(0, first[i]);
@@ -2746,13 +2955,20 @@ module bank_group_tb;
       wait_updates();
       require_visible(second[i], last_update_cycle + 22);
       expect_direct_errors(1, 3);
+      if (i % 2 == 1) begin
+        while (directed[0].size() > 3 &&
+               sram_fault_pkg::image[bank][1][row] !== model.entry(bucket_at(bank, row), 1))
+          step();
+        if (directed[0].size() > 3)
+          inject(bank, 1, row, 20 + i);
+      end
       wait_directed();
       step(30);
     end
     settle();
-    for (int i = 0; i < 12; i++)
+    for (int i = 0; i < 16; i++)
       lookup_pair(first[i], second[i]);
-    expect_direct_errors(0, 24);
+    expect_direct_errors(0, 32);
     wait_directed();
   endtask
 
