@@ -1,12 +1,6 @@
 #!/usr/bin/env bash
-# eqcheck of a level's placed, scan-stitched netlist against its RTL (make equiv-LEVEL).
-#   - reference: gatesyn ref of the RTL, scan outputs removed (--remove-port scan_out)
-#   - candidate: the placed netlist written again without its scan_out ports (a laypnr
-#     session on a copy of the database), so the stitched chains' ends are off both sides
-#   - scan_en held 0 (constants), every clock listed, the synthesis stages as hints
-# eqcheck refuses paths through links and inputs in its working folder: it runs in the real
-# folder of build/LEVEL/eq, with its inputs one folder below.
-# Environment from the Makefile: LEVEL BUILD RTL_SRC SS_LIBS MACRO_LIB EQ_REF EQ THREADS PNR
+# eqcheck refuses paths through links and inputs in its working folder, so it runs in the
+# real folder of build/LEVEL/eq with its inputs one folder below.
 set -euo pipefail
 root=$(pwd)
 work=$(readlink -f "$BUILD")/$LEVEL/eq
@@ -21,7 +15,7 @@ if [ "$LEVEL" = bank_group ]; then
   clocks="[clk, ring_clk]"
   boxes=(--blackbox bank_pair --blackbox parity_bank)
   # Several clocks: glitches and crossings are left to signoff's own checks.  The top's
-  # registers are only related after its resets (two-stage synchronisers, a distribution
+  # registers are only related after its resets (two-stage synchronizers, a distribution
   # stage): both resets held for six ticks.
   extra=$'control_rule: off\nreset: {rst_n: 0, ring_rst_n: 0}\nreset_cycles: 6'
 fi

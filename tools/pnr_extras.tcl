@@ -1,6 +1,4 @@
-# Settings that only laypnr understands, sourced by flow::extras at the start of every stage.
-# The flow itself uses OpenROAD's commands only, so it also runs in stock OpenROAD (where this
-# file is left out by FLOW_EXTRAS="").
+# laypnr's own settings. The flow also runs in stock OpenROAD with FLOW_EXTRAS="".
 if {[info commands set_effort] ne ""} {
     # The default effort: the figures in doc/flow_notes.rst were made with it.
     set_effort normal
