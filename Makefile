@@ -1,18 +1,4 @@
-# bank_group: constraints, synthesis and placement flow.
-#
-#   make synth-LEVEL      the gate netlist of one level (bank_pair, parity_bank, bank_group)
-#   make place-LEVEL      floorplan, scan swap, global placement, scan stitch, detailed placement
-#   make views-LEVEL      a partition's LEF and Liberty views (one session per corner)
-#   make equiv-LEVEL    the placed, stitched netlist against the RTL
-#   make check-LEVEL      scripts/check_floorplan.py on the placed level
-#   make ci-place         bank_pair through global placement, failing on any flow fault
-#   make check-selftest   shows that check_floorplan catches the bad case in tests/cases/
-#   make ci-gates-selftest  shows that the ci-place gates catch each planted fault
-#   make all              every level placed and checked
-#
-# Every stage reruns only when the content of its inputs changes: inputs are compared by
-# their MD5 sums (build/.hash/...), not by dates.  Build outputs go under build/ (a link to
-# /var/cache/bank_group_build), never into git.
+# Build outputs go under build/, a link to /var/cache/bank_group_build.
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
@@ -21,22 +7,24 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 
+# Open tools: pictures by OpenROAD from the DEF, stream-out by KLayout
+PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
+GDS_MERGE = QT_QPA_PLATFORM=offscreen klayout -zz -r flow/gds.py
+
 BUILD ?= build
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 LEVELS := bank_pair parity_bank bank_group
 PARTITIONS := bank_pair parity_bank
 
-# RTL: the package first.  RTL_DIR (or RTL_DIR_<level> for one level) may point at a
-# stand-in during flow development; by default rtl/.
+# RTL, package first. RTL_DIR or RTL_DIR_<level> may point at a stand-in.
 RTL_DIR ?= rtl
 PKG_FILE = rtl/bank_group_pkg.sv
 rtl_dir = $(or $(RTL_DIR_$(1)),$(RTL_DIR))
 rtl_src = $(PKG_FILE) $(sort $(filter-out %/bank_group_pkg.sv,$(wildcard $(call rtl_dir,$(1))/*.sv)))
 RTL_SRC = $(call rtl_src,$*)
 
-# Slow-corner Liberty for synthesis, mixed Vt (the share of SLVT is held by leak_price and
-# checked by scripts/check_floorplan.py).
+# Slow corner, mixed Vt
 VTS := R L SL
 VT_LIBS = $(foreach c,$(1),$(foreach v,RVT LVT SLVT,\
   $(LIB_DIR)/asap7sc7p5t_AO_$(v)_$(c)_nldm_211120.lib.gz \
@@ -50,21 +38,22 @@ TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 CELL_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 MACRO_LEF := $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 
-# Cells no level uses: the platform's congested small cells, flops without a scan twin,
-# scan flops (the flow swaps them in after the floorplan) and inferred clock gates (the RTL
-# instantiates its own, module clock_gate).
+# Cells no level uses. The scan flops are swapped in after the floorplan, and the RTL
+# instantiates its own clock gates.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* SDF* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*
 LEAK_PRICE ?= 0.2
 
-# Hashes: build/.hash/PATH.md5 changes only when PATH's content does.
+# A stage reruns only when the content of an input changes: build/.hash/PATH.md5 is
+# rewritten only when PATH's MD5 differs.
 H = $(BUILD)/.hash
 hashes = $(addprefix $(H)/,$(addsuffix .md5,$(1)))
 HASH_CMD = @mkdir -p $(dir $@); s=$$(md5sum < $< | cut -d' ' -f1); \
 	  if [ "$$(cat $@ 2>/dev/null)" != "$$s" ]; then echo $$s > $@; fi
 $(H)/%.md5: % FORCE
 	$(HASH_CMD)
-# Build products get explicit hash rules (make applies a pattern rule once per chain).
-BUILT = $(foreach l,$(LEVELS),$(BUILD)/$(l)/synth.v $(foreach s,1_floorplan 2_scan 3_gplace 4_stitch 5_dplace,$(BUILD)/$(l)/$(s).odb) $(BUILD)/$(l)/5_dplace.def) \
+# Build products get explicit hash rules, because make applies a pattern rule once per chain.
+BUILT = $(foreach l,$(LEVELS),$(BUILD)/$(l)/synth.v $(foreach s,1_floorplan 2_scan 3_gplace 4_stitch 5_dplace 6_cts 7_groute 8_route,$(BUILD)/$(l)/$(s).odb) \
+    $(BUILD)/$(l)/5_dplace.def $(BUILD)/$(l)/8_route.def $(BUILD)/$(l)/8_route.gds) \
   $(foreach p,$(PARTITIONS),$(BUILD)/views/$(p).lef $(foreach c,SS TT FF,$(BUILD)/views/$(p)_$(c).lib))
 define hash_rule
 $$(H)/$(1).md5: $(1) FORCE
@@ -82,10 +71,10 @@ FLOW_DEPS = $(FLOW_LIB) $(wildcard flow/$(1)/*.tcl) constraints/$(1).sdc tools/t
 
 all: $(addprefix check-,$(LEVELS))
 
-# ---------------------------------------------------------------- synthesis
+# Synthesis
 $(addprefix synth-,$(LEVELS)): synth-%: $(BUILD)/%/synth.v ; @cat $(BUILD)/$*/synth_results.txt
 
-# The top reads the partitions' slow views, so its synthesis times the flag paths through them.
+# The top reads the partitions' slow views, so that it times the flag paths through them.
 SYNTH_MACROS_bank_pair := $(MACRO_LIB)
 SYNTH_MACROS_parity_bank := $(MACRO_LIB)
 SYNTH_MACROS_bank_group = $(foreach p,$(PARTITIONS),$(BUILD)/views/$(p)_SS.lib)
@@ -98,14 +87,16 @@ $(BUILD)/%/synth.v: $$(call hashes,$$(call rtl_src,$$*) tools/synth.tcl constrai
 	  dont_use="$(DONT_USE)" threads=$(THREADS) leak_price=$(LEAK_PRICE) \
 	  2>&1 | tee $(@D)/synth.log
 
-# ---------------------------------------------------------------- placement stages
-# Each stage: flow/stages/STAGE.tcl, with the level's own hooks flow/LEVEL/*.tcl.
-STAGES := 1_floorplan 2_scan 3_gplace 4_stitch 5_dplace
+# Layout stages
+STAGES := 1_floorplan 2_scan 3_gplace 4_stitch 5_dplace 6_cts 7_groute 8_route
 PREV_2_scan := 1_floorplan
 PREV_3_gplace := 2_scan
 PREV_4_stitch := 3_gplace
 PREV_5_dplace := 4_stitch
-# The top places the partitions by their views.
+PREV_6_cts := 5_dplace
+PREV_7_groute := 6_cts
+PREV_8_route := 7_groute
+# Partition views of the top
 VIEWS_bank_group = $(foreach p,$(PARTITIONS),$(BUILD)/views/$(p).lef $(BUILD)/views/$(p)_SS.lib)
 
 define pnr_env
@@ -120,50 +111,65 @@ define stage_rule
 $$(BUILD)/%/$(1).odb: $$$$(call hashes,$$(BUILD)/$$$$*/$$(PREV_$(1)).odb $$$$(call FLOW_DEPS,$$$$*) flow/stages/$(1).tcl)
 	$$(call pnr_env,$$*,$(1)) $$(PNR) flow/stages/$(1).tcl 2>&1 | tee $$(BUILD)/$$*/$(1).log
 endef
-$(foreach s,2_scan 3_gplace 4_stitch 5_dplace,$(eval $(call stage_rule,$(s))))
+$(foreach s,$(filter-out 1_floorplan,$(STAGES)),$(eval $(call stage_rule,$(s))))
 
 $(addprefix place-,$(LEVELS)): place-%: $(BUILD)/%/5_dplace.odb $(BUILD)/%/placed.png $(BUILD)/%/5_dplace_func.rpt
 	@head -20 $(BUILD)/$*/5_dplace.rpt; head -4 $(BUILD)/$*/5_dplace_func.rpt
 
-# The placed level timed in signoff's functional mode (the flow times its own, scan_en free).
+# Placed level in sign-off's functional mode
 $(BUILD)/%/5_dplace_func.rpt: $$(call hashes,$(BUILD)/$$*/5_dplace.odb flow/stages/report.tcl constraints/$$*.sdc)
 	$(call pnr_env,$*,report) REPORT_MODE=func $(PNR) flow/stages/report.tcl > $(BUILD)/$*/report_func.log 2>&1 \
 	  || { tail -20 $(BUILD)/$*/report_func.log; exit 1; }
 
-# Each stage writes its DEF beside its database.
+# DEF beside each database
 $(BUILD)/%/5_dplace.def: $(BUILD)/%/5_dplace.odb ; @test -f $@
 $(BUILD)/%/3_gplace.def: $(BUILD)/%/3_gplace.odb ; @test -f $@
 
-# Picture of the placed level: OpenROAD reads the DEF.
+# Pictures
 $(BUILD)/%/placed.png: $$(call hashes,$(BUILD)/$$*/5_dplace.def flow/picture.tcl)
 	FLOW_LEVEL=$* FLOW_BUILD=$(BUILD) FLOW_PLATFORM=$(PLATFORM_DIR) $(PICTURE) flow/picture.tcl 2>&1 | tail -5
 
-# ---------------------------------------------------------------- partition views
-# LEF abstract and one Liberty view per corner, each from its own session, from the SDC
-# without set_driving_cell.
+# Routing and stream-out
+$(addprefix route-,$(LEVELS)): route-%: $(BUILD)/%/8_route.gds $(BUILD)/%/routed.png
+	@head -24 $(BUILD)/$*/8_route.rpt
+
+$(BUILD)/%/8_route.def: $(BUILD)/%/8_route.odb ; @test -f $@
+
+$(BUILD)/%/routed.png: $$(call hashes,$(BUILD)/$$*/8_route.def flow/picture.tcl)
+	FLOW_LEVEL=$* FLOW_BUILD=$(BUILD) FLOW_PLATFORM=$(PLATFORM_DIR) FLOW_PICTURE_STAGE=8_route $(PICTURE) flow/picture.tcl 2>&1 | tail -5
+
+# The SRAM has no layout and stays a black box.
+CELL_GDS := $(foreach v,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(v)_220121a.gds)
+BLOCK_GDS_bank_group = $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/8_route.gds)
+BLOCK_LEFS_bank_group = $(foreach p,$(PARTITIONS),$(BUILD)/views/$(p).lef)
+$(BUILD)/%/8_route.gds: $$(call hashes,$(BUILD)/$$*/8_route.def flow/gds.py $$(BLOCK_GDS_$$*))
+	$(GDS_MERGE) -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd def_file=$(BUILD)/$*/8_route.def -rd top=$* \
+	  -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEF) $(BLOCK_LEFS_$*)" -rd cells="$(CELL_GDS)" \
+	  -rd blocks="$(BLOCK_GDS_$*)" -rd allow_empty='fakeram_.*' -rd out=$@ 2>&1 | tee $(BUILD)/$*/gds.log
+
+# Partition views. Each corner is written in a session of its own, because with several
+# corners loaded every view gets the slow clock-to-output.
 VIEW_CORNERS := SS TT FF
 $(addprefix views-,$(PARTITIONS)): views-%: $(BUILD)/views/%.lef $(foreach c,$(VIEW_CORNERS),$(BUILD)/views/%_$(c).lib) ;
-$(BUILD)/views/%.lef: $$(call hashes,$(BUILD)/$$*/5_dplace.odb flow/stages/views.tcl $$(call FLOW_DEPS,$$*))
+$(BUILD)/views/%.lef: $$(call hashes,$(BUILD)/$$*/8_route.odb flow/stages/views.tcl)
 	@mkdir -p $(@D)
 	$(call pnr_env,$*,views) VIEW_KIND=lef $(PNR) flow/stages/views.tcl 2>&1 | tee $(BUILD)/$*/views_lef.log
 define view_rule
-$$(BUILD)/views/$(1)_$(2).lib: $$$$(call hashes,$$(BUILD)/$(1)/5_dplace.odb flow/stages/views.tcl $$$$(call FLOW_DEPS,$(1)))
+$$(BUILD)/views/$(1)_$(2).lib: $$$$(call hashes,$$(BUILD)/$(1)/8_route.odb flow/stages/views.tcl)
 	@mkdir -p $$(@D)
 	$$(call pnr_env,$(1),views) VIEW_KIND=lib VIEW_CORNER=$(2) $$(PNR) flow/stages/views.tcl 2>&1 | tee $$(BUILD)/$(1)/views_$(2).log
 endef
 $(foreach p,$(PARTITIONS),$(foreach c,$(VIEW_CORNERS),$(eval $(call view_rule,$(p),$(c)))))
 
-# ---------------------------------------------------------------- checks
+# Checks
 $(addprefix check-,$(LEVELS)): check-%: $(BUILD)/%/5_dplace.odb
 	python3 scripts/check_floorplan.py --level $* --build $(BUILD)
 
-# The check's own test: a small bad case that it must reject.
+# The check must reject a small bad case.
 check-selftest:
 	python3 scripts/check_floorplan.py --selftest tests/cases
 
-# CI: bank_pair through global placement; fails on an unconstrained endpoint, a constraint
-# that matches nothing (in any mode), an illegal macro or an unconnected supply
-# (flow/stages/gates.tcl, one session a mode), then on the floorplan's own checks.
+# CI gates on bank_pair's global placement, one session a mode
 GATE_MODES := func shift capture flow
 ci-place: $(BUILD)/bank_pair/3_gplace.odb
 	for m in $(GATE_MODES); do \
@@ -173,7 +179,7 @@ ci-place: $(BUILD)/bank_pair/3_gplace.odb
 	done
 	python3 scripts/check_floorplan.py --level bank_pair --build $(BUILD) --stage 3_gplace
 
-# The gates' own test: each planted fault must stop them (tests/cases/ci_gates/README.rst).
+# Each planted fault must stop the gates.
 ci-gates-selftest: $(BUILD)/bank_pair/3_gplace.odb
 	@ok=1; for f in sdc:tests/cases/ci_gates/bad_pair.sdc: constrained:tests/cases/ci_gates/bad_pair.sdc: \
 	                macro::macro supply::supply; do \
@@ -185,15 +191,14 @@ ci-gates-selftest: $(BUILD)/bank_pair/3_gplace.odb
 	  else echo "SELFTEST FAIL: the gates missed the $$name fault"; ok=0; fi; \
 	done; [ $$ok = 1 ]
 
-# ---------------------------------------------------------------- equivalence
-# EQ_STAGE picks the database (CI proves the globally placed bank_pair).
+# Equivalence
 EQ_STAGE ?= 5_dplace
 $(addprefix equiv-,$(LEVELS)): equiv-%: $(BUILD)/%/$(EQ_STAGE).odb
 	EQ_STAGE=$(EQ_STAGE) LEVEL=$* BUILD=$(BUILD) RTL_SRC="$(call rtl_src,$*)" SS_LIBS="$(SS_LIBS)" MACRO_LIB="$(MACRO_LIB)" \
 	  EQ_REF="$(EQ_REF)" EQ="$(EQ)" THREADS=$(THREADS) PNR="$(PNR)" PLATFORM_DIR=$(PLATFORM_DIR) \
 	  bash tools/equiv.sh
 
-# ---------------------------------------------------------------- simulation and models
+# Simulation and models
 ICG_MODEL := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 RTL_ALL = $(call rtl_src,bank_group)
 TEST ?= workload
@@ -206,7 +211,7 @@ sim-4state:
 model:
 	$(MAKE) -C model
 
-# ---------------------------------------------------------------- sign-off
+# Sign-off
 SIGNOFF_JOBS ?= 8
 
 # Constraints and taps of each level before routing
@@ -215,14 +220,24 @@ early-bank_pair: $(BUILD)/bank_pair/3_gplace.def
 early-parity_bank: $(BUILD)/parity_bank/synth.v
 	signoff run signoff/parity_bank.toml --early $< --out $(BUILD)/early/parity_bank -j $(SIGNOFF_JOBS)
 early-bank_group: $(BUILD)/bank_group/synth.v
-	signoff run signoff/bank_group.toml --early $< --out $(BUILD)/early/bank_group -j $(SIGNOFF_JOBS)
+	signoff run signoff/bank_group_early.toml --early $< --out $(BUILD)/early/bank_group -j $(SIGNOFF_JOBS)
+
+# Whole sign-off of one level on its routed layout. A whole run takes up to 36 GB, so the
+# levels run one after another.
+$(addprefix signoff-,$(LEVELS)): signoff-%: $(BUILD)/%/8_route.gds
+	signoff run signoff/$*.toml --out $(BUILD)/signoff/$* -j $(SIGNOFF_JOBS)
+signoff-bank_group: $(foreach p,$(PARTITIONS),$(BUILD)/views/$(p).lef $(foreach c,$(VIEW_CORNERS),$(BUILD)/views/$(p)_$(c).lib))
+
+# Every level to GDS and its sign-off, the partitions first: the top's run reads theirs.
+signoff:
+	$(MAKE) -j2 route-bank_pair route-parity_bank
+	@status=0; for level in $(LEVELS); do $(MAKE) --no-print-directory signoff-$$level || status=1; done; exit $$status
 
 # Lock, design, bench, coverage and mutants of the RTL
 bench:
 	signoff run signoff/bank_group.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/bench -j $(SIGNOFF_JOBS)
 
-# ---------------------------------------------------------------- CI
-# Each step is run even after a failure; the closing line counts them.
+# CI, every step even after a failure
 CI_STEPS := bench ci-place ci-gates-selftest check-selftest equiv-bank_pair early-bank_pair early-parity_bank early-bank_group
 ci:
 	@passed=0; failed=0; \
@@ -232,4 +247,4 @@ ci:
 	done; \
 	echo "$$passed passed, $$failed failed"; [ $$failed = 0 ]
 
-.PHONY: sim-4state model early-bank_pair early-parity_bank early-bank_group bench ci
+.PHONY: sim-4state model early-bank_pair early-parity_bank early-bank_group bench ci signoff $(addprefix signoff-,$(LEVELS)) $(addprefix route-,$(LEVELS))

@@ -1,12 +1,4 @@
-# bank_group: the top level (own logic in the west column; u_pair0..3 and u_parity hardened).
-# Units: ps and fF (the ASAP7 libraries' units).  doc/flow_notes.rst gives the budgets' source.
-#
-# Mode: SDC_MODE (Tcl or env) wins, then SIGNOFF_MODE (Tcl or env), else func.
-#   func     test_mode=0 scan_en=0, clk 1000 ps, ring_clk 10000 ps
-#   shift    test_mode=1 scan_en=1, both clocks 10000 ps
-#   capture  test_mode=1 scan_en=0, both clocks 10000 ps
-#   flow     the layout flow's own mode: func timing with scan_en left free.
-# SDC_VIEWS=1 (Tcl or env) leaves out set_driving_cell.
+# Units are ps and fF, as in the ASAP7 libraries.
 
 set sdc_mode func
 foreach v {SDC_MODE SIGNOFF_MODE} {
@@ -18,7 +10,7 @@ set sdc_views 0
 if {[info exists ::SDC_VIEWS]} { set sdc_views $::SDC_VIEWS } elseif {[info exists ::env(SDC_VIEWS)]} { set sdc_views $::env(SDC_VIEWS) }
 set sdc_test [expr {$sdc_mode in {shift capture}}]
 
-# ---------------------------------------------------------------- clocks
+# Clocks
 # Core clock: enters mid north edge above u_parity.
 set clk_period [expr {$sdc_test ? 10000.0 : 1000.0}]
 create_clock -name clk -period $clk_period [get_ports clk]
@@ -28,11 +20,12 @@ create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
 set_clock_uncertainty -setup 30 [get_clocks {clk ring_clk}]
 set_clock_uncertainty -hold 8 [get_clocks {clk ring_clk}]
 
-# ---------------------------------------------------------------- mode (case analysis)
+# Mode (case analysis)
 switch $sdc_mode {
     func {
-        # Functional mode: scan and test logic held off.
+        # Functional mode: clock gates run by their enables
         set_case_analysis 0 [get_ports test_mode]
+        # Scan enable held off, flops take D
         set_case_analysis 0 [get_ports scan_en]
     }
     flow {
@@ -42,20 +35,25 @@ switch $sdc_mode {
         # its paths get ten core periods for setup here (hold stays on the same edge).
         set_multicycle_path 10 -setup -from [get_ports scan_en]
         set_multicycle_path 9 -hold -from [get_ports scan_en]
+        # The clk to ring_clk crossing bound below outranks a multicycle path, so scan_en's
+        # paths into the ring's registers get their ten periods as a bound of their own.
+        set_max_delay [expr {10 * $clk_period}] -from [get_ports scan_en] -to [get_clocks ring_clk]
     }
     shift {
-        # Scan shift: clock gates forced open, flops take SI.
+        # Scan shift: clock gates forced open
         set_case_analysis 1 [get_ports test_mode]
+        # Scan enable on, flops take SI
         set_case_analysis 1 [get_ports scan_en]
     }
     capture {
-        # Scan capture: clock gates forced open, flops take D.
+        # Scan capture: clock gates forced open
         set_case_analysis 1 [get_ports test_mode]
+        # Scan enable off, flops take D
         set_case_analysis 0 [get_ports scan_en]
     }
 }
 
-# ---------------------------------------------------------------- environment
+# Environment
 # On-chip variation: 5% early and late on cells and nets (the partitions' views have
 # slow, typical and fast tables, so 5% holds for them too).
 set_timing_derate -early 0.95
@@ -65,9 +63,9 @@ if {!$sdc_views} {
     set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 }
 
-# ---------------------------------------------------------------- crossings ring_clk <-> clk
-# The ring's configuration enters the core through sync_cell synchronisers (and data held
-# stable around a synchronised toggle); core status read back by the ring crosses the same
+# Crossings ring_clk <-> clk
+# The ring's configuration enters the core through sync_cell synchronizers (and data held
+# stable around a synchronized toggle); core status read back by the ring crosses the same
 # way.  Each crossing is bounded to one core clock period, counted without clock latency,
 # and has no hold check (the clocks have no phase relation).
 set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk] $clk_period
@@ -75,9 +73,9 @@ set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk] $clk_period
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 
-# ---------------------------------------------------------------- asynchronous resets
+# Asynchronous resets
 # rst_n and ring_rst_n are asynchronous inputs: in the functional modes their reset
-# synchronisers (sync_cell in reset_control) read them, and the scan bypass that also reads
+# synchronizers (sync_cell in reset_control) read them, and the scan bypass that also reads
 # them is held off by test_mode=0 (synthesis merges that mux into other gates, so the case
 # analysis does not cut its arcs).  Each is bounded to one period of the reading clock from
 # the pin, without clock latency, and has no hold check; being covered so on all its paths,
@@ -90,13 +88,13 @@ if {!$sdc_test} {
     set_false_path -hold -from [get_ports ring_rst_n]
 }
 
-# ---------------------------------------------------------------- port budgets
+# Port budgets
 # Every top port is registered right at its pin.  Test modes: 45% of the 10 ns test clock.
 source /opt/signoff/sdc.tcl
-set pct45_clk [expr {0.45 * $clk_period}]
-set pct45_ring [expr {0.45 * $ring_period}]
+set test_budget_clk [expr {0.45 * $clk_period}]
+set test_budget_ring [expr {0.45 * $ring_period}]
 
-# ---- clock clk
+# Clock clk
 set at_clk [at_mean_arrival clk]
 # Lookup pipes: the adjacent match stage, 400 ps each way.
 set lookup_in [get_ports -filter "direction == input" lookup*]
@@ -119,9 +117,9 @@ set scan_in_clk [get_ports $scan_in_clk]
 set scan_out_clk [get_ports $scan_out_clk]
 
 if {$sdc_test} {
-    set_input_delay {*}$at_clk -max $pct45_clk [concat $lookup_in $update_in $rst_in $test_in $scan_in_clk]
+    set_input_delay {*}$at_clk -max $test_budget_clk [concat $lookup_in $update_in $rst_in $test_in $scan_in_clk]
     set_input_delay {*}$at_clk -min 0 [concat $lookup_in $update_in $rst_in $test_in $scan_in_clk]
-    set_output_delay {*}$at_clk -max $pct45_clk [concat $lookup_out $update_out $scan_out_clk]
+    set_output_delay {*}$at_clk -max $test_budget_clk [concat $lookup_out $update_out $scan_out_clk]
     set_output_delay {*}$at_clk -min 0 [concat $lookup_out $update_out $scan_out_clk]
 } else {
     set_input_delay {*}$at_clk -max 400 $lookup_in
@@ -132,23 +130,23 @@ if {$sdc_test} {
     set_input_delay {*}$at_clk -min 0 $update_in
     set_output_delay {*}$at_clk -max 500 $update_out
     set_output_delay {*}$at_clk -min 0 $update_out
-    set_input_delay {*}$at_clk -max $pct45_clk [concat $test_in $scan_in_clk]
+    set_input_delay {*}$at_clk -max $test_budget_clk [concat $test_in $scan_in_clk]
     set_input_delay {*}$at_clk -min 0 [concat $test_in $scan_in_clk]
-    set_output_delay {*}$at_clk -max $pct45_clk $scan_out_clk
+    set_output_delay {*}$at_clk -max $test_budget_clk $scan_out_clk
     set_output_delay {*}$at_clk -min 0 $scan_out_clk
 }
 
-# ---- clock ring_clk
+# Clock ring_clk
 set at_ring [at_mean_arrival ring_clk]
 # Configuration ring: 4.5 ns each way (45% of 10 ns in every mode); the ring reset only in
 # the test modes (asynchronous in the functional ones, above).
 set ring_in [get_ports ring_in*]
 if {$sdc_test} { set ring_in [concat $ring_in [get_ports ring_rst_n]] }
 set ring_out [get_ports ring_out*]
-# The ring's own scan chain (23).
+# The ring's own scan chain (23)
 set scan_in_ring [get_ports {scan_in[23]}]
 set scan_out_ring [get_ports {scan_out[23]}]
-set_input_delay {*}$at_ring -max $pct45_ring [concat $ring_in $scan_in_ring]
+set_input_delay {*}$at_ring -max $test_budget_ring [concat $ring_in $scan_in_ring]
 set_input_delay {*}$at_ring -min 0 [concat $ring_in $scan_in_ring]
-set_output_delay {*}$at_ring -max $pct45_ring [concat $ring_out $scan_out_ring]
+set_output_delay {*}$at_ring -max $test_budget_ring [concat $ring_out $scan_out_ring]
 set_output_delay {*}$at_ring -min 0 [concat $ring_out $scan_out_ring]

@@ -1,13 +1,4 @@
-# bank_pair: one hardened partition, placed four times (u_pair0..u_pair3).
-# Units: ps and fF (the ASAP7 libraries' units).  doc/flow_notes.rst derives the port budgets.
-#
-# Mode: SDC_MODE (Tcl or env) wins, then SIGNOFF_MODE (Tcl or env), else func.
-#   func     test_mode=0 scan_en=0, clk 1000 ps
-#   shift    test_mode=1 scan_en=1, clk 10000 ps
-#   capture  test_mode=1 scan_en=0, clk 10000 ps
-#   flow     the layout flow's own mode: func timing with scan_en left free, so that the
-#            stitched shift paths get hold repair too (signoff's modes hold scan_en by case).
-# SDC_VIEWS=1 (Tcl or env) leaves out set_driving_cell, for the partition's timing views.
+# Units are ps and fF, as in the ASAP7 libraries.
 
 set sdc_mode func
 foreach v {SDC_MODE SIGNOFF_MODE} {
@@ -19,17 +10,18 @@ set sdc_views 0
 if {[info exists ::SDC_VIEWS]} { set sdc_views $::SDC_VIEWS } elseif {[info exists ::env(SDC_VIEWS)]} { set sdc_views $::env(SDC_VIEWS) }
 set sdc_test [expr {$sdc_mode in {shift capture}}]
 
-# ---------------------------------------------------------------- clocks
+# Clocks
 set clk_period [expr {$sdc_test ? 10000.0 : 1000.0}]
 create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
-# ---------------------------------------------------------------- mode (case analysis)
+# Mode (case analysis)
 switch $sdc_mode {
     func {
-        # Functional mode: scan and test logic held off.
+        # Functional mode: clock gates run by their enables
         set_case_analysis 0 [get_ports test_mode]
+        # Scan enable held off, flops take D
         set_case_analysis 0 [get_ports scan_en]
     }
     flow {
@@ -41,18 +33,20 @@ switch $sdc_mode {
         set_multicycle_path 9 -hold -from [get_ports scan_en]
     }
     shift {
-        # Scan shift: clock gates forced open, flops take SI.
+        # Scan shift: clock gates forced open
         set_case_analysis 1 [get_ports test_mode]
+        # Scan enable on, flops take SI
         set_case_analysis 1 [get_ports scan_en]
     }
     capture {
-        # Scan capture: clock gates forced open, flops take D.
+        # Scan capture: clock gates forced open
         set_case_analysis 1 [get_ports test_mode]
+        # Scan enable off, flops take D
         set_case_analysis 0 [get_ports scan_en]
     }
 }
 
-# ---------------------------------------------------------------- environment
+# Environment
 # On-chip variation: 5% early and late on cells and nets.
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
@@ -64,18 +58,18 @@ if {!$sdc_views} {
     set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 }
 
-# ---------------------------------------------------------------- port budgets, clock clk
+# Port budgets, clock clk
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-# Test modes: every port gets 45% of the 10 ns test clock.  In func/flow the budgets below.
-set pct45 [expr {0.45 * $clk_period}]
+# Every port gets 45% of the 10 ns test clock in the test modes.
+set test_budget [expr {0.45 * $clk_period}]
 
 # Command, key and write entry from the top's command registers (west column, up to ~500 um
 # away); registered at the pin here (edge c+1).
 set cmd_in [get_ports {cmd_* lookup_key* write_entry*}]
-# Synchronised reset from the top's reset synchroniser; a synchronous reset here.
+# Synchronized reset from the top's reset synchronizer; a synchronous reset here.
 set rst_in [get_ports rst_n]
-# Scan and test inputs.
+# Scan and test inputs
 set test_in [get_ports {scan_en test_mode scan_in*}]
 # Flags (c+3): feed the top's scheduler combinationally, the tightest path of the chip.
 set flag_out [get_ports {direct_flag* bank_flags*}]
@@ -83,20 +77,20 @@ set flag_out [get_ports {direct_flag* bank_flags*}]
 set bus_out [get_ports pair_bus*]
 # Direct results (c+4): to the top's result registers in the west column.
 set res_out [get_ports result_*]
-# Scan outputs.
+# Scan outputs
 set test_out [get_ports scan_out*]
 
 if {$sdc_test} {
-    set_input_delay {*}$outside -max $pct45 [concat $cmd_in $rst_in $test_in]
+    set_input_delay {*}$outside -max $test_budget [concat $cmd_in $rst_in $test_in]
     set_input_delay {*}$outside -min 0 [concat $cmd_in $rst_in $test_in]
-    set_output_delay {*}$outside -max $pct45 [concat $flag_out $bus_out $res_out $test_out]
+    set_output_delay {*}$outside -max $test_budget [concat $flag_out $bus_out $res_out $test_out]
     set_output_delay {*}$outside -min 0 [concat $flag_out $bus_out $res_out $test_out]
 } else {
     set_input_delay {*}$outside -max 800 $cmd_in
     set_input_delay {*}$outside -min 20 $cmd_in
     set_input_delay {*}$outside -max 600 $rst_in
     set_input_delay {*}$outside -min 20 $rst_in
-    set_input_delay {*}$outside -max $pct45 $test_in
+    set_input_delay {*}$outside -max $test_budget $test_in
     set_input_delay {*}$outside -min 0 $test_in
     set_output_delay {*}$outside -max 850 $flag_out
     set_output_delay {*}$outside -min 0 $flag_out
@@ -104,6 +98,6 @@ if {$sdc_test} {
     set_output_delay {*}$outside -min 0 $bus_out
     set_output_delay {*}$outside -max 800 $res_out
     set_output_delay {*}$outside -min 0 $res_out
-    set_output_delay {*}$outside -max $pct45 $test_out
+    set_output_delay {*}$outside -max $test_budget $test_out
     set_output_delay {*}$outside -min 0 $test_out
 }

@@ -13,7 +13,13 @@ Targets
 ``make place-LEVEL``          floorplan, scan swap, global placement, scan stitch, detailed placement;
                               ``build/LEVEL/5_dplace.{odb,def,v,rpt,json}`` (timed in mode ``flow``),
                               ``5_dplace_func.rpt`` (timed in ``func``) and ``placed.png``
-``make views-LEVEL``          a partition's ``build/views/LEVEL.lef`` and ``LEVEL_{SS,TT,FF}.lib``
+``make route-LEVEL``          clock tree, global and detailed route, fill and GDS:
+                              ``build/LEVEL/{6_cts,7_groute,8_route}.{odb,def,v,rpt}``,
+                              ``8_route.spef``, ``8_route.gds`` and ``routed.png``
+``make views-LEVEL``          a partition's ``build/views/LEVEL.lef`` and ``LEVEL_{SS,TT,FF}.lib``,
+                              from the routed partition
+``make signoff-LEVEL``        the whole sign-off run on the routed level, in ``build/signoff/LEVEL``
+``make signoff``              every level to GDS, then the sign-off of each in turn
 ``make equiv-LEVEL``          the placed, stitched netlist against the RTL
 ``make check-LEVEL``          ``scripts/check_floorplan.py`` on the placed level
 ``make ci-place``             bank_pair through global placement, then the gates (below)
@@ -22,12 +28,14 @@ Targets
 ``make all``                  every level placed and checked
 ============================  ============================================================================
 
-Layout library: ``flow/lib/common.tcl`` (settings, reading, saving, the plan),
-``flow/lib/floorplan.tcl`` (outline, macros and partitions by query, M6 bands, pins, taps,
-fence, grids), ``flow/lib/scan.tcl`` (swap and stitch on the database),
-``flow/lib/report.tcl``; the stages in ``flow/stages/``; each level's own part in
-``flow/LEVEL/floorplan.tcl`` and ``flow/LEVEL/pdn.tcl`` (further hooks: ``scan``, ``gplace``,
-``stitch``, ``dplace``, if a level needs them); every number in ``flow/plan.json``.
+The stages are in ``flow/stages/`` and share the procedures of ``flow/lib/``:
+``common.tcl`` reads the design and the settings and saves each stage, ``floorplan.tcl``
+places macros, partitions and pins and builds the bands, blockages, taps and grids,
+``scan.tcl`` swaps and stitches the scan flops on the database, ``clock.tcl`` handles the
+SRAM clock buffers and the early flag registers, and ``report.tcl`` writes the reports. Each
+level adds its own part in ``flow/LEVEL/floorplan.tcl`` and ``flow/LEVEL/pdn.tcl``, and may add
+``scan``, ``gplace``, ``stitch``, ``dplace``, ``cts``, ``groute`` and ``route`` hooks. Every
+number is in ``flow/plan.json``.
 
 Each stage writes an ``.odb`` (the P&R tool's), a ``.def`` (for OpenROAD, signoff and the check) and a
 ``.v``.  A stage reruns only when the *content* of its inputs changes: every input is seen
@@ -184,15 +192,26 @@ M8 and M9 (1.6 um, 21.6 um pitch) over the die; M7 joins the partitions' M6 pins
 0.34/0.08 for V6).  Feed points for signoff's ``power.sources``: on the M9 straps every
 21.6 um in x and 50 um in y (to be set in signoff/bank_group.toml by its owner).
 
-Clock (plan; clock tree synthesis is not part of this flow yet)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Clock
+~~~~~
 
-clk enters at x 275.6 on the north edge above u_parity; a top trunk on M7 runs down the
-parity column (over u_parity, buffers in the north, middle and south channels) and branches to
-the five partitions' clk pins (north edges of the R0/MY pairs and of u_parity, the south edges
-of the MX/R180 pairs) and along the middle channel to the top column.  The partitions build
-their own trees with the SRAM clock pins on the register tree.  ring_clk has its own small
-tree in the column.
+clk enters at x 275.6 on the north edge above u_parity. Each partition builds its own tree in
+SLVT buffers (BUFx4 to BUFx12), with ``set_wire_rc -clock`` on M5 and a skew bound of 20 ps.
+The tree builder would put the SRAMs on a macro tree of their own, clocked well before the
+registers, so each SRAM clock pin is first taken off the clock net and given a buffer of its
+own beside the pin. The tree builder then balances that buffer's input with the register
+clock pins. We first hung the pins on the finished register tree instead, but most register
+leaves are behind clock gates and the nearest free leaf was up to 100 um away.
+
+The pairs' ten flag registers take their clock from the net above their leaf buffer, about
+one buffer (20 ps) earlier than the other registers. The flags keep only 120 ps after the
+mean clock arrival, and with 5% OCV on a 230 ps tree a flag register clocked late missed by
+36 ps.
+
+At the top the tree builder balances the top's registers against the insertion delay in the
+partitions' timing views (about 200 ps in bank_pair and 250 ps in parity_bank), so the top's
+registers see 340 to 620 ps. ring_clk gets its own tree in the column (180 ps). A hand-built
+trunk down the parity column has not been tried.
 
 Scan
 ~~~~
@@ -234,6 +253,54 @@ had put over the partitions into the channels, and the broadcast wires lost 900 
 round mends them.  SLVT is left to ``repair_timing``; ``tools/synth.tcl``'s ``leak_price``
 keeps it rare in synthesis.
 
+Routing stages
+--------------
+
+The stages after placement load SS and FF as corners, so that every repair sees both. The
+flow's own SDC mode times function with scan_en free. For the pairs, shift-mode scenes at
+both corners are added to hold repair, because in the test modes the inputs may change right
+at the clock where the functional mode allows 20 ps. The parity partition leaves them out
+(see the figures below).
+
+``6_cts``
+    Every input gets a BUFx2 at its pin (``buffer_ports -inputs``), because sign-off wants a
+    buffer between each port and its logic, and at SS a BUFx4 alone takes a quarter of the
+    inputs' 170 ps. The tree is built as described under Clock, and the SDC is read again
+    with ``::clock_tree_built`` set, so that the port budgets count from the tree's mean
+    arrival. Setup is repaired with a 10 ps margin, hold with 5 ps, then setup to 0.
+``7_groute``
+    Global route with the capacity derated by 25% (parity_bank 10%), then repair of slew,
+    setup and hold on the global routes, and an incremental route. ``repair_antennas`` finds
+    nothing, because the kit's LEF has no antenna rules.
+``8_route``
+    Detailed route, fill, the database and DEF, then extraction with the platform's rules and
+    the final timing report.
+
+Where the derated capacity overflows, the router reports how many gcell edges are short of
+real tracks. On bank_pair that count was 0, and the detailed router cleared every run without
+a violation. The parity partition's first global route needs ``-allow_congestion``. There
+1,644 nets must cross the lower edge of the upper SRAM row, where the router counts 1,642
+tracks, and 2 edges were short of real tracks. The detailed router still ended with no
+violation. A wider parity partition is the real remedy.
+
+Soft placement blockages keep global placement out of bank_pair's four SRAM channels, which
+carry the escape routes of 790 SRAM pins each. With logic there the first global route of
+bank_pair overflowed by 9,000 tracks.
+
+The supply straps stop short of the die edge, so under a group of M5 pins the outermost rail
+has no via and feeds its cells from far along the row. At bank_pair's north pins a hold
+buffer there saw 1.44% of drop. Hard blockages between the row's taps keep cells out of that
+row, and they are removed before fill.
+
+Stream-out merges the routed DEF with the platform's cell GDS in KLayout (``flow/gds.py``).
+The LEF files are given to the reader in full, because a technology file's own LEF paths
+count from the DEF's folder. The SRAM has no layout and stays a black box. At the top the
+partitions' GDS files come in whole, and the cells that they share with the library are
+taken from the library once.
+
+The partitions' views are written from the routed database and its extracted parasitics,
+with the tree's latency in them.
+
 Figures
 -------
 
@@ -256,6 +323,85 @@ bank_group   15,788       26,678         6.3%    17.0%         +11.7 / +11.7   0
 The flags into the top's command registers (func): u_pair1 +127.8 ps (worst endpoint), u_pair3 +97 ps,
 u_pair0 +182 ps, u_pair2 +187 ps, u_parity +167 ps.  The equivalence checker proved all three placed,
 stitched netlists equal to the RTL (scan_en held 0; at the top after both resets).
+
+Routed figures
+--------------
+
+The routed figures were taken on 2026-12-21 between 17:10 and 18:50, bank_pair on the RTL of
+16:49 and parity_bank on that of 18:04.
+Setup is at SS and hold the worst of every mode at FF, as sign-off read them. The global-route
+overflow is counted against the derated capacity (25%, parity_bank 10%). Utilization counts
+cells, taps and macros over the core, without fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Placed cells
+     - Utilization
+     - Setup WNS / TNS
+     - Hold
+     - Overflow
+     - DRC
+     - IR drop
+   * - bank_pair
+     - 14,917
+     - 52.0%
+     - +15.6 ps / 0
+     - +0.1 ps
+     - 2,687 tracks, none short of real tracks
+     - 0
+     - 0.42%
+   * - parity_bank
+     - 35,570
+     - 71.1%
+     - +1.1 ps / 0
+     - -7.1 ps (test modes), +0.4 ps (func)
+     - first route 607 tracks, 4 edges short of real tracks
+     - 0
+     - 0.79%
+   * - bank_group
+     - 29,875 (placed)
+     - 86.6% with the partitions
+     - +0.2 ps after the tree (flow's figure)
+     - +6.1 ps (flow's figure)
+     - global route fails
+     - not routed
+     - not run
+
+The whole sign-off runs ended as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Failed checks
+   * - bank_pair
+     - FAIL
+     - mutants (70% caught, bench), record (no row in ``runs/signoff.csv``)
+   * - parity_bank
+     - FAIL
+     - slack (test-mode input hold, 139 endpoints, worst -7.1 ps at FF), clocks (clock pin
+       slew 73 ps at TT on 7 pins, limit 60), electrical (one pin at 329 ps of slew, limit
+       320), mutants (66.7%), record
+   * - bank_group
+     - not run
+     - the top was not routed
+
+In parity_bank the inputs' window is what fails. They keep 170 ps at SS after the mean clock
+arrival, OCV on its 250 ps tree takes about 33 ps at each end, and the test modes' -min 0
+needs about 40 ps of delay at FF (90 ps at SS). Hold repair in the test modes closed the
+window on setup instead (-16 to -37 ps), so this partition repairs hold in the flow's mode
+only.
+
+The top does not route. 3,537 nets must cross the column's east edge, where the global router
+counts 1,414 tracks (GRT-1285), and its first route overflows by 516,028 tracks. Out of the
+column the only horizontal routes are the three channels (6.48, 10.8 and 6.48 um on M2, M4 and
+M6) and the top's own 6.4 um M6 band over each pair row, about 1,700 tracks in all, because M7
+runs vertically and the partitions cover M1 to M5 and the rest of M6. The broadcast buses,
+results and flags need about twice as many. The floorplan has to change (wider channels, or
+more of M6 over the partitions for the top) before the top can be routed.
 
 Port budgets for signoff
 ------------------------

@@ -1,33 +1,5 @@
 #!/usr/bin/env python3
-"""The project's own floorplan check.
-
-Holds a placed level (its DEF, written by the flow after each stage) and the flow's settings
-to the floorplan and scan targets of flow/plan.json:
-
-  utilization    cells and macros over the core, at most the plan's util_max
-  keepouts       no standard cell within a macro's keep-out (halo)
-  pins           every signal pin on its planned edge and layer; the parity partition's
-                 pair-bus pins face the pairs' pins across the channels
-  macros         partitions: only R0/MY macros, in their planned slots; the top: each
-                 partition at its planned place and orientation
-  layers         nothing above the level's top routing layer (M6 partitions, M7 top)
-  m6_bands       reserved bands: at least a third of the M6 tracks over each partition,
-                 symmetric about its centre line, lined up at fixed die coordinates for all
-                 copies, obstructed in the DEF, free of supply straps; the top's own band
-                 outside the reserved third
-  channels       partition-to-partition and partition-to-edge channels at most channel_max
-  slvt           SLVT cells at most slvt_share_max of the standard cells
-  scan           chains traced in the DEF from scan_in[i] to scan_out[i] through SI/QN:
-                 the planned count per clock domain, every scan flop in one chain, lengths
-                 balanced, no chain ending on a synchroniser's first stage
-  settings       tools/tools.mk pins the thread count to 4 or 8
-
-Usage:
-  check_floorplan.py --level LEVEL [--build build] [--stage 5_dplace]
-  check_floorplan.py --def FILE --level LEVEL [--plan FILE]      (any DEF, e.g. a test case)
-  check_floorplan.py --selftest tests/cases                       (each case must fail as expected)
-Exit 0 when every check passes, 1 when one fails.
-"""
+"""Floorplan check of a placed level against flow/plan.json."""
 import argparse
 import glob
 import json
@@ -508,7 +480,7 @@ class Checker:
 
         def feeds_one_flop(f, depth=2):
             """QN reaches (through up to 'depth' levels of logic) one flop's D and nothing else
-            but scan inputs: the next stage of a synchroniser."""
+            but scan inputs: the next stage of a synchronizer."""
             sinks, todo, seen = set(), [(pin_nets.get((f, "QN")), 0)], set()
             while todo:
                 net, level = todo.pop()
@@ -534,7 +506,7 @@ class Checker:
             return len(sinks) == 1
 
         def first_stage(f, depth=4):
-            """A synchroniser's first stage: D reads (within a few levels of logic) a flop of
+            """A synchronizer's first stage: D reads (within a few levels of logic) a flop of
             another domain or an asynchronous input, and QN feeds the next stage alone."""
             if not feeds_one_flop(f):
                 return False
@@ -586,7 +558,7 @@ class Checker:
                 bad.append("chain %d does not reach scan_out[%d]" % (i, i))
             lengths[i] = len(chain)
             if chain and first_stage(chain[-1]):
-                bad.append("chain %d ends on a synchroniser's first stage, %s" % (i, chain[-1]))
+                bad.append("chain %d ends on a synchronizer's first stage, %s" % (i, chain[-1]))
             doms = {domain(f) for f in chain}
             if len(doms) > 1:
                 bad.append("chain %d mixes clocks %s" % (i, sorted(map(str, doms))))
@@ -600,7 +572,7 @@ class Checker:
                 if max(ls) > 1.1 * min(ls) + 2:
                     bad.append("%s chains unbalanced: %s" % (dom, ls))
         firsts = sum(1 for f in flops if first_stage(f))
-        self.item("scan", not bad, "%d chains, lengths %s, %d synchroniser first stages, none at a chain's end%s" % (
+        self.item("scan", not bad, "%d chains, lengths %s, %d synchronizer first stages, none at a chain's end%s" % (
             len(lengths), [lengths[i] for i in ids], firsts, ": " + "; ".join(bad[:4]) if bad else ""))
 
     # settings

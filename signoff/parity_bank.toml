@@ -3,8 +3,8 @@ design = "designs/parity_bank.json"
 
 [files]
 synth = "build/parity_bank/synth.v"
-def = "build/parity_bank/final.def"
-gds = "build/parity_bank/final.gds"
+def = "build/parity_bank/8_route.def"
+gds = "build/parity_bank/8_route.gds"
 
 # Modes
 [[mode]]

@@ -1,60 +1,68 @@
-# Shared procs of the layout flow: settings, reading the design, saving stages, the plan.
-# OpenROAD commands only; what only the P&R tool has lives in tools/ (FLOW_EXTRAS).
-# tcllib's json; the P&R tool's auto_path is empty, so name the system's Tcl folders.
+# The place and route tool has an empty auto_path, so tcllib's json is looked for in the
+# system's Tcl folders.
 if {[catch {package require json}]} {
-    foreach d {/usr/share/tcltk /usr/lib/tcltk /usr/share/tcltk/tcllib2.0} {
-        if {[file isdirectory $d] && $d ni $::auto_path} { lappend ::auto_path $d }
+    foreach folder {/usr/share/tcltk /usr/lib/tcltk /usr/share/tcltk/tcllib2.0} {
+        if {[file isdirectory $folder] && $folder ni $::auto_path} { lappend ::auto_path $folder }
     }
     package require json
 }
 
 namespace eval flow {
-    variable level   $::env(FLOW_LEVEL)
-    variable stage   [expr {[info exists ::env(FLOW_STAGE)] ? $::env(FLOW_STAGE) : ""}]
-    variable build   [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build"}]
-    variable platform $::env(FLOW_PLATFORM)
-    variable dir     $build/$level
-    variable root    [file normalize [file dirname [info script]]/../..]
+    variable level      $::env(FLOW_LEVEL)
+    variable stage      [expr {[info exists ::env(FLOW_STAGE)] ? $::env(FLOW_STAGE) : ""}]
+    variable build      [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build"}]
+    variable platform   $::env(FLOW_PLATFORM)
+    variable dir        $build/$level
+    variable root       [file normalize [file dirname [info script]]/../..]
     variable partitions {bank_pair parity_bank}
-    variable vts     {R L SL}
-    variable t0      [clock seconds]
+    variable thresholds {R L SL}
+    variable start_time [clock seconds]
+    variable corners    SS
 }
 
-# --- settings ------------------------------------------------------------------------------
+# Settings
 
 proc flow::plan {} {
     variable root
     variable plan_cache
     if {![info exists plan_cache]} {
-        set f [open $root/flow/plan.json]
-        set plan_cache [json::json2dict [read $f]]
-        close $f
+        set channel [open $root/flow/plan.json]
+        set plan_cache [json::json2dict [read $channel]]
+        close $channel
     }
     return $plan_cache
 }
+
 proc flow::block_plan {{level ""}} {
     if {$level eq ""} { set level $flow::level }
     dict get [flow::plan] blocks $level
 }
-proc flow::um {v} { expr {round($v * [[ord::get_db_tech] getDbUnitsPerMicron])} }
-proc flow::to_um {v} { expr {double($v) / [[ord::get_db_tech] getDbUnitsPerMicron]} }
-proc flow::log {msg} { puts "flow($flow::level/$flow::stage): $msg" }
-proc flow::fail {msg} { puts "FLOW-FAIL($flow::level/$flow::stage): $msg"; exit 1 }
 
-# --- libraries -----------------------------------------------------------------------------
+# A block's own setting, else the common one
+proc flow::setting {name} {
+    if {[dict exists [flow::block_plan] $name]} { return [dict get [flow::block_plan] $name] }
+    dict get [flow::plan] $name
+}
+
+proc flow::um {value} { expr {round($value * [[ord::get_db_tech] getDbUnitsPerMicron])} }
+proc flow::to_um {value} { expr {double($value) / [[ord::get_db_tech] getDbUnitsPerMicron]} }
+proc flow::log {message} { puts "flow($flow::level/$flow::stage): $message" }
+proc flow::fail {message} { puts "FLOW-FAIL($flow::level/$flow::stage): $message"; exit 1 }
+
+# Libraries
 
 proc flow::lib_files {corner} {
     variable platform
-    set d $platform/lib/NLDM
+    set folder $platform/lib/NLDM
     set libs {}
     foreach vt {RVT LVT SLVT} {
-        lappend libs $d/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
-        lappend libs $d/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
-        lappend libs $d/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
-        lappend libs {*}[glob $d/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_*.lib.gz]
-        lappend libs $d/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+        lappend libs $folder/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
+        lappend libs $folder/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
+        lappend libs $folder/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
+        lappend libs {*}[glob $folder/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_*.lib.gz]
+        lappend libs $folder/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
     }
-    lappend libs $d/fakeram_256x128.lib
+    lappend libs $folder/fakeram_256x128.lib
     return $libs
 }
 
@@ -63,35 +71,48 @@ proc flow::read_lefs {} {
     variable level
     variable build
     read_lef $platform/lef/asap7_tech_1x_201209.lef
-    foreach vt $flow::vts { read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }
+    foreach vt $flow::thresholds { read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }
     read_lef $platform/lef/fakeram_256x128.lef
     if {$level eq "bank_group"} {
-        foreach p $flow::partitions { read_lef $build/views/$p.lef }
+        foreach partition $flow::partitions { read_lef $build/views/$partition.lef }
     }
 }
 
-proc flow::read_libs {{corner SS}} {
+proc flow::corner_files {corner} {
     variable level
     variable build
-    foreach lib [flow::lib_files $corner] { read_liberty $lib }
+    set files [flow::lib_files $corner]
     if {$level eq "bank_group"} {
-        foreach p $flow::partitions { read_liberty $build/views/${p}_${corner}.lib }
+        foreach partition $flow::partitions { lappend files $build/views/${partition}_${corner}.lib }
+    }
+    return $files
+}
+
+proc flow::read_libs {{corner SS} {scene ""}} {
+    foreach lib [flow::corner_files $corner] {
+        if {$scene eq ""} { read_liberty $lib } else { read_liberty -corner $scene $lib }
     }
 }
 
-# Cells the layout steps may not use (the same list as synthesis, tools/tools.mk's DONT_USE).
+# Same list as synthesis
 proc flow::dont_use {} {
     set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* SDF* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*}]
 }
 
-# --- design --------------------------------------------------------------------------------
+# Design
 
-# Liberty first, then the database (or the netlist), then the constraints and wire values.
-proc flow::load {from {mode flow}} {
+# SS is read first, so that it sets the units.
+proc flow::load {from {mode flow} {corners SS}} {
     variable level
     variable dir
+    set flow::corners $corners
     flow::extras
-    flow::read_libs SS
+    if {[llength $corners] > 1} {
+        define_corners {*}$corners
+        foreach corner $corners { flow::read_libs $corner $corner }
+    } else {
+        flow::read_libs $corners
+    }
     if {$from eq "synth"} {
         flow::read_lefs
         read_verilog $dir/synth.v
@@ -109,28 +130,48 @@ proc flow::constraints {mode} {
     variable level
     set ::SDC_MODE $mode
     set ::env(SDC_MODE) $mode
-    read_sdc $root/constraints/$level.sdc
+    if {[llength $flow::corners] > 1} {
+        read_sdc -mode $mode $root/constraints/$level.sdc
+    } else {
+        read_sdc $root/constraints/$level.sdc
+    }
 }
 
-# Commands that only the P&R tool has, kept in tools/ (see tools/README.rst).
+# Hold repair must see the test modes too: their inputs may change right at the clock, where
+# the functional mode allows 20 ps. The scenes are added after the last read of the flow's
+# own SDC, because every read takes the mean clock arrival over all scenes there are.
+proc flow::test_scenes {} {
+    variable test_modes_read
+    foreach mode [flow::setting hold_modes] {
+        flow::constraints $mode
+        if {[info exists test_modes_read]} continue
+        foreach corner $flow::corners {
+            define_scene ${corner}_$mode -mode $mode -liberty [flow::corner_files $corner]
+        }
+    }
+    set test_modes_read 1
+    set ::SDC_MODE flow
+    set ::env(SDC_MODE) flow
+}
+
+# Commands of the place and route tool's own, kept in tools/
 proc flow::extras {} {
     if {[info exists ::env(FLOW_EXTRAS)] && [file exists $::env(FLOW_EXTRAS)]} { source $::env(FLOW_EXTRAS) }
 }
 
-# Each stage ends with a database, a DEF (OpenROAD can't read the P&R tool's .odb) and a netlist.
+# The .odb is written last, because make follows it: a stage that stopped half way reruns.
 proc flow::save {stage} {
     variable dir
     file mkdir $dir
     write_def $dir/$stage.def
     write_verilog $dir/$stage.v
-    # The .odb last: make follows it, so a stage that stopped half way reruns.
     write_db $dir/$stage.odb
-    flow::log "saved $dir/$stage.{odb,def,v} after [expr {[clock seconds] - $flow::t0}] s"
+    flow::log "saved $dir/$stage.{odb,def,v} after [expr {[clock seconds] - $flow::start_time}] s"
 }
 
 proc flow::block {} { ord::get_db_block }
 
-# Macros, by query: instances whose master is a block.
+# Instances whose master is a block
 proc flow::macros {} {
     set found {}
     foreach inst [[flow::block] getInsts] {
@@ -145,21 +186,21 @@ proc flow::sort_by_name {insts} {
     lmap pair [lsort -dictionary -index 0 $named] { lindex $pair 1 }
 }
 
-# Level hook: flow/LEVEL/NAME.tcl, if the level has one.
+# Level hook flow/LEVEL/NAME.tcl
 proc flow::hook {name {required 0}} {
     variable root
     variable level
-    set f $root/flow/$level/$name.tcl
-    if {[file exists $f]} {
-        flow::log "hook $f"
-        uplevel #0 [list source $f]
+    set file $root/flow/$level/$name.tcl
+    if {[file exists $file]} {
+        flow::log "hook $file"
+        uplevel #0 [list source $file]
     } elseif {$required} {
         flow::fail "flow/$level/$name.tcl is missing"
     }
 }
 
-# Routing layers of the level (flow/plan.json): M1 carries the cells' pins, signals start at M2.
+# M1 holds the cells' pins, so signals start at M2.
 proc flow::routing_layers {} {
-    lassign [dict get [flow::block_plan] route_layers] lo hi
-    set_routing_layers -signal M2-$hi -clock M2-$hi
+    lassign [dict get [flow::block_plan] route_layers] bottom top
+    set_routing_layers -signal M2-$top -clock M2-$top
 }

@@ -1,10 +1,7 @@
-# Floorplan procs: outline, macros by query, M6 bands, pins by the plan, taps, power grid.
-# All positions come from flow/plan.json; objects are found by query.
+namespace eval floorplan {}
 
-namespace eval fp {}
-
-# Die equals core: the partitions abut their channels, and the top is the die.
-proc fp::outline {} {
+# Die equals core, because the partitions abut their channels.
+proc floorplan::outline {} {
     set p [flow::block_plan]
     lassign [dict get $p size] w h
     initialize_floorplan -die_area [list 0 0 $w $h] -core_area [list 0 0 $w $h] \
@@ -13,21 +10,20 @@ proc fp::outline {} {
     flow::log "outline $w x $h um"
 }
 
-proc fp::snap {v pitch offset} {
+proc floorplan::snap {v pitch offset} {
     expr {$offset + $pitch * round(($v - $offset) / $pitch)}
 }
 
-# Macros of a partition: sorted by name (bank outer, way inner), then given the plan's slots
-# in order.  The query decides what is placed; the plan only says where.
-proc fp::place_macros {} {
+# SRAMs are found by query and sorted by name, so the bank index varies slowest and macro i is
+# bank i / ways, way i % ways. plan.json only gives the slots.
+proc floorplan::place_macros {} {
     set p [flow::block_plan]
     set slots [dict get $p macro_slots]
     set master [dict get $p macro_master]
     set macros [flow::sort_by_name [flow::macros]]
     if {[llength $macros] != [llength $slots]} {
-        flow::fail "[llength $macros] macros found, the plan has [llength $slots] slots"
+        flow::fail "[llength $macros] macros found for [llength $slots] slots"
     }
-    # In name order the bank index varies slowest: macro i is bank i / ways, way i % ways.
     set banks [llength [lsort -unique [lmap s $slots { expr {[dict exists $s bank] ? [dict get $s bank] : 0} }]]]
     set ways [expr {[llength $slots] / $banks}]
     set i 0
@@ -49,8 +45,8 @@ proc fp::place_macros {} {
     }
 }
 
-# The top: every block instance must have an entry in the plan (by its name).
-proc fp::place_blocks {} {
+# Partitions of the top, each by its instance name
+proc floorplan::place_blocks {} {
     set p [flow::block_plan]
     set entries {}
     foreach e [dict get $p instances] { dict set entries [dict get $e name] $e }
@@ -65,12 +61,11 @@ proc fp::place_blocks {} {
         incr placed
         flow::log "block $name at [dict get $e origin] [dict get $e orient]"
     }
-    if {$placed != [dict size $entries]} { flow::fail "$placed block instances found, the plan has [dict size $entries]" }
+    if {$placed != [dict size $entries]} { flow::fail "$placed block instances found for [dict size $entries] places" }
 }
 
-# M6 routing obstructions over the reserved bands (packet buses) and, in a partition, over
-# the top's own band; they run the block's full width.
-proc fp::m6_bands {} {
+# M6 bands over the full width
+proc floorplan::m6_bands {} {
     set p [flow::block_plan]
     lassign [dict get $p size] w h
     set n 0
@@ -83,8 +78,8 @@ proc fp::m6_bands {} {
     flow::log "$n M6 bands obstructed"
 }
 
-# The top keeps off M6 over the partitions, but for its own band over each pair row.
-proc fp::m6_top_keepoff {} {
+# Top's M6 keep-off over the partitions
+proc floorplan::m6_top_keepoff {} {
     set p [flow::block_plan]
     set own [dict get $p m6_top_band]
     foreach inst [flow::macros] {
@@ -101,9 +96,9 @@ proc fp::m6_top_keepoff {} {
     }
 }
 
-# --- pins ----------------------------------------------------------------------------------
+# Pins
 
-proc fp::signal_bterms {} {
+proc floorplan::signal_bterms {} {
     set found {}
     foreach bt [[flow::block] getBTerms] {
         if {[$bt getSigType] in {POWER GROUND}} continue
@@ -112,20 +107,20 @@ proc fp::signal_bterms {} {
     lsort -dictionary $found
 }
 
-# Port patterns: '*' is the only wildcard; brackets are a bus bit's own.
-proc fp::matches {name patterns} {
+# Only '*' is a wildcard here, and brackets belong to the bus bit.
+proc floorplan::matches {name patterns} {
     foreach pat $patterns {
         if {[string match [string map {[ \\[ ] \\]} $pat] $name]} { return 1 }
     }
     return 0
 }
 
-# One pin on an edge: the coordinate along the edge, snapped to the layer's tracks.
-proc fp::pin_at {name edge layer along} {
+# One pin on a track of its layer
+proc floorplan::pin_at {name edge layer along} {
     set p [flow::block_plan]
     lassign [dict get $p size] w h
     set tr [dict get [flow::plan] tracks $layer]
-    set a [fp::snap $along [dict get $tr pitch] [dict get $tr offset]]
+    set a [floorplan::snap $along [dict get $tr pitch] [dict get $tr offset]]
     switch $edge {
         N { set loc [list $a $h] }
         S { set loc [list $a 0] }
@@ -136,7 +131,7 @@ proc fp::pin_at {name edge layer along} {
     return $a
 }
 
-proc fp::spread {names edge layer from to} {
+proc floorplan::spread {names edge layer from to} {
     set n [llength $names]
     if {!$n} return
     set step [expr {($to - $from) / double($n)}]
@@ -144,33 +139,33 @@ proc fp::spread {names edge layer from to} {
     if {$step < $pitch} { flow::fail "[llength $names] pins on $edge $from..$to: closer than the $layer pitch" }
     set i 0
     foreach name $names {
-        fp::pin_at $name $edge $layer [expr {$from + ($i + 0.5) * $step}]
+        floorplan::pin_at $name $edge $layer [expr {$from + ($i + 0.5) * $step}]
         incr i
     }
 }
 
-proc fp::stepped {names edge layer from step} {
+proc floorplan::stepped {names edge layer from step} {
     set i 0
     foreach name $names {
-        fp::pin_at $name $edge $layer [expr {$from + $i * $step}]
+        floorplan::pin_at $name $edge $layer [expr {$from + $i * $step}]
         incr i
     }
 }
 
-# The pair bus pins of a pair: bit i at from + i * step on the east edge (pair coordinates).
-proc fp::pair_bus_y {i} {
+# Pair bus bit i on the pair's east edge
+proc floorplan::pair_bus_y {i} {
     foreach g [dict get [flow::block_plan bank_pair] pins] {
         if {"pair_bus*" in [dict get $g ports]} {
             set tr [dict get [flow::plan] tracks [dict get $g layer]]
-            return [fp::snap [expr {[dict get $g from] + $i * [dict get $g step]}] [dict get $tr pitch] [dict get $tr offset]]
+            return [floorplan::snap [expr {[dict get $g from] + $i * [dict get $g step]}] [dict get $tr pitch] [dict get $tr offset]]
         }
     }
-    error "no pair_bus group in the plan"
+    error "no pair_bus group in flow/plan.json"
 }
 
-# The parity partition's pair-bus pins follow the pairs' pins across the channels: slice s of
-# pair_bus comes from the pair instance whose bus_slice is s.
-proc fp::follow_pairs {names layer} {
+# Each pair bus pin of the parity partition faces its pair's pin across the channel. Slice s
+# comes from the pair instance whose bus_slice is s, mirrored copies included.
+proc floorplan::follow_pairs {names layer} {
     set top [flow::block_plan bank_group]
     set me {}
     foreach e [dict get $top instances] { if {[dict get $e block] eq $flow::level} { set me $e } }
@@ -183,64 +178,63 @@ proc fp::follow_pairs {names layer} {
         lassign [dict get $e origin] ix iy
         set edge [expr {$ix < $px ? "W" : "E"}]
         for {set i 0} {$i < $per} {incr i} {
-            set y [fp::pair_bus_y $i]
+            set y [floorplan::pair_bus_y $i]
             set die_y [expr {[dict get $e orient] in {R0 MY} ? $iy + $y : $iy + $ph - $y}]
-            fp::pin_at "pair_bus\[[expr {$s * $per + $i}]\]" $edge $layer [expr {$die_y - $py}]
+            floorplan::pin_at "pair_bus\[[expr {$s * $per + $i}]\]" $edge $layer [expr {$die_y - $py}]
         }
     }
 }
 
-proc fp::place_pins {} {
-    set left [fp::signal_bterms]
+proc floorplan::place_pins {} {
+    set left [floorplan::signal_bterms]
     foreach g [dict get [flow::block_plan] pins] {
         set names {}
         set rest {}
         foreach n $left {
-            if {[fp::matches $n [dict get $g ports]]} { lappend names $n } else { lappend rest $n }
+            if {[floorplan::matches $n [dict get $g ports]]} { lappend names $n } else { lappend rest $n }
         }
         set left $rest
         set edge [dict get $g edge]
         set layer [dict get $g layer]
         if {[dict exists $g follow]} {
-            fp::follow_pairs $names $layer
+            floorplan::follow_pairs $names $layer
         } elseif {[dict exists $g at]} {
-            foreach n $names { fp::pin_at $n $edge $layer [dict get $g at] }
+            foreach n $names { floorplan::pin_at $n $edge $layer [dict get $g at] }
         } elseif {[dict exists $g center]} {
             set step [dict get $g step]
-            fp::stepped $names $edge $layer [expr {[dict get $g center] - $step * ([llength $names] - 1) / 2.0}] $step
+            floorplan::stepped $names $edge $layer [expr {[dict get $g center] - $step * ([llength $names] - 1) / 2.0}] $step
         } elseif {[dict exists $g step]} {
-            fp::stepped $names $edge $layer [dict get $g from] [dict get $g step]
+            floorplan::stepped $names $edge $layer [dict get $g from] [dict get $g step]
         } else {
-            fp::spread $names $edge $layer [dict get $g from] [dict get $g to]
+            floorplan::spread $names $edge $layer [dict get $g from] [dict get $g to]
         }
         flow::log "[llength $names] pins [dict get $g ports] on $edge/$layer"
     }
-    if {[llength $left]} { flow::fail "pins with no place in the plan: [lrange $left 0 9]" }
+    if {[llength $left]} { flow::fail "pins with no place in flow/plan.json: [lrange $left 0 9]" }
 }
 
-# --- taps and keep-outs ----------------------------------------------------------------------
+# Taps
 
-# Rows are cut around each macro by its keep-out (no cell may lie there); taps every 25 um.
-proc fp::taps {} {
+# The halo cuts the rows around each macro.
+proc floorplan::taps {} {
     set p [flow::block_plan]
     set halo [expr {[dict exists $p macro_halo] ? [dict get $p macro_halo] : 1.08}]
     tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
         -halo_width_x $halo -halo_width_y $halo
 }
 
-# --- power ------------------------------------------------------------------------------------
+# Power
 
-proc fp::connect_supplies {} {
+proc floorplan::connect_supplies {} {
     add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
     add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
     global_connect
     set_voltage_domain -name CORE -power VDD -ground VSS
 }
 
-# Partition: M1/M2 rails, M5 straps (down to the SRAMs' M4 pins by the macro grid), M6
-# straps outside the bands (the M6 obstructions keep them out) as the partition's supply pins.
-proc fp::pdn_partition {} {
-    fp::connect_supplies
+# Partition grid, with the M6 straps as supply pins
+proc floorplan::pdn_partition {} {
+    floorplan::connect_supplies
     define_pdn_grid -name core -voltage_domains CORE -pins M6
     add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
     add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -254,11 +248,10 @@ proc fp::pdn_partition {} {
     pdngen
 }
 
-# Top: its column's rails and straps as in a partition, then M7 to M9 over the whole die;
-# M7 joins the partitions' M6 supply pins.  M9 is fed at points on a regular pitch (signoff's
-# power.sources; doc/flow_notes.rst).
-proc fp::pdn_top {} {
-    fp::connect_supplies
+# Top grid. M8 and M9 get a resistance so that the tool's own drop analysis can run (PSM-0021),
+# and the stacked vias above M6 get a cut pitch, without which they break the via spacing rules.
+proc floorplan::pdn_top {} {
+    floorplan::connect_supplies
     set_layer_rc -layer M8 -resistance 8.4e-3
     set_layer_rc -layer M9 -resistance 8.9e-3
     define_pdn_grid -name core -voltage_domains CORE
@@ -280,10 +273,9 @@ proc fp::pdn_top {} {
     pdngen
 }
 
-# The top's own cells (as synthesized) in the west column: an exclusive region, so the
-# channels stay free for the repeaters that repair puts on the long wires (buffers added later
-# join no group).
-proc fp::fence {} {
+# The top's own cells are fenced into the west column, so that the channels stay free for the
+# repeaters on the long wires. Buffers added later join no group.
+proc floorplan::fence {} {
     set p [flow::block_plan]
     if {![dict exists $p fence]} return
     set f [dict get $p fence]
@@ -302,4 +294,80 @@ proc fp::fence {} {
         incr n
     }
     flow::log "fence $name: $n cells in $x0 $y0 $x1 $y1"
+}
+
+# Soft blockages in the channels between facing SRAMs, so global placement leaves them to the
+# SRAM pins' escape routes and repair can still put buffers there.
+proc floorplan::channel_blockages {} {
+    set boxes {}
+    foreach inst [flow::macros] {
+        set box [$inst getBBox]
+        lappend boxes [list [flow::to_um [$box xMin]] [flow::to_um [$box yMin]] [flow::to_um [$box xMax]] [flow::to_um [$box yMax]]]
+    }
+    set boxes [lsort -real -index 0 $boxes]
+    set widest [dict get [flow::block_plan] channel_blockage_min]
+    set count 0
+    foreach left $boxes {
+        lassign $left x0 y0 x1 y1
+        set next ""
+        foreach right $boxes {
+            lassign $right u0 v0 u1 v1
+            if {$u0 < $x1 || $v0 != $y0} continue
+            if {$next eq "" || $u0 < [lindex $next 0]} { set next $right }
+        }
+        if {$next eq ""} continue
+        set gap [expr {[lindex $next 0] - $x1}]
+        if {$gap < $widest} continue
+        create_blockage -region [list $x1 $y0 [lindex $next 0] $y1] -soft
+        incr count
+    }
+    flow::log "$count soft placement blockages between SRAMs"
+}
+
+# The supply straps stop short of the die edge, so where M5 pins line an edge the outermost
+# rail has no via of its own and feeds its cells from far along the row (1.4% drop at
+# bank_pair's north pins). No cell is placed in that row under such pins. The blockages go
+# before fill, which then closes the rows.
+proc floorplan::edge_rail_blockages {} {
+    set p [flow::block_plan]
+    lassign [dict get $p size] w h
+    set row [dict get [flow::plan] site height]
+    set count 0
+    foreach group [dict get $p pins] {
+        set edge [dict get $group edge]
+        if {[dict get $group layer] ne "M5" || $edge ni {N S}} continue
+        if {[dict exists $group at]} {
+            set x0 [expr {[dict get $group at] - 2.0}]
+            set x1 [expr {[dict get $group at] + 2.0}]
+        } else {
+            set x0 [dict get $group from]
+            set x1 [dict get $group to]
+        }
+        set x0 [expr {max(0.0, $x0 - 5.4)}]
+        set x1 [expr {min($w, $x1 + 5.4)}]
+        set y0 [expr {$edge eq "N" ? $h - $row : 0.0}]
+        set y1 [expr {$y0 + $row}]
+        # Taps and end caps of the row stay where they are, between the blockages.
+        set fixed {}
+        foreach inst [[flow::block] getInsts] {
+            if {![$inst isFixed] || [[$inst getMaster] isBlock]} continue
+            set box [$inst getBBox]
+            if {[flow::to_um [$box yMin]] >= $y1 || [flow::to_um [$box yMax]] <= $y0} continue
+            lappend fixed [list [flow::to_um [$box xMin]] [flow::to_um [$box xMax]]]
+        }
+        set x $x0
+        foreach span [lsort -real -index 0 $fixed] {
+            lassign $span a b
+            if {$b <= $x} continue
+            if {$a >= $x1} break
+            if {$a > $x} { create_blockage -region [list $x $y0 $a $y1]; incr count }
+            set x $b
+        }
+        if {$x < $x1} { create_blockage -region [list $x $y0 $x1 $y1]; incr count }
+    }
+    flow::log "$count blockages keep the edge rows under M5 pins free of cells"
+}
+
+proc floorplan::remove_blockages {} {
+    foreach blockage [[flow::block] getBlockages] { odb::dbBlockage_destroy $blockage }
 }

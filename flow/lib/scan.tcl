@@ -1,12 +1,7 @@
-# Scan: swap flops for scan flops (after the floorplan) and stitch chains by location (after
-# global placement), per clock domain.  OpenROAD's scan_replace can't serve ASAP7, so this is
-# done on the database (odb).
-#
-# ASAP7's only scan flop, SDFHx*, has QN only, as the DFFHQNx* that synthesis maps to: the
-# swap keeps the stored polarity, and each chain inverts at every stage.  No scan flop has an
-# asynchronous reset: DFFASRHQN flops, if any, stay as they are.  A chain never ends on a
-# synchroniser's first stage (a flop whose D comes from another clock domain or from an
-# asynchronous input): such a flop is moved off the end of its chain.
+# Scan insertion works on the database, because scan_replace can't serve ASAP7. Its only scan
+# flop (SDFHx*) has QN alone, as the DFFHQNx* of synthesis, so the stored polarity is kept and
+# every chain inverts at each stage. No scan flop has an asynchronous reset, so DFFASRHQN
+# flops stay as they are.
 
 namespace eval scan {}
 
@@ -58,8 +53,8 @@ proc scan::swap {} {
             if {$net ne "NULL" && $net ne ""} { [$inst findITerm $pin] connect $net }
         }
         [$inst findITerm SE] connect $se
-        # Until the chains are stitched, SI reads the flop's own QN: no input is left open,
-        # and every endpoint stays constrained.
+        # SI reads the flop's own QN until stitching, so that no input is open and every
+        # endpoint stays constrained.
         set qn [dict get $nets QN]
         if {$qn ne "NULL" && $qn ne ""} { [$inst findITerm SI] connect $qn }
         if {$dont} { $inst setDoNotTouch 1 }
@@ -72,7 +67,7 @@ proc scan::swap {} {
     close $f
 }
 
-# The clock port that reaches a clock pin, through buffers, inverters and clock gates.
+# Clock port behind a clock pin
 proc scan::domain {iterm} {
     set net [$iterm getNet]
     for {set depth 0} {$depth < 64} {incr depth} {
@@ -97,8 +92,7 @@ proc scan::domain {iterm} {
     return ""
 }
 
-# Startpoints of a data pin's fan-in cone, through up to 'depth' levels of logic: flops
-# (their iterms) and input ports (bterms).
+# Fan-in startpoints of a data pin
 proc scan::cone {iterm {depth 4}} {
     set found {}
     set todo [list [list [$iterm getNet] 0]]
@@ -125,8 +119,7 @@ proc scan::cone {iterm {depth 4}} {
     return $found
 }
 
-# QN reaches (through up to two levels of logic) one flop's D and nothing else but scan
-# inputs: the next stage of a synchroniser.
+# Next stage of a synchronizer
 proc scan::feeds_one_flop {inst {depth 2}} {
     set sinks {}
     set todo [list [list [[$inst findITerm QN] getNet] 0]]
@@ -160,8 +153,8 @@ proc scan::feeds_one_flop {inst {depth 2}} {
     expr {[dict size $sinks] == 1}
 }
 
-# A synchroniser's first stage: QN feeds the next stage alone, and D reads (within a few
-# levels of logic) a flop of another clock domain or an input the plan calls asynchronous.
+# A synchronizer's first stage reads another clock domain or an asynchronous input, and its
+# QN feeds only the next stage.
 proc scan::first_stage {inst domain domains async} {
     if {![scan::feeds_one_flop $inst]} { return 0 }
     foreach src [scan::cone [$inst findITerm D]] {
@@ -178,7 +171,7 @@ proc scan::first_stage {inst domain domains async} {
     return 0
 }
 
-# Chains per clock domain: ports from the plan (top) or all scan ports (partition).
+# Chain ports per clock domain
 proc scan::chain_ports {} {
     set p [flow::block_plan]
     set sc [dict get $p scan_chains]
@@ -190,7 +183,7 @@ proc scan::chain_ports {} {
     return $sc
 }
 
-# Serpentine order over bands of 10 um: short hops between neighbours.
+# Serpentine order in 10 um bands
 proc scan::order {insts} {
     set band [flow::um 10]
     set keyed {}
@@ -219,7 +212,7 @@ proc scan::stitch {} {
     set ports [scan::chain_ports]
     set report {}
     dict for {domain flops} $bydomain {
-        if {![dict exists $ports $domain]} { flow::fail "scan flops on clock $domain, which has no chain in the plan" }
+        if {![dict exists $ports $domain]} { flow::fail "scan flops on clock $domain, which has no chain in flow/plan.json" }
         set ids [dict get $ports $domain]
         set flops [scan::order $flops]
         set n [llength $flops]
@@ -230,17 +223,17 @@ proc scan::stitch {} {
             set chain [lrange $flops $lo $hi]
             set id [lindex $ids $c]
             if {![llength $chain]} continue
-            # No chain ends on a synchroniser's first stage: the latest flop that is none
-            # goes to the end.
+            # A chain that ends on a synchronizer's first stage fails the crossing check, so
+            # the last flop that is none goes to the end.
             if {[scan::first_stage [lindex $chain end] $domain $domains $async]} {
                 set j [expr {[llength $chain] - 2}]
                 while {$j >= 0 && [scan::first_stage [lindex $chain $j] $domain $domains $async]} { incr j -1 }
-                if {$j < 0} { flow::fail "chain $id: every flop is a synchroniser's first stage" }
+                if {$j < 0} { flow::fail "chain $id: every flop is a synchronizer's first stage" }
                 set keep [lindex $chain $j]
                 set chain [linsert [lreplace $chain $j $j] end $keep]
                 incr moved
             }
-            # scan_in -> first SI
+            # First stage
             set in_net [scan::port_net "scan_in\[$id\]"]
             [[lindex $chain 0] findITerm SI] disconnect
             [[lindex $chain 0] findITerm SI] connect $in_net
@@ -254,7 +247,7 @@ proc scan::stitch {} {
                 [[lindex $chain $i] findITerm SI] disconnect
                 [[lindex $chain $i] findITerm SI] connect $qn
             }
-            # last QN -> scan_out (taken off the RTL's tie)
+            # Last stage, taken off the RTL's tie
             set last [[lindex $chain end] findITerm QN]
             set qn [$last getNet]
             if {$qn eq "NULL" || $qn eq ""} {
@@ -277,7 +270,7 @@ proc scan::stitch {} {
             lappend report [list $id $domain [llength $chain] [[lindex $chain 0] getName] [[lindex $chain end] getName] [format %.1f [flow::to_um $len]]]
         }
     }
-    flow::log "$moved synchroniser first stages moved off chain ends"
+    flow::log "$moved synchronizer first stages moved off chain ends"
     set f [open $flow::dir/scan_chains.txt w]
     puts $f "# chain domain length first last hop_um"
     foreach r $report { puts $f [join $r "\t"] }
@@ -285,7 +278,7 @@ proc scan::stitch {} {
     foreach r $report { flow::log "chain $r" }
 }
 
-# A tie cell (or buffer) left driving nothing once the scan output is taken off it.
+# Tie cell left without a load
 proc scan::drop_tie {net} {
     set loads 0
     set drv ""

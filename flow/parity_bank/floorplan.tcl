@@ -1,4 +1,2 @@
-# Partition floorplan: the SRAMs found by query, in the plan's slots and orientations (R0/MY),
-# then M6 obstructions over the reserved bands and the top's band.
-fp::place_macros
-fp::m6_bands
+floorplan::place_macros
+floorplan::m6_bands

@@ -1,3 +1,2 @@
-# Partition grid: M1/M2 rails, M5 straps onto the SRAMs' M4 pins, M6 straps (outside the bands)
-# as the supply pins.
-fp::pdn_partition
+floorplan::pdn_partition
+floorplan::edge_rail_blockages

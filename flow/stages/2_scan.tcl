@@ -1,4 +1,3 @@
-# Stage 2: swap the flops for scan flops (after the floorplan, before placement).
 source [file dirname [info script]]/../lib/common.tcl
 source [file dirname [info script]]/../lib/scan.tcl
 

@@ -1,11 +1,10 @@
-# Stage 3: timing-driven global placement.
 source [file dirname [info script]]/../lib/common.tcl
 source [file dirname [info script]]/../lib/report.tcl
 
 flow::load 2_scan
 flow::routing_layers
-set density [dict get [flow::block_plan] placement_density]
-global_placement -timing_driven -density $density
+global_placement -timing_driven -density [dict get [flow::block_plan] placement_density]
 flow::hook gplace
+
 report::timing 3_gplace
 flow::save 3_gplace

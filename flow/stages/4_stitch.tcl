@@ -1,4 +1,3 @@
-# Stage 4: stitch the scan chains by location, per clock domain.
 source [file dirname [info script]]/../lib/common.tcl
 source [file dirname [info script]]/../lib/scan.tcl
 

@@ -1,15 +1,15 @@
-# Stage 5: repair on placement wires, detailed placement, reports.
 source [file dirname [info script]]/../lib/common.tcl
 source [file dirname [info script]]/../lib/report.tcl
 
 flow::load 4_stitch
 flow::routing_layers
-# The flow's own fan-out bound (not in the SDC, so signoff's limits stay the specification's):
-# repair builds trees for scan_en and the other wide nets.
+
+# The fan-out bound is set here and not in the SDC, so that sign-off holds the design to the
+# specification's limits alone. Repair then builds trees for scan_en and the other wide nets.
 set_max_fanout [dict get [flow::plan] max_fanout] [current_design]
 
-# Repeaters and slew repair in LVT/RVT: SLVT (at most 28% of a level's cells) is kept for
-# the critical paths that repair_timing sizes.
+# Repeaters go in as LVT and RVT, so that SLVT is left to the critical paths that
+# repair_timing sizes.
 proc repair_round {} {
     estimate_parasitics -placement
     set slvt [get_lib_cells *_ASAP7_75t_SL]
@@ -21,11 +21,12 @@ proc repair_round {} {
     detailed_placement
 }
 repair_round
-# A second round on legal places: legalisation moves the repeaters that repair put over the
-# blocks (at the top) into the channels, far from where they were timed.
+# At the top, legalization moves the repeaters that repair put over the partitions into the
+# channels, far from where they were timed, so a second round follows.
 repair_round
 check_placement -verbose
 flow::hook dplace
+
 estimate_parasitics -placement
 report::timing 5_dplace
 report::placed 5_dplace

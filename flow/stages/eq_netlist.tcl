@@ -1,7 +1,7 @@
-# The placed netlist for the equivalence check: a copy without the scan_out ports (their
-# chains' ends have no counterpart in the RTL, which ties scan_out low), and without the
-# physical-only cells (taps).  The database itself is not changed.
 source [file dirname [info script]]/../lib/common.tcl
+
+# The RTL ties scan_out low, so the chains' ends have no counterpart there and come off this
+# copy of the netlist, as do the taps. The database itself is not changed.
 flow::extras
 flow::read_libs SS
 set eq_stage 5_dplace

@@ -1,8 +1,3 @@
-# Gates of the CI flow (make ci-place): the stage's database must have
-#   - no unconstrained endpoint (check_setup, in every mode),
-#   - no constraint that matches nothing (the SDC read in every mode, warnings caught),
-#   - no illegal macro (inside the die, placed and fixed, no overlap, planned orientation),
-#   - no unconnected supply pin (every instance's VDD/VSS on the supply nets, grid checked).
 source [file dirname [info script]]/../lib/common.tcl
 
 set stage $::env(GATE_STAGE)
@@ -12,11 +7,11 @@ read_db $flow::dir/$stage.odb
 source $flow::platform/setRC.tcl
 set faults {}
 
-# --- constraints, in the mode of this session (GATE_MODE; make runs one session a mode)
+# Constraints, one mode a session
 set mode $::env(GATE_MODE)
 set ::SDC_MODE $mode
 set ::env(SDC_MODE) $mode
-# GATE_SDC and GATE_BREAK plant faults for the gates' own test (tests/cases/ci_gates).
+# Planted faults for the gates' own test
 set sdc [expr {[info exists ::env(GATE_SDC)] ? $::env(GATE_SDC) : "$flow::root/constraints/$flow::level.sdc"}]
 with_output_to_variable said { read_sdc $sdc }
 foreach line [split $said "\n"] {
@@ -43,7 +38,7 @@ if {$break eq "supply"} {
     }
 }
 
-# --- macros
+# Macros
 set p [flow::block_plan]
 set die [[flow::block] getDieArea]
 set boxes {}
@@ -67,7 +62,7 @@ if {[dict exists $p macro_count] && [llength $boxes] != [dict get $p macro_count
     lappend faults "macro: [llength $boxes] found, [dict get $p macro_count] planned"
 }
 
-# --- supplies
+# Supplies
 set open_pins 0
 foreach inst [[flow::block] getInsts] {
     foreach it [$inst getITerms] {
@@ -81,8 +76,8 @@ foreach inst [[flow::block] getInsts] {
     }
 }
 if {$open_pins > 5} { lappend faults "supply: $open_pins supply pins open in all" }
-# Before detailed placement the cells are not on their rows yet: judge the grid and the macros
-# (-floorplanning); from legal placement on, every cell's rails too.
+# Cells are not on their rows before detailed placement, so only the grid and the macros are
+# judged there.
 set grid_opts [expr {$stage in {5_dplace} ? {} : {-floorplanning}}]
 foreach net {VDD VSS} {
     if {[catch {check_power_grid -net $net {*}$grid_opts} err]} { lappend faults "grid/$net: $err" }

@@ -1,7 +1,6 @@
-# Timing of a placed level in one of signoff's modes (REPORT_MODE, default func): the flow's
-# own runs time the 'flow' mode, where scan_en is free.
 source [file dirname [info script]]/../lib/common.tcl
 source [file dirname [info script]]/../lib/report.tcl
+
 set mode [expr {[info exists ::env(REPORT_MODE)] ? $::env(REPORT_MODE) : "func"}]
 flow::load 5_dplace $mode
 flow::routing_layers

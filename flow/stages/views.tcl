@@ -1,7 +1,4 @@
-# A partition's views for the top: its LEF abstract (VIEW_KIND=lef) or its Liberty view at one
-# corner (VIEW_KIND=lib, VIEW_CORNER=SS|TT|FF).  One session per corner: with several corners
-# loaded, every view would get the slow clock-to-output.  The timing view comes from the SDC
-# without set_driving_cell (SDC_VIEWS=1), in the functional mode.
+# Partition views for the top, from the routed partition
 source [file dirname [info script]]/../lib/common.tcl
 
 set kind $::env(VIEW_KIND)
@@ -11,10 +8,11 @@ flow::extras
 
 if {$kind eq "lef"} {
     flow::read_libs SS
-    read_db $flow::dir/5_dplace.odb
-    # Until the partition is routed, its abstract covers M1 to M5 whole, and M6 but for the
-    # top's own band, so the top routes nothing over it there.  The covers stay 0.3 um inside
-    # the edge, where the pins are reached from outside.
+    read_db $flow::dir/8_route.odb
+
+    # M1 to M5 are covered whole and M6 but for the top's own band, so the top routes nothing
+    # over the partition elsewhere. The covers stay 0.3 um inside the edge, where the pins are
+    # reached from outside.
     set p [flow::block_plan]
     lassign [dict get $p size] w h
     set in 0.3
@@ -31,14 +29,16 @@ if {$kind eq "lef"} {
     write_abstract_lef $out/$flow::level.lef
     flow::log "wrote $out/$flow::level.lef"
 } else {
+    # One corner a session: with several loaded, every view would get the slow clock-to-output.
     set corner $::env(VIEW_CORNER)
     flow::read_libs $corner
-    read_db $flow::dir/5_dplace.odb
+    read_db $flow::dir/8_route.odb
     set ::SDC_VIEWS 1
     set ::env(SDC_VIEWS) 1
+    set ::clock_tree_built 1
     flow::constraints func
     source $flow::platform/setRC.tcl
-    estimate_parasitics -placement
+    read_spef $flow::dir/8_route.spef
     write_timing_model -library_name ${flow::level}_$corner -cell_name $flow::level $out/${flow::level}_$corner.lib
     flow::log "wrote $out/${flow::level}_$corner.lib"
 }

@@ -1,0 +1,54 @@
+source [file dirname [info script]]/../lib/common.tcl
+source [file dirname [info script]]/../lib/report.tcl
+
+set ::clock_tree_built 1
+flow::load 6_cts flow {SS FF}
+flow::test_scenes
+flow::routing_layers
+set_wire_rc -clock -layer M5
+set_global_routing_layer_adjustment * [dict get [flow::block_plan] route_adjustment]
+
+# The parity partition's first route ends with overflow on the derated capacity (1,644 nets
+# across the lower edge of its upper SRAM row, 1,642 tracks counted there). The detailed
+# router has cleared it without violations, so the flow may go on from there.
+set congestion [expr {[flow::setting allow_congestion] ? "-allow_congestion" : ""}]
+global_route -congestion_report_file $flow::dir/7_congestion.rpt -verbose {*}$congestion
+estimate_parasitics -global_routing
+report::timing 7_groute_first "global-route parasitics before repair, propagated clocks"
+
+# Repair on the global routes
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin [dict get [flow::plan] setup_margin]
+repair_timing -hold -hold_margin [dict get [flow::plan] hold_margin]
+repair_timing -setup -setup_margin [dict get [flow::plan] setup_margin] -skip_buffer_removal
+
+# Logic rebuilt by repair can take an input's load from its port buffer, so any input that
+# meets logic again gets a buffer of its own.
+set reopened 0
+foreach bterm [[flow::block] getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue
+    if {[$bterm getName] in {clk ring_clk test_mode}} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+    set open 0
+    foreach iterm [$net getITerms] {
+        if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} { set open 1 }
+    }
+    if {!$open} continue
+    insert_buffer -buffer_cell [dict get [flow::plan] port_buffer] -net [$net getName] -buffer_name input_again
+    incr reopened
+}
+flow::log "$reopened inputs buffered again"
+detailed_placement
+global_route -end_incremental -congestion_report_file $flow::dir/7_congestion.rpt
+
+# Antennas. The kit's LEF has no antenna rules, so nothing is expected here.
+repair_antennas
+check_antennas -report_file $flow::dir/7_antenna.rpt
+flow::hook groute
+
+estimate_parasitics -global_routing
+report::timing 7_groute "global-route parasitics, propagated clocks"
+write_guides $flow::dir/7_groute.guide
+flow::save 7_groute
