@@ -35,6 +35,31 @@ short of real tracks. The real fix is a wider parity partition, which the
 plan's area table already calls for (64 to 68% utilization in today's
 outline). It is not done.
 
+Q4 and Q5: whole sign-off runs
+------------------------------
+
+Q4 was the first whole run of the partition (the 17:16 layout). It failed
+setup by 3.5 ps at SS on four input registers (``write_entry[109]`` to
+``write_entry_c1[109]``), hold by 7.0 ps in the test modes at FF on 26 input
+registers, and the port-buffer rule on 15 ``pair_bus`` inputs, whose buffers
+setup repair had taken out again (RSZ-0059). Two case-analysis lines of the
+test modes also lacked their own comment. We kept the port buffers under
+``dont_touch``, buffered again every input that repair reconnected straight to
+logic, and gave each case analysis its own comment.
+
+Q5 is the layout of 18:15 on the RTL with the joins' repairs. It passed
+setup (+1.1 ps), routing (no router violation), DRC apart from the kit's
+stock markers, LVS, the static drop (0.79% against 1%), the exceptions and
+the port buffers. It failed:
+
+- hold in shift and capture at FF, -7.1 ps on 139 input endpoints
+  (``cmd_replay_skip_ways[2]`` to ``command_c1[15]``), the miss of Q2;
+- the clock-pin slew at TT, 73.3 ps against 60 ps on 7 of 7,983 pins
+  (``write_entry_c3[15]/CLK``), not analysed;
+- the slew of one pin at SS, 329 ps against 320 ps (``remap16577/B``),
+  probably behind a buffer added after ``repair_design``;
+- mutants (the bench) and the run record.
+
 T1: the top's global route
 --------------------------
 

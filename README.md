@@ -17,34 +17,50 @@ blocks, the top's own logic in the west column, and the reserved M6 bands.
 
 The trial netlist is in: specification, protocol models, RTL of every level,
 the self-checking testbench, constraints by mode, and every level placed at
-1.0 GHz. Nothing is routed yet, so nothing is signed off. See "Open" below.
+1.0 GHz within 5% of the period. The first full pass has begun: `bank_pair`
+is routed and its whole sign-off run fails only on mutants and on the missing
+run record; `parity_bank` is routed and its whole sign-off run also fails on
+test-mode hold at its inputs and two slew items; the top is placed with its
+clock tree but does not route globally (review finding R9). Nothing is
+signed off yet.
 
-| Target | Limit | Measured | Run, commit |
+| Target | Limit | Measured | Run |
 |---|---|---|---|
-| Lookup rate, one update per 16 cycles | at least 1.9 per cycle | 2.0 | bench `+test=workload` (signoff `bench`), see runs/ |
+| Lookup rate, one update per 16 cycles | at least 1.9 per cycle | 2.0 | bench `+test=workload` |
 | Lookup latency, direct or rebuilt | at most 14 cycles | 12 | bench `+test=workload` |
-| Placed setup slack at SS, bank_pair | WNS no worse than -50 ps | +29.2 ps | `make place-bank_pair`, run P1 |
-| Placed setup slack at SS, parity_bank | WNS no worse than -50 ps | +33.8 ps | `make place-parity_bank`, run P1 |
-| Placed setup slack at SS, bank_group | WNS no worse than -50 ps | +11.7 ps | `make place-bank_group`, run P1 |
-| SLVT share per level | at most 28% | 6.4%, 2.2%, 6.3% | run P1 |
-| Utilization of partitions (final netlist) | 55% | 50.9% (pair), 61.9% (parity), placed only | run P1 |
-| Top channels | at most 12 um | 6.48 to 10.8 um | `flow/plan.json`, floorplan check |
-| Static IR drop | 3% per rail (1% partition, 2% top) | not measured | open |
-| Sign-off | SIGNOFF PASS at every level | not run whole | open |
+| Placed setup slack at SS, every level | WNS no worse than -50 ps | +29.2, +33.8, +11.7 ps | P1 |
+| Routed setup slack at SS, bank_pair | 0 | +15.6 ps | B7, sign-off |
+| Routed hold slack at FF, bank_pair | 0 | +0.07 ps (shift) | B7, sign-off |
+| Routed setup slack at SS, parity_bank | 0 | +1.1 ps | Q5, sign-off |
+| Routed hold slack at FF, parity_bank | 0 | -7.1 ps (shift and capture) | Q5, sign-off |
+| SLVT share per level | at most 28% | 6.4%, 2.2%, 6.3% | P1 |
+| Utilization of the pair (final netlist) | 55% | 52.0% | B7, sign-off |
+| Utilization of the parity partition | 55% | 71.1% | Q5, sign-off |
+| Top channels | at most 12 um | 6.48 to 10.8 um | `flow/plan.json` |
+| Static IR drop, bank_pair | 1% of 3% | 0.42% | B7, sign-off |
+| Static IR drop, parity_bank | 1% of 3% | 0.79% | Q5, sign-off |
+| Static IR drop, top | 2% of 3% | not measured | open |
+| Sign-off | SIGNOFF PASS at every level | bank_pair 26 passed (mutants, record failed); parity_bank 23 passed; top not run | B7, Q5 |
 
-Placement figures use ideal clocks and placement parasitics, so they are
-estimates until the clock tree and routing are in. The SRAM has a
-typical-only timing model, derated 10%, so every slack through it is an
-estimate too. Run records are in `runs/`.
+Figures are those of the runs named, recorded in `runs/`, on the commit that
+carries this README. Placement figures use ideal clocks and placement
+parasitics. The SRAM has a typical-only timing model, derated 10%, so every
+slack through it is an estimate.
 
 ## Open
 
-- Clock trees, routing, GDS and a whole `signoff` run of every level.
-- IR drop, hold at FF, DRC and LVS: not run.
-- Mutants: 22 of 30 caught (bar 26) and 13 of 20 in control logic (bar
-  14). The survivors need better tests. They stand in `signoff/pending`.
-- The M6 channel routing of the broadcast buses is not checked until global
-  route of the top.
+- The top does not route globally: 3,537 nets must leave the west column
+  over about 1,414 tracks (R9). The floorplan change in the plan (wider
+  channels, a wider top M6 band over each pair row) is not built yet.
+- The parity partition routes only with congestion allowed in its first
+  global route (four edges short of real tracks), its test-mode input hold
+  misses by 7.1 ps, and two slew items fail. Its outline is too small for
+  55% utilization (71.1% now) and should widen by 10 to 15 um.
+- Mutants: 24 of 30 caught (bar 26). The survivors need better tests.
+- Every miss stands in `signoff/pending` with its figure.
+- No `runs/signoff.csv` record yet, no flat timing across the hierarchy, no
+  scan shift simulation, no four-state reset check script, no `make signoff`
+  from a clean checkout.
 
 ## Using it
 
