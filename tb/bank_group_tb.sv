@@ -1512,7 +1512,9 @@ module bank_group_tb;
     key_t duplicates [6];
     int dup_low [6];
     int dup_count;
-    watchdog_cycles = 16000;
+    key_t twins [8];
+    action_t twin_actions [8];
+    watchdog_cycles = 24000;
     prefill(512);
     settle();
 
@@ -1738,6 +1740,32 @@ module bank_group_tb;
       lookup_rebuilt(duplicates[i]);
     wait_lookups();
 
+    // Once a lookup has seen the buffered entry at the lower way, a direct read
+    // that hits the higher way in the array must not bring the old action back
+    phase("lowest way across the pending buffer");
+    dup_count = 0;
+    for (int low = 0; low < MODEL_WAYS; low++) begin
+      for (int high = low + 1; high < MODEL_WAYS; high++) begin
+        for (bank = 0; bank < MODEL_BANKS; bank++) begin
+          twins[bank] = key_at(bank, 120 + dup_count);
+          twin_actions[bank] = rng.action();
+          insert(twins[bank], twin_actions[bank], high);
+        end
+        settle();
+        for (bank = 0; bank < MODEL_BANKS; bank++) begin
+          insert(twins[bank], ~twin_actions[bank], low);
+          wait_updates();
+          for (int i = 0; i < 12; i++) begin
+            lookup_rebuilt(twins[bank]);
+            lookup_pair(twins[bank], twins[bank]);
+            lookup_alone(1, twins[bank]);
+          end
+          wait_lookups();
+        end
+        dup_count++;
+      end
+    end
+
     phase("duplicates in the pending buffer");
     hot_key[0] = key_at(3, 160);
     hot_key[1] = key_at(3, 161);
@@ -1834,8 +1862,11 @@ module bank_group_tb;
     key_t parity_rows [6][8];
     key_t fresh;
     key_t miss;
+    key_t twin_keys [8][2];
+    key_t burst_keys [6][4];
+    action_t twin_action;
     longint stalls;
-    watchdog_cycles = 16000;
+    watchdog_cycles = 24000;
     row_low = 128;
     row_high = 255;
     prefill(300);
@@ -2168,6 +2199,108 @@ module bank_group_tb;
     lookup_alone(1, row_keys[6]);
     expect_direct_errors(2, 2);
     wait_directed();
+
+    // The replay brings back only the flagged way, so the way that passed
+    // parity must still win when it is the lower one
+    phase("lowest way beside a replayed way");
+    for (int bank = 0; bank < MODEL_BANKS; bank++) begin
+      for (int low = 0; low < MODEL_WAYS; low += 2) begin
+        twin_keys[bank][low / 2] = key_at(bank, 20 + 8 * (low / 2) + bank);
+        twin_action = rng.action();
+        insert(twin_keys[bank][low / 2], twin_action, low);
+        insert(twin_keys[bank][low / 2], ~twin_action, low + 1);
+      end
+    end
+    settle();
+    for (int bank = 0; bank < MODEL_BANKS; bank++) begin
+      for (int low = 0; low < MODEL_WAYS; low += 2) begin
+        for (int pipe = 0; pipe < 2; pipe++) begin
+          inject(bank, low + 1, 20 + 8 * (low / 2) + bank, 110 + pipe);
+          step(2);
+          lookup_alone(pipe, twin_keys[bank][low / 2]);
+          expect_direct_errors(1, 1);
+          wait_directed();
+          expect_repaired(bank, low + 1, 20 + 8 * (low / 2) + bank);
+        end
+      end
+    end
+
+    // Pipe 1 is flagged last, behind three replays of pipe 0, and keeps
+    // offering lookups, so its later results wait behind the flagged one.
+    // From the second round on they read the flagged bucket as well.
+    phase("pipe 1 queue behind a later replay");
+    duty_percent = 100;
+    for (int round = 0; round < 3; round++) begin
+      for (int i = 0; i < 4; i++)
+        fill_bucket(4 * (round % 2) + i, 64 + 4 * round + i, pair_keys[i]);
+      settle();
+      for (int i = 0; i < 4; i++)
+        inject(4 * (round % 2) + i, i, 64 + 4 * round + i, 30 + i);
+      step(2);
+      for (int i = 0; i < 3; i++)
+        offer(0, pair_keys[i][i]);
+      for (int i = 0; i < 2 + round % 2; i++)
+        offer(1, background_keys[i]);
+      if (round % 2 == 1)
+        offer(0, filler_key(0));
+      for (int i = 0; i < 16; i++)
+        offer(0, filler_key(4 * (round % 2)));
+      offer(1, pair_keys[3][3]);
+      for (int i = 0; i < 16; i++) begin
+        if (round == 0)
+          offer(1, background_keys[20 + i]);
+        else
+          offer(1, pair_keys[3][i % 4]);
+      end
+      expect_direct_errors(4, round == 0 ? 4 : 20);
+      wait_directed();
+      step(20);
+      for (int i = 0; i < 4; i++)
+        expect_repaired(4 * (round % 2) + i, i, 64 + 4 * round + i);
+    end
+
+    // Both pipes flagged in two and then three slots in a row, with pipe 1
+    // offering a lookup every cycle after them
+    for (int depth = 2; depth <= 3; depth++) begin
+      for (int bank = 0; bank < 2 * depth; bank++)
+        fill_bucket(bank, 80 + 8 * depth + bank, burst_keys[bank]);
+      settle();
+      for (int bank = 0; bank < 2 * depth; bank++)
+        inject(bank, bank % 4, 80 + 8 * depth + bank, 40 + bank);
+      step(2);
+      for (int slot = 0; slot < depth; slot++)
+        lookup_pair(burst_keys[2 * slot][(2 * slot) % 4], burst_keys[2 * slot + 1][(2 * slot + 1) % 4]);
+      for (int i = 0; i < 16; i++)
+        lookup_pair(filler_key(7), background_keys[40 + i]);
+      expect_direct_errors(2 * depth, 2 * depth);
+      wait_directed();
+      step(20);
+      for (int bank = 0; bank < 2 * depth; bank++)
+        expect_repaired(bank, bank % 4, 80 + 8 * depth + bank);
+    end
+
+    // Two words flagged in consecutive slots, the first in a bank that pipe 0
+    // keeps reading and the second in a bank that the lookups leave free. Both
+    // must be repaired while the lookups of the busy bank stay exact.
+    phase("repair beside a busy bank");
+    fill_bucket(2, 120, bucket_a);
+    fill_bucket(5, 121, bucket_b);
+    fill_bucket(2, 122, bucket_c);
+    fill_bucket(6, 123, bucket_d);
+    settle();
+    inject(2, 1, 120, 52);
+    inject(5, 2, 121, 53);
+    step(2);
+    lookup_pair(bucket_a[1], bucket_d[0]);
+    lookup_pair(bucket_c[0], bucket_b[2]);
+    for (int i = 0; i < 40; i++)
+      lookup_pair(bucket_c[i % 4], bucket_d[(i + 1) % 4]);
+    expect_direct_errors(2, 2);
+    wait_directed();
+    step(20);
+    expect_repaired(2, 1, 120);
+    expect_repaired(5, 2, 121);
+    duty_percent = 50;
 
     quiet();
     check_array("after the parity cases");
