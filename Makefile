@@ -219,8 +219,16 @@ early-bank_pair: $(BUILD)/bank_pair/3_gplace.def
 	signoff run signoff/bank_pair.toml --early $< --out $(BUILD)/early/bank_pair -j $(SIGNOFF_JOBS)
 early-parity_bank: $(BUILD)/parity_bank/synth.v
 	signoff run signoff/parity_bank.toml --early $< --out $(BUILD)/early/parity_bank -j $(SIGNOFF_JOBS)
-early-bank_group: $(BUILD)/bank_group/synth.v
+early-bank_group: $(BUILD)/bank_group_boxes/synth.v
 	signoff run signoff/bank_group_early.toml --early $< --out $(BUILD)/early/bank_group -j $(SIGNOFF_JOBS)
+
+# The top with its partitions as boxes, for the early check before any view exists
+$(BUILD)/bank_group_boxes/synth.v: $$(call hashes,$$(call rtl_src,bank_group) tools/synth.tcl constraints/bank_group.sdc tools/tools.mk)
+	@mkdir -p $(@D)
+	$(SYNTH) top=bank_group rtl="$(call rtl_src,bank_group)" sdc=constraints/bank_group.sdc out=$(@D) \
+	  libs="$(SS_LIBS)" macros="$(MACRO_LIB)" boxes="bank_pair parity_bank" lefs="$(TECH_LEF) $(CELL_LEFS)" \
+	  dont_use="$(DONT_USE)" threads=$(THREADS) leak_price=$(LEAK_PRICE) \
+	  2>&1 | tee $(@D)/synth.log
 
 # Whole sign-off of one level on its routed layout. A whole run takes up to 36 GB, so the
 # levels run one after another.
