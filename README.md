@@ -56,7 +56,13 @@ slack through it is an estimate.
   global route (four edges short of real tracks), its test-mode input hold
   misses by 7.1 ps, and two slew items fail. Its outline is too small for
   55% utilization (71.1% now) and should widen by 10 to 15 um.
-- Mutants: 24 of 30 caught (bar 26). The survivors need better tests.
+- Mutants: 25 of 30 caught (bar 26). Three survivors need better tests, and
+  two change nothing at the ports by our reading of their netlists.
+- One pipe 1 lookup took 15 cycles in a double-fault phase of an
+  intermediate bench version, on the current design. The bench's allowance
+  counts repeated errors in one bank and row as one, so it is not yet known
+  whether this is the listed case of more than two stolen slots or a real
+  latency fault.
 - Every miss stands in `signoff/pending` with its figure.
 - No `runs/signoff.csv` record yet, no flat timing across the hierarchy, no
   scan shift simulation, no four-state reset check script, no `make signoff`
