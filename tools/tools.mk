@@ -1,5 +1,5 @@
-# Runs are alike and two fit side by side at 8 threads.
-THREADS ?= 8
+# Two layout runs go side by side on the 15 cores, so every run is pinned at 7 threads.
+THREADS ?= 7
 
 # Synthesis
 SYNTH = gatesyn tools/synth.tcl
