@@ -19,3 +19,6 @@ PNR_EXTRAS = tools/pnr_extras.tcl
 
 # $(call SIM_RUN,files,library models,top,plusargs)
 SIM_RUN = $(SIM) sim $(1) $(addprefix -v ,$(2)) --top $(3) $(4)
+
+# Gate-level runs: netlists without specify blocks, on two threads beside the layout runs
+SIM_GATE_FLAGS = -nospecify --threads 2
