@@ -1,0 +1,2 @@
+--timescale 1ns/1ps
+tests/reset/reset_tb.sv
