@@ -30,7 +30,7 @@ VT_LIBS = $(foreach c,$(1),$(foreach v,RVT LVT SLVT,\
   $(LIB_DIR)/asap7sc7p5t_AO_$(v)_$(c)_nldm_211120.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_INVBUF_$(v)_$(c)_nldm_220122.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_OA_$(v)_$(c)_nldm_211120.lib.gz \
-  $(wildcard $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(v)_$(c)_nldm_*.lib.gz) \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(v)_$(c)_nldm_211120.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_SEQ_$(v)_$(c)_nldm_220123.lib))
 SS_LIBS := $(call VT_LIBS,SS)
 MACRO_LIB := $(LIB_DIR)/fakeram_256x128.lib
@@ -52,8 +52,8 @@ HASH_CMD = @mkdir -p $(dir $@); s=$$(md5sum < $< | cut -d' ' -f1); \
 $(H)/%.md5: % FORCE
 	$(HASH_CMD)
 # Build products get explicit hash rules, because make applies a pattern rule once per chain.
-BUILT = $(foreach l,$(LEVELS),$(BUILD)/$(l)/synth.v $(foreach s,1_floorplan 2_scan 3_gplace 4_stitch 5_dplace 6_cts 7_groute 8_route,$(BUILD)/$(l)/$(s).odb) \
-    $(BUILD)/$(l)/5_dplace.def $(BUILD)/$(l)/8_route.def $(BUILD)/$(l)/8_route.gds) \
+BUILT = $(foreach l,$(LEVELS),$(BUILD)/$(l)/synth.v $(foreach s,1_floorplan 2_scan 3_gplace 4_stitch 5_dplace 6_cts 7_groute 8_route 9_eco,$(BUILD)/$(l)/$(s).odb) \
+    $(BUILD)/$(l)/5_dplace.def $(BUILD)/$(l)/9_eco.def $(BUILD)/$(l)/9_eco.gds) \
   $(foreach p,$(PARTITIONS),$(BUILD)/views/$(p).lef $(foreach c,SS TT FF,$(BUILD)/views/$(p)_$(c).lib))
 define hash_rule
 $$(H)/$(1).md5: $(1) FORCE
@@ -88,7 +88,7 @@ $(BUILD)/%/synth.v: $$(call hashes,$$(call rtl_src,$$*) tools/synth.tcl constrai
 	  2>&1 | tee $(@D)/synth.log
 
 # Layout stages
-STAGES := 1_floorplan 2_scan 3_gplace 4_stitch 5_dplace 6_cts 7_groute 8_route
+STAGES := 1_floorplan 2_scan 3_gplace 4_stitch 5_dplace 6_cts 7_groute 8_route 9_eco
 PREV_2_scan := 1_floorplan
 PREV_3_gplace := 2_scan
 PREV_4_stitch := 3_gplace
@@ -96,6 +96,7 @@ PREV_5_dplace := 4_stitch
 PREV_6_cts := 5_dplace
 PREV_7_groute := 6_cts
 PREV_8_route := 7_groute
+PREV_9_eco := 8_route
 # Partition views of the top
 VIEWS_bank_group = $(foreach p,$(PARTITIONS),$(BUILD)/views/$(p).lef $(BUILD)/views/$(p)_SS.lib)
 
@@ -130,20 +131,20 @@ $(BUILD)/%/placed.png: $$(call hashes,$(BUILD)/$$*/5_dplace.def flow/picture.tcl
 	FLOW_LEVEL=$* FLOW_BUILD=$(BUILD) FLOW_PLATFORM=$(PLATFORM_DIR) $(PICTURE) flow/picture.tcl 2>&1 | tail -5
 
 # Routing and stream-out
-$(addprefix route-,$(LEVELS)): route-%: $(BUILD)/%/8_route.gds $(BUILD)/%/routed.png
-	@head -24 $(BUILD)/$*/8_route.rpt
+$(addprefix route-,$(LEVELS)): route-%: $(BUILD)/%/9_eco.gds $(BUILD)/%/routed.png
+	@head -24 $(BUILD)/$*/9_eco.rpt
 
-$(BUILD)/%/8_route.def: $(BUILD)/%/8_route.odb ; @test -f $@
+$(BUILD)/%/9_eco.def: $(BUILD)/%/9_eco.odb ; @test -f $@
 
-$(BUILD)/%/routed.png: $$(call hashes,$(BUILD)/$$*/8_route.def flow/picture.tcl)
-	FLOW_LEVEL=$* FLOW_BUILD=$(BUILD) FLOW_PLATFORM=$(PLATFORM_DIR) FLOW_PICTURE_STAGE=8_route $(PICTURE) flow/picture.tcl 2>&1 | tail -5
+$(BUILD)/%/routed.png: $$(call hashes,$(BUILD)/$$*/9_eco.def flow/picture.tcl)
+	FLOW_LEVEL=$* FLOW_BUILD=$(BUILD) FLOW_PLATFORM=$(PLATFORM_DIR) FLOW_PICTURE_STAGE=9_eco $(PICTURE) flow/picture.tcl 2>&1 | tail -5
 
 # The SRAM has no layout and stays a black box.
 CELL_GDS := $(foreach v,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(v)_220121a.gds)
-BLOCK_GDS_bank_group = $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/8_route.gds)
+BLOCK_GDS_bank_group = $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/9_eco.gds)
 BLOCK_LEFS_bank_group = $(foreach p,$(PARTITIONS),$(BUILD)/views/$(p).lef)
-$(BUILD)/%/8_route.gds: $$(call hashes,$(BUILD)/$$*/8_route.def flow/gds.py $$(BLOCK_GDS_$$*))
-	$(GDS_MERGE) -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd def_file=$(BUILD)/$*/8_route.def -rd top=$* \
+$(BUILD)/%/9_eco.gds: $$(call hashes,$(BUILD)/$$*/9_eco.def flow/gds.py $$(BLOCK_GDS_$$*))
+	$(GDS_MERGE) -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd def_file=$(BUILD)/$*/9_eco.def -rd top=$* \
 	  -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEF) $(BLOCK_LEFS_$*)" -rd cells="$(CELL_GDS)" \
 	  -rd blocks="$(BLOCK_GDS_$*)" -rd allow_empty='fakeram_.*' -rd out=$@ 2>&1 | tee $(BUILD)/$*/gds.log
 
@@ -151,11 +152,11 @@ $(BUILD)/%/8_route.gds: $$(call hashes,$(BUILD)/$$*/8_route.def flow/gds.py $$(B
 # corners loaded every view gets the slow clock-to-output.
 VIEW_CORNERS := SS TT FF
 $(addprefix views-,$(PARTITIONS)): views-%: $(BUILD)/views/%.lef $(foreach c,$(VIEW_CORNERS),$(BUILD)/views/%_$(c).lib) ;
-$(BUILD)/views/%.lef: $$(call hashes,$(BUILD)/$$*/8_route.odb flow/stages/views.tcl)
+$(BUILD)/views/%.lef: $$(call hashes,$(BUILD)/$$*/9_eco.odb flow/stages/views.tcl)
 	@mkdir -p $(@D)
 	$(call pnr_env,$*,views) VIEW_KIND=lef $(PNR) flow/stages/views.tcl 2>&1 | tee $(BUILD)/$*/views_lef.log
 define view_rule
-$$(BUILD)/views/$(1)_$(2).lib: $$$$(call hashes,$$(BUILD)/$(1)/8_route.odb flow/stages/views.tcl)
+$$(BUILD)/views/$(1)_$(2).lib: $$$$(call hashes,$$(BUILD)/$(1)/9_eco.odb flow/stages/views.tcl)
 	@mkdir -p $$(@D)
 	$$(call pnr_env,$(1),views) VIEW_KIND=lib VIEW_CORNER=$(2) $$(PNR) flow/stages/views.tcl 2>&1 | tee $$(BUILD)/$(1)/views_$(2).log
 endef
@@ -232,21 +233,45 @@ $(BUILD)/bank_group_boxes/synth.v: $$(call hashes,$$(call rtl_src,bank_group) to
 
 # Whole sign-off of one level on its routed layout. A whole run takes up to 36 GB, so the
 # levels run one after another.
-$(addprefix signoff-,$(LEVELS)): signoff-%: $(BUILD)/%/8_route.gds
+$(addprefix signoff-,$(LEVELS)): signoff-%: $(BUILD)/%/9_eco.gds
 	signoff run signoff/$*.toml --out $(BUILD)/signoff/$* -j $(SIGNOFF_JOBS)
 signoff-bank_group: $(foreach p,$(PARTITIONS),$(BUILD)/views/$(p).lef $(foreach c,$(VIEW_CORNERS),$(BUILD)/views/$(p)_$(c).lib))
 
+# Own checks: scan shift and reset X simulation, flat timing, and the targets that sign-off
+# doesn't measure
+include checks.mk
+include flat.mk
+include targets.mk
+OWN_CHECKS := $(addprefix scan-,$(LEVELS)) reset-xcheck flat-timing targets $(addprefix clock-,$(LEVELS))
+
+# Clock insertion delay and skew of each level's final layout, a corner a session
+$(addprefix clock-,$(LEVELS)): clock-%:
+	@for corner in SS FF; do \
+	  $(call pnr_env,$*,clock) CLOCK_CORNER=$$corner $(PNR) flow/clock_report.tcl > $(BUILD)/$*/clock_$$corner.log 2>&1 \
+	    || { tail -3 $(BUILD)/$*/clock_$$corner.log; exit 1; }; \
+	  grep -A12 '^## latency clk' $(BUILD)/$*/clock_$$corner.rpt | grep -E 'latency$$|skew$$' | sed "s/^/$* $$corner /"; \
+	done
+
+# The clock report must fail on a layout that isn't there.
+clock-selftest:
+	@if $(call pnr_env,bank_pair,clock) CLOCK_CORNER=SS CLOCK_STAGE=no_such_stage $(PNR) flow/clock_report.tcl \
+	    > $(BUILD)/clock_selftest.log 2>&1; then echo "SELFTEST FAIL: a missing layout passed"; exit 1; fi
+	@grep -q 'no_such_stage.odb is missing' $(BUILD)/clock_selftest.log && echo "SELFTEST ok: the clock report fails on a missing layout"
+
 # Every level to GDS and its sign-off, the partitions first: the top's run reads theirs.
+# The own checks follow, and every step runs even after a failure.
 signoff:
 	$(MAKE) -j2 route-bank_pair route-parity_bank
-	@status=0; for level in $(LEVELS); do $(MAKE) --no-print-directory signoff-$$level || status=1; done; exit $$status
+	@status=0; for level in $(LEVELS); do $(MAKE) --no-print-directory signoff-$$level || status=1; done; \
+	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || { status=1; echo "$$check FAILED"; }; done; \
+	exit $$status
 
 # Lock, design, bench, coverage and mutants of the RTL
 bench:
 	signoff run signoff/bank_group.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/bench -j $(SIGNOFF_JOBS)
 
 # CI, every step even after a failure
-CI_STEPS := bench ci-place ci-gates-selftest check-selftest equiv-bank_pair early-bank_pair early-parity_bank early-bank_group
+CI_STEPS := bench ci-place ci-gates-selftest check-selftest targets-selftest equiv-bank_pair early-bank_pair early-parity_bank early-bank_group
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -255,4 +280,6 @@ ci:
 	done; \
 	echo "$$passed passed, $$failed failed"; [ $$failed = 0 ]
 
+
+.PHONY: $(addprefix clock-,$(LEVELS)) clock-selftest
 .PHONY: sim-4state model early-bank_pair early-parity_bank early-bank_group bench ci signoff $(addprefix signoff-,$(LEVELS)) $(addprefix route-,$(LEVELS))

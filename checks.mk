@@ -20,9 +20,9 @@ define run_sim
 endef
 
 # Scan shift
-SCAN_NETLIST_bank_pair ?= $(BUILD)/bank_pair/8_route.v
-SCAN_NETLIST_parity_bank ?= $(BUILD)/parity_bank/8_route.v
-SCAN_NETLIST_bank_group ?= $(BUILD)/bank_group/8_route.v
+SCAN_NETLIST_bank_pair ?= $(BUILD)/bank_pair/9_eco.v
+SCAN_NETLIST_parity_bank ?= $(BUILD)/parity_bank/9_eco.v
+SCAN_NETLIST_bank_group ?= $(BUILD)/bank_group/9_eco.v
 SCAN_CHAINS_bank_pair ?= $(BUILD)/bank_pair/scan_chains.txt
 SCAN_CHAINS_parity_bank ?= $(BUILD)/parity_bank/scan_chains.txt
 SCAN_CHAINS_bank_group ?= $(BUILD)/bank_group/scan_chains.txt

@@ -1,12 +1,12 @@
 # Flat timing of the routed bank group, included by the Makefile
 
 FLAT_OUT ?= $(BUILD)/flat
-FLAT_TOP_V ?= $(BUILD)/bank_group/8_route.v
-FLAT_TOP_SPEF ?= $(BUILD)/bank_group/8_route.spef
-FLAT_PAIR_V ?= $(BUILD)/bank_pair/8_route.v
-FLAT_PAIR_SPEF ?= $(BUILD)/bank_pair/8_route.spef
-FLAT_PARITY_V ?= $(BUILD)/parity_bank/8_route.v
-FLAT_PARITY_SPEF ?= $(BUILD)/parity_bank/8_route.spef
+FLAT_TOP_V ?= $(BUILD)/bank_group/9_eco.v
+FLAT_TOP_SPEF ?= $(BUILD)/bank_group/9_eco.spef
+FLAT_PAIR_V ?= $(BUILD)/bank_pair/9_eco.v
+FLAT_PAIR_SPEF ?= $(BUILD)/bank_pair/9_eco.spef
+FLAT_PARITY_V ?= $(BUILD)/parity_bank/9_eco.v
+FLAT_PARITY_SPEF ?= $(BUILD)/parity_bank/9_eco.spef
 # FLAT_NO_TOP_SPEF=1 times the top without parasitics. Its figures are labelled as not for
 # sign-off, and it is meant only for work before the top is routed.
 FLAT_NO_TOP_SPEF ?=

@@ -82,7 +82,10 @@ set test_out [get_ports scan_out*]
 
 if {$sdc_test} {
     set_input_delay {*}$outside -max $test_budget [concat $cmd_in $rst_in $test_in]
-    set_input_delay {*}$outside -min 0 [concat $cmd_in $rst_in $test_in]
+    # The functional inputs come from the same registers on the same clock tree in every
+    # mode, so their earliest arrival is the functional one; scan and test inputs keep 0.
+    set_input_delay {*}$outside -min 20 [concat $cmd_in $rst_in]
+    set_input_delay {*}$outside -min 0 $test_in
     set_output_delay {*}$outside -max $test_budget [concat $flag_out $bus_out $res_out $test_out]
     set_output_delay {*}$outside -min 0 [concat $flag_out $bus_out $res_out $test_out]
 } else {

@@ -140,7 +140,12 @@ that covers the case.
        signals cross the column's east edge against 1,140 usable tracks.
      - high
      - The parity partition taps the north key and entry copy (336 fewer
-       north wires, done). North and south channels at 12 um, a wider top
-       M6 band over each pair row and the parity commands through the middle
-       channel (planned, not built).
-     - channel table in the plan; global route of the top (not run)
+       north wires). North, middle and south channels at 10.8 um (the
+       largest step under 12 um), the top's M6 band over each pair row
+       widened from 6.4 to 33.12 um, and the partitions' abstracts opened
+       over that band, which they had covered whole. Repeaters of the top's
+       own wide nets (scan_en, resets) join the column's fence. The parity
+       commands still enter from the north.
+     - global route of the top, runs F1 to F8 (first route passes in F5 and
+       later; the route after timing repair still overflows, see the run
+       records)

@@ -316,9 +316,11 @@ and one ring chain into ``scan_in[23:0]`` and ``scan_out[23:0]``.
 Floorplan
 ---------
 
-The die is about 530 um by 270 um. The parity partition stands in the middle
-and the four pairs sit in two rows on either side of it, so each pair bus
-crosses one channel only, straight into the parity partition.
+The die is 560.304 um by 278.640 um (156,123 um2, 2.01:1). The parity
+partition stands in the middle and the four pairs sit in two rows on either
+side of it, so each pair bus crosses one channel only, straight into the
+parity partition. The top level logic is fenced into a 36.288 um column on
+the west edge.
 
 ::
 
@@ -339,6 +341,35 @@ M1 to M6 and the top M1 to M7. A third of the M6 tracks over every partition
 is kept free for the switch's packet buses, in horizontal bands at fixed die
 coordinates, symmetric about each partition's horizontal center line so that
 the mirrored copies line up.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Size or place (um)
+   * - ``bank_pair``
+     - 209.952 x 123.120, at x 36.288 (``u_pair0``, ``u_pair2``) and 347.328
+       (``u_pair1``, ``u_pair3``), y 10.800 and 144.720
+   * - ``parity_bank``
+     - 80.352 x 257.040, at x 256.608, y 10.800
+   * - top column
+     - 36.288 x 278.640, at x 0
+   * - north, middle and south channels
+     - 10.800 each
+   * - vertical channels beside ``u_parity``
+     - 10.368 each
+   * - strip along the east edge
+     - 3.024
+   * - top M6 band over each pair row
+     - 33.12, pair y 45.000 to 78.120 (die y 55.800 to 88.920 and 189.720
+       to 222.840); the parity partition leaves the same die rows open
+
+Channels are 10.8 um, the largest multiple of the 2.16 um floorplan step
+under the 12 um limit. The top reaches the partitions through the three
+channels and through its M6 band over each pair row, and the band is what
+lets the top route at all (review finding R9): between the column and the
+partitions, 1,744 signals cross the column's east edge, against about 1,300
+usable horizontal tracks in the channels alone.
 
 Power
 -----

@@ -3,7 +3,7 @@ set level $::env(FLOW_LEVEL)
 set build [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build"}]
 set platform $::env(FLOW_PLATFORM)
 set stage [expr {[info exists ::env(FLOW_PICTURE_STAGE)] ? $::env(FLOW_PICTURE_STAGE) : "5_dplace"}]
-set name [dict get {5_dplace placed 8_route routed} $stage]
+set name [dict get {5_dplace placed 8_route routed 9_eco routed} $stage]
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} { read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }

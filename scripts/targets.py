@@ -630,7 +630,7 @@ def ir_drops(folder, level, layout_path):
     with open(report_path) as handle:
         report = json.load(handle)
     # The figures count only for the layout measured here, so a report of an older route fails.
-    hashes = [value for key, value in report.get("inputs", {}).items() if key.endswith("/%s/8_route.def" % level)]
+    hashes = [value for key, value in report.get("inputs", {}).items() if key.endswith("/%s/9_eco.def" % level)]
     if not hashes:
         raise InputError("%s names no routed DEF of %s among its inputs" % (report_path, level))
     if digest(layout_path) not in hashes:
@@ -732,7 +732,7 @@ def parser():
     options.add_argument("--build", default=os.path.join(ROOT, "build"))
     options.add_argument("--plan", default=os.path.join(ROOT, "flow", "plan.json"))
     options.add_argument("--def", dest="defs", action="append", metavar="LEVEL=PATH",
-                         help="routed DEF of a level (default BUILD/LEVEL/8_route.def)")
+                         help="routed DEF of a level (default BUILD/LEVEL/9_eco.def)")
     options.add_argument("--signoff", action="append", metavar="LEVEL=DIR",
                          help="sign-off output of a level (default BUILD/signoff/LEVEL)")
     options.add_argument("--views", help="partition LEFs (default BUILD/views)")
@@ -746,7 +746,7 @@ def parser():
 
 def run(args):
     results = Results()
-    defs = {level: os.path.join(args.build, level, "8_route.def") for level in LEVELS}
+    defs = {level: os.path.join(args.build, level, "9_eco.def") for level in LEVELS}
     defs.update(pairs(args.defs, "--def"))
     folders = {level: os.path.join(args.build, "signoff", level) for level in LEVELS}
     folders.update(pairs(args.signoff, "--signoff"))

@@ -4,8 +4,8 @@ patience = 3
 
 [files]
 synth = "build/bank_group/synth.v"
-def = "build/bank_group/8_route.def"
-gds = "build/bank_group/8_route.gds"
+def = "build/bank_group/9_eco.def"
+gds = "build/bank_group/9_eco.gds"
 
 # Modes
 [[mode]]
@@ -36,13 +36,13 @@ model = ["tb/fakeram_256x128.sv"]
 [[macro]]
 name = "bank_pair"
 lef = "build/views/bank_pair.lef"
-gds = "build/bank_pair/8_route.gds"
+gds = "build/bank_pair/9_eco.gds"
 lib = { slow = "build/views/bank_pair_SS.lib", typical = "build/views/bank_pair_TT.lib", fast = "build/views/bank_pair_FF.lib" }
 
 [[macro]]
 name = "parity_bank"
 lef = "build/views/parity_bank.lef"
-gds = "build/parity_bank/8_route.gds"
+gds = "build/parity_bank/9_eco.gds"
 lib = { slow = "build/views/parity_bank_SS.lib", typical = "build/views/parity_bank_TT.lib", fast = "build/views/parity_bank_FF.lib" }
 
 # Scan

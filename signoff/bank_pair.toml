@@ -3,8 +3,8 @@ design = "designs/bank_pair.json"
 
 [files]
 synth = "build/bank_pair/synth.v"
-def = "build/bank_pair/8_route.def"
-gds = "build/bank_pair/8_route.gds"
+def = "build/bank_pair/9_eco.def"
+gds = "build/bank_pair/9_eco.gds"
 
 # Modes
 [[mode]]

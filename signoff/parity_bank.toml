@@ -3,8 +3,8 @@ design = "designs/parity_bank.json"
 
 [files]
 synth = "build/parity_bank/synth.v"
-def = "build/parity_bank/8_route.def"
-gds = "build/parity_bank/8_route.gds"
+def = "build/parity_bank/9_eco.def"
+gds = "build/parity_bank/9_eco.gds"
 
 # Modes
 [[mode]]

@@ -51,6 +51,8 @@ proc flow::fail {message} { puts "FLOW-FAIL($flow::level/$flow::stage): $message
 
 # Libraries
 
+# The platform's own release of each library; FF RVT also has a later SIMPLE file, which
+# would take the delays of the cells that both hold.
 proc flow::lib_files {corner} {
     variable platform
     set folder $platform/lib/NLDM
@@ -59,7 +61,7 @@ proc flow::lib_files {corner} {
         lappend libs $folder/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
         lappend libs $folder/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
         lappend libs $folder/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
-        lappend libs {*}[glob $folder/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_*.lib.gz]
+        lappend libs $folder/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
         lappend libs $folder/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
     }
     lappend libs $folder/fakeram_256x128.lib
@@ -200,7 +202,11 @@ proc flow::hook {name {required 0}} {
 }
 
 # M1 holds the cells' pins, so signals start at M2.
+# At the top, clock wires keep off M2 and M3, where the crowded column and channels would send
+# them round and add skew.
 proc flow::routing_layers {} {
     lassign [dict get [flow::block_plan] route_layers] bottom top
-    set_routing_layers -signal M2-$top -clock M2-$top
+    set clock_layers [list M2 $top]
+    if {[dict exists [flow::block_plan] clock_layers]} { set clock_layers [dict get [flow::block_plan] clock_layers] }
+    set_routing_layers -signal M2-$top -clock [join $clock_layers -]
 }

@@ -371,3 +371,111 @@ proc floorplan::edge_rail_blockages {} {
 proc floorplan::remove_blockages {} {
     foreach blockage [[flow::block] getBlockages] { odb::dbBlockage_destroy $blockage }
 }
+
+# Repair and tree buffers join no group, so the placer may spread the trees of the top's own
+# wide nets (scan_en, resets) over the channels, and each branch crosses the column's edge
+# twice. A buffer or inverter joins the fence when the signal it repeats starts in the fence
+# and every end it leads to lies there too. Repeaters of wires to or from the partitions stay
+# free.
+proc floorplan::is_repeater {inst} {
+    set name [[$inst getMaster] getName]
+    expr {[string match BUF* $name] || [string match INV* $name]}
+}
+
+proc floorplan::repeater_output {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getNet] }
+    }
+    return NULL
+}
+
+proc floorplan::repeater_input {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} { return [$iterm getNet] }
+    }
+    return NULL
+}
+
+# 1 when the net's driver, followed back through repeaters, lies in the fence
+proc floorplan::source_inside {net} {
+    variable fence_inside
+    variable fence_box
+    for {set depth 0} {$depth < 200} {incr depth} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq ""} {
+            foreach bterm [$net getBTerms] { return [floorplan::bterm_inside $bterm] }
+            return 0
+        }
+        if {[dict exists $fence_inside [$driver getName]]} { return 1 }
+        if {![floorplan::is_repeater $driver]} { return 0 }
+        set net [floorplan::repeater_input $driver]
+        if {$net eq "NULL"} { return 0 }
+    }
+    return 0
+}
+
+proc floorplan::bterm_inside {bterm} {
+    variable fence_box
+    lassign $fence_box x0 y0 x1 y1
+    set x [flow::to_um [[$bterm getBBox] xMin]]
+    expr {$x >= $x0 && $x <= $x1}
+}
+
+# 1 when every end that the net leads to, through repeaters, lies in the fence
+proc floorplan::ends_inside {net} {
+    variable fence_inside
+    variable ends_memo
+    set key [$net getName]
+    if {[dict exists $ends_memo $key]} { return [dict get $ends_memo $key] }
+    dict set ends_memo $key 0
+    set result 1
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set load [$iterm getInst]
+        if {[dict exists $fence_inside [$load getName]]} continue
+        if {[floorplan::is_repeater $load] && ![[$load getMaster] isBlock]} {
+            set out [floorplan::repeater_output $load]
+            if {$out ne "NULL" && [floorplan::ends_inside $out]} continue
+        }
+        set result 0
+        break
+    }
+    if {$result} {
+        foreach bterm [$net getBTerms] {
+            if {![floorplan::bterm_inside $bterm]} { set result 0 }
+        }
+    }
+    dict set ends_memo $key $result
+    return $result
+}
+
+proc floorplan::fence_buffers {} {
+    variable fence_inside
+    variable fence_box
+    variable ends_memo
+    set p [flow::block_plan]
+    if {![dict exists $p fence]} return
+    set fence_box [dict get $p fence box]
+    set block [flow::block]
+    set group [$block findGroup [dict get $p fence name]]
+    set fence_inside {}
+    set ends_memo {}
+    foreach inst [$block getInsts] {
+        if {[$inst getGroup] ne "NULL" && ![floorplan::is_repeater $inst]} { dict set fence_inside [$inst getName] 1 }
+    }
+    set added 0
+    foreach inst [$block getInsts] {
+        if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} continue
+        if {![floorplan::is_repeater $inst]} continue
+        set in [floorplan::repeater_input $inst]
+        set out [floorplan::repeater_output $inst]
+        if {$in eq "NULL" || $out eq "NULL"} continue
+        if {![floorplan::source_inside $in] || ![floorplan::ends_inside $out]} continue
+        $group addInst $inst
+        incr added
+    }
+    flow::log "$added repeaters of the fence's own nets joined it"
+}

@@ -1,5 +1,6 @@
 source [file dirname [info script]]/../lib/common.tcl
 source [file dirname [info script]]/../lib/report.tcl
+source [file dirname [info script]]/../lib/floorplan.tcl
 
 flow::load 4_stitch
 flow::routing_layers
@@ -18,6 +19,7 @@ proc repair_round {} {
     unset_dont_use $slvt
     flow::dont_use
     repair_timing -setup -setup_margin 0
+    floorplan::fence_buffers
     detailed_placement
 }
 repair_round

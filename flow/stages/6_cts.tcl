@@ -39,6 +39,7 @@ report_clock_skew -digits 1
 repair_timing -setup -setup_margin [dict get [flow::plan] setup_margin]
 repair_timing -hold -hold_margin [dict get [flow::plan] hold_margin]
 repair_timing -setup -setup_margin 0
+floorplan::fence_buffers
 detailed_placement
 check_placement -verbose
 

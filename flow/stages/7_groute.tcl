@@ -1,5 +1,6 @@
 source [file dirname [info script]]/../lib/common.tcl
 source [file dirname [info script]]/../lib/report.tcl
+source [file dirname [info script]]/../lib/floorplan.tcl
 
 set ::clock_tree_built 1
 flow::load 6_cts flow {SS FF}
@@ -19,9 +20,12 @@ report::timing 7_groute_first "global-route parasitics before repair, propagated
 # Repair on the global routes
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin [dict get [flow::plan] setup_margin]
+# At the top, setup repair on the global routes fills the channels with repeaters until the
+# route after it overflows (run F7), so there setup waits for the repair on the routed design.
+set setup_repair [flow::setting groute_setup_repair]
+if {$setup_repair} { repair_timing -setup -setup_margin [dict get [flow::plan] setup_margin] }
 repair_timing -hold -hold_margin [dict get [flow::plan] hold_margin]
-repair_timing -setup -setup_margin [dict get [flow::plan] setup_margin] -skip_buffer_removal
+if {$setup_repair} { repair_timing -setup -setup_margin [dict get [flow::plan] setup_margin] -skip_buffer_removal }
 
 # Logic rebuilt by repair can take an input's load from its port buffer, so any input that
 # meets logic again gets a buffer of its own.
@@ -40,6 +44,7 @@ foreach bterm [[flow::block] getBTerms] {
     incr reopened
 }
 flow::log "$reopened inputs buffered again"
+floorplan::fence_buffers
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow::dir/7_congestion.rpt
 

@@ -1,0 +1,113 @@
+New floorplan and the top's routes (runs F1 to F8)
+===================================================
+
+T1 had shown that the top could not leave its west column: 3,537 nets against
+1,414 tracks at the column's east edge (review finding R9). These runs build
+the floorplan that the plan had proposed and take the top through global
+route.
+
+F1: wider channels, a wider band, a wider parity partition
+----------------------------------------------------------
+
+The die went from 530.064 x 270 to 560.304 x 278.64 um. The north, middle and
+south channels are 10.8 um each, the column 36.288 um, the parity partition
+80.352 um wide (71.1% utilization in Q5, 54.7% now), and the top's M6 band
+over each pair row 33.12 um instead of 6.4 um. The partitions' test-mode input
+hold budget now equals the functional one (20 ps), since the same registers
+drive those pins on the same tree in every mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Stage
+     - WNS (ps)
+     - Hold (ps)
+     - Note
+   * - bank_pair
+     - 8_route
+     - -20.2
+     - +7.1
+     - one flag path from an SRAM; -103.8 at global route
+   * - parity_bank
+     - 8_route
+     - +4.0
+     - +5.1
+     - first global route 63 tracks over on 58 edges, none short
+   * - bank_group
+     - 7_groute
+     - failed
+     -
+     - GRT-1285: 3,551 nets across the partitions' area, 2,138 tracks
+
+The pair lost 60% of its free M6 over the SRAM row to the band, and its bus
+and flag wires now take longer ways round (-104 ps at global route against
+-40 ps before). The top still failed.
+
+F2: the band was closed in the partitions' abstracts
+----------------------------------------------------
+
+The pair's LEF covered M6 whole. The partition floorplan puts an obstruction
+on every M6 band, the top's own included, so that the partition routes
+nothing there, and the abstract kept it. The top had therefore never seen its
+band, in T1 either. ``flow/stages/views.tcl`` now removes the partition's
+keep-out over the top band before it writes the abstract, and fails if it
+finds a different number of them than the plan has bands. With the band open
+the limit moved to the column's own edge: 2,615 nets against 1,840 tracks.
+
+F3 to F5: repeaters of the column's own nets
+--------------------------------------------
+
+Of the nets that crossed the column's east edge in F2, 1,660 signals crossed
+once and one crossed 387 times: the repeater tree of ``scan_en``, whose
+buffers the placer had spread over the channels, because repair buffers join
+no fence. A first fix (F4) put every repeater into the fence whose loads all
+lay in it. That also pulled whole repeater chains of the flags into the
+column, and setup fell to -522 ps after the tree. F5 fences a repeater only
+when the signal it repeats starts in the column and every end it reaches lies
+there too. Its first global route passed (139% at the worst spot, no edge
+short of tracks), but the route after setup repair stopped with GRT-0232.
+
+F5 also brought in a stage ``9_eco``: repair on the routed design, timed on
+its own extraction, that moves only new and resized cells. It took the pair
+from -20.2 to +4.9 ps (one buffer, seven resized cells) with no DRC marker.
+
+F6: flags on the pair's south edge (not kept)
+---------------------------------------------
+
+Moving the pair's flag pins to its south edge, to bring every flag into the
+middle channel, cost the pair 57 ps on its flag outputs after the tree. The
+pins went back to the north edge.
+
+F7: the top's clock off M2 and M3
+---------------------------------
+
+After F5's global route, hold at the top was -152 ps: two neighbouring
+registers in the column had clock arrivals of 622 and 851 ps, because the
+clock wires took M2 and M3 round the crowded column. Clock nets at the top
+now route on M4 to M7 only. Hold at global route went to -26.6 ps, and the
+first route passed again (179% at the worst spot, 3 edges short). Setup repair
+on the global routes then added enough repeaters to overflow the channels
+again (8,329 edges short after it), and detailed route stopped with DRT-0073:
+603 pins of the mirrored pairs had no access point.
+
+F8: mirrored copies on the top's tracks
+---------------------------------------
+
+The partitions' M4 and M5 pins sit on their own tracks, with an offset of
+0.012 um on a 0.048 um pitch. A copy mirrored about a vertical axis puts them
+0.024 um off the top's tracks, and one mirrored about a horizontal axis does
+the same to the M4 pins. ``u_pair1`` and ``u_pair3`` now stand 0.024 um further
+east, and ``u_pair2`` and ``u_pair3`` 0.024 um further north, and the top keeps
+the south row's reserved M6 bands for both positions. The parity
+partition's bus pins were already rounded onto these positions. Setup repair
+at global route is turned off at the top, so that the route stays legal and
+the repair waits for ``9_eco`` on the routed design.
+
+Not yet known
+-------------
+
+The top's setup after placement is -193 to -338 ps. The worst paths are the
+key bus to the far pairs (about 450 um with BUFx2 repeaters at 200 to 400 ps
+slew) and the flags from ``u_pair3`` into the scheduler, which the placer put
+in the upper half of the column.
