@@ -46,7 +46,11 @@
   "data": [],
   "seconds": 40,
   "plusargs": [
-   "+test=workload"
+   "+test=workload",
+   "+test=conflicts",
+   "+test=parity",
+   "+test=replay",
+   "+test=power_up"
   ],
   "timescale": "1ns/1ps",
   "instance": "dut.u_parity"

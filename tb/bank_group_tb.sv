@@ -1864,6 +1864,10 @@ module bank_group_tb;
     key_t miss;
     key_t twin_keys [8][2];
     key_t burst_keys [6][4];
+    key_t busy_a [4];
+    key_t busy_b [4];
+    key_t upper_keys [8];
+    int row;
     action_t twin_action;
     longint stalls;
     watchdog_cycles = 24000;
@@ -2302,6 +2306,88 @@ module bank_group_tb;
     expect_repaired(5, 2, 121);
     duty_percent = 50;
 
+    // Both repairs wait while the lookups hold banks 2 and 5, then get a
+    // single cycle in which both banks are free. Bank 2 stays busy after it,
+    // so its repair must take that cycle or it would need a slot of its own.
+    phase("two repairs and one free cycle");
+    traffic[0] = TRAFFIC_IDLE;
+    traffic[1] = TRAFFIC_IDLE;
+    for (int round = 0; round < 2; round++) begin
+      row = 56 + 4 * round;
+      fill_bucket(2, row, bucket_a);
+      fill_bucket(5, row + 1, bucket_b);
+      fill_bucket(2, row + 2, busy_a);
+      fill_bucket(5, row + 3, busy_b);
+      settle();
+      inject(2, 1, row, 60 + round);
+      inject(5, 2, row + 1, 62 + round);
+      step(2);
+      stalls = stall_cycles;
+      lookup_pair(bucket_a[1], busy_b[0]);
+      lookup_pair(busy_a[0], bucket_b[2]);
+      for (int i = 0; i < 12 + 4 * round; i++)
+        lookup_pair(busy_a[i % 4], busy_b[(i + 1) % 4]);
+      fresh = filler_key(0);
+      lookup_pair(fresh, filler_key(7));
+      for (int i = 0; i < 30; i++)
+        lookup_pair(busy_a[(i + 2) % 4], filler_key(7));
+      expect_direct_errors(2, 2);
+      wait_directed();
+      step(20);
+      expect_stalls(stalls, 2, "two repairs sharing one free cycle");
+      expect_repaired(2, 1, row);
+      expect_repaired(5, 2, row + 1);
+    end
+
+    // Two replays in a row back up both pipes, then the pins go idle after
+    // 0 to 4 more cycles while the waiting keys drain
+    phase("waiting keys drain after two replays");
+    fill_bucket(1, 76, bucket_a);
+    fill_bucket(6, 77, bucket_b);
+    settle();
+    for (int extra = 0; extra < 5; extra++) begin
+      inject(1, extra % 4, 76, 80 + extra);
+      inject(6, (extra + 1) % 4, 77, 90 + extra);
+      step(2);
+      lookup_pair(bucket_a[extra % 4], bucket_b[(extra + 1) % 4]);
+      for (int i = 0; i < extra; i++) begin
+        fresh = filler_key(3);
+        lookup_pair(fresh, filler_key(4));
+      end
+      expect_direct_errors(2, 2);
+      wait_directed();
+      step(20);
+      expect_repaired(1, extra % 4, 76);
+      expect_repaired(6, (extra + 1) % 4, 77);
+    end
+
+    // Inserts at ways 0 and 2 of rows whose next way is in use, then flips at
+    // both ways, so that the replays rebuild them from the new parity
+    phase("inserts beside rebuilt ways");
+    for (int low = 0; low < MODEL_WAYS; low += 2) begin
+      row = 78 + low / 2;
+      fill_row(row, low + 1, upper_keys);
+      settle();
+      fill_row(row, low, row_keys);
+      settle();
+      for (int bank = 0; bank < MODEL_BANKS; bank += 3) begin
+        inject(bank, low + 1, row, 100 + bank);
+        step(2);
+        lookup_alone(bank % 2, upper_keys[bank]);
+        expect_direct_errors(1, 1);
+        wait_directed();
+        expect_repaired(bank, low + 1, row);
+        inject(bank + 1, low, row, 110 + bank);
+        step(2);
+        lookup_alone(bank % 2, row_keys[bank + 1]);
+        expect_direct_errors(1, 1);
+        wait_directed();
+        expect_repaired(bank + 1, low, row);
+      end
+    end
+    traffic[0] = TRAFFIC_RANDOM;
+    traffic[1] = TRAFFIC_RANDOM;
+
     quiet();
     check_array("after the parity cases");
     check_counters("after the parity cases");
@@ -2561,6 +2647,8 @@ module bank_group_tb;
   // Hot flows against updates
 
   task automatic run_starvation();
+    key_t first_bucket [4];
+    key_t second_bucket [4];
     key_t hot;
     key_t first;
     key_t second;
@@ -2681,6 +2769,31 @@ module bank_group_tb;
     quiet();
     check_array("after the hot flows");
     check_counters("after the hot flows");
+
+    // Two flagged words in banks 3 and 5, looked up in turn on both pipes.
+    // Lookups of a row whose replay is in flight share it, so no lookup may
+    // take more than 14 cycles here: there are only two parity errors.
+    phase("two flagged rows in turn");
+    fill_bucket(3, 40, first_bucket);
+    fill_bucket(5, 41, second_bucket);
+    settle();
+    inject(3, 0, 40, 9);
+    inject(5, 2, 41, 10);
+    step(2);
+    lookup_pair(first_bucket[0], second_bucket[2]);
+    lookup_pair(first_bucket[0], first_bucket[0]);
+    lookup_pair(second_bucket[2], filler_key(7));
+    lookup_pair(first_bucket[0], first_bucket[0]);
+    for (int i = 0; i < 16; i++) begin
+      key = filler_key(6);
+      lookup_pair(key, filler_key(7));
+    end
+    expect_direct_errors(2, 7);
+    wait_directed();
+    expect_repaired(3, 0, 40);
+    expect_repaired(5, 2, 41);
+    quiet(50);
+    check_counters("after the flagged rows");
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2952,6 +3065,37 @@ module bank_group_tb;
     change_enable(3'b111);
     step(100);
 
+    // The core reset lands while an update read of a flagged old entry is in
+    // flight. Nothing of it may show after the clear.
+    phase("reset behind a flagged update read");
+    update_every = 0;
+    wait_updates();
+    for (int lead = 0; lead < 4; lead++) begin
+      key = key_at(6, 20 + lead);
+      insert(key, rng.action(), 1);
+      settle();
+      inject(6, 1, 20 + lead, 30 + lead);
+      step(2);
+      key = key_at(6, 20 + lead);
+      insert(key, rng.action(), 1);
+      wait_updates();
+      step(longint'(lead));
+      core_reset(8);
+      for (int way = 0; way < MODEL_WAYS; way++) begin
+        key = key_at(6, 20 + lead);
+        insert(key, rng.action(), way);
+      end
+      key = key_at(1, 20 + lead);
+      insert(key, rng.action(), 1);
+      settle();
+      for (int bank = 0; bank < MODEL_BANKS; bank++)
+        lookup_rebuilt(key_at(bank, 20 + lead));
+      wait_directed();
+      check_array("after a reset behind a flagged update read");
+    end
+    update_every = 4;
+    step(100);
+
     phase("reset after the ring reset");
     core_reset(10);
     step(200);
@@ -2970,12 +3114,36 @@ module bank_group_tb;
 
   // Power-up contents
   task automatic run_power_up();
-    watchdog_cycles = 8000;
+    logic [31:0] seed;
+    watchdog_cycles = 14000;
     check_array("right after reset");
     traffic[0] = TRAFFIC_RANDOM;
     traffic[1] = TRAFFIC_RANDOM;
     step(300);
     stop_traffic();
+
+    // An empty entry is all zeros, so the all-zero key must miss it. A seed is
+    // chosen that puts the key into each pair in turn, and the key is then
+    // inserted at way 3, below three empty ways.
+    phase("all-zero key in every pair");
+    for (int pair = 0; pair < MODEL_BANKS / 2; pair++) begin
+      seed = 32'h1;
+      while (bank_of(bucket_of(seed, '0)) / 2 != pair)
+        seed++;
+      change_seed(seed);
+      lookup_alone(0, '0);
+      lookup_alone(1, '0);
+      wait_directed();
+      insert('0, rng.action(), 3);
+      settle();
+      lookup_alone(0, '0);
+      lookup_alone(1, '0);
+      lookup_rebuilt('0);
+      wait_directed();
+      push_update(OP_CLEAR, '0, '0, 3);
+      settle();
+    end
+    change_seed(RESET_SEED);
     prefill(512);
     settle();
     for (int i = 0; i < 64; i++)
