@@ -7,14 +7,17 @@ if {[info commands set_opt_config] ne "" && ![catch {set_opt_config -close_reach
     # Close the ends that can meet, also where others can't (laypnr's RSZ-9945).
 }
 
+# Extraction of a layout that still has shorts or opens, for the top's first routes
+set ::flow::extraction_with_faults {-allow_connection_faults}
+
 # Repair on the routed design: the router's own rounds of repair, routing and extraction,
 # each taken back if it loses.
 if {[info commands repair_routed_timing] ne ""} {
-    proc ::flow::routed_repair {setup_margin hold_margin top} {
+    proc ::flow::routed_repair {setup_margin hold_margin top args} {
         remove_fillers
         repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
-            -extract_args [list -ext_model_file $::flow::platform/rcx_patterns.rules] \
-            -route_args [list -bottom_routing_layer M2 -top_routing_layer $top]
+            -extract_args [list -ext_model_file $::flow::platform/rcx_patterns.rules {*}[flow::extraction_options]] \
+            -route_args [list -bottom_routing_layer M2 -top_routing_layer $top {*}$args]
         filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
         global_connect
     }
