@@ -398,7 +398,10 @@ Sizes and margins
 The bank group is built from four copies of ``bank_pair``, one
 ``parity_bank`` and the top level logic in the west column. This section
 derives the sizes that follow from that split and the margins that each part
-keeps. Every figure comes from the placement run P1 (``make place-LEVEL``,
+keeps. It was worked out on the first floorplan (530.064 x 270 um, 6.48 um
+north and south channels, a 62.208 um parity partition and a 6.4 um top M6
+band), and its channel count led to the present floorplan, whose sizes are
+given under Floorplan above and in the run record of runs F1 to F8. Every figure comes from the placement run P1 (``make place-LEVEL``,
 the run that doc/flow_notes.rst reports). The tables of cells, registers,
 WAYS, areas, channels, pins, IR drop, SLVT and M6 bands are printed by
 ``scripts/plan_figures.py`` from that run's ``build/`` directory, and the
@@ -1515,3 +1518,44 @@ the top level bands across each pair row:
    * - top
      - 198.760 to 205.160
      - 6.400
+
+RTL freeze
+----------
+
+RTL freeze is not declared yet, because the first full pass calls for two
+RTL changes:
+
+- The scheduler's join rule. With two flagged rows looked up in turn on both
+  pipes, each repeated lookup queues a replay of its own instead of sharing
+  the one in flight, and lookups take 17 cycles (``+test=starvation``, its
+  last phase).
+- The path from the pairs' flags into the scheduler's repair records. After
+  the clock tree it needs about 690 ps of logic behind up to 340 ps of wire
+  from the far pairs, against about 880 ps (runs F9 to F12).
+
+The outlines that the freeze will carry are those of the routed partitions
+today:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Outline (um)
+     - Area (um2)
+     - Utilization of the final netlist
+   * - ``bank_pair``
+     - 209.952 x 123.120
+     - 25,849
+     - PAIR_UTIL
+   * - ``parity_bank``
+     - 80.352 x 257.040
+     - 20,654
+     - PARITY_UTIL
+   * - ``bank_group`` (die)
+     - 560.304 x 278.640
+     - 156,123
+     - (2.01:1, channels 10.8 um)
+
+The pair stays below 55% because its outline is set by the row of eight
+macros and the reserved M6 bands, not by its cells.
+

@@ -1,5 +1,5 @@
-New floorplan and the top's routes (runs F1 to F8)
-===================================================
+New floorplan and the top's routes (runs F1 to F13)
+====================================================
 
 T1 had shown that the top could not leave its west column: 3,537 nets against
 1,414 tracks at the column's east edge (review finding R9). These runs build
@@ -103,6 +103,62 @@ the south row's reserved M6 bands for both positions. The parity
 partition's bus pins were already rounded onto these positions. Setup repair
 at global route is turned off at the top, so that the route stays legal and
 the repair waits for ``9_eco`` on the routed design.
+
+F9: supply straps through the band
+----------------------------------
+
+The first whole sign-off of the new parity partition (S1, not kept) passed
+setup, hold and slew in every mode, but failed static drop: 1.02% on VDD and
+1.91% on VSS against 1%, at cells under the band, 17 um from the nearest M6
+supply pin. Each partition now keeps one VDD and VSS strap pair through the
+middle of the top's band (a 1.92 um gap in its keep-out), and the top's
+abstract keeps that pair closed. In F9 the partitions routed with setup
++39.5 ps (pair) and +9.3 ps (parity) and hold +4.3 and +6.6 ps, and both
+sign-off runs S2 and S3 pass static drop (0.48% in the pair).
+
+F10 to F13: the top through detailed route
+------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - After the tree (ps)
+     - First global route
+     - Result
+   * - F9
+     - none
+     - WNS -160.8, hold -3.4
+     - passed
+     - hold -196 ps at global route, hold repair overflowed the channels
+   * - F10
+     - tree buffers every 60 um, useful skew 150 ps, no repair at global
+       route but for slew and length
+     - WNS -78.2, hold -139.9
+     - 146%, 4 edges short
+     - slew repair took the column's corner to 364%; detailed route stalled
+       near 100,000 markers and was stopped
+   * - F11
+     - first tree buffer forced into the west channel, trees only on the
+       listed nets
+     - gated branches got no tree (1,411 ps slew)
+     - 355%
+     - stopped
+   * - F12, F13
+     - no repair at global route, no wider rule on clock nets, tree buffers
+       every 60 um
+     - WNS -98.1, hold +3.8; -417.8 and -17.2 on the first global route
+     - 403% at the column's corner, 1,097 edges short
+     - detailed route 49,094 markers after its first pass, 19,196 after
+       seven; F13 stops after twelve passes
+
+Global route sends the north row's wires along the north channel (10.8 um,
+about 550 usable tracks against 600 signals at its west end) and hardly uses
+the band over ``u_pair0``: the F12 guides hold 223 M6 pieces in the band over
+``u_pair0`` against 10,585 in the north channel beside it. The band is open in
+the abstract (checked in the LEF), so the router's choice is not yet
+understood.
 
 Not yet known
 -------------

@@ -342,9 +342,18 @@ class Checker:
                 if uncovered:
                     bad.append("%s: %d M6 tracks over it open to the top outside its own band" % (e["name"], uncovered))
         # Obstructed in the DEF, over the full width, and free of supply straps.
-        for b0, b1 in res + ([] if self.level == "bank_group" else own):
-            if not any(bl[0] == "M6" and bl[1] <= 1e-3 and bl[3] >= w - 1e-3 and bl[2] <= b0 + 1e-3 and bl[4] >= b1 - 1e-3 for bl in self.d.blockages):
+        full = [bl for bl in self.d.blockages if bl[0] == "M6" and bl[1] <= 1e-3 and bl[3] >= w - 1e-3]
+        for b0, b1 in res:
+            if not any(bl[2] <= b0 + 1e-3 and bl[4] >= b1 - 1e-3 for bl in full):
                 bad.append("band %s not obstructed on M6 over the full width" % [b0, b1])
+        # The top's band in a partition may leave a gap in its middle for one pair of straps.
+        gap = self.bp.get("m6_band_strap_gap", 0.0)
+        for b0, b1 in ([] if self.level == "bank_group" else own):
+            middle = (b0 + b1) / 2
+            lower = any(bl[2] <= b0 + 1e-3 and bl[4] >= middle - gap / 2 - 1e-3 for bl in full)
+            upper = any(bl[2] <= middle + gap / 2 + 1e-3 and bl[4] >= b1 - 1e-3 for bl in full)
+            if not (lower and upper):
+                bad.append("band %s not obstructed on M6 over the full width, but for %.2f um in its middle" % ([b0, b1], gap))
         for s in self.d.special:
             if s[1] != "M6":
                 continue

@@ -30,10 +30,18 @@ proc clock::driver {net} {
     return ""
 }
 
+# At the top, the tree crosses hundreds of microns of channel between hard partitions: its
+# buffers stand closer, and its nets get no wider rule in the crowded channels.
 proc clock::build {} {
     set settings [dict get [flow::plan] clock]
+    set extra {}
+    if {[dict exists [flow::block_plan] clock_options]} {
+        dict for {name value} [dict get [flow::block_plan] clock_options] {
+            lappend extra -$name $value
+        }
+    }
     clock_tree_synthesis -root_buf [dict get $settings root] -buf_list [dict get $settings buffers] \
-        -max_skew [dict get $settings max_skew]
+        -max_skew [dict get $settings max_skew] {*}$extra
 }
 
 # Registers that launch onto the level's tightest output ports skip their leaf buffer and

@@ -173,6 +173,15 @@ proc flow::save {stage} {
 
 proc flow::block {} { ord::get_db_block }
 
+# A level whose route still has markers is extracted despite its shorts and opens, where the
+# tool can, so that its timing is reported; sign-off judges the layout itself.
+proc flow::extraction_options {} {
+    if {[flow::setting extract_with_faults] && [info exists ::flow::extraction_with_faults]} {
+        return $::flow::extraction_with_faults
+    }
+    return {}
+}
+
 # Instances whose master is a block
 proc flow::macros {} {
     set found {}

@@ -69,11 +69,26 @@ proc floorplan::m6_bands {} {
     set p [flow::block_plan]
     lassign [dict get $p size] w h
     set n 0
-    foreach band [concat [dict get $p m6_reserved] [dict get $p m6_top_band]] {
+    foreach band [dict get $p m6_reserved] {
         lassign $band y0 y1
-        if {$flow::level eq "bank_group" && $band in [dict get $p m6_top_band]} continue
         create_obstruction -region [list 0 $y0 $w $y1] -layer M6
         incr n
+    }
+    # A partition keeps one pair of its supply straps through the middle of the top's band, so
+    # that the cells and SRAMs under the band are fed from 8 um away and not from 17 um.
+    if {$flow::level ne "bank_group"} {
+        set gap [expr {[dict exists $p m6_band_strap_gap] ? [dict get $p m6_band_strap_gap] : 0.0}]
+        foreach band [dict get $p m6_top_band] {
+            lassign $band y0 y1
+            set middle [expr {($y0 + $y1) / 2.0}]
+            if {$gap > 0} {
+                create_obstruction -region [list 0 $y0 $w [expr {$middle - $gap / 2.0}]] -layer M6
+                create_obstruction -region [list 0 [expr {$middle + $gap / 2.0}] $w $y1] -layer M6
+            } else {
+                create_obstruction -region [list 0 $y0 $w $y1] -layer M6
+            }
+            incr n
+        }
     }
     flow::log "$n M6 bands obstructed"
 }

@@ -17,15 +17,17 @@ global_route -congestion_report_file $flow::dir/7_congestion.rpt -verbose {*}$co
 estimate_parasitics -global_routing
 report::timing 7_groute_first "global-route parasitics before repair, propagated clocks"
 
-# Repair on the global routes
+# Repair on the global routes. At the top, every repair here filled the channels with
+# repeaters and delay cells until the route after it overflowed (runs F7, F9 and F10; the slew
+# repair alone took the column's corner from 146% to 364% of its tracks), so there all repair
+# waits for the routed design.
+set repair [flow::setting groute_repair]
 global_route -start_incremental
-repair_design
-# At the top, setup repair on the global routes fills the channels with repeaters until the
-# route after it overflows (run F7), so there setup waits for the repair on the routed design.
+if {$repair} { repair_design }
 set setup_repair [flow::setting groute_setup_repair]
-if {$setup_repair} { repair_timing -setup -setup_margin [dict get [flow::plan] setup_margin] }
-repair_timing -hold -hold_margin [dict get [flow::plan] hold_margin]
-if {$setup_repair} { repair_timing -setup -setup_margin [dict get [flow::plan] setup_margin] -skip_buffer_removal }
+if {$repair && $setup_repair} { repair_timing -setup -setup_margin [dict get [flow::plan] setup_margin] }
+if {$repair && [flow::setting groute_hold_repair]} { repair_timing -hold -hold_margin [dict get [flow::plan] hold_margin] }
+if {$repair && $setup_repair} { repair_timing -setup -setup_margin [dict get [flow::plan] setup_margin] -skip_buffer_removal }
 
 # Logic rebuilt by repair can take an input's load from its port buffer, so any input that
 # meets logic again gets a buffer of its own.

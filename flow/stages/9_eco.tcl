@@ -13,11 +13,12 @@ read_spef $flow::dir/8_route.spef
 report::timing 9_eco_before "extracted parasitics before the repair, propagated clocks"
 
 lassign [dict get [flow::block_plan] route_layers] bottom top
+set passes [expr {[dict exists [flow::block_plan] droute_end_iter] ? [list -droute_end_iter [dict get [flow::block_plan] droute_end_iter]] : {}}]
 set setup_margin 2
 set hold_margin 2
 if {[info commands flow::routed_repair] ne ""} {
     # The router's own round of repair, routing and extraction, from tools/
-    flow::routed_repair $setup_margin $hold_margin $top
+    flow::routed_repair $setup_margin $hold_margin $top {*}$passes
 } else {
     remove_fillers
     set masters {}
@@ -55,7 +56,7 @@ if {[info commands flow::routed_repair] ne ""} {
     }
     flow::log "$touched nets to route again"
     global_route -end_incremental
-    detailed_route -bottom_routing_layer M2 -top_routing_layer $top -verbose 1
+    detailed_route -bottom_routing_layer M2 -top_routing_layer $top -verbose 1 {*}$passes
     filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
     global_connect
 }
@@ -63,7 +64,7 @@ flow::hook eco
 check_placement -verbose
 flow::save 9_eco
 
-extract_parasitics -ext_model_file $flow::platform/rcx_patterns.rules
+extract_parasitics -ext_model_file $flow::platform/rcx_patterns.rules {*}[flow::extraction_options]
 write_spef $flow::dir/9_eco.spef
 read_spef $flow::dir/9_eco.spef
 report::timing 9_eco "extracted parasitics after the repair, propagated clocks"

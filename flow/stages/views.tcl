@@ -28,7 +28,7 @@ if {$kind eq "lef"} {
             if {$y0 >= $b0 - 0.001 && $y1 <= $b1 + 0.001} { odb::dbObstruction_destroy $obstruction; incr opened; break }
         }
     }
-    if {$opened != [llength [dict get $p m6_top_band]]} {
+    if {$opened < [llength [dict get $p m6_top_band]]} {
         flow::fail "$opened M6 band keep-outs found for [llength [dict get $p m6_top_band]] bands"
     }
     set in 0.3

@@ -1,0 +1,31 @@
+name,figure,value
+bank_pair,bench_cycles,4632
+bank_pair,bench_lookup_latency_max,12
+bank_pair,bench_lookup_rate,2
+bank_pair,cell_area_um2,1956.67
+bank_pair,core_area_um2,25849.3
+bank_pair,die_area_um2,25849.3
+bank_pair,excepted_endpoints,0
+bank_pair,exceptions,6
+bank_pair,hold_slack_ns,0.007695
+bank_pair,period_ns,1
+bank_pair,power_mw,58.1066
+bank_pair,setup_slack_ns,0.033766
+bank_pair,synth_cells,9584
+bank_pair,timed_endpoints,19407
+bank_pair,wire_length_um,360057
+parity_bank,bench_cycles,4632
+parity_bank,bench_lookup_latency_max,12
+parity_bank,bench_lookup_rate,2
+parity_bank,cell_area_um2,5522.5
+parity_bank,core_area_um2,20653.7
+parity_bank,die_area_um2,20653.7
+parity_bank,excepted_endpoints,0
+parity_bank,exceptions,6
+parity_bank,hold_slack_ns,0.00586
+parity_bank,period_ns,1
+parity_bank,power_mw,36.3041
+parity_bank,setup_slack_ns,0.018046
+parity_bank,synth_cells,25680
+parity_bank,timed_endpoints,50232
+parity_bank,wire_length_um,517660
