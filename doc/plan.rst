@@ -1546,11 +1546,11 @@ today:
    * - ``bank_pair``
      - 209.952 x 123.120
      - 25,849
-     - PAIR_UTIL
+     - 51.6% (S2)
    * - ``parity_bank``
      - 80.352 x 257.040
      - 20,654
-     - PARITY_UTIL
+     - 54.7% (S3)
    * - ``bank_group`` (die)
      - 560.304 x 278.640
      - 156,123
