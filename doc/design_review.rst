@@ -3,9 +3,10 @@ Design review
 
 The plan was reviewed before design work by readers who had only the
 requirements and the plan, and who worked concrete cases through it. A second
-set of cases (C1 to C4) came from a later reading of the plan, and R9 from
-the channel count of the first placed top. Every finding below changed the
-plan or the specification, and none eased a requirement.
+set of cases (C1 to C4) came from a later reading of the plan, R9 from the
+channel count of the first placed top, and C5 from a directed test of the
+first full pass. Every finding below changed the plan or the specification,
+or stays open with its failing test, and none eased a requirement.
 The last column names the testbench run (``+test=NAME``), model or layout run
 that covers the case.
 
@@ -149,3 +150,12 @@ that covers the case.
      - global route of the top, runs F1 to F8 (first route passes in F5 and
        later; the route after timing repair still overflows, see the run
        records)
+   * - C5
+     - Two flagged rows in different banks are looked up in turn on both
+       pipes. A lookup of the held row cannot ride the replay while the
+       other pipe has a replay queued, so it queues a replay of its own, and
+       the two rows are replayed in turn five times. Lookups take 17 cycles.
+     - high
+     - open: the scheduler's join rule has to change (RTL freeze waits for
+       it)
+     - ``+test=starvation``, its last phase, which fails

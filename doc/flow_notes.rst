@@ -136,9 +136,12 @@ All numbers live in ``flow/plan.json``, read by the Tcl flow and by the check.  
 heights are multiples of 2.16 um (rows 0.27 and M4 tracks 0.048 meet there), x origins of
 0.432 um (sites 0.054 and M5 tracks 0.048), so pins of the partitions and the top line up.
 
-* Die 530.064 x 270 um.  Top column x 0..24.192.  u_pair0/u_pair2 at x 24.192, u_parity at
-  244.512, u_pair1/u_pair3 at 317.088; rows at y 6.48 (MX/R180) and 140.4 (R0/MY).  Channels:
-  north 6.48, middle 10.8, south 6.48, vertical 10.368 um; all <= 12 um.
+* Die 560.304 x 278.64 um.  Top column x 0..36.288.  u_pair0/u_pair2 at x 36.288, u_parity at
+  256.608, u_pair1/u_pair3 at 347.352; rows at y 10.824 (MX/R180, u_parity at 10.8) and 144.72
+  (R0/MY).  The copies mirrored about a vertical axis stand 0.024 um east, and those mirrored
+  about a horizontal axis 0.024 um north, of the 0.432 and 2.16 um steps: the mirror moves the
+  partitions' M4 and M5 pins by half a track pitch, and the shift puts them back on the top's
+  tracks (run F8).  Channels: north, middle and south 10.8, vertical 10.368 um; all <= 12 um.
 * bank_pair 209.952 x 123.12 um: eight SRAMs in one row at y 4.32, as four face-to-face way
   pairs (bank A = bank 0 MY, bank B = bank 1 R0, pins facing a 11.88 um logic channel), 2.16 um
   between way pairs, 20 um at the east edge for the pair bus registers, 34.8 um of logic to the
@@ -149,8 +152,8 @@ heights are multiples of 2.16 um (rows 0.27 and M4 tracks 0.048 meet there), x o
   edge (x 96-194, M5), so that in every orientation the commands, keys and write entries
   gather round the parity column, where u_parity's own north pins meet the same broadcast
   buses.
-* parity_bank 62.208 x 257.04 um: four SRAMs in two columns (west MY, east R0, pins facing a
-  20 um channel), one at each end of each column, so the middle 80 um are free for the pair
+* parity_bank 80.352 x 257.04 um: four SRAMs in two columns (west MY, east R0, pins facing a
+  38 um channel), one at each end of each column, so the middle 80 um are free for the pair
   buses' horizontal traffic.  Pins: pair_bus slices on the west (u_pair0, u_pair2) and east
   (u_pair1, u_pair3) edges, each pin at the die height of its pair's pin (computed from the
   pairs' orientations); command, key and write-entry inputs, clk and rst_n on the north edge
@@ -389,19 +392,17 @@ The whole sign-off runs ended as follows.
      - not run
      - the top was not routed
 
-In parity_bank the inputs' window is what fails. They keep 170 ps at SS after the mean clock
-arrival, OCV on its 250 ps tree takes about 33 ps at each end, and the test modes' -min 0
-needs about 40 ps of delay at FF (90 ps at SS). Hold repair in the test modes closed the
-window on setup instead (-16 to -37 ps), so this partition repairs hold in the flow's mode
-only.
+In parity_bank the inputs' window was what failed. They keep 170 ps at SS after the mean clock
+arrival, OCV on its 250 ps tree takes about 33 ps at each end, and a test-mode -min 0 needed
+about 40 ps of delay at FF (90 ps at SS). The functional inputs now keep their functional
+earliest arrival (20 ps) in the test modes too, since the same registers drive them on the
+same tree, and the partition passes hold in every mode without test-mode hold repair (S3).
 
-The top does not route. 3,537 nets must cross the column's east edge, where the global router
-counts 1,414 tracks (GRT-1285), and its first route overflows by 516,028 tracks. Out of the
-column the only horizontal routes are the three channels (6.48, 10.8 and 6.48 um on M2, M4 and
-M6) and the top's own 6.4 um M6 band over each pair row, about 1,700 tracks in all, because M7
-runs vertically and the partitions cover M1 to M5 and the rest of M6. The broadcast buses,
-results and flags need about twice as many. The floorplan has to change (wider channels, or
-more of M6 over the partitions for the top) before the top can be routed.
+The top did not route on the first floorplan: 3,537 nets had to cross the column's east edge,
+where the global router counted 1,414 tracks (GRT-1285). The floorplan of runs F1 to F13 widens
+the channels and the top's M6 band, and opens the band in the partitions' abstracts, which had
+covered it; the top then routes globally, and detailed route ends with DRC markers in the north
+and south channels (see the run record).
 
 Port budgets for signoff
 ------------------------

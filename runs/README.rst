@@ -138,3 +138,155 @@ placement parasitics.
      - not run
      - not kept
      - parity_and_top_route.rst
+   * - F1
+     - bank_pair
+     - repair on the routed design
+     - -20.2 (+4.9 after it)
+     - -20.2 (0 after it)
+     - +7.1
+     - not kept
+     - 0
+     - not kept
+     - top_floorplan_f1_f16.rst
+
+   * - F1
+     - parity_bank
+     - repair on the routed design
+     - +4.0
+     - 0
+     - +5.1
+     - 63 over derated, none short
+     - 0
+     - not kept
+     - top_floorplan_f1_f16.rst
+
+   * - F1
+     - bank_group
+     - global route failed
+     - -547.7 (tree)
+     - -343,371
+     - +5.0
+     - GRT-1285: 3,551 nets, 2,138 tracks
+     - not run
+     - not kept
+     - top_floorplan_f1_f16.rst
+
+   * - F2
+     - bank_group
+     - global route failed
+     - -246.1 (tree)
+     - -39,701
+     - +5.0
+     - GRT-1285: 2,615 nets, 1,840 tracks
+     - not run
+     - 4,392
+     - top_floorplan_f1_f16.rst
+
+   * - F5
+     - bank_group
+     - global route after repair failed
+     - -338.1 (tree)
+     - -152,500
+     - +2.2
+     - first route 139%, none short; GRT-0232 after repair
+     - not run
+     - not kept
+     - top_floorplan_f1_f16.rst
+
+   * - F7
+     - bank_group
+     - detailed route failed
+     - -660.2 (global route)
+     - -692,906
+     - +6.8
+     - 8,329 edges short after repair
+     - DRT-0073, 603 pins
+     - not kept
+     - top_floorplan_f1_f16.rst
+
+   * - F9
+     - bank_pair
+     - repair on the routed design
+     - +39.5
+     - 0
+     - +4.3
+     - not kept
+     - 0
+     - 1,957
+     - top_floorplan_f1_f16.rst
+
+   * - F9
+     - parity_bank
+     - repair on the routed design
+     - +9.3
+     - 0
+     - +6.6
+     - not kept
+     - 0
+     - 5,522
+     - top_floorplan_f1_f16.rst
+
+   * - F10
+     - bank_group
+     - detailed route stopped
+     - -987.6 (global route)
+     - -1,185,443
+     - -180.7
+     - 3,483 edges short after slew repair
+     - about 98,000 when stopped
+     - not kept
+     - top_floorplan_f1_f16.rst
+
+   * - S2
+     - bank_pair
+     - sign-off, OPEN (mutants)
+     - +33.8
+     - 0
+     - +7.7
+     - 0 router violations
+     - 0
+     - 1,957
+     - signoff.csv
+
+   * - S3
+     - parity_bank
+     - sign-off, PASS
+     - +18.0
+     - 0
+     - +5.9
+     - 0 router violations
+     - 0
+     - 5,522
+     - signoff.csv
+   * - F13
+     - bank_group
+     - detailed route, extraction stopped
+     - -417.8 (global route)
+     - -218,799
+     - -17.2
+     - first route 403%, 1,097 edges short
+     - 20,061 (ten passes)
+     - not kept
+     - top_floorplan_f1_f16.rst
+
+   * - F15
+     - bank_group
+     - detailed route and GDS
+     - -268.0
+     - -144,180
+     - -25.1
+     - first route 403%, 1,097 edges short
+     - 20,061, 7 open nets
+     - 4,331
+     - top_floorplan_f1_f16.rst
+
+   * - S4
+     - bank_group
+     - sign-off, FAIL
+     - -269.8 (flat timing)
+     - -146,773 (flat timing)
+     - -48.1 (flat timing, FF)
+     - as F15
+     - as F15
+     - 4,331
+     - top_floorplan_f1_f16.rst

@@ -16,7 +16,11 @@ lassign [dict get [flow::block_plan] route_layers] bottom top
 set passes [expr {[dict exists [flow::block_plan] droute_end_iter] ? [list -droute_end_iter [dict get [flow::block_plan] droute_end_iter]] : {}}]
 set setup_margin 2
 set hold_margin 2
-if {[info commands flow::routed_repair] ne ""} {
+if {![flow::setting routed_repair]} {
+    # At the top, rounds of repair on a route with thousands of markers gained 16 ps in half an
+    # hour (run F14), so this stage only saves the route there.
+    flow::log "no repair on this level's routed design"
+} elseif {[info commands flow::routed_repair] ne ""} {
     # The router's own round of repair, routing and extraction, from tools/
     flow::routed_repair $setup_margin $hold_margin $top {*}$passes
 } else {

@@ -1,4 +1,4 @@
-New floorplan and the top's routes (runs F1 to F13)
+New floorplan and the top's routes (runs F1 to F16)
 ====================================================
 
 T1 had shown that the top could not leave its west column: 3,537 nets against
@@ -160,10 +160,45 @@ the band over ``u_pair0``: the F12 guides hold 223 M6 pieces in the band over
 the abstract (checked in the LEF), so the router's choice is not yet
 understood.
 
+F14 to F16: extraction, repair and the final layout
+--------------------------------------------------
+
+F13's extraction stopped on the route's shorts (RCX-0577). The top's stages
+now extract despite shorts and opens, so that its timing can be reported.
+F14 repaired the routed design in rounds: after ten rounds in half an hour
+setup had gone from -268.0 to -252.1 ps, with every round's route again near
+20,000 markers, and it was stopped. F15 is F14's route saved without repair,
+and it is the top's layout of this pass: setup -268.0 ps (TNS -144,180 ps)
+and hold -25.1 ps in the flow's report, 20,061 router markers.
+
+F16 lowered the north and south channels' capacity by 70% on M2 to M6 in
+global route, so that wires would take the band. A scratch global route with
+this on the north channel alone had put four times as many M6 guides into
+the band over ``u_pair0`` (933 against 223), but with both channels the
+detailed route rose to 470,870 markers on its second pass, and the run was
+stopped. It is not kept.
+
+S4: the top's whole sign-off run on F15
+---------------------------------------
+
+The run fails, as expected of this layout. Routing finds 7 open nets and
+thousands of spacing and short markers, nearly all in the two channels
+beside the column. The sign-off extraction writes a net without connections
+for an open net, and the timer stops on that file (STA-1670), so slack,
+clocks, electrical, power, IR and the constraint checks cannot run. The
+bench, coverage and mutant checks are open on the failing latency case, and
+the gate-level runs fail that case exactly as the RTL does. Size, structure,
+design, placement, grid, macros and rtl pass. The project's own flat timing
+on the flow's extraction reads setup -269.8 ps at SS (1,784 endpoints) and
+hold -48.1 ps at FF (273 endpoints), the scan shift simulation passes on all
+24 chains, and the clock report gives 605 to 835 ps of insertion delay at SS.
+
 Not yet known
 -------------
 
-The top's setup after placement is -193 to -338 ps. The worst paths are the
-key bus to the far pairs (about 450 um with BUFx2 repeaters at 200 to 400 ps
-slew) and the flags from ``u_pair3`` into the scheduler, which the placer put
-in the upper half of the column.
+Why global route leaves the band nearly empty while the channels overflow
+is not understood. The band is open in the abstracts, and a lower channel
+capacity does push wires into it, so the band is reachable. The top's setup
+misses have two causes. The key and entry buses to the far pairs run about
+450 um, and the flags from the far pairs pass about 690 ps of scheduler logic
+before the repair records. The second needs an RTL change.

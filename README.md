@@ -8,65 +8,66 @@ bank, the second is rebuilt from the other seven banks and the parity bank.
 It is built in ASAP7 as a top level with two hardened partitions, `bank_pair`
 (placed four times) and `parity_bank`, with 36 `fakeram_256x128` macros.
 
-![bank_group placed](doc/images/bank_group_placed.png)
+![bank_group routed](doc/images/bank_group_routed.png)
 
-The picture shows the placed top: the four pairs and the parity partition as
-blocks, the top's own logic in the west column, and the reserved M6 bands.
+The picture shows the routed top: the four pairs and the parity partition as
+blocks, the top's own logic in the west column, and the channels between.
 
 ## Status
 
-The trial netlist is in: specification, protocol models, RTL of every level,
-the self-checking testbench, constraints by mode, and every level placed at
-1.0 GHz within 5% of the period. The first full pass has begun: `bank_pair`
-is routed and its whole sign-off run fails only on mutants and on the missing
-run record; `parity_bank` is routed and its whole sign-off run also fails on
-test-mode hold at its inputs and two slew items; the top is placed with its
-clock tree but does not route globally (review finding R9). Nothing is
-signed off yet.
+The first full pass is nearly through. Both partitions are routed to GDS on
+the new floorplan (die 560.304 x 278.640 um) and their whole sign-off runs
+fail on nothing but listed misses: `bank_pair` is OPEN on mutants (25 of 30
+through its own five bench runs, bar 85%), and `parity_bank` passes every
+check. The top now routes globally (review finding R9 closed by the 33 um M6
+band, which the partitions' abstracts had kept closed) and reaches detailed
+route and GDS, but its timing and DRC are far from closed (see Open). Two
+RTL changes are called for, so RTL freeze is not declared yet. Nothing is
+signed off at the top.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Lookup rate, one update per 16 cycles | at least 1.9 per cycle | 2.0 | bench `+test=workload` |
-| Lookup latency, direct or rebuilt | at most 14 cycles | 12 | bench `+test=workload` |
-| Placed setup slack at SS, every level | WNS no worse than -50 ps | +29.2, +33.8, +11.7 ps | P1 |
-| Routed setup slack at SS, bank_pair | 0 | +15.6 ps | B7, sign-off |
-| Routed hold slack at FF, bank_pair | 0 | +0.07 ps (shift) | B7, sign-off |
-| Routed setup slack at SS, parity_bank | 0 | +1.1 ps | Q5, sign-off |
-| Routed hold slack at FF, parity_bank | 0 | -7.1 ps (shift and capture) | Q5, sign-off |
-| SLVT share per level | at most 28% | 6.4%, 2.2%, 6.3% | P1 |
-| Utilization of the pair (final netlist) | 55% | 52.0% | B7, sign-off |
-| Utilization of the parity partition | 55% | 71.1% | Q5, sign-off |
-| Top channels | at most 12 um | 6.48 to 10.8 um | `flow/plan.json` |
-| Static IR drop, bank_pair | 1% of 3% | 0.42% | B7, sign-off |
-| Static IR drop, parity_bank | 1% of 3% | 0.79% | Q5, sign-off |
-| Static IR drop, top | 2% of 3% | not measured | open |
-| Sign-off | SIGNOFF PASS at every level | bank_pair 26 passed (mutants, record failed); parity_bank 23 passed; top not run | B7, Q5 |
+| Lookup latency, direct or rebuilt | at most 14 cycles | 12 in the workload; 17 with two flagged rows in turn (fails) | bench `+test=workload`, `+test=starvation` |
+| Routed setup slack at SS, bank_pair | 0 | +33.8 ps | S2, sign-off |
+| Routed hold slack at FF, bank_pair | 0 | +7.7 ps | S2, sign-off |
+| Routed setup slack at SS, parity_bank | 0 | +18.0 ps | S3, sign-off |
+| Routed hold slack at FF, parity_bank | 0 | +5.9 ps | S3, sign-off |
+| Routed setup slack at SS, top | 0 | -269.8 ps, 1,784 endpoints (flat timing; sign-off's timing cannot run on this layout) | F15, `make flat-timing` |
+| Routed hold slack at FF, top | 0 | -48.1 ps, 273 endpoints (flat timing) | F15, `make flat-timing` |
+| SLVT share per level | at most 28% | 9.0%, 4.9%, 10.3% of cells (pair, parity, top) | `make targets` |
+| Utilization of the final netlist, partitions | 55% | 51.6% (pair), 54.7% (parity), macros counted | `make targets` |
+| Top channels | at most 12 um | 10.8 um | `make targets` |
+| Static IR drop, bank_pair | 1% of 3% | 0.48% | S2, sign-off |
+| Static IR drop, parity_bank | 1% of 3% | 0.67% | S3, sign-off |
+| Static IR drop, top | 2% of 3% | not measured: sign-off's extraction stops on the open nets | S4 |
+| Sign-off | SIGNOFF PASS at every level | bank_pair OPEN (mutants); parity_bank PASS; top FAIL (routing, LVS and every check that reads the extraction) | S2, S3, S4 |
 
-Figures are those of the runs named, recorded in `runs/`, on the commit that
-carries this README. Placement figures use ideal clocks and placement
-parasitics. The SRAM has a typical-only timing model, derated 10%, so every
-slack through it is an estimate.
+Figures are those of the runs named, recorded in `runs/` (`runs/signoff.csv`
+holds the sign-off runs' figures), on the commit that carries this README.
+The SRAM has a typical-only timing model, derated 10%, so every slack through
+it is an estimate.
 
 ## Open
 
-- The top does not route globally: 3,537 nets must leave the west column
-  over about 1,414 tracks (R9). The floorplan change in the plan (wider
-  channels, a wider top M6 band over each pair row) is not built yet.
-- The parity partition routes only with congestion allowed in its first
-  global route (four edges short of real tracks), its test-mode input hold
-  misses by 7.1 ps, and two slew items fail. Its outline is too small for
-  55% utilization (71.1% now) and should widen by 10 to 15 um.
-- Mutants: 25 of 30 caught (bar 26). Three survivors need better tests, and
-  two change nothing at the ports by our reading of their netlists.
-- One pipe 1 lookup took 15 cycles in a double-fault phase of an
-  intermediate bench version, on the current design. The bench's allowance
-  counts repeated errors in one bank and row as one, so it is not yet known
-  whether this is the listed case of more than two stolen slots or a real
-  latency fault.
+- Top timing: after the clock tree the top misses setup by about 100 ps, and
+  by about 420 ps on its first global routes. The worst paths run from the
+  far pairs' flags through about 690 ps of scheduler logic into its repair
+  records, and from the command registers to the far pairs (about 450 um).
+  The first needs an RTL change (see RTL freeze in doc/plan.rst).
+- Top routes: global route sends the north row's wires along the 10.8 um
+  north channel and hardly uses the M6 band over `u_pair0`, so the column's
+  corner stays over capacity and detailed route ends with DRC markers. Why
+  the band is left empty is not understood yet.
+- Latency: with two flagged rows looked up in turn on both pipes, lookups
+  take 17 cycles (bound 14). `+test=starvation` fails on it, so sign-off's
+  coverage and mutant checks of the top cannot run; with that phase taken out
+  of a scratch copy they read 98.5% of lines, 96.4% of branches and 26 of 30
+  mutants.
+- Mutants of `bank_pair`: 25 of 30 through its own five bench runs (bar
+  85%); the five survivors change nothing at its ports by our reading.
+- RTL freeze is not declared (two RTL changes are called for).
 - Every miss stands in `signoff/pending` with its figure.
-- No `runs/signoff.csv` record yet, no flat timing across the hierarchy, no
-  scan shift simulation, no four-state reset check script, no `make signoff`
-  from a clean checkout.
 
 ## Using it
 
@@ -80,6 +81,12 @@ protocol models.
 |---|---|
 | `make ci` | the CI test: lock, design, bench, coverage and mutants of the RTL; bank_pair through global placement with its gates; equivalence of that netlist; early sign-off of every level; floorplan check and the checks' self-tests |
 | `make place-LEVEL` | synthesis and placement of `bank_pair`, `parity_bank` or `bank_group` |
+| `make route-LEVEL` | the layout of one level to GDS, through the repair stage on the routed design |
+| `make signoff` | every level from synthesis to GDS, the sign-off command on each, and the own checks below |
+| `make scan-LEVEL`, `make reset-xcheck` | scan shift through every chain of the routed netlist, and no unknown control output after reset (RTL and gates), in the four-state simulator |
+| `make flat-timing` | setup at SS and hold at FF in every mode across the hierarchy, from every level's routed netlist and parasitics |
+| `make clock-LEVEL` | clock insertion delay and skew of a level's routed layout |
+| `make targets` | utilization, SLVT share, channel widths, the reserved M6 third, the IR sum and the lookup latency |
 | `make model` | the protocol models (outside CI) |
 | `make sim-4state TEST=NAME` | one bench run in the four-state simulator |
 
