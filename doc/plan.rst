@@ -1522,7 +1522,7 @@ the top level bands across each pair row:
 RTL freeze
 ----------
 
-RTL freeze is not declared yet, because the first full pass calls for two
+RTL freeze is not declared yet, because the first full pass calls for three
 RTL changes:
 
 - The scheduler's join rule. With two flagged rows looked up in turn on both
@@ -1532,6 +1532,10 @@ RTL changes:
 - The path from the pairs' flags into the scheduler's repair records. After
   the clock tree it needs about 690 ps of logic behind up to 340 ps of wire
   from the far pairs, against about 880 ps (runs F9 to F12).
+- The test-mode bypass of the partitions' reset in ``reset_control``, as an
+  instantiated multiplexer cell that synthesis keeps. Folded into AND-OR
+  gates, it lets the raw reset reach the partitions' reset pins in the
+  netlist (sign-off run S6, crossings).
 
 The outlines that the freeze will carry are those of the routed partitions
 today:
@@ -1546,7 +1550,7 @@ today:
    * - ``bank_pair``
      - 209.952 x 123.120
      - 25,849
-     - 51.6% (S2)
+     - 51.6% (S5)
    * - ``parity_bank``
      - 80.352 x 257.040
      - 20,654

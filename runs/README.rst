@@ -147,7 +147,7 @@ placement parasitics.
      - not kept
      - 0
      - not kept
-     - top_floorplan_f1_f16.rst
+     - top_floorplan_f1_f17.rst
 
    * - F1
      - parity_bank
@@ -158,7 +158,7 @@ placement parasitics.
      - 63 over derated, none short
      - 0
      - not kept
-     - top_floorplan_f1_f16.rst
+     - top_floorplan_f1_f17.rst
 
    * - F1
      - bank_group
@@ -169,7 +169,7 @@ placement parasitics.
      - GRT-1285: 3,551 nets, 2,138 tracks
      - not run
      - not kept
-     - top_floorplan_f1_f16.rst
+     - top_floorplan_f1_f17.rst
 
    * - F2
      - bank_group
@@ -180,7 +180,7 @@ placement parasitics.
      - GRT-1285: 2,615 nets, 1,840 tracks
      - not run
      - 4,392
-     - top_floorplan_f1_f16.rst
+     - top_floorplan_f1_f17.rst
 
    * - F5
      - bank_group
@@ -191,7 +191,7 @@ placement parasitics.
      - first route 139%, none short; GRT-0232 after repair
      - not run
      - not kept
-     - top_floorplan_f1_f16.rst
+     - top_floorplan_f1_f17.rst
 
    * - F7
      - bank_group
@@ -202,7 +202,7 @@ placement parasitics.
      - 8,329 edges short after repair
      - DRT-0073, 603 pins
      - not kept
-     - top_floorplan_f1_f16.rst
+     - top_floorplan_f1_f17.rst
 
    * - F9
      - bank_pair
@@ -213,7 +213,7 @@ placement parasitics.
      - not kept
      - 0
      - 1,957
-     - top_floorplan_f1_f16.rst
+     - top_floorplan_f1_f17.rst
 
    * - F9
      - parity_bank
@@ -224,7 +224,7 @@ placement parasitics.
      - not kept
      - 0
      - 5,522
-     - top_floorplan_f1_f16.rst
+     - top_floorplan_f1_f17.rst
 
    * - F10
      - bank_group
@@ -235,7 +235,7 @@ placement parasitics.
      - 3,483 edges short after slew repair
      - about 98,000 when stopped
      - not kept
-     - top_floorplan_f1_f16.rst
+     - top_floorplan_f1_f17.rst
 
    * - S2
      - bank_pair
@@ -267,7 +267,7 @@ placement parasitics.
      - first route 403%, 1,097 edges short
      - 20,061 (ten passes)
      - not kept
-     - top_floorplan_f1_f16.rst
+     - top_floorplan_f1_f17.rst
 
    * - F15
      - bank_group
@@ -278,7 +278,7 @@ placement parasitics.
      - first route 403%, 1,097 edges short
      - 20,061, 7 open nets
      - 4,331
-     - top_floorplan_f1_f16.rst
+     - top_floorplan_f1_f17.rst
 
    * - S4
      - bank_group
@@ -289,4 +289,36 @@ placement parasitics.
      - as F15
      - as F15
      - 4,331
-     - top_floorplan_f1_f16.rst
+     - top_floorplan_f1_f17.rst
+   * - S5
+     - bank_pair
+     - sign-off, OPEN (mutants)
+     - +33.8
+     - 0
+     - +7.7
+     - 0 router violations
+     - 0
+     - 1,957
+     - signoff.csv; S2's layout, with the record's pending row gone
+
+   * - F17
+     - bank_group
+     - detailed route and GDS
+     - -430.8
+     - -162,608
+     - -31.5
+     - first route 159%, 80 edges short
+     - 8,204 (765 shorts)
+     - not kept
+     - top_floorplan_f1_f17.rst
+
+   * - S6
+     - bank_group
+     - sign-off, FAIL
+     - -432.6
+     - -151,400
+     - -63.3 (FF)
+     - as F17
+     - as F17
+     - not kept
+     - top_floorplan_f1_f17.rst

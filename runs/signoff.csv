@@ -1,4 +1,12 @@
 name,figure,value
+bank_group,bench_cycles,4632
+bank_group,bench_lookup_latency_max,12
+bank_group,bench_lookup_rate,2
+bank_group,cell_area_um2,4330.87
+bank_group,core_area_um2,156123
+bank_group,die_area_um2,156123
+bank_group,synth_cells,18419
+bank_group,wire_length_um,897407
 bank_pair,bench_cycles,4632
 bank_pair,bench_lookup_latency_max,12
 bank_pair,bench_lookup_rate,2

@@ -8,6 +8,18 @@ flow::test_scenes
 flow::routing_layers
 set_wire_rc -clock -layer M5
 set_global_routing_layer_adjustment * [dict get [flow::block_plan] route_adjustment]
+# At the top, global route fills the north and south channels and leaves the M6 band over
+# each pair row nearly empty (runs F12 to F15). The channels' horizontal layers count half
+# their tracks, which sends wires into the band. Counting the vertical layers down too left
+# the channels' pins without room (run F16).
+if {[dict exists [flow::block_plan] channel_adjustments]} {
+    foreach region [dict get [flow::block_plan] channel_adjustments] {
+        lassign $region x0 y0 x1 y1 adjustment
+        foreach layer {M2 M4 M6} {
+            set_global_routing_region_adjustment [list $x0 $y0 $x1 $y1] -layer $layer -adjustment $adjustment
+        }
+    }
+}
 
 # The parity partition's first route ends with overflow on the derated capacity (1,644 nets
 # across the lower edge of its upper SRAM row, 1,642 tracks counted there). The detailed

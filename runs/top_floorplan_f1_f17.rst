@@ -1,4 +1,4 @@
-New floorplan and the top's routes (runs F1 to F16)
+New floorplan and the top's routes (runs F1 to F17)
 ====================================================
 
 T1 had shown that the top could not leave its west column: 3,537 nets against
@@ -160,16 +160,17 @@ the band over ``u_pair0``: the F12 guides hold 223 M6 pieces in the band over
 the abstract (checked in the LEF), so the router's choice is not yet
 understood.
 
-F14 to F16: extraction, repair and the final layout
---------------------------------------------------
+F14 to F16: extraction, repair and the first routed layout
+----------------------------------------------------------
 
 F13's extraction stopped on the route's shorts (RCX-0577). The top's stages
 now extract despite shorts and opens, so that its timing can be reported.
 F14 repaired the routed design in rounds: after ten rounds in half an hour
 setup had gone from -268.0 to -252.1 ps, with every round's route again near
-20,000 markers, and it was stopped. F15 is F14's route saved without repair,
-and it is the top's layout of this pass: setup -268.0 ps (TNS -144,180 ps)
-and hold -25.1 ps in the flow's report, 20,061 router markers.
+20,000 markers, and it was stopped. F15 is F14's route saved without repair:
+setup -268.0 ps (TNS -144,180 ps) and hold -25.1 ps in the flow's report,
+20,061 router markers. The first whole sign-off run of the top, S4, was made
+on it.
 
 F16 lowered the north and south channels' capacity by 70% on M2 to M6 in
 global route, so that wires would take the band. A scratch global route with
@@ -177,6 +178,42 @@ this on the north channel alone had put four times as many M6 guides into
 the band over ``u_pair0`` (933 against 223), but with both channels the
 detailed route rose to 470,870 markers on its second pass, and the run was
 stopped. It is not kept.
+
+F17: the channels' horizontal layers at half
+--------------------------------------------
+
+A scratch global route on F15's placement with only M2, M4 and M6 of the
+north and south channels counted at half their tracks, and the vertical
+layers left alone, took the worst spot from 403% to 159% and the edges short
+of tracks from 1,097 to 80, and put about four times as many M6 guides into
+the band over ``u_pair0`` (841 against 223). F17 routes the top so. Its
+detailed route fell from 29,573 markers after the first pass to 2,986 after
+the fourth, and then stopped at 8,204 after the fifth (DRT-9910), against
+20,061 in F15. Shorts fell from 5,794 to 765; most of what is left is via
+spacing (6,086). Setup got worse, because the wires into the band are longer:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Router markers
+     - Shorts
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+   * - F15
+     - 20,061
+     - 5,794
+     - -269.8 (1,784 endpoints)
+     - -48.1 (273 endpoints)
+   * - F17
+     - 8,204
+     - 765
+     - -432.5 (1,856 endpoints)
+     - -51.8 (208 endpoints)
+
+Slacks are the project's flat timing on the flow's own extraction. F17 is
+the top's layout of this pass, because a legal route comes before timing,
+and its timing misses have causes of their own (see below).
 
 S4: the top's whole sign-off run on F15
 ---------------------------------------
@@ -192,6 +229,33 @@ design, placement, grid, macros and rtl pass. The project's own flat timing
 on the flow's extraction reads setup -269.8 ps at SS (1,784 endpoints) and
 hold -48.1 ps at FF (273 endpoints), the scan shift simulation passes on all
 24 chains, and the clock report gives 605 to 835 ps of insertion delay at SS.
+
+S6: the top's whole sign-off run on F17
+---------------------------------------
+
+On F17 the sign-off extraction reads, so every check runs. The run fails
+on the route (routing, DRC, 209 shorts in LVS) and on timing:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.43264 ns (at least 0), u_commands.row_entry[25]$_DFF_P_/QN to
+        u_pair1/write_entry[25]; 1568 of 14817 endpoints miss, by 151.4 ns in all
+   fail hold/func/FF: -0.06327 ns (at least 0), lookup0_key[57] to u_front0.accept_key[57]$_DFF_P_/D;
+        315 of 14807 endpoints miss, by 5.785 ns in all
+   fail slew/func/SS: 131 pins over; worst _30742_/B1 0.5825 ns (at most 0.32)
+   fail port_skew/func/SS/clk: 0.056231 ns (at most 0.05), u_commands.pair_lookup_bank[5]$_DFF_P_/CLK
+   fail drop/VDD: 3.7301 % (at most 2), 26.1 mV at u_pair2 (141.264, 72.487)
+   fail drop/VSS: 3.8676 % (at most 2), 27.1 mV at u_pair0 (141.264, 206.244)
+   fail reset/rst_n: rst_n reaches u_pair0.rst_n, which is no flip-flop, ...
+
+The drop is worst at the partitions' one strap pair in the middle of the
+top's band, which the top feeds from its M7 straps alone. The reset crossing
+comes from synthesis, which folds the test-mode bypass of the partitions'
+reset (``test_mode ? rst_n : the distribution register``) into an OA222, so
+that in the netlist the raw reset reaches the partitions' reset pins. Size,
+structure, design, equivalence, placement, grid, macros, rtl, the power
+estimate and the SDC checks pass, and the bench, coverage, mutant and
+gate-level checks are open on the failing latency case.
 
 Not yet known
 -------------

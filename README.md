@@ -15,33 +15,35 @@ blocks, the top's own logic in the west column, and the channels between.
 
 ## Status
 
-The first full pass is nearly through. Both partitions are routed to GDS on
-the new floorplan (die 560.304 x 278.640 um) and their whole sign-off runs
-fail on nothing but listed misses: `bank_pair` is OPEN on mutants (25 of 30
-through its own five bench runs, bar 85%), and `parity_bank` passes every
-check. The top now routes globally (review finding R9 closed by the 33 um M6
-band, which the partitions' abstracts had kept closed) and reaches detailed
-route and GDS, but its timing and DRC are far from closed (see Open). Two
-RTL changes are called for, so RTL freeze is not declared yet. Nothing is
-signed off at the top.
+The first full pass has reached every level's routed layout, GDS and whole
+sign-off run. Both partitions are routed on the new floorplan (die 560.304 x
+278.640 um): `parity_bank` passes sign-off, and `bank_pair` is OPEN on
+mutants alone (25 of 30 through its own five bench runs, bar 85%). The top
+routes globally now (review finding R9: the partitions' abstracts had kept
+the top's M6 band closed), and its layout of this pass (run F17) reaches GDS
+with 8,204 router markers left in the channels beside its column. Its whole
+sign-off run S6 fails on routing, DRC, LVS shorts, setup and hold, slew,
+port skew, static drop and one reset crossing, all listed in
+`signoff/pending`. Three RTL changes are called for, so RTL freeze is not
+declared. Nothing is signed off at the top.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Lookup rate, one update per 16 cycles | at least 1.9 per cycle | 2.0 | bench `+test=workload` |
 | Lookup latency, direct or rebuilt | at most 14 cycles | 12 in the workload; 17 with two flagged rows in turn (fails) | bench `+test=workload`, `+test=starvation` |
-| Routed setup slack at SS, bank_pair | 0 | +33.8 ps | S2, sign-off |
-| Routed hold slack at FF, bank_pair | 0 | +7.7 ps | S2, sign-off |
+| Routed setup slack at SS, bank_pair | 0 | +33.8 ps | S5, sign-off |
+| Routed hold slack at FF, bank_pair | 0 | +7.7 ps | S5, sign-off |
 | Routed setup slack at SS, parity_bank | 0 | +18.0 ps | S3, sign-off |
 | Routed hold slack at FF, parity_bank | 0 | +5.9 ps | S3, sign-off |
-| Routed setup slack at SS, top | 0 | -269.8 ps, 1,784 endpoints (flat timing; sign-off's timing cannot run on this layout) | F15, `make flat-timing` |
-| Routed hold slack at FF, top | 0 | -48.1 ps, 273 endpoints (flat timing) | F15, `make flat-timing` |
+| Routed setup slack at SS, top | 0 | -432.6 ps, 1,568 endpoints | S6, sign-off |
+| Routed hold slack at FF, top | 0 | -63.3 ps, 315 endpoints (lookup key ports) | S6, sign-off |
 | SLVT share per level | at most 28% | 9.0%, 4.9%, 10.3% of cells (pair, parity, top) | `make targets` |
 | Utilization of the final netlist, partitions | 55% | 51.6% (pair), 54.7% (parity), macros counted | `make targets` |
-| Top channels | at most 12 um | 10.8 um | `make targets` |
-| Static IR drop, bank_pair | 1% of 3% | 0.48% | S2, sign-off |
+| Top channels | at most 12 um | 10.824 um at most | `make targets` |
+| Static IR drop, bank_pair | 1% of 3% | 0.48% | S5, sign-off |
 | Static IR drop, parity_bank | 1% of 3% | 0.67% | S3, sign-off |
-| Static IR drop, top | 2% of 3% | not measured: sign-off's extraction stops on the open nets | S4 |
-| Sign-off | SIGNOFF PASS at every level | bank_pair OPEN (mutants); parity_bank PASS; top FAIL (routing, LVS and every check that reads the extraction) | S2, S3, S4 |
+| Static IR drop, top | 2% of 3% | 3.73% (VDD), 3.87% (VSS) | S6, sign-off |
+| Sign-off | SIGNOFF PASS at every level | bank_pair OPEN (mutants); parity_bank PASS; top FAIL (routing, DRC, LVS, slack, slew, port skew, IR, one reset crossing) | S5, S3, S6 |
 
 Figures are those of the runs named, recorded in `runs/` (`runs/signoff.csv`
 holds the sign-off runs' figures), on the commit that carries this README.
@@ -50,23 +52,28 @@ it is an estimate.
 
 ## Open
 
-- Top timing: after the clock tree the top misses setup by about 100 ps, and
-  by about 420 ps on its first global routes. The worst paths run from the
-  far pairs' flags through about 690 ps of scheduler logic into its repair
-  records, and from the command registers to the far pairs (about 450 um).
-  The first needs an RTL change (see RTL freeze in doc/plan.rst).
-- Top routes: global route sends the north row's wires along the 10.8 um
-  north channel and hardly uses the M6 band over `u_pair0`, so the column's
-  corner stays over capacity and detailed route ends with DRC markers. Why
-  the band is left empty is not understood yet.
+- Top routes: global route still crowds the 10.8 um north and south channels
+  at the column's corner and under-uses the M6 band over each pair row, so
+  detailed route stops with 8,204 markers (F17, where the channels'
+  horizontal layers count half their tracks; 20,061 without that in F15).
+- Top timing: setup -432.6 ps at SS on 1,568 endpoints. The key and entry
+  buses to the far pairs run about 450 um, and the far pairs' flags pass
+  about 690 ps of scheduler logic into its repair records, which needs an
+  RTL change. Hold misses by 63.3 ps at FF at the lookup key ports.
+- Top static drop: 3.73% and 3.87% against the top's 2%, at the partitions'
+  supply straps in the middle of the top's M6 band.
 - Latency: with two flagged rows looked up in turn on both pipes, lookups
-  take 17 cycles (bound 14). `+test=starvation` fails on it, so sign-off's
-  coverage and mutant checks of the top cannot run; with that phase taken out
-  of a scratch copy they read 98.5% of lines, 96.4% of branches and 26 of 30
-  mutants.
+  take 17 cycles (bound 14, review case C5). `+test=starvation` fails on it,
+  so sign-off's coverage and mutant checks of the top cannot run; with that
+  phase taken out of a scratch copy they read 98.5% of lines, 96.4% of
+  branches and 26 of 30 mutants.
+- The test-mode reset bypass is merged into AND-OR gates by synthesis, so the
+  raw reset reaches the partitions' reset pins in the netlist.
 - Mutants of `bank_pair`: 25 of 30 through its own five bench runs (bar
   85%); the five survivors change nothing at its ports by our reading.
-- RTL freeze is not declared (two RTL changes are called for).
+- RTL freeze is not declared (three RTL changes are called for), and `make
+  signoff` has not been run end to end from a clean checkout: its steps were
+  run one by one on this commit's flow.
 - Every miss stands in `signoff/pending` with its figure.
 
 ## Using it
