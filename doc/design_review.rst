@@ -145,11 +145,12 @@ that covers the case.
        largest step under 12 um), the top's M6 band over each pair row
        widened from 6.4 to 33.12 um, and the partitions' abstracts opened
        over that band, which they had covered whole. Repeaters of the top's
-       own wide nets (scan_en, resets) join the column's fence. The parity
-       commands still enter from the north.
-     - global route of the top, runs F1 to F8 (first route passes in F5 and
-       later; the route after timing repair still overflows, see the run
-       records)
+       own wide nets (scan_en, resets) join the column's fence, and global
+       route counts the channels' horizontal tracks at half, so that wires
+       take the band. The parity commands still enter from the north.
+     - global route of the top, runs F1 to F17: the first route passes from
+       F5 on; in F17 detailed route still ends with 8,204 markers in the
+       channels beside the column (open, see the run record)
    * - C5
      - Two flagged rows in different banks are looked up in turn on both
        pipes. A lookup of the held row cannot ride the replay while the

@@ -44,6 +44,9 @@ declared. Nothing is signed off at the top.
 | Static IR drop, parity_bank | 1% of 3% | 0.67% | S3, sign-off |
 | Static IR drop, top | 2% of 3% | 3.73% (VDD), 3.87% (VSS) | S6, sign-off |
 | Static IR drop, partition plus top | at most 3% on each rail | 4.15% (VDD), 4.54% (VSS) | `make targets` on S5, S3, S6 |
+| Scan shift through every chain | every chain | 4, 4 and 24 chains pass on the routed netlists | `make scan-LEVEL` on S5, S3, F17 |
+| Control outputs after reset | never unknown | pass on the RTL and the gates | `make reset-xcheck` |
+| Flat timing across the hierarchy | 0 | setup -432.5 ps at SS, hold -51.8 ps at FF | `make flat-timing` on F17 |
 | Sign-off | SIGNOFF PASS at every level | bank_pair OPEN (mutants); parity_bank PASS; top FAIL (routing, DRC, LVS, slack, slew, port skew, IR, one reset crossing) | S5, S3, S6 |
 
 Figures are those of the runs named, recorded in `runs/` (`runs/signoff.csv`
