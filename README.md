@@ -37,14 +37,14 @@ declared. Nothing is signed off at the top.
 | Routed hold slack at FF, parity_bank | 0 | +5.9 ps | S3, sign-off |
 | Routed setup slack at SS, top | 0 | -432.6 ps, 1,568 endpoints | S6, sign-off |
 | Routed hold slack at FF, top | 0 | -63.3 ps, 315 endpoints (lookup key ports) | S6, sign-off |
-| SLVT share per level | at most 28% | 9.0%, 4.9%, 10.3% of cells (pair, parity, top) | `make targets` on S5, S3, F17 |
+| SLVT share per level | at most 28% | 9.0%, 4.9%, 10.3% of cells (pair, parity, top) | `make targets` on F9 and F17 |
 | Utilization of the final netlist, partitions | 55% | 51.6% (pair), 54.7% (parity), macros counted | `make targets` |
 | Top channels | at most 12 um | 10.824 um at most | `make targets` |
 | Static IR drop, bank_pair | 1% of 3% | 0.48% | S5, sign-off |
 | Static IR drop, parity_bank | 1% of 3% | 0.67% | S3, sign-off |
 | Static IR drop, top | 2% of 3% | 3.73% (VDD), 3.87% (VSS) | S6, sign-off |
 | Static IR drop, partition plus top | at most 3% on each rail | 4.15% (VDD), 4.54% (VSS) | `make targets` on S5, S3, S6 |
-| Scan shift through every chain | every chain | 4, 4 and 24 chains pass on the routed netlists | `make scan-LEVEL` on S5, S3, F17 |
+| Scan shift through every chain | every chain | 4, 4 and 24 chains pass on the routed netlists | `make scan-LEVEL` on F9 and F17 |
 | Control outputs after reset | never unknown | pass on the RTL and the gates | `make reset-xcheck` |
 | Flat timing across the hierarchy | 0 | setup -432.5 ps at SS, hold -51.8 ps at FF | `make flat-timing` on F17 |
 | Sign-off | SIGNOFF PASS at every level | bank_pair OPEN (mutants); parity_bank PASS; top FAIL (routing, DRC, LVS, slack, slew, port skew, IR, one reset crossing) | S5, S3, S6 |
