@@ -262,7 +262,34 @@ Not yet known
 
 Why global route leaves the band nearly empty while the channels overflow
 is not understood. The band is open in the abstracts, and a lower channel
-capacity does push wires into it, so the band is reachable. The top's setup
+capacity does push wires into it, so the band is reachable. Scratch global
+routes on F15's placement, with only the channels' horizontal layers counted
+down:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Share of tracks counted off
+     - Worst spot
+     - Edges short of tracks
+     - M6 guides in the band over ``u_pair0``
+   * - none (F15)
+     - 403% at the column's corner
+     - 1,097
+     - 223
+   * - 0.3
+     - 178% at the south band's lower edge
+     - 76
+     - 915
+   * - 0.5 (F17)
+     - 159% at the column's corner
+     - 80
+     - 841
+   * - 0.7
+     - 408% at the column's corner
+     - 55,222
+     - 26
+ The top's setup
 misses have two causes. The key and entry buses to the far pairs run about
 450 um, and the flags from the far pairs pass about 690 ps of scheduler logic
 before the repair records. The second needs an RTL change.
