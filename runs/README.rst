@@ -322,3 +322,13 @@ placement parasitics.
      - as F17
      - not kept
      - top_floorplan_f1_f17.rst
+   * - S7
+     - bank_group
+     - sign-off, OPEN (every failure listed)
+     - -432.6
+     - -151,400
+     - -63.3 (FF)
+     - as F17
+     - as F17
+     - not kept
+     - top_floorplan_f1_f17.rst

@@ -255,7 +255,9 @@ reset (``test_mode ? rst_n : the distribution register``) into an OA222, so
 that in the netlist the raw reset reaches the partitions' reset pins. Size,
 structure, design, equivalence, placement, grid, macros, rtl, the power
 estimate and the SDC checks pass, and the bench, coverage, mutant and
-gate-level checks are open on the failing latency case.
+gate-level checks are open on the failing latency case. S7 repeated the run
+on the same layout with every miss in the pending list, and ended OPEN with
+16 checks passed.
 
 Not yet known
 -------------

@@ -22,9 +22,9 @@ mutants alone (25 of 30 through its own five bench runs, bar 85%). The top
 routes globally now (review finding R9: the partitions' abstracts had kept
 the top's M6 band closed), and its layout of this pass (run F17) reaches GDS
 with 8,204 router markers left in the channels beside its column. Its whole
-sign-off run S6 fails on routing, DRC, LVS shorts, setup and hold, slew,
-port skew, static drop and one reset crossing, all listed in
-`signoff/pending`. Three RTL changes are called for, so RTL freeze is not
+sign-off runs (S6, and S7 with the pending list in place) fail on routing,
+DRC, LVS shorts, setup and hold, slew, port skew, static drop and one reset
+crossing, all listed in `signoff/pending`, so S7 ends OPEN. Three RTL changes are called for, so RTL freeze is not
 declared. Nothing is signed off at the top.
 
 | Target | Limit | Measured | Run |
@@ -47,7 +47,7 @@ declared. Nothing is signed off at the top.
 | Scan shift through every chain | every chain | 4, 4 and 24 chains pass on the routed netlists | `make scan-LEVEL` on F9 and F17 |
 | Control outputs after reset | never unknown | pass on the RTL and the gates | `make reset-xcheck` |
 | Flat timing across the hierarchy | 0 | setup -432.5 ps at SS, hold -51.8 ps at FF | `make flat-timing` on F17 |
-| Sign-off | SIGNOFF PASS at every level | bank_pair OPEN (mutants); parity_bank PASS; top FAIL (routing, DRC, LVS, slack, slew, port skew, IR, one reset crossing) | S5, S3, S6 |
+| Sign-off | SIGNOFF PASS at every level | bank_pair OPEN (mutants); parity_bank PASS; top OPEN, not signed off: routing, DRC, LVS, slack, slew, port skew, IR and one reset crossing fail and are listed | S5, S3, S7 |
 
 Figures are those of the runs named, recorded in `runs/` (`runs/signoff.csv`
 holds the sign-off runs' figures), on the commit that carries this README.
