@@ -270,8 +270,12 @@ signoff:
 bench:
 	signoff run signoff/bank_group.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/bench -j $(SIGNOFF_JOBS)
 
+# The top's supply feed points in signoff/bank_group.toml follow the die in flow/plan.json.
+feed-points:
+	python3 scripts/power_sources.py --check
+
 # CI, every step even after a failure
-CI_STEPS := bench ci-place ci-gates-selftest check-selftest targets-selftest equiv-bank_pair early-bank_pair early-parity_bank early-bank_group
+CI_STEPS := bench ci-place ci-gates-selftest check-selftest targets-selftest feed-points equiv-bank_pair early-bank_pair early-parity_bank early-bank_group
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -282,4 +286,4 @@ ci:
 
 
 .PHONY: $(addprefix clock-,$(LEVELS)) clock-selftest
-.PHONY: sim-4state model early-bank_pair early-parity_bank early-bank_group bench ci signoff $(addprefix signoff-,$(LEVELS)) $(addprefix route-,$(LEVELS))
+.PHONY: feed-points sim-4state model early-bank_pair early-parity_bank early-bank_group bench ci signoff $(addprefix signoff-,$(LEVELS)) $(addprefix route-,$(LEVELS))

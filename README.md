@@ -90,7 +90,7 @@ protocol models.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the CI test: lock, design, bench, coverage and mutants of the RTL; bank_pair through global placement with its gates; equivalence of that netlist; early sign-off of every level; floorplan check and the checks' self-tests |
+| `make ci` | the CI test: lock, design, bench, coverage and mutants of the RTL; bank_pair through global placement with its gates; equivalence of that netlist; early sign-off of every level; floorplan check, the supply feed points against the die, and the checks' self-tests |
 | `make place-LEVEL` | synthesis and placement of `bank_pair`, `parity_bank` or `bank_group` |
 | `make route-LEVEL` | the layout of one level to GDS, through the repair stage on the routed design |
 | `make signoff` | every level from synthesis to GDS, the sign-off command on each, and the own checks below |
