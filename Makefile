@@ -206,7 +206,7 @@ TEST ?= workload
 
 # One run of the bench in the four-state simulator
 sim-4state:
-	$(call SIM_RUN,$(RTL_ALL) -f tb/files.f,$(ICG_MODEL),bank_group_tb,+test=$(TEST))
+	$(call SIM_RUN,$(RTL_ALL) -f tb/files.f,$(CELL_MODELS),bank_group_tb,+test=$(TEST))
 
 # Protocol models; outside CI, they need the rumur package
 model:

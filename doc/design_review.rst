@@ -157,6 +157,8 @@ that covers the case.
        other pipe has a replay queued, so it queues a replay of its own, and
        the two rows are replayed in turn five times. Lookups take 17 cycles.
      - high
-     - open: the scheduler's join rule has to change (RTL freeze waits for
-       it)
-     - ``+test=starvation``, its last phase, which fails
+     - fixed: a need that goes into the replay queue is judged against the
+       rows that will be held when it leaves, and joins the held or the
+       previous row. The two rows now cost two replays, and the run's
+       longest lookup takes 14 cycles.
+     - ``+test=starvation``, its last phase

@@ -183,9 +183,10 @@ registered at c+4. A lookup rebuild compares it against the key of
 ``cmd_pipe``. A replay compares it against the keys of the slot that it
 serves (4 to 8 slots earlier, by ``cmd_replay_age``, three bits per pipe) and
 holds it in the replay-row register, and a join compares the held row without
-any SRAM access. A join that rides in the same slot as a new replay on the
-other pipe compares the row held before that replay
-(``cmd_replay_previous``, one bit per pipe). An update read takes the rebuilt row as the old row, forms the new
+any SRAM access. The row that a replay replaces stays in the partition as the
+previous row until the next replay. A join that compares it sets
+``cmd_replay_previous`` (one bit per pipe), either beside a new replay on the
+other pipe or from the replay queue. An update read takes the rebuilt row as the old row, forms the new
 entries (insert, clear, move, or move with the source given on
 ``write_entry``), computes the new parity of the changed ways and stores it
 in pending parity entry ``cmd_buffer_index``. A write stores that entry into
@@ -244,9 +245,23 @@ Replay
   four-entry queue, so two replays needed in one cycle take two consecutive
   slots.
 
+  A need that goes into the queue is judged against the rows that will be
+  in the partition when it leaves, after every replay queued ahead of it.
+  It becomes a join of the held row if that row is its own, or a join of
+  the previous row if that one is and the word's repair is already
+  recorded. Only otherwise is it queued as a replay. For example, two
+  flagged rows A and B looked up in turn on both pipes cost two replays (A,
+  then B), and every later lookup of either row joins. Queued as replays,
+  they used to alternate A, B, A, B, A, and lookups took 17 cycles (review
+  case C5).
+
 Repair write
   A replay of a flagged direct read writes the rebuilt entry back to the
   data bank (data only, parity unchanged), so a soft error is replayed once.
+  The repair record is written one cycle after the replay's slot, from
+  registers, so that the far pairs' flags reach only the slot's command
+  and not the record compare. An update write issued in that cycle to the
+  same word records the repair as cancelled.
   A lookup that joins a held rebuilt row queues the same repair from the held
   row. The repair is cancelled if any update write to that bank, row and way
   was issued since the replay's read, because the rebuilt entry is then

@@ -45,8 +45,27 @@ module reset_control (
   end
 
   // Scan capture takes the resets from the pins
-  assign partition_rst_n = test_mode ? {5{rst_n}} : core_distribution[4:0];
-  assign core_rst_n = test_mode ? rst_n : core_distribution[5];
-  assign ring_logic_rst_n = test_mode ? ring_rst_n : ring_sync;
+  for (genvar i = 0; i < 5; i++) begin : g_partition_bypass
+    reset_bypass u_bypass (
+      .test_mode  (test_mode),
+      .pin_rst_n  (rst_n),
+      .core_rst_n (core_distribution[i]),
+      .rst_n      (partition_rst_n[i])
+    );
+  end
+
+  reset_bypass u_core_bypass (
+    .test_mode  (test_mode),
+    .pin_rst_n  (rst_n),
+    .core_rst_n (core_distribution[5]),
+    .rst_n      (core_rst_n)
+  );
+
+  reset_bypass u_ring_bypass (
+    .test_mode  (test_mode),
+    .pin_rst_n  (ring_rst_n),
+    .core_rst_n (ring_sync),
+    .rst_n      (ring_logic_rst_n)
+  );
 
 endmodule

@@ -221,6 +221,7 @@ module scheduler
   logic [1:0][WAYS-1:0]             queue_skip [QUEUE];
   logic [WAY_W-1:0]                 queue_readback_way [QUEUE];
   logic [AGE_W-1:0]                 queue_age [QUEUE];
+  logic [QUEUE-1:0]                 queue_previous;
 
   logic                  deferred_valid;
   logic [1:0]            deferred_kind;
@@ -230,6 +231,7 @@ module scheduler
   logic [1:0][WAYS-1:0]  deferred_skip;
   logic [WAY_W-1:0]      deferred_readback_way;
   logic [AGE_W-1:0]      deferred_age;
+  logic                  deferred_previous;
 
   // Oldest entry, sent in this slot
   assign deferred_valid = queue_valid[0];
@@ -240,6 +242,7 @@ module scheduler
   assign deferred_skip = queue_skip[0];
   assign deferred_readback_way = queue_readback_way[0];
   assign deferred_age = queue_age[0];
+  assign deferred_previous = queue_previous[0];
 
   // Row held in the parity partition by the last lookup replay, and its ways
   // that no update write has replaced since
@@ -248,6 +251,14 @@ module scheduler
   logic [BANK_W-1:0]     held_bank;
   logic [ROW_W-1:0]      held_row;
   logic [WAYS-1:0]       held_ways;
+
+  // Row that the last replay replaced, kept in the parity partition as the
+  // previous row until the next replay
+  logic                  previous_valid;
+  logic [1:0]            previous_kind;
+  logic [BANK_W-1:0]     previous_bank;
+  logic [ROW_W-1:0]      previous_row;
+  logic [WAYS-1:0]       previous_ways;
 
   // Repair writes waiting for their read-back or for a free bank
   logic [1:0]            repair_state [REPAIRS];
@@ -263,6 +274,12 @@ module scheduler
       repair_live[i] = repair_state[i] == REPAIR_WAIT || repair_state[i] == REPAIR_READY;
     end
   end
+
+  // Word of the last slot's replay or join, recorded for repair one cycle later
+  logic                  candidate_valid;
+  logic [BANK_W-1:0]     candidate_bank;
+  logic [ROW_W-1:0]      candidate_row;
+  logic [WAY_W-1:0]      candidate_way;
 
   // Read-back owners, stage 5 meets the read-back port
   logic [TAG_STAGES-1:0]      tag_valid;
@@ -368,31 +385,49 @@ module scheduler
   logic join_a;
   logic join_b;
   logic deferred_replays;
-  logic behind_a;
-  logic behind_b;
   logic fits_a;
   logic fits_b;
   logic [1:0]         queued_pipes;
   logic [2:0]         queue_count;
   logic [2:0]         queue_kept;
-  logic [1:0]         last_kind;
-  logic [BANK_W-1:0]  last_bank;
-  logic [ROW_W-1:0]   last_row;
 
-  // The last queued entry is the one a new entry follows
+  // Rows in the parity partition as seen by a lookup that joins them
+  typedef struct packed {
+    logic              valid;
+    logic [1:0]        kind;
+    logic [BANK_W-1:0] bank;
+    logic [ROW_W-1:0]  row;
+    logic [WAYS-1:0]   ways;
+  } hold_t;
+
+  function automatic logic can_join(input hold_t hold, input logic [1:0] kind, input logic [BANK_W-1:0] bank,
+                                    input logic [ROW_W-1:0] row, input logic [WAYS-1:0] flagged);
+    return hold.valid && hold.kind == kind && hold.bank == bank && hold.row == row && !(|(flagged & ~hold.ways));
+  endfunction
+
+  hold_t held_now;
+  hold_t previous_now;
+  hold_t queue_held;
+  hold_t queue_previous_row;
+
+  assign held_now = '{held_valid, held_kind, held_bank, held_row, held_ways};
+  assign previous_now = '{previous_valid, previous_kind, previous_bank, previous_row, previous_ways};
+
+  // Rows held once the queue has drained. Every queued replay replaces the
+  // held row and keeps the one before as the previous row.
   always_comb begin
     queued_pipes = '0;
     queue_count = '0;
-    last_kind = KIND_JOIN;
-    last_bank = '0;
-    last_row = '0;
+    queue_held = held_now;
+    queue_previous_row = previous_now;
     for (int i = 0; i < QUEUE; i++) begin
       if (queue_valid[i]) begin
         queued_pipes = queued_pipes | queue_pipes[i];
         queue_count = queue_count + 3'd1;
-        last_kind = queue_kind[i];
-        last_bank = queue_bank[i];
-        last_row = queue_row[i];
+        if (queue_kind[i] != KIND_JOIN) begin
+          queue_previous_row = queue_held;
+          queue_held = '{1'b1, queue_kind[i], queue_bank[i], queue_row[i], {WAYS{1'b1}}};
+        end
       end
     end
   end
@@ -404,8 +439,6 @@ module scheduler
   assign join_b = held_valid && held_kind == kind_b && held_bank == check_bank[1] && held_row == check_row[1]
                && !(|(flagged_b & ~held_ways));
   assign deferred_replays = deferred_valid && deferred_kind != KIND_JOIN;
-  assign behind_a = last_kind == KIND_REBUILD && last_bank == check_bank[0] && last_row == check_row[0];
-  assign behind_b = last_kind == kind_b && last_bank == check_bank[1] && last_row == check_row[1];
 
   // A rider has no read-back of its own, so it rides only when its word is
   // already queued for repair. Otherwise it joins in a slot of its own.
@@ -415,8 +448,11 @@ module scheduler
   logic rides_b;
 
   always_comb begin
-    covered_a = 1'b0;
-    covered_b = kind_b != KIND_REBUILD;
+    covered_a = candidate_valid && candidate_bank == check_bank[0] && candidate_row == check_row[0]
+             && candidate_way == readback_way_a;
+    covered_b = kind_b != KIND_REBUILD
+             || (candidate_valid && candidate_bank == check_bank[1] && candidate_row == check_row[1]
+                 && candidate_way == readback_way_b);
     for (int i = 0; i < REPAIRS; i++) begin
       if (repair_live[i] && repair_bank[i] == check_bank[0] && repair_row[i] == check_row[0]
           && repair_way[i] == readback_way_a) begin
@@ -506,6 +542,7 @@ module scheduler
   logic [ROW_W-1:0]     now_row;
   logic [WAY_W-1:0]     now_readback_way;
   logic                 replay_now;
+  logic                 now_previous;
 
   always_comb begin
     if (deferred_valid) begin
@@ -527,6 +564,7 @@ module scheduler
   end
 
   assign lookup_now = deferred_valid || take_a || take_b;
+  assign now_previous = deferred_valid && deferred_previous;
   assign replay_now = lookup_now && now_kind != KIND_JOIN;
 
   // Fates of the check stage's lookups
@@ -729,12 +767,13 @@ module scheduler
   function automatic command_t replay_command(input logic [1:0] kind, input logic [BANK_W-1:0] bank,
                                               input logic [ROW_W-1:0] row, input logic [1:0] pipes,
                                               input logic [1:0][WAYS-1:0] skip, input logic [AGE_W-1:0] age,
-                                              input command_t join_lookups);
+                                              input logic previous, input command_t join_lookups);
     command_t command;
     if (kind == KIND_JOIN) begin
       command = join_lookups;
       command.parity_op = PARITY_JOIN;
       command.parity_row = row;
+      command.replay_previous = previous ? pipes : 2'b00;
     end else begin
       command = stolen_command(bank, row, kind == KIND_DIRECT);
       command.parity_op = PARITY_REPLAY;
@@ -845,12 +884,13 @@ module scheduler
   // The read-back way of a new replay comes from the flags themselves
   always_comb begin
     deferred_command = replay_command(deferred_kind, deferred_bank, deferred_row, deferred_pipes, deferred_skip, deferred_age,
-                                      join_lookups);
+                                      deferred_previous, join_lookups);
     deferred_command.readback_way = deferred_readback_way;
-    a_command = replay_command(join_a ? KIND_JOIN : KIND_REBUILD, check_bank[0], check_row[0], pipes_a, skip_a, NEW_AGE, join_lookups);
+    a_command = replay_command(join_a ? KIND_JOIN : KIND_REBUILD, check_bank[0], check_row[0], pipes_a, skip_a, NEW_AGE, 1'b0,
+                               join_lookups);
     a_command.readback_way = readback_way_a;
     b_command = replay_command(join_b ? KIND_JOIN : (check_rebuilt ? KIND_DIRECT : KIND_REBUILD), check_bank[1], check_row[1], 2'b10,
-                               skip_b, NEW_AGE, join_lookups);
+                               skip_b, NEW_AGE, 1'b0, join_lookups);
     b_command.readback_way = readback_way_b;
     if (ride_a) begin
       deferred_ride_command = add_rider(deferred_command, pipes_a, skip_a, NEW_AGE, deferred_replays);
@@ -894,8 +934,8 @@ module scheduler
       if (repair_state[i] == REPAIR_IDLE) begin
         repair_free = 1'b1;
         repair_free_index = REPAIR_W'(i);
-      end else if (repair_live[i] && repair_bank[i] == now_bank && repair_row[i] == now_row
-                   && repair_way[i] == now_readback_way) begin
+      end else if (repair_live[i] && repair_bank[i] == candidate_bank && repair_row[i] == candidate_row
+                   && repair_way[i] == candidate_way) begin
         repair_known = 1'b1;
       end
     end
@@ -909,9 +949,27 @@ module scheduler
   assign repair_issue = command.repair;
   assign forced_issue = command.forced;
   assign replay_issue = command.update_replay;
-  // A join of a replayed direct read repairs its word from the held row
-  assign repair_kind = now_kind == KIND_REBUILD || (now_kind == KIND_JOIN && held_kind == KIND_REBUILD);
-  assign repair_create = lookup_now && repair_kind && repair_free && !repair_known;
+  // A join of a replayed direct read repairs its word from the held row. A
+  // join of the previous row comes only after that word's repair was recorded.
+  assign repair_kind = now_kind == KIND_REBUILD || (now_kind == KIND_JOIN && !now_previous && held_kind == KIND_REBUILD);
+
+  // The repair record is written one cycle after the slot, to keep the flags
+  // out of the record compare. Its read-back is tagged one stage later to match.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      candidate_valid <= 1'b0;
+    end else begin
+      candidate_valid <= lookup_now && repair_kind;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    candidate_bank <= now_bank;
+    candidate_row <= now_row;
+    candidate_way <= now_readback_way;
+  end
+
+  assign repair_create = candidate_valid && repair_free && !repair_known;
 
   // Next command
   assign next_bank_op = command.bank_op;
@@ -999,13 +1057,58 @@ module scheduler
   logic [2:0]         place_b;
   logic [1:0]         entry_kind_a;
   logic [1:0]         entry_kind_b;
+  logic               entry_join_a;
+  logic               entry_join_b;
+  logic               entry_previous_a;
+  logic               entry_previous_b;
+  hold_t              ahead_held_a;
+  hold_t              ahead_previous_a;
+  hold_t              ahead_held_b;
+  hold_t              ahead_previous_b;
 
   assign queue_a = DEFER && defer_a;
   assign queue_b = DEFER && defer_b;
   assign place_a = queue_kept;
   assign place_b = queue_kept + 3'(queue_a);
-  assign entry_kind_a = (deferred_valid && behind_a) ? KIND_JOIN : KIND_REBUILD;
-  assign entry_kind_b = (deferred_valid && !queue_a && behind_b) ? KIND_JOIN : kind_b;
+
+  // Rows held when a new entry leaves the queue, after every replay ahead of
+  // it: the queued ones, this slot's own, and pipe 0's entry for pipe 1
+  always_comb begin
+    if (deferred_valid) begin
+      ahead_held_a = queue_held;
+      ahead_previous_a = queue_previous_row;
+    end else if (take_b && !join_b) begin
+      ahead_held_a = '{1'b1, kind_b, check_bank[1], check_row[1], {WAYS{1'b1}}};
+      ahead_previous_a = held_now;
+    end else begin
+      ahead_held_a = held_now;
+      ahead_previous_a = previous_now;
+    end
+    if (deferred_valid && queue_a && entry_kind_a != KIND_JOIN) begin
+      ahead_held_b = '{1'b1, KIND_REBUILD, check_bank[0], check_row[0], {WAYS{1'b1}}};
+      ahead_previous_b = queue_held;
+    end else if (deferred_valid) begin
+      ahead_held_b = queue_held;
+      ahead_previous_b = queue_previous_row;
+    end else if (take_a && !join_a) begin
+      ahead_held_b = '{1'b1, KIND_REBUILD, check_bank[0], check_row[0], {WAYS{1'b1}}};
+      ahead_previous_b = held_now;
+    end else begin
+      ahead_held_b = held_now;
+      ahead_previous_b = previous_now;
+    end
+  end
+
+  // A queued need joins the row that will be held when it leaves, or the
+  // previous row if its word's repair is already recorded, and costs no slot
+  assign entry_join_a = can_join(ahead_held_a, KIND_REBUILD, check_bank[0], check_row[0], flagged_a);
+  assign entry_previous_a = !entry_join_a && covered_a
+                         && can_join(ahead_previous_a, KIND_REBUILD, check_bank[0], check_row[0], flagged_a);
+  assign entry_kind_a = (entry_join_a || entry_previous_a) ? KIND_JOIN : KIND_REBUILD;
+  assign entry_join_b = can_join(ahead_held_b, kind_b, check_bank[1], check_row[1], flagged_b);
+  assign entry_previous_b = !entry_join_b && covered_b
+                         && can_join(ahead_previous_b, kind_b, check_bank[1], check_row[1], flagged_b);
+  assign entry_kind_b = (entry_join_b || entry_previous_b) ? KIND_JOIN : kind_b;
 
   // The queue is filled from the head, so it shifts on every edge
   logic [QUEUE-1:0] queue_shifted;
@@ -1031,6 +1134,7 @@ module scheduler
       queue_skip[i] <= queue_skip[i+1];
       queue_readback_way[i] <= queue_readback_way[i+1];
       queue_age[i] <= queue_age[i+1];
+      queue_previous[i] <= queue_previous[i+1];
     end
     for (int i = 0; i < QUEUE; i++) begin
       if (queue_a && place_a == 3'(i)) begin
@@ -1041,6 +1145,7 @@ module scheduler
         queue_skip[i] <= skip_a;
         queue_readback_way[i] <= readback_way_a;
         queue_age[i] <= AGE_W'(i + 1);
+        queue_previous[i] <= entry_previous_a;
       end else if (queue_b && place_b == 3'(i)) begin
         queue_kind[i] <= entry_kind_b;
         queue_bank[i] <= check_bank[1];
@@ -1049,6 +1154,7 @@ module scheduler
         queue_skip[i] <= skip_b;
         queue_readback_way[i] <= readback_way_b;
         queue_age[i] <= AGE_W'(i + 1);
+        queue_previous[i] <= entry_previous_b;
       end
     end
   end
@@ -1062,6 +1168,27 @@ module scheduler
       held_valid <= 1'b0;
     end else if (replay_now) begin
       held_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      previous_valid <= 1'b0;
+    end else if (clearing) begin
+      previous_valid <= 1'b0;
+    end else if (replay_now) begin
+      previous_valid <= held_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (replay_now) begin
+      previous_kind <= held_kind;
+      previous_bank <= held_bank;
+      previous_row <= held_row;
+      previous_ways <= held_ways;
+    end else if (write_issue && write_bank == previous_bank && write_row == previous_row) begin
+      previous_ways <= previous_ways & ~write_ways;
     end
   end
 
@@ -1092,7 +1219,11 @@ module scheduler
     logic               data_clk;
     logic [ENTRY_W-1:0] data;
 
+    logic               create_stale;
+
     assign create_here = repair_create && repair_free_index == REPAIR_W'(i);
+    assign create_stale = write_issue && write_bank == candidate_bank && write_row == candidate_row
+                       && |(write_ways & way_mask(candidate_way));
     assign readback_here = repair_readback && tag_index[TAG_STAGES-1] == REPAIR_W'(i)
                         && (repair_state[i] == REPAIR_WAIT || repair_state[i] == REPAIR_STALE);
     assign cancel_here = repair_live[i] && write_issue && write_bank == repair_bank[i] && write_row == repair_row[i]
@@ -1112,7 +1243,7 @@ module scheduler
       end else if (repair_issue && repair_slot_index == REPAIR_W'(i)) begin
         repair_state[i] <= REPAIR_IDLE;
       end else if (create_here) begin
-        repair_state[i] <= REPAIR_WAIT;
+        repair_state[i] <= create_stale ? REPAIR_STALE : REPAIR_WAIT;
       end
     end
 
@@ -1129,9 +1260,9 @@ module scheduler
 
     always_ff @(posedge clk) begin
       if (create_here) begin
-        repair_bank[i] <= now_bank;
-        repair_row[i] <= now_row;
-        repair_way[i] <= now_readback_way;
+        repair_bank[i] <= candidate_bank;
+        repair_row[i] <= candidate_row;
+        repair_way[i] <= candidate_way;
       end
     end
 
@@ -1154,8 +1285,9 @@ module scheduler
     if (!rst_n) begin
       tag_valid <= '0;
     end else begin
-      tag_valid[0] <= grant || replay_issue || repair_create;
-      for (int s = 1; s < TAG_STAGES; s++) begin
+      tag_valid[0] <= grant || replay_issue;
+      tag_valid[1] <= tag_valid[0] || repair_create;
+      for (int s = 2; s < TAG_STAGES; s++) begin
         tag_valid[s] <= tag_valid[s-1];
       end
     end
@@ -1163,8 +1295,10 @@ module scheduler
 
   always_ff @(posedge clk) begin
     tag_update[0] <= grant || replay_issue;
-    tag_index[0] <= grant ? REPAIR_W'(free_index) : replay_issue ? REPAIR_W'(replay_index) : repair_free_index;
-    for (int s = 1; s < TAG_STAGES; s++) begin
+    tag_index[0] <= grant ? REPAIR_W'(free_index) : REPAIR_W'(replay_index);
+    tag_update[1] <= tag_update[0];
+    tag_index[1] <= repair_create ? repair_free_index : tag_index[0];
+    for (int s = 2; s < TAG_STAGES; s++) begin
       tag_update[s] <= tag_update[s-1];
       tag_index[s] <= tag_index[s-1];
     end
