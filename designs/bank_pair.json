@@ -31,6 +31,7 @@
    "rtl/parity_bank.sv",
    "rtl/parity_match.sv",
    "rtl/pending_buffer.sv",
+   "rtl/reset_bypass.sv",
    "rtl/reset_control.sv",
    "rtl/result_merge.sv",
    "rtl/ring_crossing.sv",

@@ -31,6 +31,7 @@
    "rtl/error_counter.sv",
    "rtl/lookup_front.sv",
    "rtl/pending_buffer.sv",
+   "rtl/reset_bypass.sv",
    "rtl/reset_control.sv",
    "rtl/result_merge.sv",
    "rtl/ring_crossing.sv",
