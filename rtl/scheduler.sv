@@ -221,7 +221,6 @@ module scheduler
   logic [1:0][WAYS-1:0]             queue_skip [QUEUE];
   logic [WAY_W-1:0]                 queue_readback_way [QUEUE];
   logic [AGE_W-1:0]                 queue_age [QUEUE];
-  logic [QUEUE-1:0]                 queue_previous;
 
   logic                  deferred_valid;
   logic [1:0]            deferred_kind;
@@ -235,14 +234,12 @@ module scheduler
 
   // Oldest entry, sent in this slot
   assign deferred_valid = queue_valid[0];
-  assign deferred_kind = queue_kind[0];
   assign deferred_bank = queue_bank[0];
   assign deferred_row = queue_row[0];
   assign deferred_pipes = queue_pipes[0];
   assign deferred_skip = queue_skip[0];
   assign deferred_readback_way = queue_readback_way[0];
   assign deferred_age = queue_age[0];
-  assign deferred_previous = queue_previous[0];
 
   // Row held in the parity partition by the last lookup replay, and its ways
   // that no update write has replaced since
@@ -407,30 +404,46 @@ module scheduler
 
   hold_t held_now;
   hold_t previous_now;
-  hold_t queue_held;
-  hold_t queue_previous_row;
 
   assign held_now = '{held_valid, held_kind, held_bank, held_row, held_ways};
   assign previous_now = '{previous_valid, previous_kind, previous_bank, previous_row, previous_ways};
 
-  // Rows held once the queue has drained. Every queued replay replaces the
-  // held row and keeps the one before as the previous row.
   always_comb begin
     queued_pipes = '0;
     queue_count = '0;
-    queue_held = held_now;
-    queue_previous_row = previous_now;
     for (int i = 0; i < QUEUE; i++) begin
       if (queue_valid[i]) begin
         queued_pipes = queued_pipes | queue_pipes[i];
         queue_count = queue_count + 3'd1;
-        if (queue_kind[i] != KIND_JOIN) begin
-          queue_previous_row = queue_held;
-          queue_held = '{1'b1, queue_kind[i], queue_bank[i], queue_row[i], {WAYS{1'b1}}};
-        end
       end
     end
   end
+
+  // The oldest queued need is judged when it leaves, against the rows held
+  // then, so the flags never reach this choice. It joins the held row, or the
+  // previous row once its word's repair is recorded, and replays otherwise.
+  logic [WAYS-1:0] head_flagged;
+  logic            head_covered;
+  logic            head_join;
+
+  assign head_flagged = (queue_pipes[0][0] ? ~queue_skip[0][0] : '0) | (queue_pipes[0][1] ? ~queue_skip[0][1] : '0);
+
+  always_comb begin
+    head_covered = queue_kind[0] != KIND_REBUILD
+                || (candidate_valid && candidate_bank == queue_bank[0] && candidate_row == queue_row[0]
+                    && candidate_way == queue_readback_way[0]);
+    for (int i = 0; i < REPAIRS; i++) begin
+      if (repair_live[i] && repair_bank[i] == queue_bank[0] && repair_row[i] == queue_row[0]
+          && repair_way[i] == queue_readback_way[0]) begin
+        head_covered = 1'b1;
+      end
+    end
+  end
+
+  assign head_join = can_join(held_now, queue_kind[0], queue_bank[0], queue_row[0], head_flagged);
+  assign deferred_previous = !head_join && head_covered
+                          && can_join(previous_now, queue_kind[0], queue_bank[0], queue_row[0], head_flagged);
+  assign deferred_kind = (head_join || deferred_previous) ? KIND_JOIN : queue_kind[0];
 
   assign queue_kept = deferred_valid ? queue_count - 3'd1 : 3'd0;
 
@@ -1049,66 +1062,16 @@ module scheduler
   end
 
   // Replay queue. The oldest entry leaves with every slot, and new entries go
-  // in behind the others. A need of the same bank and row as the replay just
-  // ahead of it joins that replay's row.
+  // in behind the others.
   logic               queue_a;
   logic               queue_b;
   logic [2:0]         place_a;
   logic [2:0]         place_b;
-  logic [1:0]         entry_kind_a;
-  logic [1:0]         entry_kind_b;
-  logic               entry_join_a;
-  logic               entry_join_b;
-  logic               entry_previous_a;
-  logic               entry_previous_b;
-  hold_t              ahead_held_a;
-  hold_t              ahead_previous_a;
-  hold_t              ahead_held_b;
-  hold_t              ahead_previous_b;
 
   assign queue_a = DEFER && defer_a;
   assign queue_b = DEFER && defer_b;
   assign place_a = queue_kept;
   assign place_b = queue_kept + 3'(queue_a);
-
-  // Rows held when a new entry leaves the queue, after every replay ahead of
-  // it: the queued ones, this slot's own, and pipe 0's entry for pipe 1
-  always_comb begin
-    if (deferred_valid) begin
-      ahead_held_a = queue_held;
-      ahead_previous_a = queue_previous_row;
-    end else if (take_b && !join_b) begin
-      ahead_held_a = '{1'b1, kind_b, check_bank[1], check_row[1], {WAYS{1'b1}}};
-      ahead_previous_a = held_now;
-    end else begin
-      ahead_held_a = held_now;
-      ahead_previous_a = previous_now;
-    end
-    if (deferred_valid && queue_a && entry_kind_a != KIND_JOIN) begin
-      ahead_held_b = '{1'b1, KIND_REBUILD, check_bank[0], check_row[0], {WAYS{1'b1}}};
-      ahead_previous_b = queue_held;
-    end else if (deferred_valid) begin
-      ahead_held_b = queue_held;
-      ahead_previous_b = queue_previous_row;
-    end else if (take_a && !join_a) begin
-      ahead_held_b = '{1'b1, KIND_REBUILD, check_bank[0], check_row[0], {WAYS{1'b1}}};
-      ahead_previous_b = held_now;
-    end else begin
-      ahead_held_b = held_now;
-      ahead_previous_b = previous_now;
-    end
-  end
-
-  // A queued need joins the row that will be held when it leaves, or the
-  // previous row if its word's repair is already recorded, and costs no slot
-  assign entry_join_a = can_join(ahead_held_a, KIND_REBUILD, check_bank[0], check_row[0], flagged_a);
-  assign entry_previous_a = !entry_join_a && covered_a
-                         && can_join(ahead_previous_a, KIND_REBUILD, check_bank[0], check_row[0], flagged_a);
-  assign entry_kind_a = (entry_join_a || entry_previous_a) ? KIND_JOIN : KIND_REBUILD;
-  assign entry_join_b = can_join(ahead_held_b, kind_b, check_bank[1], check_row[1], flagged_b);
-  assign entry_previous_b = !entry_join_b && covered_b
-                         && can_join(ahead_previous_b, kind_b, check_bank[1], check_row[1], flagged_b);
-  assign entry_kind_b = (entry_join_b || entry_previous_b) ? KIND_JOIN : kind_b;
 
   // The queue is filled from the head, so it shifts on every edge
   logic [QUEUE-1:0] queue_shifted;
@@ -1134,27 +1097,24 @@ module scheduler
       queue_skip[i] <= queue_skip[i+1];
       queue_readback_way[i] <= queue_readback_way[i+1];
       queue_age[i] <= queue_age[i+1];
-      queue_previous[i] <= queue_previous[i+1];
     end
     for (int i = 0; i < QUEUE; i++) begin
       if (queue_a && place_a == 3'(i)) begin
-        queue_kind[i] <= entry_kind_a;
+        queue_kind[i] <= KIND_REBUILD;
         queue_bank[i] <= check_bank[0];
         queue_row[i] <= check_row[0];
         queue_pipes[i] <= pipes_a;
         queue_skip[i] <= skip_a;
         queue_readback_way[i] <= readback_way_a;
         queue_age[i] <= AGE_W'(i + 1);
-        queue_previous[i] <= entry_previous_a;
       end else if (queue_b && place_b == 3'(i)) begin
-        queue_kind[i] <= entry_kind_b;
+        queue_kind[i] <= kind_b;
         queue_bank[i] <= check_bank[1];
         queue_row[i] <= check_row[1];
         queue_pipes[i] <= 2'b10;
         queue_skip[i] <= skip_b;
         queue_readback_way[i] <= readback_way_b;
         queue_age[i] <= AGE_W'(i + 1);
-        queue_previous[i] <= entry_previous_b;
       end
     end
   end
