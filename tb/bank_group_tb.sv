@@ -19,6 +19,7 @@ module bank_group_tb;
   // Ports
   logic rst_n = 1'b0;
   logic ring_rst_n = 1'b0;
+  logic test_mode = 1'b0;
   logic lookup_valid [2] = '{1'b0, 1'b0};
   logic lookup_ready [2];
   key_t lookup_key [2] = '{'0, '0};
@@ -70,7 +71,7 @@ module bank_group_tb;
     .ring_out_valid        (ring_out_valid),
     .ring_out_data         (ring_out_data),
     .scan_en               (1'b0),
-    .test_mode             (1'b0),
+    .test_mode             (test_mode),
     .scan_in               ('0),
     .scan_out              (scan_out)
   );
@@ -415,7 +416,10 @@ module bank_group_tb;
       return;
     if (!sram_fault_pkg::row_corrupted(row_of(bucket)))
       return;
-    foreach (error_events[i])
+    // Only the rows of the last two replays are shared. This is stricter than
+    // the interface for a lookup that does not wait in the replay queue, which
+    // shares the last replay alone.
+    for (int i = error_events.size() - 1; i >= 0 && i >= error_events.size() - 2; i--)
       if (error_events[i].bank == bank_of(bucket) && error_events[i].row == row_of(bucket) &&
           when - error_events[i].cycle <= LATENCY_LIMIT)
         return;
@@ -2418,6 +2422,10 @@ module bank_group_tb;
     key_t race [8][4];
     key_t held [12][4];
     key_t storm [6][4];
+    key_t grid [3][2][4];
+    int grid_banks [4][3] = '{'{1, 4, 6}, '{7, 2, 5}, '{0, 3, 1}, '{6, 5, 2}};
+    int rotation [6] = '{0, 3, 4, 1, 5, 2};
+    int grid_ways [3];
     int first_index;
     int second_index;
     logic [5:0] touched;
@@ -2636,6 +2644,45 @@ module bank_group_tb;
       wait_directed();
       for (int i = 0; i < 6; i++)
         expect_repaired(i, (round + i) % 4, 60 + 6 * round + i);
+    end
+
+    // Six flagged words, two rows in each of three banks, at one way per bank
+    // so that every row can still be rebuilt. Each of the first three pairs
+    // needs two replays, so the third pair is judged behind two queued ones.
+    // Its pipe 0 word has the bank of the older and the row of the newer, so
+    // a join of the wrong held row would take another bank's entry.
+    phase("replays queued behind replays");
+    for (int round = 0; round < 4; round++) begin
+      for (int b = 0; b < 3; b++) begin
+        grid_ways[b] = (round + b) % 4;
+        for (int r = 0; r < 2; r++)
+          fill_bucket(grid_banks[round][b], 100 + 2 * round + r, grid[b][r]);
+      end
+      settle();
+      duty_percent = 100;
+      for (int b = 0; b < 3; b++)
+        for (int r = 0; r < 2; r++)
+          inject(grid_banks[round][b], grid_ways[b], 100 + 2 * round + r, 60 + 7 * b + 3 * r + round);
+      step(2);
+      lookup_pair(grid[0][0][grid_ways[0]], grid[1][1][grid_ways[1]]);
+      lookup_pair(grid[2][0][grid_ways[2]], grid[0][1][grid_ways[0]]);
+      lookup_pair(grid[2][1][grid_ways[2]], grid[1][0][grid_ways[1]]);
+      lookup_pair(grid[1][0][grid_ways[1]], grid[2][0][grid_ways[2]]);
+
+      // Rotation on both pipes
+      for (int i = 0; i < 12; i++) begin
+        first_index = rotation[i % 6];
+        second_index = rotation[(i + 3 + round) % 6];
+        lookup_pair(grid[first_index / 2][first_index % 2][grid_ways[first_index / 2]],
+                    grid[second_index / 2][second_index % 2][grid_ways[second_index / 2]]);
+      end
+      expect_direct_errors(6, 32);
+      wait_directed();
+      step(40);
+      duty_percent = 50;
+      for (int b = 0; b < 3; b++)
+        for (int r = 0; r < 2; r++)
+          expect_repaired(grid_banks[round][b], grid_ways[b], 100 + 2 * round + r);
     end
 
     quiet();
@@ -2909,6 +2956,41 @@ module bank_group_tb;
     quiet();
     check_counters("after the ring cases");
     check_array("after the ring cases");
+
+    // ring_rst_n is low across a single ring edge. In test mode the ring logic
+    // takes its reset straight from the pin, so the pulse must act there
+    // without the synchronizer.
+    phase("ring reset pulse");
+    change_seed(32'h2468_ACE1);
+    ring_idle();
+    ring_reset_assert();
+    ring_reset_release();
+    expect_register(REG_SEED, RESET_SEED);
+    expect_register(REG_ENABLE, 32'h7);
+
+    phase("ring reset pulse in test mode");
+    ring_write(REG_SEED, core_seed, out_cycle);
+    ring_idle();
+    @(tick_done);
+    test_mode = 1'b1;
+    ring_reset_assert();
+    ring_reset_release();
+    expect_register(REG_SEED, RESET_SEED);
+    expect_register(REG_ENABLE, 32'h7);
+    ring_idle();
+    @(tick_done);
+    test_mode = 1'b0;
+
+    phase("core seed kept after the pulses");
+    for (int i = 0; i < 16; i++)
+      lookup_pair(old_keys[i], background_keys[i + 16]);
+    wait_directed();
+    change_seed(RESET_SEED);
+    for (int i = 0; i < 16; i++)
+      lookup_pair(old_keys[i], background_keys[i + 16]);
+    wait_directed();
+    quiet(50);
+    check_array("after the ring reset pulses");
   endtask
 
   // ---------------------------------------------------------------------------
