@@ -241,8 +241,10 @@ Where requests meet
        same bank, row and way is issued first. The update takes effect.
    * - Two parity errors in one cycle, or in consecutive cycles
      - Each is replayed in a slot of its own, and later lookups stall one
-       cycle for each. Lookups of the same bank and row as an earlier
-       replay in flight share that replay and cost no slot.
+       cycle for each. The parity partition keeps the rows of the last two
+       replays. A flagged lookup of the row last replayed shares that replay
+       and costs no slot. One that waits in the replay queue also shares the
+       replay before it, once the word's repair is recorded.
    * - An update that has waited 16 cycles
      - It takes the next slot on its bank and the parity bank. Pipe 1 is
        held for that slot, and pipe 0 too if it needs either bank. Forced
@@ -253,8 +255,11 @@ Where requests meet
        ``clk`` cycles of the change may use either seed.
    * - More than two parity errors within 12 cycles
      - Each error costs one stalled slot. A lookup that meets more than two
-       stolen slots can exceed the 14-cycle latency bound. This is the one
-       case in which the bound does not hold.
+       stolen slots can exceed the 14-cycle latency bound, by one cycle for
+       each. This is the one case in which the bound does not hold. An error
+       here is a flagged lookup of a row that is not shared as above, so a
+       row looked up again after two other flagged rows were replayed is an
+       error of its own.
 
 Configuration ring
 ------------------
