@@ -407,6 +407,52 @@ trees, with the SRAM clock pins on the register tree, and the top balances
 its branches against the insertion delay that each partition's timing view
 reports. The ring clock gets its own small tree in the top logic.
 
+The top's trunk is placed by the layout flow at fixed points in the channels,
+about 60 um apart, before the tree builder runs. A root buffer stands below
+the clock pin. One chain runs west along the north channel to the top of the
+column, and the tree builder builds only the column's tree below it. The
+trees behind the column's clock gates are built first, so that the tree above
+them balances the gates against the plain registers. The north partition
+pins get short chains along the same channel. The south pins of ``u_pair2``
+and ``u_pair3`` get chains down the channels on either side of ``u_parity``
+and along the south channel.
+
+Once the column's tree stands, each partition pin is delayed with small
+buffers until its arrival plus the partition's own insertion delay (the
+``max_clock_tree_path`` of its SS view, at the pin's slew) reaches the mean
+arrival at the top's registers. The south pins lie about 430 um of wire from
+the clock pin and need no delay. They set the floor for the whole tree. The
+column could be reached sooner, but ``u_pair2`` and ``u_pair3`` would then run
+behind the top's registers. The figures below are late arrivals at SS after
+global route, from a trial of the trunk on run F17's placement. On the routed
+layout of run F18 the clock report gives 289 to 499 ps of insertion delay at
+SS, against 594 to 818 ps with the tree builder alone in F17.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sink
+     - Arrival (ps)
+     - Own insertion delay (ps)
+   * - top registers
+     - 454 to 482
+     -
+   * - ``u_pair0``
+     - 207
+     - 243
+   * - ``u_pair1``
+     - 196
+     - 243
+   * - ``u_pair2``
+     - 273
+     - 244
+   * - ``u_pair3``
+     - 250
+     - 244
+   * - ``u_parity``
+     - 238
+     - 223
+
 Sizes and margins
 -----------------
 

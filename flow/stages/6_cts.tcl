@@ -23,7 +23,9 @@ if {[flow::setting keep_port_buffers]} {
 
 # Clock tree
 clock::buffer_macros
+clock::trunk
 clock::build
+clock::balance_partitions
 clock::advance_launch
 flow::hook cts
 
