@@ -195,6 +195,11 @@ M8 and M9 (1.6 um, 21.6 um pitch) over the die; M7 joins the partitions' M6 pins
 0.34/0.08 for V6).  Feed points for signoff's ``power.sources``: on the M9 straps every
 21.6 um in x and 50 um in y (to be set in signoff/bank_group.toml by its owner).
 
+Where the top's M6 straps cross the bands over the partitions, pdngen adds two one-row vias
+to M7 on the strap's edges beside the strap's own via, and their cuts break the cut spacing
+rule (about 6,000 markers in every route of the top). The top's grid therefore removes every
+supply via that lies inside a larger one of its net (``drop_nested_supply_vias``).
+
 Clock
 ~~~~~
 
@@ -274,7 +279,10 @@ at the clock where the functional mode allows 20 ps. The parity partition leaves
 ``7_groute``
     Global route with the capacity derated by 25% (parity_bank 10%), then repair of slew,
     setup and hold on the global routes, and an incremental route. ``repair_antennas`` finds
-    nothing, because the kit's LEF has no antenna rules.
+    nothing, because the kit's LEF has no antenna rules. At the top, the first repeater of
+    every wire that leaves the column into the north or south channel is moved into the
+    column first, at the height of the nearer M6 band, so that global route can send the
+    wire through the band as well as the channel (run E1).
 ``8_route``
     Detailed route, fill, the database and DEF, then extraction with the platform's rules and
     the final timing report.

@@ -332,3 +332,13 @@ placement parasitics.
      - as F17
      - not kept
      - top_floorplan_f1_f17.rst
+   * - E1
+     - bank_group
+     - detailed route, from F17's clock tree
+     - -392.2
+     - -151,702
+     - -40.7
+     - first route 154%, 0 edges short
+     - 657 (141 shorts)
+     - not kept
+     - top_route_exits.rst

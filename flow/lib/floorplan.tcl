@@ -494,3 +494,105 @@ proc floorplan::fence_buffers {} {
     }
     flow::log "$added repeaters of the fence's own nets joined it"
 }
+
+# The first repeater of a wire that leaves the fence is legalized into the channel right at the
+# fence's corner. The wire's first hop then ends in the channel, and the M6 band over the pair
+# row can only offer it a detour. Such repeaters in the north and south channels are moved into
+# the fence, at its east edge and at the height of the nearest band, spread over the band's
+# height. From there the band and the channel are equally short ways to the next repeater, and
+# global route can share the wires between them (run E1).
+proc floorplan::band_exits {reach} {
+    set p [flow::block_plan]
+    set block [flow::block]
+    set group [$block findGroup [dict get $p fence name]]
+    lassign [dict get $p fence box] fx0 fy0 fx1 fy1
+    set middle [expr {($fy0 + $fy1) / 2.0}]
+
+    set found {}
+    foreach inst [$block getInsts] {
+        if {[$inst getGroup] ne "NULL" || [$inst isFixed] || ![floorplan::is_repeater $inst]} continue
+        lassign [$inst getLocation] x y
+        set x [flow::to_um $x]
+        set y [flow::to_um $y]
+        if {$x < $fx1 || $x > $fx1 + $reach} continue
+        set in [floorplan::repeater_input $inst]
+        set out [floorplan::repeater_output $inst]
+        if {$in eq "NULL" || $out eq "NULL" || [llength [$out getBTerms]]} continue
+        set driver ""
+        foreach iterm [$in getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "" || [$driver getGroup] ne $group} continue
+        set leaves 1
+        foreach iterm [$out getITerms] {
+            if {[$iterm isInputSignal] && [[$iterm getInst] getGroup] eq $group} { set leaves 0 }
+        }
+        if {!$leaves} continue
+
+        set nearest ""
+        foreach band [dict get $p m6_top_band] {
+            lassign $band b0 b1
+            set distance [expr {abs(($b0 + $b1) / 2.0 - $y)}]
+            if {$nearest eq "" || $distance < [lindex $nearest 0]} { set nearest [list $distance $b0 $b1] }
+        }
+        lassign $nearest distance b0 b1
+        if {abs($y - $middle) < abs(($b0 + $b1) / 2.0 - $middle)} continue
+        dict lappend found [list $b0 $b1] [list $x $inst]
+    }
+
+    # Those nearest the corner go nearest their channel
+    set moved 0
+    dict for {band entries} $found {
+        lassign $band b0 b1
+        set north [expr {($b0 + $b1) / 2.0 > $middle}]
+        set count [llength $entries]
+        set i 0
+        foreach entry [lsort -real -index 0 $entries] {
+            set inst [lindex $entry 1]
+            set share [expr {($i + 0.5) / $count}]
+            set y [expr {$north ? $b1 - $share * ($b1 - $b0) : $b0 + $share * ($b1 - $b0)}]
+            set width [flow::to_um [[$inst getMaster] getWidth]]
+            $inst setLocation [flow::um [expr {$fx1 - 1.0 - $width}]] [flow::um $y]
+            $group addInst $inst
+            incr i
+            incr moved
+        }
+    }
+    flow::log "$moved exit repeaters moved to the M6 bands' height in the fence"
+}
+
+# Where the top's M6 straps cross the M6 bands over the partitions, pdngen adds two one-row vias
+# to M7 along the edges of each strap next to the strap's own via, and their cuts stand 0.008 um
+# from its cuts (5,952 cut spacing faults in the route of run F17). A supply via that lies
+# wholly inside another one of its net on the same layers is removed.
+proc floorplan::drop_nested_vias {} {
+    set removed 0
+    foreach net [[flow::block] getNets] {
+        if {[$net getSigType] ni {POWER GROUND}} continue
+        set vias {}
+        foreach wire [$net getSWires] {
+            foreach box [$wire getWires] {
+                if {![$box isVia]} continue
+                set via [$box getBlockVia]
+                if {$via eq "NULL"} { set via [$box getTechVia] }
+                dict lappend vias [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName] [$box xMin]] $box
+            }
+        }
+        set nested {}
+        dict for {key boxes} $vias {
+            foreach box $boxes {
+                foreach other $boxes {
+                    if {$other eq $box} continue
+                    if {[$other yMin] <= [$box yMin] && [$other yMax] >= [$box yMax] && [$other xMax] >= [$box xMax]
+                        && [$other yMax] - [$other yMin] > [$box yMax] - [$box yMin]} {
+                        lappend nested $box
+                        break
+                    }
+                }
+            }
+        }
+        foreach box $nested { odb::dbSBox_destroy $box }
+        incr removed [llength $nested]
+    }
+    flow::log "$removed supply vias inside larger ones removed"
+}

@@ -8,17 +8,13 @@ flow::test_scenes
 flow::routing_layers
 set_wire_rc -clock -layer M5
 set_global_routing_layer_adjustment * [dict get [flow::block_plan] route_adjustment]
-# At the top, global route fills the north and south channels and leaves the M6 band over
-# each pair row nearly empty (runs F12 to F15). The channels' horizontal layers count half
-# their tracks, which sends wires into the band. Counting the vertical layers down too left
-# the channels' pins without room (run F16).
-if {[dict exists [flow::block_plan] channel_adjustments]} {
-    foreach region [dict get [flow::block_plan] channel_adjustments] {
-        lassign $region x0 y0 x1 y1 adjustment
-        foreach layer {M2 M4 M6} {
-            set_global_routing_region_adjustment [list $x0 $y0 $x1 $y1] -layer $layer -adjustment $adjustment
-        }
-    }
+
+# Exit repeaters into the fence. They move after the tree's repair, and at the top nothing
+# repairs them before the routed design (9_eco).
+if {[dict exists [flow::block_plan] band_exit_reach]} {
+    floorplan::band_exits [dict get [flow::block_plan] band_exit_reach]
+    detailed_placement
+    check_placement -verbose
 }
 
 # The parity partition's first route ends with overflow on the derated capacity (1,644 nets
@@ -40,6 +36,14 @@ set setup_repair [flow::setting groute_setup_repair]
 if {$repair && $setup_repair} { repair_timing -setup -setup_margin [dict get [flow::plan] setup_margin] }
 if {$repair && [flow::setting groute_hold_repair]} { repair_timing -hold -hold_margin [dict get [flow::plan] hold_margin] }
 if {$repair && $setup_repair} { repair_timing -setup -setup_margin [dict get [flow::plan] setup_margin] -skip_buffer_removal }
+
+# At the top, setup repair by sizing alone, which adds no cell to the crowded channels: the
+# repeaters placed from placement estimates drive global-route wires too weakly (run F19).
+# Hold repair there adds a few delay cells at the lookup ports.
+if {[flow::setting groute_sizing]} {
+    repair_timing -setup -setup_margin [dict get [flow::plan] setup_margin] -sequence "size,swap,vt_swap"
+    repair_timing -hold -hold_margin [dict get [flow::plan] hold_margin]
+}
 
 # Logic rebuilt by repair can take an input's load from its port buffer, so any input that
 # meets logic again gets a buffer of its own.
