@@ -190,10 +190,32 @@ Power
 
 Partitions: M1/M2 rails, M5 straps (0.12 um, 5.4 um pitch) that reach the SRAMs' M4 supply
 pins through the macro grid, M6 straps (0.288 um, 4.32 um pitch) outside the bands as the
-partition's supply pins.  Top: the same in its column, then M7 (0.544 um, 10.8 um pitch),
-M8 and M9 (1.6 um, 21.6 um pitch) over the die; M7 joins the partitions' M6 pins (cut pitch
-0.34/0.08 for V6).  Feed points for signoff's ``power.sources``: on the M9 straps every
-21.6 um in x and 50 um in y (to be set in signoff/bank_group.toml by its owner).
+partition's supply pins.  Top: the same in its column, then over the die the straps of the
+``grid`` entry of its block in ``flow/plan.json``:
+
+=====  =========  ==========  ======  ======================================
+layer  width      spacing     pitch   share of the layer's signal tracks
+=====  =========  ==========  ======  ======================================
+M7     0.544      0.544       5.4     26.7%
+M8     2.0        1.2         10.8    67.2%
+M9     6.4        1.6         21.6    74.7%
+=====  =========  ==========  ======  ======================================
+
+M7 joins the partitions' M6 pins (cut pitch 0.34/0.08 for V6, six cuts at each crossing).
+M7 can be no wider than 0.544 um (the kit's width table), so a lower drop through M7 takes
+more straps, not wider ones.  M8 and M9 carry no signals (the top routes to M7), and M8 is
+at its widest (2.0 um).  ``scripts/power_sources.py`` reads the M9 straps from the same
+entry and writes the feed points for signoff's ``power.sources`` into
+signoff/bank_group.toml, one on each M9 strap every 50 um in y; rerun it with ``--write``
+after any change to M9.
+
+Signoff's drop solver sees a partition through its abstract and draws the partition's whole
+current from one point on each of its pin shapes, the point nearest the partition's centre
+(and the 0.032 um end pieces of each M6 strap).  The drop it reports for a partition is
+therefore set by the top's M7 straps near the partition's vertical centre line and edges,
+and by the M6 of the pin between the nearest V6 and that point, not by the current spread
+along the straps.  The run record "The top's static drop (runs I0 to I13)" has the runs
+that led to this grid.
 
 Where the top's M6 straps cross the bands over the partitions, pdngen adds two one-row vias
 to M7 on the strap's edges beside the strap's own via, and their cuts break the cut spacing

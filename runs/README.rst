@@ -342,3 +342,33 @@ placement parasitics.
      - 657 (141 shorts)
      - not kept
      - top_route_exits.rst
+   * - I11
+     - bank_group
+     - sign-off, drop check only, on F17's routes with G1's grid
+     - not run
+     - not run
+     - not run
+     - as F17
+     - as F17
+     - not kept
+     - top_ir_drop.rst
+   * - G1
+     - bank_group
+     - detailed route and GDS
+     - -405.8
+     - -196,535
+     - -15.6
+     - first route 186%, 111 edges short
+     - 14,359 (11,912 V6 cut spacing in the bands)
+     - not kept
+     - top_ir_drop.rst
+   * - I12
+     - bank_group
+     - sign-off, drop check only, on G1
+     - as G1
+     - as G1
+     - as G1
+     - as G1
+     - as G1
+     - not kept
+     - top_ir_drop.rst

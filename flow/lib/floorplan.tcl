@@ -265,6 +265,8 @@ proc floorplan::pdn_partition {} {
 
 # Top grid. M8 and M9 get a resistance so that the tool's own drop analysis can run (PSM-0021),
 # and the stacked vias above M6 get a cut pitch, without which they break the via spacing rules.
+# A drop analysis in the same session takes these values, far below the kit's, and leaves out
+# nearly all of the drop in M8 and M9, so judge the grid in a session of its own.
 proc floorplan::pdn_top {} {
     floorplan::connect_supplies
     set_layer_rc -layer M8 -resistance 8.4e-3
@@ -274,9 +276,11 @@ proc floorplan::pdn_top {} {
     add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
     add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
     add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 0.512
-    add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
-    add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
-    add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
+    foreach layer {M7 M8 M9} {
+        set strap [dict get [flow::block_plan] grid $layer]
+        add_pdn_stripe -grid core -layer $layer -width [dict get $strap width] -spacing [dict get $strap spacing] \
+            -pitch [dict get $strap pitch] -offset [dict get $strap offset]
+    }
     add_pdn_connect -grid core -layers {M1 M2}
     add_pdn_connect -grid core -layers {M2 M5}
     add_pdn_connect -grid core -layers {M5 M6}
