@@ -1,11 +1,18 @@
 """Stream-out of a routed DEF with the cells' GDS, run by klayout -zz -r."""
+import os
 import re
 import sys
 
 import pya
 
-# Arguments from klayout -rd
-lef_list = lefs.split()
+# Arguments from klayout -rd. The DEF reader looks for a relative LEF path in the DEF's own
+# folder, and a block whose LEF it misses is placed as an empty box of no size, so that its
+# mirrored copies land in the wrong place. Every path is made absolute and must exist.
+lef_list = [os.path.abspath(name) for name in lefs.split()]
+missing = [name for name in lef_list if not os.path.isfile(name)]
+if missing:
+    print(f"gds: ERROR missing LEF {' '.join(missing)}")
+    sys.exit(1)
 cell_files = cells.split()
 block_files = blocks.split() if blocks else []
 empty_ok = re.compile(allow_empty) if allow_empty else None
@@ -13,7 +20,6 @@ empty_ok = re.compile(allow_empty) if allow_empty else None
 technology = pya.Technology()
 technology.load(tech)
 options = technology.load_layout_options
-# LEF paths given in full: the technology file's own paths count from the DEF's folder.
 options.lefdef_config.lef_files = lef_list
 options.lefdef_config.read_lef_with_def = False
 
