@@ -1583,23 +1583,28 @@ the top level bands across each pair row:
 RTL freeze
 ----------
 
-RTL freeze is not declared yet, because the first full pass calls for three
-RTL changes:
+The RTL is frozen from the commit that carries this section. The first full
+pass called for three RTL changes, and each has been made:
 
-- The scheduler's join rule. With two flagged rows looked up in turn on both
-  pipes, each repeated lookup queues a replay of its own instead of sharing
-  the one in flight, and lookups take 17 cycles (``+test=starvation``, its
-  last phase).
-- The path from the pairs' flags into the scheduler's repair records. After
-  the clock tree it needs about 690 ps of logic behind up to 340 ps of wire
-  from the far pairs, against about 880 ps (runs F9 to F12).
-- The test-mode bypass of the partitions' reset in ``reset_control``, as an
-  instantiated multiplexer cell that synthesis keeps. Folded into AND-OR
-  gates, it lets the raw reset reach the partitions' reset pins in the
-  netlist (sign-off run S6, crossings).
+- The scheduler's join rule (review case C5). A flagged lookup that waits in
+  the replay queue is judged when it leaves and joins the held or the
+  previous row, so two flagged rows looked up in turn cost two replays and
+  no lookup takes more than 14 cycles (``+test=starvation``).
+- The path from the pairs' flags into the scheduler's repair records. The
+  record is written one cycle after the slot, from registers. A first try
+  that judged queued needs on entry put the flags through about 750 ps of
+  logic into the queue (-200.9 ps at SS after the tree, run F18), so the
+  queue's choice was moved to the entry's exit. After the tree the worst
+  flag path misses by 45.8 ps at SS in run F19 (u_commands.pair_bus_enable),
+  and by 46.4 ps after routing, where it had about 690 ps of logic before.
+- The test-mode bypass of the resets in ``reset_control``, as an inverter
+  and an AND-OR cell instantiated in the ``reset_bypass`` wrapper, which
+  synthesis keeps. In functional mode the mode select now cuts the pin reset
+  off by case analysis.
 
-The outlines that the freeze will carry are those of the routed partitions
-today:
+Later RTL changes need a reason from a report, a review or a failing test.
+The outlines below are frozen with the RTL, and the final revision keeps
+them.
 
 .. list-table::
    :header-rows: 1
@@ -1622,5 +1627,7 @@ today:
      - (2.01:1, channels 10.8 um)
 
 The pair stays below 55% because its outline is set by the row of eight
-macros and the reserved M6 bands, not by its cells.
+macros and the reserved M6 bands, not by its cells. Both partitions lie within
+the 50% to 60% that the own targets script accepts around 55%. The top is
+about 2:1, and its channels are 10.8 um wide (at most 12 um).
 

@@ -372,3 +372,43 @@ placement parasitics.
      - as G1
      - not kept
      - top_ir_drop.rst
+   * - F18
+     - bank_group
+     - detailed route and GDS (RTL with the new join rule, clock trunk)
+     - -280.4
+     - -104,409
+     - -12.2
+     - first route 154%
+     - 6,971 (5,952 V6 cut spacing in the grid)
+     - not kept
+     - top_freeze_f18_f20.rst
+   * - F19
+     - bank_group
+     - detailed route and GDS (frozen RTL, exit repeaters, sizing on the global routes)
+     - -46.4
+     - -3,313
+     - +4.9
+     - 0 edges short
+     - 593
+     - not kept
+     - top_freeze_f18_f20.rst
+   * - F20
+     - bank_group
+     - detailed route and GDS (F19 with the new grid)
+     - -55.3
+     - -1,487
+     - +3.4
+     - first route 161%, 0 edges short
+     - 672
+     - 5,454 (before fill)
+     - top_freeze_f18_f20.rst
+   * - S8
+     - bank_group
+     - sign-off on F20 (stopped during DRC; the GDS of that run had misplaced partitions)
+     - -30.9
+     - -1,055
+     - meets
+     - as F20
+     - as F20
+     - as F20
+     - top_freeze_f18_f20.rst
