@@ -149,14 +149,21 @@ replay waits in the replay queue. The queue has four entries
 and sends its oldest entry with every slot, so an entry's age (the slots it
 waited) is fixed when it is queued and is at most 4. The parity partition's
 key history reaches back that far, and ``cmd_replay_age`` carries an age per
-pipe. A need of the same bank and row as the replay just ahead of it in the
-queue is queued as a join. A join rides beside the queue's oldest entry only
+pipe. The queue keeps only the need itself. The oldest entry is judged when
+it leaves, from registers alone: it joins the held row if that is its own,
+else the previous row if that is its own and its word's repair is already
+recorded (``cmd_replay_previous``), and otherwise it replays. So two flagged
+rows looked up in turn cost two replays, and the flags never reach that
+choice. A join rides beside the queue's oldest entry only
 on a pipe with nothing queued, so that every pipe receives its replay results
 in order. A need that finds the queue full, which takes more than five failing
 reads of different rows in quick succession, is answered with error = 1.
 
 A rebuild replay also reads back its failing way (the lowest one flagged) and
-queues a repair write of the rebuilt entry. A join of a rebuilt row does the
+queues a repair write of the rebuilt entry. The repair record is written one
+cycle after the slot, from the slot's registered bank, row and way, and its
+read-back tag enters the tag line one stage later to match. An update write
+issued in that cycle to the same word records the repair as cancelled. A join of a rebuilt row does the
 same from the held row, because a word can fail after the replay that loaded
 the row (the replay repaired another way of it, for example) and would
 otherwise be joined on every later read and never written back. A rider
