@@ -17,8 +17,8 @@ set passes [expr {[dict exists [flow::block_plan] droute_end_iter] ? [list -drou
 set setup_margin 2
 set hold_margin 2
 if {![flow::setting routed_repair]} {
-    # At the top, rounds of repair on a route with thousands of markers gained 16 ps in half an
-    # hour (run F14), so this stage only saves the route there.
+    # On a route with thousands of markers, rounds of repair gained 16 ps in half an hour (run
+    # F14, the top), so a level can turn the repair off and only save its route.
     flow::log "no repair on this level's routed design"
 } elseif {[info commands flow::routed_repair] ne ""} {
     # The router's own round of repair, routing and extraction, from tools/
