@@ -98,7 +98,7 @@ PREV_7_groute := 6_cts
 PREV_8_route := 7_groute
 PREV_9_eco := 8_route
 # Partition views of the top
-VIEWS_bank_group = $(foreach p,$(PARTITIONS),$(BUILD)/views/$(p).lef $(BUILD)/views/$(p)_SS.lib)
+VIEWS_bank_group = $(foreach p,$(PARTITIONS),$(BUILD)/views/$(p).lef $(foreach c,$(VIEW_CORNERS),$(BUILD)/views/$(p)_$(c).lib))
 
 define pnr_env
 FLOW_LEVEL=$(1) FLOW_STAGE=$(2) FLOW_BUILD=$(BUILD) FLOW_PLATFORM=$(PLATFORM_DIR) \
