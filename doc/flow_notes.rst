@@ -198,16 +198,18 @@ layer  width      spacing     pitch   share of the layer's signal tracks
 =====  =========  ==========  ======  ======================================
 M7     0.544      0.544       5.4     26.7%
 M8     2.0        1.2         10.8    67.2%
-M9     6.4        1.6         21.6    74.7%
+M9     2.0        1.6         7.2     55.6%
 =====  =========  ==========  ======  ======================================
 
 M7 joins the partitions' M6 pins (cut pitch 0.34/0.08 for V6, six cuts at each crossing).
 M7 can be no wider than 0.544 um (the kit's width table), so a lower drop through M7 takes
-more straps, not wider ones.  M8 and M9 carry no signals (the top routes to M7), and M8 is
-at its widest (2.0 um).  ``scripts/power_sources.py`` reads the M9 straps from the same
-entry and writes the feed points for signoff's ``power.sources`` into
-signoff/bank_group.toml, one on each M9 strap every 50 um in y; rerun it with ``--write``
-after any change to M9.
+more straps, not wider ones.  M8 and M9 carry no signals (the top routes to M7), and both
+are at their widest (2.0 um; the DRC deck's rule M9.W.5 flagged the 6.4 um M9 straps of runs
+F20 to F22).  Three M9 straps of each net stand in each 21.6 um, and the feed points keep the
+21.6 um pitch of the switch grid above, on every third strap.  ``scripts/power_sources.py``
+reads the M9 straps and the feed pitch from the same entry and writes the feed points for
+signoff's ``power.sources`` into signoff/bank_group.toml, every 50 um in y; rerun it with
+``--write`` after any change to M9.
 
 Signoff's drop solver sees a partition through its abstract and draws the partition's whole
 current from one point on each of its pin shapes, the point nearest the partition's centre

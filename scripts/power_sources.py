@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
-"""Supply feed points for the top's [power] table: one on every M9 strap, every 50 um along it.
+"""Supply feed points for the top's [power] table: one every 50 um along the M9 straps that
+stand at the feed pitch.
 
-The M9 straps (width, spacing, pitch and the first strap's centre) and the die come from the
-top's block in flow/plan.json, which the top's grid is built from. The lines printed here go
+The M9 straps (width, spacing, pitch, the first strap's centre and the feed pitch) and the die
+come from the top's block in flow/plan.json, which the top's grid is built from. The lines printed here go
 between the markers in signoff/bank_group.toml; --check fails when the file differs.
 """
 import argparse
@@ -23,10 +24,15 @@ def block(plan):
     rails = {"VSS": [], "VDD": []}
     x = strap["offset"]
     step = strap["width"] + strap["spacing"]
+    # Straps narrower than the feed pitch stand for one wide strap: only every so many are fed.
+    every = round(strap.get("feed_pitch", strap["pitch"]) / strap["pitch"])
+    index = 0
     while x + step + strap["width"] / 2 <= width:
-        rails["VSS"].append(round(x, 3))
-        rails["VDD"].append(round(x + step, 3))
+        if index % every == 0:
+            rails["VSS"].append(round(x, 3))
+            rails["VDD"].append(round(x + step, 3))
         x += strap["pitch"]
+        index += 1
     heights = []
     y = FIRST
     # The straps stop at the last full pitch of the grid below the die's top edge.
