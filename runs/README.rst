@@ -381,7 +381,7 @@ placement parasitics.
      - first route 154%
      - 6,971 (5,952 V6 cut spacing in the grid)
      - not kept
-     - top_freeze_f18_f20.rst
+     - top_freeze.rst
    * - F19
      - bank_group
      - detailed route and GDS (frozen RTL, exit repeaters, sizing on the global routes)
@@ -391,7 +391,7 @@ placement parasitics.
      - 0 edges short
      - 593
      - not kept
-     - top_freeze_f18_f20.rst
+     - top_freeze.rst
    * - F20
      - bank_group
      - detailed route and GDS (F19 with the new grid)
@@ -401,7 +401,7 @@ placement parasitics.
      - first route 161%, 0 edges short
      - 672
      - 5,454 (before fill)
-     - top_freeze_f18_f20.rst
+     - top_freeze.rst
    * - S8
      - bank_group
      - sign-off on F20 (stopped during DRC; the GDS of that run had misplaced partitions)
@@ -411,4 +411,74 @@ placement parasitics.
      - as F20
      - as F20
      - as F20
-     - top_freeze_f18_f20.rst
+     - top_freeze.rst
+   * - F21
+     - bank_group
+     - detailed route and GDS (high effort)
+     - -5.7
+     - -25
+     - +3.8
+     - 0 edges short
+     - 494
+     - not kept
+     - top_freeze.rst
+   * - S9
+     - bank_group
+     - sign-off on F21 (stopped during DRC)
+     - -19.8
+     - -644
+     - meets
+     - as F21
+     - 51 shorts in LVS
+     - as F21
+     - top_freeze.rst
+   * - F22
+     - bank_group
+     - detailed route, repair on the routed design, GDS
+     - +2.8
+     - 0
+     - +2.8
+     - 0 edges short
+     - 139 (24 shorts)
+     - see S10
+     - top_freeze.rst
+   * - S10
+     - bank_group
+     - whole sign-off on F22
+     - -5.4
+     - -50.8
+     - meets
+     - as F22
+     - as F22
+     - see the sign-off record
+     - top_freeze.rst
+   * - F23
+     - bank_group
+     - detailed route, repair on the routed design, GDS (2.0 um M9 straps)
+     - -8.9
+     - -94
+     - +2.6
+     - 0 edges short
+     - 144 (21 shorts)
+     - see S12
+     - top_freeze.rst
+   * - S11
+     - all
+     - make signoff from a clean checkout
+     - as S5, S3
+     - as S5, S3
+     - as S5, S3
+     - as S5, S3
+     - as S5, S3
+     - as S5, S3
+     - top_freeze.rst
+   * - S12
+     - bank_group
+     - whole sign-off on F23, recorded
+     - -22.1
+     - -873
+     - meets
+     - as F23
+     - as F23
+     - see runs/signoff.csv
+     - top_freeze.rst

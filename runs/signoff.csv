@@ -2,19 +2,19 @@ name,figure,value
 bank_group,bench_cycles,4632
 bank_group,bench_lookup_latency_max,12
 bank_group,bench_lookup_rate,2
-bank_group,cell_area_um2,4330.87
+bank_group,cell_area_um2,5180.74
 bank_group,core_area_um2,156123
 bank_group,die_area_um2,156123
-bank_group,excepted_endpoints,660
+bank_group,excepted_endpoints,648
 bank_group,exceptions,14
-bank_group,hold_slack_ns,-0.06327
+bank_group,hold_slack_ns,0.003267
 bank_group,max_delays_ns,11
 bank_group,period_ns,1
-bank_group,power_mw,285.443
-bank_group,setup_slack_ns,-0.432641
-bank_group,synth_cells,18419
-bank_group,timed_endpoints,44681
-bank_group,wire_length_um,937409
+bank_group,power_mw,288.468
+bank_group,setup_slack_ns,-0.022076
+bank_group,synth_cells,18886
+bank_group,timed_endpoints,44875
+bank_group,wire_length_um,942025
 bank_pair,bench_cycles,4632
 bank_pair,bench_lookup_latency_max,12
 bank_pair,bench_lookup_rate,2

@@ -1,5 +1,5 @@
-The top at RTL freeze (runs F18 to F20, sign-off run S8)
-=========================================================
+The top at RTL freeze (runs F18 to F23, sign-off runs S8 to S12)
+=================================================================
 
 F17 ended the first pass with setup -432.5 ps, hold -51.8 ps and 8,204
 router markers at the top. These runs take the three RTL changes that F17
@@ -144,5 +144,118 @@ Trials that were not kept
   partitions) and setup fell to -579.3 ps. Not kept, so the 69 slews stay
   open.
 
-Not run: the own checks on F20 (they run in ``make signoff``), and any
-repair of the open net.
+F21: high effort at the top
+---------------------------
+
+S8's worst paths are logic in the column and the far pairs' flags, which the
+repair at normal effort leaves 30 to 55 ps short. At high effort the layout
+tool runs more rounds of repair. Setup after the tree went from -78.5 to
+-30.5 ps, after the global routes' repair from -232.7 to -71.2 ps, and after
+routing from -55.3 to -5.7 ps (TNS -25 ps), with hold +3.8 ps and 494 router
+markers. SLVT rose to 25.8% of the top's cells (limit 28%). The same run at
+four threads gave the same figures.
+
+The whole sign-off run S9 on F21 (stopped during its DRC) read setup -19.8
+ps at SS on 80 endpoints (``u_pair1/bank_flags[1]`` to the replay queue),
+slew up to 427 ps on 35 pins, 51 shorts in the GDS (the partitions now in
+their places), and no open net. Hold, port skew, static drop, crossings and
+the gate-level runs passed. The own checks on F21: scan shift passes on all
+24 chains, the four-state reset check passes on the RTL and the gates, the
+clock report gives 309 to 512 ps at SS, and flat timing reads setup -17.5
+ps at SS (five endpoints, TNS -24.6 ps) and hold +4.4 ps at FF.
+
+F22: repair on the routed design
+--------------------------------
+
+On F18's route the router's repair had refused to run (the route was far
+from closing), and on F19 it gained 0.2 ps. On F21's route, at high effort,
+its rounds of repair, routing and extraction took setup from -5.7 to +2.8 ps
+on the flow's extraction (TNS 0), hold +2.8 ps, and cut the router markers
+from 494 to 139 (101 metal spacing on M5 beside the partitions' pins, 24
+shorts). The stage takes about 13 minutes at eight threads, the same result
+at four. The whole top flow now takes about 20 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - F20
+     - F21
+     - F22
+   * - setup after routing, flow (ps)
+     - -55.3
+     - -5.7
+     - +2.8
+   * - hold after routing, flow (ps)
+     - +3.4
+     - +3.8
+     - +2.8
+   * - router markers
+     - 672
+     - 494
+     - 139
+   * - setup at SS, sign-off (ps)
+     - -30.9 (S8)
+     - -19.8 (S9)
+     - -5.4 (S10)
+   * - slews over 320 ps at SS, sign-off
+     - 69 (S8)
+     - 35 (S9)
+     - 36 (S10)
+
+The sign-off slack is below the flow's own because sign-off adds the OCV
+derates on its own extraction. S10's worst 24 endpoints are the far pairs'
+flags into the scheduler's replay queue.
+
+S10 and F23: the M9 straps
+--------------------------
+
+S10, the whole sign-off run on F22, read setup -5.4 ps at SS on 24
+endpoints (TNS -50.8 ps), slew up to 427 ps on 36 pins and 12 shorts in the
+GDS, and passed hold, static drop (1.27% on VDD, 1.40% on VSS), port skew,
+crossings, equivalence, the gate-level runs and mutants. Its DRC also
+flagged the grid itself:
+
+.. code-block:: text
+
+   fail rule/M9.W.5: 52 of 'Max. width of M9 : 2000nm' at (25.60, 139.00) in bank_group ...
+
+The 6.4 um M9 straps of trial I12 break the kit's width rule. F23 builds M9
+from 2.0 um straps, three of each net in every 21.6 um, and keeps the feed
+points at the 21.6 um pitch on every third strap. Its flow figures after the
+repair on the routed design are setup -8.9 ps (TNS -94 ps), hold +2.6 ps and
+144 router markers (101 metal spacing on M5 beside the partitions' pins, 21
+shorts).
+
+S12: sign-off on F23
+--------------------
+
+.. code-block:: text
+
+   PASS  parasitics, gatesim, crossings, clocks, ir, equiv, rtl, bench, coverage
+   OPEN  slack        fail setup/func/SS: -0.022076 ns, u_pair1/bank_flags[5] to
+                      u_scheduler.queue_bank[3][0]; 105 of 14881 endpoints miss, by 0.8732 ns in all
+   OPEN  electrical   fail slew/func/SS: 37 pins over; worst load_slew30711/A 0.4267 ns (at most 0.32)
+   OPEN  lvs          fail shorts: 13 shorts
+   OPEN  routing      the router's markers (open)
+
+Setup on F23 is 16.7 ps worse than on F22, on the same endpoints: the
+repair on the routed design lands differently once the grid changes, so
+its last tens of picoseconds are not yet a stable result. S12 was run with
+``--record``, so ``runs/signoff.csv`` holds its figures. The own checks on
+F23: scan shift passes on all 24 chains, flat timing reads setup -18.5 ps at
+SS (22 endpoints) and hold +2.6 ps at FF, and the clock report gives 309 to
+512 ps of insertion delay at SS.
+
+S11: make signoff from a clean checkout
+---------------------------------------
+
+``make signoff`` rebuilds every level from a clean clone with an empty
+HOME. A first such run stopped at the top's clock-tree stage: the FF view of
+``bank_pair`` had never been a prerequisite of the top, and had always been
+built before in the working folder. The top now waits for every corner's
+views. S11 is the run on the commit with that fix. Its partitions' layouts
+are bit for bit those of S5 and S3 (the same DEF), and their sign-off reads
+the same: ``bank_pair`` OPEN on mutants alone (25 of 30), ``parity_bank``
+PASS.
+

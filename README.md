@@ -10,44 +10,50 @@ It is built in ASAP7 as a top level with two hardened partitions, `bank_pair`
 
 ![bank_group routed](doc/images/bank_group_routed.png)
 
-The picture shows the routed top: the four pairs and the parity partition as
-blocks, the top's own logic in the west column, and the channels between.
+The picture shows the routed top of run F23: the four pairs and the parity
+partition as blocks, the top's own logic in the west column, the channels
+between, and the top's wires in the M6 band over each pair row.
 
 ## Status
 
-The first full pass has reached every level's routed layout, GDS and whole
-sign-off run. Both partitions are routed on the new floorplan (die 560.304 x
-278.640 um): `parity_bank` passes sign-off, and `bank_pair` is OPEN on
-mutants alone (25 of 30 through its own five bench runs, bar 85%). The top
-routes globally now (review finding R9: the partitions' abstracts had kept
-the top's M6 band closed), and its layout of this pass (run F17) reaches GDS
-with 8,204 router markers left in the channels beside its column. Its whole
-sign-off runs (S6, and S7 with the pending list in place) fail on routing,
-DRC, LVS shorts, setup and hold, slew, port skew, static drop and one reset
-crossing, all listed in `signoff/pending`, so S7 ends OPEN. Three RTL changes are called for, so RTL freeze is not
-declared. Nothing is signed off at the top.
+RTL freeze is declared (doc/plan.rst, RTL freeze), with the outlines of
+`bank_pair` (209.952 x 123.120 um), `parity_bank` (80.352 x 257.040 um) and
+the die (560.304 x 278.640 um). The first full pass called for three RTL
+changes, and all three are in: the scheduler's join rule (review case C5),
+the repair records off the flag path, and a reset bypass built from fixed
+cells. Every bench run passes on the RTL and the netlists, with coverage of
+98.3% of lines and 96.7% of branches, now in CI.
+
+`parity_bank` passes sign-off, and `bank_pair` is OPEN on mutants alone.
+The top is laid out with a planned clock trunk, a stronger supply grid, its
+exit repeaters in the column and repair on the global and routed designs
+(run F23). Its sign-off run S12 is OPEN: setup misses by 22.1 ps at SS on
+105 endpoints, 37 pins exceed the slew limit, and the route keeps 144
+markers, 13 of them shorts in the GDS. Every miss stands in
+`signoff/pending`. Hold, port skew, static drop, crossings, equivalence and
+the gate-level runs pass. Nothing is signed off at the top.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Lookup rate, one update per 16 cycles | at least 1.9 per cycle | 2.0 | bench `+test=workload` |
-| Lookup latency, direct or rebuilt | at most 14 cycles | 12 in the workload; 17 with two flagged rows in turn (fails) | bench `+test=workload`, `+test=starvation` |
-| Routed setup slack at SS, bank_pair | 0 | +33.8 ps | S5, sign-off |
-| Routed hold slack at FF, bank_pair | 0 | +7.7 ps | S5, sign-off |
-| Routed setup slack at SS, parity_bank | 0 | +18.0 ps | S3, sign-off |
-| Routed hold slack at FF, parity_bank | 0 | +5.9 ps | S3, sign-off |
-| Routed setup slack at SS, top | 0 | -432.6 ps, 1,568 endpoints | S6, sign-off |
-| Routed hold slack at FF, top | 0 | -63.3 ps, 315 endpoints (lookup key ports) | S6, sign-off |
-| SLVT share per level | at most 28% | 9.0%, 4.9%, 10.3% of cells (pair, parity, top) | `make targets` on F9 and F17 |
-| Utilization of the final netlist, partitions | 55% | 51.6% (pair), 54.7% (parity), macros counted | `make targets` |
+| Lookup latency, direct or rebuilt | at most 14 cycles | 12 in the workload, 14 at most in every run with two parity errors or fewer | every bench run |
+| Routed setup slack at SS, bank_pair | 0 | +33.8 ps | S11, sign-off |
+| Routed hold slack at FF, bank_pair | 0 | +7.7 ps | S11, sign-off |
+| Routed setup slack at SS, parity_bank | 0 | +18.0 ps | S11, sign-off |
+| Routed hold slack at FF, parity_bank | 0 | +5.9 ps | S11, sign-off |
+| Routed setup slack at SS, top | 0 | -22.1 ps, 105 endpoints | S12, sign-off |
+| Routed hold slack at FF, top | 0 | meets | S12, sign-off |
+| SLVT share per level | at most 28% | 9.0%, 4.9%, 25.5% of cells (pair, parity, top) | `make targets` on S11 and F23 |
+| Utilization of the final netlist, partitions | 55% | 51.6% (pair), 54.7% (parity), macros counted | `make targets` on S11 |
 | Top channels | at most 12 um | 10.824 um at most | `make targets` |
-| Static IR drop, bank_pair | 1% of 3% | 0.48% | S5, sign-off |
-| Static IR drop, parity_bank | 1% of 3% | 0.67% | S3, sign-off |
-| Static IR drop, top | 2% of 3% | 3.73% (VDD), 3.87% (VSS) | S6, sign-off |
-| Static IR drop, partition plus top | at most 3% on each rail | 4.15% (VDD), 4.54% (VSS) | `make targets` on S5, S3, S6 |
-| Scan shift through every chain | every chain | 4, 4 and 24 chains pass on the routed netlists | `make scan-LEVEL` on F9 and F17 |
+| Static IR drop, bank_pair | 1% of 3% | 0.48% | S11, sign-off |
+| Static IR drop, parity_bank | 1% of 3% | 0.67% | S11, sign-off |
+| Static IR drop, top | 2% of 3% | 1.56% (VDD), 1.72% (VSS) | S12, sign-off |
+| Static IR drop, partition plus top | at most 3% on each rail | 1.98% (VDD, pair), 2.39% (VSS, parity) | `make targets` on S11 and S12 |
+| Scan shift through every chain | every chain | 4, 4 and 24 chains pass on the routed netlists | `make scan-LEVEL` on F9 and F23 |
 | Control outputs after reset | never unknown | pass on the RTL and the gates | `make reset-xcheck` |
-| Flat timing across the hierarchy | 0 | setup -432.5 ps at SS, hold -51.8 ps at FF | `make flat-timing` on F17 |
-| Sign-off | SIGNOFF PASS at every level | bank_pair OPEN (mutants); parity_bank PASS; top OPEN, not signed off: routing, DRC, LVS, slack, slew, port skew, IR and one reset crossing fail and are listed | S5, S3, S7 |
+| Flat timing across the hierarchy | 0 | setup -18.5 ps at SS (22 endpoints), hold +2.6 ps at FF | `make flat-timing` on F23 |
+| Sign-off | SIGNOFF PASS at every level | bank_pair OPEN (mutants); parity_bank PASS; top OPEN, not signed off: slack, slew, routing, DRC and LVS shorts fail and are listed | S11, S12 |
 
 Figures are those of the runs named, recorded in `runs/` (`runs/signoff.csv`
 holds the sign-off runs' figures), on the commit that carries this README.
@@ -56,29 +62,27 @@ it is an estimate.
 
 ## Open
 
-- Top routes: global route still crowds the 10.8 um north and south channels
-  at the column's corner and under-uses the M6 band over each pair row, so
-  detailed route stops with 8,204 markers (F17, where the channels'
-  horizontal layers count half their tracks; 20,061 without that in F15).
-- Top timing: setup -432.6 ps at SS on 1,568 endpoints. The key and entry
-  buses to the far pairs run about 450 um, and the far pairs' flags pass
-  about 690 ps of scheduler logic into its repair records, which needs an
-  RTL change. Hold misses by 63.3 ps at FF at the lookup key ports.
-- Top static drop: 3.73% and 3.87% against the top's 2%, at the partitions'
-  supply straps in the middle of the top's M6 band.
-- Latency: with two flagged rows looked up in turn on both pipes, lookups
-  take 17 cycles (bound 14, review case C5). `+test=starvation` fails on it,
-  so sign-off's coverage and mutant checks of the top cannot run; with that
-  phase taken out of a scratch copy they read 98.5% of lines, 96.4% of
-  branches and 26 of 30 mutants.
-- The test-mode reset bypass is merged into AND-OR gates by synthesis, so the
-  raw reset reaches the partitions' reset pins in the netlist.
+- Top setup: -22.1 ps at SS on 105 endpoints, the far pairs' flags into
+  the scheduler's replay queue (S12). The same flow gave -5.4 ps on F22,
+  whose 6.4 um M9 straps broke the kit's width rule; the route's repair
+  varies by tens of ps from one layout to the next.
+- Top slew: 37 pins over 320 ps at SS, up to 427 ps, on repeaters of the
+  long wires. Repair of the design rules on the global routes buffered
+  21,540 nets and was not kept.
+- Top routes: 144 router markers after the repair on the routed design
+  (139 on F22: 101 metal spacing on M5 beside the partitions' pins, where
+  the abstracts leave too little room for the router's via pads, and 24
+  shorts, most on M6 where the top band meets the column).
 - Mutants of `bank_pair`: 25 of 30 through its own five bench runs (bar
   85%); the five survivors change nothing at its ports by our reading.
-- RTL freeze is not declared (three RTL changes are called for), and `make
-  signoff` has not been run end to end from a clean checkout: its steps were
-  run one by one on this commit's flow.
-- Every miss stands in `signoff/pending` with its figure.
+- The protocol models keep one held row; the previous-row join of the
+  scheduler is checked by the bench alone (model/README.rst).
+- `make signoff` from a clean checkout (run S11) has rebuilt and signed off
+  both partitions with the figures above, bit for bit the layouts of S5 and
+  S3. Its top was still running when this README was written, so the top's
+  figures come from S12 on the same flow in the working folder. A first
+  clean-checkout run had stopped at the top's clock tree on a missing FF
+  view of `bank_pair`; the top now waits for every corner's views.
 
 ## Using it
 
