@@ -464,13 +464,13 @@ placement parasitics.
      - top_freeze.rst
    * - S11
      - all
-     - make signoff from a clean checkout
-     - as S5, S3
-     - as S5, S3
-     - as S5, S3
-     - as S5, S3
-     - as S5, S3
-     - as S5, S3
+     - make signoff from a clean checkout (partitions as S5 and S3, top as F23 and S12)
+     - as S5, S3, S12
+     - as S5, S3, S12
+     - as S5, S3, S12
+     - as S5, S3, F23
+     - as S5, S3, F23
+     - as S5, S3, S12
      - top_freeze.rst
    * - S12
      - bank_group

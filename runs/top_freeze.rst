@@ -257,5 +257,15 @@ built before in the working folder. The top now waits for every corner's
 views. S11 is the run on the commit with that fix. Its partitions' layouts
 are bit for bit those of S5 and S3 (the same DEF), and their sign-off reads
 the same: ``bank_pair`` OPEN on mutants alone (25 of 30), ``parity_bank``
-PASS.
+PASS. Its top is bit for bit F23 (the same DEF), and its sign-off reads as
+S12 but for the record:
+
+.. code-block:: text
+
+   SIGNOFF FAIL bank_group (not signed off): 22 passed; failed: record;
+     open: routing, drc, lvs, slack, electrical, levels
+   fail synth_cells: 18886, recorded as 18419 (within 368)
+
+The clone's ``runs/signoff.csv`` still held S7's figures. S12 renewed them
+with ``--record`` on the same layout, in the commit after S11's.
 

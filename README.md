@@ -77,12 +77,14 @@ it is an estimate.
   85%); the five survivors change nothing at its ports by our reading.
 - The protocol models keep one held row; the previous-row join of the
   scheduler is checked by the bench alone (model/README.rst).
-- `make signoff` from a clean checkout (run S11) has rebuilt and signed off
-  both partitions with the figures above, bit for bit the layouts of S5 and
-  S3. Its top was still running when this README was written, so the top's
-  figures come from S12 on the same flow in the working folder. A first
+- `make signoff` from a clean checkout (run S11, commit 47b4b6c) rebuilt
+  every level to GDS and signed each off: `bank_pair` OPEN on mutants,
+  `parity_bank` PASS, both bit for bit the layouts of S5 and S3, and the top
+  bit for bit F23 with the same misses as S12. The top's verdict there is
+  FAIL on the record alone, because `runs/signoff.csv` in that commit still
+  held S7's figures; S12 renewed them with `--record` afterwards. A first
   clean-checkout run had stopped at the top's clock tree on a missing FF
-  view of `bank_pair`; the top now waits for every corner's views.
+  view of `bank_pair`, and the top now waits for every corner's views.
 
 ## Using it
 
