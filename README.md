@@ -84,7 +84,11 @@ it is an estimate.
   FAIL on the record alone, because `runs/signoff.csv` in that commit still
   held S7's figures; S12 renewed them with `--record` afterwards. A first
   clean-checkout run had stopped at the top's clock tree on a missing FF
-  view of `bank_pair`, and the top now waits for every corner's views.
+  view of `bank_pair`, and the top now waits for every corner's views. Its
+  own checks ran to the end (78 minutes in all): scan shift and the reset
+  check pass at every level, flat timing fails on the top's setup (-18.5 ps
+  at SS, hold +2.6 ps at FF), and the targets fail on `m6_top_wires` alone,
+  so `make signoff` exits non-zero, as it must while misses stand.
 
 ## Using it
 
