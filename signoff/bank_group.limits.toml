@@ -66,3 +66,8 @@ min = 1.9
 [[goal]]
 figure = "bench_lookup_latency_max"
 max = 14
+
+# Die outline frozen at RTL freeze: 560.304 x 278.640 um, about 2:1
+[[goal]]
+figure = "die_area_um2"
+max = 156124

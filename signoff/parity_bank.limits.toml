@@ -24,3 +24,8 @@ uncertainty_ns = [0.008, 0.030]
 name = "*"
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Partition outline frozen at RTL freeze for 55% utilization: 80.352 x 257.040 um
+[[goal]]
+figure = "die_area_um2"
+max = 20654
