@@ -147,6 +147,19 @@ module scheduler
     return way;
   endfunction
 
+  // One-hot form of lowest_way, way 0 when none is set
+  function automatic logic [WAYS-1:0] lowest_mask(input logic [WAYS-1:0] ways);
+    logic [WAYS-1:0] mask;
+    logic            lower;
+    lower = 1'b0;
+    for (int w = 0; w < WAYS; w++) begin
+      mask[w] = ways[w] && !lower;
+      lower = lower || ways[w];
+    end
+    mask[0] = mask[0] || !lower;
+    return mask;
+  endfunction
+
   // Table clear and start-up
   logic             clearing;
   logic [ROW_W-1:0] clear_row;
@@ -306,7 +319,8 @@ module scheduler
   logic                    rebuild_b;
   logic                    need_b;
   logic [1:0]              kind_b;
-  logic [WAYS-1:0]         source_ways_b;
+  logic [BANKS-1:0][WAYS-1:0] source_select_b;
+  logic [WAYS-1:0]         parity_select_b;
   logic [WAYS-1:0]         flagged_b;
   logic [1:0][WAYS-1:0]    skip_b;
   logic [WAY_W-1:0]        readback_way_a;
@@ -332,23 +346,34 @@ module scheduler
   assign skip_a[1] = ~(bank_ways_a & ~check_skip[1]);
   assign flagged_a = (flag_a0 ? ~skip_a[0] : '0) | (flag_a1 ? ~skip_a[1] : '0);
 
-  // Pipe 1 alone: a direct read, or a rebuild whose sources failed
+  // Pipe 1 alone: a direct read of its own bank, or a rebuild whose sources
+  // failed. The banks and ways that count are chosen from registers, so each
+  // flag passes a single AND-OR on its way to flagged_b.
   always_comb begin
-    source_ways_b = flag_parity;
     for (int b = 0; b < BANKS; b++) begin
-      if (check_bank[1] != BANK_W'(b)) begin
-        source_ways_b = source_ways_b | flag_bank[b * WAYS +: WAYS];
-      end
+      source_select_b[b] = ((check_bank[1] == BANK_W'(b)) != check_rebuilt) ? ~check_skip[1] : '0;
+    end
+  end
+
+  assign parity_select_b = check_rebuilt ? ~check_skip[1] : '0;
+
+  always_comb begin
+    flagged_b = flag_parity & parity_select_b;
+    for (int b = 0; b < BANKS; b++) begin
+      flagged_b = flagged_b | (flag_bank[b * WAYS +: WAYS] & source_select_b[b]);
     end
   end
 
   assign separate_b = check_lookup[1] && !check_shared;
   assign direct_b = separate_b && !check_rebuilt && flag_direct[2 * pair_b + 1];
-  assign rebuild_b = separate_b && check_rebuilt && |(source_ways_b & ~check_skip[1]);
+  assign rebuild_b = separate_b && check_rebuilt && |flagged_b;
   assign need_b = direct_b || rebuild_b;
-  assign kind_b = rebuild_b ? KIND_DIRECT : KIND_REBUILD;
-  assign flagged_b = (check_rebuilt ? source_ways_b : flag_bank[check_bank[1] * WAYS +: WAYS]) & ~check_skip[1];
   assign skip_b = {~flagged_b, {WAYS{1'b1}}};
+
+  // The kind of pipe 1's need, taken from the register rather than from
+  // rebuild_b. It differs only while need_b is low, and every use of kind_b,
+  // join_b and covered_b is gated by need_b.
+  assign kind_b = check_rebuilt ? KIND_DIRECT : KIND_REBUILD;
 
   assign readback_way_a = lowest_way(flagged_a);
   assign readback_way_b = lowest_way(flagged_b);
@@ -447,6 +472,15 @@ module scheduler
 
   assign queue_kept = deferred_valid ? queue_count - 3'd1 : 3'd0;
 
+  // Queue room for no, one or two new entries, from registers
+  logic full_now;
+  logic full_one;
+  logic full_two;
+
+  assign full_now = queue_kept > 3'(QUEUE);
+  assign full_one = queue_kept + 3'd1 > 3'(QUEUE);
+  assign full_two = queue_kept + 3'd2 > 3'(QUEUE);
+
   assign join_a = held_valid && held_kind == KIND_REBUILD && held_bank == check_bank[0] && held_row == check_row[0]
                && !(|(flagged_a & ~held_ways));
   assign join_b = held_valid && held_kind == kind_b && held_bank == check_bank[1] && held_row == check_row[1]
@@ -460,23 +494,33 @@ module scheduler
   logic rides_a;
   logic rides_b;
 
+  // Each way of the two rows is matched against the repair records from
+  // registers, and the flags only pick the lowest flagged way's match. This
+  // keeps the way encoder and the record compares off the flag path.
+  logic [WAYS-1:0] recorded_a;
+  logic [WAYS-1:0] recorded_b;
+
   always_comb begin
-    covered_a = candidate_valid && candidate_bank == check_bank[0] && candidate_row == check_row[0]
-             && candidate_way == readback_way_a;
-    covered_b = kind_b != KIND_REBUILD
-             || (candidate_valid && candidate_bank == check_bank[1] && candidate_row == check_row[1]
-                 && candidate_way == readback_way_b);
-    for (int i = 0; i < REPAIRS; i++) begin
-      if (repair_live[i] && repair_bank[i] == check_bank[0] && repair_row[i] == check_row[0]
-          && repair_way[i] == readback_way_a) begin
-        covered_a = 1'b1;
-      end
-      if (repair_live[i] && repair_bank[i] == check_bank[1] && repair_row[i] == check_row[1]
-          && repair_way[i] == readback_way_b) begin
-        covered_b = 1'b1;
+    for (int w = 0; w < WAYS; w++) begin
+      recorded_a[w] = candidate_valid && candidate_bank == check_bank[0] && candidate_row == check_row[0]
+                   && candidate_way == WAY_W'(w);
+      recorded_b[w] = candidate_valid && candidate_bank == check_bank[1] && candidate_row == check_row[1]
+                   && candidate_way == WAY_W'(w);
+      for (int i = 0; i < REPAIRS; i++) begin
+        if (repair_live[i] && repair_bank[i] == check_bank[0] && repair_row[i] == check_row[0]
+            && repair_way[i] == WAY_W'(w)) begin
+          recorded_a[w] = 1'b1;
+        end
+        if (repair_live[i] && repair_bank[i] == check_bank[1] && repair_row[i] == check_row[1]
+            && repair_way[i] == WAY_W'(w)) begin
+          recorded_b[w] = 1'b1;
+        end
       end
     end
   end
+
+  assign covered_a = |(lowest_mask(flagged_a) & recorded_a);
+  assign covered_b = kind_b != KIND_REBUILD || |(lowest_mask(flagged_b) & recorded_b);
 
   assign rides_a = join_a && (covered_a || !DEFER);
   assign rides_b = join_b && (covered_b || !DEFER);
@@ -538,11 +582,11 @@ module scheduler
       take_a = need_a;
       take_b = need_b;
     end
-    if (queue_kept + 3'(defer_a) > 3'(QUEUE)) begin
+    if (defer_a ? full_one : full_now) begin
       defer_a = 1'b0;
       fail_a = 1'b1;
     end
-    if (queue_kept + 3'(defer_a) + 3'(defer_b) > 3'(QUEUE)) begin
+    if (defer_a && defer_b ? full_two : (defer_a || defer_b ? full_one : full_now)) begin
       defer_b = 1'b0;
       fail_b = 1'b1;
     end
@@ -1065,13 +1109,25 @@ module scheduler
   // in behind the others.
   logic               queue_a;
   logic               queue_b;
-  logic [2:0]         place_a;
-  logic [2:0]         place_b;
+  logic [QUEUE-1:0]   place_kept;
+  logic [QUEUE-1:0]   place_next;
+  logic [QUEUE-1:0]   write_a;
+  logic [QUEUE-1:0]   write_b;
 
   assign queue_a = DEFER && defer_a;
   assign queue_b = DEFER && defer_b;
-  assign place_a = queue_kept;
-  assign place_b = queue_kept + 3'(queue_a);
+
+  // Both places are decoded from registers, so queue_a and queue_b only gate
+  // them. Pipe 1's need goes in behind pipe 0's when both are queued.
+  always_comb begin
+    for (int i = 0; i < QUEUE; i++) begin
+      place_kept[i] = queue_kept == 3'(i);
+      place_next[i] = queue_kept + 3'd1 == 3'(i);
+    end
+  end
+
+  assign write_a = queue_a ? place_kept : '0;
+  assign write_b = !queue_b ? '0 : (queue_a ? place_next : place_kept);
 
   // The queue is filled from the head, so it shifts on every edge
   logic [QUEUE-1:0] queue_shifted;
@@ -1083,7 +1139,7 @@ module scheduler
       queue_valid <= '0;
     end else begin
       for (int i = 0; i < QUEUE; i++) begin
-        queue_valid[i] <= queue_shifted[i] || (queue_a && place_a == 3'(i)) || (queue_b && place_b == 3'(i));
+        queue_valid[i] <= queue_shifted[i] || write_a[i] || write_b[i];
       end
     end
   end
@@ -1099,7 +1155,7 @@ module scheduler
       queue_age[i] <= queue_age[i+1];
     end
     for (int i = 0; i < QUEUE; i++) begin
-      if (queue_a && place_a == 3'(i)) begin
+      if (write_a[i]) begin
         queue_kind[i] <= KIND_REBUILD;
         queue_bank[i] <= check_bank[0];
         queue_row[i] <= check_row[0];
@@ -1107,7 +1163,7 @@ module scheduler
         queue_skip[i] <= skip_a;
         queue_readback_way[i] <= readback_way_a;
         queue_age[i] <= AGE_W'(i + 1);
-      end else if (queue_b && place_b == 3'(i)) begin
+      end else if (write_b[i]) begin
         queue_kind[i] <= kind_b;
         queue_bank[i] <= check_bank[1];
         queue_row[i] <= check_row[1];
