@@ -1275,6 +1275,22 @@ chains against the 45% budget of the scan ports. An unstalled lookup leaves
 at edge 12, and the stall budget of two slots brings the bound to the
 required 14 cycles.
 
+In the routed top the flags of ``u_pair1`` and ``u_pair3`` reach the
+scheduler about 0.65 ns after the edge (run S12), so the scheduler forms
+everything else from registers and lets the flags in as late as it can. The
+banks and ways that count for each pipe are chosen from the check-stage
+records, so a flag passes one AND-OR to become a flagged way. Each way of
+the two check rows is matched against the repair records ahead of time, and
+the flags pick the match of the lowest flagged way instead of encoding a way
+number and comparing it with every record. The queue's room for zero, one or
+two new entries and both insert places are decoded from the queue's own
+registers, so a deferred need only gates a one-hot place. Pipe 1's need
+takes its kind from the record (``check_rebuilt``), which gives the same
+kind wherever the need is set. The grant keeps its form. It is built from
+registers and the pending rows' compare (``row_busy``), drives every bank's
+select in the normal slot, and the flags then pick between that slot and
+the replay commands.
+
 Port and partition budgets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
