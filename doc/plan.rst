@@ -1647,3 +1647,556 @@ macros and the reserved M6 bands, not by its cells. Both partitions lie within
 the 50% to 60% that the own targets script accepts around 55%. The top is
 about 2:1, and its channels are 10.8 um wide (at most 12 um).
 
+
+Background scrubber (final revision)
+------------------------------------
+
+The final revision is the frozen design plus a background scrubber. The
+scrubber walks the table one row at a time. It reads the row in all nine
+banks in slots that lookups and updates leave idle, and the parity partition
+XORs those reads into a syndrome. A row with a nonzero syndrome either holds a
+word that fails entry parity, which the scrubber rebuilds and writes back, or
+an error that entry parity cannot see, which it counts. Both revisions are
+built from the same floorplan, pin, macro placement and power grid files with
+the same port budgets, so the scrubber uses only pins and buses that the
+partitions already have. ``bank_pair`` does not change at all. ``parity_bank``
+gains a syndrome register and two read-back and write choices. The control is
+a new top-level module, ``scrubber``, beside the scheduler.
+
+Walk and passes
+~~~~~~~~~~~~~~~
+
+The scrubber visits rows 0 to 255 in order and wraps from 255 to 0. A visit
+is made of one or more passes. A pass reads the row once in each of the nine
+banks (every way of a bank in one read) and XORs the nine reads into the
+syndrome register. The banks can be read in any order and spread over several
+slots, because a row whose contents do not change has the same syndrome
+whenever its banks are read. A pass therefore only stands if no write to the
+row is issued in any slot from the pass's first read to its last, both
+included. Every write counts here: an update write, a lookup repair, the
+scrubber's own repair and the table clear. A write in that window discards
+the pass, and the next read of the row starts a new one. Reads of the row,
+update reads included, never discard a pass.
+
+A row is scrubbed when a pass completes and leaves nothing that the scrubber
+may repair. The scrubber then counts the row in ``SCRUB_ROWS`` and moves to
+the next row. With the core otherwise idle every bank is free, so a pass is a
+single slot. The pass's read-back arrives at c+5, the scrubber moves on at
+c+6 and reads the next row in the slot after, so a row takes 7 cycles and a
+walk 1,792 cycles. Under the sustained workload a pass needs two or three
+requests, and we expect about 10 cycles per row and 2,600 per walk
+(estimate).
+
+Slots and priority
+~~~~~~~~~~~~~~~~~~
+
+The scrubber is the scheduler's lowest-priority requester. The scheduler
+forms every candidate command as in the base revision, and the scrubber adds
+its request to the normal or forced command only where that command leaves
+room. A pass read takes every data bank whose op is idle and that the pass
+still needs, sets each one's pair-bus enable, and needs the parity partition
+idle, because the partition takes one command per slot. For example, in a
+slot in which pipe 0 reads bank 2, pipe 1 reads bank 6 and nothing else is
+issued, a new pass reads banks 0, 1, 3, 4, 5 and 7 and the parity bank at its
+row. Slots with a rebuild, an update read, a pending write, an update replay
+or the table clear keep the parity partition busy and get no pass read.
+
+The request joins the normal command before the flags pick, so it adds no
+logic on the flag path, and it is dropped with the rest of that command when
+the flags pick a lookup replay or join. The scrubber reads the outcome back
+from the command registers. To know it before making the next request, it
+makes a request in at most every other slot. It has at most one request in
+flight: a pass read, a repair read or its repair write. It never holds a
+lookup, an update read, a pending write or a lookup repair, and it never asks
+for a forced slot. A lookup or update therefore sees the same ready, latency
+and result with the scrubber enabled as without it, except that a word the
+scrubber has repaired no longer costs a replay.
+
+Syndrome in the parity partition
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A scrub read is ``cmd_op`` = ``PARITY_SCRUB_READ``, which the base partition
+already decodes as a row read. The rebuilt row at c+4 is then the XOR of the
+four pair buses and, with ``cmd_include_parity``, the parity row. The new
+``syndrome`` register (``WAYS`` x 128 bits) takes it at c+5. The step of a
+scrub read travels on ``cmd_update_op``, which no scrub command needs for
+anything else.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step (``cmd_update_op``)
+     - ``syndrome`` at c+5
+     - Read-back at c+5
+   * - 0, add
+     - ``syndrome ^ rebuilt``
+     - ``readback_entry[WAYS-1:0]``: for each way, the new syndrome is
+       nonzero; other bits zero, ``readback_flag`` low
+   * - 1, start
+     - ``rebuilt``
+     - as for add
+   * - 2, repair
+     - unchanged
+     - ``syndrome[w] ^ rebuilt[w]`` for w = ``cmd_readback_way``, and its
+       entry parity on ``readback_flag``
+
+Every pass begins with a start read, so the register needs no reset and a
+discarded pass leaves nothing behind. The top uses only the read-back of a
+pass's last read. The scheduler never sends step 3, and the partition treats
+it as an add.
+
+The syndrome is taken from the rebuilt register in the c+5 stage, so the
+four-bus XOR of c+4, which has only 590 ps, gets no new logic.
+
+Ending a pass
+~~~~~~~~~~~~~
+
+The flags of every pass read (``bank_flags`` of the banks read, and
+``parity_flags``) reach the top at c+3, and the scrubber keeps them for the
+pass. With the read-back of the last read it knows, for each way, whether
+the syndrome is zero and how many of the nine words at that way failed entry
+parity. A single failed word makes the syndrome nonzero, because it is the
+only odd contributor.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Failed words at the way
+     - Syndrome at the way
+     - Action
+   * - none
+     - zero
+     - none
+   * - none
+     - nonzero
+     - the row counts in ``SCRUB_SYNDROMES`` when the scrubber moves on
+   * - one, not tried in this visit
+     - nonzero
+     - repair of that word
+   * - one, already tried in this visit
+     - any
+     - left, the row counts as unrepaired
+   * - two or more
+     - any
+     - left, the row counts as unrepaired
+
+The scrubber repairs one word per pass. It takes the lowest way first and,
+within the way, the lowest bank, with the parity bank last. Each word is
+tried at most once per visit, so a hard fault or a repair that never gets
+written cannot keep the scrubber on one row. When a pass leaves nothing to
+try, the scrubber counts the row in ``SCRUB_ROWS``, in ``SCRUB_SYNDROMES`` if a
+way had a nonzero syndrome and no failed word, and in the unrepaired count of
+``SCRUB_STATUS`` if a failed word is left. It then moves to the next row.
+
+Repairs
+~~~~~~~
+
+A repair takes two requests. The repair read is a scrub read of step 2 that
+reads the failed word's bank alone at the row, with its bus enable, or the
+parity bank alone with ``cmd_include_parity`` for a parity word. The rebuilt
+row is then that bank's own row, and the partition returns the syndrome's way
+w XOR that bank's word w. With one failed word at the way, the syndrome is
+that word's error, so the result is the word as it was written. This gives
+the rebuilt entry without taking a slot from the lookups. An update is no
+way to do it, because an update read whose old entry fails is replayed as a
+rebuild in a stolen slot (R4), which holds the lookups.
+
+The repair read waits under the row interlock, as an update read does. It is
+not requested while an update to the same row is between its read and its
+write. That update will write the row, and if it writes the failed word, its
+new parity is formed from the rebuilt entry, which changes the row's
+syndrome. Waiting lets the write land first. The write then discards the
+pass, and the next pass sees the row as the update left it. The scrubber
+only waits on the interlock and never holds it, so no update waits for the
+scrubber. A write to the row between the pass's last read and the repair
+read discards the pass in the same way.
+
+The read-back fills the scrubber's repair record, a seventh record beside the
+six lookup repair records. It follows their rules (review case C2). It is
+written one cycle after the repair read's slot, becomes ready when the
+read-back arrives with a good entry, and is cancelled if an update write to
+its bank, row and way is issued after the repair read. A lookup repair of the
+same word also cancels it, because it writes the same rebuilt entry. A
+read-back that fails parity drops the record. The record stays out of the
+replay rules, so it never makes a lookup join a row that it would otherwise
+replay.
+
+A data word is written back like a lookup repair, as a data-only write of one
+way. A parity word is written with ``cmd_op`` = ``PARITY_WRITE`` and
+``cmd_update_op`` = 1, which stores ``write_entry`` into way
+``cmd_update_way`` of the parity row instead of a pending parity entry. The
+scheduler sends 0 on ``cmd_update_op`` with every update write, where the
+base revision sends the update head's op. The repair write takes a slot in
+which its bank is idle and the write bus is unused, which means no lookup
+repair, pending write or update read in that slot, and for a parity word the
+parity partition must be idle too. It is never forced and waits as long as it
+must. ``SCRUB_REPAIRS`` counts the write when it is issued. Once the record is
+written, cancelled or dropped, the scrubber starts a new pass of the same
+row, since its own write would discard a pass in progress anyway.
+
+For example, bit 17 of bank 5, row 0x40, way 2 flips. The pass over row 0x40
+reads banks 0 to 3, 6 and 7 and the parity bank in a slot in which the
+lookups use banks 4 and 5, and banks 4 and 5 two slots later. The flag of
+bank 5, way 2 arrives with the second read, and its read-back shows a nonzero
+syndrome at way 2 alone. The repair read of bank 5 returns the entry as it
+was written, and the record writes it back in the next slot that leaves bank
+5 and the write bus free. The write starts a second pass, which finds a clean
+row. ``SCRUB_REPAIRS`` and ``SCRUB_ROWS`` each rise by one, and the scrubber
+moves to row 0x41.
+
+Special cases
+~~~~~~~~~~~~~
+
+Two failed words in one row
+  At different ways, each way's syndrome is its own word's error. Two passes
+  repair the words in turn, and a third finds the row clean. At one way the
+  syndrome is the XOR of two errors and neither word can be rebuilt. The
+  scrubber leaves both, repairs any other way, and counts the row as
+  unrepaired. Lookups of the two words answer error = 1, as in the base
+  revision.
+
+A failed word in the parity bank
+  It is rebuilt from the syndrome and the parity row and written through the
+  parity partition's write port. Lookups still never repair parity words. A
+  rebuilt lookup that meets one is served by a direct replay (C3) until the
+  scrubber has written it back.
+
+An error that entry parity cannot see
+  An even number of flipped bits in one word leaves every word even and the
+  syndrome nonzero at its way. The scrubber cannot tell which word is wrong,
+  so it repairs nothing there and counts the row in ``SCRUB_SYNDROMES``, once
+  per walk. Note that one failed word and such an error at the same way is
+  beyond a single parity code. The rebuilt entry is then even but wrong, and
+  the scrubber writes it, as a lookup repair would.
+
+A hard fault
+  A bit stuck against the written value fails again after every repair. The
+  next pass finds the word already tried, leaves it and counts the row as
+  unrepaired, so each walk adds one repair and one unrepaired row.
+
+A seed change
+  The seed moves no entry. It only changes the buckets that later keys hash
+  to. The scrubber walks physical rows and never uses the seed, so a seed
+  change has no effect on it.
+
+A hot flow that leaves no idle slot
+  The scrubber has no forced slot, so its progress is not guaranteed. Both
+  pipes in one bank at different rows every cycle keep a rebuild in every
+  slot and leave no scrub read at all. A hot key on bank 3 leaves every pass
+  without bank 3, and updates that rewrite the current row faster than a
+  pass can finish discard every pass. ``SCRUB_ROWS`` then stands still, and
+  ``SCRUB_STATUS`` shows the row and the banks read so far. The scrubber goes
+  on as soon as slots are free again. A repair write held back by a hot bank
+  waits too, but a lookup of that word is replayed, and its own repair, which
+  can be forced, cancels the scrubber's record.
+
+Enable and rate
+~~~~~~~~~~~~~~~
+
+Bit 3 of ``ENABLE`` turns the scrubber on, and bits 15:8 (``SCRUB_GAP``) set
+the least time from the start of one visit to the start of the next, 64 x
+``SCRUB_GAP`` cycles. Both reset to zero, so the final revision behaves as the
+base until the scrubber is enabled, and its rate is the customer's policy.
+Clearing the enable stops new requests from the next slot. Reads already
+issued complete, and a recorded repair is still written or cancelled and
+counted. The row is kept, and enabling the scrubber again starts a new pass
+of that row.
+
+The rate matters for power. Each visit reads 36 macros, and we take the
+specification's 4 mW per active macro as the power of a read in every cycle.
+At ``SCRUB_GAP`` = 0 that is 36 reads per 7 cycles on an idle core, about
+21 mW per bank group, and about 14 mW under the sustained workload
+(estimate). ``SCRUB_GAP`` = 1 gives 36 reads per 64 cycles,
+about 2.3 mW, and a walk every 16.4 us. ``SCRUB_GAP`` = 255 gives a walk every
+4.2 ms. The static drop is not affected, because signoff already counts every
+macro as active in the same cycle.
+
+Resets
+~~~~~~
+
+A core reset clears the scrubber with the rest of the core. Requests in
+flight are dropped whole, the record is emptied, the counters and
+``SCRUB_STATUS`` return to zero and the next visit is row 0. A repair write is
+one slot in one partition, so the reset cannot leave it half done (R5). After
+the release the table clear writes zeros to every row, the core copies
+``ENABLE`` from the ring with the rest of the configuration, and ready rises.
+The first scrub request can go in the first slot after that, before the first
+lookup is issued. It is a start read of row 0, and the first walk finds every
+syndrome zero unless a word has flipped since the clear.
+
+A ring reset returns the ring's ``ENABLE`` to 0x00000007, with the scrubber
+off. The core keeps its own copy, so the scrubber goes on at the same rate,
+and the counters go on counting. The next write to ``ENABLE`` carries every
+field to the core, the scrubber's included.
+
+Partition pins used
+~~~~~~~~~~~~~~~~~~~
+
+Nothing in the scrubber needs a new pin. The only new path out of the parity
+partition would have been the syndrome itself, and the read-back port carries
+the four bits per pass that the top needs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Base use
+     - Scrubber use
+   * - pair ``cmd_op``, ``cmd_row``, ``cmd_bus_enable``
+     - lookup, rebuild, replay and update reads
+     - pass reads of idle banks, the repair read of one bank alone
+   * - pair ``cmd_write_ways``, ``write_entry``
+     - update and repair writes
+     - the scrubber's repair write of a data word
+   * - ``pair_bus``
+     - rebuilds, replays, update reads
+     - the rows of a pass or a repair read
+   * - ``bank_flags``, ``parity_flags``
+     - failed words of lookups and update reads
+     - failed words of a pass
+   * - parity ``cmd_op``, ``cmd_row``, ``cmd_include_parity``
+     - one command per slot
+     - ``PARITY_SCRUB_READ`` for pass and repair reads, ``PARITY_WRITE`` for a
+       parity word's repair
+   * - parity ``cmd_update_op``
+     - update kind of an update read
+     - step of a scrub read, source of a parity write
+   * - parity ``cmd_readback_way``, ``cmd_update_way``
+     - way read back, way updated
+     - way of a repair read, way of a parity repair write
+   * - parity ``write_entry``
+     - new entry of an update read
+     - the repaired parity word
+   * - ``readback_valid``, ``readback_entry``, ``readback_flag``
+     - replay and update read-back
+     - nonzero syndrome per way after a pass read, the rebuilt word after a
+       repair read
+
+Registers and state
+~~~~~~~~~~~~~~~~~~~
+
+The ring registers are specified in the interface page. The scrubber's state
+in the core is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - State
+     - Bits
+     - Content
+   * - top
+     - row
+     - 8
+     - row of the current visit
+   * - top
+     - banks read
+     - 9
+     - banks read in the current pass, bit 8 for the parity bank
+   * - top
+     - request
+     - 10
+     - banks of the last request, and whether it is still unconfirmed
+   * - top
+     - failed words
+     - 36
+     - flags of the current pass, per bank and way
+   * - top
+     - tried words
+     - 36
+     - words whose repair read was issued in this visit
+   * - top
+     - state, target
+     - 9
+     - pass, repair read or record wait, the word to repair, the next read
+       a start
+   * - top
+     - gap count
+     - 14
+     - cycles until the next visit may start
+   * - top
+     - read tags
+     - 42
+     - banks read and step of each scrub read, up to c+5
+   * - top
+     - repair record
+     - 145
+     - state, bank (4 bits, 8 for parity), row, way, rebuilt word
+   * - top
+     - counters
+     - 104
+     - ``SCRUB_ROWS``, ``SCRUB_REPAIRS``, ``SCRUB_SYNDROMES``, unrepaired rows
+   * - ring, both domains
+     - configuration and counter crossings
+     - 269
+     - the new ``ENABLE`` fields (27) and the wider counter word (242)
+   * - ``parity_bank``
+     - ``syndrome``
+     - 512
+     - XOR of the pass's reads, per way
+
+The counter crossing carries 185 bits instead of 64, in one word as before,
+so a counter read is still at most about 55 ns old. The node at 0x04 keeps
+its place in the ring and serves all four addresses, so a byte still takes
+six ring cycles from ``ring_in`` to ``ring_out``.
+
+Timing
+~~~~~~
+
+The scrubber adds no logic to the stages with the least margin. The flags
+pick among the same candidates as before, and the scrubber's request adds one
+gate to the bank fields of the normal command, which is built from registers
+at c = 2. Each flag net gains one gate input, the scrubber's flag register.
+The flags' path into the replay queue is the top's worst (S12, -22.1 ps at
+SS), so those registers must be placed beside the scheduler's flag logic.
+The read-back into the repair record is the path of the lookup records. In
+the parity partition the syndrome, its nonzero test and the repair read-back
+are in the c+5 stage, which has a whole cycle and had at least +67.5 ps at
+P1. The write data of the parity macros gains one select in the c+2 stage.
+
+Sizes
+~~~~~
+
+The base netlists are those of RTL freeze, signed off in runs S5 (pair), S3
+(parity) and S12 (top), whose synthesis counts are in ``runs/signoff.csv``. The
+cell counts table under Sizes and margins is from the earlier run P1, and
+against its total of 74,907 the scrubber comes to 8.0%. The added cells below
+are estimates, counted as in that section, two cells for each register bit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Part
+     - Registers
+     - Cells, estimate
+   * - ``parity_bank``
+     - ``syndrome``
+     - 512
+     - 1,024
+   * - ``parity_bank``
+     - accumulate (XOR and start)
+     -
+     - 1,024
+   * - ``parity_bank``
+     - nonzero syndrome per way
+     -
+     - 170
+   * - ``parity_bank``
+     - repair read-back (way select, XOR, select)
+     -
+     - 640
+   * - ``parity_bank``
+     - parity write data from ``write_entry``
+     -
+     - 510
+   * - ``parity_bank``
+     - decode
+     -
+     - 50
+   * - ``bank_group``
+     - ``scrubber`` control
+     - 164
+     - 830
+   * - ``bank_group``
+     - repair record and its compares
+     - 145
+     - 350
+   * - ``bank_group``
+     - counters
+     - 104
+     - 470
+   * - ``bank_group``
+     - request into the command, write bus
+     -
+     - 280
+   * - ``bank_group``
+     - ring fields, crossings, read node
+     - 269
+     - 660
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Base, synthesis cells
+     - Run
+     - Added, estimate
+     - Final, estimate
+     - Growth
+   * - ``bank_pair`` (x4)
+     - 9,584
+     - S5
+     - 0
+     - 9,584
+     - 0%
+   * - ``parity_bank``
+     - 25,680
+     - S3
+     - 3,420
+     - 29,100
+     - 13.3%
+   * - ``bank_group``
+     - 18,886
+     - S12
+     - 2,590
+     - 21,480
+     - 13.7%
+   * - all, four pairs
+     - 82,902
+     -
+     - 6,010
+     - 88,910
+     - 7.2%
+
+This is close to the 8% that the specification expects, and every level stays
+under the ``cells`` limit of its ``signoff/LEVEL.limits.toml`` (36,000 and
+26,000).
+
+The outlines stay as frozen. The base figures below are measured on the base
+netlist, the final ones are estimates. The pair keeps its netlist and its
+51.6%. In the parity partition the base fills 54.7% of 20,654 um2, or
+11,298 um2 of cells, taps and macros. The added cells come to about 430 um2
+at synthesis (the register is 512 DFFHQNx1 at 0.29 um2 and an inverter each).
+With the 13% that placement added to this partition at P1 and the 8 to 24%
+that routing and repair add, that is 530 to 600 um2. At the base's own 0.215
+um2 of routed cell area per synthesized cell (5,522.5 um2 for 25,680 cells in
+S3) it would be 735 um2. We therefore plan on 530 to 735 um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition
+     - Outline (um)
+     - Base utilization, measured
+     - Added cell area, estimate (um2)
+     - Final utilization, estimate
+   * - ``bank_pair``
+     - 209.952 x 123.120
+     - 51.6% (S5)
+     - 0
+     - 51.6%
+   * - ``parity_bank``
+     - 80.352 x 257.040
+     - 54.7% (S3)
+     - 530 to 735
+     - 57.3% to 58.3%
+
+The parity partition ends above the 55% that the outlines were set for, but
+within the 50% to 60% that the targets script accepts and well under the 70%
+of ``flow/plan.json``. The top's routed cell area (5,181 um2 in S12) grows by
+about 400 to 500 um2, most of it in the column (estimate).
+
+Verification
+~~~~~~~~~~~~
+
+The pass, its discard on a write and the seventh repair record are ordering
+rules of the kind the protocol models check, so ``pipeline.m`` gets a scrubber
+before the RTL is written. At its smallest size (two data banks and the parity
+bank, one row, two ways) it must show that a standing pass's syndrome is the
+row's, that a repair never overwrites a newer write, and that the scrubber
+never takes a bank or slot that a lookup or update was given. The testbench
+gets a scrubber run that walks every row and repairs injected faults of every
+kind in the interface page's table, and the workload run is repeated with the
+scrubber enabled at ``SCRUB_GAP`` = 0, where it must still give 1.9 lookups
+per cycle and 14 cycles at most.
