@@ -303,7 +303,9 @@ read-only register, leaves the ring unchanged and changes nothing.
      - ``ENABLE``
      - read, write
      - 0x00000007
-     - bit 0 lookup pipe 0, bit 1 lookup pipe 1, bit 2 updates
+     - bit 0 lookup pipe 0, bit 1 lookup pipe 1, bit 2 updates, bit 3
+       scrubber, bits 15:8 ``SCRUB_GAP`` (bits 3 and 15:8 in the final
+       revision only)
    * - 0x02
      - ``DIRECT_ERRORS``
      - read
@@ -314,11 +316,31 @@ read-only register, leaves the ring unchanged and changes nothing.
      - read
      - 0
      - lookups answered with error = 1, saturating
-   * - 0x04 to 0x07
-     - reserved
+   * - 0x04
+     - ``SCRUB_ROWS``
      - read
      - 0
-     - read as zero
+     - rows scrubbed, wrapping from 0xFFFFFFFF to 0 (final revision)
+   * - 0x05
+     - ``SCRUB_REPAIRS``
+     - read
+     - 0
+     - repair writes of the scrubber, saturating (final revision)
+   * - 0x06
+     - ``SCRUB_SYNDROMES``
+     - read
+     - 0
+     - scrubbed rows with a nonzero syndrome where no word fails parity,
+       saturating (final revision)
+   * - 0x07
+     - ``SCRUB_STATUS``
+     - read
+     - 0
+     - the scrubber's row, banks read and unrepaired rows (final revision)
+
+In the base revision, bits 31:3 of ``ENABLE`` and the registers at 0x04 to
+0x07 read as zero, and writes to them change nothing. All other bits of
+``ENABLE`` read as zero in both revisions.
 
 The core takes a new ``SEED`` or ``ENABLE`` value within 100 ``clk`` cycles
 of the frame's last byte leaving ``ring_out``. A counter read returns a value
@@ -351,6 +373,201 @@ Ring reset (``ring_rst_n`` low)
   Note that after a ring reset alone, ``SEED`` and ``ENABLE`` read back as
   their reset values while the core still uses the old ones, until they are
   written again or the core is reset.
+
+Background scrubber (final revision)
+------------------------------------
+
+The final revision reads every row of the table in the background, writes
+back words that fail entry parity and counts what it finds. The scrubber has
+no ports of its own. A lookup or update sees the same ready, latency and
+result with the scrubber enabled as with it disabled, except that a word the
+scrubber has repaired no longer costs a replay, so that lookup is not counted
+in ``DIRECT_ERRORS`` and takes no slot. The scrubber's effects are the words
+it repairs and the ring registers below.
+
+The scrubber visits rows 0 to 255 in order and wraps to 0. It reads the row
+in all nine banks, in slots that lookups and updates leave idle, and forms
+the row's syndrome, the XOR of the nine words at each way. The nine reads
+form one pass only if no write to the row (an update, a repair or the table
+clear) is issued from the first read to the last. Otherwise the pass starts
+again. A word that fails parity and is the only one at its way in the row is
+rewritten as it was written, at most once per visit. A row is scrubbed when a
+pass leaves no such word to rewrite, and the scrubber then moves to the next
+row. With ``SCRUB_GAP`` = 0 and no lookups or updates, a walk over the 256
+rows takes at most 2,048 cycles. Under traffic its progress is not
+guaranteed. A flow that leaves no idle bank or parity slot stops it, and its
+counters then stand still until slots are free again.
+
+Registers
+~~~~~~~~~
+
+.. list-table:: Fields of ``ENABLE`` for the scrubber
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Reset
+     - Meaning
+   * - 3
+     - scrubber
+     - 0
+     - 1 runs the scrubber
+   * - 15:8
+     - ``SCRUB_GAP``
+     - 0
+     - a visit starts no sooner than 64 x ``SCRUB_GAP`` cycles after the
+       previous one started
+
+Clearing bit 3 stops new scrub reads. A repair already under way is still
+written or cancelled, and counted if written. Setting it again reads the same
+row afresh.
+
+.. list-table:: Fields of ``SCRUB_STATUS``
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 7:0
+     - row
+     - row being scrubbed
+   * - 16:8
+     - banks
+     - banks read so far in the current pass (bit 8 + b for data bank b,
+       bit 16 for the parity bank), all nine while a repair is under way
+   * - 23:17
+     - zero
+     -
+   * - 31:24
+     - unrepaired
+     - scrubbed rows left with a word that fails parity, saturating at 0xFF
+
+``SCRUB_ROWS``, ``SCRUB_SYNDROMES`` and the unrepaired count change when a row
+is scrubbed, and ``SCRUB_REPAIRS`` when a repair write is issued. A repair
+cancelled by a newer write, or whose rebuilt word fails parity, is not
+counted. Like the other counters they are kept by the core, read with the
+same 100-cycle rule and cleared only by a core reset.
+
+The table gives the counts of one walk over a row that holds the fault when
+the scrubber reaches it and gets no lookup, update or new fault during the
+visit. ``SCRUB_ROWS`` rises by 256 in every walk, faults or not.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault in the row
+     - ``SCRUB_REPAIRS``
+     - ``SCRUB_SYNDROMES``
+     - Unrepaired
+     - Row after the walk
+   * - an odd number of flipped bits in one data word
+     - +1
+     - 0
+     - 0
+     - as written
+   * - the same in one parity word
+     - +1
+     - 0
+     - 0
+     - as written
+   * - one flipped bit in each of two words at different ways
+     - +2
+     - 0
+     - 0
+     - as written
+   * - one flipped bit in each of two words at one way (two data banks, or a
+       data bank and the parity bank)
+     - 0
+     - 0
+     - +1
+     - unchanged
+   * - two flipped bits in one word
+     - 0
+     - +1
+     - 0
+     - unchanged
+   * - a bit stuck against the written value in one word
+     - +1
+     - 0
+     - +1
+     - the word still fails
+
+Where the scrubber meets other requests
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - A lookup and a scrub read want the same bank in one slot
+     - The lookup reads the bank. The scrubber reads it in a later slot.
+   * - A lookup and scrub reads of other banks in one slot, same row or not
+     - Both are served. The lookup is unaffected.
+   * - Both pipes want one bank at different rows (a rebuild)
+     - No scrub read in that slot.
+   * - A lookup replay or join takes the slot that the scrubber asked for
+     - The replay or join goes. The scrubber asks again no sooner than two
+       slots later.
+   * - A lookup of a word that fails parity and that the scrubber has not yet
+       repaired
+     - Served by a replay, as in the base revision. Both repairs write the
+       same word, in either order. If the lookup's repair is issued first,
+       the scrubber's is cancelled and not counted.
+   * - A lookup of a word issued after the scrubber's repair write
+     - Reads the repaired word directly, with no replay.
+   * - An update read, a pending write or an update replay in the slot
+     - No scrub read in that slot.
+   * - A write to the row during a pass (update, lookup repair, table clear)
+     - The pass starts again. The write takes effect, and no count changes.
+   * - An update to the row is between its read and its write when the
+       scrubber needs to read a failed word for its repair
+     - The scrubber waits. The update's write starts the pass again. The
+       update is not delayed.
+   * - An update write to the word being repaired, issued after the
+       scrubber read it for the repair and before the repair write
+     - The repair is cancelled and not counted. The update takes effect.
+   * - An update write to another way or bank of that row in the same window
+     - Both take effect, and their order is free.
+   * - An update of a word that fails parity, before or after the scrubber
+       repairs it
+     - The update takes effect either way. Before the repair its read is
+       replayed as in the base revision, after it there is no replay.
+   * - A repair write of the scrubber and an update read, pending write or
+       lookup repair in one slot
+     - They go first, since they share the write bus, and the scrubber's
+       write waits. It is never forced.
+   * - A forced slot
+     - The forced request goes. The scrubber uses only the banks it leaves
+       idle.
+   * - A lookup rebuild and the repair of a parity word want the parity bank
+       in one slot
+     - The rebuild goes. A rebuild of that row and way before the repair is
+       replayed as a direct read (as in the base revision), and one after it
+       is not.
+   * - A ``SEED`` change, or a change of bits 2:0 of ``ENABLE``
+     - No effect on the scrubber. It walks stored rows and never hashes.
+
+Resets
+~~~~~~
+
+A core reset clears the scrubber with the rest of the core. Scrub requests in
+flight are dropped whole, so a repair write is either written or not issued.
+``SCRUB_ROWS``, ``SCRUB_REPAIRS``, ``SCRUB_SYNDROMES`` and ``SCRUB_STATUS``
+return to zero, and the next visit is row 0. The scrubber's enable and
+``SCRUB_GAP`` come with ``ENABLE`` from the ring before ready rises. With bit 3
+set, the first scrub read can go in the first slot after ready rises, and a
+lookup or update accepted then is served as without the scrubber. Because
+the table clear has just emptied every row, the first walk counts no repair,
+syndrome or unrepaired row unless a word flips after the clear.
+
+A ring reset returns ``ENABLE`` in the ring to 0x00000007, with the scrubber
+bit clear and ``SCRUB_GAP`` zero. The core keeps its copy, so the scrubber
+runs on at the same rate and keeps counting. A frame that starts on the third
+ring edge after the release is served. A read of the scrubber's registers
+returns the core's values under the same rule as ``DIRECT_ERRORS``. A write to
+``ENABLE`` sets every field in the core, so it must carry bit 3 and
+``SCRUB_GAP`` for the scrubber to go on as before.
 
 Test
 ----
