@@ -1660,7 +1660,8 @@ an error that entry parity cannot see, which it counts. Both revisions are
 built from the same floorplan, pin, macro placement and power grid files with
 the same port budgets, so the scrubber uses only pins and buses that the
 partitions already have. ``bank_pair`` does not change at all. ``parity_bank``
-gains a syndrome register and two read-back and write choices. The control is
+gains a syndrome register, a read-back of it and a parity write from
+``write_entry``. The control is
 a new top-level module, ``scrubber``, beside the scheduler.
 
 Walk and passes
@@ -1782,8 +1783,8 @@ only odd contributor.
 
 The scrubber repairs one word per pass. It takes the lowest way first and,
 within the way, the lowest bank, with the parity bank last. Each word is
-tried at most once per visit, so a hard fault or a repair that never gets
-written cannot keep the scrubber on one row. When a pass leaves nothing to
+tried at most once per visit, so a hard fault cannot keep the scrubber on
+one row. When a pass leaves nothing to
 try, the scrubber counts the row in ``SCRUB_ROWS``, in ``SCRUB_SYNDROMES`` if a
 way had a nonzero syndrome and no failed word, and in the unrepaired count of
 ``SCRUB_STATUS`` if a failed word is left. It then moves to the next row.
