@@ -242,6 +242,7 @@ signoff-bank_group: $(foreach p,$(PARTITIONS),$(BUILD)/views/$(p).lef $(foreach 
 include checks.mk
 include flat.mk
 include targets.mk
+include handoff.mk
 OWN_CHECKS := $(addprefix scan-,$(LEVELS)) reset-xcheck flat-timing targets $(addprefix clock-,$(LEVELS))
 
 # Clock insertion delay and skew of each level's final layout, a corner a session
