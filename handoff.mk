@@ -10,7 +10,7 @@ HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_MODES := func shift capture
 HANDOFF_CORNERS := SS TT FF
 
-.PHONY: handoff $(addprefix handoff-,$(HANDOFF_REVISIONS))
+.PHONY: handoff $(addprefix handoff-,$(HANDOFF_REVISIONS)) pin-order pin-order-check
 
 handoff: $(addprefix handoff-,$(HANDOFF_REVISIONS))
 
@@ -79,7 +79,7 @@ endef
 
 # $(call handoff_files,OUT): everything a revision hands over
 handoff_files = $(foreach l,$(LEVELS),$(addprefix $(1)/$(l)/$(l),.gds .lef .v $(foreach c,$(HANDOFF_CORNERS),_$(c).lib _$(c).spef) \
-  $(foreach m,$(HANDOFF_MODES),_$(m).sdc)))
+  $(foreach m,$(HANDOFF_MODES),_$(m).sdc))) $(foreach p,$(PARTITIONS),$(1)/$(p)/$(p)_pins.csv)
 
 # $(call handoff_revision,REVISION,FOLDER)
 define handoff_revision
@@ -87,6 +87,10 @@ $(if $(filter $(abspath $(2)),$(abspath $(BUILD))),,$(eval $(call handoff_inputs
 $(foreach l,$(LEVELS),$(eval $(call handoff_level,$(2),$(l),$(HANDOFF_DIR)/$(1),$(HANDOFF_DIR)/logs/$(1))))
 $(foreach p,$(PARTITIONS),$(eval $(call handoff_partition,$(2),$(p),$(HANDOFF_DIR)/$(1))))
 $(eval $(call handoff_top,$(2),$(HANDOFF_DIR)/$(1),$(HANDOFF_DIR)/logs/$(1)))
+
+$(foreach p,$(PARTITIONS),$(HANDOFF_DIR)/$(1)/$(p)/$(p)_pins.csv) &: flow/plan.json scripts/pin_order.py \
+    $(foreach p,$(PARTITIONS),$(2)/$(p)/synth.v $(2)/$(p)/1_floorplan.def)
+	python3 scripts/pin_order.py --build $(2) --csv $(HANDOFF_DIR)/$(1)
 
 $(HANDOFF_DIR)/$(1)/manifest.txt: $(call handoff_files,$(HANDOFF_DIR)/$(1))
 	cd $$(@D) && find . -type f ! -name manifest.txt -printf '%P\n' | sort | \
@@ -96,3 +100,13 @@ handoff-$(1): $(HANDOFF_DIR)/$(1)/manifest.txt
 	@echo "revision $(1) from $(2):"; cat $$<
 endef
 $(foreach r,$(HANDOFF_REVISIONS),$(eval $(call handoff_revision,$(r),$(HANDOFF_FROM_$(r)))))
+
+# Partition pin orders of the base revision. The document is generated and must match a fresh
+# run.
+PIN_ORDER_DOC ?= doc/pin_order.rst
+PIN_ORDER_INPUTS = flow/plan.json scripts/pin_order.py \
+  $(foreach p,$(PARTITIONS),$(HANDOFF_FROM_base)/$(p)/synth.v $(HANDOFF_FROM_base)/$(p)/1_floorplan.def)
+pin-order: $(PIN_ORDER_INPUTS)
+	python3 scripts/pin_order.py --build $(HANDOFF_FROM_base) --rst doc/pin_order.rst
+pin-order-check: $(PIN_ORDER_INPUTS)
+	python3 scripts/pin_order.py --build $(HANDOFF_FROM_base) --check $(PIN_ORDER_DOC)
