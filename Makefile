@@ -139,6 +139,16 @@ $(BUILD)/%/9_eco.def: $(BUILD)/%/9_eco.odb ; @test -f $@
 $(BUILD)/%/routed.png: $$(call hashes,$(BUILD)/$$*/9_eco.def flow/picture.tcl)
 	FLOW_LEVEL=$* FLOW_BUILD=$(BUILD) FLOW_PLATFORM=$(PLATFORM_DIR) FLOW_PICTURE_STAGE=9_eco $(PICTURE) flow/picture.tcl 2>&1 | tail -5
 
+# The README's picture: the routed top, 1,200 pixels wide
+README_PICTURE := doc/images/bank_group_routed.png
+README_PICTURE_FROM ?= $(BUILD)
+readme-picture: $(README_PICTURE_FROM)/bank_group/9_eco.def flow/picture.tcl
+	rm -f $(README_PICTURE)
+	FLOW_LEVEL=bank_group FLOW_BUILD=$(README_PICTURE_FROM) FLOW_PLATFORM=$(PLATFORM_DIR) FLOW_PICTURE_STAGE=9_eco \
+	  FLOW_PICTURE_WIDTH=1200 FLOW_PICTURE_OUT=$(README_PICTURE) $(PICTURE) flow/picture.tcl 2>&1 | tail -5
+	@test -s $(README_PICTURE) || { echo "readme-picture: $(README_PICTURE) was not drawn"; exit 1; }
+	@file $(README_PICTURE)
+
 # The SRAM has no layout and stays a black box.
 CELL_GDS := $(foreach v,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(v)_220121a.gds)
 BLOCK_GDS_bank_group = $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/9_eco.gds)
@@ -287,4 +297,4 @@ ci:
 
 
 .PHONY: $(addprefix clock-,$(LEVELS)) clock-selftest
-.PHONY: feed-points sim-4state model early-bank_pair early-parity_bank early-bank_group bench ci signoff $(addprefix signoff-,$(LEVELS)) $(addprefix route-,$(LEVELS))
+.PHONY: readme-picture feed-points sim-4state model early-bank_pair early-parity_bank early-bank_group bench ci signoff $(addprefix signoff-,$(LEVELS)) $(addprefix route-,$(LEVELS))

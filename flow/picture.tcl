@@ -16,4 +16,10 @@ set options {}
 foreach {control value} {"Nets/Power" false "Nets/Ground" false "Tracks/Pref" false "Tracks/Non Pref" false} {
     lappend options -display_option [list $control $value]
 }
-save_image -resolution 0.1 {*}$options $build/$level/$name.png
+# A picture for the documents is drawn to a set width, in pixels, and may go elsewhere.
+set out [expr {[info exists ::env(FLOW_PICTURE_OUT)] ? $::env(FLOW_PICTURE_OUT) : "$build/$level/$name.png"}]
+if {[info exists ::env(FLOW_PICTURE_WIDTH)]} {
+    save_image -width $::env(FLOW_PICTURE_WIDTH) {*}$options $out
+} else {
+    save_image -resolution 0.1 {*}$options $out
+}
