@@ -108,6 +108,9 @@ protocol models.
 | `make flat-timing` | setup at SS and hold at FF in every mode across the hierarchy, from every level's routed netlist and parasitics |
 | `make clock-LEVEL` | clock insertion delay and skew of a level's routed layout |
 | `make targets` | utilization, SLVT share, channel widths, the reserved M6 third, the IR sum and the lookup latency |
+| `make handoff` | every level's GDS, abstract, timing models at SS, TT and FF, netlist, parasitics and per-mode SDC in `build/handoff/base/` (doc/integration.rst) |
+| `make pin-order`, `make pin-order-check` | the partitions' pin orders into doc/pin_order.rst, and the check that the committed file matches a fresh run |
+| `make readme-picture` | the picture above, from the routed top |
 | `make model` | the protocol models (outside CI) |
 | `make sim-4state TEST=NAME` | one bench run in the four-state simulator |
 
@@ -120,4 +123,6 @@ CI runs `.ci/run`, which installs what it uses and then calls `make ci`.
 - [doc/design_review.rst](doc/design_review.rst): review findings and what covers each
 - [doc/top_notes.rst](doc/top_notes.rst): the top level's microarchitecture
 - [doc/flow_notes.rst](doc/flow_notes.rst): constraints, budgets, floorplan numbers
+- [doc/integration.rst](doc/integration.rst): hand-off views, clocks, resets, budgets, power, reserved M6 tracks and scan for chip integration
+- [doc/pin_order.rst](doc/pin_order.rst): every partition pin's edge, layer, order and position (generated)
 - [model/README.rst](model/README.rst), [tb/README.rst](tb/README.rst)
