@@ -175,11 +175,28 @@ proc flow::block {} { ord::get_db_block }
 
 # A level whose route still has markers is extracted despite its shorts and opens, where the
 # tool can, so that its timing is reported; sign-off judges the layout itself.
+# The top keeps each straight wire as one resistor (extract_max_res), as sign-off's extraction
+# does. Split at the default 50 ohm, the top's long wires read 6 ps faster on its worst path.
 proc flow::extraction_options {} {
+    flow::check_cut_resistance
+    set options {}
     if {[flow::setting extract_with_faults] && [info exists ::flow::extraction_with_faults]} {
-        return $::flow::extraction_with_faults
+        set options $::flow::extraction_with_faults
     }
-    return {}
+    if {[dict exists [flow::block_plan] extract_max_res]} {
+        lappend options -max_res [dict get [flow::block_plan] extract_max_res]
+    }
+    return $options
+}
+
+# The cut resistances come from the platform's set_layer_rc, which counts in the Liberty's
+# kilohm. Sourced before any Liberty is read, the same lines give a thousandth of the
+# resistance and the top's setup reads 22 ps better, so extraction stops there.
+proc flow::check_cut_resistance {} {
+    foreach name {V1 V2 V3 V4 V5 V6 V7 V8} {
+        set ohms [[[ord::get_db_tech] findLayer $name] getResistance]
+        if {$ohms < 1.0} { flow::fail "cut layer $name has $ohms ohm a cut: Liberty must be read before the platform's RC settings" }
+    }
 }
 
 # Instances whose master is a block
