@@ -1596,6 +1596,160 @@ the top level bands across each pair row:
      - 198.760 to 205.160
      - 6.400
 
+Flow timing against sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flow repairs the top against its own timing, so the margins of its repair
+must cover whatever its analysis reads better than sign-off's. On run F23 the
+flow's last report read -8.9 ps of setup at SS and sign-off run S12 read
+-22.1 ps, both on the same path from ``u_pair1/bank_flags[5]`` into
+``u_scheduler.queue_bank[3][0]``. Run C1 took F23's routed top into the
+router's timer with sign-off's parasitics, Liberty, SDC mode and corner,
+reproduced S12's worst path within 0.5 ps, and then put back one setting at
+a time to the flow's. The slacks below are setup at SS in the router's
+timer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting taken from the flow
+     - Worst path (ps)
+     - WNS (ps)
+     - TNS (ps)
+     - Endpoints that miss
+   * - none (sign-off's settings)
+     - -22.6
+     - -22.6
+     - -907.7
+     - 108
+   * - parasitics from the flow's extraction
+     - -8.9
+     - -8.9
+     - -98.2
+     - 25
+   * - the platform's sequential Liberty, not sign-off's copy
+     - -22.6
+     - -22.6
+     - -907.7
+     - 108
+   * - SDC mode ``flow`` in place of ``func``
+     - -22.6
+     - -22.6
+     - -907.1
+     - 108
+   * - SS and FF with the shift scene in one session, SDC read before SPEF
+     - -22.6
+     - -22.6
+     - -904.6
+     - 108
+   * - every setting of the flow (its 9_eco report)
+     - -8.9
+     - -8.9
+     - -94.4
+     - 25
+
+The whole gap is in the parasitics. Both extractions use the platform's
+``rcx_patterns.rules`` with its first model, 0.1 fF as the coupling
+threshold, and the same cut resistances (17.2 ohm on V1 to V3, 11.8 on V4 and
+V5, 8.2 on V6 and V7, 6.3 on V8). They differ in how a long wire is built.
+The router's extraction splits it into resistors of 50 ohm at most, while
+sign-off's keeps a straight wire as one resistor and puts most of its
+coupling capacitance at one end. The trunk net into ``u_pair1``, for
+example, has about 1,110 ohm and 17 fF in both, but sign-off's holds a
+single 933 ohm resistor with 14.9 fF at its far node. Such nets are slower at
+sign-off, so the launch clock reaches ``u_pair1`` 15.0 ps later and the
+flag's wires add 8.2 ps, against 9.7 ps more latency at the capture clock.
+
+Everything else is already the same. Both read the derates, uncertainty and
+port budgets from ``constraints/bank_group.sdc``, time with propagated
+clocks, on-chip variation and clock reconvergence pessimism removal, and read
+the same SS and FF views of the partitions. Sign-off's copy of the sequential
+Liberty drops the ``when`` condition of the clock gate's first CLK to GCLK
+arc, and this changes no slack at the top in any mode. The timers themselves
+differ by 0.5 ps (OpenROAD's timer reads S12's -22.1 ps with the same
+settings). On the worst path the derates cost 79.0 ps (25.8 ps of it on the
+clock paths and 13.5 ps on the nets), the uncertainty 30 ps, and the
+pessimism removal gives back 7.5 ps.
+
+The top's extraction now keeps straight wires whole (``extract_max_res`` in
+``flow/plan.json``). On F23 it reads -15.4 ps (TNS -339.0 ps, 57 endpoints),
+and the rest of the gap is the placement of the coupling, which no option
+of the router's extraction reaches. To size the margins, C1 compared every
+endpoint within 30 ps (setup) or 20 ps (hold) of failing at sign-off. Hold
+is the flow's worst over SS, FF and the shift scene against sign-off's at FF.
+The global-route figures compare the estimate on F23's global routes with
+sign-off's extraction of its detailed route (``8_route``), the same netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flow analysis
+     - Check
+     - Endpoints
+     - Flow minus sign-off, mean (ps)
+     - 95th percentile (ps)
+     - Largest (ps)
+   * - routed, extraction of F23
+     - setup
+     - 417
+     - 14.2
+     - 15.7
+     - 16.6
+   * - routed, wires kept whole
+     - setup
+     - 417
+     - 7.9
+     - 9.4
+     - 10.4
+   * - routed, extraction of F23
+     - hold
+     - 1,069
+     - 0.5
+     - 1.8
+     - 5.0
+   * - routed, wires kept whole
+     - hold
+     - 1,069
+     - 0.6
+     - 1.7
+     - 4.5
+   * - global routes
+     - setup
+     - 343
+     - -66.1
+     - -60.4
+     - -17.5
+   * - global routes
+     - hold
+     - 1,059
+     - 1.1
+     - 5.9
+     - 12.3
+
+A positive figure is optimism of the flow. The margins follow from the
+largest figure, less the 0.5 ps by which the router's timer reads setup worse
+than sign-off's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Repair
+     - Setup margin (ps)
+     - Hold margin (ps)
+   * - on the global routes
+     - none needed, the estimate is at least 17.5 ps slower than sign-off (the plan keeps 10)
+     - 12 (the plan's 5 leaves up to 7 ps to the routed repair)
+   * - on the routed design
+     - 10 with wires kept whole (17 with F23's extraction)
+     - 5
+
+Note that the estimate was read from the saved ``7_groute.odb``, where the
+worst path is -87.8 ps against the -71.2 ps that the stage reported in its
+own session, so the global-route setup figures are pessimistic by up to that
+much. Every figure here is from one layout, and the repair on the routed
+design has landed tens of picoseconds apart between layouts (runs F22 and
+F23).
+
 RTL freeze
 ----------
 

@@ -482,3 +482,13 @@ placement parasitics.
      - as F23
      - see runs/signoff.csv
      - top_freeze.rst
+   * - C1
+     - bank_group
+     - timing of F23 in sign-off's and the flow's settings
+     - -22.6 (sign-off's), -8.9 (flow's), -15.4 (new extraction)
+     - -907.7, -94.4, -339.0
+     - +3.3 (FF), +2.6, +2.6
+     - as F23
+     - as F23
+     - as F23
+     - top_timing_gap.rst
