@@ -19,7 +19,7 @@ PARTITIONS := bank_pair parity_bank
 
 # RTL, package first. RTL_DIR or RTL_DIR_<level> may point at a stand-in.
 RTL_DIR ?= rtl
-PKG_FILE = rtl/bank_group_pkg.sv
+PKG_FILE ?= rtl/bank_group_pkg.sv
 rtl_dir = $(or $(RTL_DIR_$(1)),$(RTL_DIR))
 rtl_src = $(PKG_FILE) $(sort $(filter-out %/bank_group_pkg.sv,$(wildcard $(call rtl_dir,$(1))/*.sv)))
 RTL_SRC = $(call rtl_src,$*)
@@ -252,6 +252,7 @@ signoff-bank_group: $(foreach p,$(PARTITIONS),$(BUILD)/views/$(p).lef $(foreach 
 include checks.mk
 include flat.mk
 include targets.mk
+include final.mk
 include handoff.mk
 OWN_CHECKS := $(addprefix scan-,$(LEVELS)) reset-xcheck flat-timing targets $(addprefix clock-,$(LEVELS))
 

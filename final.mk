@@ -1,0 +1,35 @@
+# Final revision: the frozen RTL and bench with the patches in eco/ applied to a copy. It is
+# laid out from the same floorplan, pin, macro and grid files into a build folder of its own.
+
+FINAL_BUILD ?= $(BUILD)/final
+FINAL_SRC := $(FINAL_BUILD)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+FINAL_COPIED := $(wildcard rtl/*.sv tb/* tests/reset/*)
+
+$(FINAL_SRC)/applied: $(call hashes,$(FINAL_COPIED) $(ECO_PATCHES))
+	@test -n "$(ECO_PATCHES)" || { echo "FAIL: no patch in eco/"; exit 1; }
+	rm -rf $(FINAL_SRC)
+	mkdir -p $(FINAL_SRC)/tests
+	cp -r rtl tb $(FINAL_SRC)/
+	cp -r tests/reset $(FINAL_SRC)/tests/
+	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(FINAL_SRC) --no-backup-if-mismatch < $$patch || exit 1; done
+	@touch $@
+
+final-src: $(FINAL_SRC)/applied
+
+# The same rules, on the copy and in the final build folder
+FINAL_MAKE = $(MAKE) --no-print-directory BUILD=$(FINAL_BUILD) RTL_DIR=$(FINAL_SRC)/rtl \
+  PKG_FILE=$(FINAL_SRC)/rtl/bank_group_pkg.sv
+
+$(addprefix final-route-,$(LEVELS)): final-route-%: final-src
+	$(FINAL_MAKE) route-$*
+
+$(addprefix final-signoff-,$(LEVELS)): final-signoff-%: final-route-%
+	signoff run signoff/final/$*.toml --out $(FINAL_BUILD)/signoff/$* -j $(SIGNOFF_JOBS)
+final-signoff-bank_group: $(addprefix final-route-,$(PARTITIONS))
+
+# Lock, design, bench and mutants of the final revision's RTL
+final-bench: final-src
+	signoff run signoff/final/bank_group.toml --only lock,design,bench,mutants --out $(FINAL_BUILD)/ci/bench -j $(SIGNOFF_JOBS)
+
+.PHONY: final-src final-bench $(addprefix final-route-,$(LEVELS)) $(addprefix final-signoff-,$(LEVELS))
