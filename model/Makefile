@@ -5,7 +5,7 @@ CC := gcc
 CFLAGS ?= -O2 -mcx16
 OUT ?= build
 
-RUNS := messages pipeline_one_row pipeline_one_way
+RUNS := messages pipeline_one_row pipeline_one_way scrubber_two_rows scrubber_one_row
 
 all: $(RUNS:%=$(OUT)/%.pass)
 
@@ -26,15 +26,28 @@ $(OUT)/pipeline_one_row.m: pipeline.m | $(OUT)
 $(OUT)/pipeline_one_way.m: pipeline.m | $(OUT)
 	sed 's/^  WAYS: [0-9]*;/  WAYS: 1;/' $< > $@
 
+# The scrubber at full model size runs past five minutes too. The two-row run has both
+# pipes and a rebuild but no slots of other traffic. The one-row run has two ways, one
+# lookup and two slots of other traffic, enough to hold a repair write behind an update.
+$(OUT)/scrubber_two_rows.m: scrubber.m | $(OUT)
+	sed 's/^  FILLER_SLOTS: [0-9]*;/  FILLER_SLOTS: 0;/' $< > $@
+
+$(OUT)/scrubber_one_row.m: scrubber.m | $(OUT)
+	sed 's/^  ROWS: [0-9]*;/  ROWS: 1;/; s/^  WAYS: [0-9]*;/  WAYS: 2;/; s/^  LOOKUPS: [0-9]*;/  LOOKUPS: 1;/' $< > $@
+
 $(OUT)/messages.m: messages.m | $(OUT)
 	cp $< $@
 
 # The pipeline clock rule is always enabled, so deadlock shows up as a broken wait bound.
 $(OUT)/messages.c: DEADLOCK := stuck
 $(OUT)/pipeline_%.c: DEADLOCK := off
+$(OUT)/scrubber_%.c: DEADLOCK := off
+
+# The scrubber runs are timed on one core.
+$(OUT)/scrubber_%.c: RUMURFLAGS := --threads 1
 
 $(OUT)/%.c: $(OUT)/%.m
-	$(RUMUR) --quiet --deadlock-detection $(DEADLOCK) --counterexample-trace full --output $@ $<
+	$(RUMUR) --quiet --deadlock-detection $(DEADLOCK) $(RUMURFLAGS) --counterexample-trace full --output $@ $<
 
 $(OUT)/%.verifier: $(OUT)/%.c
 	$(CC) $(CFLAGS) -o $@ $< -lpthread
