@@ -94,6 +94,7 @@ module bank_group_tb;
   localparam longint FORCED_AGE = 15;
   localparam longint FORCED_SPACING = 5;
   localparam longint STALL_WINDOW = 60;
+  localparam longint MACRO_QUIET_AFTER = 64;
   localparam logic [6:0] REG_SEED = 7'h00;
   localparam logic [6:0] REG_ENABLE = 7'h01;
   localparam logic [6:0] REG_DIRECT_ERRORS = 7'h02;
@@ -215,6 +216,10 @@ module bank_group_tb;
   bit update_taken = 0;
   longint accepted_updates = 0;
   longint last_update_cycle = -1000;
+  longint last_lookup_cycle = -1000;
+  longint core_ready_cycle = -1000;
+  longint macro_reset_edges = 0;
+  longint macro_idle_edges = 0;
   longint update_history [$];
   longint last_stall_cycle = -1000;
   longint stall_cycles = 0;
@@ -558,8 +563,10 @@ module bank_group_tb;
           ready_rise_cycle[port] = cycle;
         end
       end
-      if ((ready_seen & sure_on) == sure_on)
+      if ((ready_seen & sure_on) == sure_on) begin
         core_starting = 0;
+        core_ready_cycle = cycle;
+      end
       else if (cycle > reset_release_cycle + READY_AFTER_RESET)
         fail($sformatf("ready not up %0d cycles after rst_n rose (seen %b, enabled %b)",
                        READY_AFTER_RESET, ready_seen, sure_on));
@@ -674,6 +681,7 @@ module bank_group_tb;
     lookup_record_t record;
     logic [31:0] seeds [2];
     int count;
+    last_lookup_cycle = when;
     if (rst_n !== 1'b1) begin
       dropped_lookups++;
       return;
@@ -818,6 +826,28 @@ module bank_group_tb;
   endfunction
 
   // ---------------------------------------------------------------------------
+  // Macro enables
+
+  function automatic void check_macro_enables();
+    string state;
+    if (rst_n !== 1'b1 && reset_fall_cycle >= 0 && cycle >= reset_fall_cycle + RESET_DROP_WINDOW) begin
+      state = "in reset";
+      macro_reset_edges++;
+    end else if (rst_n === 1'b1 && !core_starting && test_mode === 1'b0 && cycle > core_ready_cycle + MACRO_QUIET_AFTER &&
+                 cycle > last_lookup_cycle + MACRO_QUIET_AFTER && cycle > last_update_cycle + MACRO_QUIET_AFTER) begin
+      state = "while idle";
+      macro_idle_edges++;
+    end else begin
+      return;
+    end
+    for (int bank = 0; bank < sram_fault_pkg::MACRO_BANKS; bank++)
+      for (int way = 0; way < sram_fault_pkg::MACRO_WAYS; way++)
+        if (sram_fault_pkg::macro_ce[bank][way] !== 1'b0 || sram_fault_pkg::macro_we[bank][way] !== 1'b0)
+          fail($sformatf("macro of bank %0d way %0d enabled %s (ce %b, we %b)", bank, way, state,
+                         sram_fault_pkg::macro_ce[bank][way], sram_fault_pkg::macro_we[bank][way]));
+  endfunction
+
+  // ---------------------------------------------------------------------------
   // Core clock tick
   // The falling edge reads the outputs of the last rising edge and sets the
   // inputs for the next one, so neither side races the other.
@@ -833,6 +863,7 @@ module bank_group_tb;
       flush_inflight();
     drain_checks();
     check_ready();
+    check_macro_enables();
     if (measuring) begin
       measure_cycles++;
       if (lookup_ready[0] !== 1'b1 || lookup_ready[1] !== 1'b1)
@@ -1382,6 +1413,7 @@ module bank_group_tb;
              accepted_updates, model.updates_applied, model.updates_ignored);
     if (inflight[0].size() != 0 || inflight[1].size() != 0)
       fail("lookups left without results");
+    $display("macro enables checked at %0d edges in reset and %0d while idle", macro_reset_edges, macro_idle_edges);
     $display("FIGURE cycles %0d", cycle);
     $display("BENCH PASS");
     $finish;

@@ -11,6 +11,7 @@ module fakeram_256x128 (
   logic [127:0] mem [256];
   int bank = -1;
   int way = -1;
+  bit stuck_enable = 0;
 
   // Own place in the bank group
   initial begin
@@ -18,6 +19,9 @@ module fakeram_256x128 (
     path = $sformatf("%m");
     sram_fault_pkg::locate(path, bank, way);
     sram_fault_pkg::register_macro(bank, way, path);
+
+    // Self-test of the enable checks: one macro reports its enable stuck high
+    stuck_enable = $test$plusargs("selftest_enable") && bank == 3 && way == 1;
 
     // The testbench sets the switch at time 0 before its first delay, so wait one delta
     #0;
@@ -31,6 +35,7 @@ module fakeram_256x128 (
 
   // Read before write, then the write, then any fault of this edge
   always @(posedge clk) begin
+    sram_fault_pkg::note_enables(bank, way, ce_in || stuck_enable, we_in);
     if (ce_in) begin
       rd_out <= mem[addr_in];
       if (we_in) begin

@@ -29,6 +29,10 @@ package sram_fault_pkg;
   // Copy of every word, kept by the macros for the array checks
   logic [127:0] image [MACRO_BANKS][MACRO_WAYS][MACRO_ROWS];
 
+  // Enable pins of every macro at its last clock edge
+  logic macro_ce [MACRO_BANKS][MACRO_WAYS];
+  logic macro_we [MACRO_BANKS][MACRO_WAYS];
+
   function automatic void inject(int bank, int way, int row, logic [127:0] mask);
     fault_t fault;
     fault.bank = bank;
@@ -56,6 +60,13 @@ package sram_fault_pkg;
   function automatic void record(int bank, int way, int row, logic [127:0] word);
     if (bank >= 0 && way >= 0)
       image[bank][way][row] = word;
+  endfunction
+
+  function automatic void note_enables(int bank, int way, logic ce, logic we);
+    if (bank >= 0 && way >= 0) begin
+      macro_ce[bank][way] = ce;
+      macro_we[bank][way] = we;
+    end
   endfunction
 
   function automatic bit word_corrupted(int bank, int way, int row);
