@@ -194,6 +194,51 @@ the parity macros, and a clear writes zeros to every way of the row. The
 read-back port returns one entry of the rebuilt row at c+5 (the repaired
 entry of a replay, or the old source entry of a move).
 
+Macro enables
+~~~~~~~~~~~~~
+
+Each partition asserts a macro's ``ce`` and ``we`` at edge c+2 only for the
+access that the command sampled at c+1 asks of that macro. The power and
+static-drop figures count active macros alone, so an idle macro must stay
+disabled, even where its read data would be ignored. The table gives the
+ways enabled for each command. Every other command (idle, or a join in the
+parity partition), and every command sampled while ``rst_n`` is low, enables
+no macro.
+
+.. list-table:: Macro enables at c+2
+   :header-rows: 1
+
+   * - Partition
+     - Command at c+1
+     - ``ce``
+     - ``we``
+   * - ``bank_pair``
+     - read
+     - every way of the bank
+     - none
+   * - ``bank_pair``
+     - write
+     - the bank's ways in ``cmd_write_ways``
+     - the same ways
+   * - ``parity_bank``
+     - update read, or lookup rebuild, replay or scrub read with
+       ``cmd_include_parity``
+     - every way
+     - none
+   * - ``parity_bank``
+     - clear
+     - every way
+     - every way
+   * - ``parity_bank``
+     - write
+     - the ways that the update read into pending entry
+       ``cmd_buffer_index`` changed
+     - the same ways
+
+At the bank group's ports this means that no macro is enabled while the
+core is in reset, nor once every accepted lookup and update, every repair of
+a flagged word and the table clear after reset have made their accesses.
+
 Scheduler rules
 ---------------
 
