@@ -4,8 +4,9 @@ Design review
 The plan was reviewed before design work by readers who had only the
 requirements and the plan, and who worked concrete cases through it. A second
 set of cases (C1 to C4) came from a later reading of the plan, R9 from the
-channel count of the first placed top, and C5 and C6 from directed tests of
-the first full pass. Every finding below changed the plan or the specification,
+channel count of the first placed top, C5 and C6 from directed tests of
+the first full pass, and C7 and C8 from two cases of the replay rules that
+had no directed test of their own. Every finding below changed the plan or the specification,
 or stays open with its failing test, and none eased a requirement.
 The last column names the testbench run (``+test=NAME``), model or layout run
 that covers the case.
@@ -173,3 +174,22 @@ that covers the case.
        allowance for more than two errors within 12 cycles. The bound of 14
        cycles for two errors or fewer is unchanged.
      - ``+test=replay``, its last phase
+   * - C7
+     - The four keys of one bucket are looked up on pipe 0 at edges 0 to 3
+       while way 0 of their row fails parity. Every lookup compares way 0,
+       so all four are flagged, and the last three arrive while the first
+       one's replay is still in flight.
+     - medium
+     - none needed: the design already handles it. All four results match
+       the table, the word is repaired, and the longest lookup takes 12
+       cycles, with the key of way 0 in each of the four positions.
+     - ``+test=cases``, case C7
+   * - C8
+     - Two keys of one bucket arrive in one cycle, one on each pipe, and
+       share the bucket's direct read, in which one way fails parity. One
+       read flags both lookups, and one replay must serve both pipes.
+     - medium
+     - none needed: the design already handles it, whether the flagged way
+       holds the key of pipe 0, of pipe 1 or neither. The longest lookup
+       takes 12 cycles.
+     - ``+test=cases``, case C8

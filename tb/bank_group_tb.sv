@@ -217,6 +217,8 @@ module bank_group_tb;
   longint accepted_updates = 0;
   longint last_update_cycle = -1000;
   longint last_lookup_cycle = -1000;
+  longint burst_accepts [$];
+  bit burst_recording = 0;
   longint core_ready_cycle = -1000;
   longint macro_reset_edges = 0;
   longint macro_idle_edges = 0;
@@ -682,6 +684,8 @@ module bank_group_tb;
     logic [31:0] seeds [2];
     int count;
     last_lookup_cycle = when;
+    if (pipe == 0 && burst_recording)
+      burst_accepts.push_back(when);
     if (rst_n !== 1'b1) begin
       dropped_lookups++;
       return;
@@ -3435,6 +3439,91 @@ module bank_group_tb;
     wait_directed();
   endtask
 
+  // Longest lookup of a directed case, held to the bound without the allowance
+  task automatic check_case_latency(string name, longint saved);
+    int bound;
+    $display("%s: longest lookup %0d cycles", name, latency_max);
+    bound = int'(LATENCY_LIMIT);
+    void'($value$plusargs("selftest_case_bound=%d", bound));
+    if (latency_max > longint'(bound))
+      fail($sformatf("%s: a lookup took %0d cycles, bound %0d", name, latency_max, bound));
+    if (saved > latency_max)
+      latency_max = saved;
+  endtask
+
+  // C7, four keys of one bucket on pipe 0 at four consecutive edges while way 0
+  // of the row is flagged. The key of way 0 takes each position in turn, and
+  // pipe 1 is idle in the first four runs and reads other banks in the rest.
+  task automatic case_flagged_bucket_burst();
+    key_t keys [8][4];
+    int bank;
+    int row;
+    longint saved;
+    for (int i = 0; i < 8; i++)
+      fill_bucket((3 * i + 1) % 8, 140 + i, keys[i]);
+    settle();
+    saved = latency_max;
+    latency_max = 0;
+    for (int i = 0; i < 8; i++) begin
+      bank = (3 * i + 1) % 8;
+      row = 140 + i;
+      inject(bank, 0, row, 40 + i);
+      step(2);
+      expect_direct_errors(1, 4);
+      burst_accepts.delete();
+      burst_recording = 1;
+      for (int slot = 0; slot < 4; slot++) begin
+        if (slot == 2 && $test$plusargs("selftest_burst_gap"))
+          skip(0);
+        offer(0, keys[i][(slot + 4 - i % 4) % 4]);
+        if (i < 4)
+          skip(1);
+        else
+          offer(1, key_at((bank + 1 + slot) % 8, 200 + i));
+      end
+      wait_directed();
+      burst_recording = 0;
+      if (burst_accepts.size() != 4 || burst_accepts[3] - burst_accepts[0] != 3)
+        fail($sformatf("C7: the burst on pipe 0 took %0d edges, not four in a row",
+                       burst_accepts.size() == 0 ? 0 : burst_accepts[$] - burst_accepts[0] + 1));
+      expect_repaired(bank, 0, row);
+      step(10);
+    end
+    check_case_latency("C7", saved);
+  endtask
+
+  // C8, two keys of one bucket in one cycle, one on each pipe, sharing a
+  // direct read with a flagged way: the key of either pipe, or a third way
+  task automatic case_shared_flagged_read();
+    key_t keys [8][4];
+    int bank;
+    int row;
+    int flagged;
+    longint saved;
+    for (int i = 0; i < 8; i++)
+      fill_bucket((5 * i + 2) % 8, 160 + i, keys[i]);
+    settle();
+    saved = latency_max;
+    latency_max = 0;
+    for (int i = 0; i < 8; i++) begin
+      bank = (5 * i + 2) % 8;
+      row = 160 + i;
+      flagged = i % 4;
+      inject(bank, flagged, row, 60 + i);
+      step(2);
+      expect_direct_errors(1, 2);
+      case (i % 3)
+        0: lookup_pair(keys[i][flagged], keys[i][(flagged + 1) % 4]);
+        1: lookup_pair(keys[i][(flagged + 1) % 4], keys[i][flagged]);
+        default: lookup_pair(keys[i][(flagged + 1) % 4], keys[i][(flagged + 2) % 4]);
+      endcase
+      wait_directed();
+      expect_repaired(bank, flagged, row);
+      step(10);
+    end
+    check_case_latency("C8", saved);
+  endtask
+
   task automatic run_cases();
     watchdog_cycles = 16000;
     row_low = 128;
@@ -3445,6 +3534,10 @@ module bank_group_tb;
     case_join_after_write();
     phase("CE-3 stall budget with a replay, a forced write and a second replay");
     case_stall_budget();
+    phase("C7 four keys of a flagged bucket on pipe 0 at consecutive edges");
+    case_flagged_bucket_burst();
+    phase("C8 two keys in one cycle sharing a flagged direct read");
+    case_shared_flagged_read();
     quiet();
     check_array("after the directed cases");
     check_counters("after the directed cases");
