@@ -492,3 +492,13 @@ placement parasitics.
      - as F23
      - as F23
      - top_timing_gap.rst
+   * - S13
+     - bank_pair
+     - sign-off, bench and mutants only
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - bank_pair_mutants.rst

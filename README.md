@@ -22,9 +22,13 @@ the die (560.304 x 278.640 um). The first full pass called for three RTL
 changes, and all three are in: the scheduler's join rule (review case C5),
 the repair records off the flag path, and a reset bypass built from fixed
 cells. Every bench run passes on the RTL and the netlists, with coverage of
-98.3% of lines and 96.7% of branches, now in CI.
+98.3% of lines and 96.7% of branches, now in CI. The netlist runs predate the
+macro enable check and review cases C7 and C8, which have run on the RTL.
 
-`parity_bank` passes sign-off, and `bank_pair` is OPEN on mutants alone.
+`parity_bank` passes sign-off. `bank_pair` was OPEN on mutants alone in S11.
+The bench now checks the macro enables and catches 28 of its 30 mutants
+(run S13, bench and mutants only), so nothing of it is pending, but it has
+not had a full sign-off run since.
 The top is laid out with a planned clock trunk, a stronger supply grid, its
 exit repeaters in the column and repair on the global and routed designs
 (run F23). Its sign-off run S12 is OPEN: setup misses by 22.1 ps at SS on
@@ -53,7 +57,7 @@ the gate-level runs pass. Nothing is signed off at the top.
 | Scan shift through every chain | every chain | 4, 4 and 24 chains pass on the routed netlists | `make scan-LEVEL` on F9 and F23 |
 | Control outputs after reset | never unknown | pass on the RTL and the gates | `make reset-xcheck` |
 | Flat timing across the hierarchy | 0 | setup -18.5 ps at SS (22 endpoints), hold +2.6 ps at FF | `make flat-timing` on F23 |
-| Sign-off | SIGNOFF PASS at every level | bank_pair OPEN (mutants); parity_bank PASS; top OPEN, not signed off: slack, slew, routing, DRC and LVS shorts fail and are listed | S11, S12 |
+| Sign-off | SIGNOFF PASS at every level | bank_pair OPEN (mutants, S11), mutants 28 of 30 in S13; parity_bank PASS; top OPEN, not signed off: slack, slew, routing, DRC and LVS shorts fail and are listed | S11, S12, S13 |
 
 Figures are those of the runs named, recorded in `runs/` (`runs/signoff.csv`
 holds the sign-off runs' figures), on the commit that carries this README.
@@ -73,8 +77,10 @@ it is an estimate.
   (139 on F22: 101 metal spacing on M5 beside the partitions' pins, where
   the abstracts leave too little room for the router's via pads, and 24
   shorts, most on M6 where the top band meets the column).
-- Mutants of `bank_pair`: 25 of 30 through its own five bench runs (bar
-  85%); the five survivors change nothing at its ports by our reading.
+- Mutants of `bank_pair`: 28 of 30 (bar 85%, run S13). The two survivors
+  change only the pair bus, one in a way that cancels over the four copies
+  and one in reset. They are visible at the partition's ports alone, which
+  the bench may not reach (tb/README.rst, Mutants of bank_pair).
 - The protocol models keep one held row; the previous-row join of the
   scheduler is checked by the bench alone (model/README.rst).
 - `make signoff` from a clean checkout (run S11, commit 47b4b6c) rebuilt
