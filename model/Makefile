@@ -3,11 +3,13 @@
 RUMUR ?= rumur
 CC := gcc
 CFLAGS ?= -O2 -mcx16
+THREADS ?= 1
 OUT ?= build
 
-RUNS := messages pipeline_one_row pipeline_one_way scrubber_two_rows scrubber_one_row
+RUNS := messages pipeline_one_row pipeline_one_way pipeline_two_flips scrubber_two_rows scrubber_one_row
+BROKEN := pipeline_rider_held
 
-all: $(RUNS:%=$(OUT)/%.pass)
+all: $(RUNS:%=$(OUT)/%.pass) $(BROKEN:%=$(OUT)/%.fails)
 
 clean:
 	rm -rf $(OUT)
@@ -19,12 +21,17 @@ $(OUT):
 	mkdir -p $@
 
 # The pipeline at 2 rows and 2 ways runs far past five minutes, so it is checked
-# once with one row and once with one way.
-$(OUT)/pipeline_one_row.m: pipeline.m | $(OUT)
-	sed 's/^  ROWS: [0-9]*;/  ROWS: 1;/' $< > $@
+# once with one row and once with one way. Two flips fit only with one way and one update.
+pipeline_one_row_SET := ROWS=1
+pipeline_one_way_SET := WAYS=1
+pipeline_two_flips_SET := WAYS=1 UPDATES=1 FLIPS=2 MISS_SLACK=1
+pipeline_rider_held_SET := $(pipeline_two_flips_SET) PREVIOUS_RULE=3
+pipeline_rider_held_EXPECT := lookup compares a row that its replay did not read
 
-$(OUT)/pipeline_one_way.m: pipeline.m | $(OUT)
-	sed 's/^  WAYS: [0-9]*;/  WAYS: 1;/' $< > $@
+set_constant = -e 's/^  $(word 1,$(subst =, ,$(1))): [0-9]*;/  $(word 1,$(subst =, ,$(1))): $(word 2,$(subst =, ,$(1)));/'
+
+$(OUT)/pipeline_%.m: pipeline.m | $(OUT)
+	sed $(foreach setting,$(pipeline_$*_SET),$(call set_constant,$(setting))) $< > $@
 
 # The scrubber at full model size runs past five minutes too. The two-row run has both
 # pipes and a rebuild but no slots of other traffic. The one-row run has two ways, one
@@ -44,10 +51,10 @@ $(OUT)/pipeline_%.c: DEADLOCK := off
 $(OUT)/scrubber_%.c: DEADLOCK := off
 
 # The scrubber runs are timed on one core.
-$(OUT)/scrubber_%.c: RUMURFLAGS := --threads 1
+$(OUT)/scrubber_%.c: THREADS := 1
 
 $(OUT)/%.c: $(OUT)/%.m
-	$(RUMUR) --quiet --deadlock-detection $(DEADLOCK) $(RUMURFLAGS) --counterexample-trace full --output $@ $<
+	$(RUMUR) --quiet --threads $(THREADS) --deadlock-detection $(DEADLOCK) --counterexample-trace full --output $@ $<
 
 $(OUT)/%.verifier: $(OUT)/%.c
 	$(CC) $(CFLAGS) -o $@ $< -lpthread
@@ -61,4 +68,16 @@ $(OUT)/%.pass: $(OUT)/%.verifier
 	else \
 	  grep -A 3 'error trace for' $(OUT)/$*.log; grep 'not hit' $(OUT)/$*.log; \
 	  echo "$*: failed, full trace in $(OUT)/$*.log"; exit 1; \
+	fi
+
+# A model with a broken rule must fail, and on the property that the rule protects
+$(OUT)/%.fails: $(OUT)/%.verifier
+	@echo "checking that $* fails"
+	@if ./$< > $(OUT)/$*.log 2>&1; then \
+	  echo "$*: passed with a broken rule"; exit 1; \
+	elif ! grep -q '$($*_EXPECT)' $(OUT)/$*.log; then \
+	  grep -A 3 'error trace for' $(OUT)/$*.log; \
+	  echo "$*: failed on another property, full trace in $(OUT)/$*.log"; exit 1; \
+	else \
+	  echo "$*: fails as it must ($($*_EXPECT))"; touch $@; \
 	fi

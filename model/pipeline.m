@@ -12,7 +12,16 @@ const
   FORCE_SPACING: 3;
 
   STALL_BUDGET: 2;
-  REPLAYS: 2;
+
+  -- replays in flight, replay queue (4 in the block) and repair records (6 in the block)
+  REPLAYS: 3;
+  QUEUE: 2;
+  REPAIRS: 2;
+
+  -- 0 as built, or broken: 1 joins the previous row without a recorded repair and records
+  -- one from the read-back, 2 joins it whatever was written since its replay, 3 lets a
+  -- lookup that rides beside a replay compare the held row
+  PREVIOUS_RULE: 0;
 
   -- requests in one run
   LOOKUPS: 3;
@@ -23,6 +32,9 @@ const
   LATENCY_LIMIT: 10;
   WAIT_LIMIT: 8;
   OUTPUT_DEPTH: 2;
+
+  -- one more slot in the two-flip run, where CE-4 holds a lookup for three
+  MISS_SLACK: 0;
 
 type
   bank_t: scalarset(BANKS);
@@ -36,8 +48,10 @@ type
   update_id: 0..UPDATES-1;
   update_count: 0..UPDATES;
   replay_id: 0..REPLAYS-1;
+  queue_index: 0..QUEUE-1;
+  queue_count: 0..QUEUE;
+  repair_id: 0..REPAIRS-1;
   entry_count: 0..UPDATES*WAYS;
-  column_count: 0..(BANKS+1)*ROWS*WAYS;
 
   entry_t: record
     data: bit_t;
@@ -47,7 +61,9 @@ type
   way_set: array [way_t] of boolean;
   bucket_t: array [way_t] of bit_t;
 
-  lookup_phase: enum { L_IDLE, L_WAITING, L_FLIGHT, L_REPLAY, L_READY, L_DONE };
+  kind_t: enum { K_REBUILD, K_DIRECT, K_JOIN };
+
+  lookup_phase: enum { L_IDLE, L_WAITING, L_FLIGHT, L_FLAGGED, L_QUEUED, L_REPLAY, L_READY, L_DONE };
   lookup_t: record
     phase: lookup_phase;
     pipe: pipe_t;
@@ -55,16 +71,16 @@ type
     row: row_t;
     rebuilt: boolean;
     age: age_t;
-    stalls: 0..STALL_BUDGET;
-    latency: 0..LATENCY_LIMIT;
+    stalls: 0..STALL_BUDGET+MISS_SLACK;
+    latency: 0..LATENCY_LIMIT+MISS_SLACK;
     low: update_count;
     read: row_entries;
     bad: way_set;
-    replay: replay_id;
+    previous: boolean;
   end;
 
   op_t: enum { OP_INSERT, OP_CLEAR, OP_MOVE };
-  update_phase: enum { U_IDLE, U_WAITING, U_READING, U_REPLAY, U_PENDING, U_WRITING, U_DONE };
+  update_phase: enum { U_IDLE, U_WAITING, U_READING, U_ASKING, U_REPLAY, U_PENDING, U_WRITING, U_DONE };
   update_t: record
     phase: update_phase;
     op: op_t;
@@ -82,33 +98,56 @@ type
     parity: row_entries;
   end;
 
+  -- An update replay reads the row for its update alone and loads no row in the
+  -- parity partition.
   replay_t: record
     busy: boolean;
+    kind: kind_t;
+    update: boolean;
     bank: bank_t;
     row: row_t;
-    rebuild: boolean;
-    bad: way_set;
-    repair: boolean;
     age: age_t;
     data: row_entries;
   end;
 
-  held_t: record
+  -- scheduler's record of a row in the parity partition
+  tag_t: record
     valid: boolean;
+    kind: kind_t;
     bank: bank_t;
     row: row_t;
-    rewritten: boolean;
+    ways: way_set;
+  end;
+
+  -- row data in the parity partition, with the replay that read it
+  stored_t: record
+    valid: boolean;
+    kind: kind_t;
+    bank: bank_t;
+    row: row_t;
     data: row_entries;
   end;
 
-  repair_phase: enum { P_IDLE, P_WAITING, P_FLIGHT };
+  queue_t: record
+    valid: boolean;
+    owner: lookup_id;
+  end;
+
+  word_t: record
+    valid: boolean;
+    bank: bank_t;
+    row: row_t;
+    way: way_t;
+  end;
+
+  repair_phase: enum { P_IDLE, P_WAIT, P_READY, P_STALE, P_FLIGHT };
   repair_t: record
     phase: repair_phase;
     bank: bank_t;
     row: row_t;
-    mask: way_set;
-    data: row_entries;
-    age: age_t;
+    way: way_t;
+    data: entry_t;
+    age: 0..4;
   end;
 
   lookup_input_t: record
@@ -132,8 +171,14 @@ var
   lookups: array [lookup_id] of lookup_t;
   updates: array [update_id] of update_t;
   replays: array [replay_id] of replay_t;
-  held: held_t;
-  repair: repair_t;
+  held: tag_t;
+  previous: tag_t;
+  held_row: stored_t;
+  previous_row: stored_t;
+  queue: array [queue_index] of queue_t;
+  candidate: word_t;
+  repairs: array [repair_id] of repair_t;
+  served: array [bank_t] of array [row_t] of way_set;
   lookup_input: array [pipe_t] of lookup_input_t;
   update_input: update_input_t;
   accepted_lookups: lookup_count;
@@ -143,6 +188,7 @@ var
   point: update_count;
   since_forced: 0..FORCE_SPACING;
   flips_left: 0..FLIPS;
+  flipped: array [row_t] of boolean;
 
 
 -- Entry arithmetic
@@ -215,17 +261,13 @@ begin
   return e.data = 0 & e.check = 0;
 end;
 
-function bad_entries(): column_count;
-var n: column_count;
+function column_bad(r: row_t; w: way_t): 0..BANKS+1;
+var n: 0..BANKS+1;
 begin
   n := 0;
-  for r: row_t do
-    for w: way_t do
-      if !good(parity_bank[r][w]) then n := n + 1; endif;
-      for b: bank_t do
-        if !good(data_bank[b][r][w]) then n := n + 1; endif;
-      endfor;
-    endfor;
+  if !good(parity_bank[r][w]) then n := n + 1; endif;
+  for b: bank_t do
+    if !good(data_bank[b][r][w]) then n := n + 1; endif;
   endfor;
   return n;
 end;
@@ -284,7 +326,7 @@ function row_locked(r: row_t): boolean;
 begin
   for i: update_id do
     switch updates[i].phase
-    case U_READING, U_REPLAY, U_PENDING:
+    case U_READING, U_ASKING, U_REPLAY, U_PENDING:
       if updates[i].row = r then
         return true;
       endif;
@@ -349,9 +391,92 @@ begin
 end;
 
 
--- Replays
+-- Rows in the parity partition
 
-procedure start_replay(x: bank_t; r: row_t; rebuild: boolean; bad: way_set; var slot: replay_id);
+function can_join(t: tag_t; kind: kind_t; x: bank_t; r: row_t; bad: way_set): boolean;
+begin
+  if !t.valid then
+    return false;
+  endif;
+  if t.kind != kind | t.bank != x | t.row != r then
+    return false;
+  endif;
+  for w: way_t do
+    if bad[w] & !t.ways[w] then
+      return false;
+    endif;
+  endfor;
+  return true;
+end;
+
+function need_kind(i: lookup_id): kind_t;
+begin
+  if lookups[i].rebuilt then
+    return K_DIRECT;
+  else
+    return K_REBUILD;
+  endif;
+end;
+
+-- Reading back the lowest flagged way would break the symmetry of ways, so the model
+-- checks that an access never flags two.
+function readback_way(bad: way_set): way_t;
+var
+  way: way_t;
+  count: 0..WAYS;
+begin
+  count := 0;
+  for w: way_t do
+    if bad[w] then
+      way := w;
+      count := count + 1;
+    endif;
+  endfor;
+  assert count = 1 "access flags other than one way";
+  return way;
+end;
+
+function lookup_joins(t: tag_t; i: lookup_id): boolean;
+begin
+  return can_join(t, need_kind(i), lookups[i].bank, lookups[i].row, lookups[i].bad);
+end;
+
+-- a word is covered while its repair is being recorded or waits in the repair table
+function covered(i: lookup_id): boolean;
+var way: way_t;
+begin
+  if need_kind(i) != K_REBUILD then
+    return true;
+  endif;
+  way := readback_way(lookups[i].bad);
+  if candidate.valid & candidate.bank = lookups[i].bank & candidate.row = lookups[i].row
+     & candidate.way = way then
+    return true;
+  endif;
+  for k: repair_id do
+    if (repairs[k].phase = P_WAIT | repairs[k].phase = P_READY)
+       & repairs[k].bank = lookups[i].bank & repairs[k].row = lookups[i].row & repairs[k].way = way then
+      return true;
+    endif;
+  endfor;
+  return false;
+end;
+
+function previous_joins(i: lookup_id): boolean;
+begin
+  if PREVIOUS_RULE = 1 then
+    return lookup_joins(previous, i);
+  elsif PREVIOUS_RULE = 2 then
+    return covered(i) & previous.valid & previous.kind = need_kind(i)
+         & previous.bank = lookups[i].bank & previous.row = lookups[i].row;
+  else
+    return covered(i) & lookup_joins(previous, i);
+  endif;
+end;
+
+-- Replays and joins
+
+procedure start_replay(kind: kind_t; update: boolean; x: bank_t; r: row_t; var slot: replay_id);
 var placed: boolean;
 begin
   placed := false;
@@ -360,11 +485,10 @@ begin
       placed := true;
       slot := j;
       replays[j].busy := true;
+      replays[j].kind := kind;
+      replays[j].update := update;
       replays[j].bank := x;
       replays[j].row := r;
-      replays[j].rebuild := rebuild;
-      replays[j].bad := bad;
-      replays[j].repair := rebuild;
       replays[j].age := 0;
     endif;
   endfor;
@@ -372,47 +496,57 @@ begin
   cover "two replays in flight" forall k: replay_id do replays[k].busy endforall;
 end;
 
-procedure find_replay(x: bank_t; r: row_t; var found: boolean; var slot: replay_id);
+procedure serve(i: lookup_id; from_previous: boolean);
+var way: way_t;
 begin
-  found := false;
-  for j: replay_id do
-    if !found & replays[j].busy then
-      if replays[j].bank = x & replays[j].row = r then
-        found := true;
-        slot := j;
-      endif;
+  lookups[i].phase := L_REPLAY;
+  lookups[i].age := 0;
+  lookups[i].previous := from_previous;
+  if need_kind(i) = K_REBUILD then
+    way := readback_way(lookups[i].bad);
+    if !good(data_bank[lookups[i].bank][lookups[i].row][way]) then
+      served[lookups[i].bank][lookups[i].row][way] := true;
     endif;
-  endfor;
+  endif;
+  undefine lookups[i].pipe;
 end;
 
-function replay_issued_now(): boolean;
+function queued_on(p: pipe_t): boolean;
 begin
-  for j: replay_id do
-    if replays[j].busy & replays[j].age = 0 then
-      return true;
+  for q: queue_index do
+    if queue[q].valid then
+      if lookups[queue[q].owner].pipe = p then
+        return true;
+      endif;
     endif;
   endfor;
   return false;
 end;
 
--- flagged access: join the held row or an issued replay of the same bank and row, else ask for one
-procedure flag_access(x: bank_t; r: row_t; rebuild: boolean; bad: way_set;
-                      var joined_held: boolean; var slot: replay_id);
-var found: boolean;
+procedure push_need(i: lookup_id);
+var placed: boolean;
 begin
-  joined_held := false;
-  if held.valid & held.bank = x & held.row = r then
-    joined_held := true;
-    cover "join of the held row" true;
-    cover "join of a held row whose bucket was written since" WAYS = 1 | held.rewritten;
-  else
-    find_replay(x, r, found, slot);
-    cover "join of an issued replay" found;
-    if !found then
-      assert !replay_issued_now() "two replays asked for in one slot";
-      start_replay(x, r, rebuild, bad, slot);
+  placed := false;
+  for q: queue_index do
+    if !placed & !queue[q].valid then
+      placed := true;
+      queue[q].valid := true;
+      queue[q].owner := i;
     endif;
-  endif;
+  endfor;
+  assert placed "replay queue full";
+  lookups[i].phase := L_QUEUED;
+end;
+
+procedure pop_need();
+begin
+  for q: queue_index do
+    if q < QUEUE - 1 then
+      queue[q] := queue[q + 1];
+    endif;
+  endfor;
+  undefine queue[QUEUE - 1];
+  queue[QUEUE - 1].valid := false;
 end;
 
 procedure take_update_old(i: update_id; data: row_entries);
@@ -423,30 +557,16 @@ begin
     endif;
   endfor;
   undefine updates[i].bad;
+  undefine updates[i].replay;
   updates[i].phase := U_PENDING;
   updates[i].wait := 0;
   visible_updates := visible_updates + 1;
 end;
 
--- Only the flagged ways are taken from a replay row. The other ways were good when read, and
--- the row may be older than this read, because a write to another way of the bucket can land
--- between the replay read and a later join.
-procedure take_lookup_data(i: lookup_id; data: row_entries);
-begin
-  for w: way_t do
-    if lookups[i].bad[w] then
-      lookups[i].read[w] := data[w];
-    endif;
-  endfor;
-  lookups[i].phase := L_READY;
-  undefine lookups[i].bad;
-  undefine lookups[i].replay;
-end;
-
 procedure read_replay(j: replay_id);
 begin
   for w: way_t do
-    if replays[j].rebuild then
+    if replays[j].kind = K_REBUILD then
       replays[j].data[w] := rebuild_entry(replays[j].bank, replays[j].row, w);
     else
       replays[j].data[w] := data_bank[replays[j].bank][replays[j].row][w];
@@ -454,41 +574,27 @@ begin
   endfor;
 end;
 
-procedure finish_replay(j: replay_id);
+-- A lookup replay loads the held row at c+3, and the row it replaces becomes the previous row.
+procedure load_replay(j: replay_id);
 begin
-  held.valid := true;
-  held.bank := replays[j].bank;
-  held.row := replays[j].row;
-  held.rewritten := false;
-  held.data := replays[j].data;
-  for w: way_t do
-    assert good(held.data[w]) "replay read a bad entry";
-  endfor;
-
-  for i: lookup_id do
-    if lookups[i].phase = L_REPLAY then
-      if lookups[i].replay = j then
-        take_lookup_data(i, held.data);
-      endif;
+  if !replays[j].update then
+    if FLIPS > 1 then
+      previous_row := held_row;
     endif;
-  endfor;
+    held_row.valid := true;
+    held_row.kind := replays[j].kind;
+    held_row.bank := replays[j].bank;
+    held_row.row := replays[j].row;
+    held_row.data := replays[j].data;
+  endif;
+
   for i: update_id do
     if updates[i].phase = U_REPLAY then
       if updates[i].replay = j then
-        take_update_old(i, held.data);
+        take_update_old(i, replays[j].data);
       endif;
     endif;
   endfor;
-
-  if replays[j].repair then
-    assert repair.phase != P_FLIGHT "repair write still in flight";
-    repair.phase := P_WAITING;
-    repair.bank := replays[j].bank;
-    repair.row := replays[j].row;
-    repair.mask := replays[j].bad;
-    repair.data := held.data;
-    undefine repair.age;
-  endif;
 
   undefine replays[j];
   replays[j].busy := false;
@@ -497,6 +603,82 @@ end;
 
 -- Stages after the slot is issued
 
+-- Read-back at c+4 of the slot that recorded the repair, before a later replay loads the row
+procedure advance_repairs();
+var x: bank_t;
+var r: row_t;
+var w: way_t;
+begin
+  for k: repair_id do
+    switch repairs[k].phase
+    case P_WAIT, P_STALE:
+      repairs[k].age := repairs[k].age + 1;
+      if repairs[k].age = 4 then
+        if repairs[k].phase = P_WAIT then
+          assert held_row.valid & held_row.kind = K_REBUILD & held_row.bank = repairs[k].bank
+                 & held_row.row = repairs[k].row "repair read back from another row";
+          repairs[k].data := held_row.data[repairs[k].way];
+          if good(repairs[k].data) then
+            repairs[k].phase := P_READY;
+            undefine repairs[k].age;
+          else
+            undefine repairs[k];
+            repairs[k].phase := P_IDLE;
+          endif;
+        else
+          undefine repairs[k];
+          repairs[k].phase := P_IDLE;
+        endif;
+      endif;
+    case P_FLIGHT:
+      repairs[k].age := repairs[k].age + 1;
+      if repairs[k].age = 2 then
+        cover "repair write lands" true;
+        x := repairs[k].bank;
+        r := repairs[k].row;
+        w := repairs[k].way;
+        data_bank[x][r][w] := repairs[k].data;
+        served[x][r][w] := false;
+        undefine repairs[k];
+        repairs[k].phase := P_IDLE;
+      endif;
+    else
+    endswitch;
+  endfor;
+end;
+
+-- A replay or join compares at c+4, before a later replay loads its row.
+procedure compare_lookups();
+var stored: stored_t;
+begin
+  for i: lookup_id do
+    if lookups[i].phase = L_REPLAY then
+      lookups[i].age := lookups[i].age + 1;
+      if lookups[i].age = 4 then
+        if lookups[i].previous then
+          stored := previous_row;
+        else
+          stored := held_row;
+        endif;
+        assert stored.valid & stored.kind = need_kind(i) & stored.bank = lookups[i].bank
+               & stored.row = lookups[i].row "lookup compares a row that its replay did not read";
+        cover "previous row compared" FLIPS = 1 | lookups[i].previous;
+        for w: way_t do
+          if lookups[i].bad[w] then
+            lookups[i].read[w] := stored.data[w];
+          endif;
+        endfor;
+      elsif lookups[i].age = 5 then
+        lookups[i].phase := L_READY;
+        undefine lookups[i].age;
+        undefine lookups[i].rebuilt;
+        undefine lookups[i].bad;
+        undefine lookups[i].previous;
+      endif;
+    endif;
+  endfor;
+end;
+
 procedure advance_replays();
 begin
   for j: replay_id do
@@ -504,26 +686,39 @@ begin
       replays[j].age := replays[j].age + 1;
       if replays[j].age = 2 then
         read_replay(j);
-      elsif (replays[j].rebuild & replays[j].age = 5) | (!replays[j].rebuild & replays[j].age = 4) then
-        finish_replay(j);
+      elsif replays[j].age = 3 then
+        load_replay(j);
       endif;
     endif;
   endfor;
 end;
 
-procedure advance_repair();
+-- A flagged update read takes a lookup replay of its row that is in flight or held, and
+-- otherwise asks for a replay of its own.
+procedure flag_update(i: update_id; bad: way_set);
+var found: boolean;
 begin
-  if repair.phase = P_FLIGHT then
-    repair.age := repair.age + 1;
-    if repair.age = 2 then
-      for w: way_t do
-        if repair.mask[w] then
-          cover "repair write lands" true;
-          data_bank[repair.bank][repair.row][w] := repair.data[w];
-        endif;
-      endfor;
-      undefine repair;
-      repair.phase := P_IDLE;
+  updates[i].bad := bad;
+  found := false;
+  for j: replay_id do
+    if !found & replays[j].busy then
+      if !replays[j].update & replays[j].kind = K_REBUILD
+         & replays[j].bank = updates[i].bank & replays[j].row = updates[i].row then
+        found := true;
+        updates[i].phase := U_REPLAY;
+        updates[i].replay := j;
+      endif;
+    endif;
+  endfor;
+  cover "update read takes a replay in flight" found;
+  if !found then
+    if can_join(held, K_REBUILD, updates[i].bank, updates[i].row, bad) then
+      assert held_row.valid & held_row.kind = K_REBUILD & held_row.bank = updates[i].bank
+             & held_row.row = updates[i].row "update takes a row that its replay did not read";
+      cover "update read takes the held row" true;
+      take_update_old(i, held_row.data);
+    else
+      updates[i].phase := U_ASKING;
     endif;
   endif;
 end;
@@ -532,7 +727,6 @@ procedure advance_updates();
 var
   bad: way_set;
   flagged: boolean;
-  joined: boolean;
 begin
   for i: update_id do
     switch updates[i].phase
@@ -547,18 +741,13 @@ begin
           bad[w] := updates[i].writes[w] & !good(updates[i].old[w]);
           if bad[w] then flagged := true; endif;
         endfor;
+        undefine updates[i].age;
         if flagged then
-          updates[i].phase := U_REPLAY;
-          updates[i].bad := bad;
           cover "update read replayed as a rebuild" true;
-          undefine updates[i].age;
-          flag_access(updates[i].bank, updates[i].row, true, bad, joined, updates[i].replay);
-          if joined then
-            take_update_old(i, held.data);
-          endif;
+          updates[i].wait := 0;
+          flag_update(i, bad);
         else
           updates[i].phase := U_PENDING;
-          undefine updates[i].age;
           updates[i].wait := 0;
           visible_updates := visible_updates + 1;
         endif;
@@ -572,6 +761,7 @@ begin
           if updates[i].writes[w] then
             data_bank[updates[i].bank][updates[i].row][w] := clean(new_value(i, w));
             parity_bank[updates[i].row][w] := new_parity(i, w);
+            served[updates[i].bank][updates[i].row][w] := false;
           endif;
         endfor;
         updates[i].phase := U_DONE;
@@ -621,23 +811,6 @@ begin
   endfor;
 end;
 
-procedure flag_lookup(i: lookup_id);
-var joined: boolean;
-begin
-  if exists w: way_t do lookups[i].bad[w] endexists then
-    lookups[i].phase := L_REPLAY;
-    undefine lookups[i].age;
-    flag_access(lookups[i].bank, lookups[i].row, !lookups[i].rebuilt, lookups[i].bad,
-                joined, lookups[i].replay);
-    undefine lookups[i].rebuilt;
-    if joined then
-      take_lookup_data(i, held.data);
-    endif;
-  else
-    undefine lookups[i].bad;
-  endif;
-end;
-
 procedure advance_lookups();
 begin
   for i: lookup_id do
@@ -646,7 +819,15 @@ begin
       if lookups[i].age = 2 then
         access_lookup(i);
       elsif lookups[i].age = 3 then
-        flag_lookup(i);
+        if exists w: way_t do lookups[i].bad[w] endexists then
+          lookups[i].phase := L_FLAGGED;
+          undefine lookups[i].age;
+        else
+          undefine lookups[i].bad;
+          if FLIPS > 1 then
+            undefine lookups[i].pipe;
+          endif;
+        endif;
       elsif (lookups[i].age = 4 & !lookups[i].rebuilt) | lookups[i].age = 5 then
         lookups[i].phase := L_READY;
         undefine lookups[i].age;
@@ -655,7 +836,6 @@ begin
     endif;
   endfor;
 end;
-
 
 -- Results, in acceptance order
 
@@ -686,6 +866,16 @@ begin
 end;
 
 
+function quiet(): boolean;
+begin
+  return (forall i: lookup_id do lookups[i].phase = L_IDLE | lookups[i].phase = L_DONE endforall)
+       & (forall i: update_id do updates[i].phase = U_IDLE | updates[i].phase = U_DONE endforall)
+       & (forall j: replay_id do !replays[j].busy endforall)
+       & (forall k: repair_id do repairs[k].phase = P_IDLE endforall)
+       & !candidate.valid & !queue[0].valid;
+end;
+
+
 -- Ports
 
 procedure accept();
@@ -710,7 +900,8 @@ begin
 
   if update_input.valid then
     if forall i: update_id do
-         updates[i].phase != U_WAITING & updates[i].phase != U_READING & updates[i].phase != U_REPLAY
+         updates[i].phase != U_WAITING & updates[i].phase != U_READING
+         & updates[i].phase != U_ASKING & updates[i].phase != U_REPLAY
        endforall then
       updates[accepted_updates].phase := U_WAITING;
       updates[accepted_updates].op := update_input.op;
@@ -740,34 +931,43 @@ begin
   lookups[i].rebuilt := rebuilt;
   lookups[i].age := 0;
   undefine lookups[i].stalls;
-  undefine lookups[i].pipe;
+  if FLIPS = 1 then
+    undefine lookups[i].pipe;
+  endif;
 end;
 
+-- A write takes the ways it writes out of both rows in the parity partition, and cancels
+-- a repair of any of them.
 procedure issue_write(i: update_id);
 begin
   updates[i].phase := U_WRITING;
   updates[i].age := 0;
   undefine updates[i].wait;
 
-  -- replay rows read before this write are stale in the written ways
-  for j: replay_id do
-    if replays[j].busy then
-      if replays[j].bank = updates[i].bank & replays[j].row = updates[i].row then
-        cover "write cancels the repair of an issued replay" replays[j].repair;
-        replays[j].repair := false;
+  for w: way_t do
+    if updates[i].writes[w] then
+      if held.valid & held.bank = updates[i].bank & held.row = updates[i].row then
+        held.ways[w] := false;
       endif;
+      if previous.valid & previous.bank = updates[i].bank & previous.row = updates[i].row then
+        previous.ways[w] := false;
+      endif;
+      for k: repair_id do
+        if repairs[k].phase = P_WAIT | repairs[k].phase = P_READY then
+          if repairs[k].bank = updates[i].bank & repairs[k].row = updates[i].row & repairs[k].way = w then
+            if repairs[k].phase = P_WAIT then
+              cover "write cancels a repair before its read-back" true;
+              repairs[k].phase := P_STALE;
+            else
+              cover "write cancels a waiting repair" true;
+              undefine repairs[k];
+              repairs[k].phase := P_IDLE;
+            endif;
+          endif;
+        endif;
+      endfor;
     endif;
   endfor;
-  if held.valid then
-    if held.bank = updates[i].bank & held.row = updates[i].row then
-      held.rewritten := true;
-    endif;
-  endif;
-  if repair.phase = P_WAITING & repair.bank = updates[i].bank & repair.row = updates[i].row then
-    cover "write cancels a waiting repair" true;
-    undefine repair;
-    repair.phase := P_IDLE;
-  endif;
 end;
 
 procedure grant_read(i: update_id);
@@ -781,12 +981,162 @@ end;
 function can_read(i: update_id): boolean;
 begin
   cover "row interlock holds an update to another bank"
-    exists u: update_id do
+    UPDATES = 1 | exists u: update_id do
       u != i & (updates[u].phase = U_PENDING | updates[u].phase = U_READING | updates[u].phase = U_REPLAY)
       & updates[u].row = updates[i].row & updates[u].bank != updates[i].bank
     endexists;
   return !row_locked(updates[i].row)
        & buffer_used() + write_count(i) <= BUFFER_ENTRIES;
+end;
+
+-- The candidate of the last slot goes into the repair table, unless its word is there.
+procedure record_candidate();
+var
+  known: boolean;
+  placed: boolean;
+begin
+  if candidate.valid then
+    known := exists k: repair_id do
+               (repairs[k].phase = P_WAIT | repairs[k].phase = P_READY)
+               & repairs[k].bank = candidate.bank & repairs[k].row = candidate.row
+               & repairs[k].way = candidate.way
+             endexists;
+    cover "repair already on record" known;
+    if !known then
+      placed := false;
+      for k: repair_id do
+        if !placed & repairs[k].phase = P_IDLE then
+          placed := true;
+          repairs[k].phase := P_WAIT;
+          repairs[k].bank := candidate.bank;
+          repairs[k].row := candidate.row;
+          repairs[k].way := candidate.way;
+          repairs[k].age := 1;
+        endif;
+      endfor;
+      assert placed "repair table full";
+    endif;
+  endif;
+  undefine candidate;
+  candidate.valid := false;
+end;
+
+-- Lookup replays and joins, from the flags of the slot three cycles back and the queue.
+-- The oldest queued need leaves in every slot and is judged then, against the rows in the
+-- parity partition. A flagged lookup rides beside it only when it joins the held row with
+-- its repair on record and nothing is queued on its pipe.
+procedure choose_service(var service: boolean; var kind: kind_t; var owner: lookup_id;
+                         var from_previous: boolean);
+var
+  a: lookup_id;
+  b: lookup_id;
+  need_a: boolean;
+  need_b: boolean;
+  join_a: boolean;
+  join_b: boolean;
+  rides_a: boolean;
+  rides_b: boolean;
+  fits_a: boolean;
+  fits_b: boolean;
+  head_join: boolean;
+begin
+  need_a := false;
+  need_b := false;
+  join_a := false;
+  join_b := false;
+  rides_a := false;
+  rides_b := false;
+  -- With one flip the pipe of a need does not matter, and it is not kept.
+  for i: lookup_id do
+    if lookups[i].phase = L_FLAGGED then
+      assert FLIPS > 1 | !need_a "two needs with one flip";
+      if FLIPS = 1 then
+        need_a := true;
+        a := i;
+      elsif lookups[i].pipe = 0 then
+        need_a := true;
+        a := i;
+      else
+        need_b := true;
+        b := i;
+      endif;
+    endif;
+  endfor;
+  if need_a then
+    join_a := lookup_joins(held, a);
+    rides_a := join_a & covered(a);
+  endif;
+  if need_b then
+    join_b := lookup_joins(held, b);
+    rides_b := join_b & covered(b);
+  endif;
+
+  -- With one flip two needs never meet, so nothing is queued and the previous row is
+  -- never looked at. Those runs do not keep it.
+  cover "two needs in one slot" FLIPS = 1 | (need_a & need_b);
+  cover "need queued behind another" FLIPS = 1 | (queue[0].valid & (need_a | need_b));
+
+  service := false;
+  from_previous := false;
+  head_join := false;
+  if queue[0].valid then
+    service := true;
+    owner := queue[0].owner;
+    fits_a := rides_a & !queued_on(0);
+    fits_b := rides_b & !queued_on(1);
+    head_join := lookup_joins(held, owner);
+    from_previous := !head_join & previous_joins(owner);
+    if head_join | from_previous then
+      kind := K_JOIN;
+    else
+      kind := need_kind(owner);
+    endif;
+    pop_need();
+    serve(owner, from_previous);
+    if need_a & fits_a then
+      serve(a, kind != K_JOIN & PREVIOUS_RULE != 3);
+      if need_b then push_need(b); endif;
+    elsif need_b & fits_b then
+      serve(b, kind != K_JOIN & PREVIOUS_RULE != 3);
+      if need_a then push_need(a); endif;
+    else
+      if need_a then push_need(a); endif;
+      if need_b then push_need(b); endif;
+    endif;
+  elsif need_a & need_b then
+    service := true;
+    if rides_a & !join_b then
+      owner := b;
+      serve(a, PREVIOUS_RULE != 3);
+    elsif rides_b & !join_a then
+      owner := a;
+      serve(b, PREVIOUS_RULE != 3);
+    elsif join_b & !join_a then
+      owner := b;
+      push_need(a);
+    else
+      owner := a;
+      push_need(b);
+    endif;
+    if lookup_joins(held, owner) then
+      kind := K_JOIN;
+    else
+      kind := need_kind(owner);
+    endif;
+    serve(owner, false);
+  elsif need_a | need_b then
+    service := true;
+    if need_a then owner := a; else owner := b; endif;
+    if lookup_joins(held, owner) then
+      kind := K_JOIN;
+    else
+      kind := need_kind(owner);
+    endif;
+    serve(owner, false);
+  endif;
+
+  cover "queued need joins the held row" FLIPS = 1 | head_join;
+  cover "queued need joins the previous row" FLIPS = 1 | from_previous;
 end;
 
 procedure schedule();
@@ -802,6 +1152,13 @@ var
   issue_first: boolean;
   issue_second: boolean;
   done: boolean;
+  service: boolean;
+  kind: kind_t;
+  owner: lookup_id;
+  from_previous: boolean;
+  records: boolean;
+  stolen: boolean;
+  slot: replay_id;
 begin
   for b: bank_t do bank_busy[b] := false; endfor;
   parity_busy := false;
@@ -823,12 +1180,65 @@ begin
     endif;
   endfor;
 
-  if replay_issued_now() then
+  choose_service(service, kind, owner, from_previous);
+
+  -- repair records, one cycle behind their slot
+  record_candidate();
+  if service then
+    if kind = K_JOIN then
+      if from_previous then
+        records := PREVIOUS_RULE = 1;
+      else
+        records := held.kind = K_REBUILD;
+      endif;
+    else
+      records := kind = K_REBUILD;
+    endif;
+    if records then
+      candidate.valid := true;
+      candidate.bank := lookups[owner].bank;
+      candidate.row := lookups[owner].row;
+      candidate.way := readback_way(lookups[owner].bad);
+    endif;
+    if kind != K_JOIN then
+      if FLIPS > 1 then
+        previous := held;
+      endif;
+      held.valid := true;
+      held.kind := kind;
+      held.bank := lookups[owner].bank;
+      held.row := lookups[owner].row;
+      for w: way_t do held.ways[w] := true; endfor;
+      start_replay(kind, false, lookups[owner].bank, lookups[owner].row, slot);
+    endif;
+  endif;
+
+  stolen := service & kind != K_JOIN;
+  if !service then
+    for i: update_id do
+      if !stolen & updates[i].phase = U_ASKING then
+        stolen := true;
+        updates[i].phase := U_REPLAY;
+        start_replay(K_REBUILD, true, updates[i].bank, updates[i].row, updates[i].replay);
+      endif;
+    endfor;
+  endif;
+
+  if stolen then
     -- replay slot, every bank
-    for b: bank_t do bank_busy[b] := true; endfor;
-    parity_busy := true;
     issue_first := false;
     issue_second := false;
+  elsif service then
+    -- join slot, lookups only, and pipe 1 waits if it needs a rebuild
+    cover "join slot with a lookup" has_first | has_second;
+    issue_first := has_first;
+    issue_second := has_second & !(has_first & lookups[second].bank = lookups[first].bank);
+    if issue_first then
+      issue_lookup(first, false);
+    endif;
+    if issue_second then
+      issue_lookup(second, false);
+    endif;
   else
     -- forced slot, oldest first
     forced := false;
@@ -849,7 +1259,7 @@ begin
       endfor;
     endif;
     cover "forced slot held back by the spacing"
-      since_forced < FORCE_SPACING
+      UPDATES = 1 | since_forced < FORCE_SPACING
       & exists i: update_id do
           (updates[i].phase = U_PENDING | updates[i].phase = U_WAITING) & updates[i].wait >= FORCE_WAIT
         endexists;
@@ -903,36 +1313,41 @@ begin
       endfor;
     endif;
 
-    -- repair write, data bank only
-    if repair.phase = P_WAITING then
-      if !bank_busy[repair.bank] then
-        bank_busy[repair.bank] := true;
-        repair.phase := P_FLIGHT;
-        repair.age := 0;
+    -- one repair write, data bank only
+    done := false;
+    for k: repair_id do
+      if !done & repairs[k].phase = P_READY then
+        if !bank_busy[repairs[k].bank] then
+          done := true;
+          bank_busy[repairs[k].bank] := true;
+          repairs[k].phase := P_FLIGHT;
+          repairs[k].age := 0;
+        endif;
       endif;
-    endif;
+    endfor;
   endif;
 
   -- stall budget
   if has_first & !issue_first then
     cover "lookup stalled twice" lookups[first].stalls = 1;
-    assert lookups[first].stalls < STALL_BUDGET "lookup stalled past its budget";
+    assert lookups[first].stalls < STALL_BUDGET + MISS_SLACK "lookup stalled past its budget";
     lookups[first].stalls := lookups[first].stalls + 1;
   endif;
   if has_second & !issue_second then
-    assert lookups[second].stalls < STALL_BUDGET "lookup stalled past its budget";
+    assert lookups[second].stalls < STALL_BUDGET + MISS_SLACK "lookup stalled past its budget";
     lookups[second].stalls := lookups[second].stalls + 1;
   endif;
 
   -- wait counters
   for i: update_id do
-    if updates[i].phase = U_WAITING | updates[i].phase = U_PENDING then
+    switch updates[i].phase
+    case U_WAITING, U_ASKING, U_REPLAY, U_PENDING:
       assert updates[i].wait < WAIT_LIMIT "update waited past its bound";
       updates[i].wait := updates[i].wait + 1;
-    endif;
+    else
+    endswitch;
   endfor;
 end;
-
 
 -- Start after reset, every bank zero
 
@@ -963,8 +1378,29 @@ startstate "reset"
   endfor;
   undefine held;
   held.valid := false;
-  undefine repair;
-  repair.phase := P_IDLE;
+  undefine previous;
+  previous.valid := false;
+  undefine held_row;
+  held_row.valid := false;
+  undefine previous_row;
+  previous_row.valid := false;
+  for q: queue_index do
+    undefine queue[q];
+    queue[q].valid := false;
+  endfor;
+  undefine candidate;
+  candidate.valid := false;
+  for k: repair_id do
+    undefine repairs[k];
+    repairs[k].phase := P_IDLE;
+  endfor;
+  for b: bank_t do
+    for r: row_t do
+      for w: way_t do
+        served[b][r][w] := false;
+      endfor;
+    endfor;
+  endfor;
   for p: pipe_t do
     undefine lookup_input[p];
     lookup_input[p].valid := false;
@@ -978,6 +1414,9 @@ startstate "reset"
   point := 0;
   since_forced := FORCE_SPACING;
   flips_left := FLIPS;
+  for r: row_t do
+    flipped[r] := false;
+  endfor;
 endstartstate;
 
 
@@ -1011,23 +1450,28 @@ ruleset op: op_t; x: bank_t; r: row_t; w: way_t; d: way_t do
 endruleset;
 
 -- Only the data bit is flipped. A flipped check bit leaves the data right and takes the
--- same replay paths, and any use of a bad entry already fails an assertion.
+-- same replay paths, and any use of a bad entry already fails an assertion. A second flip
+-- goes into another row. Two faults that meet in one column, even one after the other, can
+-- leave a replay nothing good to read, and the block answers that case with an error.
 ruleset x: bank_t; r: row_t; w: way_t do
   rule "bit flip in a data bank"
-    flips_left > 0
+    flips_left > 0 & !flipped[r]
   ==>
   begin
     flips_left := flips_left - 1;
+    if FLIPS > 1 then flipped[r] := true; endif;
     data_bank[x][r][w].data := 1 - data_bank[x][r][w].data;
+    served[x][r][w] := false;
   endrule;
 endruleset;
 
 ruleset r: row_t; w: way_t do
   rule "bit flip in the parity bank"
-    flips_left > 0
+    flips_left > 0 & !flipped[r]
   ==>
   begin
     flips_left := flips_left - 1;
+    if FLIPS > 1 then flipped[r] := true; endif;
     parity_bank[r][w].data := 1 - parity_bank[r][w].data;
   endrule;
 endruleset;
@@ -1036,20 +1480,32 @@ rule "clock"
 begin
   for i: lookup_id do
     switch lookups[i].phase
-    case L_WAITING, L_FLIGHT, L_REPLAY, L_READY:
-      assert lookups[i].latency < LATENCY_LIMIT "lookup latency bound";
+    case L_WAITING, L_FLIGHT, L_FLAGGED, L_QUEUED, L_REPLAY, L_READY:
+      assert lookups[i].latency < LATENCY_LIMIT + MISS_SLACK "lookup latency bound";
       lookups[i].latency := lookups[i].latency + 1;
     else
     endswitch;
   endfor;
 
-  advance_repair();
+  advance_repairs();
+  compare_lookups();
   advance_replays();
   advance_updates();
   advance_lookups();
   retire();
   accept();
   schedule();
+
+  -- once everything has drained, every word that a replay or join served is repaired
+  if quiet() then
+    for x: bank_t do
+      for r: row_t do
+        for w: way_t do
+          assert !served[x][r][w] | good(data_bank[x][r][w]) "served word left without its repair";
+        endfor;
+      endfor;
+    endfor;
+  endif;
 endrule;
 
 
@@ -1061,5 +1517,7 @@ invariant "parity bank matches the data banks"
     column_consistent(r, w)
   endforall endforall;
 
-invariant "at most one bad entry"
-  bad_entries() <= 1;
+invariant "at most one bad entry in a column"
+  forall r: row_t do forall w: way_t do
+    column_bad(r, w) <= 1
+  endforall endforall;
