@@ -3522,6 +3522,59 @@ module bank_group_tb;
       step(10);
     end
     check_case_latency("C8", saved);
+  // CE-5, a forced slot just before two replays in consecutive slots
+  task automatic case_forced_before_two_replays();
+    key_t first [18];
+    key_t second [18];
+    key_t written;
+    key_t third;
+    int bank;
+    int length;
+    int lead;
+    int longest;
+    for (int i = 0; i < 18; i++) begin
+      bank = (3 * i + 1) % 8;
+      first[i] = key_at(bank, 10 + i);
+      second[i] = key_at(bank, 30 + i);
+      insert(first[i], rng.action(), 0);
+      insert(second[i], rng.action(), 0);
+    end
+    settle();
+    longest = 0;
+    for (int i = 0; i < 18; i++) begin
+      bank = (3 * i + 1) % 8;
+      length = 10 + i % 9;
+      lead = 1 + 2 * (i / 9);
+      inject(bank, 0, 10 + i, 60 + i);
+      inject(bank, 0, 30 + i, 70 + i);
+      step(2);
+      written = key_at(bank, 50 + i);
+      third = key_at(bank, 50 + i);
+      insert(written, rng.action(), 1);
+      wait_updates();
+      step(longint'(lead));
+      max_wait[0] = 0;
+      for (int slot = 0; slot < length; slot++)
+        offer(0, filler_key(bank));
+      offer(0, first[i]);
+      offer(0, second[i]);
+      offer(0, third);
+      offer(0, filler_key(bank));
+      expect_direct_errors(2, 2);
+      wait_directed();
+      if (max_wait[0] > longest)
+        longest = int'(max_wait[0]);
+      if (max_wait[0] > 2)
+        fail($sformatf("CE-5 with %0d filler cycles: a lookup was held %0d cycles behind two parity errors and a forced slot",
+                       length, max_wait[0]));
+      step(30);
+    end
+    $display("bank_group_tb: CE-5 longest hold %0d cycles", longest);
+    settle();
+    for (int i = 0; i < 18; i++)
+      lookup_pair(first[i], second[i]);
+    expect_direct_errors(0, 36);
+    wait_directed();
   endtask
 
   task automatic run_cases();
@@ -3538,6 +3591,8 @@ module bank_group_tb;
     case_flagged_bucket_burst();
     phase("C8 two keys in one cycle sharing a flagged direct read");
     case_shared_flagged_read();
+    phase("CE-5 forced slot just before two replays in consecutive slots");
+    case_forced_before_two_replays();
     quiet();
     check_array("after the directed cases");
     check_counters("after the directed cases");
