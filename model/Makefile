@@ -21,9 +21,10 @@ $(OUT):
 	mkdir -p $@
 
 # The pipeline at 2 rows and 2 ways runs far past five minutes, so it is checked
-# once with one row and once with one way. Two flips fit only with one way and one update.
+# once with one row and once with one way, the latter with inserts alone. Two flips
+# fit only with one way and one update.
 pipeline_one_row_SET := ROWS=1
-pipeline_one_way_SET := WAYS=1
+pipeline_one_way_SET := WAYS=1 CLEARS=0
 pipeline_two_flips_SET := WAYS=1 UPDATES=1 FLIPS=2 MISS_SLACK=1
 pipeline_rider_held_SET := $(pipeline_two_flips_SET) PREVIOUS_RULE=3
 pipeline_rider_held_EXPECT := lookup compares a row that its replay did not read

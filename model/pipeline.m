@@ -28,6 +28,9 @@ const
   UPDATES: 2;
   FLIPS: 1;
 
+  -- 0 offers inserts alone, to keep the one-way run within five minutes
+  CLEARS: 1;
+
   -- checked bounds
   LATENCY_LIMIT: 10;
   WAIT_LIMIT: 8;
@@ -1437,7 +1440,7 @@ endruleset;
 ruleset op: op_t; x: bank_t; r: row_t; w: way_t; d: way_t do
   rule "update offered"
     !update_input.valid & accepted_updates < UPDATES
-    & (op = OP_MOVE ? d != w : d = w)
+    & (op = OP_MOVE ? d != w : d = w) & (CLEARS = 1 | op != OP_CLEAR)
   ==>
   begin
     update_input.valid := true;
