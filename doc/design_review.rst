@@ -161,7 +161,10 @@ that covers the case.
      - fixed: a need that waits in the replay queue is judged when it
        leaves, and joins the held or the previous row. The two rows now cost
        two replays, and the run's longest lookup takes 14 cycles.
-     - ``+test=starvation``, its last phase
+     - ``+test=starvation``, its last phase, and the two-flip run of the
+       pipeline model, which checks the queue's exit choice and every join
+       of the held and previous rows (model/README.rst, Results). That run
+       also found CE-4 (``+test=cases``), which the RTL fails by one cycle
    * - C6
      - Six flagged words, two rows in each of three banks, are looked up in
        rotation on both pipes. The parity partition keeps only two rows, so
