@@ -40,7 +40,7 @@ the gate-level runs pass. Nothing is signed off at the top.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Lookup rate, one update per 16 cycles | at least 1.9 per cycle | 2.0 | bench `+test=workload` |
-| Lookup latency, direct or rebuilt | at most 14 cycles | 12 in the workload; every lookup within 14, or within the interface's allowance where more than two parity errors fall within 12 cycles (bench check, every run passes) | every bench run |
+| Lookup latency, direct or rebuilt | at most 14 cycles | 12 in the workload; every lookup within 14, or within the interface's allowance where more than two parity errors fall within 12 cycles (bench check, every run but `+test=cases` passes, see Open) | every bench run |
 | Routed setup slack at SS, bank_pair | 0 | +33.8 ps | S11, sign-off |
 | Routed hold slack at FF, bank_pair | 0 | +7.7 ps | S11, sign-off |
 | Routed setup slack at SS, parity_bank | 0 | +18.0 ps | S11, sign-off |
@@ -81,8 +81,9 @@ it is an estimate.
   change only the pair bus, one in a way that cancels over the four copies
   and one in reset. They are visible at the partition's ports alone, which
   the bench may not reach (tb/README.rst, Mutants of bank_pair).
-- The protocol models keep one held row; the previous-row join of the
-  scheduler is checked by the bench alone (model/README.rst).
+- The pipeline model's case CE-5 (tests/cases/model_counterexamples.rst)
+  fails in `+test=cases`: a lookup waits through an update's forced slot and
+  two replays and takes 15 cycles against the bound of 14.
 - `make signoff` from a clean checkout (run S11, commit 47b4b6c) rebuilt
   every level to GDS and signed each off: `bank_pair` OPEN on mutants,
   `parity_bank` PASS, both bit for bit the layouts of S5 and S3, and the top
