@@ -544,7 +544,11 @@ proc floorplan::band_exits {reach} {
         dict lappend found [list $b0 $b1] [list $x $inst]
     }
 
-    # Those nearest the corner go nearest their channel
+    # Those nearest the corner go nearest their channel. They stand in a few columns, because
+    # in one column along the edge their vias up to the band crowded the router (run F23: 44
+    # shorts on M6 and most other markers within 1 um of the column's edge at the bands).
+    set exit_columns 4
+    set exit_pitch 2.5
     set moved 0
     dict for {band entries} $found {
         lassign $band b0 b1
@@ -556,7 +560,8 @@ proc floorplan::band_exits {reach} {
             set share [expr {($i + 0.5) / $count}]
             set y [expr {$north ? $b1 - $share * ($b1 - $b0) : $b0 + $share * ($b1 - $b0)}]
             set width [flow::to_um [[$inst getMaster] getWidth]]
-            $inst setLocation [flow::um [expr {$fx1 - 1.0 - $width}]] [flow::um $y]
+            set x [expr {$fx1 - 1.0 - $width - ($i % $exit_columns) * $exit_pitch}]
+            $inst setLocation [flow::um $x] [flow::um $y]
             $group addInst $inst
             incr i
             incr moved

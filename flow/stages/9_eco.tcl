@@ -14,8 +14,13 @@ report::timing 9_eco_before "extracted parasitics before the repair, propagated 
 
 lassign [dict get [flow::block_plan] route_layers] bottom top
 set passes [expr {[dict exists [flow::block_plan] droute_end_iter] ? [list -droute_end_iter [dict get [flow::block_plan] droute_end_iter]] : {}}]
+# The flow's extraction reads up to 10 ps of setup and 5 ps of hold better than sign-off's on
+# the top (doc/plan.rst, Flow timing against sign-off), so the top repairs with that margin.
 set setup_margin 2
 set hold_margin 2
+if {[dict exists [flow::block_plan] routed_margins]} {
+    lassign [dict get [flow::block_plan] routed_margins] setup_margin hold_margin
+}
 if {![flow::setting routed_repair]} {
     # On a route with thousands of markers, rounds of repair gained 16 ps in half an hour (run
     # F14, the top), so a level can turn the repair off and only save its route.
