@@ -3522,6 +3522,8 @@ module bank_group_tb;
       step(10);
     end
     check_case_latency("C8", saved);
+  endtask
+
   // CE-5, a forced slot just before two replays in consecutive slots
   task automatic case_forced_before_two_replays();
     key_t first [18];
