@@ -248,7 +248,10 @@ Where requests meet
    * - An update that has waited 16 cycles
      - It takes the next slot on its bank and the parity bank. Pipe 1 is
        held for that slot, and pipe 0 too if it needs either bank. Forced
-       slots are at least five slots apart.
+       slots are at least five slots apart. While a waiting lookup has
+       already been held for two slots, the update waits, and it gets its
+       slot within four slots more when no more than two parity errors fall
+       within 12 cycles.
    * - Seed or enable change with lookups in flight
      - The core changes the value between two slots. A lookup or update uses
        the seed in force when it is hashed. Lookups accepted within 100

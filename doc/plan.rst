@@ -275,7 +275,9 @@ Forced slot
   An update or pending write that has waited 16 cycles takes the next slot
   on its bank and the parity bank. Pipe 1 is held for that slot, and pipe 0
   too if it needs either bank (R2). Forced slots are at least five slots
-  apart, so an accepted lookup meets at most one.
+  apart, so an accepted lookup meets at most one. The slot is put off while
+  a waiting lookup has already been held for two slots (see Stall budget
+  below).
 
 Replay
   A flagged direct read is replayed at c+4 as a rebuild of its bank and row.
@@ -315,11 +317,53 @@ Repair write
   the same spacing as forced update slots.
 
 Stall budget
-  Every slot taken from lookups, a replay or a forced slot, costs the
-  lookups waiting at the scheduler one cycle. With at most one forced slot
-  and one replay in front of it, a lookup leaves within 14 cycles. More than
-  two parity errors within 12 cycles can exceed the bound. That case is
-  listed in the interface page.
+  Every slot taken from lookups (a lookup replay, an update replay or a
+  forced slot) costs the lookups waiting at the scheduler one cycle. An
+  unstalled lookup leaves at edge 12, so each lookup may be held for two
+  slots at most, and the forced slot counts against those two like a
+  replay. A lookup accepted at edge e that is still waiting in the cycle
+  before slot e + 4 has used both. Each front end flags this
+  (``budget_spent``) when more lookups wait in it than it accepted at the
+  last three edges, since the pipe is in order. While either pipe flags it,
+  the scheduler takes no new slot from lookups:
+
+  - a forced slot is not taken,
+  - an update replay waits, and the normal slot then carries lookups alone,
+    because the write bus still holds the replay's buffer entry,
+  - a new lookup replay or join need goes into the replay queue and leaves
+    in the next slot, with an age of one.
+
+  The flag is formed from registers only, so it selects among the candidate
+  commands before the partition flags pick one (see the late flags below).
+
+  For example, in review case CE-5 lookups A and B of two flagged rows of
+  bank 3 are issued in slots s and s+1, and an update of bank 3 takes its
+  forced slot at s+3, before either flag is known. The filler lookup F of
+  bank 3, accepted at s+1, is held at s+3 and by A's replay at s+4. When B's
+  flag arrives F has used its budget, so B's need is queued. F issues at
+  s+5 and leaves after 14 cycles, and B's replay goes out at s+6, one slot
+  late, so B leaves after 13.
+
+  The deferral ends on its own. A lookup can only have used its budget if
+  it was accepted by the edge of the second slot taken, and a pipe holds at
+  most three such lookups. In every slot that is not taken the oldest of
+  them issues, and while the flag is up the only slots taken are those of
+  needs already queued. With no more than two parity errors within 12
+  cycles that is at most one, so a forced slot waits at most four slots
+  more and the update is never starved. The interface gives the update's
+  wait with this allowance.
+
+  The budget can't be kept in one case. A forced slot is decided before the
+  flags of the three lookups issued ahead of it are known. If two of them
+  fail parity in different rows and the pipe offers a lookup in every
+  cycle, three lookups wait through the forced slot (those accepted up to
+  its slot), and each can only be held once more. They need three free
+  slots, while the two replays must go out within two slots of their own
+  slots, or the flagged lookups exceed the bound themselves. One lookup
+  then takes 15 cycles (the queued replay of B holds the lookup after F).
+  This is open, see the design review. More than two parity errors within
+  12 cycles can also exceed the bound, and that case is listed in the
+  interface page.
 
 Table clear
   After every core reset the scheduler writes zeros to every row of all nine
