@@ -126,6 +126,7 @@ module bank_group
   logic [1:0][BANK_W-1:0] bucket_bank;
   logic [1:0][ROW_W-1:0]  bucket_row;
   logic [1:0][2:0]        occupancy;
+  logic [1:0]             budget_spent;
 
   lookup_front u_front0 (
     .clk          (clk),
@@ -143,7 +144,8 @@ module bank_group
     .bucket_key   (bucket_key[0]),
     .bucket_bank  (bucket_bank[0]),
     .bucket_row   (bucket_row[0]),
-    .occupancy    (occupancy[0])
+    .occupancy    (occupancy[0]),
+    .budget_spent (budget_spent[0])
   );
 
   lookup_front u_front1 (
@@ -162,7 +164,8 @@ module bank_group
     .bucket_key   (bucket_key[1]),
     .bucket_bank  (bucket_bank[1]),
     .bucket_row   (bucket_row[1]),
-    .occupancy    (occupancy[1])
+    .occupancy    (occupancy[1]),
+    .budget_spent (budget_spent[1])
   );
 
   // Update engine
@@ -337,6 +340,7 @@ module bank_group
     .core_ready            (core_ready),
     .config_request        (config_request),
     .bucket_valid          (bucket_valid),
+    .budget_spent          (budget_spent),
     .bucket_bank           (bucket_bank),
     .bucket_row            (bucket_row),
     .forward_skip          (forward_skip),

@@ -25,7 +25,8 @@ module lookup_front
   output logic [KEY_W-1:0]  bucket_key,
   output logic [BANK_W-1:0] bucket_bank,
   output logic [ROW_W-1:0]  bucket_row,
-  output logic [2:0]        occupancy
+  output logic [2:0]        occupancy,
+  output logic              budget_spent
 );
 
   // Pin registers
@@ -158,5 +159,20 @@ module lookup_front
   end
 
   assign occupancy = 3'(accept_valid) + 3'(skid_valid[0]) + 3'(skid_valid[1]) + 3'(bucket_valid);
+
+  // The oldest waiting lookup has been held for two slots once it is older
+  // than every acceptance of the last three edges. The pipe is in order, so
+  // it waits whenever more lookups wait than were accepted in those edges.
+  logic [1:0] accept_history;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      accept_history <= '0;
+    end else begin
+      accept_history <= {accept_history[0], accept_valid};
+    end
+  end
+
+  assign budget_spent = occupancy > 3'(accept_valid) + 3'(accept_history[0]) + 3'(accept_history[1]);
 
 endmodule

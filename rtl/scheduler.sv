@@ -22,6 +22,7 @@ module scheduler
 
   // Lookups at the bucket stage
   input  logic [1:0]                   bucket_valid,
+  input  logic [1:0]                   budget_spent,
   input  logic [1:0][BANK_W-1:0]       bucket_bank,
   input  logic [1:0][ROW_W-1:0]        bucket_row,
   input  logic [1:0][WAYS-1:0]         forward_skip,
@@ -530,6 +531,12 @@ module scheduler
   assign fits_a = rides_a && !(|(pipes_a & queued_pipes));
   assign fits_b = rides_b && !queued_pipes[1];
 
+  // A waiting lookup that has been held for two slots takes the next slot, so
+  // a new need goes into the queue, and a forced slot or an update replay waits
+  logic spent;
+
+  assign spent = running && |budget_spent;
+
   // Replay selection. The oldest queued entry goes first. A join rides beside
   // a replay on the other pipe and compares the row that the replay replaces.
   // A need that finds the queue full fails.
@@ -562,6 +569,9 @@ module scheduler
         defer_a = need_a;
         defer_b = need_b;
       end
+    end else if (spent) begin
+      defer_a = need_a;
+      defer_b = need_b;
     end else if (need_a && need_b) begin
       if (rides_a && !join_b) begin
         take_b = 1'b1;
@@ -672,7 +682,7 @@ module scheduler
   assign read_ready = running && head_ready && free_valid && !row_busy;
   assign forced_write = write_valid && write_overdue;
   assign forced_read = read_ready && head_overdue;
-  assign forced = since_forced >= 3'(FORCE_SPACING) && (forced_write || forced_repair || forced_read);
+  assign forced = since_forced >= 3'(FORCE_SPACING) && !spent && (forced_write || forced_repair || forced_read);
 
   always_comb begin
     if (forced_write) begin
@@ -731,9 +741,9 @@ module scheduler
       normal_issue[0] = lookup0;
       normal_issue[1] = lookup1;
       normal_rebuild = conflict;
-      normal_repair = repair_ready;
-      normal_write = !normal_repair && write_valid && !conflict && !lookup_busy[write_bank];
-      normal_read = !normal_repair && !normal_write && read_ready && !conflict && !lookup_busy[head_bank];
+      normal_repair = !replay_valid && repair_ready;
+      normal_write = !replay_valid && !normal_repair && write_valid && !conflict && !lookup_busy[write_bank];
+      normal_read = !replay_valid && !normal_repair && !normal_write && read_ready && !conflict && !lookup_busy[head_bank];
     end
   end
 
@@ -935,7 +945,9 @@ module scheduler
     update_command.update_replay = 1'b1;
   end
 
-  assign quiet_command = (running && replay_valid) ? update_command : normal_command;
+  // An update replay waits with the forced slot, and the write bus stays with
+  // its buffer entry, so the normal slot it leaves carries lookups alone
+  assign quiet_command = (running && replay_valid && !spent) ? update_command : normal_command;
   assign join_lookups = lookup_command(join_issue, 1'b0, bucket_bank, bucket_row);
 
   // The read-back way of a new replay comes from the flags themselves
@@ -959,6 +971,11 @@ module scheduler
       end else begin
         both_command = take_b ? b_command : a_command;
       end
+    end
+    if (spent) begin
+      a_command = quiet_command;
+      b_command = quiet_command;
+      both_command = quiet_command;
     end
   end
 
