@@ -25,7 +25,7 @@ $(OUT):
 # fit only with one way and one update.
 pipeline_one_row_SET := ROWS=1
 pipeline_one_way_SET := WAYS=1 CLEARS=0
-pipeline_two_flips_SET := WAYS=1 UPDATES=1 FLIPS=2 MISS_SLACK=1
+pipeline_two_flips_SET := WAYS=1 UPDATES=1 FLIPS=2
 pipeline_rider_held_SET := $(pipeline_two_flips_SET) PREVIOUS_RULE=3
 pipeline_rider_held_EXPECT := lookup compares a row that its replay did not read
 

@@ -36,9 +36,6 @@ const
   WAIT_LIMIT: 8;
   OUTPUT_DEPTH: 2;
 
-  -- one more slot in the two-flip run, where CE-4 holds a lookup for three
-  MISS_SLACK: 0;
-
 type
   bank_t: scalarset(BANKS);
   row_t: scalarset(ROWS);
@@ -74,8 +71,8 @@ type
     row: row_t;
     rebuilt: boolean;
     age: age_t;
-    stalls: 0..STALL_BUDGET+MISS_SLACK;
-    latency: 0..LATENCY_LIMIT+MISS_SLACK;
+    stalls: 0..STALL_BUDGET;
+    latency: 0..LATENCY_LIMIT;
     low: update_count;
     read: row_entries;
     bad: way_set;
@@ -1028,7 +1025,7 @@ end;
 -- The oldest queued need leaves in every slot and is judged then, against the rows in the
 -- parity partition. A flagged lookup rides beside it only when it joins the held row with
 -- its repair on record and nothing is queued on its pipe.
-procedure choose_service(var service: boolean; var kind: kind_t; var owner: lookup_id;
+procedure choose_service(spent: boolean; var service: boolean; var kind: kind_t; var owner: lookup_id;
                          var from_previous: boolean);
 var
   a: lookup_id;
@@ -1106,6 +1103,11 @@ begin
       if need_a then push_need(a); endif;
       if need_b then push_need(b); endif;
     endif;
+  elsif spent then
+    -- a waiting lookup held for two slots takes this slot
+    cover "need queued for a lookup held twice" FLIPS = 1 | need_a | need_b;
+    if need_a then push_need(a); endif;
+    if need_b then push_need(b); endif;
   elsif need_a & need_b then
     service := true;
     if rides_a & !join_b then
@@ -1161,6 +1163,8 @@ var
   from_previous: boolean;
   records: boolean;
   stolen: boolean;
+  spent: boolean;
+  asking: boolean;
   slot: replay_id;
 begin
   for b: bank_t do bank_busy[b] := false; endfor;
@@ -1183,7 +1187,9 @@ begin
     endif;
   endfor;
 
-  choose_service(service, kind, owner, from_previous);
+  spent := (has_first & lookups[first].stalls = STALL_BUDGET)
+         | (has_second & lookups[second].stalls = STALL_BUDGET);
+  choose_service(spent, service, kind, owner, from_previous);
 
   -- repair records, one cycle behind their slot
   record_candidate();
@@ -1219,7 +1225,7 @@ begin
   stolen := service & kind != K_JOIN;
   if !service then
     for i: update_id do
-      if !stolen & updates[i].phase = U_ASKING then
+      if !stolen & !spent & updates[i].phase = U_ASKING then
         stolen := true;
         updates[i].phase := U_REPLAY;
         start_replay(K_REBUILD, true, updates[i].bank, updates[i].row, updates[i].replay);
@@ -1243,9 +1249,9 @@ begin
       issue_lookup(second, false);
     endif;
   else
-    -- forced slot, oldest first
+    -- forced slot, oldest first, one slot later while a lookup has been held twice
     forced := false;
-    if since_forced = FORCE_SPACING then
+    if since_forced = FORCE_SPACING & !spent then
       for i: update_id do
         if !forced & data_ready(i) & updates[i].phase = U_PENDING & updates[i].wait >= FORCE_WAIT then
           forced := true;
@@ -1295,8 +1301,10 @@ begin
       endif;
     endif;
 
-    -- pending write, else update read, when its bank and the parity bank are free
-    if !forced & !parity_busy then
+    -- pending write, else update read, when its bank and the parity bank are free and
+    -- no update replay waits, which keeps the write bus
+    asking := exists i: update_id do updates[i].phase = U_ASKING endexists;
+    if !forced & !parity_busy & !asking then
       done := false;
       for i: update_id do
         if !done & updates[i].phase = U_PENDING & !bank_busy[updates[i].bank] then
@@ -1317,7 +1325,7 @@ begin
     endif;
 
     -- one repair write, data bank only
-    done := false;
+    done := asking;
     for k: repair_id do
       if !done & repairs[k].phase = P_READY then
         if !bank_busy[repairs[k].bank] then
@@ -1333,11 +1341,11 @@ begin
   -- stall budget
   if has_first & !issue_first then
     cover "lookup stalled twice" lookups[first].stalls = 1;
-    assert lookups[first].stalls < STALL_BUDGET + MISS_SLACK "lookup stalled past its budget";
+    assert lookups[first].stalls < STALL_BUDGET "lookup stalled past its budget";
     lookups[first].stalls := lookups[first].stalls + 1;
   endif;
   if has_second & !issue_second then
-    assert lookups[second].stalls < STALL_BUDGET + MISS_SLACK "lookup stalled past its budget";
+    assert lookups[second].stalls < STALL_BUDGET "lookup stalled past its budget";
     lookups[second].stalls := lookups[second].stalls + 1;
   endif;
 
@@ -1484,7 +1492,7 @@ begin
   for i: lookup_id do
     switch lookups[i].phase
     case L_WAITING, L_FLIGHT, L_FLAGGED, L_QUEUED, L_REPLAY, L_READY:
-      assert lookups[i].latency < LATENCY_LIMIT + MISS_SLACK "lookup latency bound";
+      assert lookups[i].latency < LATENCY_LIMIT "lookup latency bound";
       lookups[i].latency := lookups[i].latency + 1;
     else
     endswitch;
