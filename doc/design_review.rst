@@ -164,7 +164,7 @@ that covers the case.
      - ``+test=starvation``, its last phase, and the two-flip run of the
        pipeline model, which checks the queue's exit choice and every join
        of the held and previous rows (model/README.rst, Results). That run
-       also found CE-4 (``+test=cases``), which the RTL fails by one cycle
+       also found CE-5 (``+test=cases``)
    * - C6
      - Six flagged words, two rows in each of three banks, are looked up in
        rotation on both pipes. The parity partition keeps only two rows, so
@@ -187,6 +187,21 @@ that covers the case.
        the table, the word is repaired, and the longest lookup takes 12
        cycles, with the key of way 0 in each of the four positions.
      - ``+test=cases``, case C7
+   * - CE-5
+     - Two lookups of two flagged rows of one bank are issued in consecutive
+       slots, and an update of that bank takes its forced slot just before
+       the first replay. The lookup after them waits through the forced
+       slot and both replays and takes 15 cycles with two parity errors.
+     - high
+     - fixed: the forced slot counts against the stall budget. While a
+       waiting lookup has been held for two slots, the forced slot and an
+       update replay wait and a new replay need is queued for one slot. The
+       case now takes 14 cycles at most. Open: with a lookup offered in
+       every cycle after the flagged ones, the lookup behind the first
+       one still takes 15 cycles, and no slot rule can prevent it (plan,
+       Stall budget).
+     - ``+test=cases``, case CE-5, and the two-flip run of the pipeline
+       model with the budget of two slots
    * - C8
      - Two keys of one bucket arrive in one cycle, one on each pipe, and
        share the bucket's direct read, in which one way fails parity. One

@@ -23,7 +23,9 @@ changes, and all three are in: the scheduler's join rule (review case C5),
 the repair records off the flag path, and a reset bypass built from fixed
 cells. Every bench run passes on the RTL and the netlists, with coverage of
 98.3% of lines and 96.7% of branches, now in CI. The netlist runs predate the
-macro enable check and review cases C7 and C8, which have run on the RTL.
+macro enable check, review cases C7 and C8 and the scheduler's stall budget
+rule for case CE-5, which have run on the RTL alone. The top has not been
+synthesized into a layout since that rule.
 
 `parity_bank` passes sign-off. `bank_pair` was OPEN on mutants alone in S11.
 The bench now checks the macro enables and catches 28 of its 30 mutants
@@ -40,7 +42,7 @@ the gate-level runs pass. Nothing is signed off at the top.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Lookup rate, one update per 16 cycles | at least 1.9 per cycle | 2.0 | bench `+test=workload` |
-| Lookup latency, direct or rebuilt | at most 14 cycles | 12 in the workload; every lookup within 14, or within the interface's allowance where more than two parity errors fall within 12 cycles (bench check, every run but `+test=cases` passes, see Open) | every bench run |
+| Lookup latency, direct or rebuilt | at most 14 cycles | 12 in the workload; every lookup within 14, or within the interface's allowance where more than two parity errors fall within 12 cycles (bench check, every run passes on the RTL, see Open) | every bench run |
 | Routed setup slack at SS, bank_pair | 0 | +33.8 ps | S11, sign-off |
 | Routed hold slack at FF, bank_pair | 0 | +7.7 ps | S11, sign-off |
 | Routed setup slack at SS, parity_bank | 0 | +18.0 ps | S11, sign-off |
@@ -81,9 +83,12 @@ it is an estimate.
   change only the pair bus, one in a way that cancels over the four copies
   and one in reset. They are visible at the partition's ports alone, which
   the bench may not reach (tb/README.rst, Mutants of bank_pair).
-- The pipeline model's case CE-5 (tests/cases/model_counterexamples.rst)
-  fails in `+test=cases`: a lookup waits through an update's forced slot and
-  two replays and takes 15 cycles against the bound of 14.
+- Lookup latency with a forced slot just before two replays (case CE-5):
+  the directed case now passes, but with a lookup offered on the pipe in
+  every cycle after the flagged ones, one lookup still takes 15 cycles with
+  two parity errors. The forced slot is decided before those flags are
+  known, and no slot rule can keep the bound there (doc/plan.rst, Stall
+  budget). No bench run covers this traffic.
 - `make signoff` from a clean checkout (run S11, commit 47b4b6c) rebuilt
   every level to GDS and signed each off: `bank_pair` OPEN on mutants,
   `parity_bank` PASS, both bit for bit the layouts of S5 and S3, and the top
