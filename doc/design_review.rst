@@ -200,8 +200,10 @@ that covers the case.
        every cycle after the flagged ones, the lookup behind the first
        one still takes 15 cycles, and no slot rule can prevent it (plan,
        Stall budget).
-     - ``+test=cases``, case CE-5, and the two-flip run of the pipeline
-       model with the budget of two slots
+     - ``+test=cases``, case CE-5. The two-flip run of the pipeline model,
+       now held to two slots, fails on a related case that is open: a need
+       already in the replay queue still leaves while a lookup has used its
+       budget (model/README.rst, Results)
    * - C8
      - Two keys of one bucket arrive in one cycle, one on each pipe, and
        share the bucket's direct read, in which one way fails parity. One

@@ -89,6 +89,11 @@ it is an estimate.
   two parity errors. The forced slot is decided before those flags are
   known, and no slot rule can keep the bound there (doc/plan.rst, Stall
   budget). No bench run covers this traffic.
+- The pipeline model's two-flip run fails on the stall budget of two slots
+  since the CE-5 rule took away its extra slot: an update replay and two
+  lookup needs of one slot, one of them queued, hold a lookup for three
+  slots with two flipped words (model/README.rst, Results). A need already
+  in the replay queue still leaves while a lookup has used its budget.
 - `make signoff` from a clean checkout (run S11, commit 47b4b6c) rebuilt
   every level to GDS and signed each off: `bank_pair` OPEN on mutants,
   `parity_bank` PASS, both bit for bit the layouts of S5 and S3, and the top
