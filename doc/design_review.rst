@@ -213,3 +213,133 @@ that covers the case.
        holds the key of pipe 0, of pipe 1 or neither. The longest lookup
        takes 12 cycles.
      - ``+test=cases``, case C8
+
+Scrubber of the final revision
+------------------------------
+
+The background scrubber was reviewed in the same way, from the requirements,
+the plan and the interface page. Slot numbers are command edges. The tests
+named are runs of the final revision's bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Way 1 of the parity word at row 0x40 has a flipped bit, and its repair
+       record holds the old parity P. An insert to bank 2, row 0x40, way 1
+       forms its new parity from the data banks (R4) and writes it, and the
+       record then writes P over it. Parity no longer matches bank 2, and a
+       later rebuild of bank 6 there returns an even but wrong entry.
+     - high
+     - A parity-word record is cancelled by any data write to its row and
+       way, in any bank, and by any parity write to its row.
+     - ``+test=scrub_restart`` (an update at the way of a parity word under
+       repair), pipeline model
+   * - S2
+     - A pass read joins a slot whose lookups the flags turn into a join.
+       The bank reads went but the parity partition did the join, so banks
+       2 and 6 are counted without their words, and a repair writes bank 6's
+       word into bank 2.
+     - high
+     - A scrub read counts only when the parity command register holds
+       ``PARITY_SCRUB_READ``. The request joins only the normal command, so
+       a join or replay drops it whole.
+     - ``+test=scrub_restart`` (flagged lookups beside pass reads), pipeline
+       model
+   * - S3
+     - A write to the row issues one slot after a pass read is requested,
+       and the scrubber sees it only after that read has gone. Counting that
+       read in the new pass leaves a syndrome of two words, and a repair
+       writes the wrong one.
+     - high
+     - A read requested before the discarding write was seen belongs to the
+       discarded pass, and its read-back is ignored. The next request carries
+       the start step.
+     - ``+test=scrub_restart`` (writes to the row at every offset from a
+       pass read), pipeline model
+   * - S4
+     - A repair write waits behind a busy bank, and an update of the same
+       word writes in the slot before it. The scrubber's write, requested
+       before it saw the update, overwrites the new entry.
+     - high
+     - The scrubber's write is dropped on its way into the command when the
+       previous slot's command registers wrote the same word (for a parity
+       word, the same row and way), from registers only.
+     - ``+test=scrub_restart`` (an update or lookup repair of the word one
+       slot before the repair write)
+   * - S5
+     - A 512-bit syndrome in the parity partition takes it to 57 to 58% of
+       its outline, which was set for 55%.
+     - high
+     - The syndrome covers one way per pass, in a 128-bit register in the
+       top, and the partition only reads back that way. A row takes four
+       passes. The partition adds about 560 cells, for about 55.3%
+       (estimate).
+     - not covered: the final revision's layout is not run yet
+   * - S6
+     - The scrubber's flag register adds a gate input to each of the 36
+       flag nets, whose path into the replay queue already misses at the top
+       (S12, which is open).
+     - medium
+     - The scrubber takes no flag. Its parity checks come from the read-back
+       flag, which the repair records already use, and it probes the banks of
+       a failing way one at a time.
+     - not covered: the final top's timing is not run yet
+   * - S7
+     - The walk bound of 2,048 cycles ignores rows with repairs, so a walk
+       over 17 repaired rows misses it.
+     - medium
+     - The bound is 9,216 cycles at ``SCRUB_GAP`` = 0 with no traffic, plus
+       at most 160 cycles for each way with a nonzero syndrome.
+     - ``+test=scrub_cover``
+   * - S8
+     - ``SCRUB_GAP`` is lowered while the scrubber waits, and the plan and
+       the interface give different next starts. Re-enabling and the row
+       field during the wait are not stated.
+     - medium
+     - Every ``ENABLE`` write clears the gap count, re-enabling starts a
+       pass at once, and the row field shows the next row while waiting.
+     - ``+test=scrub_cover`` (a gap change during a wait)
+   * - S9
+     - "Once the record is written" reads as filling the record, after which
+       a new pass could count the word unrepaired while the write still
+       waits.
+     - low
+     - The new pass starts once the repair write is issued or the record is
+       cancelled.
+     - ``+test=scrub_repair`` (a repair write held behind a busy bank)
+   * - S10
+     - The scrubber's record was said to follow the lookup records' rules,
+       which include the forced slot that holds pipe 1.
+     - low
+     - The rules that the record takes are listed, and the forced slot is
+       excluded by name.
+     - ``+test=scrub_workload`` (rate and latency with the scrubber on)
+   * - S11
+     - The 8.0% was taken against P1, not against the frozen base, and the
+       top's area used a lower ratio than the parity estimate.
+     - low
+     - Sizes are quoted against the frozen base (now 4.5%), and the top is
+       planned at its own routed ratio, with the column's fill.
+     - not covered
+   * - S12
+     - The specification asks for repairs through the update path, and the
+       plan writes them through a repair record without saying so.
+     - low
+     - The plan states its reading: the update write path (command, write
+       bus, parity write), but not an update, and why. It is put to the
+       customer with the scrubber's policy.
+     - not covered
+   * - S13
+     - One hard fault adds an unrepaired row to every walk, so the 8-bit
+       field saturates after 255 walks and shows nothing new.
+     - low
+     - The interface says that the field counts row visits and that it
+       saturates until a core reset.
+     - not covered

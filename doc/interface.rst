@@ -386,20 +386,25 @@ no ports of its own. A lookup or update sees the same ready, latency and
 result with the scrubber enabled as with it disabled, except that a word the
 scrubber has repaired no longer costs a replay, so that lookup is not counted
 in ``DIRECT_ERRORS`` and takes no slot. The scrubber's effects are the words
-it repairs and the ring registers below.
+it repairs and the ring registers below. With bit 3 of ``ENABLE`` clear the
+final revision behaves exactly as the base revision at every port.
 
-The scrubber visits rows 0 to 255 in order and wraps to 0. It reads the row
-in all nine banks, in slots that lookups and updates leave idle, and forms
-the row's syndrome, the XOR of the nine words at each way. The nine reads
-form one pass only if no write to the row (an update, a repair or the table
-clear) is issued from the first read to the last. Otherwise the pass starts
-again. A word that fails parity and is the only one at its way in the row is
-rewritten as it was written, at most once per visit. A row is scrubbed when a
-pass leaves no such word to rewrite, and the scrubber then moves to the next
-row. With ``SCRUB_GAP`` = 0 and no lookups or updates, a walk over the 256
-rows takes at most 2,048 cycles. Under traffic its progress is not
-guaranteed. A flow that leaves no idle bank or parity slot stops it, and its
-counters then stand still until slots are free again.
+The scrubber visits rows 0 to 255 in order and wraps to 0, and within a row
+it takes ways 0 to 3 in turn. For each way it reads the row in all nine
+banks, in slots that lookups and updates leave idle, and forms the way's
+syndrome, the XOR of its nine words. The nine reads form one pass only if no
+write to the row (an update, a repair or the table clear) is issued from the
+first read until the pass has been judged. Otherwise the pass starts again.
+A word that fails parity and is the only one at its way in the row is
+rewritten as it was written, at most once per visit. A way is done when a
+pass leaves no such word to rewrite, and a row is scrubbed when its four ways
+are done. The scrubber then moves to the next row.
+
+With ``SCRUB_GAP`` = 0 and no lookups or updates, a walk over the 256 rows
+takes at most 9,216 cycles, plus at most 160 cycles for each way that has a
+nonzero syndrome. Under traffic its progress is not guaranteed. A flow that
+leaves no idle bank or parity slot stops it, and its counters then stand
+still until slots are free again.
 
 Registers
 ~~~~~~~~~
@@ -421,9 +426,12 @@ Registers
      - a visit starts no sooner than 64 x ``SCRUB_GAP`` cycles after the
        previous one started
 
-Clearing bit 3 stops new scrub reads. A repair already under way is still
-written or cancelled, and counted if written. Setting it again reads the same
-row afresh.
+Bits 7:4 and 31:16 of ``ENABLE`` read as zero. Every write to ``ENABLE`` that
+reaches the core restarts the gap, so the next visit may start as soon as the
+current one ends, and later visits follow the new ``SCRUB_GAP``. Clearing bit
+3 stops new scrub reads and drops the pass in progress. A repair already
+recorded is still written or cancelled, and counted if written. Setting bit 3
+again reads the same row and way afresh.
 
 .. list-table:: Fields of ``SCRUB_STATUS``
    :header-rows: 1
@@ -433,23 +441,31 @@ row afresh.
      - Meaning
    * - 7:0
      - row
-     - row being scrubbed
+     - row being scrubbed, or the next row while the scrubber waits for
+       ``SCRUB_GAP``
    * - 16:8
      - banks
      - banks read so far in the current pass (bit 8 + b for data bank b,
        bit 16 for the parity bank), all nine while a repair is under way
-   * - 23:17
+   * - 18:17
+     - way
+     - way of the current pass
+   * - 23:19
      - zero
      -
    * - 31:24
      - unrepaired
-     - scrubbed rows left with a word that fails parity, saturating at 0xFF
+     - row visits that ended with a word that fails parity, saturating at
+       0xFF
 
 ``SCRUB_ROWS``, ``SCRUB_SYNDROMES`` and the unrepaired count change when a row
 is scrubbed, and ``SCRUB_REPAIRS`` when a repair write is issued. A repair
 cancelled by a newer write, or whose rebuilt word fails parity, is not
 counted. Like the other counters they are kept by the core, read with the
-same 100-cycle rule and cleared only by a core reset.
+same 100-cycle rule and cleared only by a core reset. The unrepaired count
+counts visits, not words: a hard fault adds one in every walk, so at
+``SCRUB_GAP`` = 0 on an idle core it saturates after 255 walks (about 2.4 ms)
+and then stays at 0xFF until a core reset.
 
 The table gives the counts of one walk over a row that holds the fault when
 the scrubber reaches it and gets no lookup, update or new fault during the
@@ -479,10 +495,15 @@ visit. ``SCRUB_ROWS`` rises by 256 in every walk, faults or not.
      - 0
      - as written
    * - one flipped bit in each of two words at one way (two data banks, or a
-       data bank and the parity bank)
+       data bank and the parity bank), at different bit positions
      - 0
      - 0
      - +1
+     - unchanged
+   * - the same, at the same bit position
+     - 0
+     - 0
+     - 0
      - unchanged
    * - two flipped bits in one word
      - 0
@@ -510,8 +531,8 @@ Where the scrubber meets other requests
    * - Both pipes want one bank at different rows (a rebuild)
      - No scrub read in that slot.
    * - A lookup replay or join takes the slot that the scrubber asked for
-     - The replay or join goes. The scrubber asks again no sooner than two
-       slots later.
+     - The replay or join goes, and the scrubber reads no bank in that slot.
+       It asks again no sooner than two slots later.
    * - A lookup of a word that fails parity and that the scrubber has not yet
        repaired
      - Served by a replay, as in the base revision. Both repairs write the
@@ -521,16 +542,22 @@ Where the scrubber meets other requests
      - Reads the repaired word directly, with no replay.
    * - An update read, a pending write or an update replay in the slot
      - No scrub read in that slot.
-   * - A write to the row during a pass (update, lookup repair, table clear)
+   * - A write to the row during a pass or its probes (update, lookup repair,
+       table clear)
      - The pass starts again. The write takes effect, and no count changes.
    * - An update to the row is between its read and its write when the
-       scrubber needs to read a failed word for its repair
-     - The scrubber waits. The update's write starts the pass again. The
-       update is not delayed.
-   * - An update write to the word being repaired, issued after the
-       scrubber read it for the repair and before the repair write
+       scrubber reads a failed word for its repair
+     - Neither waits. If the update's write is issued first, the pass starts
+       again. If it is issued later, the rows below apply.
+   * - An update write or lookup repair of the data word being repaired,
+       issued after the scrubber read it for the repair and before the repair
+       write, including the slot just before that write
      - The repair is cancelled and not counted. The update takes effect.
-   * - An update write to another way or bank of that row in the same window
+   * - An update write at the way of a parity word being repaired, in any
+       data bank, or any parity write to that row, in the same window
+     - The repair is cancelled and not counted. The update takes effect.
+   * - An update write to another word of that row in the same window
+       (another way, or another bank of a data word's way)
      - Both take effect, and their order is free.
    * - An update of a word that fails parity, before or after the scrubber
        repairs it
@@ -557,10 +584,10 @@ Resets
 A core reset clears the scrubber with the rest of the core. Scrub requests in
 flight are dropped whole, so a repair write is either written or not issued.
 ``SCRUB_ROWS``, ``SCRUB_REPAIRS``, ``SCRUB_SYNDROMES`` and ``SCRUB_STATUS``
-return to zero, and the next visit is row 0. The scrubber's enable and
-``SCRUB_GAP`` come with ``ENABLE`` from the ring before ready rises. With bit 3
-set, the first scrub read can go in the first slot after ready rises, and a
-lookup or update accepted then is served as without the scrubber. Because
+return to zero, and the next visit is row 0, way 0. The scrubber's enable and
+``SCRUB_GAP`` come with ``ENABLE`` from the ring before ready rises. With bit
+3 set, the first scrub read can go in the first slot after ready rises, and
+a lookup or update accepted then is served as without the scrubber. Because
 the table clear has just emptied every row, the first walk counts no repair,
 syndrome or unrepaired row unless a word flips after the clear.
 

@@ -1895,223 +1895,229 @@ Background scrubber (final revision)
 ------------------------------------
 
 The final revision is the frozen design plus a background scrubber. The
-scrubber walks the table one row at a time. It reads the row in all nine
-banks in slots that lookups and updates leave idle, and the parity partition
-XORs those reads into a syndrome. A row with a nonzero syndrome either holds a
-word that fails entry parity, which the scrubber rebuilds and writes back, or
-an error that entry parity cannot see, which it counts. Both revisions are
-built from the same floorplan, pin, macro placement and power grid files with
-the same port budgets, so the scrubber uses only pins and buses that the
-partitions already have. ``bank_pair`` does not change at all. ``parity_bank``
-gains a syndrome register, a read-back of it and a parity write from
-``write_entry``. The control is
-a new top-level module, ``scrubber``, beside the scheduler.
+scrubber walks the table one row at a time and, within a row, one way at a
+time. It reads the row in all nine banks in slots that lookups and updates
+leave idle, and XORs the nine words of the current way into a syndrome. A way
+with a nonzero syndrome either holds a word that fails entry parity, which
+the scrubber rebuilds and writes back, or an error that entry parity cannot
+see, which it counts. Both revisions are built from the same floorplan, pin,
+macro placement and power grid files with the same port budgets, so the
+scrubber uses only pins and buses that the partitions already have.
+``bank_pair`` does not change at all. ``parity_bank`` gains a read-back of
+its rebuilt row for scrub reads and a parity write from ``write_entry``. The
+control, the syndrome and the repair record are a new top-level module,
+``scrubber``, beside the scheduler.
 
 Walk and passes
 ~~~~~~~~~~~~~~~
 
 The scrubber visits rows 0 to 255 in order and wraps from 255 to 0. A visit
-is made of one or more passes. A pass reads the row once in each of the nine
-banks (every way of a bank in one read) and XORs the nine reads into the
-syndrome register. The banks can be read in any order and spread over several
-slots, because a row whose contents do not change has the same syndrome
-whenever its banks are read. A pass therefore only stands if no write to the
-row is issued in any slot from the pass's first read to its last, both
-included. Every write counts here: an update write, a lookup repair, the
-scrubber's own repair and the table clear. A write in that window discards
-the pass, and the next read of the row starts a new one. Reads of the row,
-update reads included, never discard a pass.
+covers ways 0 to 3 in turn, and each way takes one or more passes. A pass
+reads the row once in each of the nine banks (a bank read returns every way,
+and the parity partition reads back the pass's way) and XORs the nine words
+of that way into the syndrome. The banks can be read in any order and spread
+over several slots, because a row whose contents do not change has the same
+syndrome whenever its banks are read.
 
-A row is scrubbed when a pass completes and leaves nothing that the scrubber
-may repair. The scrubber then counts the row in ``SCRUB_ROWS`` and moves to
-the next row. With the core otherwise idle every bank is free, so a pass is a
-single slot. The pass's read-back arrives at c+5, the scrubber moves on at
-c+6 and reads the next row in the slot after, so a row takes 7 cycles and a
-walk 1,792 cycles. Under the sustained workload a pass needs two or three
-requests, and we expect about 10 cycles per row and 2,600 per walk
-(estimate).
+A pass stands only if no write to the row is issued from the slot of its
+first read until the scrubber has judged it, including any repair read that
+follows (see Repairs). Every write counts here: an update write, a lookup
+repair, the scrubber's own repair and the table clear. The scrubber sees the
+writes in the command registers, one cycle after their slot, so a write can
+be seen only after the scrubber has requested the next read. Any read
+requested before a discarding write was seen belongs to the discarded pass,
+and its read-back is ignored. The pass starts again with the next request,
+which carries the start step. Reads of the row, update reads included, never
+discard a pass.
+
+A way is done when a pass leaves nothing that the scrubber may repair. A row
+is scrubbed when its four ways are done. The scrubber then counts the row in
+``SCRUB_ROWS`` and moves to the next row. With the core otherwise idle every
+bank is free, so a pass is a single request. The pass's read-back reaches the
+scrubber at c+6, the state moves on at c+7 and the next request is registered
+at c+8, so a pass takes 9 cycles, a row 36 and a walk 9,216. Under the
+sustained workload a pass needs two or three requests, and we expect about 12
+cycles per pass, 48 per row and 12,300 per walk (estimate).
 
 Slots and priority
 ~~~~~~~~~~~~~~~~~~
 
-The scrubber is the scheduler's lowest-priority requester. The scheduler
-forms every candidate command as in the base revision, and the scrubber adds
-its request to the normal or forced command only where that command leaves
+The scrubber is the scheduler's lowest-priority requester. Its request is
+registered one cycle before its slot, and it makes one in at most every other
+slot. The scheduler forms every candidate command as in the base revision,
+and adds the request to the normal command only where that command leaves
 room. A pass read takes every data bank whose op is idle and that the pass
 still needs, sets each one's pair-bus enable, and needs the parity partition
 idle, because the partition takes one command per slot. For example, in a
 slot in which pipe 0 reads bank 2, pipe 1 reads bank 6 and nothing else is
 issued, a new pass reads banks 0, 1, 3, 4, 5 and 7 and the parity bank at its
 row. Slots with a rebuild, an update read, a pending write, an update replay
-or the table clear keep the parity partition busy and get no pass read.
+or the table clear keep the parity partition busy and get no scrub read.
 
 The request joins the normal command before the flags pick, so it adds no
-logic on the flag path, and it is dropped with the rest of that command when
-the flags pick a lookup replay or join. The scrubber reads the outcome back
-from the command registers. To know it before making the next request, it
-makes a request in at most every other slot. It has at most one request in
-flight: a pass read, a repair read or its repair write. It never holds a
-lookup, an update read, a pending write or a lookup repair, and it never asks
-for a forced slot. A lookup or update therefore sees the same ready, latency
-and result with the scrubber enabled as without it, except that a word the
+logic on the flag path. When the flags pick a lookup replay or join instead,
+the whole request is dropped, bank reads and bus enables included. A scrub
+read counts only when the parity partition's command register holds
+``PARITY_SCRUB_READ`` for it, and the banks read are those whose bus enable is
+set in that slot's command registers (bit 8, the parity bank, is
+``cmd_include_parity``). The scrubber reads this outcome one cycle after the
+slot, before it makes its next request.
+
+The scrubber never holds a lookup, an update read, a pending write or a
+lookup repair, never asks for a forced slot and never holds the row
+interlock. A lookup or update therefore sees the same ready, latency and
+result with the scrubber enabled as without it, except that a word the
 scrubber has repaired no longer costs a replay.
 
-Syndrome in the parity partition
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Scrub reads in the parity partition
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A scrub read is ``cmd_op`` = ``PARITY_SCRUB_READ``, which the base partition
 already decodes as a row read. The rebuilt row at c+4 is then the XOR of the
-four pair buses and, with ``cmd_include_parity``, the parity row. The new
-``syndrome`` register (``WAYS`` x 128 bits) takes it at c+5. The step of a
-scrub read travels on ``cmd_update_op``, which no scrub command needs for
-anything else.
+four pair buses and, with ``cmd_include_parity``, the parity row. The final
+partition reads back way ``cmd_readback_way`` of it at c+5, with its entry
+parity on ``readback_flag``, as it does for a replay. It keeps no syndrome of
+its own: the 128-bit ``syndrome`` register is in the scrubber, which loads the
+read-back of a pass's start read and XORs in the read-back of every later read
+of the pass. The step of each read stays in the scrubber's read tags, so
+``cmd_update_op`` is not used.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Step (``cmd_update_op``)
-     - ``syndrome`` at c+5
-     - Read-back at c+5
-   * - 0, add
-     - ``syndrome ^ rebuilt``
-     - ``readback_entry[WAYS-1:0]``: for each way, the new syndrome is
-       nonzero; other bits zero, ``readback_flag`` low
-   * - 1, start
-     - ``rebuilt``
-     - as for add
-   * - 2, repair
-     - unchanged
-     - ``syndrome[w] ^ rebuilt[w]`` for w = ``cmd_readback_way``, and its
-       entry parity on ``readback_flag``
-
-Every pass begins with a start read, so the register needs no reset and a
-discarded pass leaves nothing behind. The top uses only the read-back of a
-pass's last read. The scheduler never sends step 3, and the partition treats
-it as an add.
-
-The syndrome is taken from the rebuilt register in the c+5 stage, so the
-four-bus XOR of c+4, which has only 590 ps, gets no new logic.
+Keeping one way per pass holds the parity partition near the 55% for which
+its outline was set (see Sizes). A syndrome of the whole row would need a
+512-bit register and its accumulate logic in the partition, about 3,400 cells,
+and four passes per row are the price of leaving them out.
 
 Ending a pass
 ~~~~~~~~~~~~~
 
-The flags of every pass read (``bank_flags`` of the banks read, and
-``parity_flags``) reach the top at c+3, and the scrubber keeps them for the
-pass. With the read-back of the last read it knows, for each way, whether
-the syndrome is zero and how many of the nine words at that way failed entry
-parity. A single failed word makes the syndrome nonzero, because it is the
-only odd contributor.
+The scrubber takes no flag from the partitions' flag pins, which carry the
+top's worst path (S12), so the scrubber adds no load to them. Its parity
+checks come from ``readback_flag``, the registered check that the lookup
+repair records already use. When a pass ends with a nonzero syndrome, the
+scrubber probes the banks of the row at the pass's way one at a time, data
+banks 0 to 7 and then the parity bank. A probe is a scrub read of that bank
+alone, and its read-back is the bank's own word with its entry parity.
 
 .. list-table::
    :header-rows: 1
 
-   * - Failed words at the way
-     - Syndrome at the way
+   * - Syndrome at the way
+     - Probes
      - Action
-   * - none
-     - zero
+   * - zero
      - none
-   * - none
-     - nonzero
-     - the row counts in ``SCRUB_SYNDROMES`` when the scrubber moves on
-   * - one, not tried in this visit
-     - nonzero
-     - repair of that word
-   * - one, already tried in this visit
-     - any
-     - left, the row counts as unrepaired
-   * - two or more
-     - any
-     - left, the row counts as unrepaired
+     - the way is done
+   * - nonzero
+     - none of the nine words fails parity
+     - the way is done, and the row counts in ``SCRUB_SYNDROMES``
+   * - nonzero
+     - the first failing word was not tried in this visit
+     - the word is rebuilt as the syndrome XOR the probed word; if that is
+       even it is repaired, otherwise the way is done and the row counts as
+       unrepaired
+   * - nonzero
+     - the first failing word was already tried in this visit
+     - the way is done, and the row counts as unrepaired
 
-The scrubber repairs one word per pass. It takes the lowest way first and,
-within the way, the lowest bank, with the parity bank last. Each word is
-tried at most once per visit, so a hard fault cannot keep the scrubber on
-one row. When a pass leaves nothing to
-try, the scrubber counts the row in ``SCRUB_ROWS``, in ``SCRUB_SYNDROMES`` if a
-way had a nonzero syndrome and no failed word, and in the unrepaired count of
-``SCRUB_STATUS`` if a failed word is left. It then moves to the next row.
+A single failed word makes the syndrome odd, because it is the only odd
+contributor, and its rebuilt word is even. With two failed words at the way
+the syndrome is even, so the first one's rebuilt word is odd and is never
+written. Each word is tried at most once per visit, so a hard fault cannot
+keep the scrubber on one row. When the last way is done, the scrubber counts
+the row in ``SCRUB_ROWS``, in ``SCRUB_SYNDROMES`` if a way ended on a
+syndrome with no failed word, and in the unrepaired count of
+``SCRUB_STATUS`` if a way ended with a failed word left. The count is of row
+visits, so a hard fault adds one unrepaired row to every walk.
 
 Repairs
 ~~~~~~~
 
-A repair takes two requests. The repair read is a scrub read of step 2 that
-reads the failed word's bank alone at the row, with its bus enable, or the
-parity bank alone with ``cmd_include_parity`` for a parity word. The rebuilt
-row is then that bank's own row, and the partition returns the syndrome's way
-w XOR that bank's word w. With one failed word at the way, the syndrome is
-that word's error, so the result is the word as it was written. This gives
-the rebuilt entry without taking a slot from the lookups. An update is no
-way to do it, because an update read whose old entry fails is replayed as a
-rebuild in a stolen slot (R4), which holds the lookups.
+The probe that finds the failed word is the repair read: the scrubber XORs
+its read-back into the syndrome, which then holds the rebuilt word, and
+checks its parity one cycle later. This gives the rebuilt entry without
+taking a slot from the lookups. The scrubber rebuilds the word itself and
+writes it through the update write path (the command, the write bus and,
+for a parity word, the parity write), but not through an update: an update
+read whose old entry fails is replayed as a rebuild in a stolen slot (R4),
+which holds the lookups. This is our reading of the specification's "through
+the update path", and it is put to the customer with the scrubber's policy.
 
-The repair read waits under the row interlock, as an update read does. It is
-not requested while an update to the same row is between its read and its
-write. That update will write the row, and if it writes the failed word, its
-new parity is formed from the rebuilt entry, which changes the row's
-syndrome. Waiting lets the write land first. The write then discards the
-pass, and the next pass sees the row as the update left it. The scrubber
-only waits on the interlock and never holds it, so no update waits for the
-scrubber. A write to the row between the pass's last read and the repair
-read discards the pass in the same way.
+The rebuilt word goes into the scrubber's repair record, beside the six
+lookup repair records of the scheduler. It takes these of their rules: it is
+cancelled by a write to its word issued after the repair read, and it waits
+for a slot in which its bank is idle. It does not take the forced slot after
+16 cycles, so it never holds a lookup, and it stays out of the replay rules,
+so it never makes a lookup join a row that it would otherwise replay. The
+record is cancelled by:
 
-The read-back fills the scrubber's repair record, a seventh record beside the
-six lookup repair records. It follows their rules (review case C2). It is
-written one cycle after the repair read's slot, becomes ready when the
-read-back arrives with a good entry, and is cancelled if an update write to
-its bank, row and way is issued after the repair read. A lookup repair of the
-same word also cancels it, because it writes the same rebuilt entry. A
-read-back that fails parity drops the record. The record stays out of the
-replay rules, so it never makes a lookup join a row that it would otherwise
-replay.
+- for a data word, any write to its bank, row and way, an update write or a
+  lookup repair (a lookup repair writes the same rebuilt entry);
+- for a parity word, any data write to its row and way in any of the eight
+  banks, and any parity write to its row. An update that changes the way
+  forms its new parity from an old parity entry that fails, so it is
+  rebuilt from the data banks (R4), and the record's parity is then stale.
+
+The scrubber sees a write in the command registers one cycle after its slot,
+while its own write request for the next slot is already registered. The
+request is therefore dropped on its way into the normal command when the
+previous slot's command registers show a write to the same word (for a
+parity word, a data write to the same row and way, or a parity write to the
+row). The check uses registers only and stays off the flag path. In the
+same cycle the record is cancelled.
 
 A data word is written back like a lookup repair, as a data-only write of one
 way. A parity word is written with ``cmd_op`` = ``PARITY_WRITE`` and
-``cmd_update_op`` = 1, which stores ``write_entry`` into way
+``cmd_include_parity`` = 1, which stores ``write_entry`` into way
 ``cmd_update_way`` of the parity row instead of a pending parity entry. The
-scheduler sends 0 on ``cmd_update_op`` with every update write, where the
-base revision sends the update head's op. The repair write takes a slot in
-which its bank is idle and the write bus is unused, which means no lookup
-repair, pending write or update read in that slot, and for a parity word the
-parity partition must be idle too. It is never forced and waits as long as it
-must. ``SCRUB_REPAIRS`` counts the write when it is issued. Once the record is
-written, cancelled or dropped, the scrubber starts a new pass of the same
-row, since its own write would discard a pass in progress anyway.
+base scheduler never sends ``cmd_include_parity`` with a write. The repair
+write takes a slot in which its bank is idle and the write bus is unused,
+which means no lookup repair, pending write or update read in that slot, and
+for a parity word the parity partition must be idle too. It is never forced
+and waits as long as it must. ``SCRUB_REPAIRS`` counts the write when the
+registered command shows it issued. Once the repair write is issued, or the
+record is cancelled, the scrubber starts a new pass of the same way, since
+its own write would discard a pass in progress anyway.
 
-For example, bit 17 of bank 5, row 0x40, way 2 flips. The pass over row 0x40
+The repair read does not wait on the row interlock. An update write to the
+row before it discards the pass, and one after it cancels the record if it
+writes the word, while any other write to the row leaves the rebuilt word
+valid.
+
+For example, bit 17 of bank 5, row 0x40, way 2 flips. The pass of way 2
 reads banks 0 to 3, 6 and 7 and the parity bank in a slot in which the
-lookups use banks 4 and 5, and banks 4 and 5 two slots later. The flag of
-bank 5, way 2 arrives with the second read, and its read-back shows a nonzero
-syndrome at way 2 alone. The repair read of bank 5 returns the entry as it
-was written, and the record writes it back in the next slot that leaves bank
-5 and the write bus free. The write starts a second pass, which finds a clean
-row. ``SCRUB_REPAIRS`` and ``SCRUB_ROWS`` each rise by one, and the scrubber
-moves to row 0x41.
+lookups use banks 4 and 5, and banks 4 and 5 two slots later. The syndrome
+is nonzero, so the scrubber probes banks 0 to 5 in turn, and the probe of
+bank 5 fails parity. The syndrome XOR that word is the entry as it was
+written, and the record writes it back in the next slot that leaves bank 5
+and the write bus free. The write starts a second pass of way 2, which finds
+a zero syndrome. After way 3 ``SCRUB_REPAIRS`` and ``SCRUB_ROWS`` have each
+risen by one, and the scrubber moves to row 0x41.
 
 Special cases
 ~~~~~~~~~~~~~
 
 Two failed words in one row
-  At different ways, each way's syndrome is its own word's error. Two passes
-  repair the words in turn, and a third finds the row clean. At one way the
-  syndrome is the XOR of two errors and neither word can be rebuilt. The
-  scrubber leaves both, repairs any other way, and counts the row as
-  unrepaired. Lookups of the two words answer error = 1, as in the base
-  revision.
+  At different ways, each way's syndrome is its own word's error, and each
+  way's passes repair it. At one way the syndrome is the XOR of two errors
+  and neither word can be rebuilt. The scrubber leaves both and counts the
+  row as unrepaired. If the two errors are equal (the same bit flipped in
+  both words) the syndrome is zero, and the scrubber counts the row as
+  clean. Lookups of the two words answer error = 1 in either case, as in the
+  base revision.
 
 A failed word in the parity bank
-  It is rebuilt from the syndrome and the parity row and written through the
-  parity partition's write port. Lookups still never repair parity words. A
-  rebuilt lookup that meets one is served by a direct replay (C3) until the
-  scrubber has written it back.
+  It is found by the last probe and written through the parity partition's
+  write port. Lookups still never repair parity words. A rebuilt lookup
+  that meets one is served by a direct replay (C3) until the scrubber has
+  written it back.
 
 An error that entry parity cannot see
   An even number of flipped bits in one word leaves every word even and the
-  syndrome nonzero at its way. The scrubber cannot tell which word is wrong,
-  so it repairs nothing there and counts the row in ``SCRUB_SYNDROMES``, once
-  per walk. Note that one failed word and such an error at the same way is
-  beyond a single parity code. The rebuilt entry is then even but wrong, and
-  the scrubber writes it, as a lookup repair would.
+  syndrome nonzero at its way. The nine probes find no failed word, so the
+  scrubber repairs nothing there and counts the row in ``SCRUB_SYNDROMES``,
+  once per walk. Note that one failed word and such an error at the same way
+  is beyond a single parity code. The rebuilt entry is then even but wrong,
+  and the scrubber writes it, as a lookup repair would.
 
 A hard fault
   A bit stuck against the written value fails again after every repair. The
@@ -2129,10 +2135,10 @@ A hot flow that leaves no idle slot
   slot and leave no scrub read at all. A hot key on bank 3 leaves every pass
   without bank 3, and updates that rewrite the current row faster than a
   pass can finish discard every pass. ``SCRUB_ROWS`` then stands still, and
-  ``SCRUB_STATUS`` shows the row and the banks read so far. The scrubber goes
-  on as soon as slots are free again. A repair write held back by a hot bank
-  waits too, but a lookup of that word is replayed, and its own repair, which
-  can be forced, cancels the scrubber's record.
+  ``SCRUB_STATUS`` shows the row, the way and the banks read so far. The
+  scrubber goes on as soon as slots are free again. A repair write held back
+  by a hot bank waits too, but a lookup of that word is replayed, and its
+  own repair, which can be forced, cancels the scrubber's record.
 
 Enable and rate
 ~~~~~~~~~~~~~~~
@@ -2141,32 +2147,44 @@ Bit 3 of ``ENABLE`` turns the scrubber on, and bits 15:8 (``SCRUB_GAP``) set
 the least time from the start of one visit to the start of the next, 64 x
 ``SCRUB_GAP`` cycles. Both reset to zero, so the final revision behaves as the
 base until the scrubber is enabled, and its rate is the customer's policy.
-Clearing the enable stops new requests from the next slot. Reads already
-issued complete, and a recorded repair is still written or cancelled and
-counted. The row is kept, and enabling the scrubber again starts a new pass
-of that row.
 
-The rate matters for power. Each visit reads 36 macros, and we take the
+The gap is a 14-bit down-count, loaded with 64 x ``SCRUB_GAP`` when a visit
+starts. Every ``ENABLE`` write that reaches the core clears it, so the next
+visit may start as soon as the current one ends, and the new gap applies
+from that visit on. For example, with ``SCRUB_GAP`` = 255 a visit starts at
+cycle 0 and the count holds 16,320. A write of ``SCRUB_GAP`` = 1 that reaches
+the core at cycle 1,000 clears the count, the next visit starts when the
+current one ends, and the one after it 64 cycles after that. While it waits,
+the scrubber's row is already the next row.
+
+Clearing the enable stops new scrub reads from the next request. Reads
+already issued complete, but their read-backs are ignored and the current
+pass is dropped. A recorded repair is still written or cancelled, and counted
+if written. The row and way are kept, and enabling the scrubber again starts
+a new pass of that way at once.
+
+The rate matters for power. Each pass reads 36 macros, and we take the
 specification's 4 mW per active macro as the power of a read in every cycle.
-At ``SCRUB_GAP`` = 0 that is 36 reads per 7 cycles on an idle core, about
-21 mW per bank group, and about 14 mW under the sustained workload
-(estimate). ``SCRUB_GAP`` = 1 gives 36 reads per 64 cycles,
-about 2.3 mW, and a walk every 16.4 us. ``SCRUB_GAP`` = 255 gives a walk every
-4.2 ms. The static drop is not affected, because signoff already counts every
-macro as active in the same cycle.
+At ``SCRUB_GAP`` = 0 that is 36 reads per 9 cycles on an idle core, about
+16 mW per bank group, and about 12 mW under the sustained workload
+(estimate). ``SCRUB_GAP`` = 1 gives 144 reads per 64 cycles, about 9 mW, and a
+walk every 16.4 us. ``SCRUB_GAP`` = 255 gives a walk every 4.2 ms. The static
+drop is not affected, because signoff already counts every macro as active
+in the same cycle.
 
 Resets
 ~~~~~~
 
 A core reset clears the scrubber with the rest of the core. Requests in
 flight are dropped whole, the record is emptied, the counters and
-``SCRUB_STATUS`` return to zero and the next visit is row 0. A repair write is
-one slot in one partition, so the reset cannot leave it half done (R5). After
-the release the table clear writes zeros to every row, the core copies
-``ENABLE`` from the ring with the rest of the configuration, and ready rises.
-The first scrub request can go in the first slot after that, before the first
-lookup is issued. It is a start read of row 0, and the first walk finds every
-syndrome zero unless a word has flipped since the clear.
+``SCRUB_STATUS`` return to zero and the next visit is row 0, way 0. A repair
+write is one slot in one partition, so the reset cannot leave it half done
+(R5). After the release the table clear writes zeros to every row, the core
+copies ``ENABLE`` from the ring with the rest of the configuration, and ready
+rises. The first scrub request can go in the first slot after that, before
+the first lookup is issued. It is a start read of row 0, way 0, and the
+first walk finds every syndrome zero unless a word has flipped since the
+clear.
 
 A ring reset returns the ring's ``ENABLE`` to 0x00000007, with the scrubber
 off. The core keeps its own copy, so the scrubber goes on at the same rate,
@@ -2176,9 +2194,8 @@ field to the core, the scrubber's included.
 Partition pins used
 ~~~~~~~~~~~~~~~~~~~
 
-Nothing in the scrubber needs a new pin. The only new path out of the parity
-partition would have been the syndrome itself, and the read-back port carries
-the four bits per pass that the top needs.
+Nothing in the scrubber needs a new pin, because the read-back port carries
+the one way of the rebuilt row that a pass needs.
 
 .. list-table::
    :header-rows: 1
@@ -2188,33 +2205,29 @@ the four bits per pass that the top needs.
      - Scrubber use
    * - pair ``cmd_op``, ``cmd_row``, ``cmd_bus_enable``
      - lookup, rebuild, replay and update reads
-     - pass reads of idle banks, the repair read of one bank alone
+     - pass reads of idle banks, probes of one bank alone
    * - pair ``cmd_write_ways``, ``write_entry``
      - update and repair writes
      - the scrubber's repair write of a data word
    * - ``pair_bus``
      - rebuilds, replays, update reads
-     - the rows of a pass or a repair read
-   * - ``bank_flags``, ``parity_flags``
-     - failed words of lookups and update reads
-     - failed words of a pass
+     - the rows of a pass or a probe
    * - parity ``cmd_op``, ``cmd_row``, ``cmd_include_parity``
      - one command per slot
-     - ``PARITY_SCRUB_READ`` for pass and repair reads, ``PARITY_WRITE`` for a
-       parity word's repair
-   * - parity ``cmd_update_op``
-     - update kind of an update read
-     - step of a scrub read, source of a parity write
+     - ``PARITY_SCRUB_READ`` for pass reads and probes, ``PARITY_WRITE`` with
+       ``cmd_include_parity`` for a parity word's repair
    * - parity ``cmd_readback_way``, ``cmd_update_way``
      - way read back, way updated
-     - way of a repair read, way of a parity repair write
+     - way of a pass or probe, way of a parity repair write
    * - parity ``write_entry``
      - new entry of an update read
      - the repaired parity word
    * - ``readback_valid``, ``readback_entry``, ``readback_flag``
      - replay and update read-back
-     - nonzero syndrome per way after a pass read, the rebuilt word after a
-       repair read
+     - the pass's way of the rebuilt row, and its entry parity
+
+The flag pins (``bank_flags``, ``direct_flag``, ``parity_flags``) keep their
+base use alone.
 
 Registers and state
 ~~~~~~~~~~~~~~~~~~~
@@ -2230,82 +2243,81 @@ in the core is:
      - Bits
      - Content
    * - top
-     - row
-     - 8
-     - row of the current visit
+     - row, way
+     - 10
+     - row of the current visit and way of the current pass
+   * - top
+     - state, probe bank
+     - 7
+     - waiting for the gap, pass, probe, parity check or record, and the bank
+       being probed
    * - top
      - banks read
      - 9
      - banks read in the current pass, bit 8 for the parity bank
    * - top
-     - request
-     - 10
-     - banks of the last request, and whether it is still unconfirmed
+     - request and outcome
+     - 26
+     - the registered request (kind, banks, step, whether it still belongs
+       to the current pass) and the same one cycle later, beside the slot's
+       command registers
    * - top
-     - failed words
-     - 36
-     - flags of the current pass, per bank and way
+     - read tags
+     - 15
+     - kind and pass of each scrub read, from c+1 to c+5
    * - top
-     - tried words
-     - 36
-     - words whose repair read was issued in this visit
+     - ``syndrome``
+     - 128
+     - XOR of the pass's reads at its way, then the rebuilt word of a repair
    * - top
-     - state, target
-     - 9
-     - pass, repair read or record wait, the word to repair, the next read
-       a start
+     - tried words, row results
+     - 38
+     - words repaired in this visit, per way and bank, and whether the row
+       has a syndrome or an unrepaired word
    * - top
      - gap count
      - 14
      - cycles until the next visit may start
-   * - top
-     - read tags
-     - 42
-     - banks read and step of each scrub read, up to c+5
-   * - top
-     - repair record
-     - 145
-     - state, bank (4 bits, 8 for parity), row, way, rebuilt word
    * - top
      - counters
      - 104
      - ``SCRUB_ROWS``, ``SCRUB_REPAIRS``, ``SCRUB_SYNDROMES``, unrepaired rows
    * - ring, both domains
      - configuration and counter crossings
-     - 269
-     - the new ``ENABLE`` fields (27) and the wider counter word (242)
+     - about 290
+     - the new ``ENABLE`` fields and the wider counter word
    * - ``parity_bank``
-     - ``syndrome``
-     - 512
-     - XOR of the pass's reads, per way
+     - none
+     -
+     -
 
-The counter crossing carries 185 bits instead of 64, in one word as before,
-so a counter read is still at most about 55 ns old. The node at 0x04 keeps
-its place in the ring and serves all four addresses, so a byte still takes
-six ring cycles from ``ring_in`` to ``ring_out``.
+The counter crossing carries 187 bits instead of 64 (64 + 3 x 32 + 27 for
+``SCRUB_STATUS``), in one word as before, so a counter read is still at most
+about 55 ns old. The node at 0x04 keeps its place in the ring and serves all
+four addresses, so a byte still takes six ring cycles from ``ring_in`` to
+``ring_out``.
 
 Timing
 ~~~~~~
 
-The scrubber adds no logic to the stages with the least margin. The flags
-pick among the same candidates as before, and the scrubber's request adds one
-gate to the bank fields of the normal command, which is built from registers
-at c = 2. Each flag net gains one gate input, the scrubber's flag register.
-The flags' path into the replay queue is the top's worst (S12, -22.1 ps at
-SS), so those registers must be placed beside the scheduler's flag logic.
-The read-back into the repair record is the path of the lookup records. In
-the parity partition the syndrome, its nonzero test and the repair read-back
-are in the c+5 stage, which has a whole cycle and had at least +67.5 ps at
-P1. The write data of the parity macros gains one select in the c+2 stage.
+The scrubber adds no logic to the stages with the least margin and no load
+to the flag nets. The flags pick among the same candidates as before, and
+the scrubber's request adds one gate to the bank fields of the normal
+command, which is built from registers at c = 2, and one input to the write
+bus select, which does not depend on the flags. The request's drop compares
+the registered request with the command registers. The scrubber reads the
+command registers beside the scheduler, and its read-back path from the
+parity partition is that of the lookup repair records, plus one XOR. In the
+parity partition the read-back of a scrub read uses the existing c+5 select,
+and the write data of the parity macros gains one select in the c+2 stage.
 
 Sizes
 ~~~~~
 
-The base netlists are those of RTL freeze, signed off in runs S5 (pair), S3
-(parity) and S12 (top), whose synthesis counts are in ``runs/signoff.csv``. The
-cell counts table under Sizes and margins is from the earlier run P1, and
-against its total of 74,907 the scrubber comes to 8.0%. The added cells below
-are estimates, counted as in that section, two cells for each register bit.
+The base netlists are those of RTL freeze, from runs S5 (pair, signed off), S3
+(parity, signed off) and S12 (top, open), whose synthesis counts are in
+``runs/signoff.csv``. The added cells below are estimates, counted as in the
+section on sizes and margins, two cells for each register bit.
 
 .. list-table::
    :header-rows: 1
@@ -2315,22 +2327,6 @@ are estimates, counted as in that section, two cells for each register bit.
      - Registers
      - Cells, estimate
    * - ``parity_bank``
-     - ``syndrome``
-     - 512
-     - 1,024
-   * - ``parity_bank``
-     - accumulate (XOR and start)
-     -
-     - 1,024
-   * - ``parity_bank``
-     - nonzero syndrome per way
-     -
-     - 170
-   * - ``parity_bank``
-     - repair read-back (way select, XOR, select)
-     -
-     - 640
-   * - ``parity_bank``
      - parity write data from ``write_entry``
      -
      - 510
@@ -2339,25 +2335,29 @@ are estimates, counted as in that section, two cells for each register bit.
      -
      - 50
    * - ``bank_group``
-     - ``scrubber`` control
-     - 164
-     - 830
+     - ``scrubber`` control and read tags
+     - 105
+     - 650
    * - ``bank_group``
-     - repair record and its compares
-     - 145
-     - 350
+     - ``syndrome``, its accumulate, zero and parity checks
+     - 128
+     - 690
+   * - ``bank_group``
+     - write and discard compares on the command registers
+     -
+     - 210
    * - ``bank_group``
      - counters
      - 104
-     - 470
+     - 510
    * - ``bank_group``
      - request into the command, write bus
      -
-     - 280
+     - 210
    * - ``bank_group``
      - ring fields, crossings, read node
-     - 269
-     - 660
+     - 290
+     - 860
 
 .. list-table::
    :header-rows: 1
@@ -2377,35 +2377,33 @@ are estimates, counted as in that section, two cells for each register bit.
    * - ``parity_bank``
      - 25,680
      - S3
-     - 3,420
-     - 29,100
-     - 13.3%
+     - 560
+     - 26,240
+     - 2.2%
    * - ``bank_group``
      - 18,886
      - S12
-     - 2,590
-     - 21,480
-     - 13.7%
+     - 3,130
+     - 22,016
+     - 16.6%
    * - all, four pairs
      - 82,902
      -
-     - 6,010
-     - 88,910
-     - 7.2%
+     - 3,690
+     - 86,592
+     - 4.5%
 
-This is close to the 8% that the specification expects, and every level stays
-under the ``cells`` limit of its ``signoff/LEVEL.limits.toml`` (36,000 and
-26,000).
+The scrubber adds about 4.5% to the frozen base, against the 8% that the
+specification expects, because the syndrome of one way is a quarter of a
+row's. Every level stays under the ``cells`` limit of its
+``signoff/LEVEL.limits.toml`` (36,000 and 26,000).
 
 The outlines stay as frozen. The base figures below are measured on the base
 netlist, the final ones are estimates. The pair keeps its netlist and its
-51.6%. In the parity partition the base fills 54.7% of 20,654 um2, or
-11,298 um2 of cells, taps and macros. The added cells come to about 430 um2
-at synthesis (the register is 512 DFFHQNx1 at 0.29 um2 and an inverter each).
-With the 13% that placement added to this partition at P1 and the 8 to 24%
-that routing and repair add, that is 530 to 600 um2. At the base's own 0.215
-um2 of routed cell area per synthesized cell (5,522.5 um2 for 25,680 cells in
-S3) it would be 735 um2. We therefore plan on 530 to 735 um2.
+51.6%. In the parity partition the base fills 54.7% of 20,654 um2, or 11,298
+um2 of cells, taps and macros. At the base's own 0.215 um2 of routed cell
+area per synthesized cell (5,522.5 um2 for 25,680 cells in S3), the 560
+added cells take about 120 um2.
 
 .. list-table::
    :header-rows: 1
@@ -2423,24 +2421,34 @@ S3) it would be 735 um2. We therefore plan on 530 to 735 um2.
    * - ``parity_bank``
      - 80.352 x 257.040
      - 54.7% (S3)
-     - 530 to 735
-     - 57.3% to 58.3%
+     - 120
+     - 55.3%
 
-The parity partition ends above the 55% that the outlines were set for, but
-within the 50% to 60% that the targets script accepts and well under the 70%
-of ``flow/plan.json``. The top's routed cell area (5,181 um2 in S12) grows by
-about 400 to 500 um2, most of it in the column (estimate).
+The top's routed cell area (5,181 um2 in S12) grows by about 860 um2 at the
+top's own 0.274 um2 per synthesized cell (5,181 um2 for 18,886 cells), and
+we plan the column for that. The column is 36.288 x 278.640 um (10,111 um2).
+If every top cell sat in the column, S12's cells would fill 51.2% of it and
+the final top's 6,040 um2 would fill 59.7% (estimate). This is an upper
+bound, because part of the top's repeaters sit in the channels.
 
 Verification
 ~~~~~~~~~~~~
 
-The pass, its discard on a write and the seventh repair record are ordering
-rules of the kind the protocol models check, so ``pipeline.m`` gets a scrubber
-before the RTL is written. At its smallest size (two data banks and the parity
-bank, one row, two ways) it must show that a standing pass's syndrome is the
-row's, that a repair never overwrites a newer write, and that the scrubber
-never takes a bank or slot that a lookup or update was given. The testbench
-gets a scrubber run that walks every row and repairs injected faults of every
-kind in the interface page's table, and the workload run is repeated with the
-scrubber enabled at ``SCRUB_GAP`` = 0, where it must still give 1.9 lookups
-per cycle and 14 cycles at most.
+The pass, its discard on a write and the scrubber's repair record are
+ordering rules of the kind the protocol models check, so ``pipeline.m`` gets
+a scrubber. At its smallest size (two data banks and the parity bank, one
+row, two ways) it must show that a standing pass's syndrome is the row's,
+that a repair never overwrites a newer write, and that the scrubber never
+takes a bank or slot that a lookup or update was given. The model must
+include the request's one-cycle lag behind the writes (S3), joins picked by
+the flags over a pass read (S2), and parity-word records against update
+writes at the same way (S1).
+
+The final revision's bench adds five runs. ``+test=scrub_cover`` walks every
+row, ``+test=scrub_repair`` repairs injected faults of every kind in the
+interface page's table, ``+test=scrub_syndrome`` covers errors that entry
+parity cannot see, ``+test=scrub_restart`` covers writes, joins and resets
+that meet a pass or a record, and ``+test=scrub_workload`` repeats the
+workload with the scrubber enabled at ``SCRUB_GAP`` = 0, where it must still
+give 1.9 lookups per cycle and 14 cycles at most. With the scrubber disabled
+every base run passes unchanged on the final RTL.
