@@ -404,38 +404,42 @@ diff --git a/rtl/scheduler.sv b/rtl/scheduler.sv
      logic                        taken;
    } command_t;
  
-@@ -869,6 +881,9 @@ module scheduler
+@@ -869,6 +881,10 @@ module scheduler
    command_t b_command;
    command_t both_command;
    command_t command;
 +  logic [BANKS:0] scrub_free;
++  logic           scrub_bus_free;
 +  logic           scrub_read_go;
 +  logic           scrub_write_go;
  
    // Table clear, or lookups with a forced or free update read, pending write or repair
    always_comb begin
-@@ -909,6 +924,41 @@ module scheduler
+@@ -909,6 +925,44 @@ module scheduler
        normal_command.parity_row = write_row;
        normal_command.buffer_index = write_index;
      end
 +
 +    // Scrubber, on the banks and partition that the slot leaves idle. Its write
-+    // also needs the write bus.
++    // also needs the write bus. A bank's row follows the request wherever the
++    // bank is idle, which keeps the any-bank test off the row select.
 +    for (int b = 0; b < BANKS; b++) begin
 +      scrub_free[b] = normal_command.bank_op[b] == BANK_IDLE;
 +    end
-+    scrub_free[BANKS] = normal_command.parity_op == PARITY_IDLE;
++    scrub_free[BANKS] = !normal_rebuild && !normal_read && !normal_write;
++    scrub_bus_free = !normal_read && !normal_write && !normal_repair;
 +    scrub_read_go = running && scrub_read && scrub_free[BANKS] && |(scrub_banks & scrub_free);
-+    scrub_write_go = running && scrub_write && |(scrub_banks & scrub_free) && !normal_read && !normal_write && !normal_repair;
++    scrub_write_go = running && scrub_write && scrub_bus_free && |(scrub_banks & scrub_free);
 +    for (int b = 0; b < BANKS; b++) begin
-+      if (scrub_read_go && scrub_banks[b] && scrub_free[b]) begin
-+        normal_command.bank_op[b] = BANK_READ;
++      if ((scrub_read || scrub_write) && scrub_banks[b] && scrub_free[b]) begin
 +        normal_command.bank_row[b] = scrub_row;
++      end
++      if (running && scrub_read && scrub_free[BANKS] && scrub_banks[b] && scrub_free[b]) begin
++        normal_command.bank_op[b] = BANK_READ;
 +        normal_command.bus_enable[b] = 1'b1;
 +      end
-+      if (scrub_write_go && scrub_banks[b]) begin
++      if (running && scrub_write && scrub_bus_free && scrub_banks[b] && scrub_free[b]) begin
 +        normal_command.bank_op[b] = BANK_WRITE;
-+        normal_command.bank_row[b] = scrub_row;
 +        normal_command.write_ways[b] = way_mask(scrub_way);
 +      end
 +    end
@@ -456,7 +460,7 @@ diff --git a/rtl/scheduler.sv b/rtl/scheduler.sv
      if (clearing) begin
        normal_command = '0;
        for (int b = 0; b < BANKS; b++) begin
-@@ -1006,6 +1056,7 @@ module scheduler
+@@ -1006,6 +1060,7 @@ module scheduler
    assign repair_issue = command.repair;
    assign forced_issue = command.forced;
    assign replay_issue = command.update_replay;
@@ -464,7 +468,7 @@ diff --git a/rtl/scheduler.sv b/rtl/scheduler.sv
    // A join of a replayed direct read repairs its word from the held row. A
    // join of the previous row comes only after that word's repair was recorded.
    assign repair_kind = now_kind == KIND_REBUILD || (now_kind == KIND_JOIN && !now_previous && held_kind == KIND_REBUILD);
-@@ -1058,6 +1109,8 @@ module scheduler
+@@ -1058,6 +1113,8 @@ module scheduler
        next_write_entry = buffer_entry;
      end else if (normal_repair) begin
        next_write_entry = repair_data[repair_slot_index];
@@ -477,7 +481,7 @@ diff --git a/rtl/scrubber.sv b/rtl/scrubber.sv
 new file mode 100644
 --- /dev/null
 +++ b/rtl/scrubber.sv
-@@ -0,0 +1,436 @@
+@@ -0,0 +1,421 @@
 +// Background scrubber. It walks the rows, and within a row the ways, asking the
 +// scheduler for scrub reads of the banks that a slot leaves idle and XORing
 +// the parity partition's read-back of the pass's way into the syndrome. A
@@ -542,13 +546,11 @@ new file mode 100644
 +  logic [BANKS-1:0]            bank_enable;
 +  logic [BANKS-1:0][WAYS-1:0]  bank_ways;
 +
-+  always_comb begin
-+    for (int b = 0; b < BANKS; b++) begin
-+      bank_op[b] = pair_op[b / 2][(b % 2) * 2 +: 2];
-+      bank_row[b] = pair_row[b / 2][(b % 2) * ROW_W +: ROW_W];
-+      bank_enable[b] = pair_bus_enable[b / 2][b % 2];
-+      bank_ways[b] = pair_write_ways[b / 2][(b % 2) * WAYS +: WAYS];
-+    end
++  for (genvar b = 0; b < BANKS; b++) begin : g_bank
++    assign bank_op[b] = pair_op[b / 2][(b % 2) * 2 +: 2];
++    assign bank_row[b] = pair_row[b / 2][(b % 2) * ROW_W +: ROW_W];
++    assign bank_enable[b] = pair_bus_enable[b / 2][b % 2];
++    assign bank_ways[b] = pair_write_ways[b / 2][(b % 2) * WAYS +: WAYS];
 +  end
 +
 +  // State
@@ -595,35 +597,29 @@ new file mode 100644
 +  assign granted_banks = read_granted ? {parity_include_parity, bank_enable} : '0;
 +  assign write_done = check_valid && check_write && write_issued;
 +
-+  always_comb begin
-+    row_written = (parity_op == PARITY_WRITE || parity_op == PARITY_CLEAR) && parity_row == row;
-+    for (int b = 0; b < BANKS; b++) begin
-+      if (bank_op[b] == BANK_WRITE && bank_row[b] == row) begin
-+        row_written = 1'b1;
-+      end
-+    end
++  logic [BANKS-1:0] bank_row_written;
++  logic [BANKS-1:0] bank_word_written;
++  logic             parity_row_written;
++  logic             parity_word_written;
++  logic [BANKS:0]   probe_mask;
++
++  for (genvar b = 0; b < BANKS; b++) begin : g_written
++    assign bank_row_written[b] = bank_op[b] == BANK_WRITE && bank_row[b] == row;
++    assign bank_word_written[b] = bank_row_written[b] && bank_ways[b][way];
 +  end
++
++  for (genvar b = 0; b <= BANKS; b++) begin : g_probe
++    assign probe_mask[b] = probe_bank == 4'(b);
++  end
++
++  assign parity_row_written = (parity_op == PARITY_WRITE || parity_op == PARITY_CLEAR) && parity_row == row;
++  assign row_written = parity_row_written || |bank_row_written;
 +
 +  // A parity word is stale after any data write to its way, because such an
 +  // update forms its new parity from the data banks, and after any parity write
 +  // to its row, whose ways the top does not see.
-+  always_comb begin
-+    if (probe_bank == 4'(PARITY_BANK)) begin
-+      word_written = parity_op == PARITY_WRITE && parity_row == row;
-+      for (int b = 0; b < BANKS; b++) begin
-+        if (bank_op[b] == BANK_WRITE && bank_row[b] == row && bank_ways[b][way]) begin
-+          word_written = 1'b1;
-+        end
-+      end
-+    end else begin
-+      word_written = 1'b0;
-+      for (int b = 0; b < BANKS; b++) begin
-+        if (probe_bank == 4'(b) && bank_op[b] == BANK_WRITE && bank_row[b] == row && bank_ways[b][way]) begin
-+          word_written = 1'b1;
-+        end
-+      end
-+    end
-+  end
++  assign parity_word_written = (parity_op == PARITY_WRITE && parity_row == row) || |bank_word_written;
++  assign word_written = probe_mask[PARITY_BANK] ? parity_word_written : |(bank_word_written & probe_mask[BANKS-1:0]);
 +
 +  // Pass discard. Reads requested before the write was seen lose their place.
 +  logic discard;
@@ -794,13 +790,6 @@ new file mode 100644
 +  logic           read_next;
 +  logic           probe_next;
 +  logic           write_next;
-+  logic [BANKS:0] probe_mask;
-+
-+  always_comb begin
-+    for (int b = 0; b <= BANKS; b++) begin
-+      probe_mask[b] = probe_bank == 4'(b);
-+    end
-+  end
 +
 +  assign quiet = !request_valid && !check_valid && !(|tag_live);
 +  assign read_next = state == STATE_PASS && enable && !request_valid && banks_after != ALL_BANKS;
