@@ -386,8 +386,10 @@ no ports of its own. A lookup or update sees the same ready, latency and
 result with the scrubber enabled as with it disabled, except that a word the
 scrubber has repaired no longer costs a replay, so that lookup is not counted
 in ``DIRECT_ERRORS`` and takes no slot. The scrubber's effects are the words
-it repairs and the ring registers below. With bit 3 of ``ENABLE`` clear the
-final revision behaves exactly as the base revision at every port.
+it repairs and the ring registers below. As long as bit 3 of ``ENABLE`` has
+not been set since the core reset, the final revision behaves as the base
+revision at every port, except that ``ENABLE`` reads back ``SCRUB_GAP`` as
+written.
 
 The scrubber visits rows 0 to 255 in order and wraps to 0, and within a row
 it takes ways 0 to 3 in turn. For each way it reads the row in all nine
