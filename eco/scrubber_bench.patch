@@ -157,8 +157,8 @@ diff -ruN a/tb/files.f b/tb/files.f
  tb/fakeram_256x128.sv
 diff -ruN a/tb/scrub_tests.svh b/tb/scrub_tests.svh
 --- a/tb/scrub_tests.svh	1970-01-01 00:00:00.000000000 +0000
-+++ b/tb/scrub_tests.svh	2026-12-22 06:35:41.824806143 +0000
-@@ -0,0 +1,997 @@
++++ b/tb/scrub_tests.svh	2026-12-22 06:54:00.507136171 +0000
+@@ -0,0 +1,1018 @@
 +// Background scrubber runs of the final revision, included into bank_group_tb
 +
 +  localparam logic [6:0] REG_SCRUB_ROWS = 7'h04;
@@ -194,11 +194,15 @@ diff -ruN a/tb/scrub_tests.svh b/tb/scrub_tests.svh
 +  bit scrub_watch [MODEL_ROWS];
 +  bit scrub_noisy [MODEL_ROWS];
 +  bit scrub_tracking = 0;
++  bit scrub_resync = 0;
 +  int scrub_first_row = -1;
 +  int scrub_row = -1;
 +  longint scrub_rows_seen = 0;
 +  longint scrub_row_since = -1;
 +  longint scrub_last_read = -1;
++  longint resume_mark = -1;
++  longint resume_rows = -1;
++  int resume_row = -1;
 +  longint row_entered [MODEL_ROWS];
 +  longint walk_longest = 0;
 +  longint walks_seen = 0;
@@ -262,6 +266,10 @@ diff -ruN a/tb/scrub_tests.svh b/tb/scrub_tests.svh
 +
 +    if (scrub_tracking)
 +      follow_walk();
++    if (resume_mark >= 0 && resume_rows < 0 && scrub_last_read > resume_mark) begin
++      resume_rows = scrub_rows_seen;
++      resume_row = scrub_row;
++    end
 +  endfunction
 +
 +  // Last write to the row that the pass leaving it at this moment must have seen.
@@ -321,7 +329,8 @@ diff -ruN a/tb/scrub_tests.svh b/tb/scrub_tests.svh
 +        scrub_row_since = cycle;
 +        row_entered[row] = cycle;
 +        visit_starts.push_back(cycle);
-+      end else if (!rows_between_watched(scrub_row, row)) begin
++      end else if (scrub_resync || !rows_between_watched(scrub_row, row)) begin
++        scrub_resync = 0;
 +        leave_row(scrub_row, row);
 +      end else if (!scrub_noisy[row]) begin
 +        fail($sformatf("scrubber read row 0x%02h while at row 0x%02h", row, scrub_row));
@@ -344,9 +353,12 @@ diff -ruN a/tb/scrub_tests.svh b/tb/scrub_tests.svh
 +    visit_starts.delete();
 +  endfunction
 +
++  // A wider watch takes the next read as the scrubber's place, since it may
++  // have gone on through rows that were not watched
 +  function automatic void watch_rows(int low, int high);
 +    for (int row = 0; row < MODEL_ROWS; row++)
 +      scrub_watch[row] = row >= low && row <= high;
++    scrub_resync = scrub_row >= 0;
 +  endfunction
 +
 +  function automatic longint rows_seen_by(longint moment);
@@ -467,7 +479,6 @@ diff -ruN a/tb/scrub_tests.svh b/tb/scrub_tests.svh
 +    logic [31:0] syndromes_value;
 +    logic [31:0] status;
 +    longint deadline;
-+    longint resumed;
 +    int gap;
 +    gap = scrub_gap;
 +    scrub_enable(0, gap);
@@ -476,18 +487,20 @@ diff -ruN a/tb/scrub_tests.svh b/tb/scrub_tests.svh
 +    clear_laps();
 +    step(2 * REGISTER_DELAY);
 +    scrub_registers(rows_value, repairs_value, syndromes_value, status);
-+    resumed = cycle;
++    resume_rows = -1;
++    resume_mark = cycle;
 +    scrub_enable(1, gap);
 +    deadline = cycle + 300;
-+    while (scrub_last_read <= resumed) begin
++    while (resume_rows < 0) begin
 +      if (cycle > deadline)
 +        fail($sformatf("%s: no scrub read after the scrubber was enabled again", where));
 +      @(tick_done);
 +    end
++    resume_mark = -1;
 +    $display("scrub %s: SCRUB_ROWS %0d, SCRUB_REPAIRS %0d, SCRUB_SYNDROMES %0d, SCRUB_STATUS %h, rows seen %0d",
-+             where, rows_value, repairs_value, syndromes_value, status, scrub_rows_seen);
-+    if (longint'(rows_value) != bent("rows", scrub_rows_seen))
-+      fail($sformatf("%s: SCRUB_ROWS reads %0d, the SRAMs show %0d rows scrubbed", where, rows_value, scrub_rows_seen));
++             where, rows_value, repairs_value, syndromes_value, status, resume_rows);
++    if (longint'(rows_value) != bent("rows", resume_rows))
++      fail($sformatf("%s: SCRUB_ROWS reads %0d, the SRAMs show %0d rows scrubbed", where, rows_value, resume_rows));
 +    if (longint'(repairs_value) != bent("repairs", repairs))
 +      fail($sformatf("%s: SCRUB_REPAIRS reads %0d, expected %0d", where, repairs_value, repairs));
 +    if (longint'(syndromes_value) != bent("syndromes", syndromes))
@@ -496,8 +509,8 @@ diff -ruN a/tb/scrub_tests.svh b/tb/scrub_tests.svh
 +      fail($sformatf("%s: SCRUB_STATUS unrepaired reads %0d, expected %0d", where, status[31:24], unrepaired));
 +    if (status[23:19] != 5'(bent("status_zero", 0)))
 +      fail($sformatf("%s: SCRUB_STATUS bits 23:19 read %b", where, status[23:19]));
-+    if (int'(status[7:0]) != bent("status_row", scrub_row))
-+      fail($sformatf("%s: SCRUB_STATUS row reads 0x%02h, the scrubber went on at row 0x%02h", where, status[7:0], scrub_row));
++    if (int'(status[7:0]) != bent("status_row", resume_row))
++      fail($sformatf("%s: SCRUB_STATUS row reads 0x%02h, the scrubber went on at row 0x%02h", where, status[7:0], resume_row));
 +  endtask
 +
 +  function automatic int banks_at(int row);
@@ -588,6 +601,7 @@ diff -ruN a/tb/scrub_tests.svh b/tb/scrub_tests.svh
 +    longint spacing;
 +    logic [31:0] status;
 +    longint next_visit;
++    longint idle_walk;
 +    watchdog_cycles = 60000;
 +    prefill(640);
 +    settle();
@@ -606,9 +620,8 @@ diff -ruN a/tb/scrub_tests.svh b/tb/scrub_tests.svh
 +    for (int row = 0; row < MODEL_ROWS; row++)
 +      if (!scrub_covered[row])
 +        fail($sformatf("row 0x%02h was not scrubbed in the walk", row));
-+    $display("scrub walk on an idle core: %0d cycles", walk_longest);
-+    if (walk_longest > bound("walk", SCRUB_WALK_LIMIT))
-+      fail($sformatf("a walk took %0d cycles, more than %0d", walk_longest, SCRUB_WALK_LIMIT));
++    idle_walk = walk_longest;
++    $display("scrub walk on an idle core: %0d cycles", idle_walk);
 +    if (scrub_writes.size() != 0)
 +      fail($sformatf("%0d SRAM writes during a walk of a clean table", scrub_writes.size()));
 +    wait_scrub_row(40, SCRUB_WALK_LIMIT);
@@ -661,6 +674,10 @@ diff -ruN a/tb/scrub_tests.svh b/tb/scrub_tests.svh
 +    step(200);
 +    check_array("after the scrub walks");
 +    check_counters("after the scrub walks");
++
++    // Checked last, so that a slow walk does not hide the other results
++    if (idle_walk > bound("walk", SCRUB_WALK_LIMIT))
++      fail($sformatf("a walk of the idle core took %0d cycles, more than %0d", idle_walk, SCRUB_WALK_LIMIT));
 +  endtask
 +
 +  // ---------------------------------------------------------------------------
@@ -879,6 +896,7 @@ diff -ruN a/tb/scrub_tests.svh b/tb/scrub_tests.svh
 +    // The two words at one way answer error = 1
 +    phase("lookups of the unrepaired row");
 +    scrub_enable(0, 0);
++    scrub_tracking = 0;
 +    poison(2, 12);
 +    poison(7, 12);
 +    lookup_alone(0, key_at(2, 12));
@@ -898,6 +916,7 @@ diff -ruN a/tb/scrub_tests.svh b/tb/scrub_tests.svh
 +    int syndromes;
 +    logic [127:0] spares;
 +    logic [127:0] word;
++    longint syndrome_walk;
 +    watchdog_cycles = 40000;
 +    for (int row = 2; row < 12; row++)
 +      fill_whole_row(row);
@@ -931,25 +950,27 @@ diff -ruN a/tb/scrub_tests.svh b/tb/scrub_tests.svh
 +    // Every walk counts the rows again
 +    phase("second walk");
 +    wait_scrub_row(0, SCRUB_WALK_LIMIT + 4 * SCRUB_SYNDROME_ALLOWANCE);
-+    wait_scrub_row(12, 2000);
-+    $display("scrub walk over three nonzero syndromes: %0d cycles", walk_longest);
-+    if (walk_longest > bound("walk", SCRUB_WALK_LIMIT + 3 * SCRUB_SYNDROME_ALLOWANCE))
-+      fail($sformatf("a walk over three nonzero syndromes took %0d cycles", walk_longest));
++    wait_scrub_row(16, 2000);
++    syndrome_walk = walk_longest;
++    $display("scrub walk over three nonzero syndromes: %0d cycles", syndrome_walk);
 +    scrub_checkpoint("after two walks over even errors", 0, 2 * syndromes, 0);
 +    if (scrub_writes.size() != 0)
 +      fail($sformatf("%0d SRAM writes over rows with no word to repair", scrub_writes.size()));
 +
 +    phase("lookups of row 3");
++    scrub_enable(0, 0);
++    scrub_tracking = 0;
 +    for (int bank = 0; bank < MODEL_BANKS; bank++) begin
 +      word = model.entry(bucket_at(bank, 3), 1);
 +      lookup_rebuilt(word[KEY_BITS-1:0]);
 +      lookup_alone(bank % 2, word[KEY_BITS-1:0]);
 +    end
 +    wait_directed();
-+    scrub_enable(0, 0);
 +    quiet(100);
 +    check_array("after the syndrome walks");
 +    check_counters("after the syndrome walks");
++    if (syndrome_walk > bound("walk", SCRUB_WALK_LIMIT + 3 * SCRUB_SYNDROME_ALLOWANCE))
++      fail($sformatf("a walk over three nonzero syndromes took %0d cycles", syndrome_walk));
 +  endtask
 +
 +  // ---------------------------------------------------------------------------
