@@ -1,7 +1,7 @@
 diff -ruN a/tb/README.rst b/tb/README.rst
---- a/tb/README.rst	2026-12-22 06:21:00.362720507 +0000
-+++ b/tb/README.rst	2026-12-22 06:24:33.224103647 +0000
-@@ -191,6 +191,92 @@
+--- a/tb/README.rst	2026-12-22 06:54:44.178066881 +0000
++++ b/tb/README.rst	2026-12-22 07:05:53.497914650 +0000
+@@ -209,6 +209,96 @@
  ports every lookup takes at least 12 cycles, so the runs keep the interface
  bound of 14.
  
@@ -46,7 +46,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +       meanwhile, and an ``ENABLE`` write with ``SCRUB_GAP`` = 1 starts a visit
 +       at once and spaces later ones by at least 64 cycles. Then a full walk
 +       beside the sustained workload (rows 128 to 255), and the counters.
-+     - 34,000
++     - 37,100
 +   * - ``+test=scrub_repair``
 +     - One case of every row of the interface's fault table, with a stuck bit
 +       made by flipping the word again after every write. A repair held back by
@@ -55,13 +55,13 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +       read (review case S4), an update at the way of a failed parity word at 0
 +       to 105 cycles (S1), and an update of another word of the row. Last, the
 +       row with two failed words at one way answers error = 1.
-+     - 5,000
++     - 12,500
 +   * - ``+test=scrub_syndrome``
 +     - Two flipped bits in a data word, in a parity word and at two ways of a
 +       row, and equal flips in a data and the parity word of one way. Two
 +       walks, each counting the three rows once, within 9,216 cycles and 160
 +       per nonzero way. Lookups of a row with such an error stay exact.
-+     - 22,000
++     - 16,400
 +   * - ``+test=scrub_restart``
 +     - Lookups on banks 2 and 6 split the passes while an update to bank 0 of
 +       the row lands 0 to 11 cycles after the scrubber reaches it, over rows
@@ -71,13 +71,13 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +       reads 0x7 and the scrubber goes on) and a core reset just after a
 +       repair read, with a lookup on both pipes and an update waiting for the
 +       first ready cycle and the first scrub read of row 0.
-+     - 16,000
++     - 27,600
 +   * - ``+test=scrub_workload``
 +     - The workload run with the scrubber at ``SCRUB_GAP`` = 0: at least 1.9
 +       lookups per cycle, every lookup within 14 cycles, progress in
 +       ``SCRUB_ROWS`` and no repair or syndrome counted. Prints ``FIGURE
 +       scrub_lookup_rate`` and ``FIGURE scrub_lookup_latency_max``.
-+     - 5,000
++     - 5,700
 +
 +Every check that these runs add can be made to fail once with
 +``+scrub_corrupt=NAME``, which shifts one expected value or bound. The names
@@ -85,7 +85,11 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +``status_zero``, ``pass``, ``first_row``, ``walk``, ``gap``, ``gap_row``,
 +``gap_restart``, ``word``, ``repair_once``, ``race_word``, ``held``,
 +``ring_reset``, ``reset_row``, ``rate``, ``latency``, ``progress`` and
-+``workload_repairs``.
++``workload_repairs``. The other checks of these runs (no SRAM access with the
++scrubber off, no write to a row without a single fault, at most one write per
++repair, progress after a ring reset and the waiting update after a core
++reset) have no such switch yet. ``+scrub_trace`` prints every row that the
++scrubber leaves and every counter read.
 +
 +The runs are in ``scrub_tests.svh``, which ``bank_group_tb.sv`` includes, so
 +the compile needs ``tb`` on the include path (``files.f`` carries
@@ -95,9 +99,18 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  -------
  
 diff -ruN a/tb/bank_group_tb.sv b/tb/bank_group_tb.sv
---- a/tb/bank_group_tb.sv	2026-12-22 06:21:00.362994591 +0000
-+++ b/tb/bank_group_tb.sv	2026-12-22 06:21:00.514612705 +0000
-@@ -823,6 +823,7 @@
+--- a/tb/bank_group_tb.sv	2026-12-22 06:54:44.178210500 +0000
++++ b/tb/bank_group_tb.sv	2026-12-22 06:54:44.369970245 +0000
+@@ -837,7 +837,7 @@
+     if (rst_n !== 1'b1 && reset_fall_cycle >= 0 && cycle >= reset_fall_cycle + RESET_DROP_WINDOW) begin
+       state = "in reset";
+       macro_reset_edges++;
+-    end else if (rst_n === 1'b1 && !core_starting && test_mode === 1'b0 && cycle > core_ready_cycle + MACRO_QUIET_AFTER &&
++    end else if (rst_n === 1'b1 && !core_starting && test_mode === 1'b0 && !scrub_may_run && cycle > core_ready_cycle + MACRO_QUIET_AFTER &&
+                  cycle > last_lookup_cycle + MACRO_QUIET_AFTER && cycle > last_update_cycle + MACRO_QUIET_AFTER) begin
+       state = "while idle";
+       macro_idle_edges++;
+@@ -857,6 +857,7 @@
    // inputs for the next one, so neither side races the other.
  
    function automatic void core_tick();
@@ -105,7 +118,7 @@ diff -ruN a/tb/bank_group_tb.sv b/tb/bank_group_tb.sv
      if (cycle > watchdog_cycles)
        fail($sformatf("watchdog: run still going after %0d cycles", watchdog_cycles));
      if (reset_fall_cycle >= 0 && cycle >= reset_fall_cycle + RESET_DROP_WINDOW && !outputs_armed)
-@@ -861,7 +862,10 @@
+@@ -896,7 +897,10 @@
          check = 0;
          return '0;
        end
@@ -117,7 +130,7 @@ diff -ruN a/tb/bank_group_tb.sv b/tb/bank_group_tb.sv
        default: begin
          check = 0;
          return '0;
-@@ -3473,6 +3477,8 @@
+@@ -3655,6 +3659,8 @@
      check_counters("after the random phases");
    endtask
  
@@ -126,7 +139,7 @@ diff -ruN a/tb/bank_group_tb.sv b/tb/bank_group_tb.sv
    initial begin
      void'($value$plusargs("test=%s", test_name));
      void'($value$plusargs("seed=%d", run_seed));
-@@ -3494,7 +3500,7 @@
+@@ -3676,7 +3682,7 @@
        "power_up": run_power_up();
        "random": run_random();
        "cases": run_cases();
@@ -136,19 +149,19 @@ diff -ruN a/tb/bank_group_tb.sv b/tb/bank_group_tb.sv
      finish_run();
    end
 diff -ruN a/tb/fakeram_256x128.sv b/tb/fakeram_256x128.sv
---- a/tb/fakeram_256x128.sv	2026-12-22 06:21:00.363126889 +0000
-+++ b/tb/fakeram_256x128.sv	2026-12-22 06:21:00.514051382 +0000
-@@ -32,6 +32,7 @@
-   // Read before write, then the write, then any fault of this edge
+--- a/tb/fakeram_256x128.sv	2026-12-22 06:54:44.178357626 +0000
++++ b/tb/fakeram_256x128.sv	2026-12-22 06:54:44.369112687 +0000
+@@ -37,6 +37,7 @@
    always @(posedge clk) begin
+     sram_fault_pkg::note_enables(bank, way, ce_in || stuck_enable, we_in);
      if (ce_in) begin
 +      sram_fault_pkg::note_access(bank, way, int'(addr_in), we_in, wd_in);
        rd_out <= mem[addr_in];
        if (we_in) begin
          mem[addr_in] = wd_in;
 diff -ruN a/tb/files.f b/tb/files.f
---- a/tb/files.f	2026-12-22 06:21:00.363176281 +0000
-+++ b/tb/files.f	2026-12-22 06:24:05.355703271 +0000
+--- a/tb/files.f	2026-12-22 06:54:44.178423480 +0000
++++ b/tb/files.f	2026-12-22 06:54:44.370149562 +0000
 @@ -1,4 +1,5 @@
  --timescale 1ns/1ps
 ++incdir+tb
@@ -157,8 +170,8 @@ diff -ruN a/tb/files.f b/tb/files.f
  tb/fakeram_256x128.sv
 diff -ruN a/tb/scrub_tests.svh b/tb/scrub_tests.svh
 --- a/tb/scrub_tests.svh	1970-01-01 00:00:00.000000000 +0000
-+++ b/tb/scrub_tests.svh	2026-12-22 06:54:00.507136171 +0000
-@@ -0,0 +1,1018 @@
++++ b/tb/scrub_tests.svh	2026-12-22 07:05:37.135963137 +0000
+@@ -0,0 +1,1031 @@
 +// Background scrubber runs of the final revision, included into bank_group_tb
 +
 +  localparam logic [6:0] REG_SCRUB_ROWS = 7'h04;
@@ -217,17 +230,26 @@ diff -ruN a/tb/scrub_tests.svh b/tb/scrub_tests.svh
 +  int stuck_bit = 0;
 +  logic stuck_value = 1'b0;
 +
-+  // Core copy of the scrubber fields
++  // Core copy of the scrubber fields. Idle macros are allowed while the
++  // scrubber may run, and for a while after it stops.
 +  bit scrub_on = 0;
 +  int scrub_gap = 0;
++  bit scrub_starting = 0;
++  bit scrub_may_run = 0;
++  longint scrub_quiet_from = 0;
 +
 +  // A plusarg shifts one expected value, so that each check can be seen failing
 +  function automatic longint bent(string name, longint value);
 +    return scrub_corrupt == name ? value + 1 : value;
 +  endfunction
 +
++  // Upper bounds fall far below and lower bounds rise far above any real value
 +  function automatic longint bound(string name, longint value);
-+    return scrub_corrupt == name ? 0 : value;
++    return scrub_corrupt == name ? -(longint'(1) << 40) : value;
++  endfunction
++
++  function automatic longint floor(string name, longint value);
++    return scrub_corrupt == name ? longint'(1) << 40 : value;
 +  endfunction
 +
 +  function automatic void observe_access(sram_fault_pkg::access_t access);
@@ -251,6 +273,7 @@ diff -ruN a/tb/scrub_tests.svh b/tb/scrub_tests.svh
 +  endfunction
 +
 +  function automatic void scrub_observe();
++    scrub_may_run = scrub_starting || scrub_on || cycle < scrub_quiet_from;
 +    if (!sram_fault_pkg::log_accesses)
 +      return;
 +    edge_banks = 0;
@@ -286,7 +309,7 @@ diff -ruN a/tb/scrub_tests.svh b/tb/scrub_tests.svh
 +    int distance;
 +    written = write_before(row, cycle - 5);
 +    for (int bank = 0; bank < ALL_BANKS; bank++)
-+      if (last_read[row][bank] <= bent("pass", written))
++      if (last_read[row][bank] <= floor("pass", written))
 +        fail($sformatf("scrubber left row 0x%02h for 0x%02h with bank %0d last read at %0d, not after the write at %0d",
 +                       row, next, bank, last_read[row][bank], written));
 +    distance = (next - row + MODEL_ROWS) % MODEL_ROWS;
@@ -454,10 +477,13 @@ diff -ruN a/tb/scrub_tests.svh b/tb/scrub_tests.svh
 +    longint out_cycle;
 +    logic [31:0] value;
 +    value = {16'h0, 8'(gap), 4'h0, on, enable_core};
++    scrub_starting = on;
 +    ring_write(REG_ENABLE, value, out_cycle);
 +    wait_until(out_cycle + REGISTER_DELAY + 1);
 +    scrub_on = on;
 +    scrub_gap = gap;
++    scrub_starting = 0;
++    scrub_quiet_from = cycle + MACRO_QUIET_AFTER;
 +  endtask
 +
 +  task automatic scrub_registers(output logic [31:0] rows, output logic [31:0] repairs,
@@ -649,7 +675,7 @@ diff -ruN a/tb/scrub_tests.svh b/tb/scrub_tests.svh
 +      fail($sformatf("the ENABLE write left the ring at %0d, and the next visit started at %0d", out_cycle, next_visit));
 +    for (int i = visit_starts.size() - 4; i < visit_starts.size(); i++) begin
 +      spacing = visit_starts[i] - visit_starts[i - 1];
-+      if (visit_starts[i - 1] > out_cycle + REGISTER_DELAY && spacing < bent("gap", 64))
++      if (visit_starts[i - 1] > out_cycle + REGISTER_DELAY && spacing < floor("gap", 64))
 +        fail($sformatf("visits started %0d cycles apart with SCRUB_GAP 1", spacing));
 +    end
 +    scrub_enable(1, 0);
@@ -845,7 +871,7 @@ diff -ruN a/tb/scrub_tests.svh b/tb/scrub_tests.svh
 +    hot_key[0] = hot;
 +    traffic[0] = TRAFFIC_HOT;
 +    step(80);
-+    if (last_write_of(1, 0, 34) >= 0 && last_write_of(1, 0, 34) < probe_edge + bound("held", 40))
++    if (last_write_of(1, 0, 34) >= 0 && last_write_of(1, 0, 34) < probe_edge + floor("held", 40))
 +      fail($sformatf("the repair write went at %0d, %0d cycles after its probe, while lookups held its bank",
 +                     last_write_of(1, 0, 34), last_write_of(1, 0, 34) - probe_edge));
 +    for (int bank = 0; bank < ALL_BANKS; bank++)
@@ -1067,8 +1093,8 @@ diff -ruN a/tb/scrub_tests.svh b/tb/scrub_tests.svh
 +    ring_reset_release();
 +    ring_read(REG_SCRUB_ROWS, rows_value);
 +    moment = cycle;
-+    if (longint'(rows_value) < rows_seen_by(moment - REGISTER_DELAY - 160) ||
-+        longint'(rows_value) > bent("ring_reset", rows_seen_by(moment) + 1))
++    if (longint'(rows_value) < floor("ring_reset", rows_seen_by(moment - REGISTER_DELAY - 160)) ||
++        longint'(rows_value) > rows_seen_by(moment) + 1)
 +      fail($sformatf("SCRUB_ROWS reads %0d in the first frame after the ring reset, the SRAMs show %0d to %0d",
 +                     rows_value, rows_seen_by(moment - REGISTER_DELAY - 160), rows_seen_by(moment) + 1));
 +    expect_register(REG_ENABLE, 32'h7);
@@ -1178,11 +1204,11 @@ diff -ruN a/tb/scrub_tests.svh b/tb/scrub_tests.svh
 +    endcase
 +  endtask
 diff -ruN a/tb/sram_fault_pkg.sv b/tb/sram_fault_pkg.sv
---- a/tb/sram_fault_pkg.sv	2026-12-22 06:21:00.363222298 +0000
-+++ b/tb/sram_fault_pkg.sv	2026-12-22 06:21:00.513856426 +0000
-@@ -29,6 +29,30 @@
-   // Copy of every word, kept by the macros for the array checks
-   logic [127:0] image [MACRO_BANKS][MACRO_WAYS][MACRO_ROWS];
+--- a/tb/sram_fault_pkg.sv	2026-12-22 06:54:44.178467833 +0000
++++ b/tb/sram_fault_pkg.sv	2026-12-22 06:54:44.368882856 +0000
+@@ -33,6 +33,30 @@
+   logic macro_ce [MACRO_BANKS][MACRO_WAYS];
+   logic macro_we [MACRO_BANKS][MACRO_WAYS];
  
 +  // Accesses of the last clock edge, kept only while a run asks for them
 +  typedef struct {
