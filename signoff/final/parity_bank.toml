@@ -1,0 +1,42 @@
+include = ["signoff/parity_bank.limits.toml", "constraints/parity_bank.ports.toml"]
+design = "designs/final/parity_bank.json"
+name = "parity_bank_final"
+
+[files]
+synth = "build/final/parity_bank/synth.v"
+def = "build/final/parity_bank/9_eco.def"
+gds = "build/final/parity_bank/9_eco.gds"
+
+# The final revision starts from the base revision's floorplan: outline, pins, pin order and
+# macro placement stay as frozen there.
+[frozen]
+start = "build/parity_bank/1_floorplan.def"
+keep = ["pins", "pin_order", "outline", "placement"]
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/parity_bank.sdc"]
+vars = { SDC_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/parity_bank.sdc"]
+vars = { SDC_MODE = "shift" }
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/parity_bank.sdc"]
+vars = { SDC_MODE = "capture" }
+
+# Macros
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/fakeram_256x128.sv"]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched into chains by the layout flow"
