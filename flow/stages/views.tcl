@@ -35,13 +35,15 @@ if {$kind eq "lef"} {
     foreach layer {M1 M2 M3 M4 M5} {
         create_obstruction -region [list $in $in [expr {$w - $in}] [expr {$h - $in}]] -layer $layer
     }
-    set y $in
+    # The partitions have no M6 pins, so M6 is covered out to the edge but for the bands, and
+    # the top keeps its M6 in the bands over a partition (run F25 against F23).
+    set y 0
     foreach band [lsort -real -index 0 [dict get $p m6_top_band]] {
         lassign $band b0 b1
-        if {$b0 > $y} { create_obstruction -region [list $in $y [expr {$w - $in}] $b0] -layer M6 }
+        if {$b0 > $y} { create_obstruction -region [list 0 $y $w $b0] -layer M6 }
         set y $b1
     }
-    if {$y < $h - $in} { create_obstruction -region [list $in $y [expr {$w - $in}] [expr {$h - $in}]] -layer M6 }
+    if {$y < $h} { create_obstruction -region [list 0 $y $w $h] -layer M6 }
     write_abstract_lef $out/$flow::level.lef
     flow::log "wrote $out/$flow::level.lef"
 } else {
