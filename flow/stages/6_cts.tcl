@@ -21,6 +21,24 @@ if {[flow::setting keep_port_buffers]} {
     flow::log "[llength $added] port buffers kept from repair"
 }
 
+# Outputs that a partition's pin drives straight get a buffer of their own, so that the
+# port's load and the partition's view meet at a cell of the top (run S12: scan_out[16]
+# to scan_out[19] of the parity partition had none).
+set straight {}
+foreach bterm [[flow::block] getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT" || [$bterm getSigType] ne "SIGNAL"} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isBlock]} { lappend straight $net }
+    }
+}
+foreach net $straight {
+    set buffer [insert_buffer -buffer_cell [dict get [flow::plan] port_buffer] -net [$net getName] -buffer_name output_port]
+    set_dont_touch $buffer
+}
+flow::log "[llength $straight] outputs driven by a partition buffered"
+
 # Clock tree
 clock::buffer_macros
 clock::trunk
