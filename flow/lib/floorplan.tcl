@@ -505,6 +505,17 @@ proc floorplan::fence_buffers {} {
 # the fence, at its east edge and at the height of the nearest band, spread over the band's
 # height. From there the band and the channel are equally short ways to the next repeater, and
 # global route can share the wires between them (run E1).
+# An exit repeater drives its wire across a partition, where no repeater can stand, so it
+# gets the strongest buffer of its flavour (doc/plan.rst, Long wires).
+proc floorplan::strengthen {inst} {
+    set name [[$inst getMaster] getName]
+    if {![string match BUF* $name] || ![dict exists [flow::block_plan] exit_repeater]} return
+    set flavour [regsub {^BUF[^_]*} $name ""]
+    set master [[ord::get_db] findMaster "[dict get [flow::block_plan] exit_repeater]$flavour"]
+    if {$master eq "NULL"} { flow::fail "no master [dict get [flow::block_plan] exit_repeater]$flavour" }
+    $inst swapMaster $master
+}
+
 proc floorplan::band_exits {reach} {
     set p [flow::block_plan]
     set block [flow::block]
@@ -544,11 +555,7 @@ proc floorplan::band_exits {reach} {
         dict lappend found [list $b0 $b1] [list $x $inst]
     }
 
-    # Those nearest the corner go nearest their channel. They stand in a few columns, because
-    # in one column along the edge their vias up to the band crowded the router (run F23: 44
-    # shorts on M6 and most other markers within 1 um of the column's edge at the bands).
-    set exit_columns 4
-    set exit_pitch 2.5
+    # Those nearest the corner go nearest their channel
     set moved 0
     dict for {band entries} $found {
         lassign $band b0 b1
@@ -560,8 +567,8 @@ proc floorplan::band_exits {reach} {
             set share [expr {($i + 0.5) / $count}]
             set y [expr {$north ? $b1 - $share * ($b1 - $b0) : $b0 + $share * ($b1 - $b0)}]
             set width [flow::to_um [[$inst getMaster] getWidth]]
-            set x [expr {$fx1 - 1.0 - $width - ($i % $exit_columns) * $exit_pitch}]
-            $inst setLocation [flow::um $x] [flow::um $y]
+            $inst setLocation [flow::um [expr {$fx1 - 1.0 - $width}]] [flow::um $y]
+            floorplan::strengthen $inst
             $group addInst $inst
             incr i
             incr moved
