@@ -1,7 +1,6 @@
 source [file dirname [info script]]/../lib/common.tcl
 source [file dirname [info script]]/../lib/report.tcl
 source [file dirname [info script]]/../lib/floorplan.tcl
-source [file dirname [info script]]/../lib/eco.tcl
 
 # Timing repair on the routed design, timed on its own extraction. Only new and resized cells
 # move, and only the nets they touch are routed again.
@@ -14,15 +13,6 @@ read_spef $flow::dir/8_route.spef
 report::timing 9_eco_before "extracted parasitics before the repair, propagated clocks"
 
 lassign [dict get [flow::block_plan] route_layers] bottom top
-
-# Slew ECO first. The routed repair takes back a round of limit repair whose route brings
-# markers (run F29: 60 pins over the limit at its end), so the drivers of the slow nets are
-# sized up or buffered here, on the flow's own extraction, and the routed repair lays their
-# nets again with its own checks.
-if {[dict exists [flow::block_plan] slew_eco_margin]} {
-    extract_parasitics -ext_model_file $flow::platform/rcx_patterns.rules {*}[flow::extraction_options]
-    eco::slew_repair [dict get [flow::block_plan] slew_eco_margin]
-}
 set passes [expr {[dict exists [flow::block_plan] droute_end_iter] ? [list -droute_end_iter [dict get [flow::block_plan] droute_end_iter]] : {}}]
 # The flow's extraction reads up to 10 ps of setup and 5 ps of hold better than sign-off's on
 # the top (doc/plan.rst, Flow timing against sign-off), so the top repairs with that margin.
@@ -79,7 +69,6 @@ if {![flow::setting routed_repair]} {
     filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
     global_connect
 }
-
 flow::hook eco
 check_placement -verbose
 flow::save 9_eco
