@@ -43,7 +43,7 @@ diff --git a/rtl/bank_group.sv b/rtl/bank_group.sv
    );
  
    assign rebuild_failure_events = 2'(lookup1_result_valid && lookup1_result_error) + 2'(lookup0_result_valid && lookup0_result_error);
-@@ -326,6 +341,13 @@ module bank_group
+@@ -329,6 +344,13 @@ module bank_group
    logic [ENTRY_W-1:0]          next_write_entry;
    logic [1:0]                  fate_waiting;
    logic [1:0]                  fate_failed;
@@ -57,7 +57,7 @@ diff --git a/rtl/bank_group.sv b/rtl/bank_group.sv
  
    scheduler #(
      .FLAG_STAGES (FLAG_STAGES)
-@@ -383,6 +405,13 @@ module bank_group
+@@ -387,6 +409,13 @@ module bank_group
      .readback_valid        (readback_valid),
      .readback_entry        (readback_entry),
      .readback_flag         (readback_flag),
@@ -71,7 +71,7 @@ diff --git a/rtl/bank_group.sv b/rtl/bank_group.sv
      .next_bank_op          (next_bank_op),
      .next_bank_row         (next_bank_row),
      .next_bus_enable       (next_bus_enable),
-@@ -490,6 +519,36 @@ module bank_group
+@@ -494,6 +523,36 @@ module bank_group
      .row_entry               (row_entry)
    );
  
@@ -379,7 +379,7 @@ diff --git a/rtl/scheduler.sv b/rtl/scheduler.sv
  // is known from registers, so each candidate command is formed early and the
  // flags only pick among them.
  module scheduler
-@@ -75,6 +76,16 @@ module scheduler
+@@ -76,6 +77,16 @@ module scheduler
    input  logic [ENTRY_W-1:0]           readback_entry,
    input  logic                         readback_flag,
  
@@ -396,7 +396,7 @@ diff --git a/rtl/scheduler.sv b/rtl/scheduler.sv
    // Next command
    output logic [BANKS-1:0][1:0]        next_bank_op,
    output logic [BANKS-1:0][ROW_W-1:0]  next_bank_row,
-@@ -768,6 +779,7 @@ module scheduler
+@@ -778,6 +789,7 @@ module scheduler
      logic                        repair;
      logic                        forced;
      logic                        update_replay;
@@ -404,7 +404,7 @@ diff --git a/rtl/scheduler.sv b/rtl/scheduler.sv
      logic                        taken;
    } command_t;
  
-@@ -869,6 +881,10 @@ module scheduler
+@@ -879,6 +891,10 @@ module scheduler
    command_t b_command;
    command_t both_command;
    command_t command;
@@ -415,7 +415,7 @@ diff --git a/rtl/scheduler.sv b/rtl/scheduler.sv
  
    // Table clear, or lookups with a forced or free update read, pending write or repair
    always_comb begin
-@@ -909,6 +925,44 @@ module scheduler
+@@ -919,6 +935,44 @@ module scheduler
        normal_command.parity_row = write_row;
        normal_command.buffer_index = write_index;
      end
@@ -460,7 +460,7 @@ diff --git a/rtl/scheduler.sv b/rtl/scheduler.sv
      if (clearing) begin
        normal_command = '0;
        for (int b = 0; b < BANKS; b++) begin
-@@ -1006,6 +1060,7 @@ module scheduler
+@@ -1023,6 +1077,7 @@ module scheduler
    assign repair_issue = command.repair;
    assign forced_issue = command.forced;
    assign replay_issue = command.update_replay;
@@ -468,7 +468,7 @@ diff --git a/rtl/scheduler.sv b/rtl/scheduler.sv
    // A join of a replayed direct read repairs its word from the held row. A
    // join of the previous row comes only after that word's repair was recorded.
    assign repair_kind = now_kind == KIND_REBUILD || (now_kind == KIND_JOIN && !now_previous && held_kind == KIND_REBUILD);
-@@ -1058,6 +1113,8 @@ module scheduler
+@@ -1075,6 +1130,8 @@ module scheduler
        next_write_entry = buffer_entry;
      end else if (normal_repair) begin
        next_write_entry = repair_data[repair_slot_index];
@@ -481,7 +481,7 @@ diff --git a/rtl/scrubber.sv b/rtl/scrubber.sv
 new file mode 100644
 --- /dev/null
 +++ b/rtl/scrubber.sv
-@@ -0,0 +1,421 @@
+@@ -0,0 +1,424 @@
 +// Background scrubber. It walks the rows, and within a row the ways, asking the
 +// scheduler for scrub reads of the banks that a slot leaves idle and XORing
 +// the parity partition's read-back of the pass's way into the syndrome. A
@@ -678,10 +678,11 @@ new file mode 100644
 +
 +  assign row_done = way_done && way == WAY_INDEX_W'(WAYS - 1);
 +
-+  // Walk
++  // Walk. The next visit starts in the cycle the last way is done when the gap
++  // has run out, so that a row on an idle core takes four passes and no more.
 +  logic visit_start;
 +
-+  assign visit_start = state == STATE_WAIT && enable && gap_count == '0;
++  assign visit_start = (state == STATE_WAIT || row_done) && enable && gap_count == '0;
 +
 +  always_ff @(posedge clk) begin
 +    if (!rst_n) begin
@@ -694,6 +695,9 @@ new file mode 100644
 +      row_unrepaired <= 1'b0;
 +    end else begin
 +      banks_read <= banks_after;
++      if (row_done) begin
++        row <= row + 1'b1;
++      end
 +      if (visit_start) begin
 +        state <= STATE_PASS;
 +        way <= '0;
@@ -702,7 +706,6 @@ new file mode 100644
 +        row_unrepaired <= 1'b0;
 +      end else if (row_done) begin
 +        state <= STATE_WAIT;
-+        row <= row + 1'b1;
 +      end else if (way_done) begin
 +        state <= STATE_PASS;
 +        way <= way + 1'b1;
