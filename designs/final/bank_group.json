@@ -56,7 +56,9 @@
    "build/final/src/tb/bank_group_model_pkg.sv",
    "build/final/src/tb/bank_group_tb.sv"
   ],
-  "inc": [],
+  "inc": [
+   "build/final/src/tb"
+  ],
   "data": [],
   "seconds": 40,
   "plusargs": [

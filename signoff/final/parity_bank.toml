@@ -32,7 +32,7 @@ vars = { SDC_MODE = "capture" }
 # Macros
 [[macro]]
 name = "fakeram_256x128"
-model = ["tb/fakeram_256x128.sv"]
+model = ["build/final/src/tb/fakeram_256x128.sv"]
 
 # Scan
 [[inserted]]
