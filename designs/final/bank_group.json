@@ -71,14 +71,9 @@
    "+test=ring",
    "+test=reset",
    "+test=power_up",
-   "+test=random +seed=1",
-   "+test=random +seed=2",
+   "+test=random +seed=1,2",
    "+test=cases",
-   "+test=scrub_cover",
-   "+test=scrub_repair",
-   "+test=scrub_syndrome",
-   "+test=scrub_restart",
-   "+test=scrub_workload"
+   "+test=scrub_cover,scrub_repair,scrub_syndrome,scrub_restart,scrub_workload"
   ],
   "timescale": "1ns/1ps"
  },
