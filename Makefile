@@ -287,7 +287,7 @@ feed-points:
 	python3 scripts/power_sources.py --check
 
 # CI, every step even after a failure
-CI_STEPS := bench ci-place ci-gates-selftest check-selftest targets-selftest feed-points equiv-bank_pair early-bank_pair early-parity_bank early-bank_group
+CI_STEPS := bench final-bench-runs ci-place ci-gates-selftest check-selftest targets-selftest feed-points equiv-bank_pair early-bank_pair early-parity_bank early-bank_group
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \

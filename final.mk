@@ -32,4 +32,8 @@ final-signoff-bank_group: $(addprefix final-route-,$(PARTITIONS))
 final-bench: final-src
 	signoff run signoff/final/bank_group.toml --only lock,design,bench,mutants --out $(FINAL_BUILD)/ci/bench -j $(SIGNOFF_JOBS)
 
-.PHONY: final-src final-bench $(addprefix final-route-,$(LEVELS)) $(addprefix final-signoff-,$(LEVELS))
+# The same without mutants for CI, because bench and mutants together take about 14 minutes
+final-bench-runs: final-src
+	signoff run signoff/final/bank_group.toml --only lock,design,bench --out $(FINAL_BUILD)/ci/bench_runs -j $(SIGNOFF_JOBS)
+
+.PHONY: final-src final-bench final-bench-runs $(addprefix final-route-,$(LEVELS)) $(addprefix final-signoff-,$(LEVELS))

@@ -117,7 +117,7 @@ protocol models.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the CI test: lock, design, bench, coverage and mutants of the RTL; bank_pair through global placement with its gates; equivalence of that netlist; early sign-off of every level; floorplan check, the supply feed points against the die, and the checks' self-tests |
+| `make ci` | the CI test: lock, design, bench, coverage and mutants of the RTL; lock, design and bench of the final revision; bank_pair through global placement with its gates; equivalence of that netlist; early sign-off of every level; floorplan check, the supply feed points against the die, and the checks' self-tests |
 | `make place-LEVEL` | synthesis and placement of `bank_pair`, `parity_bank` or `bank_group` |
 | `make route-LEVEL` | the layout of one level to GDS, through the repair stage on the routed design |
 | `make signoff` | every level from synthesis to GDS, the sign-off command on each, and the own checks below |
@@ -125,6 +125,7 @@ protocol models.
 | `make flat-timing` | setup at SS and hold at FF in every mode across the hierarchy, from every level's routed netlist and parasitics |
 | `make clock-LEVEL` | clock insertion delay and skew of a level's routed layout |
 | `make targets` | utilization, SLVT share, channel widths, the reserved M6 third, the IR sum and the lookup latency |
+| `make final-src`, `make final-bench` | the final revision's sources (the frozen RTL and testbench with the patches in `eco/`) in `build/final/src`, and its lock, design, bench and mutants |
 | `make handoff` | every level's GDS, abstract, timing models at SS, TT and FF, netlist, parasitics and per-mode SDC in `build/handoff/base/` (doc/integration.rst) |
 | `make pin-order`, `make pin-order-check` | the partitions' pin orders into doc/pin_order.rst, and the check that the committed file matches a fresh run |
 | `make readme-picture` | the picture above, from the routed top |
