@@ -13,50 +13,6 @@ set_global_routing_layer_adjustment * [dict get [flow::block_plan] route_adjustm
 # repairs them before the routed design (9_eco).
 if {[dict exists [flow::block_plan] band_exit_reach]} {
     floorplan::band_exits [dict get [flow::block_plan] band_exit_reach]
-
-    # Moving an exit repeater to the bands' height lengthens the wire from its driver, which
-    # placement repair sized for the old place (S19: INVx1 on 80 to 123 um of route at 324 to
-    # 472 ps), so a weak inverter or buffer before a moved exit gets the x4 drive.
-    # An exit whose farthest load lies more than 150 um away drives a span over a partition,
-    # where no repeater can stand, so its wire is built twice as wide on M4 to M7 and
-    # has half the resistance (doc/plan.rst, Long wires).
-    create_ndr -name long_span -width {M2:M3 *1 M4:M7 *2} -spacing {M2:M7 *1}
-    set fence_east [lindex [dict get [flow::block_plan] fence box] 2]
-    set sized 0
-    set widened 0
-    foreach inst [[flow::block] getInsts] {
-        if {![floorplan::is_repeater $inst]} continue
-        lassign [$inst getLocation] x y
-        set x [flow::to_um $x]
-        set y [flow::to_um $y]
-        if {$x + [flow::to_um [[$inst getMaster] getWidth]] < $fence_east - 1.2 || $x > $fence_east} continue
-
-        set in [floorplan::repeater_input $inst]
-        foreach iterm [$in getITerms] {
-            if {![$iterm isOutputSignal]} continue
-            set driver [$iterm getInst]
-            set name [[$driver getMaster] getName]
-            if {![regexp {^(INV|BUF)x[123]_ASAP7_75t_(R|L|SL)$} $name -> kind flavour]} continue
-            lassign [$driver getLocation] dx dy
-            if {abs([flow::to_um $dx] - $x) + abs([flow::to_um $dy] - $y) < 40.0} continue
-            $driver swapMaster [[ord::get_db] findMaster ${kind}x4_ASAP7_75t_$flavour]
-            incr sized
-        }
-
-        set out [floorplan::repeater_output $inst]
-        set farthest 0.0
-        foreach iterm [$out getITerms] {
-            if {![$iterm isInputSignal]} continue
-            lassign [[$iterm getInst] getLocation] lx ly
-            set distance [expr {abs([flow::to_um $lx] - $x) + abs([flow::to_um $ly] - $y)}]
-            if {$distance > $farthest} { set farthest $distance }
-        }
-        if {$farthest > 150.0} {
-            assign_ndr -ndr long_span -net [$out getName]
-            incr widened
-        }
-    }
-    flow::log "$sized drivers of exit repeaters sized to x4, $widened exit wires widened"
     detailed_placement
     check_placement -verbose
 }
