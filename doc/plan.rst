@@ -1685,6 +1685,72 @@ the top level bands across each pair row:
      - 198.760 to 205.160
      - 6.400
 
+Long wires
+~~~~~~~~~~
+
+The slew limit is 320 ps at every corner, and placement repair keeps 20% of
+it in hand (256 ps). A wire stage driven by a strong buffer is limited by the
+wire itself. For a distributed RC line the far end's slew is close to
+1.1 R C, where R and C are the wire's totals, and the driver adds about
+50 ps. We measured R and C in sign-off's SS parasitics of run S19 (the
+layout of F31) on the eleven slowest long nets. The top's long nets read 13
+to 28 ohm/um and 0.15 to 0.24 fF/um with their vias, about
+18 ohm/um and 0.2 fF/um on average. A stage of length L then gives
+
+::
+
+   slew = 1.1 r c L^2 + 50 ps,   with r c = 18 ohm/um x 0.2 fF/um = 3.6e-3 ps/um^2
+
+which keeps 256 ps up to about 230 um of route and 320 ps up to about
+260 um. Routes in the column and the channels run 1.3 to 1.6 times the
+Manhattan distance, so repeaters go at most about 150 um apart (Manhattan)
+wherever they can stand, and the x4 inverter or buffer is the weakest that
+should drive more than 40 um.
+
+Over a partition no repeater can stand. An exit repeater at the column's
+edge that serves a pin or a channel repeater beyond a partition drives
+175 to 240 um (Manhattan) and 260 to 370 um of route. Those stages break the
+limit whatever their driver. A wire twice as wide on M4 to M7 would halve r
+and raise c by about a fifth, so rc would fall to about 0.6 of the above and
+320 ps would hold up to about 335 um of route. Run F32 built exactly that
+for the 282 exit wires with a load beyond 150 um, and sized 572 weak drivers
+of exit repeaters to x4. The router then took the wide wires through M2 and
+M3, where the rule keeps the normal width, and those nets read 30 to
+34 ohm/um at sign-off. The slow pins rose from 47 to 63 and the worst slew
+from 562 to 668 ps, so F32 was not kept. Within this floorplan the spans
+over the partitions stay over the limit. Repeater sites in the partitions
+under the top's bands, or partition pins that face the column, would remove
+them.
+
+.. list-table:: Slow nets of S19 at SS
+   :header-rows: 1
+
+   * - Kind
+     - Nets
+     - Driver
+     - Route (um)
+     - Slew (ps)
+   * - exit repeater over a partition to a channel repeater
+     - 11
+     - BUFx6f to BUFx16f
+     - 258 to 368
+     - 322 to 562
+   * - weak driver of an exit repeater moved to the band's height
+     - 12
+     - INVx1
+     - 81 to 123
+     - 324 to 472
+   * - scan flop with fanout 7 in the column
+     - 1
+     - SDFHx1 (QN)
+     - 79
+     - 334
+   * - detour to a pin of ``u_pair0``, and a small buffer in the south channel
+     - 2
+     - BUFx6f, BUFx2
+     - 267, 205
+     - 326, 340
+
 Flow timing against sign-off
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
