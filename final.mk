@@ -24,7 +24,12 @@ FINAL_MAKE = $(MAKE) --no-print-directory BUILD=$(FINAL_BUILD) RTL_DIR=$(FINAL_S
 $(addprefix final-route-,$(LEVELS)): final-route-%: final-src
 	$(FINAL_MAKE) route-$*
 
-$(addprefix final-signoff-,$(LEVELS)): final-signoff-%: final-route-%
+# The base revision's floorplan without the cells that it leaves unplaced: the start of each
+# final level's [frozen] check on outline, pins, pin order and the placement of macros and taps
+$(BUILD)/%/1_floorplan_frozen.def: $(BUILD)/%/1_floorplan.odb scripts/frozen_start.py
+	python3 scripts/frozen_start.py $(BUILD)/$*/1_floorplan.def $@
+
+$(addprefix final-signoff-,$(LEVELS)): final-signoff-%: final-route-% $(BUILD)/%/1_floorplan_frozen.def
 	signoff run signoff/final/$*.toml --out $(FINAL_BUILD)/signoff/$* -j $(SIGNOFF_JOBS)
 final-signoff-bank_group: $(addprefix final-route-,$(PARTITIONS))
 

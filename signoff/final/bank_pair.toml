@@ -10,7 +10,7 @@ gds = "build/final/bank_pair/9_eco.gds"
 # The final revision starts from the base revision's floorplan: outline, pins, pin order and
 # macro placement stay as frozen there.
 [frozen]
-start = "build/bank_pair/1_floorplan.def"
+start = "build/bank_pair/1_floorplan_frozen.def"
 keep = ["pins", "pin_order", "outline", "placement"]
 
 # Modes

@@ -10,7 +10,7 @@ gds = "build/final/parity_bank/9_eco.gds"
 # The final revision starts from the base revision's floorplan: outline, pins, pin order and
 # macro placement stay as frozen there.
 [frozen]
-start = "build/parity_bank/1_floorplan.def"
+start = "build/parity_bank/1_floorplan_frozen.def"
 keep = ["pins", "pin_order", "outline", "placement"]
 
 # Modes
