@@ -2461,7 +2461,10 @@ section on sizes and margins, two cells for each register bit.
 
 The scrubber adds about 4.5% to the frozen base, against the 8% that the
 specification expects, because the syndrome of one way is a quarter of a
-row's. Every level stays under the ``cells`` limit of its
+row's. Synthesis of the final revision (runs R2 and R3, runs/final_revision.rst)
+measured 26,242 cells in ``parity_bank`` (+558, 2.2%) and 22,085 at the top
+(+3,341 on the 18,744 of F31, 17.8%), so the block grows by 3,899 cells
+(4.7%), close to the estimate. Every level stays under the ``cells`` limit of its
 ``signoff/LEVEL.limits.toml`` (36,000 and 26,000).
 
 The outlines stay as frozen. The base figures below are measured on the base
