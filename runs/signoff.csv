@@ -2,19 +2,19 @@ name,figure,value
 bank_group,bench_cycles,4632
 bank_group,bench_lookup_latency_max,12
 bank_group,bench_lookup_rate,2
-bank_group,cell_area_um2,5180.74
+bank_group,cell_area_um2,5300.95
 bank_group,core_area_um2,156123
 bank_group,die_area_um2,156123
 bank_group,excepted_endpoints,648
 bank_group,exceptions,14
-bank_group,hold_slack_ns,0.003267
+bank_group,hold_slack_ns,0.007598
 bank_group,max_delays_ns,11
 bank_group,period_ns,1
-bank_group,power_mw,288.468
-bank_group,setup_slack_ns,-0.022076
-bank_group,synth_cells,18886
-bank_group,timed_endpoints,44875
-bank_group,wire_length_um,942025
+bank_group,power_mw,289.001
+bank_group,setup_slack_ns,0.008782
+bank_group,synth_cells,18739
+bank_group,timed_endpoints,44899
+bank_group,wire_length_um,964715
 bank_pair,bench_cycles,4632
 bank_pair,bench_lookup_latency_max,12
 bank_pair,bench_lookup_rate,2
@@ -30,6 +30,21 @@ bank_pair,setup_slack_ns,0.033766
 bank_pair,synth_cells,9584
 bank_pair,timed_endpoints,19407
 bank_pair,wire_length_um,360057
+bank_pair_final,bench_cycles,4632
+bank_pair_final,bench_lookup_latency_max,12
+bank_pair_final,bench_lookup_rate,2
+bank_pair_final,cell_area_um2,1956.67
+bank_pair_final,core_area_um2,25849.3
+bank_pair_final,die_area_um2,25849.3
+bank_pair_final,excepted_endpoints,0
+bank_pair_final,exceptions,6
+bank_pair_final,hold_slack_ns,0.007695
+bank_pair_final,period_ns,1
+bank_pair_final,power_mw,58.1066
+bank_pair_final,setup_slack_ns,0.033766
+bank_pair_final,synth_cells,9584
+bank_pair_final,timed_endpoints,19407
+bank_pair_final,wire_length_um,360057
 parity_bank,bench_cycles,4632
 parity_bank,bench_lookup_latency_max,12
 parity_bank,bench_lookup_rate,2
