@@ -502,3 +502,253 @@ placement parasitics.
      - not run
      - not run
      - bank_pair_mutants.rst
+   * - F24
+     - bank_group
+     - global route, exit repeaters kept for their span
+     - -149.8 (global route)
+     - not kept
+     - not run
+     - 101 edges short
+     - not run
+     - not kept
+     - top_closure.rst
+   * - F25
+     - bank_group
+     - GDS: new scheduler, M6 cover, extraction, margins
+     - +10.9
+     - 0
+     - not kept
+     - not kept
+     - see S15
+     - not kept
+     - top_closure.rst
+   * - S14
+     - bank_group
+     - sign-off timing and electrical on F25
+     - +2.9
+     - 0
+     - +4.7 (FF)
+     - as F25
+     - as F25
+     - as F25
+     - top_closure.rst
+   * - S15
+     - bank_group
+     - sign-off routing on F25
+     - as S14
+     - as S14
+     - as S14
+     - as F25
+     - 134 items
+     - as F25
+     - top_closure.rst
+   * - F26
+     - bank_group
+     - detailed route, exits in four columns
+     - -75.2 (global route)
+     - not kept
+     - not kept
+     - not kept
+     - 728 markers
+     - not kept
+     - top_closure.rst
+   * - F28
+     - bank_group
+     - GDS: CE-5 scheduler, output port buffers, BUFx16f exits
+     - +3.2
+     - not kept
+     - not kept
+     - not kept
+     - not run
+     - not kept
+     - top_closure.rst
+   * - S16
+     - bank_group
+     - sign-off timing and electrical on F28
+     - -3.7
+     - not kept
+     - +5.3 (FF)
+     - as F28
+     - as F28
+     - as F28
+     - top_closure.rst
+   * - F29
+     - bank_group
+     - GDS: F28 with a 20% slew margin at placement
+     - +2.9
+     - 0
+     - not kept
+     - not kept
+     - see S18
+     - not kept
+     - top_closure.rst
+   * - S17
+     - bank_group
+     - sign-off timing and electrical on F29
+     - +8.8
+     - 0
+     - +7.6 (FF)
+     - as F29
+     - as F29
+     - as F29
+     - top_closure.rst
+   * - S18
+     - bank_group
+     - sign-off routing on F29
+     - as S17
+     - as S17
+     - as S17
+     - as F29
+     - 35 items (11 shorts)
+     - as F29
+     - top_closure.rst
+   * - F30
+     - bank_group
+     - slew ECO on F29, routed repair
+     - -3.7
+     - not kept
+     - not kept
+     - not kept
+     - 641 to 688 markers
+     - not kept
+     - top_closure.rst
+   * - F31
+     - all
+     - make from an empty build folder, committed flow (partitions as S11)
+     - +2.8 (top)
+     - 0
+     - +5.6 (top)
+     - as F29
+     - 35 items at sign-off
+     - 5,301 (top)
+     - top_closure.rst
+   * - S19
+     - bank_group
+     - whole sign-off on F31, recorded (before the partitions' runs)
+     - +8.8
+     - 0
+     - +7.6 (FF)
+     - as F31
+     - 35 items (11 shorts), 3 DRC, 12 LVS shorts
+     - 5,301
+     - top_closure.rst
+   * - S20
+     - bank_pair
+     - whole sign-off on F31, recorded: SIGNOFF PASS
+     - +33.8
+     - 0
+     - +7.7 (FF)
+     - as F31
+     - clean
+     - 1,957
+     - signoff.csv
+   * - S21
+     - parity_bank
+     - whole sign-off on F31, recorded
+     - +18.0
+     - 0
+     - +5.9 (FF)
+     - as F31
+     - clean
+     - 5,523
+     - signoff.csv
+   * - F32
+     - bank_group
+     - GDS: wide exit wires and x4 exit drivers
+     - +11.8
+     - 0
+     - +5.4
+     - not kept
+     - 52 router markers (S22)
+     - not kept
+     - top_closure.rst
+   * - S22
+     - bank_group
+     - sign-off timing, electrical and routing on F32
+     - +11.8
+     - 0
+     - +5.0 (FF)
+     - as F32
+     - 52 items
+     - as F32
+     - top_closure.rst
+   * - S23
+     - bank_group
+     - whole sign-off on F31, recorded (started while S21 ran, so levels and power miss its run)
+     - +8.8
+     - 0
+     - +7.6 (FF)
+     - as F31
+     - 35 items, 3 DRC, 12 LVS shorts
+     - 5,301
+     - top_closure.rst
+   * - S27
+     - bank_group
+     - levels, power and static drop on F31 after S20 and S21, recorded
+     - not run
+     - not run
+     - not run
+     - as F31
+     - as S23
+     - as F31
+     - signoff.csv
+   * - R1
+     - bank_pair (final)
+     - GDS, same scripts: identical to the base
+     - +39.5 (flow)
+     - 0
+     - +4.3 (flow)
+     - as F31
+     - 0
+     - 1,957
+     - final_revision.rst
+   * - R2
+     - parity_bank (final)
+     - GDS, strip mouth held at placement
+     - +8.6 (flow)
+     - 0
+     - +8.7 (flow)
+     - 5 edges short
+     - 0
+     - not kept
+     - final_revision.rst
+   * - R3
+     - bank_group (final)
+     - GDS, same scripts
+     - -148.6 (flow)
+     - -19,497
+     - +8.6 (flow)
+     - as F31
+     - 176 markers before sign-off
+     - 5,875
+     - final_revision.rst
+   * - S24
+     - bank_pair (final)
+     - whole sign-off on R1, recorded: SIGNOFF PASS
+     - +33.8
+     - 0
+     - +7.7 (FF)
+     - as R1
+     - clean
+     - 1,957
+     - signoff.csv
+   * - S25
+     - parity_bank (final)
+     - whole sign-off on R2 (its clock and exception audits had not ended at this record)
+     - +22.2
+     - 0
+     - +8.1 (FF)
+     - as R2
+     - clean; static drop 1.71% on VSS
+     - as R2
+     - final_revision.rst
+   * - S26
+     - bank_group (final)
+     - whole sign-off on R3 (static drop, mutants, routing and DRC had not ended at this record)
+     - -150.8
+     - -12,710 (499 endpoints)
+     - -1.1 (FF, 2 endpoints)
+     - as R3
+     - 23 LVS shorts
+     - as R3
+     - final_revision.rst

@@ -107,3 +107,32 @@ route had 6,400 markers, the repair ended with 176, and its slack was worse
 than the one it started from. No further run of the
 final top was made, so its setup miss is open (see the sign-off record and
 the pending list).
+
+Sign-off
+--------
+
+Run S24 signs ``bank_pair`` of the final revision off (SIGNOFF PASS), with
+the base's figures. The ``[frozen]`` start of each final level is the placed
+part of the base revision's floorplan (``scripts/frozen_start.py``), since
+the floorplan DEF's unplaced cells failed the placement item on every cell
+in the first try of S24.
+
+Run S25 on R2 passes timing (+22.2 ps setup at SS, +8.1 ps hold at FF),
+routing, DRC, LVS, the bench and mutants, and misses the static drop on VSS:
+
+::
+
+   fail drop/VSS: 1.7056 % (at most 1), 11.9 mV at key_line[1][21]$_DFF_P_ (23.193, 215.46)
+
+The base reads 0.67% with the same grid and nearly the same power (20.4 mW
+of cells against 20.3). The worst nodes now lie at y 200 to 220 um between
+the upper macros, under the top's M6 band, where the partition has no M6
+straps. The placement hold on the strip mouth moved flops into that area.
+No second layout of the final parity partition was made.
+
+Run S26 on R3 misses setup at SS by 150.8 ps on 499 endpoints (12.7 ns in
+all) and hold at FF by 1.1 ps on 2 endpoints at ``lookup0_key[45]``, with 41
+pins over the slew limit (worst 482 ps) and 23 shorts in the GDS. Its static
+drop, mutants, routing and DRC had not ended when this record was written,
+and it started before the final partitions' own runs had ended, so its
+levels check and power cannot count them.
