@@ -10,102 +10,109 @@ It is built in ASAP7 as a top level with two hardened partitions, `bank_pair`
 
 ![bank_group routed](doc/images/bank_group_routed.png)
 
-The picture shows the routed top of run F23: the four pairs and the parity
+The picture shows the routed top of run F31: the four pairs and the parity
 partition as blocks, the top's own logic in the west column, the channels
-between, and the top's wires in the M6 band over each pair row.
+between, the top's wires in the M6 band over each pair row, and the M7 legs
+from the bands to the north and south channels.
+
+## Revisions
+
+There are two revisions, built from the same floorplan, pin, macro and grid
+files. The base revision is the RTL freeze (doc/plan.rst, RTL freeze), and
+early silicon takes it. The final revision adds the background scrubber
+(doc/plan.rst, Background scrubber). Its RTL and testbench changes are the
+patches in `eco/`, which make applies to a copy in `build/final/src`, and it
+is laid out in `build/final` with the base revision's scripts and the
+settings in `eco/final_flow.tcl`. Outline, pins, pin order and macro
+placement stay as the base revision's floorplan has them, and each level's
+sign-off configuration in `signoff/final/` holds them by a `[frozen]` table.
 
 ## Status
 
-RTL freeze is declared (doc/plan.rst, RTL freeze), with the outlines of
-`bank_pair` (209.952 x 123.120 um), `parity_bank` (80.352 x 257.040 um) and
-the die (560.304 x 278.640 um). The first full pass called for three RTL
-changes, and all three are in: the scheduler's join rule (review case C5),
-the repair records off the flag path, and a reset bypass built from fixed
-cells. Every bench run passes on the RTL and the netlists, with coverage of
-98.3% of lines and 96.7% of branches, now in CI. The netlist runs predate the
-macro enable check, review cases C7 and C8 and the scheduler's stall budget
-rule for case CE-5, which have run on the RTL alone. The top has not been
-synthesized into a layout since that rule.
+The figures below come from layouts that make built from an empty build
+folder with the files of the commit that carries this README (the layouts'
+inputs are unchanged since commit 424e1e3). Only SIGNOFF PASS is signed off.
 
-`parity_bank` passes sign-off. `bank_pair` was OPEN on mutants alone in S11.
-The bench now checks the macro enables and catches 28 of its 30 mutants
-(run S13, bench and mutants only), so nothing of it is pending, but it has
-not had a full sign-off run since.
-The top is laid out with a planned clock trunk, a stronger supply grid, its
-exit repeaters in the column and repair on the global and routed designs
-(run F23). Its sign-off run S12 is OPEN: setup misses by 22.1 ps at SS on
-105 endpoints, 37 pins exceed the slew limit, and the route keeps 144
-markers, 13 of them shorts in the GDS. Every miss stands in
-`signoff/pending`. Hold, port skew, static drop, crossings, equivalence and
-the gate-level runs pass. Nothing is signed off at the top.
+| Level | Base revision | Final revision |
+|---|---|---|
+| `bank_pair` | SIGNOFF PASS (S20) | SIGNOFF PASS (S24), the same layout as the base (R1) |
+| `parity_bank` | SIGNOFF PASS (S21) | not signed off: static drop on VSS 1.71% (at most 1%), every other check passes (S25) |
+| `bank_group` (top) | not signed off: slew, routing, DRC and LVS open (S19, S23) | not signed off: setup, hold, slew, LVS and levels fail or stay open (S26) |
 
-| Target | Limit | Measured | Run |
+The base top closes setup and hold at sign-off, in every mode, and flat
+timing across the hierarchy passes. It stays open on four classes, each
+listed in `signoff/pending` with its best figure and cause, after three or
+more attempts each (runs/top_closure.rst):
+
+- Slew: 47 pins over 320 ps at SS, up to 562 ps. Exit repeaters at the
+  column's edge drive 260 to 370 um of route over a partition, where no
+  repeater can stand, and the wire alone then exceeds the limit
+  (doc/plan.rst, Long wires).
+- Routing: 35 router markers, 11 of them shorts, almost all within 1 um of
+  the column's east edge or of the south pairs' lower edge.
+- DRC and LVS: the same markers, seen in the GDS (three DRC markers in the
+  windows drawn, 12 shorts).
+- `m6_top_wires`: 13 top M6 shapes over the partitions' rims, the router's
+  via pads on M5 pins.
+
+| Target | Limit | Base | Final |
 |---|---|---|---|
-| Lookup rate, one update per 16 cycles | at least 1.9 per cycle | 2.0 | bench `+test=workload` |
-| Lookup latency, direct or rebuilt | at most 14 cycles | 12 in the workload; every lookup within 14, or within the interface's allowance where more than two parity errors fall within 12 cycles (bench check, every run passes on the RTL, see Open) | every bench run |
-| Routed setup slack at SS, bank_pair | 0 | +33.8 ps | S11, sign-off |
-| Routed hold slack at FF, bank_pair | 0 | +7.7 ps | S11, sign-off |
-| Routed setup slack at SS, parity_bank | 0 | +18.0 ps | S11, sign-off |
-| Routed hold slack at FF, parity_bank | 0 | +5.9 ps | S11, sign-off |
-| Routed setup slack at SS, top | 0 | -22.1 ps, 105 endpoints | S12, sign-off |
-| Routed hold slack at FF, top | 0 | meets | S12, sign-off |
-| SLVT share per level | at most 28% | 9.0%, 4.9%, 25.5% of cells (pair, parity, top) | `make targets` on S11 and F23 |
-| Utilization of the final netlist, partitions | 55% | 51.6% (pair), 54.7% (parity), macros counted | `make targets` on S11 |
-| Top channels | at most 12 um | 10.824 um at most | `make targets` |
-| Static IR drop, bank_pair | 1% of 3% | 0.48% | S11, sign-off |
-| Static IR drop, parity_bank | 1% of 3% | 0.67% | S11, sign-off |
-| Static IR drop, top | 2% of 3% | 1.56% (VDD), 1.72% (VSS) | S12, sign-off |
-| Static IR drop, partition plus top | at most 3% on each rail | 1.98% (VDD, pair), 2.39% (VSS, parity) | `make targets` on S11 and S12 |
-| Scan shift through every chain | every chain | 4, 4 and 24 chains pass on the routed netlists | `make scan-LEVEL` on F9 and F23 |
-| Control outputs after reset | never unknown | pass on the RTL and the gates | `make reset-xcheck` |
-| Flat timing across the hierarchy | 0 | setup -18.5 ps at SS (22 endpoints), hold +2.6 ps at FF | `make flat-timing` on F23 |
-| Sign-off | SIGNOFF PASS at every level | bank_pair OPEN (mutants, S11), mutants 28 of 30 in S13; parity_bank PASS; top OPEN, not signed off: slack, slew, routing, DRC and LVS shorts fail and are listed | S11, S12, S13 |
+| Lookup rate, one update per 16 cycles | at least 1.9 per cycle | 2.0 (S19, `+test=workload`) | 2.0, also with the scrubber on (S26) |
+| Lookup latency, direct or rebuilt | at most 14 cycles | 12 in every bench run (S19) | 12 in every bench run (S26) |
+| Setup slack at SS, bank_pair | 0 | +33.8 ps (S20) | +33.8 ps (S24) |
+| Hold slack at FF, bank_pair | 0 | +7.7 ps (S20) | +7.7 ps (S24) |
+| Setup slack at SS, parity_bank | 0 | +18.0 ps (S21) | +22.2 ps (S25) |
+| Hold slack at FF, parity_bank | 0 | +5.9 ps (S21) | +8.1 ps (S25) |
+| Setup slack at SS, top | 0 | +8.8 ps (S19) | -150.8 ps, 499 endpoints (S26) |
+| Hold slack at FF, top | 0 | +7.6 ps (S19) | -1.1 ps, 2 endpoints (S26) |
+| Flat timing across the hierarchy, every mode | 0 | setup +2.8 ps at SS, hold +3.0 ps at FF (`make flat-timing` on F31) | not run |
+| Slew at SS, top | at most 320 ps | 562 ps, 47 pins over (S19) | 482 ps, 41 pins over (S26) |
+| SLVT share per level | at most 28% | 9.0%, 4.9%, 19.9% of cells (pair, parity, top; `make targets` on F31) | 9.0%, 6.1%, 18.3% (`make targets` on R1 to R3) |
+| Utilization, partitions | 55% | 51.6% (pair), 54.7% (parity), macros counted, measured on the base netlist (`make targets`) | 51.6% (pair), 54.8% (parity) |
+| Top channels | at most 12 um | 10.824 um at most (`make targets`) | same floorplan |
+| Power at TT, whole block | none | 289 mW (S27), of which 269 mW in the partitions | not run |
+| Static IR drop, partition plus top | at most 3% on each rail | 2.04% (VDD, pair plus top), 2.39% (VSS, parity plus top), from S20, S21 and S27 | not run |
+| Scan shift through every chain | every chain | 4, 4 and 24 chains pass on the routed netlists (`make scan-LEVEL` on F31) | not run |
+| Control outputs after reset | never unknown | pass on the RTL and the gates (`make reset-xcheck`) | not run |
+| Scrubber coverage, repair, syndrome, restart, workload | pass | | pass, with lookup rate 2.0 and latency 12 with the scrubber on (`make final-bench-runs`) |
 
-Figures are those of the runs named, recorded in `runs/` (`runs/signoff.csv`
-holds the sign-off runs' figures), on the commit that carries this README.
 The SRAM has a typical-only timing model, derated 10%, so every slack through
-it is an estimate.
+it is an estimate. Sign-off run figures are kept in `runs/signoff.csv`, and
+every run is listed in `runs/README.rst` with its record.
 
 ## Open
 
-- Top setup: -22.1 ps at SS on 105 endpoints, the far pairs' flags into
-  the scheduler's replay queue (S12). The same flow gave -5.4 ps on F22,
-  whose 6.4 um M9 straps broke the kit's width rule; the route's repair
-  varies by tens of ps from one layout to the next.
-- Top slew: 37 pins over 320 ps at SS, up to 427 ps, on repeaters of the
-  long wires. Repair of the design rules on the global routes buffered
-  21,540 nets and was not kept.
-- Top routes: 144 router markers after the repair on the routed design
-  (139 on F22: 101 metal spacing on M5 beside the partitions' pins, where
-  the abstracts leave too little room for the router's via pads, and 24
-  shorts, most on M6 where the top band meets the column).
-- Mutants of `bank_pair`: 28 of 30 (bar 85%, run S13). The two survivors
-  change only the pair bus, one in a way that cancels over the four copies
-  and one in reset. They are visible at the partition's ports alone, which
-  the bench may not reach (tb/README.rst, Mutants of bank_pair).
+- The base top's slew, routing, DRC, LVS and `m6_top_wires`, as above.
+- The final top (run R3) is one layout, made once with the base revision's
+  scripts, and no closure run followed. Its sign-off run S26 misses setup at
+  SS by 150.8 ps on 499 endpoints (the key and entry buses from the command
+  registers to the far pairs) and hold at FF by 1.1 ps on 2 endpoints, has
+  41 pins over the slew limit and 23 shorts in the GDS, and 15 top M6 shapes
+  lie outside the bands (runs/final_revision.rst). The column holds 17.8%
+  more cells than the base's, and the top reads worse than the base from
+  placement on.
+- The final parity partition (run R2) drops 1.71% on VSS (at most 1%) at
+  flops under the top's M6 band between its upper macros, where it has no M6
+  straps. The placement hold on the strip mouth, which cleared R2's routing
+  shorts, moved those flops there. Every timing, routing and layout check of
+  its sign-off run S25 passes.
 - Lookup latency with a forced slot just before two replays (case CE-5):
-  the directed case now passes, but with a lookup offered on the pipe in
-  every cycle after the flagged ones, one lookup still takes 15 cycles with
-  two parity errors. The forced slot is decided before those flags are
-  known, and no slot rule can keep the bound there (doc/plan.rst, Stall
-  budget). No bench run covers this traffic.
-- The pipeline model's two-flip run fails on the stall budget of two slots
-  since the CE-5 rule took away its extra slot: an update replay and two
-  lookup needs of one slot, one of them queued, hold a lookup for three
-  slots with two flipped words (model/README.rst, Results). A need already
-  in the replay queue still leaves while a lookup has used its budget.
-- `make signoff` from a clean checkout (run S11, commit 47b4b6c) rebuilt
-  every level to GDS and signed each off: `bank_pair` OPEN on mutants,
-  `parity_bank` PASS, both bit for bit the layouts of S5 and S3, and the top
-  bit for bit F23 with the same misses as S12. The top's verdict there is
-  FAIL on the record alone, because `runs/signoff.csv` in that commit still
-  held S7's figures; S12 renewed them with `--record` afterwards. A first
-  clean-checkout run had stopped at the top's clock tree on a missing FF
-  view of `bank_pair`, and the top now waits for every corner's views. Its
-  own checks ran to the end (78 minutes in all): scan shift and the reset
-  check pass at every level, flat timing fails on the top's setup (-18.5 ps
-  at SS, hold +2.6 ps at FF), and the targets fail on `m6_top_wires` alone,
-  so `make signoff` exits non-zero, as it must while misses stand.
+  the directed case passes, but with a lookup offered on the pipe in every
+  cycle after the flagged ones, one lookup still takes 15 cycles with two
+  parity errors. The forced slot is decided before those flags are known,
+  and no slot rule can keep the bound there (doc/plan.rst, Stall budget).
+  No bench run covers this traffic.
+- The pipeline model's two-flip run fails on the stall budget of two slots:
+  an update replay and two lookup needs of one slot, one of them queued,
+  hold a lookup for three slots with two flipped words (model/README.rst,
+  Results).
+- Mutants of the final revision: 26 of 30 caught (bar 85%), 7 survivors
+  listed in the bench README, one of them a counter that needs 255 walks.
+- Equivalence of the final revision against the base with the scrubber
+  disabled did not finish with a decision, so the claim that the final
+  revision matches the base at every port while the scrubber is off rests on
+  the bench alone.
+- Release 1.0 is not marked: the base top is not signed off.
 
 ## Using it
 
@@ -121,12 +128,13 @@ protocol models.
 | `make place-LEVEL` | synthesis and placement of `bank_pair`, `parity_bank` or `bank_group` |
 | `make route-LEVEL` | the layout of one level to GDS, through the repair stage on the routed design |
 | `make signoff` | every level from synthesis to GDS, the sign-off command on each, and the own checks below |
+| `make final-src`, `make final-bench`, `make final-bench-runs` | the final revision's sources (the frozen RTL and testbench with the patches in `eco/`) in `build/final/src`; its lock, design, bench and mutants; the same without mutants |
+| `make final-route-LEVEL`, `make final-signoff-LEVEL` | a level of the final revision to GDS in `build/final`, and its sign-off |
 | `make scan-LEVEL`, `make reset-xcheck` | scan shift through every chain of the routed netlist, and no unknown control output after reset (RTL and gates), in the four-state simulator |
 | `make flat-timing` | setup at SS and hold at FF in every mode across the hierarchy, from every level's routed netlist and parasitics |
 | `make clock-LEVEL` | clock insertion delay and skew of a level's routed layout |
 | `make targets` | utilization, SLVT share, channel widths, the reserved M6 third, the IR sum and the lookup latency |
-| `make final-src`, `make final-bench` | the final revision's sources (the frozen RTL and testbench with the patches in `eco/`) in `build/final/src`, and its lock, design, bench and mutants |
-| `make handoff` | every level's GDS, abstract, timing models at SS, TT and FF, netlist, parasitics and per-mode SDC in `build/handoff/base/` (doc/integration.rst) |
+| `make handoff` | every level's GDS, abstract, timing models at SS, TT and FF, netlist, parasitics and per-mode SDC in `build/handoff/` (doc/integration.rst) |
 | `make pin-order`, `make pin-order-check` | the partitions' pin orders into doc/pin_order.rst, and the check that the committed file matches a fresh run |
 | `make readme-picture` | the picture above, from the routed top |
 | `make model` | the protocol models (outside CI) |
