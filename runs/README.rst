@@ -734,7 +734,7 @@ placement parasitics.
      - signoff.csv
    * - S25
      - parity_bank (final)
-     - whole sign-off on R2 (its clock and exception audits had not ended at this record)
+     - whole sign-off on R2, recorded: FAIL on the static drop alone
      - +22.2
      - 0
      - +8.1 (FF)

@@ -60,3 +60,18 @@ parity_bank,setup_slack_ns,0.018046
 parity_bank,synth_cells,25680
 parity_bank,timed_endpoints,50232
 parity_bank,wire_length_um,517660
+parity_bank_final,bench_cycles,4632
+parity_bank_final,bench_lookup_latency_max,12
+parity_bank_final,bench_lookup_rate,2
+parity_bank_final,cell_area_um2,5552.65
+parity_bank_final,core_area_um2,20653.7
+parity_bank_final,die_area_um2,20653.7
+parity_bank_final,excepted_endpoints,0
+parity_bank_final,exceptions,6
+parity_bank_final,hold_slack_ns,0.008134
+parity_bank_final,period_ns,1
+parity_bank_final,power_mw,36.429
+parity_bank_final,setup_slack_ns,0.022205
+parity_bank_final,synth_cells,26238
+parity_bank_final,timed_endpoints,50232
+parity_bank_final,wire_length_um,552519

@@ -36,7 +36,7 @@ inputs are unchanged since commit 424e1e3). Only SIGNOFF PASS is signed off.
 | Level | Base revision | Final revision |
 |---|---|---|
 | `bank_pair` | SIGNOFF PASS (S20) | SIGNOFF PASS (S24), the same layout as the base (R1) |
-| `parity_bank` | SIGNOFF PASS (S21) | not signed off: static drop on VSS 1.71% (at most 1%), every other check that ended passes (S25) |
+| `parity_bank` | SIGNOFF PASS (S21) | not signed off: static drop on VSS 1.71% (at most 1%), every other check passes (S25) |
 | `bank_group` (top) | not signed off: slew, routing, DRC and LVS open (S19, S23) | not signed off: setup, hold, slew, LVS and levels fail or stay open (S26) |
 
 The base top closes setup and hold at sign-off, in every mode, and flat
