@@ -64,7 +64,7 @@ FORCE:
 .PHONY: FORCE
 
 FLOW_LIB := $(sort $(wildcard flow/lib/*.tcl)) flow/plan.json $(PNR_EXTRAS)
-FLOW_DEPS = $(FLOW_LIB) $(wildcard flow/$(1)/*.tcl) constraints/$(1).sdc tools/tools.mk
+FLOW_DEPS = $(FLOW_LIB) $(wildcard flow/$(1)/*.tcl) constraints/$(1).sdc tools/tools.mk $(FLOW_EXTRA_DEPS)
 
 .PHONY: all ci-place ci-gates-selftest check-selftest $(addprefix synth-,$(LEVELS)) $(addprefix place-,$(LEVELS)) \
   $(addprefix views-,$(PARTITIONS)) $(addprefix equiv-,$(LEVELS)) $(addprefix check-,$(LEVELS))

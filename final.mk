@@ -19,7 +19,8 @@ final-src: $(FINAL_SRC)/applied
 
 # The same rules, on the copy and in the final build folder
 FINAL_MAKE = $(MAKE) --no-print-directory BUILD=$(FINAL_BUILD) RTL_DIR=$(FINAL_SRC)/rtl \
-  PKG_FILE=$(FINAL_SRC)/rtl/bank_group_pkg.sv PNR_EXTRAS=eco/final_flow.tcl
+  PKG_FILE=$(FINAL_SRC)/rtl/bank_group_pkg.sv PNR_EXTRAS=eco/final_flow.tcl \
+  FLOW_EXTRA_DEPS=tools/final_pnr_extras.tcl
 
 $(addprefix final-route-,$(LEVELS)): final-route-%: final-src
 	$(FINAL_MAKE) route-$*
@@ -41,4 +42,16 @@ final-bench: final-src
 final-bench-runs: final-src
 	signoff run signoff/final/bank_group.toml --only lock,design,bench --out $(FINAL_BUILD)/ci/bench_runs -j $(SIGNOFF_JOBS)
 
+# Own checks on the final revision's layouts: scan shift through every chain, the reset check
+# on its RTL and netlists, flat timing across the hierarchy and the targets
+$(addprefix final-scan-,$(LEVELS)): final-scan-%:
+	$(FINAL_MAKE) scan-$*
+final-reset-xcheck: final-src
+	$(FINAL_MAKE) reset-xcheck
+final-flat-timing:
+	$(FINAL_MAKE) flat-timing
+final-targets:
+	$(FINAL_MAKE) targets
+
+.PHONY: $(addprefix final-scan-,$(LEVELS)) final-reset-xcheck final-flat-timing final-targets
 .PHONY: final-src final-bench final-bench-runs $(addprefix final-route-,$(LEVELS)) $(addprefix final-signoff-,$(LEVELS))
