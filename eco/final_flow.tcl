@@ -1,5 +1,6 @@
 # Flow settings of the final revision, on top of the base revision's
 source [file dirname [info script]]/../tools/pnr_extras.tcl
+source [file dirname [info script]]/../tools/final_pnr_extras.tcl
 
 # The parity partition's scrub repair feeds the write entry to the data pins of all four
 # macros. With the base's placement, the cells at the mouth of the strip east of way 1 (below
