@@ -276,6 +276,8 @@ signoff:
 	$(MAKE) -j2 route-bank_pair route-parity_bank
 	@status=0; for level in $(LEVELS); do $(MAKE) --no-print-directory signoff-$$level || status=1; done; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || { status=1; echo "$$check FAILED"; }; done; \
+	for level in $(LEVELS); do $(MAKE) --no-print-directory final-signoff-$$level || status=1; done; \
+	for check in $(FINAL_OWN_CHECKS); do $(MAKE) --no-print-directory $$check || { status=1; echo "$$check FAILED"; }; done; \
 	exit $$status
 
 # Lock, design, bench, coverage and mutants of the RTL
