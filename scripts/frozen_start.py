@@ -6,7 +6,8 @@ import sys
 
 
 # Cells that the floorplan leaves unplaced belong to one revision's netlist, so they go with the
-# nets. The outline, pins, rows, tracks, supply wires, macros, taps and end caps stay.
+# nets, and so does the groups section, which names them as the members of the top's fence. The
+# outline, pins, rows, regions, tracks, supply wires, macros, taps and end caps stay.
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("source")
@@ -25,6 +26,13 @@ def main():
             continue
         if section is None and re.match(r"^NETS \d+ ;", line):
             section = "nets"
+            continue
+        if section is None and re.match(r"^GROUPS \d+ ;", line):
+            section = "groups"
+            continue
+        if section == "groups":
+            if line.startswith("END GROUPS"):
+                section = None
             continue
         if section == "components":
             if line.startswith("END COMPONENTS"):
