@@ -752,3 +752,113 @@ placement parasitics.
      - 23 LVS shorts
      - as R3
      - final_revision.rst
+   * - R4
+     - parity_bank (final)
+     - detailed route: strip under the top band held to 15% in placement
+     - +2.4 (global route, after sizing)
+     - not kept
+     - not kept
+     - 0 edges short
+     - 58 markers, 31 M6 shorts; no extraction
+     - not kept
+     - final_revision.rst
+   * - R5
+     - parity_bank (final)
+     - detailed route: strip held to 25%
+     - -75.6 (global route, after sizing)
+     - not kept
+     - not kept
+     - not kept
+     - 27 markers, 23 M6 shorts; no extraction
+     - not kept
+     - final_revision.rst
+   * - R2 again
+     - parity_bank (final)
+     - GDS, committed files
+     - +8.6 (flow)
+     - 0
+     - +8.7 (flow)
+     - 0 edges short
+     - clean; database and views identical to R2's
+     - as R2
+     - final_revision.rst
+   * - R6
+     - bank_group (final)
+     - clock tree, scrubber outside the column's fence; stopped
+     - -91.8 (detailed placement)
+     - -9,009
+     - not kept
+     - not run
+     - not run
+     - not kept
+     - final_revision.rst
+   * - R7
+     - bank_group (final)
+     - GDS, R3's route, routed repair without its slew rounds
+     - -83.9 (flow)
+     - -18,758
+     - +8.6 (flow)
+     - as R3
+     - 176 markers before sign-off
+     - 5,862
+     - final_revision.rst
+   * - S28
+     - bank_group (final)
+     - whole sign-off on R7, recorded
+     - -68.7
+     - -12,050 (492 endpoints)
+     - -0.02 (FF, 1 endpoint)
+     - as R3
+     - 23 LVS shorts
+     - as R7
+     - final_revision.rst
+   * - S29
+     - bank_pair
+     - whole sign-off with --release on F31: SIGNOFF PASS
+     - +33.8
+     - 0
+     - +7.7 (FF)
+     - as F31
+     - clean
+     - 1,957
+     - signoff.csv
+   * - S30
+     - parity_bank
+     - whole sign-off with --release on F31: SIGNOFF PASS
+     - +18.0
+     - 0
+     - +5.9 (FF)
+     - as F31
+     - clean
+     - as F31
+     - signoff.csv
+   * - S31
+     - bank_group
+     - whole sign-off with --release on F31: SIGNOFF FAIL on routing, DRC, LVS and electrical (listed in the pending list, which --release does not excuse)
+     - +8.8
+     - 0
+     - +7.6 (FF)
+     - as F31
+     - 35 router markers, 12 LVS shorts
+     - as F31
+     - top_closure.rst
+   * - S32
+     - bank_pair (final)
+     - whole sign-off with --release on R1: SIGNOFF PASS
+     - +33.8
+     - 0
+     - +7.7 (FF)
+     - as R1
+     - clean
+     - 1,957
+     - signoff.csv
+   * - S33
+     - bank_group (final)
+     - the frozen item alone on R7, with the start's groups section left out: passes
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - final_revision.rst

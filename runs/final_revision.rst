@@ -108,6 +108,91 @@ than the one it started from. No further run of the
 final top was made, so its setup miss is open (see the sign-off record and
 the pending list).
 
+Closure attempts, runs R4 to R7
+-------------------------------
+
+Parity partition, static drop (R4, R5). The drop of S25 was read against
+the base's layout by instance. The strip between the upper macros, under
+the top's M6 band (x 21.6 to 59.3 um, y 195 to 229.3 um), has the same cell
+density in both (0.39 final, 0.44 base) and the partition's power is the
+same (36.4 mW against 36.3), but the cells there drew 2.19 mW against
+1.04 mW: 902 of the busiest registers (``key_line``, 1.43 mW) sat in the
+strip, against 262 in the base. Two layouts held the strip's density during
+global placement beside the mouth, so that its cells and their current move
+to rows under the straps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Strip held to
+     - Strip density after placement
+     - Global route
+     - Detailed route
+   * - R2
+     - not held
+     - 0.39
+     - 0 edges short, -56.2 ps after sizing
+     - 0 markers
+   * - R4
+     - 15%
+     - 0.06
+     - 0 edges short, +2.4 ps after sizing
+     - 58 markers, 31 M6 shorts at the macros' outer edges; no extraction
+   * - R5
+     - 25%
+     - 0.06
+     - -75.6 ps after sizing
+     - 27 markers, 23 M6 shorts at the lower macros' outer edges; no extraction
+
+Both emptied the strip, and the cells that left it crowded the rows between
+the macros and the partition's edges, where the route then failed on M6.
+Neither layout can be signed off, so the final parity partition stays at R2
+and its static drop stays open. R2 was then rebuilt from the committed
+files: its routed database and views came out identical to R2's, so S25
+still holds for it.
+
+Top, scrubber outside the column's fence (R6). The scrubber's registers
+and the gates that feed only them (1,637 cells, 260 um2) were left out of
+the column's fence, to bring the column's density back towards the base's.
+The placer put them in the middle and north channels, and the scrubber's
+128-bit entry to the command registers became the worst path: -91.8 ps at
+detailed placement against R3's -10.7 ps. The run was stopped after the
+tree, and the fence stays as in the base.
+
+Top, repair on the routed design without repair_design (R7). In R3, every
+round of the routed repair began with repair_design, which inserted 1,500 to
+2,600 buffers into the routed top; rounds whose routes kept up to 6,400
+markers were kept because they lowered the count of pins near the slew
+limit, while setup went from -83.9 ps to -148.6 ps. R7 repeats R3 with the
+routed repair told to skip repair_design and to take any gain on a narrow
+miss (``tools/final_pnr_extras.tcl``).
+
+Both rounds of R7's repair were taken back (the first lost total slack, the
+second reached -68.0 ps but left 267 markers against 173), so R7 keeps the
+routed design: -83.9 ps in the flow against R3's -148.6 ps, hold +8.6 ps,
+the route's 176 markers. Its sign-off run S28 reads -68.7 ps at SS on 492
+endpoints (12.05 ns in all) against S26's -150.8 ps on 499, and hold
+-0.02 ps at FF on one endpoint (``lookup0_key[45]`` into the front end's
+pin register) against -1.1 ps on two:
+
+::
+
+   fail setup/func/SS: -0.06869 ns (at least 0), u_pair1/direct_flag[1] to u_front0.g_skid[0].u_skid_gate.u_icg/ENA; 492 of 16267 endpoints miss, by 12.05 ns in all
+   fail hold/func/FF: -2.2e-05 ns (at least 0), lookup0_key[45] to u_front0.accept_key[45]$_DFF_P_/D; 1 of 16258 endpoints miss
+
+The worst paths are now the far pairs' flags into the front ends' skid
+registers and clock gates, and the pairs' results into the result merge.
+On the flag path the final netlist has about 100 ps more logic after the
+flag's wire than the base's (430 ps against 332 ps from the first gate to the
+skid gate's enable, 6_cts of R3 and F31); at detailed placement, with ideal
+clocks, that path reads -10.7 ps in R3 and over +78 ps in F31. In the RTL
+the flags still only pick among candidate commands formed from registers;
+the scrubber's requests join one candidate (the normal slot) ahead of that
+choice. The extra logic after the flag therefore comes from how synthesis
+built the larger scheduler, not from a longer chain in the RTL. No run
+tried to change it.
+
 Sign-off
 --------
 
@@ -136,3 +221,19 @@ pins over the slew limit (worst 482 ps) and 23 shorts in the GDS. Its static
 drop, mutants, routing and DRC had not ended when this record was written,
 and it started before the final partitions' own runs had ended, so its
 levels check and power cannot count them.
+
+Run S28 on R7 (recorded) passes 23 checks, among them power (290.3 mW with
+the partitions' own runs), static drop (1.73% on VSS at the top), the bench
+with the scrubber on (lookup rate 2, latency 12), mutants, equivalence and
+scan. It fails or stays open on setup (-68.7 ps) and hold (-0.02 ps) as
+above, slew (47 pins, worst 482 ps), routing (90 markers in the router's
+report), DRC (M4 and M5 spacing at the column's east edge, one M6 bend at
+the pair's west edge), LVS (23 shorts), levels (the final parity
+partition's run is not PASS) and ``[frozen]``. The frozen item could not
+read its start: the base floorplan's groups section names the fence's
+members, which the start leaves out with the other unplaced cells. The
+start now leaves the groups section out as well (``scripts/frozen_start.py``),
+and run S33 repeats the frozen item alone on R7: it passes (4 of 4 items:
+outline, pins, pin order and placement of macros and taps as in the base
+floorplan). With that, every check of the final top that fails is on the
+pending list.

@@ -29,15 +29,27 @@ sign-off configuration in `signoff/final/` holds them by a `[frozen]` table.
 
 ## Status
 
-The figures below come from layouts that make built from an empty build
-folder with the files of the commit that carries this README (the layouts'
-inputs are unchanged since commit 424e1e3). Only SIGNOFF PASS is signed off.
+The figures below come from layouts that make built with the files of the
+commit that carries this README: the base revision's from an empty build
+folder (its layouts' inputs are unchanged since commit 424e1e3), the final
+revision's from the same files plus `eco/` and `tools/final_pnr_extras.tcl`
+(layouts R1, R2 and R7, runs/final_revision.rst). Only SIGNOFF PASS is
+signed off.
 
 | Level | Base revision | Final revision |
 |---|---|---|
 | `bank_pair` | SIGNOFF PASS (S20) | SIGNOFF PASS (S24), the same layout as the base (R1) |
 | `parity_bank` | SIGNOFF PASS (S21) | not signed off: static drop on VSS 1.71% (at most 1%), every other check passes (S25) |
-| `bank_group` (top) | not signed off: slew, routing, DRC and LVS open (S19, S23) | not signed off: setup, hold, slew, LVS and levels fail or stay open (S26) |
+| `bank_group` (top) | not signed off: slew, routing, DRC and LVS open (S19, S23) | not signed off: setup, hold, slew, routing, DRC, LVS and levels open (S28; `[frozen]` passes in S33) |
+
+Runs with `--release`, which excuses nothing on the pending list:
+`bank_pair` SIGNOFF PASS in both revisions (S29, S32), `parity_bank`
+SIGNOFF PASS in the base revision (S30), and the base top SIGNOFF FAIL on
+routing, DRC, LVS and slew, the listed misses (S31). The final parity
+partition and the final top had no `--release` run: their whole runs (S25,
+S28) already fail on listed items. The final top's `[frozen]` item failed in
+S28 on a start file that named the fence's members; with the start mended
+it passes on R7 (S33).
 
 The base top closes setup and hold at sign-off, in every mode, and flat
 timing across the hierarchy passes. It stays open on four classes, each
@@ -57,23 +69,23 @@ more attempts each (runs/top_closure.rst):
 
 | Target | Limit | Base | Final |
 |---|---|---|---|
-| Lookup rate, one update per 16 cycles | at least 1.9 per cycle | 2.0 (S19, `+test=workload`) | 2.0, also with the scrubber on (S26) |
-| Lookup latency, direct or rebuilt | at most 14 cycles | 12 in every bench run (S19) | 12 in every bench run (S26) |
+| Lookup rate, one update per 16 cycles | at least 1.9 per cycle | 2.0 (S19, `+test=workload`) | 2.0, also with the scrubber on (S28) |
+| Lookup latency, direct or rebuilt | at most 14 cycles | 12 in every bench run (S19) | 12 in every bench run (S28) |
 | Setup slack at SS, bank_pair | 0 | +33.8 ps (S20) | +33.8 ps (S24) |
 | Hold slack at FF, bank_pair | 0 | +7.7 ps (S20) | +7.7 ps (S24) |
 | Setup slack at SS, parity_bank | 0 | +18.0 ps (S21) | +22.2 ps (S25) |
 | Hold slack at FF, parity_bank | 0 | +5.9 ps (S21) | +8.1 ps (S25) |
-| Setup slack at SS, top | 0 | +8.8 ps (S19) | -150.8 ps, 499 endpoints (S26) |
-| Hold slack at FF, top | 0 | +7.6 ps (S19) | -1.1 ps, 2 endpoints (S26) |
-| Flat timing across the hierarchy, every mode | 0 | setup +2.8 ps at SS, hold +3.0 ps at FF (`make flat-timing` on F31) | not run |
-| Slew at SS, top | at most 320 ps | 562 ps, 47 pins over (S19) | 482 ps, 41 pins over (S26) |
-| SLVT share per level | at most 28% | 9.0%, 4.9%, 19.9% of cells (pair, parity, top; `make targets` on F31) | 9.0%, 6.1%, 18.3% (`make targets` on R1 to R3) |
+| Setup slack at SS, top | 0 | +8.8 ps (S19) | -68.7 ps, 492 endpoints (S28) |
+| Hold slack at FF, top | 0 | +7.6 ps (S19) | -0.02 ps, 1 endpoint (S28) |
+| Flat timing across the hierarchy, every mode | 0 | setup +2.8 ps at SS, hold +3.0 ps at FF (`make flat-timing` on F31) | setup -81.5 ps at SS, hold -5.1 ps at FF on 8 input-port endpoints (`make final-flat-timing` on R7) |
+| Slew at SS, top | at most 320 ps | 562 ps, 47 pins over (S19) | 482 ps, 47 pins over (S28) |
+| SLVT share per level | at most 28% | 9.0%, 4.9%, 19.9% of cells (pair, parity, top; `make targets` on F31) | 9.0%, 6.1%, 18.7% (`make final-targets` on R1, R2, R7) |
 | Utilization, partitions | 55% | 51.6% (pair), 54.7% (parity), macros counted, measured on the base netlist (`make targets`) | 51.6% (pair), 54.8% (parity) |
 | Top channels | at most 12 um | 10.824 um at most (`make targets`) | same floorplan |
-| Power at TT, whole block | none | 289 mW (S27), of which 269 mW in the partitions | not run |
-| Static IR drop, partition plus top | at most 3% on each rail | 2.04% (VDD, pair plus top), 2.39% (VSS, parity plus top), from S20, S21 and S27 | not run |
-| Scan shift through every chain | every chain | 4, 4 and 24 chains pass on the routed netlists (`make scan-LEVEL` on F31) | not run |
-| Control outputs after reset | never unknown | pass on the RTL and the gates (`make reset-xcheck`) | not run |
+| Power at TT, whole block | none | 289 mW (S27), of which 269 mW in the partitions | 290 mW (S28), of which 269 mW in the partitions |
+| Static IR drop, partition plus top | at most 3% on each rail | 2.04% (VDD, pair plus top), 2.39% (VSS, parity plus top), from S20, S21 and S27 | 2.06% (VDD, parity plus top), 3.43% (VSS, parity plus top: over), from S24, S25 and S28 (`make final-targets`) |
+| Scan shift through every chain | every chain | 4, 4 and 24 chains pass on the routed netlists (`make scan-LEVEL` on F31) | 4, 4 and 24 chains pass (`make final-scan-LEVEL` on R1, R2, R7) |
+| Control outputs after reset | never unknown | pass on the RTL and the gates (`make reset-xcheck`) | pass on the RTL and the gates (`make final-reset-xcheck`) |
 | Scrubber coverage, repair, syndrome, restart, workload | pass | | pass, with lookup rate 2.0 and latency 12 with the scrubber on (`make final-bench-runs`) |
 
 The SRAM has a typical-only timing model, derated 10%, so every slack through
@@ -83,19 +95,25 @@ every run is listed in `runs/README.rst` with its record.
 ## Open
 
 - The base top's slew, routing, DRC, LVS and `m6_top_wires`, as above.
-- The final top (run R3) is one layout, made once with the base revision's
-  scripts, and no closure run followed. Its sign-off run S26 misses setup at
-  SS by 150.8 ps on 499 endpoints (the key and entry buses from the command
-  registers to the far pairs) and hold at FF by 1.1 ps on 2 endpoints, has
-  41 pins over the slew limit and 23 shorts in the GDS, and 15 top M6 shapes
-  lie outside the bands (runs/final_revision.rst). The column holds 17.8%
-  more cells than the base's, and the top reads worse than the base from
-  placement on.
-- The final parity partition (run R2) drops 1.71% on VSS (at most 1%) at
-  flops under the top's M6 band between its upper macros, where it has no M6
-  straps. The placement hold on the strip mouth, which cleared R2's routing
-  shorts, moved those flops there. Every timing, routing and layout check of
-  its sign-off run S25 passes.
+- The final top (layout R7) misses setup at SS by 68.7 ps on 492 endpoints
+  and hold at FF by 0.02 ps on one input-port endpoint (S28), has 47 pins
+  over the slew limit and 23 shorts in the GDS, and 15 top M6 shapes lie
+  outside the bands. The worst paths are the far pairs' flags into the front
+  ends' skid gates and the pairs' results into the merge: synthesis of the
+  larger scheduler put about 100 ps more logic after the flag than in the
+  base. R7 gained 82 ps over R3 by keeping the routed repair from its slew
+  rounds; moving the scrubber out of the column's fence (R6) made placement
+  worse, and no RTL or synthesis change was tried (runs/final_revision.rst).
+- The final parity partition (layout R2) drops 1.71% on VSS (at most 1%)
+  under the top's M6 band between its upper macros, where it has no M6
+  straps and where 902 of its busiest registers sit. Two layouts that held
+  that strip's density (R4, R5) emptied it but failed routing with M6 shorts
+  at the macros' outer edges. Every timing, routing and layout check of its
+  sign-off run S25 passes. With the final top's own 1.73%, the VSS drop of
+  the parity partition and the top together is 3.43% (at most 3%,
+  `make final-targets`).
+- The final top's flat timing fails: setup -81.5 ps at SS and hold -5.1 ps
+  at FF on 8 input-port endpoints (`make final-flat-timing` on R7).
 - Lookup latency with a forced slot just before two replays (case CE-5):
   the directed case passes, but with a lookup offered on the pipe in every
   cycle after the flagged ones, one lookup still takes 15 cycles with two
@@ -112,7 +130,7 @@ every run is listed in `runs/README.rst` with its record.
   disabled did not finish with a decision, so the claim that the final
   revision matches the base at every port while the scrubber is off rests on
   the bench alone.
-- Release 1.0 is not marked: the base top is not signed off.
+- Release 1.0 is not yet marked in this commit; the next commit marks it.
 
 ## Using it
 
@@ -127,9 +145,10 @@ protocol models.
 | `make ci` | the CI test: lock, design, bench, coverage and mutants of the RTL; lock, design and bench of the final revision; bank_pair through global placement with its gates; equivalence of that netlist; early sign-off of every level; floorplan check, the supply feed points against the die, and the checks' self-tests |
 | `make place-LEVEL` | synthesis and placement of `bank_pair`, `parity_bank` or `bank_group` |
 | `make route-LEVEL` | the layout of one level to GDS, through the repair stage on the routed design |
-| `make signoff` | every level from synthesis to GDS, the sign-off command on each, and the own checks below |
+| `make signoff` | every level of both revisions from synthesis to GDS, the sign-off command on each, and the own checks below |
 | `make final-src`, `make final-bench`, `make final-bench-runs` | the final revision's sources (the frozen RTL and testbench with the patches in `eco/`) in `build/final/src`; its lock, design, bench and mutants; the same without mutants |
 | `make final-route-LEVEL`, `make final-signoff-LEVEL` | a level of the final revision to GDS in `build/final`, and its sign-off |
+| `make final-scan-LEVEL`, `make final-reset-xcheck`, `make final-flat-timing`, `make final-targets` | the own checks on the final revision's RTL and layouts |
 | `make scan-LEVEL`, `make reset-xcheck` | scan shift through every chain of the routed netlist, and no unknown control output after reset (RTL and gates), in the four-state simulator |
 | `make flat-timing` | setup at SS and hold at FF in every mode across the hierarchy, from every level's routed netlist and parasitics |
 | `make clock-LEVEL` | clock insertion delay and skew of a level's routed layout |
