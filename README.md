@@ -130,7 +130,17 @@ every run is listed in `runs/README.rst` with its record.
   disabled did not finish with a decision, so the claim that the final
   revision matches the base at every port while the scrubber is off rests on
   the bench alone.
-- Release 1.0 is not yet marked in this commit; the next commit marks it.
+- Release 1.0 is commit ed72b9f, with every miss above listed in
+  `signoff/pending` with its best figure and cause: `bank_pair` is signed off
+  in both revisions and `parity_bank` in the base, also with `--release`
+  (S29, S30, S32); the tops of both revisions and the final parity partition
+  are not signed off. What was not done for it: one `make signoff` from a
+  clean checkout, end to end. Make rebuilt each layout from the release's
+  files one at a time (the base's F31 from an empty build folder; the
+  final's R1 and R2 again, identical to the first builds; R7 continues R3's
+  route, whose stages repeated R3's figures exactly), and
+  `make handoff HANDOFF_REVISIONS="base final"` ran in the working build
+  folder on those layouts.
 
 ## Using it
 
