@@ -6,7 +6,7 @@ foreach word $argv {
 foreach key {top rtl sdc out libs} {
     if {![info exists opt($key)]} { error "synth.tcl: $key= is missing" }
 }
-foreach {key default} {macros {} boxes {} lefs {} dont_use {} threads 8 leak_price 0.04 mode flow} {
+foreach {key default} {extra_sdc {} macros {} boxes {} lefs {} dont_use {} threads 8 leak_price 0.04 mode flow} {
     if {![info exists opt($key)]} { set opt($key) $default }
 }
 file mkdir $opt(out)
@@ -34,6 +34,8 @@ set_layout_estimate -figures [list leak_price $opt(leak_price)]
 # Constraints in the layout flow's mode
 set ::SDC_MODE $opt(mode)
 read_sdc -read_dir /opt/signoff $opt(sdc)
+# Constraints for synthesis alone, on top of the level's (extra_sdc=, empty for the base revision)
+foreach file $opt(extra_sdc) { read_sdc -read_dir /opt/signoff $file }
 
 # Instantiated clock gates stay, also always-enabled ones.
 set gates [get_cells -hierarchical -quiet -filter "ref_name =~ ICG*"]
