@@ -74,15 +74,21 @@ all: $(addprefix check-,$(LEVELS))
 # Synthesis
 $(addprefix synth-,$(LEVELS)): synth-%: $(BUILD)/%/synth.v ; @cat $(BUILD)/$*/synth_results.txt
 
+# Constraints for synthesis alone, per level: none in the base revision (final.mk sets the
+# final top's).
+SYNTH_EXTRA_SDC_bank_pair ?=
+SYNTH_EXTRA_SDC_parity_bank ?=
+SYNTH_EXTRA_SDC_bank_group ?=
+
 # The top reads the partitions' slow views, so that it times the flag paths through them.
 SYNTH_MACROS_bank_pair := $(MACRO_LIB)
 SYNTH_MACROS_parity_bank := $(MACRO_LIB)
 SYNTH_MACROS_bank_group = $(foreach p,$(PARTITIONS),$(BUILD)/views/$(p)_SS.lib)
 
 .SECONDEXPANSION:
-$(BUILD)/%/synth.v: $$(call hashes,$$(call rtl_src,$$*) tools/synth.tcl constraints/$$*.sdc tools/tools.mk $$(SYNTH_MACROS_$$*))
+$(BUILD)/%/synth.v: $$(call hashes,$$(call rtl_src,$$*) tools/synth.tcl constraints/$$*.sdc tools/tools.mk $$(SYNTH_MACROS_$$*) $$(SYNTH_EXTRA_SDC_$$*))
 	@mkdir -p $(@D)
-	$(SYNTH) top=$* rtl="$(call rtl_src,$*)" sdc=constraints/$*.sdc out=$(@D) \
+	$(SYNTH) top=$* rtl="$(call rtl_src,$*)" sdc=constraints/$*.sdc out=$(@D) $(if $(SYNTH_EXTRA_SDC_$*),extra_sdc="$(SYNTH_EXTRA_SDC_$*)") \
 	  libs="$(SS_LIBS)" macros="$(SYNTH_MACROS_$*)" lefs="$(TECH_LEF) $(CELL_LEFS)" \
 	  dont_use="$(DONT_USE)" threads=$(THREADS) leak_price=$(LEAK_PRICE) \
 	  2>&1 | tee $(@D)/synth.log
