@@ -56,3 +56,4 @@ final-targets:
 FINAL_OWN_CHECKS := $(addprefix final-scan-,$(LEVELS)) final-reset-xcheck final-flat-timing final-targets
 .PHONY: $(addprefix final-scan-,$(LEVELS)) final-reset-xcheck final-flat-timing final-targets
 .PHONY: final-src final-bench final-bench-runs $(addprefix final-route-,$(LEVELS)) $(addprefix final-signoff-,$(LEVELS))
+include final_equiv.mk
