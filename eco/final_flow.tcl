@@ -20,3 +20,57 @@ if {$::env(FLOW_LEVEL) eq "parity_bank" && [info commands ::base_global_placemen
         }
     }
 }
+
+# Scan inputs 2 and 3 of u_pair0 come from the south channel (x 37 to 39 um, y 9 um) over
+# 190 um of route, and reach the pair's west edge with about 190 ps of slew. The flow read
+# +5.3 ps there after the routed repair, sign-off -16.4 ps at SS in the functional mode (S34 on
+# R8). A repeater in the middle channel, beside scan input 1's own driver, ends each wire with
+# a short hop. The step runs after the routed repair, and only the two nets are routed again.
+if {$::env(FLOW_LEVEL) eq "bank_group" && [info commands ::flow::routed_repair] ne ""
+    && [info commands ::flow::repair_before_scan_inputs] eq ""} {
+    rename ::flow::routed_repair ::flow::repair_before_scan_inputs
+    proc ::flow::routed_repair {setup_margin hold_margin top args} {
+        ::flow::repair_before_scan_inputs $setup_margin $hold_margin $top {*}$args
+        ::final_scan_input_repeaters $top $args
+    }
+}
+
+proc ::final_scan_input_repeaters {top passes} {
+    set block [ord::get_db_block]
+    remove_fillers
+    global_route -start_incremental
+
+    set added {}
+    foreach {pin x} {2 38.5 3 40.5} {
+        set name u_pair0/scan_in\[$pin\]
+        set buffer [insert_buffer -buffer_cell BUFx16f_ASAP7_75t_SL -load_pins [get_pins $name] \
+            -location [list $x 138.0] -buffer_name scan_in${pin}_repeater -net_name scan_in${pin}_pair0]
+        lappend added [$block findInst [get_full_name $buffer]]
+    }
+
+    # Only the new repeaters move.
+    set held {}
+    foreach inst [$block getInsts] {
+        if {[$inst isFixed] || [[$inst getMaster] isBlock] || $inst in $added} continue
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+    }
+    detailed_placement
+    foreach inst $held { $inst setPlacementStatus PLACED }
+
+    set touched 0
+    foreach inst $added {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            set wire [$net getWire]
+            if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+            incr touched
+        }
+    }
+    puts "final_flow: [llength $added] scan input repeaters, $touched nets to route again"
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer M2 -top_routing_layer $top -verbose 1 {*}$passes
+    filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+    global_connect
+}
