@@ -24,8 +24,10 @@ if {$::env(FLOW_LEVEL) eq "parity_bank" && [info commands ::base_global_placemen
 # Scan inputs 2 and 3 of u_pair0 come from the south channel (x 37 to 39 um, y 9 um) over
 # 190 um of route, and reach the pair's west edge with about 190 ps of slew. The flow read
 # +5.3 ps there after the routed repair, sign-off -16.4 ps at SS in the functional mode (S34 on
-# R8). A repeater in the middle channel, beside scan input 1's own driver, ends each wire with
-# a short hop. The step runs after the routed repair, and only the two nets are routed again.
+# R8). A repeater in the middle channel ends each wire with a short hop. Scan input 1 has its
+# last driver there already, but a BUFx2 whose 74 ps slew costs the pair's input 30 ps of setup
+# (-2.1 ps in S35 on R10), so it gets the same repeater. The step runs after the routed repair,
+# and only the nets of the new repeaters are routed again.
 if {$::env(FLOW_LEVEL) eq "bank_group" && [info commands ::flow::routed_repair] ne ""
     && [info commands ::flow::repair_before_scan_inputs] eq ""} {
     rename ::flow::routed_repair ::flow::repair_before_scan_inputs
@@ -41,7 +43,7 @@ proc ::final_scan_input_repeaters {top passes} {
     global_route -start_incremental
 
     set added {}
-    foreach {pin x} {2 38.5 3 40.5} {
+    foreach {pin x} {1 42.5 2 38.5 3 40.5} {
         set name u_pair0/scan_in\[$pin\]
         set buffer [insert_buffer -buffer_cell BUFx16f_ASAP7_75t_SL -load_pins [get_pins $name] \
             -location [list $x 138.0] -buffer_name scan_in${pin}_repeater -net_name scan_in${pin}_pair0]
