@@ -862,3 +862,113 @@ placement parasitics.
      - not run
      - not run
      - final_revision.rst
+   * - R8
+     - bank_group (final)
+     - GDS, synthesis bound on the far pairs' flags, routed repair with a 15 ps hold margin
+     - +5.3 (flow)
+     - 0
+     - +10.8 (flow)
+     - 0 edges short
+     - 220 markers before sign-off
+     - 5,893
+     - final_revision.rst
+   * - R9
+     - parity_bank (final)
+     - detailed route: key line registers in the strip swapped with gated registers outside; stopped
+     - not kept
+     - not kept
+     - not kept
+     - 21,925 edges short
+     - 126,498 markers, no extraction
+     - not kept
+     - final_revision.rst
+   * - S34
+     - bank_group (final)
+     - whole sign-off on R8
+     - -16.4
+     - -26.8 (3 endpoints)
+     - +10.3 (FF)
+     - as R8
+     - 135 routing markers, 27 LVS shorts
+     - as R8
+     - final_revision.rst
+   * - R10
+     - bank_group (final)
+     - GDS, R8's route with repeaters on two scan inputs of u_pair0 after the routed repair
+     - +12.6 (flow)
+     - 0
+     - +10.8 (flow)
+     - as R8
+     - 228 markers before sign-off
+     - as R8, 2 cells more
+     - final_revision.rst
+   * - S35
+     - bank_group (final)
+     - sign-off on R10, stopped after timing, electrical and LVS
+     - -2.1
+     - -2.1 (1 endpoint)
+     - passes (FF)
+     - as R8
+     - 31 LVS shorts
+     - not read
+     - final_revision.rst
+   * - R11
+     - bank_group (final)
+     - GDS, R8's route with repeaters on three scan inputs of u_pair0 after the routed repair
+     - +12.6 (flow)
+     - 0
+     - +10.8 (flow)
+     - as R8
+     - 205 markers before sign-off
+     - as R8, 3 cells more
+     - final_revision.rst
+   * - C1
+     - every base level
+     - GDS from a clean clone of f3350ba, empty build folder and HOME
+     - as F31
+     - as F31
+     - as F31
+     - as F31
+     - routed DEFs identical to F31's
+     - as F31
+     - clean_checkout.rst
+   * - S36
+     - bank_pair
+     - whole sign-off on C1: SIGNOFF PASS, record passes
+     - +33.8
+     - 0
+     - +7.7 (FF)
+     - as F31
+     - clean
+     - 1,957
+     - clean_checkout.rst
+   * - S37
+     - parity_bank
+     - whole sign-off on C1: SIGNOFF PASS, record passes
+     - +18.0
+     - 0
+     - +5.9 (FF)
+     - as F31
+     - clean
+     - as F31
+     - clean_checkout.rst
+   * - S38
+     - bank_group
+     - whole sign-off on C1: SIGNOFF OPEN on the listed routing, DRC, LVS and slew; record passes
+     - +8.8
+     - 0
+     - +7.6 (FF)
+     - as F31
+     - 11 router shorts, 12 LVS shorts
+     - as F31
+     - clean_checkout.rst
+   * - S39
+     - bank_group (final)
+     - whole sign-off on R11: timing passes; routing, DRC, LVS, slew and levels open
+     - +3.9
+     - 0
+     - +10.3 (FF)
+     - as R8
+     - 118 routing markers, 33 LVS shorts
+     - 5,894
+     - final_revision.rst

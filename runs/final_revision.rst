@@ -1,5 +1,5 @@
-Final revision layouts, runs R1 to R3
-=====================================
+Final revision layouts, runs R1 to R10
+======================================
 
 The final revision adds the scrubber (eco/scrubber_rtl.patch) to the frozen
 RTL and is laid out in ``build/final`` from the base revision's floorplan,
@@ -192,6 +192,181 @@ the scrubber's requests join one candidate (the normal slot) ahead of that
 choice. The extra logic after the flag therefore comes from how synthesis
 built the larger scheduler, not from a longer chain in the RTL. No run
 tried to change it.
+
+Closure attempts, runs R8 and R9
+--------------------------------
+
+Top, synthesis told of the flags' wire (R8). Synthesis reads the pairs'
+slow views with ideal clocks and estimates wires by fan-out, so it saw the
+far pairs' flags 6 to 8 ps after the clock, where the layout has them at the
+column about 385 ps after the pair's clock pin. With that much apparent slack
+it built the flag's cone for area: 430 ps from the flag to the front end's
+skid gate at synthesis, the same path that took 430 ps of logic in R3's
+layout. ``eco/final_synth.sdc`` bounds every path through the flags of
+``u_pair1`` and ``u_pair3`` to 440 ps, for synthesis alone (the layout flow
+and sign-off read only ``constraints/bank_group.sdc``). Trial syntheses at
+370, 400, 440 and 600 ps gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bound (ps)
+     - Flag to skid gate at synthesis (ps)
+     - Worst slack at synthesis (ps)
+     - TNS at synthesis (ps)
+   * - none (R3)
+     - 430
+     - -138.9
+     - -76,275
+   * - 600
+     - 430
+     - -130.4
+     - -77,017
+   * - 440 (R8)
+     - 272
+     - -125.3
+     - -56,545
+   * - 400
+     - 269
+     - -178.3
+     - -125,977
+   * - 370
+     - 255
+     - -213.0
+     - -171,037
+
+The routed repair's hold margin was also raised to 15 ps for the final top
+(``tools/final_pnr_extras.tcl``), because R7's input-port pin registers read
++8.6 ps in the flow and -5.1 ps in flat timing. Both changes went into one
+run, R8, built from R2's and R1's views at 8 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage, flow's worst slack at SS (ps)
+     - Base (F31)
+     - R3
+     - R8
+   * - detailed placement
+     - +9.5
+     - -10.7
+     - +15.5
+   * - clock tree
+     - -11.3
+     - -93.4
+     - -23.2 (scan ports only)
+   * - global route, after sizing
+     - -83.7
+     - -279.9
+     - -50.3
+   * - detailed route
+     - -44.1
+     - -82.4
+     - -21.5
+   * - repair on the routed design
+     - +2.8
+     - -148.6 (R7: -83.9)
+     - +5.3, hold +10.8
+
+After the tree only scan ports miss in the flow's view, and every functional
+endpoint has at least +14 ps. Global route left no gcell edge short of
+tracks. The route ended with 220 markers after the routed repair (R7: 176).
+Flat timing on R8 (``make final-flat-timing``) reads -9.9 ps of setup at SS
+on two scan-in paths into ``u_pair0`` in the functional mode (R7: -81.5 ps
+on 618 endpoints) and +8.7 ps of hold at FF (R7: -5.1 ps on 8 endpoints).
+
+Parity partition, busy registers traded out of the strip (R9). A third try
+at the static drop of S25 left the strip's density alone and instead swapped
+each key line register that global placement put in the strip with the
+nearest register of the same cell outside it whose clock comes from a clock
+gate. 898 registers were swapped, but the median swap moved a register by
+41 um, and every key line and gated register dragged its nets along. Global
+route then left 21,925 gcell edges short of tracks (R2: 5), with up to 693%
+of capacity beside the upper left macro, and the detailed route stopped with
+126,498 markers, so the extraction refused the layout:
+
+::
+
+   [INFO GRT-9038] Overflow: 61957 tracks on 30276 gcell edges, 21925 edges short of tracks.
+   [WARNING DRT-9910] 126498 violations are left after 2 rounds; this layout does not close.
+   [ERROR RCX-0577] 12552 faults of the layout; no parasitics are kept.
+
+The swap was taken out again, and the final parity partition stays at R2.
+
+Sign-off run S34 on R8 passes timing but for three paths, with hold at FF
+(+10.3 ps), the bench with the scrubber on, mutants, equivalence, scan,
+power (290.5 mW) and the top's static drop (1.73% on VSS):
+
+::
+
+   fail setup/func/SS: -0.01636 ns (at least 0), scan_in[2] to u_pair0/scan_in[2]; 3 of 16267 endpoints miss, by 0.02677 ns in all
+   fail slew/func/SS: 51 pins over; worst load_slew11828/A 0.525 ns (at most 0.32)
+   fail shorts: 27 shorts: lookup0_key[73] to net12374, lookup0_key[93] to net8719, ...
+
+The three setup misses are the scan inputs 1 to 3 of ``u_pair0`` in the
+functional mode, which carry the 450 ps test budget there too. Inputs 2 and
+3 come from repeaters in the south channel over 190 um of route and reach
+the pair's west edge with 192 ps of slew. The flow read them at +5.3 ps. The
+routing check lists 135 markers (73 shorts), most of them at the column's
+east edge beside the middle channel (x 27 to 36 um, y 134 to 145 um), where
+the GDS shows the DRC markers and LVS 27 shorts. Slew, routing, DRC, LVS and
+levels (the parity partition's own run) stay open as in R7, and the record
+check fails because setup moved from R7's recorded -68.7 ps.
+
+Top, repeaters for the scan inputs (R10, R11). A scripted step after the
+routed repair (``eco/final_flow.tcl``) inserts a BUFx16f in the middle
+channel in front of ``u_pair0``'s scan inputs, legalizes only the new cells
+and routes only their nets again. R10 did this for inputs 2 and 3. Sign-off
+run S35 on R10 was stopped after its timing, electrical and LVS items: inputs
+2 and 3 passed, and input 1, whose last driver is a BUFx2 in the middle
+channel with 74 ps of slew at the pin, read -2.1 ps. R11 adds the same
+repeater for input 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Flow after the repair (setup / hold, ps)
+     - Router markers
+     - Flat timing (setup SS / hold FF, ps)
+     - Sign-off setup at SS (ps)
+   * - R8
+     - +5.3 / +10.8
+     - 220
+     - -9.9 (2 endpoints) / +8.7
+     - -16.4, 3 endpoints (S34)
+   * - R10
+     - +12.6 / +10.8
+     - 228
+     - +4.3 / +8.7
+     - -2.1, 1 endpoint (S35, stopped)
+   * - R11
+     - +12.6 / +10.8
+     - 205
+     - +9.6 / +8.7
+     - +3.9, hold +10.3 at FF (S39)
+
+Sign-off run S39 on R11 passes setup and hold in every mode and corner
+(+3.9 ps at SS, +10.3 ps at FF), with the bench, mutants, equivalence,
+scan, power (290.5 mW) and the top's static drop (1.73% on VSS). Flat
+timing reads +9.6 ps of setup at SS and +8.7 ps of hold at FF. The run's
+slack item failed only because the pending row for the old setup miss had
+nothing left under it, and its record item because setup moved from R7's
+recorded -68.7 ps. The row was removed and ``runs/signoff.csv`` takes S39's
+figures. What stays open is the same physical classes as in the base top:
+
+::
+
+   fail slew/func/SS: 51 pins over; worst load_slew11828/A 0.5248 ns (at most 0.32)
+   fail shorts: 33 shorts: lookup0_key[66] to net12359, lookup0_key[85] to net6164, ...
+   fail rule/M4.S.2: 4 of 'Min. horizontal spacing between M4 : 40nm' at (27.13, 137.34) in bank_group, ...
+
+The routing check lists 118 markers (73 shorts), and ``make final-targets``
+counts 27 top M6 shapes over the partitions' rims (R7: 15). They cluster at
+the column's east edge beside the middle channel (x 27 to 36 um, y 134 to
+145 um), as in R8, where the route of R8 already had them before the
+repeaters went in. The levels item fails on the final parity partition's own
+run (S25).
 
 Sign-off
 --------

@@ -20,19 +20,19 @@ bank_group_final,bench_lookup_latency_max,12
 bank_group_final,bench_lookup_rate,2
 bank_group_final,bench_scrub_lookup_latency_max,12
 bank_group_final,bench_scrub_lookup_rate,2
-bank_group_final,cell_area_um2,5861.76
+bank_group_final,cell_area_um2,5893.97
 bank_group_final,core_area_um2,156123
 bank_group_final,die_area_um2,156123
 bank_group_final,excepted_endpoints,1524
 bank_group_final,exceptions,14
-bank_group_final,hold_slack_ns,-2.2e-05
+bank_group_final,hold_slack_ns,0.01033
 bank_group_final,max_delays_ns,11
 bank_group_final,period_ns,1
-bank_group_final,power_mw,290.253
-bank_group_final,setup_slack_ns,-0.06869
-bank_group_final,synth_cells,22080
+bank_group_final,power_mw,290.483
+bank_group_final,setup_slack_ns,0.003924
+bank_group_final,synth_cells,22089
 bank_group_final,timed_endpoints,49033
-bank_group_final,wire_length_um,990318
+bank_group_final,wire_length_um,976779
 bank_pair,bench_cycles,4632
 bank_pair,bench_lookup_latency_max,12
 bank_pair,bench_lookup_rate,2
