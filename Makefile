@@ -259,6 +259,7 @@ include checks.mk
 include flat.mk
 include targets.mk
 include final.mk
+include known_misses.mk
 include handoff.mk
 OWN_CHECKS := $(addprefix scan-,$(LEVELS)) reset-xcheck flat-timing targets $(addprefix clock-,$(LEVELS))
 

@@ -110,16 +110,17 @@ every run is listed in `runs/README.rst` with its record.
   final top's own drop, the VSS drop of the parity partition and the top
   together is 3.43% (at most 3%, `make final-targets`), and the final
   top's levels check fails on the parity partition's run.
-- Lookup latency with a forced slot just before two replays (case CE-5):
-  the directed case passes, but with a lookup offered on the pipe in every
-  cycle after the flagged ones, one lookup still takes 15 cycles with two
-  parity errors. The forced slot is decided before those flags are known,
-  and no slot rule can keep the bound there (doc/plan.rst, Stall budget).
-  No bench run covers this traffic.
-- The pipeline model's two-flip run fails on the stall budget of two slots:
-  an update replay and two lookup needs of one slot, one of them queued,
-  hold a lookup for three slots with two flipped words (model/README.rst,
-  Results).
+- Lookup latency with two parity errors and a lookup offered in every cycle:
+  two directed tests (`make known-misses`, tests/known_misses/README.rst)
+  fail on both revisions, with one lookup taking 15 cycles (at most 14).
+  In case CE-5 a forced slot just before two replays holds the lookups
+  behind them, because the forced slot is decided before those flags are
+  known, and no slot rule can keep the bound there (doc/plan.rst, Stall
+  budget). In the pipeline model's two-flip case a replay need already
+  queued still leaves while a lookup has used its stall budget, so lookups
+  are held for three slots (budget two), as the model's two-flip run fails
+  (model/README.rst, Results). The directed CE-5 case of the main bench,
+  with a few filler cycles, passes in 14 cycles.
 - Mutants of the final revision: 26 of 30 caught (bar 85%), 7 survivors
   listed in the bench README, one of them a counter that needs 255 walks.
 - Equivalence of the final revision against the base with the scrubber
@@ -129,11 +130,12 @@ every run is listed in `runs/README.rst` with its record.
   runs/final_equivalence.rst). The claim that the final revision matches the
   base at every port while the scrubber is off therefore still rests on the
   bench for those parts.
-- Found by reading the RTL and not checked by any test: after a core reset,
-  the ring side keeps its copy of the scrubber's counters until the core
-  sends its first new word, so for a few ring cycles a read can return the
-  counts from before the reset, where doc/interface.rst (Background
-  scrubber, resets) says they return to zero.
+- The scrubber's counters after a core reset (`make final-known-misses`,
+  test `scrub_reset`): 2 of 50 ring reads return the counts from before the
+  reset, where doc/interface.rst (Background scrubber, resets) says they
+  read zero. The ring side keeps its last word while the core is in reset,
+  and when the reset lands with a word on its way the old counts stay for
+  the whole reset and about 36 cycles after it.
 - Release 1.0 is commit ed72b9f, with every miss listed in
   `signoff/pending` with its best figure and cause: `bank_pair` is signed off
   in both revisions and `parity_bank` in the base, also with `--release`
@@ -163,6 +165,7 @@ protocol models.
 | `make final-route-LEVEL`, `make final-signoff-LEVEL` | a level of the final revision to GDS in `build/final`, and its sign-off |
 | `make final-scan-LEVEL`, `make final-reset-xcheck`, `make final-flat-timing`, `make final-targets` | the own checks on the final revision's RTL and layouts |
 | `make final-equiv-off`, `make final-equiv-off-selftest` | the final revision's RTL against the base with the scrubber off, unit by unit, one line per unit, failing on a unit that differs or stays undecided; and the check that an inverted scheduler output fails it |
+| `make known-misses`, `make final-known-misses` | the directed tests of the known misses (tests/known_misses/README.rst) on the base and the final RTL, one line each with the figure and its bound; they fail, as listed in `signoff/pending` |
 | `make scan-LEVEL`, `make reset-xcheck` | scan shift through every chain of the routed netlist, and no unknown control output after reset (RTL and gates), in the four-state simulator |
 | `make flat-timing` | setup at SS and hold at FF in every mode across the hierarchy, from every level's routed netlist and parasitics |
 | `make clock-LEVEL` | clock insertion delay and skew of a level's routed layout |
