@@ -295,16 +295,29 @@ bench:
 feed-points:
 	python3 scripts/power_sources.py --check
 
-# CI, every step even after a failure
-CI_STEPS := bench final-bench-runs ci-place ci-gates-selftest check-selftest targets-selftest feed-points equiv-bank_pair early-bank_pair early-parity_bank early-bank_group
+# CI, every step even after a failure. The two benches with their mutants and the layout
+# steps run side by side, the benches at four jobs, to keep CI near 20 minutes; each step's
+# output is printed whole once all have ended.
+CI_BENCH := bench final-bench
+CI_LAYOUT := ci-place ci-gates-selftest check-selftest targets-selftest feed-points equiv-bank_pair early-bank_pair early-parity_bank early-bank_group
+CI_STEPS := final-src $(CI_BENCH) $(CI_LAYOUT)
+CI_LOGS = $(BUILD)/ci/logs
 ci:
-	@passed=0; failed=0; \
+	@rm -rf $(CI_LOGS); mkdir -p $(CI_LOGS); \
+	run_step() { \
+	  if $(MAKE) --no-print-directory $$1 EQ_STAGE=3_gplace SIGNOFF_JOBS=4 > $(CI_LOGS)/$$1.log 2>&1; \
+	  then echo passed > $(CI_LOGS)/$$1.status; else echo failed > $(CI_LOGS)/$$1.status; fi; }; \
+	run_step final-src; \
+	for step in $(CI_BENCH); do run_step $$step & done; \
+	( for step in $(CI_LAYOUT); do run_step $$step; done ) & \
+	wait; \
+	passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
-	  echo "=== $$step"; \
-	  if $(MAKE) --no-print-directory $$step EQ_STAGE=3_gplace; then passed=$$((passed+1)); else failed=$$((failed+1)); echo "CI step $$step FAILED"; fi; \
+	  echo "=== $$step"; cat $(CI_LOGS)/$$step.log; \
+	  if [ "$$(cat $(CI_LOGS)/$$step.status 2>/dev/null)" = passed ]; then passed=$$((passed+1)); \
+	  else failed=$$((failed+1)); echo "CI step $$step FAILED"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; [ $$failed = 0 ]
-
 
 .PHONY: $(addprefix clock-,$(LEVELS)) clock-selftest
 .PHONY: readme-picture feed-points sim-4state model early-bank_pair early-parity_bank early-bank_group bench ci signoff $(addprefix signoff-,$(LEVELS)) $(addprefix route-,$(LEVELS))

@@ -38,7 +38,7 @@ final-signoff-bank_group: $(addprefix final-route-,$(PARTITIONS))
 final-bench: final-src
 	signoff run signoff/final/bank_group.toml --only lock,design,bench,mutants --out $(FINAL_BUILD)/ci/bench -j $(SIGNOFF_JOBS)
 
-# The same without mutants for CI, because bench and mutants together take about 14 minutes
+# The same without mutants, a shorter run while working
 final-bench-runs: final-src
 	signoff run signoff/final/bank_group.toml --only lock,design,bench --out $(FINAL_BUILD)/ci/bench_runs -j $(SIGNOFF_JOBS)
 

@@ -157,7 +157,7 @@ protocol models.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the CI test: lock, design, bench, coverage and mutants of the RTL; lock, design and bench of the final revision; bank_pair through global placement with its gates; equivalence of that netlist; early sign-off of every level; floorplan check, the supply feed points against the die, and the checks' self-tests |
+| `make ci` | the CI test: lock, design, bench, coverage and mutants of the RTL; lock, design, bench and mutants of the final revision; bank_pair through global placement with its gates; equivalence of that netlist; early sign-off of every level; floorplan check, the supply feed points against the die, and the checks' self-tests |
 | `make place-LEVEL` | synthesis and placement of `bank_pair`, `parity_bank` or `bank_group` |
 | `make route-LEVEL` | the layout of one level to GDS, through the repair stage on the routed design |
 | `make signoff` | every level of both revisions from synthesis to GDS, the sign-off command on each, and the own checks below |
@@ -176,7 +176,7 @@ protocol models.
 | `make model` | the protocol models (outside CI) |
 | `make sim-4state TEST=NAME` | one bench run in the four-state simulator |
 
-CI runs `.ci/run`, which installs what it uses and then calls `make ci`.
+CI runs `.ci/run`, which installs what it uses and then calls `make ci`. The two benches and the layout steps run side by side there, and each step's output is printed once all have ended.
 
 ## Documents
 
