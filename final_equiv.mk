@@ -12,10 +12,12 @@ final-equiv-off: final-src
 	$(EQUIV_OFF_ENV) WORK=$(EQUIV_OFF_DIR) FINAL_RTL_DIR=$(FINAL_SRC)/rtl bash tools/equiv_revisions.sh
 
 # The check must fail on each broken copy of the final RTL: a scheduler output inverted while
-# scrub_read is low, a parity write that always includes the parity word, and the scrubber's
-# enable taken from the wrong bit of the configuration word
+# scrub_read is low, a parity write that always includes the parity word, a parity partition
+# that takes the replay age one higher, and the scrubber's enable taken from the wrong bit of
+# the configuration word
 EQUIV_OFF_SELFTEST := $(EQUIV_OFF_DIR)_selftest
-EQUIV_OFF_BROKEN := scheduler:scheduler parity_bank:parity_command config_ring:config_ring_enable
+EQUIV_OFF_BROKEN := scheduler:scheduler parity_bank:parity_command parity_key:replay_key_final \
+  config_ring:config_ring_enable
 final-equiv-off-selftest: final-src
 	rm -rf $(EQUIV_OFF_SELFTEST)
 	@status=0; \
