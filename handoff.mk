@@ -1,9 +1,11 @@
 # Hand-off views of every level, included by the Makefile
 
 # A revision is a build folder that holds every level under the same names. The base revision
-# is $(BUILD) itself. The final one joins with HANDOFF_REVISIONS="base final" once its layouts
-# stand in $(BUILD)/final, and HANDOFF_FROM_<revision> can point a revision anywhere else.
-HANDOFF_REVISIONS ?= base
+# is $(BUILD) itself and the final one $(BUILD)/final, where make signoff lays them out.
+# HANDOFF_FROM_<revision> can point a revision anywhere else.
+HANDOFF_REVISIONS ?= base final
+# Layouts that a revision's files are built by, if any
+HANDOFF_BUILT_BY_final ?= $(addprefix final-route-,$(LEVELS))
 HANDOFF_FROM_base ?= $(BUILD)
 HANDOFF_FROM_final ?= $(BUILD)/final
 HANDOFF_DIR ?= $(BUILD)/handoff
@@ -26,10 +28,12 @@ $(BUILD)/%/9_eco.spef: $(BUILD)/%/9_eco.odb ; @test -f $@
 $(BUILD)/%/1_floorplan.def: $(BUILD)/%/1_floorplan.odb ; @test -f $@
 
 # $(call handoff_inputs,FOLDER,REVISION): a revision outside $(BUILD) is taken as it stands,
-# so its files get rules of their own and no layout rule reaches into it.
+# after the make targets in HANDOFF_BUILT_BY_<revision>, so its files get rules of their own
+# and no layout rule of this make reaches into it.
 define handoff_inputs
 $(foreach l,$(LEVELS),$(1)/$(l)/9_eco.gds $(1)/$(l)/9_eco.v $(1)/$(l)/9_eco.spef $(1)/$(l)/9_eco.odb) \
-$(foreach p,$(PARTITIONS),$(1)/$(p)/synth.v $(1)/$(p)/1_floorplan.def $(1)/views/$(p).lef $(foreach c,$(HANDOFF_CORNERS),$(1)/views/$(p)_$(c).lib)):
+$(foreach p,$(PARTITIONS),$(1)/$(p)/synth.v $(1)/$(p)/1_floorplan.def $(1)/views/$(p).lef $(foreach c,$(HANDOFF_CORNERS),$(1)/views/$(p)_$(c).lib)): \
+    | $(HANDOFF_BUILT_BY_$(2))
 	@test -f $$@ || { echo "handoff: $$@ is missing, so revision $(2) can't be handed off"; exit 1; }
 endef
 

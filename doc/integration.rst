@@ -16,12 +16,12 @@ Hand-off views
 
 ``make handoff`` writes every view of every level into
 ``build/handoff/REVISION/LEVEL/``, with a ``manifest.txt`` of sizes and MD5
-sums per revision. The base revision is taken from the build folder itself.
-A second revision is a build folder with the same level names, and joins with
-``make handoff HANDOFF_REVISIONS="base final"`` once its layouts stand in
-``build/final`` (``HANDOFF_FROM_final`` can point elsewhere). A revision is
-taken as it stands, and a missing file stops the target with its name. Only
-the base revision's layouts are built on demand.
+sums per revision, for the base revision from the build folder itself and
+for the final revision from ``build/final``. Both are laid out on demand, the
+final one by ``make final-route-LEVEL``. Another build folder with the same
+level names can be handed off with ``HANDOFF_REVISIONS`` and
+``HANDOFF_FROM_<revision>``, and is taken as it stands. A missing file stops
+the target with its name.
 
 .. list-table::
    :header-rows: 1
