@@ -192,6 +192,12 @@ The own checks gave:
 C3 had no sign-off runs of its own. Its layouts are those of C1, so S36 to
 S38 stand for it.
 
+The clone was then moved to commit 22caa1e, which adds the directed tests of
+the known misses, the revision check, the faster CI and these records.
+``make route-LEVEL`` and ``make final-route-LEVEL`` for every level then
+rebuilt nothing, since every stage's inputs had the same content, so C2 and
+C3 are also the layouts of 22caa1e.
+
 Not run here
 ------------
 
