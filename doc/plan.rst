@@ -1728,7 +1728,12 @@ for the 282 exit wires with a load beyond 150 um, and sized 572 weak drivers
 of exit repeaters to x4. The router then took the wide wires through M2 and
 M3, where the rule keeps the normal width, and those nets read 30 to
 34 ohm/um at sign-off. The slow pins rose from 47 to 63 and the worst slew
-from 562 to 668 ps, so F32 was not kept. Within this floorplan the spans
+from 562 to 668 ps, so F32 was not kept. Run F33 held the same wide wires to
+M4 to M7 by the router's per-net layer range. The weak drivers then left the
+list, but the wide exits to the north channel's repeaters read 6.3 to
+7.4 kohm at sign-off and 79 pins were over the limit, up to 634 ps (S46,
+runs/closure_attempts_4.rst), so F33 was not kept either. Within this
+floorplan the spans
 over the partitions stay over the limit. Repeater sites in the partitions
 under the top's bands, or partition pins that face the column, would remove
 them.

@@ -1042,3 +1042,73 @@ placement parasitics.
      - not run
      - not run
      - clean_checkout.rst
+   * - F33
+     - bank_group
+     - GDS: F32 with the widened exit wires held to M4 to M7, x4 exit drivers; not kept
+     - +15.5
+     - 0
+     - +7.5
+     - 0 edges short
+     - 147 router markers
+     - not kept
+     - closure_attempts_4.rst
+   * - S46
+     - bank_group
+     - sign-off electrical alone on F33: 79 pins over the slew limit at SS, worst 634 ps (F31: 47, 562 ps)
+     - not run
+     - not run
+     - not run
+     - as F33
+     - not run
+     - as F33
+     - closure_attempts_4.rst
+   * - F34
+     - bank_group
+     - the router's marker mending step on F31's routed database: 136 markers before and after; not kept
+     - +2.8
+     - 0
+     - +5.6
+     - as F31
+     - 136 router markers
+     - as F31
+     - closure_attempts_4.rst
+   * - R15
+     - bank_group (final)
+     - the same step on R11's routed database: 217 markers after it; not kept
+     - +12.6
+     - 0
+     - +10.8
+     - as R11
+     - 217 router markers
+     - as R11
+     - closure_attempts_4.rst
+   * - R12
+     - parity_bank (final)
+     - global route: key line registers kept out of the strip under the top's band; not kept
+     - -158.8 (global route)
+     - -1,419
+     - +5.1
+     - 221 edges short
+     - route refused by extraction (967 faults)
+     - not kept
+     - closure_attempts_4.rst
+   * - R13
+     - parity_bank (final)
+     - global route: key line registers at the strip's edges, other cells in its middle; not kept
+     - -73.0 (global route)
+     - -1,356
+     - +1.8
+     - 64 edges short
+     - 1,141 router markers, extraction refused
+     - not kept
+     - closure_attempts_4.rst
+   * - R14
+     - parity_bank (final)
+     - R13 with the second placement going on from the first; not kept
+     - -199.7 (global route)
+     - -2,815
+     - +6.3
+     - 131 edges short
+     - 1,120 router markers, extraction refused
+     - not kept
+     - closure_attempts_4.rst

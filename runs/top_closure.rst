@@ -61,6 +61,9 @@ the wires in the column on M2 to M5, where sign-off's extraction gives 27 to
    weak drivers of exits to x4. The wide wires went down to M2 and M3 at
    normal width, read 30 to 34 ohm/um against 13 to 20 before, and the slow
    pins rose to 63. F31's flow stands.
+5. F33: F32 with the widened wires held to M4 to M7. The weak drivers left
+   the list, but 79 pins were over at SS, up to 634 ps (S46). F31's flow
+   stands (runs/closure_attempts_4.rst).
 
 Routing
 -------

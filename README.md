@@ -107,7 +107,10 @@ final RTL.
 ## Open
 
 - The top's slew, routing, DRC, LVS and `m6_top_wires` in both revisions,
-  as above.
+  as above. Two more attempts did not help (runs/closure_attempts_4.rst):
+  wide exit wires held to M4 to M7 took the base top's slew misses from 47
+  to 79 pins (F33, S46), and the router's marker mending step on the routed
+  databases left F31's 136 and R11's markers where they were (F34, R15).
 - The final top closed timing in three steps (runs/final_revision.rst,
   runs R8 to R11). Synthesis now bounds the paths through the far pairs'
   flags (`eco/final_synth.sdc`), because it saw neither their wire nor the
@@ -122,7 +125,12 @@ final RTL.
   straps and where 902 of its busiest registers sit. Two layouts that held
   that strip's density (R4, R5) emptied it but failed routing with M6 shorts
   at the macros' outer edges, and a third that traded those registers for
-  gated ones outside it (R9) left 21,925 gcell edges short of tracks. Every
+  gated ones outside it (R9) left 21,925 gcell edges short of tracks. Three
+  more (R12 to R14) kept only the busy key line registers out of the strip's
+  middle by placement regions, which took the strip's current at placement
+  from 1.66 mW to about 0.3 mW, but each left 64 to 221 gcell edges short at
+  the partition's east mouth and a route that extraction refused
+  (runs/closure_attempts_4.rst). Every
   timing, routing and layout check of its sign-off runs S25 and S41 passes. With the
   final top's own drop, the VSS drop of the parity partition and the top
   together is 3.43% (at most 3%, `make final-targets`), and the final
