@@ -29,6 +29,7 @@ known-misses:
 	@failed=0; \
 	$(call known_miss,$(KNOWN_MISSES_BASE),ce5_full_rate,$(KNOWN_MISSES_DIR)/base); \
 	$(call known_miss,$(KNOWN_MISSES_BASE),two_flips,$(KNOWN_MISSES_DIR)/base); \
+	$(call known_miss,$(KNOWN_MISSES_BASE),counter_reset,$(KNOWN_MISSES_DIR)/base); \
 	test $$failed = 0
 
 # Runs on the sources that make final-src has written, and never rewrites them
@@ -39,6 +40,7 @@ final-known-misses:
 	$(call known_miss,$(KNOWN_MISSES_FINAL),ce5_full_rate,$(KNOWN_MISSES_DIR)/final); \
 	$(call known_miss,$(KNOWN_MISSES_FINAL),two_flips,$(KNOWN_MISSES_DIR)/final); \
 	$(call known_miss,$(KNOWN_MISSES_FINAL),scrub_reset,$(KNOWN_MISSES_DIR)/final); \
+	$(call known_miss,$(KNOWN_MISSES_FINAL),counter_reset,$(KNOWN_MISSES_DIR)/final); \
 	test $$failed = 0
 
 .PHONY: known-misses final-known-misses

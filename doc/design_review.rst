@@ -354,6 +354,9 @@ named are runs of the final revision's bench.
        before the reset for the whole reset and about 36 cycles after it.
      - low
      - none yet: found by reading the RTL after the final top was laid out,
-       and open
+       and open. The base revision's ``DIRECT_ERRORS`` and
+       ``REBUILD_FAILURES`` cross the same way and read stale too, in both
+       revisions
      - ``scrub_reset`` (``make final-known-misses``), which fails on 2 of 50
-       reads
+       reads, and ``counter_reset`` (``make known-misses``, both revisions),
+       which fails on 3 of 50

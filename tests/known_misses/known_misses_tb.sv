@@ -15,6 +15,8 @@ module known_misses_tb;
   localparam longint RESET_ACTS = 6;
   localparam longint COUNTER_AGE = 100;
   localparam logic [6:0] REG_ENABLE = 7'h01;
+  localparam logic [6:0] REG_DIRECT_ERRORS = 7'h02;
+  localparam logic [6:0] REG_REBUILD_FAILURES = 7'h03;
   localparam logic [6:0] REG_SCRUB_ROWS = 7'h04;
   localparam logic [6:0] REG_SCRUB_REPAIRS = 7'h05;
 
@@ -121,6 +123,7 @@ module known_misses_tb;
     key_t key;
     longint accepted;
     bit clean;
+    bit unreadable;
   } lookup_t;
 
   slot_t directed [2][$];
@@ -133,6 +136,23 @@ module known_misses_tb;
   longint clean_latencies [$];
   longint lookups_checked = 0;
 
+  // A bucket is lost when one of its words and the word at the same way and
+  // row of another bank, the parity bank included, are both flipped
+  function automatic bit bucket_lost(int bucket);
+    int bank;
+    int row;
+    bank = bank_of(bucket);
+    row = row_of(bucket);
+    for (int way = 0; way < sram_fault_pkg::MACRO_WAYS; way++) begin
+      if (!sram_fault_pkg::word_corrupted(bank, way, row))
+        continue;
+      for (int other = 0; other < sram_fault_pkg::MACRO_BANKS; other++)
+        if (other != bank && sram_fault_pkg::word_corrupted(other, way, row))
+          return 1;
+    end
+    return 0;
+  endfunction
+
   function automatic void accept_lookup(int pipe, key_t key, longint when);
     lookup_t record;
     int bucket;
@@ -142,6 +162,7 @@ module known_misses_tb;
     record.key = key;
     record.accepted = when;
     record.clean = !sram_fault_pkg::row_corrupted(row_of(bucket));
+    record.unreadable = bucket_lost(bucket);
     inflight[pipe].push_back(record);
   endfunction
 
@@ -156,6 +177,15 @@ module known_misses_tb;
     longint latency;
     latency = cycle - record.accepted;
     bucket = bucket_of(RESET_SEED, record.key);
+    if (record.unreadable) begin
+      if (result_error[pipe] !== 1'b1 || result_hit[pipe] !== 1'b0 || result_action[pipe] !== '0)
+        fail($sformatf("pipe %0d lookup accepted at %0d of lost bank %0d row 0x%02h: error %0d hit %0d action %h",
+                       pipe, record.accepted, bank_of(bucket), row_of(bucket), result_error[pipe], result_hit[pipe],
+                       result_action[pipe]));
+      latencies.push_back(latency);
+      lookups_checked++;
+      return;
+    end
     if (result_error[pipe] !== 1'b0)
       fail($sformatf("pipe %0d lookup accepted at %0d returned error = 1 with no double fault", pipe, record.accepted));
     oldest = model.index_at(bucket, record.accepted - VISIBLE_AFTER);
@@ -766,18 +796,22 @@ module known_misses_tb;
   endtask
 
   // ---------------------------------------------------------------------------
-  // Scrubber counters after a core reset (final revision). The core's counts
-  // are zero from RESET_ACTS cycles after rst_n falls until the scrubber's
-  // first row after ready, and a read returns a count at most COUNTER_AGE
-  // cycles old. A read counts as in that window when its frame enters
-  // ring_in COUNTER_AGE + RESET_ACTS cycles or more after rst_n fell and its
-  // last byte has left ring_out before ready rises. The runs sweep the moment
-  // of the reset over the counter crossing's handshake, and the first read
-  // over the six ring cycles of a frame.
+  // Counters after a core reset. The core's counts are zero from RESET_ACTS
+  // cycles after rst_n falls until the first counted event after ready, and a
+  // read returns a count at most COUNTER_AGE cycles old. A read counts as in
+  // that window when its frame enters ring_in COUNTER_AGE + RESET_ACTS cycles
+  // or more after rst_n fell and its last byte has left ring_out before ready
+  // rises. The runs sweep the moment of the reset over the counter crossing's
+  // handshake, and the first read over the six ring cycles of a frame.
 
-  localparam int SCRUB_RUNS = 12;
-  localparam int SCRUB_READS = 5;
-  localparam longint SCRUB_HOLD = 200;
+  localparam int COUNTER_RUNS = 12;
+  localparam int COUNTER_READS = 5;
+  localparam longint COUNTER_HOLD = 200;
+
+  typedef enum {SCRUB_COUNTS, ERROR_COUNTS} counter_case_t;
+
+  counter_case_t counter_case = SCRUB_COUNTS;
+  logic [6:0] counter_registers [2];
 
   typedef struct {
     int run;
@@ -788,27 +822,79 @@ module known_misses_tb;
 
   counter_read_t counter_reads [$];
 
-  task automatic wait_scrub_counts();
-    logic [31:0] rows;
-    logic [31:0] repairs;
-    for (int attempt = 0; attempt < 40; attempt++) begin
-      ring_read(REG_SCRUB_ROWS, rows);
-      ring_read(REG_SCRUB_REPAIRS, repairs);
-      if (rows != 0 && repairs != 0)
-        return;
-    end
-    fail($sformatf("the scrubber's counters are still zero (rows %0d, repairs %0d)", rows, repairs));
+  task automatic read_counters(output logic [31:0] values [2]);
+    ring_read(counter_registers[0], values[0]);
+    ring_read(counter_registers[1], values[1]);
   endtask
 
-  task automatic run_scrub(bit with_reset);
-    int ids [SCRUB_READS];
-    logic [6:0] address [SCRUB_READS];
+  // Both registers nonzero and moved on from the values before the events
+  task automatic wait_counts(logic [31:0] earlier [2]);
+    logic [31:0] values [2];
+    for (int attempt = 0; attempt < 40; attempt++) begin
+      read_counters(values);
+      if (values[0] != 0 && values[1] != 0 && values[0] != earlier[0] && values[1] != earlier[1])
+        return;
+    end
+    fail($sformatf("registers 0x%02h and 0x%02h still read %0d and %0d (%0d and %0d before)", counter_registers[0],
+                   counter_registers[1], values[0], values[1], earlier[0], earlier[1]));
+  endtask
+
+  // Direct errors and rebuild failures
+  localparam int FLIPPED_LOOKUPS = 3;
+  localparam int LOST_LOOKUPS = 2;
+
+  task automatic make_errors(int run);
+    key_t flipped;
+    key_t lost;
+    int bank;
+    int other;
+    bank = (3 * run + 1) % 8;
+    other = (bank + 3) % 8;
+    flipped = key_at(bank, 10 + run);
+    lost = key_at(other, 40 + run);
+    push_update(OP_INSERT, flipped, 0);
+    push_update(OP_INSERT, lost, 0);
+    settle();
+
+    // The second bucket is lost, its way 0 word flipped in its own bank and in
+    // the parity bank
+    inject(bank, 0, 10 + run, 30 + run);
+    inject(other, 0, 40 + run, 60 + run);
+    inject(sram_fault_pkg::PARITY_BANK, 0, 40 + run, 90 + run);
+    step(2);
+
+    for (int k = 0; k < FLIPPED_LOOKUPS; k++) begin
+      offer(0, flipped);
+      repeat (4)
+        skip(0);
+    end
+    for (int k = 0; k < LOST_LOOKUPS; k++) begin
+      offer(1, lost);
+      repeat (4)
+        skip(1);
+    end
+    wait_directed();
+  endtask
+
+  task automatic raise_counts(int run);
+    logic [31:0] earlier [2];
+    earlier = '{32'h0, 32'h0};
+    if (counter_case == ERROR_COUNTS) begin
+      read_counters(earlier);
+      make_errors(run);
+    end
+    wait_counts(earlier);
+  endtask
+
+  task automatic run_counters(bit with_reset);
+    int ids [COUNTER_READS];
+    logic [6:0] address [COUNTER_READS];
     longint fall;
     logic [31:0] value;
     counter_read_t read;
     counter_reads.delete();
-    for (int i = 0; i < SCRUB_RUNS; i++) begin
-      wait_scrub_counts();
+    for (int i = 0; i < COUNTER_RUNS; i++) begin
+      raise_counts(i);
       step(longint'(7 * i));
 
       // Reset, or the same moment without one
@@ -820,21 +906,22 @@ module known_misses_tb;
       wait_until(fall + COUNTER_AGE + RESET_ACTS);
       repeat (i % 6)
         @(ring_tick_done);
-      for (int k = 0; k < SCRUB_READS; k++) begin
-        address[k] = k % 2 == 0 ? REG_SCRUB_ROWS : REG_SCRUB_REPAIRS;
+      for (int k = 0; k < COUNTER_READS; k++) begin
+        address[k] = counter_registers[k % 2];
         ids[k] = ring_post({1'b0, address[k]}, '0);
       end
 
-      // The walk starts again at row 0 once ready rises, so the flipped word
-      // goes in before it reaches row 3
+      // The scrubber's walk starts again at row 0 once ready rises, so the
+      // flipped word goes in before it reaches row 3
       if (with_reset) begin
-        wait_until(fall + SCRUB_HOLD);
+        wait_until(fall + COUNTER_HOLD);
         core_reset_release();
         wait_ready();
-        inject(1, 0, 3, 21 + i);
+        if (counter_case == SCRUB_COUNTS)
+          inject(1, 0, 3, 21 + i);
       end
 
-      for (int k = 0; k < SCRUB_READS; k++) begin
+      for (int k = 0; k < COUNTER_READS; k++) begin
         ring_wait(ids[k], value);
         read.run = i;
         read.address = address[k];
@@ -858,14 +945,17 @@ module known_misses_tb;
     logic [31:0] largest;
   } read_figure_t;
 
-  function automatic read_figure_t read_figure();
+  // Reads in the window, of one register or of both
+  function automatic read_figure_t read_figure(int slot = -1);
     read_figure_t figure;
-    bit run_seen [SCRUB_RUNS];
+    bit run_seen [COUNTER_RUNS];
     figure = '{0, 0, 0, 32'h0};
     foreach (run_seen[i])
       run_seen[i] = 0;
     foreach (counter_reads[i]) begin
       if (!counter_reads[i].in_window)
+        continue;
+      if (slot >= 0 && counter_reads[i].address != counter_registers[slot])
         continue;
       figure.checked++;
       if (counter_reads[i].value == 0)
@@ -886,7 +976,7 @@ module known_misses_tb;
     int slot;
     last = '{32'h0, 32'h0};
     foreach (counter_reads[i]) begin
-      slot = counter_reads[i].address == REG_SCRUB_ROWS ? 0 : 1;
+      slot = counter_reads[i].address == counter_registers[0] ? 0 : 1;
       if (counter_reads[i].value == 0 || counter_reads[i].value < last[slot])
         return 0;
       last[slot] = counter_reads[i].value;
@@ -894,34 +984,63 @@ module known_misses_tb;
     return 1;
   endfunction
 
-  task automatic test_scrub_reset();
+  function automatic void show_registers(string label);
+    read_figure_t figure;
+    for (int slot = 0; slot < 2; slot++) begin
+      figure = read_figure(slot);
+      $display("%s: register 0x%02h, %0d of %0d reads in the window nonzero, in %0d runs, largest %0d", label,
+               counter_registers[slot], figure.nonzero, figure.checked, figure.runs, figure.largest);
+    end
+  endfunction
+
+  // The measured runs with the reset, then the control without it
+  task automatic check_counters(string name, longint seed);
     read_figure_t measured;
     read_figure_t control;
     bit rising;
     bit broken;
     bit pass;
-    start_phase("scrubber counters read over the ring after a core reset", 64'h5c4b);
-    inject(1, 0, 3, 20);
-    ring_write(REG_ENABLE, 32'h0000_000f);
-    step(COUNTER_AGE + 10);
-    run_scrub(1);
+    run_counters(1);
     measured = read_figure();
     $display("measured: %0d of %0d reads in the window are nonzero, in %0d of %0d resets, largest %0d", measured.nonzero,
-             measured.checked, measured.runs, SCRUB_RUNS, measured.largest);
+             measured.checked, measured.runs, COUNTER_RUNS, measured.largest);
+    show_registers("measured");
 
-    start_phase("control without the core reset", 64'h5c4b);
-    run_scrub(0);
+    start_phase("control without the core reset", seed);
+    run_counters(0);
     rising = counts_rise();
     control = read_figure();
+    show_registers("control");
     $display("control without the core reset: the counts %s", rising ? "are nonzero and rise" : "do NOT rise");
     $display("SELFTEST control without the core reset: the zero check %s (%0d of %0d reads nonzero)",
              control.nonzero != 0 ? "fails as it must" : "passes, so it cannot fail", control.nonzero, control.checked);
 
     broken = !rising || control.nonzero == 0 || measured.checked == 0;
     pass = measured.nonzero == 0 && !broken;
-    $display("RESULT scrub_reset %s: %0d of %0d counter reads after the core reset are nonzero (%0d of %0d resets, up to %0d), bound 0; control without the reset reads %s%s",
-             pass ? "PASS" : "FAIL", measured.nonzero, measured.checked, measured.runs, SCRUB_RUNS, measured.largest,
-             rising ? "rising counts" : "no rising counts", broken ? ", CONTROL BROKEN" : "");
+    $display("RESULT %s %s: %0d of %0d counter reads after the core reset are nonzero (%0d of %0d resets, up to %0d), bound 0; control without the reset reads %s%s",
+             name, pass ? "PASS" : "FAIL", measured.nonzero, measured.checked, measured.runs, COUNTER_RUNS,
+             measured.largest, rising ? "rising counts" : "no rising counts", broken ? ", CONTROL BROKEN" : "");
+  endtask
+
+  // Scrubber counters (final revision)
+  task automatic test_scrub_reset();
+    start_phase("scrubber counters read over the ring after a core reset", 64'h5c4b);
+    counter_case = SCRUB_COUNTS;
+    counter_registers = '{REG_SCRUB_ROWS, REG_SCRUB_REPAIRS};
+    inject(1, 0, 3, 20);
+    ring_write(REG_ENABLE, 32'h0000_000f);
+    step(COUNTER_AGE + 10);
+    check_counters("scrub_reset", 64'h5c4b);
+  endtask
+
+  // Error counters, raised in every run by lookups of a bucket with a flipped
+  // word and of a lost bucket. The table is emptied by each reset, so the
+  // rows are filled and flipped again after ready.
+  task automatic test_counter_reset();
+    start_phase("error counters read over the ring after a core reset", 64'hc0de);
+    counter_case = ERROR_COUNTS;
+    counter_registers = '{REG_DIRECT_ERRORS, REG_REBUILD_FAILURES};
+    check_counters("counter_reset", 64'hc0de);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -935,6 +1054,7 @@ module known_misses_tb;
       "ce5_full_rate": test_ce5();
       "two_flips": test_two_flips();
       "scrub_reset": test_scrub_reset();
+      "counter_reset": test_counter_reset();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     $display("known_misses_tb: %0d lookups checked, end at cycle %0d", lookups_checked, cycle);

@@ -155,7 +155,10 @@ final RTL.
   reset, where doc/interface.rst (Background scrubber, resets) says they
   read zero. The ring side keeps its last word while the core is in reset,
   and when the reset lands with a word on its way the old counts stay for
-  the whole reset and about 36 cycles after it.
+  the whole reset and about 36 cycles after it. The base revision's `DIRECT_ERRORS` and
+  `REBUILD_FAILURES` cross to the ring side in the same way, and a directed
+  test (`counter_reset`, `make known-misses`) reads 3 of 50 stale counts after
+  a core reset on both revisions.
 - The final top had no `--release` run (above).
 
 ## Releases
