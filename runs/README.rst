@@ -1112,3 +1112,13 @@ placement parasitics.
      - 1,120 router markers, extraction refused
      - not kept
      - closure_attempts_4.rst
+   * - S45
+     - bank_group (final)
+     - whole sign-off with --release on R11 (the DEF of C2), machine otherwise idle: SIGNOFF FAIL on routing, DRC, LVS, slew and levels, all listed; mutants 26 of 30; record passes
+     - +3.9
+     - 0
+     - +10.3 (FF)
+     - as R11
+     - 118 routing items, 33 LVS shorts
+     - 5,894
+     - clean_checkout.rst

@@ -201,6 +201,25 @@ C3 are also the layouts of 22caa1e.
 Not run here
 ------------
 
-The final top had no ``--release`` run. Its whole run takes over an hour,
-and its verdict is known to be FAIL on the listed items, which ``--release``
-does not excuse.
+The final top had no ``--release`` run in the clone. It was run later in the
+working folder (S45), on R11, whose routed DEF has the same SHA-256 as C2's
+(d41db054...), with the working folder's final parity run beside it and nothing
+else running (8 jobs, 63 minutes):
+
+::
+
+   FAIL  routing      3 of 24 items passed, 2333 s
+   FAIL  drc          3 of 6 items passed, 3622 s
+   FAIL  lvs          6 of 7 items passed, 1521 s
+   FAIL  electrical   10 of 19 items passed, 942 s
+   FAIL  levels       1 of 2 items passed, 0 s
+   PASS  mutants      2 of 2 items passed, 1602 s
+   PASS  slack        54 of 54 items passed, 948 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF FAIL bank_group_final (not signed off): 26 passed; failed: routing, drc, lvs, electrical, levels; not applicable: antenna, rebuilt, faults
+
+Every failed item is a listed miss, which ``--release`` does not excuse:
+118 routing items, 33 LVS shorts, slew on 51 pins up to 525 ps at SS, and
+the parity partition's run not PASS. Setup is +3.9 ps at SS and hold
++10.3 ps at FF, power 290.5 mW, and mutants 26 of 30 (86.7%), so the
+mutants failure of S42 did not recur with cores to spare.

@@ -42,19 +42,21 @@ leave every netlist and layout unchanged. Only SIGNOFF PASS is signed off.
 |---|---|---|
 | `bank_pair` | SIGNOFF PASS (S36, clean checkout; S20) | SIGNOFF PASS (S40, clean checkout; S24), the same layout as the base |
 | `parity_bank` | SIGNOFF PASS (S37, clean checkout; S21) | not signed off: static drop on VSS 1.71% (at most 1%), every other check passes (S41, clean checkout; S25) |
-| `bank_group` (top) | not signed off: slew, routing, DRC and LVS open (S38, clean checkout; S19) | not signed off: slew, routing, DRC, LVS and levels open, and mutants failed once on a loaded machine; timing passes (S42, clean checkout; S39) |
+| `bank_group` (top) | not signed off: slew, routing, DRC and LVS open (S38, clean checkout; S19) | not signed off: slew, routing, DRC, LVS and levels open; timing passes (S42, clean checkout; S45 with `--release`, the same layout), mutants failed once on a loaded machine (S42) and pass in S44 and S45 |
 
 Runs with `--release`, which excuses nothing on the pending list:
 `bank_pair` SIGNOFF PASS in both revisions (S29, S32), `parity_bank`
 SIGNOFF PASS in the base revision (S30) and SIGNOFF FAIL in the final on
 its listed static drop alone (S43), and the base top SIGNOFF FAIL on routing, DRC, LVS and slew, the
-listed misses (S31). The final top had no `--release` run, since its whole
-run fails on listed items and takes over an hour.
+listed misses (S31), and the final top SIGNOFF FAIL on routing, DRC, LVS,
+slew and levels, the listed misses, with every other item passing (S45, on
+the working folder's R11, whose DEF equals the clean checkout's C2).
 
 The final top's mutants item failed in S42 (25 of 30 caught, at least
 85%), because one mutant that S39 had proved equivalent was counted as a
 survivor on a fully loaded machine. The same item run alone on the same
-clone (S44) proved it equivalent again and passed with 26 of 30, as in S39.
+clone (S44) proved it equivalent again and passed with 26 of 30, as in S39,
+and so did the whole `--release` run S45, made with cores to spare.
 
 Both tops close setup and hold at sign-off in every mode, and flat timing
 across the hierarchy passes in both revisions. Both stay open on the same
@@ -149,7 +151,7 @@ final RTL.
 - Mutants of the final revision: 26 of 30 caught (bar 85%, S39, S44), 7
   survivors listed in the bench README, one of them a counter that needs 255
   walks. On a fully loaded machine one equivalent mutant was counted as a
-  survivor and the item failed (S42, 25 of 30).
+  survivor and the item failed (S42, 25 of 30); S44 and S45 read 26 of 30.
 - The scrubber's counters after a core reset (`make final-known-misses`,
   test `scrub_reset`): 2 of 50 ring reads return the counts from before the
   reset, where doc/interface.rst (Background scrubber, resets) says they
@@ -159,7 +161,6 @@ final RTL.
   `REBUILD_FAILURES` cross to the ring side in the same way, and a directed
   test (`counter_reset`, `make known-misses`) reads 3 of 50 stale counts after
   a core reset on both revisions.
-- The final top had no `--release` run (above).
 
 ## Releases
 
@@ -168,7 +169,7 @@ netlists and layouts 22caa1e keeps: in the clone of df61957, a checkout
 of 22caa1e rebuilt no stage of either revision (C2, C3). Every miss is listed in
 `signoff/pending` with its best figure and cause, except the final top's
 mutants item, which failed in S42 on a loaded machine and passed alone
-(S44). Signed off, also with `--release`: `bank_pair` in both revisions and
+(S44) and in the final top's `--release` run (S45). Signed off, also with `--release`: `bank_pair` in both revisions and
 `parity_bank` in the base. Not signed off: both tops and the final
 `parity_bank`. Early silicon takes the base revision.
 
