@@ -1122,3 +1122,13 @@ placement parasitics.
      - 118 routing items, 33 LVS shorts
      - 5,894
      - clean_checkout.rst
+   * - F35
+     - bank_group
+     - the 27 nets of S19's routing items on F31 routed again from new global routes: 178 router markers (F31: 136); not kept
+     - not run
+     - not run
+     - not run
+     - as F31
+     - 178 router markers
+     - as F31
+     - closure_attempts_4.rst

@@ -1,8 +1,8 @@
-Further closure attempts, runs F33, F34 and R12 to R15
-=====================================================
+Further closure attempts, runs F33 to F35 and R12 to R15
+=======================================================
 
 Three open items got another attempt each at their cause: the top's slew
-(F33), the router markers left on the routed tops (F34, R15), and the final
+(F33), the router markers left on the routed tops (F34, F35, R15), and the final
 parity partition's static drop on VSS (R12 to R14). None is kept. Every run
 was made in a scratch build folder outside the repository, from the routed
 or placed databases of F31 (base top), R11 (final top) and R2 (final parity
@@ -91,6 +91,11 @@ The windows it gave up on are the M5 spacing markers at the pins on the
 partitions' north edges (y 10.8 and 267.8 um) against the obstruction that
 the abstract draws beside each pin, and the column's M5 end-of-line marker
 at (35.05, 134.12) um among 21 nets. No sign-off run was made on F34 or R15.
+
+Run F35 took the 27 nets that sign-off's routing items on F31 name (S19),
+removed their wires and routed them again from new global routes, with
+every other wire kept. The router's count rose from 136 to 178 markers
+after four rounds, so F35 was not kept either and had no sign-off run.
 
 Final parity partition static drop (R12 to R14)
 -----------------------------------------------

@@ -112,7 +112,7 @@ final RTL.
   as above. Two more attempts did not help (runs/closure_attempts_4.rst):
   wide exit wires held to M4 to M7 took the base top's slew misses from 47
   to 79 pins (F33, S46), and the router's marker mending step on the routed
-  databases left F31's 136 and R11's markers where they were (F34, R15).
+  databases left F31's 136 and R11's markers where they were (F34, R15), and routing the 27 nets of F31's routing items again raised the count to 178 (F35).
 - The final top closed timing in three steps (runs/final_revision.rst,
   runs R8 to R11). Synthesis now bounds the paths through the far pairs'
   flags (`eco/final_synth.sdc`), because it saw neither their wire nor the
