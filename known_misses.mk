@@ -29,7 +29,6 @@ known-misses:
 	@failed=0; \
 	$(call known_miss,$(KNOWN_MISSES_BASE),ce5_full_rate,$(KNOWN_MISSES_DIR)/base); \
 	$(call known_miss,$(KNOWN_MISSES_BASE),two_flips,$(KNOWN_MISSES_DIR)/base); \
-	$(call known_miss,$(KNOWN_MISSES_BASE),counter_reset,$(KNOWN_MISSES_DIR)/base); \
 	test $$failed = 0
 
 # Runs on the sources that make final-src has written, and never rewrites them
@@ -39,8 +38,15 @@ final-known-misses:
 	@failed=0; \
 	$(call known_miss,$(KNOWN_MISSES_FINAL),ce5_full_rate,$(KNOWN_MISSES_DIR)/final); \
 	$(call known_miss,$(KNOWN_MISSES_FINAL),two_flips,$(KNOWN_MISSES_DIR)/final); \
-	$(call known_miss,$(KNOWN_MISSES_FINAL),scrub_reset,$(KNOWN_MISSES_DIR)/final); \
-	$(call known_miss,$(KNOWN_MISSES_FINAL),counter_reset,$(KNOWN_MISSES_DIR)/final); \
 	test $$failed = 0
 
-.PHONY: known-misses final-known-misses
+# Counter reads after a core reset, on both revisions
+reset-counters: final-src
+	@test -n "$(CELL_MODELS)" || { echo "FAIL: no cell models beside $(ICG_MODEL)"; exit 1; }
+	@failed=0; \
+	$(call known_miss,$(KNOWN_MISSES_BASE),counter_reset,$(KNOWN_MISSES_DIR)/base); \
+	$(call known_miss,$(KNOWN_MISSES_FINAL),counter_reset,$(KNOWN_MISSES_DIR)/final); \
+	$(call known_miss,$(KNOWN_MISSES_FINAL),scrub_reset,$(KNOWN_MISSES_DIR)/final); \
+	test $$failed = 0
+
+.PHONY: known-misses final-known-misses reset-counters

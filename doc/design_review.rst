@@ -353,10 +353,13 @@ named are runs of the final revision's bench.
        reset, so a ring read of ``SCRUB_ROWS`` returns the count from
        before the reset for the whole reset and about 36 cycles after it.
      - low
-     - none yet: found by reading the RTL after the final top was laid out,
-       and open. The base revision's ``DIRECT_ERRORS`` and
-       ``REBUILD_FAILURES`` cross the same way and read stale too, in both
-       revisions
-     - ``scrub_reset`` (``make final-known-misses``), which fails on 2 of 50
-       reads, and ``counter_reset`` (``make known-misses``, both revisions),
-       which fails on 3 of 50
+     - Found by reading the RTL after the final top was laid out. The base
+       revision's ``DIRECT_ERRORS`` and ``REBUILD_FAILURES`` cross the same
+       way and read stale too. Fixed in the base RTL, so in both revisions:
+       the ring side's copy of every counter reads zero while the core asks
+       for its configuration, which it does from its reset until ``SEED``
+       and ``ENABLE`` have arrived
+     - ``scrub_reset`` (``make final-known-misses``) failed on 2 of 50 reads
+       and ``counter_reset`` (``make known-misses``, both revisions) on 3 of
+       50 before the fix; both read zero in all 50 after it
+       (``make reset-counters``)

@@ -365,7 +365,9 @@ Core reset (``rst_n`` low)
   writes zeros to every row of all nine banks, which empties the table, then
   copies ``SEED`` and ``ENABLE`` from the ring, and only then raises
   ``ready``. Ready rises within 300 cycles of ``rst_n`` rising. The first
-  request accepted then is served normally. The counters restart at zero.
+  request accepted then is served normally. The counters restart at zero,
+  and a ring read of a counter returns zero from a few ring cycles after
+  the reset acts until the core has copied ``SEED`` and ``ENABLE``.
 
 Ring reset (``ring_rst_n`` low)
   The ring registers return to their reset values and bytes arriving while

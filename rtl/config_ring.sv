@@ -2,7 +2,7 @@
 // node chain (SEED, ENABLE, the two counters and the reserved block 0x04 to
 // 0x07). SEED and ENABLE are sent to the core after a write and whenever the
 // core asks after its reset, and the core's counters are sent to the ring
-// continuously.
+// continuously. While the core asks, the ring side's counters read zero.
 module config_ring (
   input  logic        ring_clk,
   input  logic        ring_rst_n,
@@ -230,8 +230,15 @@ module config_ring (
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
+  // The core asks for its configuration from its reset until the word has
+  // arrived, and its counts are zero all that time. The crossing moves no
+  // word while the core is in reset, and the word that the ring side took
+  // last may carry the counts from before it, so the ring side's copy reads
+  // zero while the request stands.
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
+      counters <= '0;
+    end else if (want) begin
       counters <= '0;
     end else if (counter_arrived) begin
       counters <= counter_word;
