@@ -376,6 +376,13 @@ Stall budget
   (directed test ``two_flips``). Deferring queued needs as well could hold
   the flagged lookups themselves longer, and is not built.
 
+  Seven other rules were tried in the pipeline model (Scheduler models,
+  Other stall rules), among them deferring queued needs, holding the forced
+  slot until the flags of the lookups ahead of it are known, and letting
+  more lookups join a replay. None keeps the budget in the two-flip run,
+  and the rules that never decide a forced slot ahead of the flags starve
+  updates when a lookup issues in every slot.
+
 Table clear
   After every core reset the scheduler writes zeros to every row of all nine
   banks, one row per cycle, before any ready rises. Without it, a row whose

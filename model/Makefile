@@ -29,6 +29,18 @@ pipeline_two_flips_SET := WAYS=1 UPDATES=1 FLIPS=2
 pipeline_rider_held_SET := $(pipeline_two_flips_SET) PREVIOUS_RULE=3
 pipeline_rider_held_EXPECT := lookup compares a row that its replay did not read
 
+# Other stall rules, each on the three pipeline sizes. Most fail, so run with -k.
+STALL_RULES := 1 2 3 4 5 6 7
+PIPELINE_SIZES := one_row one_way two_flips
+STALL_RUNS := $(foreach rule,$(STALL_RULES),$(PIPELINE_SIZES:%=pipeline_%_rule$(rule)))
+
+$(foreach rule,$(STALL_RULES),$(foreach size,$(PIPELINE_SIZES),\
+  $(eval pipeline_$(size)_rule$(rule)_SET := $$(pipeline_$(size)_SET) STALL_RULE=$(rule))))
+
+stall-rules: $(STALL_RUNS:%=$(OUT)/%.pass)
+
+.PHONY: stall-rules
+
 set_constant = -e 's/^  $(word 1,$(subst =, ,$(1))): [0-9]*;/  $(word 1,$(subst =, ,$(1))): $(word 2,$(subst =, ,$(1)));/'
 
 $(OUT)/pipeline_%.m: pipeline.m | $(OUT)

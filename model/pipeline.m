@@ -23,6 +23,14 @@ const
   -- lookup that rides beside a replay compare the held row
   PREVIOUS_RULE: 0;
 
+  -- 0 as built, or other stall rules: 1 queued needs wait too while a lookup has used
+  -- its budget, 2 no forced slot while a lookup's flags are outstanding, 3 neither a
+  -- forced slot nor an update replay then, 4 a forced slot only on a bank that no such
+  -- lookup reads, 5 as 1 unless the queued lookup has used its own budget, 6 as 1 and a
+  -- repair write in flight counts as on record, 7 as 6 and an update replay loads the
+  -- held row for lookups to join
+  STALL_RULE: 0;
+
   -- requests in one run
   LOOKUPS: 3;
   UPDATES: 2;
@@ -454,7 +462,7 @@ begin
     return true;
   endif;
   for k: repair_id do
-    if (repairs[k].phase = P_WAIT | repairs[k].phase = P_READY)
+    if (repairs[k].phase = P_WAIT | repairs[k].phase = P_READY | (STALL_RULE >= 6 & repairs[k].phase = P_FLIGHT))
        & repairs[k].bank = lookups[i].bank & repairs[k].row = lookups[i].row & repairs[k].way = way then
       return true;
     endif;
@@ -1039,6 +1047,7 @@ var
   fits_a: boolean;
   fits_b: boolean;
   head_join: boolean;
+  held_back: boolean;
 begin
   need_a := false;
   need_b := false;
@@ -1076,10 +1085,18 @@ begin
   cover "two needs in one slot" FLIPS = 1 | (need_a & need_b);
   cover "need queued behind another" FLIPS = 1 | (queue[0].valid & (need_a | need_b));
 
+  -- Under rule 5 a queued lookup goes once one more slot would take it past its own budget.
+  held_back := false;
+  if spent & queue[0].valid then
+    held_back := STALL_RULE = 1 | STALL_RULE >= 6
+               | (STALL_RULE = 5 & lookups[queue[0].owner].latency < STALL_BUDGET + 3);
+  endif;
+  cover "queued need held back" FLIPS = 1 | STALL_RULE = 0 | (STALL_RULE >= 2 & STALL_RULE <= 4) | held_back;
+
   service := false;
   from_previous := false;
   head_join := false;
-  if queue[0].valid then
+  if queue[0].valid & !held_back then
     service := true;
     owner := queue[0].owner;
     fits_a := rides_a & !queued_on(0);
@@ -1144,6 +1161,14 @@ begin
   cover "queued need joins the previous row" FLIPS = 1 | from_previous;
 end;
 
+-- A rebuilt lookup reads the parity bank, which a forced slot always takes.
+function flags_pending(x: bank_t): boolean;
+begin
+  return exists i: lookup_id do
+           lookups[i].phase = L_FLIGHT & lookups[i].age < 3 & (lookups[i].rebuilt | lookups[i].bank = x)
+         endexists;
+end;
+
 procedure schedule();
 var
   bank_busy: array [bank_t] of boolean;
@@ -1164,6 +1189,7 @@ var
   records: boolean;
   stolen: boolean;
   spent: boolean;
+  unknown: boolean;
   asking: boolean;
   slot: replay_id;
 begin
@@ -1190,6 +1216,9 @@ begin
   spent := (has_first & lookups[first].stalls = STALL_BUDGET)
          | (has_second & lookups[second].stalls = STALL_BUDGET);
   choose_service(spent, service, kind, owner, from_previous);
+
+  -- lookups issued in the last two slots, whose flags are not known yet
+  unknown := exists i: lookup_id do lookups[i].phase = L_FLIGHT & lookups[i].age < 3 endexists;
 
   -- repair records, one cycle behind their slot
   record_candidate();
@@ -1225,10 +1254,20 @@ begin
   stolen := service & kind != K_JOIN;
   if !service then
     for i: update_id do
-      if !stolen & !spent & updates[i].phase = U_ASKING then
+      if !stolen & !spent & updates[i].phase = U_ASKING & !(STALL_RULE = 3 & unknown) then
         stolen := true;
         updates[i].phase := U_REPLAY;
-        start_replay(K_REBUILD, true, updates[i].bank, updates[i].row, updates[i].replay);
+        start_replay(K_REBUILD, STALL_RULE != 7, updates[i].bank, updates[i].row, updates[i].replay);
+        if STALL_RULE = 7 then
+          if FLIPS > 1 then
+            previous := held;
+          endif;
+          held.valid := true;
+          held.kind := K_REBUILD;
+          held.bank := updates[i].bank;
+          held.row := updates[i].row;
+          for w: way_t do held.ways[w] := true; endfor;
+        endif;
       endif;
     endfor;
   endif;
@@ -1251,16 +1290,18 @@ begin
   else
     -- forced slot, oldest first, one slot later while a lookup has been held twice
     forced := false;
-    if since_forced = FORCE_SPACING & !spent then
+    if since_forced = FORCE_SPACING & !spent & !((STALL_RULE = 2 | STALL_RULE = 3) & unknown) then
       for i: update_id do
-        if !forced & data_ready(i) & updates[i].phase = U_PENDING & updates[i].wait >= FORCE_WAIT then
+        if !forced & data_ready(i) & updates[i].phase = U_PENDING & updates[i].wait >= FORCE_WAIT
+           & !(STALL_RULE = 4 & flags_pending(updates[i].bank)) then
           forced := true;
           forced_bank := updates[i].bank;
           issue_write(i);
         endif;
       endfor;
       for i: update_id do
-        if !forced & updates[i].phase = U_WAITING & updates[i].wait >= FORCE_WAIT & can_read(i) then
+        if !forced & updates[i].phase = U_WAITING & updates[i].wait >= FORCE_WAIT & can_read(i)
+           & !(STALL_RULE = 4 & flags_pending(updates[i].bank)) then
           forced := true;
           forced_bank := updates[i].bank;
           grant_read(i);
