@@ -28,21 +28,60 @@ if {$::env(FLOW_LEVEL) eq "parity_bank" && [info commands ::base_global_placemen
 # last driver there already, but a BUFx2 whose 74 ps slew costs the pair's input 30 ps of setup
 # (-2.1 ps in S35 on R10), so it gets the same repeater. The step runs after the routed repair,
 # and only the nets of the new repeaters are routed again.
+#
+# The west pairs' scan outputs leave at the pairs' north edges and run 135 um down the column's
+# edge to their ports in the south edge, through a repeater at each end and often one more 9 um
+# from the port. With the counter fix laid out again (R16), scan_out[11] read -10.1 ps in the
+# functional mode after the routed repair, which gave up its rounds on router markers. A port
+# whose path has less than 30 ps and runs through two or more repeaters is meant to keep only
+# the one at the partition's pin, as a BUFx16f that drives the wire to the port itself: alone on
+# R16's routed database, -10.1 ps became +36.7 ps, with 81 ps of slew at the port. In the flow
+# (R17) the removal took out only 5 of the 13 repeaters it was given, the one at the port of each
+# path with three, and left the rest without a message, so scan_out[11] still passes two
+# repeaters and read +0.04 ps.
 if {$::env(FLOW_LEVEL) eq "bank_group" && [info commands ::flow::routed_repair] ne ""
     && [info commands ::flow::repair_before_scan_inputs] eq ""} {
     rename ::flow::routed_repair ::flow::repair_before_scan_inputs
     proc ::flow::routed_repair {setup_margin hold_margin top args} {
         ::flow::repair_before_scan_inputs $setup_margin $hold_margin $top {*}$args
-        ::final_scan_input_repeaters $top $args
+        ::final_scan_port_repairs $top $args
     }
 }
 
-proc ::final_scan_input_repeaters {top passes} {
+proc ::final_scan_port_repairs {top passes} {
     set block [ord::get_db_block]
     remove_fillers
     global_route -start_incremental
 
+    # Scan output drivers
+    set removed {}
     set added {}
+    for {set chain 0} {$chain < 20} {incr chain} {
+        set port "scan_out\[$chain\]"
+        set bterm [$block findBTerm $port]
+        set net [$bterm getNet]
+        set repeaters {}
+        while 1 {
+            set driver ""
+            foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver $iterm } }
+            if {$driver eq ""} break
+            set inst [$driver getInst]
+            if {[[$inst getMaster] isBlock] || ![string match BUF* [[$inst getMaster] getName]]} break
+            lappend repeaters $inst
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { set net [$iterm getNet] }
+            }
+        }
+        if {[llength $repeaters] < 2 || [get_property [get_ports $port] slack_max] >= 30} continue
+        foreach inst [lrange $repeaters 0 end-2] { lappend removed [$inst getName] }
+        lappend added [lindex $repeaters end]
+    }
+    if {[llength $removed] > 0} {
+        remove_buffers {*}$removed
+        foreach inst $added { replace_cell [$inst getName] BUFx16f_ASAP7_75t_SL }
+    }
+    puts "final_flow: [llength $removed] repeaters removed from [llength $added] scan outputs"
+
     foreach {pin x} {1 42.5 2 38.5 3 40.5} {
         set name u_pair0/scan_in\[$pin\]
         set buffer [insert_buffer -buffer_cell BUFx16f_ASAP7_75t_SL -load_pins [get_pins $name] \
@@ -70,7 +109,7 @@ proc ::final_scan_input_repeaters {top passes} {
             incr touched
         }
     }
-    puts "final_flow: [llength $added] scan input repeaters, $touched nets to route again"
+    puts "final_flow: [llength $added] repeaters placed or resized, $touched nets to route again"
     global_route -end_incremental
     detailed_route -bottom_routing_layer M2 -top_routing_layer $top -verbose 1 {*}$passes
     filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
