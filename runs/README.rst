@@ -1132,3 +1132,93 @@ placement parasitics.
      - 178 router markers
      - as F31
      - closure_attempts_4.rst
+   * - F36
+     - bank_group
+     - the counter fix laid out again from synthesis, flow unchanged
+     - +11.0 (flow)
+     - 0
+     - +5.4
+     - 0 edges short
+     - 179 router markers
+     - 5,205
+     - counter_fix.rst
+   * - S47
+     - bank_group
+     - whole sign-off with --record on F36: routing, DRC, LVS and slew open as listed; levels failed on partition runs older than the RTL change
+     - +16.8
+     - 0
+     - +3.4 (FF)
+     - as F36
+     - 86 router violations, 13 DRC markers, 19 LVS shorts, slew 85 pins up to 441 ps
+     - 5,205
+     - counter_fix.rst
+   * - S49
+     - bank_pair
+     - whole sign-off again on the same layout, after the RTL change: SIGNOFF PASS
+     - as S36
+     - 0
+     - as S36
+     - as S36
+     - clean
+     - as S36
+     - counter_fix.rst
+   * - S50
+     - parity_bank
+     - whole sign-off again on the same layout, after the RTL change: SIGNOFF PASS
+     - as S37
+     - 0
+     - as S37
+     - as S37
+     - clean
+     - as S37
+     - counter_fix.rst
+   * - S51
+     - bank_pair (final)
+     - whole sign-off again on the same layout (R1), after the RTL change: SIGNOFF PASS
+     - as S40
+     - 0
+     - as S40
+     - as S40
+     - clean
+     - as S40
+     - counter_fix.rst
+   * - S52
+     - bank_group
+     - levels alone on F36, after S49 and S50: pass
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - counter_fix.rst
+   * - R16
+     - bank_group (final)
+     - the counter fix laid out again, flow unchanged: scan_out[11] misses in the flow; not signed off
+     - -10.1 (flow)
+     - -10.1
+     - +5.7
+     - 0 edges short
+     - 183 router markers
+     - not kept
+     - counter_fix.rst
+   * - R17
+     - bank_group (final)
+     - R16 with a scripted step after the routed repair that drives late scan outputs from the repeater at the partition's pin
+     - +0.04 (flow)
+     - 0
+     - +5.7
+     - 0 edges short
+     - 183 router markers
+     - 5,751
+     - counter_fix.rst
+   * - S48
+     - bank_group (final)
+     - whole sign-off with --record on R17: SIGNOFF OPEN on routing, DRC, LVS, slew and levels, all listed
+     - +20.1
+     - 0
+     - +1.9 (FF)
+     - as R17
+     - 89 router violations, 11 DRC markers, 16 LVS shorts, slew 34 pins up to 540 ps
+     - 5,751
+     - counter_fix.rst
