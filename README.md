@@ -10,7 +10,7 @@ It is built in ASAP7 as a top level with two hardened partitions, `bank_pair`
 
 ![bank_group routed](doc/images/bank_group_routed.png)
 
-The picture shows the routed top of run F31: the four pairs and the parity
+The picture shows the routed top of run F36: the four pairs and the parity
 partition as blocks, the top's own logic in the west column, the channels
 between, the top's wires in the M6 band over each pair row, and the M7 legs
 from the bands to the north and south channels.
@@ -29,67 +29,55 @@ sign-off configuration in `signoff/final/` holds them by a `[frozen]` table.
 
 ## Status
 
-Every figure below comes from clean clones, built and signed off by make
-from an empty build folder and an empty HOME (runs/clean_checkout.rst). The
-final revision's come from a clone of commit df61957 (layouts C2, sign-off
-runs S40 to S44), whose routed layouts are the working folder's R1, R2 and
-R11. The base revision's come from a clone of f3350ba (C1, S36 to S38), and
-the clone of df61957 rebuilt every base layout identical to it (C3). The
-commits after df61957 add tests, the revision check and a faster CI, and
-leave every netlist and layout unchanged. Only SIGNOFF PASS is signed off.
+The ring side's counter copies now read zero after a core reset (review
+case S14), so both tops were laid out again from that RTL in the working
+build folder (runs/counter_fix.rst): the base top F36 and the final top
+R17, signed off as S47 and S48. The partitions' layouts did not change and
+were signed off again (S49 to S51). These figures come from commit 5e3144e's
+scripts in the working folder, not from a clean checkout, and have no
+`--release` run yet. Only SIGNOFF PASS is signed off.
 
 | Level | Base revision | Final revision |
 |---|---|---|
-| `bank_pair` | SIGNOFF PASS (S36, clean checkout; S20) | SIGNOFF PASS (S40, clean checkout; S24), the same layout as the base |
-| `parity_bank` | SIGNOFF PASS (S37, clean checkout; S21) | not signed off: static drop on VSS 1.71% (at most 1%), every other check passes (S41, clean checkout; S25) |
-| `bank_group` (top) | not signed off: slew, routing, DRC and LVS open (S38, clean checkout; S19) | not signed off: slew, routing, DRC, LVS and levels open; timing passes (S42, clean checkout; S45 with `--release`, the same layout), mutants failed once on a loaded machine (S42) and pass in S44 and S45 |
+| `bank_pair` | SIGNOFF PASS (S49; S36 from a clean checkout, the same layout) | SIGNOFF PASS (S51; S40), the same layout as the base |
+| `parity_bank` | SIGNOFF PASS (S50; S37) | not signed off: static drop on VSS 1.71% (at most 1%), every other check passes (S41 from a clean checkout, S25; not run again after the counter fix) |
+| `bank_group` (top) | not signed off: slew, routing, DRC and LVS open, timing passes (S47); its levels item failed on partition runs older than the RTL and passes alone after S49 and S50 (S52) | not signed off: slew, routing, DRC, LVS and levels open; timing passes (S48) |
 
-Runs with `--release`, which excuses nothing on the pending list:
-`bank_pair` SIGNOFF PASS in both revisions (S29, S32), `parity_bank`
-SIGNOFF PASS in the base revision (S30) and SIGNOFF FAIL in the final on
-its listed static drop alone (S43), and the base top SIGNOFF FAIL on routing, DRC, LVS and slew, the
-listed misses (S31), and the final top SIGNOFF FAIL on routing, DRC, LVS,
-slew and levels, the listed misses, with every other item passing (S45, on
-the working folder's R11, whose DEF equals the clean checkout's C2).
-
-The final top's mutants item failed in S42 (25 of 30 caught, at least
-85%), because one mutant that S39 had proved equivalent was counted as a
-survivor on a fully loaded machine. The same item run alone on the same
-clone (S44) proved it equivalent again and passed with 26 of 30, as in S39,
-and so did the whole `--release` run S45, made with cores to spare.
+Runs with `--release` exist only for the layouts of release 1.1 (F31 and
+R11, S29 to S32, S43, S45), all listed in the Releases below.
 
 Both tops close setup and hold at sign-off in every mode, and flat timing
 across the hierarchy passes in both revisions. Both stay open on the same
 physical classes, each listed in `signoff/pending` with its best figure and
 cause, after three or more attempts each (runs/top_closure.rst):
 
-- Slew: 47 pins over 320 ps at SS, up to 562 ps, in the base (S38), and 51 pins, up to 525 ps, in the final (S42, as S39). Exit repeaters at the column's edge drive 260 to 370 um
+- Slew: 85 pins over 320 ps at SS, up to 441 ps, in the base (S47), and 34 pins, up to 540 ps, in the final (S48). Exit repeaters at the column's edge drive 260 to 370 um
   of route over a partition, where no repeater can stand, and the wire alone
   then exceeds the limit (doc/plan.rst, Long wires).
-- Routing: 35 router markers, 11 of them shorts, in the base (S38), and 118, 73 of them shorts, in the final (S39; S42 the same), almost all within 1 um of the column's east edge.
-- DRC and LVS: the same markers, seen in the GDS (12 shorts in the base, 33 in the final).
-- `m6_top_wires`: 13 (base, clean checkout) and 27 (final, R11) top M6 shapes over the partitions' rims, the
+- Routing: 86 router violations in the base (S47) and 89 in the final (S48), almost all within 1 um of the column's east edge.
+- DRC and LVS: the same markers, seen in the GDS (13 DRC markers and 19 shorts in the base, 11 and 16 in the final).
+- `m6_top_wires`: 27 (base, F36) and 39 (final, R17) top M6 shapes over the partitions' rims, the
   router's via pads on M5 pins.
 
 | Target | Limit | Base | Final |
 |---|---|---|---|
-| Lookup rate, one update per 16 cycles | at least 1.9 per cycle | 2.0 (S38, `+test=workload`) | 2.0, also with the scrubber on (S42) |
-| Lookup latency, direct or rebuilt | at most 14 cycles | 12 in every bench run (S38); 15 in two directed tests of two parity errors at full rate (`make known-misses`, listed) | 12 in every bench run (S42); 15 in the same two tests (`make final-known-misses`, listed) |
+| Lookup rate, one update per 16 cycles | at least 1.9 per cycle | 2.0 (S47, `+test=workload`) | 2.0, also with the scrubber on (S48) |
+| Lookup latency, direct or rebuilt | at most 14 cycles | 12 in every bench run (S47); 15 in two directed tests of two parity errors at full rate (`make known-misses`, listed) | 12 in every bench run (S48); 15 in the same two tests (`make final-known-misses`, listed) |
 | Setup slack at SS, bank_pair | 0 | +33.8 ps (S36) | +33.8 ps (S40) |
 | Hold slack at FF, bank_pair | 0 | +7.7 ps (S36) | +7.7 ps (S40) |
 | Setup slack at SS, parity_bank | 0 | +18.0 ps (S37) | +22.2 ps (S41) |
 | Hold slack at FF, parity_bank | 0 | +5.9 ps (S37) | +8.1 ps (S41) |
-| Setup slack at SS, top | 0 | +8.8 ps (S38) | +3.9 ps (S42) |
-| Hold slack at FF, top | 0 | +7.6 ps (S38) | +10.3 ps (S42) |
-| Flat timing across the hierarchy, every mode | 0 | setup +2.8 ps at SS, hold +3.0 ps at FF (`make flat-timing`, clean checkout) | setup +9.6 ps at SS, hold +8.7 ps at FF (`make final-flat-timing`, clean checkout) |
-| Slew at SS, top | at most 320 ps | 562 ps, 47 pins over (S38) | 525 ps, 51 pins over (S42) |
-| SLVT share per level | at most 28% | 9.0%, 4.9%, 19.9% of cells (pair, parity, top; `make targets`, clean checkout) | 9.0%, 6.1%, 20.8% (`make final-targets`, clean checkout) |
+| Setup slack at SS, top | 0 | +16.8 ps (S47) | +20.1 ps (S48) |
+| Hold slack at FF, top | 0 | +3.4 ps (S47) | +1.9 ps (S48) |
+| Flat timing across the hierarchy, every mode | 0 | setup +11.6 ps at SS, hold +6.6 ps at FF (`make flat-timing`, F36) | setup +11.4 ps at SS, hold +5.7 ps at FF (`make final-flat-timing`, R17) |
+| Slew at SS, top | at most 320 ps | 441 ps, 85 pins over (S47) | 540 ps, 34 pins over (S48) |
+| SLVT share per level | at most 28% | 9.0%, 4.9%, 17.0% of cells (pair, parity, top; `make targets`, F36) | 9.0%, 6.1%, 18.1% (`make final-targets`, R17) |
 | Utilization, partitions | 55% | 51.6% (pair), 54.7% (parity), macros counted, measured on the base netlist (`make targets`) | 51.6% (pair), 54.8% (parity) |
 | Top channels | at most 12 um | 10.824 um at most (`make targets`) | same floorplan |
-| Power at TT, whole block | none | 289 mW (S38), of which 269 mW in the partitions | 290 mW (S42), of which 269 mW in the partitions |
-| Static IR drop, partition plus top | at most 3% on each rail | 1.98% (VDD, pair plus top), 2.39% (VSS, parity plus top), from S36 to S38 (`make targets`, clean checkout) | 2.06% (VDD, parity plus top), 3.43% (VSS, parity plus top: over), from S40 to S42 (`make final-targets`, clean checkout) |
-| Scan shift through every chain | every chain | 4, 4 and 24 chains pass on the routed netlists (`make scan-LEVEL`, clean checkout) | 4, 4 and 24 chains pass (`make final-scan-LEVEL`, clean checkout) |
-| Control outputs after reset | never unknown | pass on the RTL and the gates (`make reset-xcheck`, clean checkout) | pass on the RTL and the gates (`make final-reset-xcheck`, clean checkout) |
+| Power at TT, whole block | none | 288 mW (S47), of which 269 mW in the partitions | 290 mW (S48), of which 269 mW in the partitions |
+| Static IR drop, partition plus top | at most 3% on each rail | 1.98% (VDD, pair plus top), 2.39% (VSS, parity plus top), from S47, S49 and S50 (`make targets`) | 2.06% (VDD, parity plus top), 3.43% (VSS, parity plus top: over), from S48, S51 and S41 (`make final-targets`) |
+| Scan shift through every chain | every chain | 4, 4 and 24 chains pass on the routed netlists (`make scan-LEVEL`; the top on F36) | 4, 4 and 24 chains pass (`make final-scan-LEVEL`; the top on R17) |
+| Control outputs after reset | never unknown | pass on the RTL and the gates (`make reset-xcheck`) | pass on the RTL and the gates (`make final-reset-xcheck`) |
 | Scrubber coverage, repair, syndrome, restart, workload | pass | | pass, with lookup rate 2.0 and latency 12 with the scrubber on (`make final-bench-runs`) |
 
 The SRAM has a typical-only timing model, derated 10%, so every slack through
@@ -113,7 +101,7 @@ final RTL.
   wide exit wires held to M4 to M7 took the base top's slew misses from 47
   to 79 pins (F33, S46), and the router's marker mending step on the routed
   databases left F31's 136 and R11's markers where they were (F34, R15), and routing the 27 nets of F31's routing items again raised the count to 178 (F35).
-- The final top closed timing in three steps (runs/final_revision.rst,
+- Before the counter fix the final top closed timing in three steps (runs/final_revision.rst,
   runs R8 to R11). Synthesis now bounds the paths through the far pairs'
   flags (`eco/final_synth.sdc`), because it saw neither their wire nor the
   pairs' clock latency and had built the flag's logic for area. The routed
@@ -146,25 +134,32 @@ final RTL.
   budget). In the pipeline model's two-flip case a replay need already
   queued still leaves while a lookup has used its stall budget, so lookups
   are held for three slots (budget two), as the model's two-flip run fails
-  (model/README.rst, Results). The directed CE-5 case of the main bench,
+  (model/README.rst, Results). Seven other stall rules in the pipeline
+  model keep neither case (model/README.rst, Other stall rules). The directed CE-5 case of the main bench,
   with a few filler cycles, passes in 14 cycles.
 - Mutants of the final revision: 26 of 30 caught (bar 85%, S39, S44), 7
   survivors listed in the bench README, one of them a counter that needs 255
   walks. On a fully loaded machine one equivalent mutant was counted as a
   survivor and the item failed (S42, 25 of 30); S44 and S45 read 26 of 30.
-- The scrubber's counters after a core reset (`make final-known-misses`,
-  test `scrub_reset`): 2 of 50 ring reads return the counts from before the
-  reset, where doc/interface.rst (Background scrubber, resets) says they
-  read zero. The ring side keeps its last word while the core is in reset,
-  and when the reset lands with a word on its way the old counts stay for
-  the whole reset and about 36 cycles after it. The base revision's `DIRECT_ERRORS` and
-  `REBUILD_FAILURES` cross to the ring side in the same way, and a directed
-  test (`counter_reset`, `make known-misses`) reads 3 of 50 stale counts after
-  a core reset on both revisions.
+- The counter reads after a core reset are fixed in both revisions (review
+  case S14): `make reset-counters` reads zero in all 50 reads of
+  `counter_reset` and `scrub_reset`, which read 3 and 2 stale counts
+  before, and CI runs it.
+- Hold at FF has 3.4 ps (base top, S47) and 1.9 ps (final top, S48) left,
+  the least of any top so far. In the final top the scripted step for the
+  scan outputs took out only 5 of the 13 repeaters it named
+  (`eco/final_flow.tcl`, runs/counter_fix.rst); one call per repeater
+  removes each, and that was not run again.
+- Not done after the counter fix: a clean checkout, `--release` runs of
+  the new tops, a new sign-off of the final parity partition (its layout
+  is R2's), and the hand-off views.
 
 ## Releases
 
-Release 1.1 is commit 22caa1e. `make signoff` from a clean checkout reproduced the figures above for both revisions on df61957, whose
+Release 1.1 is commit 22caa1e, before the counter fix: its tops are F31
+and R11, and its counter reads after a core reset can be stale. The commits
+after it (from 8cf8b9e) carry the fix and the layouts F36 and R17, and are
+not released. For release 1.1, `make signoff` from a clean checkout reproduced that release's figures (runs/clean_checkout.rst) for both revisions on df61957, whose
 netlists and layouts 22caa1e keeps: in the clone of df61957, a checkout
 of 22caa1e rebuilt no stage of either revision (C2, C3). Every miss is listed in
 `signoff/pending` with its best figure and cause, except the final top's
@@ -196,6 +191,7 @@ protocol models.
 | `make final-scan-LEVEL`, `make final-reset-xcheck`, `make final-flat-timing`, `make final-targets` | the own checks on the final revision's RTL and layouts |
 | `make final-equiv-off`, `make final-equiv-off-selftest` | the final revision's RTL against the base with the scrubber off, unit by unit, one line per unit, failing on a unit that differs, fails or stays undecided; and the check that four broken copies of the final RTL fail it |
 | `make known-misses`, `make final-known-misses` | the directed tests of the known misses (tests/known_misses/README.rst) on the base and the final RTL, one line each with the figure and its bound; they fail, as listed in `signoff/pending` |
+| `make reset-counters` | the counter reads after a core reset on both revisions, which pass since the fix (CI runs it) |
 | `make scan-LEVEL`, `make reset-xcheck` | scan shift through every chain of the routed netlist, and no unknown control output after reset (RTL and gates), in the four-state simulator |
 | `make flat-timing` | setup at SS and hold at FF in every mode across the hierarchy, from every level's routed netlist and parasitics |
 | `make clock-LEVEL` | clock insertion delay and skew of a level's routed layout |
