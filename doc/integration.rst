@@ -128,7 +128,9 @@ Resets
 
 ``rst_n`` resets the core and ``ring_rst_n`` the ring. Both are active low and
 asynchronous, and each is synchronized in its own domain for assertion and
-release alike. Either may be asserted alone.
+release alike. Either may be asserted alone. The interface page (Resets)
+gives the width of each reset and their order when both are asserted, as at
+power-up.
 
 .. list-table::
    :header-rows: 1
@@ -137,8 +139,9 @@ release alike. Either may be asserted alone.
      - Core reset alone (``rst_n`` low)
      - Ring reset alone (``ring_rst_n`` low)
    * - ``lookupP_ready``, ``update_ready``
-     - low within 6 ``clk`` cycles, and high again within 300 cycles after
-       ``rst_n`` rises, once the table is cleared
+     - low within 6 ``clk`` cycles. The ready of each enabled port is high
+       again within 300 cycles after ``rst_n`` rises, once the table is
+       cleared and the ring's ``SEED`` and ``ENABLE`` are copied
      - unchanged, lookups and updates go on
    * - ``lookupP_valid``, ``update_valid``
      - a request accepted after ``rst_n`` fell is dropped without a result
@@ -150,11 +153,13 @@ release alike. Either may be asserted alone.
    * - ``ring_in_*``
      - unchanged, the ring keeps running
      - bytes arriving in reset are dropped. A frame whose first byte comes at
-       the third ``ring_clk`` edge after ``ring_rst_n`` rises, or later, is
-       served
+       the fourth ``ring_clk`` edge after ``ring_rst_n`` rises, or later, is
+       served, and an earlier one is dropped whole or in part
    * - ``ring_out_*``
      - unchanged
-     - the ring registers return to their reset values
+     - the ring registers return to their reset values, bytes inside the
+       ring are dropped, and ``ring_out_valid`` stays low until bytes that
+       arrived after the release come out
    * - Counters and configuration
      - counters restart at zero, ``SEED`` and ``ENABLE`` are copied from the
        ring before ready rises

@@ -115,7 +115,8 @@ from a register. All ports except the ring ports are in the ``clk`` domain.
 
 A request is accepted at a rising edge of ``clk`` at which both ``valid`` and
 ``ready`` are high. ``valid`` may be raised at any time and the request
-fields must be stable while ``valid`` is high and ``ready`` is low. The
+fields must be stable while ``valid`` is high and ``ready`` is low.
+``valid`` may fall before the request is accepted, which withdraws it. The
 result ports have no back-pressure.
 
 Entry
@@ -173,8 +174,14 @@ Throughput
 ~~~~~~~~~~
 
 With both pipes presenting a request every cycle and no updates, each pipe
-accepts one lookup per cycle. With one update every 16 cycles the two pipes
-together accept at least 1.9 lookups per cycle, averaged over 1,000 cycles.
+accepts one lookup per cycle. With one update every 16 cycles and keys
+spread over the banks (random keys, for example), the two pipes together
+accept at least 1.9 lookups per cycle, averaged over 1,000 cycles. Each
+update needs a read slot and a write slot on its bank and on the parity
+bank, and a pipe that wants one of those banks loses the slot. A flow that
+keeps an update's bank or the parity bank busy in every slot therefore gets
+at least 1.75 lookups per cycle, and the update port then takes about one
+update every 17 cycles.
 ``lookupP_ready`` is low while the pipe is disabled, while the core is in
 reset or clearing the table, and for the cycles that the scheduler takes for
 a replay or a forced update slot.
@@ -210,9 +217,11 @@ Updates take effect in acceptance order. An accepted update is seen by every
 lookup accepted 128 cycles or more after it, and by no lookup accepted
 before it. A lookup accepted in between sees the bucket either before or
 after the update, and two lookups of the same bucket never see it go back.
-``update_ready`` falls when the update queue and the four-entry pending-write
-buffer are full, while updates are disabled, and while the core is in reset
-or clearing the table.
+``update_ready`` is low while the two-entry update queue is full, which
+happens while its head waits for its read slot (its bank or the parity bank
+busy, the row interlock, a full pending-write buffer, or lookups accepted
+before it not yet issued), while updates are disabled, and while the core is
+in reset or clearing the table.
 
 Where requests meet
 -------------------
@@ -245,7 +254,7 @@ Where requests meet
        replays. A flagged lookup of the row last replayed shares that replay
        and costs no slot. One that waits in the replay queue also shares the
        replay before it, once the word's repair is recorded.
-   * - An update that has waited 16 cycles
+   * - An update that has waited 16 cycles at the head of the update queue
      - It takes the next slot on its bank and the parity bank. Pipe 1 is
        held for that slot, and pipe 0 too if it needs either bank. Forced
        slots are at least five slots apart. While a waiting lookup has
@@ -353,8 +362,11 @@ cleared only by a core reset.
 Resets
 ------
 
-The two resets are independent. Each is synchronized in its own domain, so
-its assertion and its release act a few cycles after the pin changes.
+Each reset is synchronized in its own domain, so its assertion and its
+release act a few cycles after the pin changes. Each reset must be held low
+for at least two cycles of its own clock, with that clock running. When both
+are asserted, as at power-up, ``rst_n`` must rise at least four ``ring_clk``
+cycles after ``ring_rst_n`` falls.
 
 Core reset (``rst_n`` low)
   Within 6 ``clk`` cycles of ``rst_n`` falling, ``lookupP_ready`` and
@@ -364,17 +376,24 @@ Core reset (``rst_n`` low)
   ``rst_n`` fell is dropped without a result. After ``rst_n`` rises, the core
   writes zeros to every row of all nine banks, which empties the table, then
   copies ``SEED`` and ``ENABLE`` from the ring, and only then raises
-  ``ready``. Ready rises within 300 cycles of ``rst_n`` rising. The first
-  request accepted then is served normally. The counters restart at zero,
-  and a ring read of a counter returns zero from a few ring cycles after
-  the reset acts until the core has copied ``SEED`` and ``ENABLE``.
+  ``ready``. The ready of each enabled port rises within 300 cycles of
+  ``rst_n`` rising. If ``ring_rst_n`` is low when the clear ends, ready
+  rises within 100 cycles of ``ring_rst_n`` rising. The first request
+  accepted then is served normally. The counters restart at zero. A ring
+  read of a counter whose first byte arrives at the fourth ``ring_clk`` edge
+  after ``rst_n`` falls, or later, returns zero until the core has copied
+  ``SEED`` and ``ENABLE``.
 
 Ring reset (``ring_rst_n`` low)
   The ring registers return to their reset values and bytes arriving while
-  the ring is in reset are dropped. The core keeps its last seed and
-  enables, so lookups and updates go on unchanged, and the counters keep
-  counting. A frame whose first byte arrives at the third rising edge of
-  ``ring_clk`` after ``ring_rst_n`` rises, or later, is served normally.
+  the ring is in reset are dropped. Bytes inside the ring when the reset
+  acts are dropped too, and ``ring_out_valid`` is low from the fourth
+  ``ring_clk`` edge after ``ring_rst_n`` falls until bytes that arrived
+  after the release come out. The core keeps its last seed and enables, so
+  lookups and updates go on unchanged, and the counters keep counting. A
+  frame whose first byte arrives at the fourth rising edge of ``ring_clk``
+  after ``ring_rst_n`` rises, or later, is served normally. An earlier frame
+  is dropped, whole or in part, and changes no register.
   Note that after a ring reset alone, ``SEED`` and ``ENABLE`` read back as
   their reset values while the core still uses the old ones, until they are
   written again or the core is reset.
@@ -597,11 +616,11 @@ syndrome or unrepaired row unless a word flips after the clear.
 
 A ring reset returns ``ENABLE`` in the ring to 0x00000007, with the scrubber
 bit clear and ``SCRUB_GAP`` zero. The core keeps its copy, so the scrubber
-runs on at the same rate and keeps counting. A frame that starts on the third
-ring edge after the release is served. A read of the scrubber's registers
-returns the core's values under the same rule as ``DIRECT_ERRORS``. A write to
-``ENABLE`` sets every field in the core, so it must carry bit 3 and
-``SCRUB_GAP`` for the scrubber to go on as before.
+runs on at the same rate and keeps counting. Frames after the release are
+served as for a ring reset in the base revision (Resets). A read of the
+scrubber's registers returns the core's values under the same rule as
+``DIRECT_ERRORS``. A write to ``ENABLE`` sets every field in the core, so it
+must carry bit 3 and ``SCRUB_GAP`` for the scrubber to go on as before.
 
 Test
 ----

@@ -218,9 +218,9 @@ Updates
 
 An update waits in the pin register until the head register is free. It is
 hashed on the way into the head, and an ignored update (reserved op, a way of
-four or more, a move with equal ways) is dropped there. ``update_ready`` is
-registered and allows at most one update every other cycle, since the pin
-register and the head make a queue of two.
+four or more, a move with equal ways) is dropped there. The pin register and
+the head make a queue of two, and ``update_ready`` is low while both are
+full.
 
 The head does not ask for its read slot until every lookup accepted before
 the update has been issued. Each front end reports how many accepted lookups
@@ -330,8 +330,9 @@ are done, about 265 cycles after ``rst_n`` rises. A ring write that lands
 during the clear is sent again when the current handshake completes.
 
 ``ring_rst_n`` passes its own two-stage ``sync_cell`` straight to the ring
-logic, without a distribution register, so a frame whose first byte arrives
-on the third ring edge after the release is taken. In test mode both resets
+logic, without a distribution register. A release inside the setup window
+of a ring edge is seen one edge later, so a frame whose first byte arrives
+on the fourth ring edge after the release is taken. In test mode both resets
 come from the pins through a plain multiplexer after the synchronizers.
 
 The top's own scan chains (20 to 22 for the core, 23 for the ring) are tied

@@ -1,7 +1,7 @@
 // Core and ring reset synchronizers with their test-mode bypass. The core reset
 // passes one distribution register on its way to every partition and to the
 // top's own logic, so all core flops see it on the same edge. The ring reset
-// has no distribution stage, because a frame may start on the third ring edge
+// has no distribution stage, because a frame may start on the fourth ring edge
 // after release.
 module reset_control (
   input  logic       clk,
