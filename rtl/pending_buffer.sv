@@ -3,6 +3,8 @@
 // Each entry tracks its read (and the replay of a read whose old data or
 // parity failed), forwards its new data to lookups of its bucket, and offers
 // itself for the write once the data has been visible for five cycles.
+// An entry becomes visible only after every entry allocated before it, so a
+// move that waits for its source entry holds back the updates behind it.
 module pending_buffer
   import bank_group_pkg::*;
 (
@@ -85,7 +87,9 @@ module pending_buffer
   logic [ENTRY_W-1:0]  data [ENTRIES];
   logic                needs_replay [ENTRIES];
   logic                parity_only [ENTRIES];
+  logic                own_data [ENTRIES];
   logic                data_ready [ENTRIES];
+  logic [ENTRIES-1:0]  earlier [ENTRIES];
   logic [2:0]          age [ENTRIES];
   logic [4:0]          wait_count [ENTRIES];
 
@@ -112,6 +116,15 @@ module pending_buffer
       data_way[i] = op[i] == UPDATE_MOVE ? dest_way[i] : way[i];
       has_data[i] = op[i] != UPDATE_CLEAR;
       writable[i] = state[i] == STATE_DONE && data_ready[i] && age[i] == 3'(VISIBLE_WAIT);
+    end
+  end
+
+  // Entries in use that are not visible yet
+  logic [ENTRIES-1:0]  waiting;
+
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      waiting[i] = state[i] != STATE_FREE && !data_ready[i];
     end
   end
 
@@ -220,6 +233,7 @@ module pending_buffer
     logic check_here;
     logic readback_here;
     logic take_readback;
+    logic becomes_visible;
     logic data_clk;
     logic [ENTRY_W-1:0] stored;
 
@@ -239,12 +253,17 @@ module pending_buffer
       end
     end
 
+    // Visible once its own data is in and every earlier entry is visible
+    assign becomes_visible = waiting[i] && (own_data[i] || take_readback) && (earlier[i] & waiting) == '0;
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         state[i] <= STATE_FREE;
         needs_replay[i] <= 1'b0;
         parity_only[i] <= 1'b0;
+        own_data[i] <= 1'b0;
         data_ready[i] <= 1'b0;
+        earlier[i] <= '0;
         age[i] <= '0;
         wait_count[i] <= '0;
       end else begin
@@ -252,7 +271,9 @@ module pending_buffer
           state[i] <= STATE_READ;
           needs_replay[i] <= 1'b0;
           parity_only[i] <= 1'b0;
-          data_ready[i] <= allocate_op != UPDATE_MOVE;
+          own_data[i] <= allocate_op != UPDATE_MOVE;
+          data_ready[i] <= allocate_op != UPDATE_MOVE && waiting == '0;
+          earlier[i] <= waiting;
           age[i] <= '0;
           wait_count[i] <= '0;
         end else begin
@@ -271,11 +292,16 @@ module pending_buffer
           end
           if (write_issue && write_index == 2'(i)) begin
             state[i] <= STATE_FREE;
+            own_data[i] <= 1'b0;
             data_ready[i] <= 1'b0;
           end
           if (take_readback) begin
+            own_data[i] <= 1'b1;
+          end
+          if (becomes_visible) begin
             data_ready[i] <= 1'b1;
           end
+          earlier[i] <= earlier[i] & waiting;
           if (data_ready[i] && age[i] != 3'(VISIBLE_WAIT)) begin
             age[i] <= age[i] + 3'd1;
           end
