@@ -130,6 +130,17 @@ module known_misses_tb;
   lookup_t inflight [2][$];
   bit lookup_taken [2] = '{1'b0, 1'b0};
 
+  // Results kept for checks across lookups
+  typedef struct {
+    key_t key;
+    longint accepted;
+    bit hit;
+    action_t action;
+  } observed_t;
+
+  observed_t observed [$];
+  bit keep_observed = 0;
+
   // Latencies of the phase being measured, and of lookups whose row holds no
   // flipped word, whose wait at the scheduler is their latency less 12
   longint latencies [$];
@@ -219,6 +230,8 @@ module known_misses_tb;
         fail($sformatf("lookup%0d_result_valid without an accepted lookup", pipe));
       record = inflight[pipe].pop_front();
       check_result(pipe, record);
+      if (keep_observed)
+        observed.push_back('{record.key, record.accepted, result_hit[pipe], result_action[pipe]});
     end
   endfunction
 
@@ -1044,6 +1057,232 @@ module known_misses_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Update order across buckets. A move in bucket A is followed 1, 3 or 5
+  // cycles later by an insert or a clear in bucket B, in the next bank and
+  // another row. In even cycles one pipe looks up the key that the move
+  // overwrites and the other pipe the moved key, and in odd cycles the
+  // second pipe looks up B, so each bank is left free every other cycle for
+  // the updates. Once a lookup has seen the update of B, every lookup
+  // accepted after it must see the move.
+
+  localparam int ORDER_RUNS = 24;
+  localparam int ORDER_STREAM = 40;
+  localparam int ORDER_LATE = 19;
+  localparam int ORDER_GAPS [3] = '{1, 3, 5};
+
+  // The bucket an update changed and the model's snapshot just after it
+  typedef struct {
+    int bucket;
+    int index;
+    longint accepted;
+  } change_t;
+
+  typedef struct {
+    int pairs;
+    int reordered;
+    longint first_after;
+    longint last_before;
+  } order_figure_t;
+
+  int order_pairs;
+  int order_reordered;
+  int order_runs_reordered;
+  int order_caught;
+
+  function automatic change_t last_change(key_t key);
+    change_t change;
+    change.bucket = bucket_of(RESET_SEED, key);
+    change.index = model.last_index(change.bucket);
+    change.accepted = model.history[change.bucket][change.index].cycle;
+    return change;
+  endfunction
+
+  // 1 when the result shows the bucket after the change and 0 when it shows
+  // it before, -1 for another bucket or a key that reads the same either way
+  function automatic int sees(observed_t item, change_t change);
+    answer_t earlier;
+    answer_t later;
+    if (bucket_of(RESET_SEED, item.key) != change.bucket)
+      return -1;
+    earlier = model.answer_of(change.bucket, change.index - 1, item.key);
+    later = model.answer_of(change.bucket, change.index, item.key);
+    if (earlier.hit == later.hit && earlier.action == later.action)
+      return -1;
+    if (item.hit == later.hit && item.action == later.action)
+      return 1;
+    if (item.hit == earlier.hit && item.action == earlier.action)
+      return 0;
+    return -1;
+  endfunction
+
+  // Pairs of a lookup that saw the second change and a lookup accepted later
+  // that tells whether the first change was in effect
+  function automatic order_figure_t order_figure(observed_t list [$], change_t first, change_t second);
+    order_figure_t figure;
+    int state;
+    figure = '{0, 0, -1, -1};
+    foreach (list[x]) begin
+      if (sees(list[x], second) == 1 && (figure.first_after < 0 || list[x].accepted < figure.first_after))
+        figure.first_after = list[x].accepted;
+      if (sees(list[x], first) == 0 && list[x].accepted > figure.last_before)
+        figure.last_before = list[x].accepted;
+      if (sees(list[x], second) != 1)
+        continue;
+      foreach (list[y]) begin
+        if (list[y].accepted <= list[x].accepted)
+          continue;
+        state = sees(list[y], first);
+        if (state >= 0)
+          figure.pairs++;
+        if (state == 0)
+          figure.reordered++;
+      end
+    end
+    return figure;
+  endfunction
+
+  // A copy of the results in which the earliest lookup of the overwritten
+  // key after the second change gets its answer from before the move
+  function automatic bit selftest_order(observed_t list [$], change_t first, change_t second);
+    observed_t bad [$];
+    order_figure_t figure;
+    answer_t earlier;
+    int target;
+    bad = list;
+    figure = order_figure(bad, first, second);
+    target = -1;
+    foreach (bad[i])
+      if (figure.first_after >= 0 && bad[i].accepted > figure.first_after && sees(bad[i], first) == 1 &&
+          (target < 0 || bad[i].accepted < bad[target].accepted))
+        target = i;
+    if (target < 0)
+      return 0;
+    earlier = model.answer_of(first.bucket, first.index - 1, bad[target].key);
+    bad[target].hit = earlier.hit;
+    bad[target].action = earlier.action;
+    figure = order_figure(bad, first, second);
+    return figure.reordered != 0;
+  endfunction
+
+  function automatic longint since(longint when, longint origin);
+    return when < 0 ? -1 : when - origin;
+  endfunction
+
+  // The second update is an insert in runs 0 to 11 and a clear of a filled
+  // way in runs 12 to 23. In each half, runs 6 to 11 start the move one cycle
+  // later in the lookup stream, and runs 3 to 5 and 9 to 11 swap the pipes.
+  task automatic run_update_order(bit late);
+    key_t moved [ORDER_RUNS];
+    key_t overwritten [ORDER_RUNS];
+    key_t other [ORDER_RUNS];
+    change_t first;
+    change_t second;
+    order_figure_t figure;
+    int bank;
+    int pipe;
+    int gap;
+    int lead;
+    bit clear;
+    bit caught;
+    order_pairs = 0;
+    order_reordered = 0;
+    order_runs_reordered = 0;
+    order_caught = 0;
+    for (int i = 0; i < ORDER_RUNS; i++) begin
+      bank = (2 + 5 * i) % 8;
+      moved[i] = key_at(bank, 16 + i);
+      overwritten[i] = key_at(bank, 16 + i);
+      other[i] = key_at((bank + 1) % 8, 64 + i);
+      push_update(OP_INSERT, moved[i], 0);
+      push_update(OP_INSERT, overwritten[i], 2);
+      if (i >= ORDER_RUNS / 2)
+        push_update(OP_INSERT, other[i], 1);
+    end
+    settle();
+
+    for (int i = 0; i < ORDER_RUNS; i++) begin
+      bank = (2 + 5 * i) % 8;
+      clear = i >= ORDER_RUNS / 2;
+      lead = 2 + (i / 6) % 2;
+      pipe = (i / 3) % 2;
+      gap = ORDER_GAPS[i % 3] + (late ? ORDER_LATE : 0);
+      observed.delete();
+      keep_observed = 1;
+      for (int slot = 0; slot < ORDER_STREAM; slot += 2) begin
+        offer(pipe, overwritten[i]);
+        offer(1 - pipe, moved[i]);
+        skip(pipe);
+        offer(1 - pipe, other[i]);
+      end
+      step(longint'(lead));
+
+      // update_ready is low two cycles after the move in this traffic, so
+      // the sweep takes odd gaps
+      push_update(OP_MOVE, moved[i], 0, 2);
+      if (gap == 1)
+        push_update(clear ? OP_CLEAR : OP_INSERT, other[i], 1);
+      wait_updates();
+      if (gap > 1) begin
+        step(longint'(gap - 2));
+        push_update(clear ? OP_CLEAR : OP_INSERT, other[i], 1);
+        wait_updates();
+      end
+      first = last_change(moved[i]);
+      second = last_change(other[i]);
+      if (second.accepted - first.accepted != gap)
+        fail($sformatf("run %0d: second update accepted %0d cycles after the move, not %0d", i,
+                       second.accepted - first.accepted, gap));
+      wait_directed();
+      keep_observed = 0;
+
+      figure = order_figure(observed, first, second);
+      order_pairs += figure.pairs;
+      order_reordered += figure.reordered;
+      if (figure.reordered != 0)
+        order_runs_reordered++;
+      caught = late && selftest_order(observed, first, second);
+      if (caught)
+        order_caught++;
+      $display("run %0d, move in bank %0d row 0x%02h at +%0d in the stream, overwritten key on pipe %0d, %s of bank %0d row 0x%02h at +%0d: first lookup after the %s at +%0d, last lookup before the move at +%0d, %0d of %0d pairs reordered%s",
+               i, bank, row_of(first.bucket), lead, pipe, clear ? "clear" : "insert", (bank + 1) % 8,
+               row_of(second.bucket), gap, clear ? "clear" : "insert", since(figure.first_after, first.accepted),
+               since(figure.last_before, first.accepted), figure.reordered, figure.pairs,
+               !late ? "" : caught ? ", fabricated reordering caught" : ", fabricated reordering NOT caught");
+      settle();
+    end
+  endtask
+
+  task automatic test_update_order();
+    int pairs;
+    int reordered;
+    int runs;
+    bit caught;
+    bit broken;
+    bit pass;
+    start_phase("a move, then an update of another bucket 1, 3 or 5 cycles later", 64'h0de5);
+    run_update_order(0);
+    pairs = order_pairs;
+    reordered = order_reordered;
+    runs = order_runs_reordered;
+    $display("measured: %0d of %0d lookup pairs reordered, in %0d of %0d runs", reordered, pairs, runs, ORDER_RUNS);
+
+    core_reset(10);
+    start_phase("control with the second update 20 to 24 cycles after the move", 64'h0de5);
+    run_update_order(1);
+    $display("control with the second update 20 to 24 cycles after the move: %0d of %0d lookup pairs reordered",
+             order_reordered, order_pairs);
+    caught = order_caught == ORDER_RUNS;
+    $display("SELFTEST control with the second update 20 to 24 cycles after the move: the order check on the results with one later lookup of the overwritten key answered as before the move %s (%0d of %0d runs)",
+             caught ? "fails as it must" : "passes, so it cannot fail", order_caught, ORDER_RUNS);
+
+    broken = order_reordered != 0 || order_pairs == 0 || pairs == 0 || !caught;
+    pass = reordered == 0 && !broken;
+    $display("RESULT update_order %s: %0d of %0d lookup pairs reordered, bound 0, in %0d of %0d runs; control with the second update 20 to 24 cycles after the move %0d of %0d%s",
+             pass ? "PASS" : "FAIL", reordered, pairs, runs, ORDER_RUNS, order_reordered, order_pairs,
+             broken ? ", CONTROL BROKEN" : "");
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Test selection
 
   initial begin
@@ -1055,6 +1294,7 @@ module known_misses_tb;
       "two_flips": test_two_flips();
       "scrub_reset": test_scrub_reset();
       "counter_reset": test_counter_reset();
+      "update_order": test_update_order();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     $display("known_misses_tb: %0d lookups checked, end at cycle %0d", lookups_checked, cycle);
