@@ -39,8 +39,11 @@ if {$repair && $setup_repair} { repair_timing -setup -setup_margin [dict get [fl
 
 # At the top, setup repair by sizing alone, which adds no cell to the crowded channels: the
 # repeaters placed from placement estimates drive global-route wires too weakly (run F19).
-# Hold repair there adds a few delay cells at the lookup ports.
+# Hold repair there adds a few delay cells at the lookup ports. It runs before the sizing as
+# well, because the sizing is taken back whole when it costs hold slack at ends that already
+# miss hold (F37: -352 ps left unsized beside -20.8 ps of hold at the lookup key inputs).
 if {[flow::setting groute_sizing]} {
+    repair_timing -hold -hold_margin [dict get [flow::plan] hold_margin]
     repair_timing -setup -setup_margin [dict get [flow::plan] setup_margin] -sequence "size,swap,vt_swap"
     repair_timing -hold -hold_margin [dict get [flow::plan] hold_margin]
 }
