@@ -31,14 +31,11 @@ if {$::env(FLOW_LEVEL) eq "parity_bank" && [info commands ::base_global_placemen
 #
 # The west pairs' scan outputs leave at the pairs' north edges and run 135 um down the column's
 # edge to their ports in the south edge, through a repeater at each end and often one more 9 um
-# from the port. With the counter fix laid out again (R16), scan_out[11] read -10.1 ps in the
-# functional mode after the routed repair, which gave up its rounds on router markers. A port
-# whose path has less than 30 ps and runs through two or more repeaters is meant to keep only
-# the one at the partition's pin, as a BUFx16f that drives the wire to the port itself: alone on
-# R16's routed database, -10.1 ps became +36.7 ps, with 81 ps of slew at the port. In the flow
-# (R17) the removal took out only 5 of the 13 repeaters it was given, the one at the port of each
-# path with three, and left the rest without a message, so scan_out[11] still passes two
-# repeaters and read +0.04 ps.
+# from the port. After the routed repair, a port whose path has less than 30 ps and runs through
+# two or more repeaters keeps only the one at the partition's pin, as a BUFx16f that drives the
+# wire to the port itself (scan_out[11] went from -10.1 ps to +36.7 ps this way, with 81 ps of
+# slew at the port). Each repeater is removed by a call of its own, because a list given to one
+# call lost only some of them, without a message.
 if {$::env(FLOW_LEVEL) eq "bank_group" && [info commands ::flow::routed_repair] ne ""
     && [info commands ::flow::repair_before_scan_inputs] eq ""} {
     rename ::flow::routed_repair ::flow::repair_before_scan_inputs
@@ -77,7 +74,7 @@ proc ::final_scan_port_repairs {top passes} {
         lappend added [lindex $repeaters end]
     }
     if {[llength $removed] > 0} {
-        remove_buffers {*}$removed
+        foreach name $removed { remove_buffers $name }
         foreach inst $added { replace_cell [$inst getName] BUFx16f_ASAP7_75t_SL }
     }
     puts "final_flow: [llength $removed] repeaters removed from [llength $added] scan outputs"
