@@ -275,6 +275,7 @@ module known_misses_tb;
   update_t update_queue [$];
   bit update_taken = 0;
   longint last_update_cycle = -1000;
+  longint last_move_cycle = -1;
 
   function automatic void drive_update();
     update_t update;
@@ -295,6 +296,8 @@ module known_misses_tb;
     if (update_valid === 1'b1 && update_ready === 1'b1 && armed) begin
       update_taken = 1;
       last_update_cycle = cycle + 1;
+      if (update_op == OP_MOVE)
+        last_move_cycle = cycle + 1;
       void'(model.apply(update_op, update_key, update_action, update_way, update_dest_way, RESET_SEED, cycle + 1, bucket));
     end
   endfunction
@@ -309,6 +312,7 @@ module known_misses_tb;
       collect_results();
       watch_results();
     end
+    follow_move();
     drive_lookups();
     drive_update();
     -> tick_done;
@@ -1063,12 +1067,20 @@ module known_misses_tb;
   // overwrites and the other pipe the moved key, and in odd cycles the
   // second pipe looks up B, so each bank is left free every other cycle for
   // the updates. Once a lookup has seen the update of B, every lookup
-  // accepted after it must see the move.
+  // accepted after it must see the move. The same runs are made again with
+  // the move's source read failing parity, on A's way 0 word or on the
+  // parity bank's word of that row and way, so that the read is replayed.
 
   localparam int ORDER_RUNS = 24;
   localparam int ORDER_STREAM = 40;
   localparam int ORDER_LATE = 19;
   localparam int ORDER_GAPS [3] = '{1, 3, 5};
+
+  typedef enum {ORDER_CLEAN, ORDER_SOURCE, ORDER_PARITY} order_fault_t;
+
+  // First rows of A and B in the clean runs, the source runs and the parity runs
+  localparam int ORDER_MOVE_ROWS [3] = '{16, 40, 88};
+  localparam int ORDER_OTHER_ROWS [3] = '{64, 160, 184};
 
   // The bucket an update changed and the model's snapshot just after it
   typedef struct {
@@ -1084,10 +1096,57 @@ module known_misses_tb;
     longint last_before;
   } order_figure_t;
 
-  int order_pairs;
-  int order_reordered;
-  int order_runs_reordered;
-  int order_caught;
+  typedef struct {
+    int pairs;
+    int reordered;
+    int runs;
+    int caught;
+  } order_total_t;
+
+  // The flip is made two cycles after the move is accepted and lands at the
+  // next edge, after that edge's read, so a lookup that meets it is replayed
+  // after the move's read. A flip that lookups meet a few cycles earlier is
+  // replayed in the slots the move needs, and the move then waits for its
+  // read or its replay until the lookups of A stop.
+  localparam longint FLIP_AFTER_MOVE = 2;
+
+  int flipped_bank = -1;
+  int flipped_row = 0;
+  int flipped_bit = 0;
+  int move_bank = 0;
+  int other_bank = 0;
+  bit was_flipped = 0;
+  longint move_read = -1;
+  bit move_read_flipped = 0;
+
+  function automatic bit way0_read(int bank);
+    return sram_fault_pkg::macro_ce[bank][0] === 1'b1 && sram_fault_pkg::macro_we[bank][0] === 1'b0;
+  endfunction
+
+  // The move's read is the first edge after its acceptance at which way 0 of
+  // A's bank and of the parity bank are read while a bank other than A's and
+  // B's is idle. A lookup replay of A reads every bank but A's, and B's read
+  // comes after the move's. A fault is applied after the read of its edge, so
+  // the word read is the one seen at the tick before.
+  function automatic void follow_move();
+    bit idle;
+    if (flipped_bank < 0 || last_move_cycle < 0)
+      return;
+    if (cycle == last_move_cycle + FLIP_AFTER_MOVE)
+      inject(flipped_bank, 0, flipped_row, flipped_bit);
+    if (move_read < 0 && cycle > last_move_cycle && way0_read(move_bank) &&
+        way0_read(sram_fault_pkg::PARITY_BANK)) begin
+      idle = 0;
+      for (int bank = 0; bank < MODEL_BANKS; bank++)
+        if (bank != move_bank && bank != other_bank && !way0_read(bank))
+          idle = 1;
+      if (idle) begin
+        move_read = cycle;
+        move_read_flipped = was_flipped;
+      end
+    end
+    was_flipped = sram_fault_pkg::word_corrupted(flipped_bank, 0, flipped_row);
+  endfunction
 
   function automatic change_t last_change(key_t key);
     change_t change;
@@ -1171,7 +1230,7 @@ module known_misses_tb;
   // The second update is an insert in runs 0 to 11 and a clear of a filled
   // way in runs 12 to 23. In each half, runs 6 to 11 start the move one cycle
   // later in the lookup stream, and runs 3 to 5 and 9 to 11 swap the pipes.
-  task automatic run_update_order(bit late);
+  task automatic run_update_order(bit late, order_fault_t fault, output order_total_t total);
     key_t moved [ORDER_RUNS];
     key_t overwritten [ORDER_RUNS];
     key_t other [ORDER_RUNS];
@@ -1179,20 +1238,18 @@ module known_misses_tb;
     change_t second;
     order_figure_t figure;
     int bank;
+    int row;
     int pipe;
     int gap;
     int lead;
     bit clear;
     bit caught;
-    order_pairs = 0;
-    order_reordered = 0;
-    order_runs_reordered = 0;
-    order_caught = 0;
+    total = '{0, 0, 0, 0};
     for (int i = 0; i < ORDER_RUNS; i++) begin
       bank = (2 + 5 * i) % 8;
-      moved[i] = key_at(bank, 16 + i);
-      overwritten[i] = key_at(bank, 16 + i);
-      other[i] = key_at((bank + 1) % 8, 64 + i);
+      moved[i] = key_at(bank, ORDER_MOVE_ROWS[fault] + i);
+      overwritten[i] = key_at(bank, ORDER_MOVE_ROWS[fault] + i);
+      other[i] = key_at((bank + 1) % 8, ORDER_OTHER_ROWS[fault] + i);
       push_update(OP_INSERT, moved[i], 0);
       push_update(OP_INSERT, overwritten[i], 2);
       if (i >= ORDER_RUNS / 2)
@@ -1202,6 +1259,7 @@ module known_misses_tb;
 
     for (int i = 0; i < ORDER_RUNS; i++) begin
       bank = (2 + 5 * i) % 8;
+      row = ORDER_MOVE_ROWS[fault] + i;
       clear = i >= ORDER_RUNS / 2;
       lead = 2 + (i / 6) % 2;
       pipe = (i / 3) % 2;
@@ -1215,6 +1273,16 @@ module known_misses_tb;
         offer(1 - pipe, other[i]);
       end
       step(longint'(lead));
+
+      if (fault != ORDER_CLEAN) begin
+        flipped_bank = fault == ORDER_SOURCE ? bank : sram_fault_pkg::PARITY_BANK;
+        flipped_row = row;
+        flipped_bit = 40 + i + (fault == ORDER_PARITY ? 32 : 0);
+        move_bank = bank;
+        other_bank = (bank + 1) % 8;
+        move_read = -1;
+        last_move_cycle = -1;
+      end
 
       // update_ready is low two cycles after the move in this traffic, so
       // the sweep takes odd gaps
@@ -1234,52 +1302,89 @@ module known_misses_tb;
                        second.accepted - first.accepted, gap));
       wait_directed();
       keep_observed = 0;
+      if (fault != ORDER_CLEAN && !(move_read >= 0 && move_read_flipped))
+        fail($sformatf("run %0d: the move's read %s", i,
+                       move_read < 0 ? "was not seen" : $sformatf("at +%0d found the word intact", move_read - first.accepted)));
 
       figure = order_figure(observed, first, second);
-      order_pairs += figure.pairs;
-      order_reordered += figure.reordered;
+      total.pairs += figure.pairs;
+      total.reordered += figure.reordered;
       if (figure.reordered != 0)
-        order_runs_reordered++;
+        total.runs++;
       caught = late && selftest_order(observed, first, second);
       if (caught)
-        order_caught++;
-      $display("run %0d, move in bank %0d row 0x%02h at +%0d in the stream, overwritten key on pipe %0d, %s of bank %0d row 0x%02h at +%0d: first lookup after the %s at +%0d, last lookup before the move at +%0d, %0d of %0d pairs reordered%s",
-               i, bank, row_of(first.bucket), lead, pipe, clear ? "clear" : "insert", (bank + 1) % 8,
-               row_of(second.bucket), gap, clear ? "clear" : "insert", since(figure.first_after, first.accepted),
+        total.caught++;
+      $display("%srun %0d%s, move in bank %0d row 0x%02h at +%0d in the stream, overwritten key on pipe %0d, %s of bank %0d row 0x%02h at +%0d: first lookup after the %s at +%0d, last lookup before the move at +%0d, %0d of %0d pairs reordered%s",
+               fault == ORDER_SOURCE ? "source flip " : fault == ORDER_PARITY ? "parity flip " : "", i,
+               fault == ORDER_CLEAN ? "" : $sformatf(" (move read at +%0d)", move_read - first.accepted), bank,
+               row_of(first.bucket), lead, pipe, clear ? "clear" : "insert", (bank + 1) % 8, row_of(second.bucket),
+               gap, clear ? "clear" : "insert", since(figure.first_after, first.accepted),
                since(figure.last_before, first.accepted), figure.reordered, figure.pairs,
                !late ? "" : caught ? ", fabricated reordering caught" : ", fabricated reordering NOT caught");
       settle();
     end
+    flipped_bank = -1;
+  endtask
+
+  function automatic void add_order(ref order_total_t sum, input order_total_t part);
+    sum.pairs += part.pairs;
+    sum.reordered += part.reordered;
+    sum.runs += part.runs;
+    sum.caught += part.caught;
+  endfunction
+
+  // Clean runs, then the runs with the source entry and with the parity entry
+  // flipped. Each kind of run must give pairs to check.
+  task automatic run_order_phase(bit late, output order_total_t clean, output order_total_t replayed,
+                                 output bit empty);
+    order_total_t part;
+    string kind;
+    run_update_order(late, ORDER_CLEAN, clean);
+    empty = clean.pairs == 0;
+    replayed = '{0, 0, 0, 0};
+    for (int fault = ORDER_SOURCE; fault <= ORDER_PARITY; fault++) begin
+      run_update_order(late, order_fault_t'(fault), part);
+      kind = fault == ORDER_SOURCE ? "source entry" : "parity entry";
+      $display("%s with the %s flipped: %0d of %0d lookup pairs reordered, in %0d of %0d runs",
+               late ? "control" : "measured", kind, part.reordered, part.pairs, part.runs, ORDER_RUNS);
+      add_order(replayed, part);
+      if (part.pairs == 0)
+        empty = 1;
+    end
   endtask
 
   task automatic test_update_order();
-    int pairs;
-    int reordered;
-    int runs;
-    bit caught;
+    order_total_t clean;
+    order_total_t replayed;
+    order_total_t late_clean;
+    order_total_t late_replayed;
+    bit empty;
+    bit late_empty;
+    int caught;
     bit broken;
     bit pass;
     start_phase("a move, then an update of another bucket 1, 3 or 5 cycles later", 64'h0de5);
-    run_update_order(0);
-    pairs = order_pairs;
-    reordered = order_reordered;
-    runs = order_runs_reordered;
-    $display("measured: %0d of %0d lookup pairs reordered, in %0d of %0d runs", reordered, pairs, runs, ORDER_RUNS);
+    run_order_phase(0, clean, replayed, empty);
+    $display("measured: %0d of %0d lookup pairs reordered, in %0d of %0d runs, and %0d of %0d in %0d of %0d runs with the move's read replayed",
+             clean.reordered, clean.pairs, clean.runs, ORDER_RUNS, replayed.reordered, replayed.pairs, replayed.runs,
+             2 * ORDER_RUNS);
 
     core_reset(10);
     start_phase("control with the second update 20 to 24 cycles after the move", 64'h0de5);
-    run_update_order(1);
-    $display("control with the second update 20 to 24 cycles after the move: %0d of %0d lookup pairs reordered",
-             order_reordered, order_pairs);
-    caught = order_caught == ORDER_RUNS;
+    run_order_phase(1, late_clean, late_replayed, late_empty);
+    $display("control with the second update 20 to 24 cycles after the move: %0d of %0d lookup pairs reordered, and %0d of %0d with the move's read replayed",
+             late_clean.reordered, late_clean.pairs, late_replayed.reordered, late_replayed.pairs);
+    caught = late_clean.caught + late_replayed.caught;
     $display("SELFTEST control with the second update 20 to 24 cycles after the move: the order check on the results with one later lookup of the overwritten key answered as before the move %s (%0d of %0d runs)",
-             caught ? "fails as it must" : "passes, so it cannot fail", order_caught, ORDER_RUNS);
+             caught == 3 * ORDER_RUNS ? "fails as it must" : "passes, so it cannot fail", caught, 3 * ORDER_RUNS);
 
-    broken = order_reordered != 0 || order_pairs == 0 || pairs == 0 || !caught;
-    pass = reordered == 0 && !broken;
-    $display("RESULT update_order %s: %0d of %0d lookup pairs reordered, bound 0, in %0d of %0d runs; control with the second update 20 to 24 cycles after the move %0d of %0d%s",
-             pass ? "PASS" : "FAIL", reordered, pairs, runs, ORDER_RUNS, order_reordered, order_pairs,
-             broken ? ", CONTROL BROKEN" : "");
+    broken = late_clean.reordered != 0 || late_replayed.reordered != 0 || empty || late_empty ||
+             caught != 3 * ORDER_RUNS;
+    pass = clean.reordered == 0 && replayed.reordered == 0 && !broken;
+    $display("RESULT update_order %s: %0d of %0d lookup pairs reordered, bound 0, in %0d of %0d runs, and %0d of %0d in %0d of %0d runs with the move's read replayed; control with the second update 20 to 24 cycles after the move %0d of %0d, and %0d of %0d with the replay%s",
+             pass ? "PASS" : "FAIL", clean.reordered, clean.pairs, clean.runs, ORDER_RUNS, replayed.reordered,
+             replayed.pairs, replayed.runs, 2 * ORDER_RUNS, late_clean.reordered, late_clean.pairs,
+             late_replayed.reordered, late_replayed.pairs, broken ? ", CONTROL BROKEN" : "");
   endtask
 
   // ---------------------------------------------------------------------------
