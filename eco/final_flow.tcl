@@ -24,18 +24,19 @@ if {$::env(FLOW_LEVEL) eq "parity_bank" && [info commands ::base_global_placemen
 # Scan inputs 2 and 3 of u_pair0 come from the south channel (x 37 to 39 um, y 9 um) over
 # 190 um of route, and reach the pair's west edge with about 190 ps of slew. The flow read
 # +5.3 ps there after the routed repair, sign-off -16.4 ps at SS in the functional mode (S34 on
-# R8). A repeater in the middle channel ends each wire with a short hop. Scan input 1 has its
-# last driver there already, but a BUFx2 whose 74 ps slew costs the pair's input 30 ps of setup
-# (-2.1 ps in S35 on R10), so it gets the same repeater. The step runs after the routed repair,
-# and only the nets of the new repeaters are routed again.
+# R8). A repeater in the middle channel ends each wire with a short hop, and scan input 1 gets
+# the same. A buffer that the routed repair left in front of a pin is removed first, so that
+# the repeater takes the long wire itself: on R18 a BUFx2 there took 83 ps with its wire, and
+# sign-off read -23.4 ps at scan input 1. The step runs after the routed repair, and only the
+# nets of the new and removed repeaters are routed again.
 #
 # The west pairs' scan outputs leave at the pairs' north edges and run 135 um down the column's
 # edge to their ports in the south edge, through a repeater at each end and often one more 9 um
 # from the port. After the routed repair, a port whose path has less than 30 ps and runs through
 # two or more repeaters keeps only the one at the partition's pin, as a BUFx16f that drives the
-# wire to the port itself (scan_out[11] went from -10.1 ps to +36.7 ps this way, with 81 ps of
-# slew at the port). Each repeater is removed by a call of its own, because a list given to one
-# call lost only some of them, without a message.
+# wire to the port itself. Each repeater is removed by a call of its own, because a list given
+# to one call lost only some of them, without a message. On R18 this took scan_out[8] from
+# -3.2 ps to a pass.
 if {$::env(FLOW_LEVEL) eq "bank_group" && [info commands ::flow::routed_repair] ne ""
     && [info commands ::flow::repair_before_scan_inputs] eq ""} {
     rename ::flow::routed_repair ::flow::repair_before_scan_inputs
@@ -70,7 +71,7 @@ proc ::final_scan_port_repairs {top passes} {
             }
         }
         if {[llength $repeaters] < 2 || [get_property [get_ports $port] slack_max] >= 30} continue
-        foreach inst [lrange $repeaters 0 end-2] { lappend removed [$inst getName] }
+        foreach inst [lrange $repeaters 0 end-1] { lappend removed [$inst getName] }
         lappend added [lindex $repeaters end]
     }
     if {[llength $removed] > 0} {
@@ -79,8 +80,15 @@ proc ::final_scan_port_repairs {top passes} {
     }
     puts "final_flow: [llength $removed] repeaters removed from [llength $added] scan outputs"
 
+    # Scan input repeaters
     foreach {pin x} {1 42.5 2 38.5 3 40.5} {
         set name u_pair0/scan_in\[$pin\]
+        set driver [get_pins -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction == output"]
+        set cell [get_cells -of_objects $driver]
+        if {[llength $cell] == 1 && [string match BUF* [get_property $cell ref_name]]
+            && ![string match input* [get_full_name $cell]]} {
+            remove_buffers [get_full_name $cell]
+        }
         set buffer [insert_buffer -buffer_cell BUFx16f_ASAP7_75t_SL -load_pins [get_pins $name] \
             -location [list $x 138.0] -buffer_name scan_in${pin}_repeater -net_name scan_in${pin}_pair0]
         lappend added [$block findInst [get_full_name $buffer]]
