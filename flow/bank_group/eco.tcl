@@ -1,3 +1,94 @@
+# Scan inputs 1 to 3 of u_pair0 come from the south channel (x 37 to 39 um, y 9 um) over
+# 190 um of route, and reach the pair's west edge with about 190 ps of slew. A repeater in the
+# middle channel ends each wire with a short hop. A buffer that the routed repair left in front
+# of a pin is removed first, so that the repeater takes the long wire itself. Sign-off reads
+# these paths 20 to 30 ps worse than the flow, because it counts the input delay from another
+# clock arrival: without the repeaters F39 read +26.9 ps in the flow and -2.9 ps at sign-off at
+# scan input 2, and R18, with a BUFx2 left before the repeater of scan input 1, -11.7 ps and
+# -23.4 ps there.
+#
+# The west pairs' scan outputs leave at the pairs' north edges and run 135 um down the column's
+# edge to their ports in the south edge, through a repeater at each end and often one more 9 um
+# from the port. A port whose path has less than 30 ps and runs through two or more repeaters
+# keeps only the one at the partition's pin, as a BUFx16f that drives the wire to the port
+# itself. Each repeater is removed by a call of its own, because a list given to one call lost
+# only some of them, without a message.
+#
+# Both steps run after the routed repair, and only the nets of the new and removed repeaters
+# are routed again.
+set block [ord::get_db_block]
+remove_fillers
+global_route -start_incremental
+
+# Scan output drivers
+set removed {}
+set added {}
+for {set chain 0} {$chain < 20} {incr chain} {
+    set port "scan_out\[$chain\]"
+    set bterm [$block findBTerm $port]
+    set net [$bterm getNet]
+    set repeaters {}
+    while 1 {
+        set driver ""
+        foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver $iterm } }
+        if {$driver eq ""} break
+        set inst [$driver getInst]
+        if {[[$inst getMaster] isBlock] || ![string match BUF* [[$inst getMaster] getName]]} break
+        lappend repeaters $inst
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { set net [$iterm getNet] }
+        }
+    }
+    if {[llength $repeaters] < 2 || [get_property [get_ports $port] slack_max] >= 30} continue
+    foreach inst [lrange $repeaters 0 end-1] { lappend removed [$inst getName] }
+    lappend added [lindex $repeaters end]
+}
+if {[llength $removed] > 0} {
+    foreach name $removed { remove_buffers $name }
+    foreach inst $added { replace_cell [$inst getName] BUFx16f_ASAP7_75t_SL }
+}
+flow::log "[llength $removed] repeaters removed from [llength $added] scan outputs"
+
+# Scan input repeaters
+foreach {pin x} {1 42.5 2 38.5 3 40.5} {
+    set name u_pair0/scan_in\[$pin\]
+    set driver [get_pins -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction == output"]
+    set cell [get_cells -of_objects $driver]
+    if {[llength $cell] == 1 && [string match BUF* [get_property $cell ref_name]]
+        && ![string match input* [get_full_name $cell]]} {
+        remove_buffers [get_full_name $cell]
+    }
+    set buffer [insert_buffer -buffer_cell BUFx16f_ASAP7_75t_SL -load_pins [get_pins $name] \
+        -location [list $x 138.0] -buffer_name scan_in${pin}_repeater -net_name scan_in${pin}_pair0]
+    lappend added [$block findInst [get_full_name $buffer]]
+}
+
+# Only the new repeaters move.
+set held {}
+foreach inst [$block getInsts] {
+    if {[$inst isFixed] || [[$inst getMaster] isBlock] || $inst in $added} continue
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+}
+detailed_placement
+foreach inst $held { $inst setPlacementStatus PLACED }
+
+set touched 0
+foreach inst $added {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        incr touched
+    }
+}
+flow::log "[llength $added] repeaters placed or resized, $touched nets to route again"
+global_route -end_incremental
+detailed_route -bottom_routing_layer M2 -top_routing_layer $top -verbose 1 {*}$passes
+filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+global_connect
+
 # Threshold swaps on the paths that the routed repair left short. The three Vt flavours of a
 # cell share one footprint and pin layout, so no wire changes. On F38 the repair's last rounds
 # were undone for router markers and seven endpoints stayed short (-16.6 ps at
