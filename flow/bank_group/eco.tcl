@@ -1,7 +1,9 @@
 # Scan inputs 1 to 3 of u_pair0 come from the south channel (x 37 to 39 um, y 9 um) over
 # 190 um of route, and reach the pair's west edge with about 190 ps of slew. A repeater in the
 # middle channel ends each wire with a short hop. A buffer that the routed repair left in front
-# of a pin is removed first, so that the repeater takes the long wire itself. Sign-off reads
+# of a pin within 20 um of the repeater is removed first, so that the repeater takes the long
+# wire itself. A driver farther off is the long wire's own and stays (F40 removed one at the
+# channel's far end, and scan input 2 read -4.8 ps at sign-off behind a BUFx2). Sign-off reads
 # these paths 20 to 30 ps worse than the flow, because it counts the input delay from another
 # clock arrival: without the repeaters F39 read +26.9 ps in the flow and -2.9 ps at sign-off at
 # scan input 2, and R18, with a BUFx2 left before the repeater of scan input 1, -11.7 ps and
@@ -54,9 +56,11 @@ foreach {pin x} {1 42.5 2 38.5 3 40.5} {
     set name u_pair0/scan_in\[$pin\]
     set driver [get_pins -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction == output"]
     set cell [get_cells -of_objects $driver]
-    if {[llength $cell] == 1 && [string match BUF* [get_property $cell ref_name]]
-        && ![string match input* [get_full_name $cell]]} {
-        remove_buffers [get_full_name $cell]
+    if {[llength $cell] == 1 && [string match BUF* [get_property $cell ref_name]]} {
+        lassign [[$block findInst [get_full_name $cell]] getLocation] cell_x cell_y
+        if {hypot([flow::to_um $cell_x] - $x, [flow::to_um $cell_y] - 138.0) < 20.0} {
+            remove_buffers [get_full_name $cell]
+        }
     }
     set buffer [insert_buffer -buffer_cell BUFx16f_ASAP7_75t_SL -load_pins [get_pins $name] \
         -location [list $x 138.0] -buffer_name scan_in${pin}_repeater -net_name scan_in${pin}_pair0]
