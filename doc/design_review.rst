@@ -6,7 +6,8 @@ requirements and the plan, and who worked concrete cases through it. A second
 set of cases (C1 to C4) came from a later reading of the plan, R9 from the
 channel count of the first placed top, C5 and C6 from directed tests of
 the first full pass, and C7 and C8 from two cases of the replay rules that
-had no directed test of their own. Every finding below changed the plan or the specification,
+had no directed test of their own. C9 came from a case of the update order
+that was run after the RTL freeze. Every finding below changed the plan or the specification,
 or stays open with its failing test, and none eased a requirement.
 The last column names the testbench run (``+test=NAME``), model or layout run
 that covers the case.
@@ -216,6 +217,21 @@ that covers the case.
        holds the key of pipe 0, of pipe 1 or neither. The longest lookup
        takes 12 cycles.
      - ``+test=cases``, case C8
+   * - C9
+     - A move of bucket A from way 0 to way 2 is accepted, and an insert
+       into bucket B of another bank one cycle later. Lookups of both
+       buckets follow in alternate cycles. The insert is forwarded from its
+       read slot and the move only from its read-back, so a lookup sees the
+       insert while a lookup of A accepted after it still sees the key that
+       the move overwrote.
+     - high
+     - fixed: a pending-buffer entry forwards only once every entry granted
+       before it forwards, so updates become visible in grant order, which
+       is their acceptance order. The same holds when the move's read is
+       replayed.
+     - directed test ``update_order`` (``make update-order``, both
+       revisions): 32 of 3,080 lookup pairs out of order before the fix, 0
+       after it, and 324 of 5,572 against 0 with the move's read replayed
 
 Scrubber of the final revision
 ------------------------------

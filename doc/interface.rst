@@ -237,8 +237,9 @@ Where requests meet
    * - Both pipes look up the same bucket in one cycle
      - Both are answered from one read.
    * - Lookup of a bucket with an update waiting in the pending-write buffer
-     - The lookup sees the new entry, taken from the buffer, from the cycle
-       the update's read completed.
+     - The lookup sees the new entry, taken from the buffer, once the update
+       and every update accepted before it have their new entries (an insert
+       or clear from its read slot, a move from its read-back).
    * - Lookup in the cycle in which that buffer entry is written
      - The scheduler gives the write a slot in which no lookup uses the bank,
        and lookups after it read the array. The lookup sees the new entry.

@@ -246,9 +246,15 @@ parity entry. The entry then goes through these states:
    * - done
      - the data write is issued, with the new parity in the same slot
 
-An insert or clear forwards its data to lookups from the grant on. A move
-forwards once its source entry is known, from the first read-back, or from the
-replay's read-back when the bank's own entry had failed. A move whose parity
+An insert or clear has its data from the grant on. A move has it once its
+source entry is known, from the first read-back, or from the replay's
+read-back when the bank's own entry had failed. An entry forwards its data
+once it has the data and every entry granted before it forwards, so updates
+become visible in grant order. For example, an insert granted one cycle after
+a move stays hidden until the cycle after the move's read-back, about nine
+cycles, because a lookup that saw the insert before the move would break the
+acceptance order. The entry keeps, from its grant, the set of earlier entries
+that were not yet forwarding, and drops each one as it starts. A move whose parity
 entry failed is replayed as op 3 with the source entry on the write bus. The
 data write waits until the data has been forwarded for five cycles. A lookup
 issued before forwarding began is checked four slots later, and its replay
