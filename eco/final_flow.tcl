@@ -20,3 +20,6 @@ if {$::env(FLOW_LEVEL) eq "parity_bank" && [info commands ::base_global_placemen
         }
     }
 }
+
+# The top's scan port step after the routed repair (flow/bank_group/eco.tcl)
+set ::flow::scan_port_repairs 1

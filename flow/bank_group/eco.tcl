@@ -17,81 +17,85 @@
 # only some of them, without a message.
 #
 # Both steps run after the routed repair, and only the nets of the new and removed repeaters
-# are routed again.
+# are routed again. The final revision's flow turns them on (eco/final_flow.tcl). In the base
+# revision the repeaters cost scan inputs 2 and 3 their direct wire: F41 read -17.7 ps at
+# sign-off at scan input 3, against -2.9 ps at scan input 2 without the step (F39, S55).
 set block [ord::get_db_block]
-remove_fillers
-global_route -start_incremental
+if {[info exists ::flow::scan_port_repairs] && $::flow::scan_port_repairs} {
+    remove_fillers
+    global_route -start_incremental
 
-# Scan output drivers
-set removed {}
-set added {}
-for {set chain 0} {$chain < 20} {incr chain} {
-    set port "scan_out\[$chain\]"
-    set bterm [$block findBTerm $port]
-    set net [$bterm getNet]
-    set repeaters {}
-    while 1 {
-        set driver ""
-        foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver $iterm } }
-        if {$driver eq ""} break
-        set inst [$driver getInst]
-        if {[[$inst getMaster] isBlock] || ![string match BUF* [[$inst getMaster] getName]]} break
-        lappend repeaters $inst
+    # Scan output drivers
+    set removed {}
+    set added {}
+    for {set chain 0} {$chain < 20} {incr chain} {
+        set port "scan_out\[$chain\]"
+        set bterm [$block findBTerm $port]
+        set net [$bterm getNet]
+        set repeaters {}
+        while 1 {
+            set driver ""
+            foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver $iterm } }
+            if {$driver eq ""} break
+            set inst [$driver getInst]
+            if {[[$inst getMaster] isBlock] || ![string match BUF* [[$inst getMaster] getName]]} break
+            lappend repeaters $inst
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { set net [$iterm getNet] }
+            }
+        }
+        if {[llength $repeaters] < 2 || [get_property [get_ports $port] slack_max] >= 30} continue
+        foreach inst [lrange $repeaters 0 end-1] { lappend removed [$inst getName] }
+        lappend added [lindex $repeaters end]
+    }
+    if {[llength $removed] > 0} {
+        foreach name $removed { remove_buffers $name }
+        foreach inst $added { replace_cell [$inst getName] BUFx16f_ASAP7_75t_SL }
+    }
+    flow::log "[llength $removed] repeaters removed from [llength $added] scan outputs"
+
+    # Scan input repeaters
+    foreach {pin x} {1 42.5 2 38.5 3 40.5} {
+        set name u_pair0/scan_in\[$pin\]
+        set driver [get_pins -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction == output"]
+        set cell [get_cells -of_objects $driver]
+        if {[llength $cell] == 1 && [string match BUF* [get_property $cell ref_name]]} {
+            lassign [[$block findInst [get_full_name $cell]] getLocation] cell_x cell_y
+            if {hypot([flow::to_um $cell_x] - $x, [flow::to_um $cell_y] - 138.0) < 20.0} {
+                remove_buffers [get_full_name $cell]
+            }
+        }
+        set buffer [insert_buffer -buffer_cell BUFx16f_ASAP7_75t_SL -load_pins [get_pins $name] \
+            -location [list $x 138.0] -buffer_name scan_in${pin}_repeater -net_name scan_in${pin}_pair0]
+        lappend added [$block findInst [get_full_name $buffer]]
+    }
+
+    # Only the new repeaters move.
+    set held {}
+    foreach inst [$block getInsts] {
+        if {[$inst isFixed] || [[$inst getMaster] isBlock] || $inst in $added} continue
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+    }
+    detailed_placement
+    foreach inst $held { $inst setPlacementStatus PLACED }
+
+    set touched 0
+    foreach inst $added {
         foreach iterm [$inst getITerms] {
-            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { set net [$iterm getNet] }
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            set wire [$net getWire]
+            if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+            incr touched
         }
     }
-    if {[llength $repeaters] < 2 || [get_property [get_ports $port] slack_max] >= 30} continue
-    foreach inst [lrange $repeaters 0 end-1] { lappend removed [$inst getName] }
-    lappend added [lindex $repeaters end]
+    flow::log "[llength $added] repeaters placed or resized, $touched nets to route again"
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer M2 -top_routing_layer $top -verbose 1 {*}$passes
+    filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+    global_connect
 }
-if {[llength $removed] > 0} {
-    foreach name $removed { remove_buffers $name }
-    foreach inst $added { replace_cell [$inst getName] BUFx16f_ASAP7_75t_SL }
-}
-flow::log "[llength $removed] repeaters removed from [llength $added] scan outputs"
-
-# Scan input repeaters
-foreach {pin x} {1 42.5 2 38.5 3 40.5} {
-    set name u_pair0/scan_in\[$pin\]
-    set driver [get_pins -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction == output"]
-    set cell [get_cells -of_objects $driver]
-    if {[llength $cell] == 1 && [string match BUF* [get_property $cell ref_name]]} {
-        lassign [[$block findInst [get_full_name $cell]] getLocation] cell_x cell_y
-        if {hypot([flow::to_um $cell_x] - $x, [flow::to_um $cell_y] - 138.0) < 20.0} {
-            remove_buffers [get_full_name $cell]
-        }
-    }
-    set buffer [insert_buffer -buffer_cell BUFx16f_ASAP7_75t_SL -load_pins [get_pins $name] \
-        -location [list $x 138.0] -buffer_name scan_in${pin}_repeater -net_name scan_in${pin}_pair0]
-    lappend added [$block findInst [get_full_name $buffer]]
-}
-
-# Only the new repeaters move.
-set held {}
-foreach inst [$block getInsts] {
-    if {[$inst isFixed] || [[$inst getMaster] isBlock] || $inst in $added} continue
-    $inst setPlacementStatus LOCKED
-    lappend held $inst
-}
-detailed_placement
-foreach inst $held { $inst setPlacementStatus PLACED }
-
-set touched 0
-foreach inst $added {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-        set wire [$net getWire]
-        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-        incr touched
-    }
-}
-flow::log "[llength $added] repeaters placed or resized, $touched nets to route again"
-global_route -end_incremental
-detailed_route -bottom_routing_layer M2 -top_routing_layer $top -verbose 1 {*}$passes
-filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
-global_connect
 
 # Threshold swaps on the paths that the routed repair left short. The three Vt flavours of a
 # cell share one footprint and pin layout, so no wire changes. On F38 the repair's last rounds
