@@ -1222,3 +1222,183 @@ placement parasitics.
      - 89 router violations, 11 DRC markers, 16 LVS shorts, slew 34 pins up to 540 ps
      - 5,751
      - counter_fix.rst
+   * - F37
+     - bank_group
+     - the pending-buffer fix, flow unchanged: the global-route sizing was taken back; stopped in the routed repair
+     - -197.4 (flow, routed)
+     - not kept
+     - -1.7
+     - 0 edges short
+     - not kept
+     - not kept
+     - update_order.rst
+   * - F38
+     - bank_group
+     - hold repair before the top's global-route sizing too
+     - -16.6 (flow)
+     - -60.0
+     - +4.8
+     - 0 edges short
+     - 226 router markers
+     - not kept
+     - update_order.rst
+   * - F39
+     - bank_group
+     - threshold swaps after the routed repair
+     - +10.6 (flow)
+     - 0
+     - +4.8
+     - 0 edges short
+     - 226 router markers
+     - 5,227
+     - update_order.rst
+   * - S53
+     - bank_pair
+     - whole sign-off on the DEF of F36: SIGNOFF PASS
+     - +33.8
+     - 0
+     - +7.7 (FF)
+     - as F36
+     - none
+     - 1,957
+     - update_order.rst
+   * - S54
+     - parity_bank
+     - whole sign-off on the DEF of F36: SIGNOFF PASS
+     - +18.0
+     - 0
+     - +5.9 (FF)
+     - as F36
+     - none
+     - 5,523
+     - update_order.rst
+   * - S55
+     - bank_group
+     - whole sign-off with --record on F39: SIGNOFF FAIL on setup at scan_in[2]; routing, DRC, LVS and slew open as listed; levels passes
+     - -2.9
+     - -2.9
+     - +6.9 (FF)
+     - as F39
+     - 23 routing items, 12 DRC markers, 51 LVS shorts, slew 76 pins up to 658 ps
+     - 5,227
+     - update_order.rst
+   * - S56
+     - bank_pair (final)
+     - whole sign-off on the same DEF: SIGNOFF PASS
+     - +33.8
+     - 0
+     - +7.7 (FF)
+     - as F36
+     - none
+     - 1,957
+     - update_order.rst
+   * - S57
+     - parity_bank (final)
+     - whole sign-off on the DEF of R2: SIGNOFF OPEN on the listed VSS drop
+     - +22.2
+     - 0
+     - +8.1 (FF)
+     - as R2
+     - VSS drop 1.71%
+     - 5,553
+     - update_order.rst
+   * - R18
+     - bank_group (final)
+     - the pending-buffer fix with F39's flow
+     - -11.7 (flow); -23.4 at sign-off, slack alone
+     - -16.7
+     - +2.7
+     - 0 edges short
+     - not counted
+     - not kept
+     - update_order.rst
+   * - F40
+     - bank_group
+     - the scan port step in both revisions, mended
+     - +6.9 (flow); -4.8 at sign-off (S59, stopped after its slack item)
+     - 0
+     - +4.8
+     - 0 edges short
+     - not counted
+     - not kept
+     - update_order.rst
+   * - R19
+     - bank_group (final)
+     - as F40
+     - +2.7 (flow); +4.6 at sign-off, slack alone
+     - 0
+     - +2.7
+     - 0 edges short
+     - not counted
+     - 5,878
+     - update_order.rst
+   * - F41
+     - bank_group
+     - a buffer before a scan input removed only within 20 um of its repeater
+     - -2.9 (flow); -17.7 at sign-off (S60, slack alone)
+     - -2.9
+     - +4.8
+     - 0 edges short
+     - not counted
+     - not kept
+     - update_order.rst
+   * - R20
+     - bank_group (final)
+     - as F41: the same DEF as R19
+     - +2.7 (flow)
+     - 0
+     - +2.7
+     - 0 edges short
+     - 28 router violations (S58)
+     - 5,878
+     - update_order.rst
+   * - S58
+     - bank_group (final)
+     - whole sign-off with --record on R20: SIGNOFF OPEN on routing, DRC, LVS, slew and levels; its DRC stopped in one window and was run again alone
+     - +4.6
+     - 0
+     - +5.8 (FF)
+     - as R20
+     - 28 routing violations, 18 LVS shorts, slew 57 pins up to 556 ps
+     - 5,878
+     - update_order.rst
+   * - F42
+     - bank_group
+     - the scan port step in the final revision only: the same DEF as F39
+     - +10.6 (flow)
+     - 0
+     - +4.8
+     - 0 edges short
+     - as F39
+     - 5,227
+     - update_order.rst
+   * - R21
+     - bank_group (final)
+     - the same flow: the same DEF as R20
+     - +2.7 (flow)
+     - 0
+     - +2.7
+     - 0 edges short
+     - as R20
+     - 5,878
+     - update_order.rst
+   * - S61
+     - bank_group
+     - ir alone on F42, for make targets: pass
+     - not run
+     - not run
+     - not run
+     - as F42
+     - VDD and VSS drop pass
+     - 5,227
+     - update_order.rst
+   * - S62
+     - bank_group (final)
+     - drc alone on R20, after S58's stopped in one window: open as listed
+     - not run
+     - not run
+     - not run
+     - as R20
+     - 2 V6 spacing markers
+     - 5,878
+     - update_order.rst
