@@ -10,7 +10,7 @@ It is built in ASAP7 as a top level with two hardened partitions, `bank_pair`
 
 ![bank_group routed](doc/images/bank_group_routed.png)
 
-The picture shows the routed top of run F36: the four pairs and the parity
+The picture shows the routed base top of run F42: the four pairs and the parity
 partition as blocks, the top's own logic in the west column, the channels
 between, the top's wires in the M6 band over each pair row, and the M7 legs
 from the bands to the north and south channels.
@@ -29,54 +29,69 @@ sign-off configuration in `signoff/final/` holds them by a `[frozen]` table.
 
 ## Status
 
-The ring side's counter copies now read zero after a core reset (review
-case S14), so both tops were laid out again from that RTL in the working
-build folder (runs/counter_fix.rst): the base top F36 and the final top
-R17, signed off as S47 and S48. The partitions' layouts did not change and
-were signed off again (S49 to S51). These figures come from commit 5e3144e's
-scripts in the working folder, not from a clean checkout, and have no
-`--release` run yet. Only SIGNOFF PASS is signed off.
+Updates now become visible in acceptance order across buckets: a
+pending-write entry forwards only once every entry granted before it
+forwards, so a later insert no longer overtakes a move that waits for its
+read-back or its replay (design review case C9, directed test
+`update_order`, runs/update_order.rst). Both tops were laid out again from
+this RTL by make in a build folder that started empty on this machine. With
+the scripts of commit 702f7b2 make gives the base top F42 and the final top
+R21, whose DEFs are byte for byte those of F39 and R20, signed off as S55
+and S58. The partitions' layouts did not change and were signed off again
+(S53, S54, S56, S57). There is no clean checkout or `--release` run of
+these layouts. Only SIGNOFF PASS is signed off.
 
 | Level | Base revision | Final revision |
 |---|---|---|
-| `bank_pair` | SIGNOFF PASS (S49; S36 from a clean checkout, the same layout) | SIGNOFF PASS (S51; S40), the same layout as the base |
-| `parity_bank` | SIGNOFF PASS (S50; S37) | not signed off: static drop on VSS 1.71% (at most 1%), every other check passes (S41 from a clean checkout, S25; not run again after the counter fix) |
-| `bank_group` (top) | not signed off: slew, routing, DRC and LVS open, timing passes (S47); its levels item failed on partition runs older than the RTL and passes alone after S49 and S50 (S52) | not signed off: slew, routing, DRC, LVS and levels open; timing passes (S48) |
+| `bank_pair` | SIGNOFF PASS (S53) | SIGNOFF PASS (S56), the same layout as the base |
+| `parity_bank` | SIGNOFF PASS (S54) | not signed off: static drop on VSS 1.71% (at most 1%), every other check passes (S57) |
+| `bank_group` (top) | not signed off: setup misses by 2.9 ps at one scan input port (S55), and slew, routing, DRC and LVS are open | not signed off: slew, routing, DRC and LVS open; timing passes (S58) |
 
 Runs with `--release` exist only for the layouts of release 1.1 (F31 and
 R11, S29 to S32, S43, S45), all listed in the Releases below.
 
-Both tops close setup and hold at sign-off in every mode, and flat timing
-across the hierarchy passes in both revisions. Both stay open on the same
-physical classes, each listed in `signoff/pending` with its best figure and
-cause, after three or more attempts each (runs/top_closure.rst):
+The final top closes setup and hold at sign-off in every mode. The base top
+misses setup at `scan_in[2]` into `u_pair0` by 2.9 ps, on a path that the
+flow reads at +26.9 ps, because sign-off counts an input's external delay
+from a clock arrival 22 ps later than the flow's (runs/update_order.rst).
+The final revision's repeaters on those scan inputs made the base worse
+(-17.7 ps on F41), so they stay in the final revision only. Both tops stay
+open on the same physical classes, each listed in `signoff/pending` with its
+best figure and cause, after three or more attempts each
+(runs/top_closure.rst):
 
-- Slew: 85 pins over 320 ps at SS, up to 441 ps, in the base (S47), and 34 pins, up to 540 ps, in the final (S48). Exit repeaters at the column's edge drive 260 to 370 um
-  of route over a partition, where no repeater can stand, and the wire alone
-  then exceeds the limit (doc/plan.rst, Long wires).
-- Routing: 86 router violations in the base (S47) and 89 in the final (S48), almost all within 1 um of the column's east edge.
-- DRC and LVS: the same markers, seen in the GDS (13 DRC markers and 19 shorts in the base, 11 and 16 in the final).
-- `m6_top_wires`: 27 (base, F36) and 39 (final, R17) top M6 shapes over the partitions' rims, the
-  router's via pads on M5 pins.
+- Slew: 76 pins over 320 ps at SS, up to 658 ps, in the base (S55), and 57
+  pins, up to 556 ps, in the final (S58). Exit repeaters at the column's
+  edge drive 260 to 370 um of route over a partition, where no repeater can
+  stand, and the wire alone then exceeds the limit (doc/plan.rst, Long
+  wires). The worst base pin is the reset wire to `u_pair1`.
+- Routing: 23 failing rule items in the base (S55; the router counted 226
+  violations after its repair), at the column's east edge between y 234 and
+  278 um, and 28 violations in the final (S58).
+- DRC and LVS: the same markers, seen in the GDS (12 DRC markers and 51
+  shorts in the base, 2 DRC markers and 18 shorts in the final; the final's
+  DRC from S62, run alone after S58's stopped in one window).
+- `m6_top_wires`: 8 (base, F42) and 4 (final, R21) top M6 shapes over the
+  partitions' rims, the router's via pads on M5 pins.
 
 | Target | Limit | Base | Final |
 |---|---|---|---|
-| Lookup rate, one update per 16 cycles | at least 1.9 per cycle | 2.0 (S47, `+test=workload`) | 2.0, also with the scrubber on (S48) |
-| Lookup latency, direct or rebuilt | at most 14 cycles | 12 in every bench run (S47); 15 in two directed tests of two parity errors at full rate (`make known-misses`, listed) | 12 in every bench run (S48); 15 in the same two tests (`make final-known-misses`, listed) |
-| Setup slack at SS, bank_pair | 0 | +33.8 ps (S36) | +33.8 ps (S40) |
-| Hold slack at FF, bank_pair | 0 | +7.7 ps (S36) | +7.7 ps (S40) |
-| Setup slack at SS, parity_bank | 0 | +18.0 ps (S37) | +22.2 ps (S41) |
-| Hold slack at FF, parity_bank | 0 | +5.9 ps (S37) | +8.1 ps (S41) |
-| Setup slack at SS, top | 0 | +16.8 ps (S47) | +20.1 ps (S48) |
-| Hold slack at FF, top | 0 | +3.4 ps (S47) | +1.9 ps (S48) |
-| Flat timing across the hierarchy, every mode | 0 | setup +11.6 ps at SS, hold +6.6 ps at FF (`make flat-timing`, F36) | setup +11.4 ps at SS, hold +5.7 ps at FF (`make final-flat-timing`, R17) |
-| Slew at SS, top | at most 320 ps | 441 ps, 85 pins over (S47) | 540 ps, 34 pins over (S48) |
-| SLVT share per level | at most 28% | 9.0%, 4.9%, 17.0% of cells (pair, parity, top; `make targets`, F36) | 9.0%, 6.1%, 18.1% (`make final-targets`, R17) |
+| Lookup rate, one update per 16 cycles | at least 1.9 per cycle with keys spread over the banks | 2.0 (S55, `+test=workload`) | 2.0, also with the scrubber on (S58) |
+| Lookup latency, direct or rebuilt | at most 14 cycles | 12 in every bench run (S55); 15 in two directed tests of two parity errors at full rate (`make known-misses`, listed) | 12 in every bench run (S58); 15 in the same two tests (`make final-known-misses`, listed) |
+| Setup slack at SS, bank_pair | 0 | +33.8 ps (S53) | +33.8 ps (S56) |
+| Hold slack at FF, bank_pair | 0 | +7.7 ps (S53) | +7.7 ps (S56) |
+| Setup slack at SS, parity_bank | 0 | +18.0 ps (S54) | +22.2 ps (S57) |
+| Hold slack at FF, parity_bank | 0 | +5.9 ps (S54) | +8.1 ps (S57) |
+| Setup slack at SS, top | 0 | -2.9 ps at `scan_in[2]`, one endpoint (S55: fails) | +4.6 ps (S58) |
+| Hold slack at FF, top | 0 | +6.9 ps (S55) | +5.8 ps (S58) |
+| Flat timing across the hierarchy, every mode | 0 | setup +10.6 ps at SS, hold +1.1 ps at FF (`make flat-timing`, F42) | setup +2.7 ps at SS; hold -3.4 ps at FF at `lookup1_key[98]` into `u_front1` (`make final-flat-timing`, R21: fails) |
+| Slew at SS, top | at most 320 ps | 658 ps, 76 pins over (S55) | 556 ps, 57 pins over (S58) |
+| SLVT share per level | at most 28% | 9.0%, 4.9%, 18.2% of cells (pair, parity, top; `make targets`, F42) | 9.0%, 6.1%, 17.1% (`make final-targets`, R21) |
 | Utilization, partitions | 55% | 51.6% (pair), 54.7% (parity), macros counted, measured on the base netlist (`make targets`) | 51.6% (pair), 54.8% (parity) |
 | Top channels | at most 12 um | 10.824 um at most (`make targets`) | same floorplan |
-| Power at TT, whole block | none | 288 mW (S47), of which 269 mW in the partitions | 290 mW (S48), of which 269 mW in the partitions |
-| Static IR drop, partition plus top | at most 3% on each rail | 1.98% (VDD, pair plus top), 2.39% (VSS, parity plus top), from S47, S49 and S50 (`make targets`) | 2.06% (VDD, parity plus top), 3.43% (VSS, parity plus top: over), from S48, S51 and S41 (`make final-targets`) |
-| Scan shift through every chain | every chain | 4, 4 and 24 chains pass on the routed netlists (`make scan-LEVEL`; the top on F36) | 4, 4 and 24 chains pass (`make final-scan-LEVEL`; the top on R17) |
+| Power at TT, whole block | none | 289 mW (S55) | 290 mW (S58) |
+| Static IR drop, partition plus top | at most 3% on each rail | 1.98% (VDD, pair plus top), 2.39% (VSS, parity plus top), from S53, S54 and the top's drop alone on F42 (S61) (`make targets`) | 2.06% (VDD, parity plus top), 3.43% (VSS, parity plus top: over), from S58, S56 and S57 (`make final-targets`) |
+| Scan shift through every chain | every chain | 4, 4 and 24 chains pass on the routed netlists (`make scan-LEVEL`; the top on F42) | 4, 4 and 24 chains pass (`make final-scan-LEVEL`; the top on R21) |
 | Control outputs after reset | never unknown | pass on the RTL and the gates (`make reset-xcheck`) | pass on the RTL and the gates (`make final-reset-xcheck`) |
 | Scrubber coverage, repair, syndrome, restart, workload | pass | | pass, with lookup rate 2.0 and latency 12 with the scrubber on (`make final-bench-runs`) |
 
@@ -106,7 +121,9 @@ final RTL.
   flags (`eco/final_synth.sdc`), because it saw neither their wire nor the
   pairs' clock latency and had built the flag's logic for area. The routed
   repair keeps 15 ps of hold margin, and a scripted step after it puts a
-  repeater in front of three scan inputs of `u_pair0`. Setup went from
+  repeater in front of three scan inputs of `u_pair0` and drives late scan
+  outputs from the repeater at the partition's pin (`flow/bank_group/eco.tcl`,
+  turned on by `eco/final_flow.tcl`). Setup went from
   -68.7 ps on 492 endpoints (S28 on R7) to -16.4 ps on 3 (S34 on R8) and
   +3.9 ps (S39 on R11, and S42 from a clean checkout). Its route has more
   markers than R7's.
@@ -121,7 +138,7 @@ final RTL.
   from 1.66 mW to about 0.3 mW, but each left 64 to 221 gcell edges short at
   the partition's east mouth and a route that extraction refused
   (runs/closure_attempts_4.rst). Every
-  timing, routing and layout check of its sign-off runs S25 and S41 passes. With the
+  timing, routing and layout check of its sign-off runs S25, S41 and S57 passes. With the
   final top's own drop, the VSS drop of the parity partition and the top
   together is 3.43% (at most 3%, `make final-targets`), and the final
   top's levels check fails on the parity partition's run.
@@ -145,21 +162,36 @@ final RTL.
   case S14): `make reset-counters` reads zero in all 50 reads of
   `counter_reset` and `scrub_reset`, which read 3 and 2 stale counts
   before, and CI runs it.
-- Hold at FF has 3.4 ps (base top, S47) and 1.9 ps (final top, S48) left,
-  the least of any top so far. In the final top the scripted step for the
-  scan outputs took out only 5 of the 13 repeaters it named
-  (`eco/final_flow.tcl`, runs/counter_fix.rst); one call per repeater
-  removes each, and that was not run again.
-- Not done after the counter fix: a clean checkout, `--release` runs of
-  the new tops, a new sign-off of the final parity partition (its layout
-  is R2's), and the hand-off views.
+- The base top misses setup at sign-off by 2.9 ps at `scan_in[2]` into
+  `u_pair0` (S55), a port path that the flow reads 16 ps better than
+  sign-off before any wire, because the two count the input delay from
+  different clock arrivals (runs/update_order.rst). The row of four BUFx2
+  at that port was not removed, and the flow's input reference was not
+  brought to sign-off's.
+- Hold is thin: +6.9 ps (base top, S55) and +5.8 ps (final top, S58) at
+  sign-off, and flat timing across the base hierarchy reads +1.1 ps of hold
+  on F39.
+- Update order: a move that meets a row whose lookups keep it flagged can
+  wait at the head of the update queue for many cycles (47 in a scratch
+  run, on the RTL before and after the order fix), and in a 400-cycle
+  stream of such lookups a lookup accepted 128 cycles after the move still
+  saw the entry from before it, against the interface's 128-cycle rule.
+  This was seen beside the directed test and no test of the project
+  covers it.
+- The main bench keeps its ordering floors per bucket, so only the
+  directed test `update_order` checks the order across buckets
+  (tb/README.rst).
+- Not done for these layouts: a clean checkout, `--release` runs, and the
+  hand-off views. The final top's DRC in S58 stopped in one window, killed
+  from outside, and was run again alone (S62).
 
 ## Releases
 
-Release 1.1 is commit 22caa1e, before the counter fix: its tops are F31
-and R11, and its counter reads after a core reset can be stale. The commits
-after it (from 8cf8b9e) carry the fix and the layouts F36 and R17, and are
-not released. For release 1.1, `make signoff` from a clean checkout reproduced that release's figures (runs/clean_checkout.rst) for both revisions on df61957, whose
+Release 1.1 is commit 22caa1e, before the counter fix and the update-order
+fix: its tops are F31 and R11, its counter reads after a core reset can be
+stale, and a later update can become visible before an earlier move. The
+commits after it carry both fixes (from 8cf8b9e and b577e0a) and the
+layouts F36 and R17, then F42 and R21, and are not released. For release 1.1, `make signoff` from a clean checkout reproduced that release's figures (runs/clean_checkout.rst) for both revisions on df61957, whose
 netlists and layouts 22caa1e keeps: in the clone of df61957, a checkout
 of 22caa1e rebuilt no stage of either revision (C2, C3). Every miss is listed in
 `signoff/pending` with its best figure and cause, except the final top's
@@ -182,7 +214,7 @@ protocol models.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the CI test: lock, design, bench, coverage and mutants of the RTL; lock, design, bench and mutants of the final revision; bank_pair through global placement with its gates; equivalence of that netlist; early sign-off of every level; floorplan check, the supply feed points against the die, and the checks' self-tests |
+| `make ci` | the CI test: lock, design, bench, coverage and mutants of the RTL; lock, design, bench and mutants of the final revision; the counter and update-order directed tests on both revisions; bank_pair through global placement with its gates; equivalence of that netlist; early sign-off of every level; floorplan check, the supply feed points against the die, and the checks' self-tests |
 | `make place-LEVEL` | synthesis and placement of `bank_pair`, `parity_bank` or `bank_group` |
 | `make route-LEVEL` | the layout of one level to GDS, through the repair stage on the routed design |
 | `make signoff` | every level of both revisions from synthesis to GDS, the sign-off command on each, and the own checks below |
@@ -192,6 +224,7 @@ protocol models.
 | `make final-equiv-off`, `make final-equiv-off-selftest` | the final revision's RTL against the base with the scrubber off, unit by unit, one line per unit, failing on a unit that differs, fails or stays undecided; and the check that four broken copies of the final RTL fail it |
 | `make known-misses`, `make final-known-misses` | the directed tests of the known misses (tests/known_misses/README.rst) on the base and the final RTL, one line each with the figure and its bound; they fail, as listed in `signoff/pending` |
 | `make reset-counters` | the counter reads after a core reset on both revisions, which pass since the fix (CI runs it) |
+| `make update-order` | the order in which a move and a later update of another bucket become visible, on both revisions (CI runs it) |
 | `make scan-LEVEL`, `make reset-xcheck` | scan shift through every chain of the routed netlist, and no unknown control output after reset (RTL and gates), in the four-state simulator |
 | `make flat-timing` | setup at SS and hold at FF in every mode across the hierarchy, from every level's routed netlist and parasitics |
 | `make clock-LEVEL` | clock insertion delay and skew of a level's routed layout |
