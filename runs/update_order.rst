@@ -122,8 +122,8 @@ folder that started empty on this machine, at 8 threads.
      - S55 and S58 stand for them
 
 The misses of F39 to F41 and R18 are port paths. Sign-off counts an input's
-external delay from the clock's arrival at the top's registers as its own
-extraction gives it, 462.1 ps at SS, and the flow from 439.9 ps, and it
+external delay from a clock arrival of 462.1 ps at SS (the clock pin of a
+top register in its report), the flow from 439.9 ps, and sign-off
 places ``u_pair0``'s clock pin 6.5 ps later, so it reads these paths about 16
 ps worse before any wire is counted. F39 read +26.9 ps in the flow and
 -2.9 ps at sign-off at scan input 2, behind four BUFx2 in a row at the
@@ -131,14 +131,15 @@ port. R18 showed the same at scan input 1, where a BUFx2 that the routed
 repair had left in front of the final revision's repeater took 83 ps with
 its wire, and its scan-output step kept two repeaters on paths that had
 two, because its list left out the last two instead of the last one. The
-scan port step now runs in both revisions after the routed repair, with
-both mended (``flow/bank_group/eco.tcl``). In the final revision it closes
-the ports. In the base revision its repeaters cost the ports of scan inputs
+scan port step was moved into the top's own routed stage
+(``flow/bank_group/eco.tcl``) with both mended, for both revisions (F40,
+R19). In the final revision it closes the ports. In the base revision its repeaters cost the ports of scan inputs
 2 and 3 their direct wire: F40 removed the long wire's own BUFx16f at the
 channel's far end, and F41, which keeps it, still reads 125 ps from the
 BUFx12f before scan input 3 to its repeater, over 49.5 fF against F39's
-43.7 fF to the pin. The step is therefore turned on by the final revision's flow alone, and
-the base top stays at F39's layout, short by 2.9 ps at scan input 2.
+43.7 fF to the pin. The step is therefore turned on by the final
+revision's flow alone, and the base top stays at F39's layout, short by
+2.9 ps at scan input 2.
 Removing the row of BUFx2 at the ports, which the flow's own timing does
 not ask for because it reads the ports 16 ps better, was not tried.
 
