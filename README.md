@@ -169,8 +169,11 @@ final RTL.
   at that port was not removed, and the flow's input reference was not
   brought to sign-off's.
 - Hold is thin: +6.9 ps (base top, S55) and +5.8 ps (final top, S58) at
-  sign-off, and flat timing across the base hierarchy reads +1.1 ps of hold
-  on F39.
+  sign-off. Flat timing across the hierarchy reads +1.1 ps of hold on the
+  base (F42) and fails by 3.4 ps on the final (R21) at one endpoint,
+  `lookup1_key[98]` into `u_front1.accept_key[98]` at FF, which sign-off
+  reads at +5.8 ps or more. The final routed repair was not run again with
+  more hold margin.
 - Update order: a move that meets a row whose lookups keep it flagged can
   wait at the head of the update queue for many cycles (47 in a scratch
   run, on the RTL before and after the order fix), and in a 400-cycle
