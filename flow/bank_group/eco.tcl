@@ -1,13 +1,20 @@
+# Successive repairs stack single-fanout buffers at some input ports, each a few um from the
+# next, ahead of the one that drives the long wire into the design (scan_in[2] on F39: four
+# BUFx2 in front of a BUFx16f, about 80 ps at SS). Sign-off reads port paths up to 30 ps worse
+# than the flow (S55), so at an input with less than 50 ps of setup slack here such a row is
+# removed and its last buffer takes the port net. Hold must keep 20 ps for each buffer removed.
+#
 # Scan inputs 1 to 3 of u_pair0 come from the south channel (x 37 to 39 um, y 9 um) over
 # 190 um of route, and reach the pair's west edge with about 190 ps of slew. A repeater in the
 # middle channel ends each wire with a short hop. A buffer that the routed repair left in front
 # of a pin within 20 um of the repeater is removed first, so that the repeater takes the long
 # wire itself. A driver farther off is the long wire's own and stays (F40 removed one at the
 # channel's far end, and scan input 2 read -4.8 ps at sign-off behind a BUFx2). Sign-off reads
-# these paths 20 to 30 ps worse than the flow, because it counts the input delay from another
-# clock arrival: without the repeaters F39 read +26.9 ps in the flow and -2.9 ps at sign-off at
-# scan input 2, and R18, with a BUFx2 left before the repeater of scan input 1, -11.7 ps and
-# -23.4 ps there.
+# these paths 20 to 30 ps worse than the flow, because its extraction spreads a long wire's
+# capacitance along the wire where the router's puts it at the pins. On F39 the clock reached
+# the port's reference register 13 ps later there and the wire into the pair took 8 ps more,
+# and R18, with a BUFx2 left before the repeater of scan input 1, read -11.7 ps in the flow
+# and -23.4 ps at sign-off.
 #
 # The west pairs' scan outputs leave at the pairs' north edges and run 135 um down the column's
 # edge to their ports in the south edge, through a repeater at each end and often one more 9 um
@@ -16,19 +23,63 @@
 # itself. Each repeater is removed by a call of its own, because a list given to one call lost
 # only some of them, without a message.
 #
-# Both steps run after the routed repair, and only the nets of the new and removed repeaters
-# are routed again. The final revision's flow turns them on (eco/final_flow.tcl). In the base
+# The final revision's flow turns the two scan steps on (eco/final_flow.tcl). In the base
 # revision the repeaters cost scan inputs 2 and 3 their direct wire: F41 read -17.7 ps at
-# sign-off at scan input 3, against -2.9 ps at scan input 2 without the step (F39, S55).
+# sign-off at scan input 3, against -2.9 ps at scan input 2 without the step (F39, S55). All
+# steps run after the routed repair, and only the nets of new, kept and removed buffers are
+# routed again.
 set block [ord::get_db_block]
-if {[info exists ::flow::scan_port_repairs] && $::flow::scan_port_repairs} {
+set scan_ports [expr {[info exists ::flow::scan_port_repairs] && $::flow::scan_port_repairs}]
+
+# Buffer rows at input ports
+proc flow::port_row {bterm} {
+    set net [$bterm getNet]
+    set row {}
+    while {$net ne "NULL" && [llength [$net getBTerms]] <= 1} {
+        set loads {}
+        foreach iterm [$net getITerms] { if {[$iterm isInputSignal]} { lappend loads $iterm } }
+        if {[llength $loads] != 1} break
+        set inst [[lindex $loads 0] getInst]
+        if {[[$inst getMaster] isBlock] || ![string match BUF* [[$inst getMaster] getName]]} break
+        set out NULL
+        foreach iterm [$inst getITerms] { if {[$iterm isOutputSignal]} { set out [$iterm getNet] } }
+        if {$out eq "NULL"} break
+        set box [$out getTermBBox]
+        set span [flow::to_um [expr {[$box dx] + [$box dy]}]]
+        lappend row [list $inst $span]
+        if {$span >= 10.0} break
+        set net $out
+    }
+    return $row
+}
+
+set row_buffers {}
+set row_ends {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue
+    set port [get_ports [$bterm getName]]
+    if {[get_property $port slack_max] >= 50.0} continue
+    set row [flow::port_row $bterm]
+    if {[llength $row] < 2} continue
+    set cut [lrange $row 0 end-1]
+    if {[get_property $port slack_min] < 20.0 * [llength $cut] + 5.0} continue
+    foreach entry $cut { lappend row_buffers [[lindex $entry 0] getName] }
+    lappend row_ends [lindex $row end 0]
+    flow::log "[$bterm getName]: [llength $cut] buffers in front of [[lindex $row end 0] getName]"
+}
+
+if {$scan_ports || [llength $row_buffers] > 0} {
     remove_fillers
     global_route -start_incremental
+
+    # One call a buffer, as below
+    foreach name $row_buffers { remove_buffers $name }
+    set rewired $row_ends
 
     # Scan output drivers
     set removed {}
     set added {}
-    for {set chain 0} {$chain < 20} {incr chain} {
+    for {set chain 0} {$chain < ($scan_ports ? 20 : 0)} {incr chain} {
         set port "scan_out\[$chain\]"
         set bterm [$block findBTerm $port]
         set net [$bterm getNet]
@@ -55,7 +106,7 @@ if {[info exists ::flow::scan_port_repairs] && $::flow::scan_port_repairs} {
     flow::log "[llength $removed] repeaters removed from [llength $added] scan outputs"
 
     # Scan input repeaters
-    foreach {pin x} {1 42.5 2 38.5 3 40.5} {
+    foreach {pin x} [expr {$scan_ports ? {1 42.5 2 38.5 3 40.5} : {}}] {
         set name u_pair0/scan_in\[$pin\]
         set driver [get_pins -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction == output"]
         set cell [get_cells -of_objects $driver]
@@ -81,7 +132,7 @@ if {[info exists ::flow::scan_port_repairs] && $::flow::scan_port_repairs} {
     foreach inst $held { $inst setPlacementStatus PLACED }
 
     set touched 0
-    foreach inst $added {
+    foreach inst [concat $added $rewired] {
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
