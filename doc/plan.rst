@@ -1928,6 +1928,15 @@ much. Every figure here is from one layout, and the repair on the routed
 design has landed tens of picoseconds apart between layouts (runs F22 and
 F23).
 
+Paths from a top input port into a partition read up to 30 ps worse at
+sign-off than in the flow (F39, S55), well past the 10 ps margin, because
+two long wires gain there at once. The clock trunk to the register that the
+port's input delay counts from arrives about 15 ps later, and the wire from
+the port's last buffer into the partition is slower. The routed stage
+therefore removes the rows of buffers that repairs stack at an input port
+with less than 50 ps of setup slack, as long as hold keeps 20 ps for each
+buffer removed (run record, Buffer rows at the top's input ports).
+
 RTL freeze
 ----------
 

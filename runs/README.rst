@@ -1402,3 +1402,63 @@ placement parasitics.
      - 2 V6 spacing markers
      - 5,878
      - update_order.rst
+   * - S63
+     - bank_group
+     - slack alone on F42, for the port paths: setup -2.9 ps at scan_in[2], as S55
+     - -2.9
+     - -2.9
+     - +6.9 (FF)
+     - as F42
+     - not run
+     - 5,227
+     - port_rows.rst
+   * - S64
+     - bank_group
+     - slack alone on the routed stage's trial with buffer rows removed at three scan input ports (the DEF of F43): pass
+     - +18.0
+     - 0
+     - +6.7 (FF)
+     - as F43
+     - not run
+     - 5,226
+     - port_rows.rst
+   * - F43
+     - bank_group
+     - buffer rows removed at input ports under 50 ps of setup slack, in the routed stage
+     - +10.2 (flow)
+     - 0
+     - +4.8
+     - 0 edges short
+     - 24 routing items (S65)
+     - 5,226
+     - port_rows.rst
+   * - R22
+     - bank_group (final)
+     - the same flow: rows removed at scan_in[0] to [3] before the scan port step
+     - +2.7 (flow)
+     - 0
+     - +2.7
+     - 0 edges short
+     - 18 routing items (S66)
+     - 5,877
+     - port_rows.rst
+   * - S65
+     - bank_group
+     - whole sign-off with --record on F43: SIGNOFF OPEN on routing, DRC, LVS and slew
+     - +18.0
+     - 0
+     - +6.7 (FF)
+     - as F43
+     - 24 routing items, 22 DRC markers, 63 LVS shorts, slew 76 pins up to 658 ps
+     - 5,226
+     - port_rows.rst
+   * - S66
+     - bank_group (final)
+     - whole sign-off with --record on R22: SIGNOFF OPEN on routing, DRC, LVS, slew and levels
+     - +20.0
+     - 0
+     - +5.8 (FF)
+     - as R22
+     - 18 routing items, 16 DRC markers, 22 LVS shorts, slew 57 pins up to 557 ps
+     - 5,877
+     - port_rows.rst

@@ -10,7 +10,7 @@ It is built in ASAP7 as a top level with two hardened partitions, `bank_pair`
 
 ![bank_group routed](doc/images/bank_group_routed.png)
 
-The picture shows the routed base top of run F42: the four pairs and the parity
+The picture shows the routed base top of run F43: the four pairs and the parity
 partition as blocks, the top's own logic in the west column, the channels
 between, the top's wires in the M6 band over each pair row, and the M7 legs
 from the bands to the north and south channels.
@@ -34,64 +34,58 @@ pending-write entry forwards only once every entry granted before it
 forwards, so a later insert no longer overtakes a move that waits for its
 read-back or its replay (design review case C9, directed test
 `update_order`, runs/update_order.rst). Both tops were laid out again from
-this RTL by make in a build folder that started empty on this machine. With
-the scripts of commit 702f7b2 make gives the base top F42 and the final top
-R21, whose DEFs are byte for byte those of F39 and R20, signed off as S55
-and S58. The partitions' layouts did not change and were signed off again
-(S53, S54, S56, S57). There is no clean checkout or `--release` run of
+this RTL. The top's routed stage now also removes the rows of buffers that
+repairs stack at input ports with little setup slack (runs/port_rows.rst),
+which closed the base top's last setup miss. With the scripts of commit
+aab5397 make gives the base top F43 and the final top R22, signed off as
+S65 and S66. The partitions' layouts did not change since S53, S54, S56
+and S57. There is no clean checkout or `--release` run of
 these layouts. Only SIGNOFF PASS is signed off.
 
 | Level | Base revision | Final revision |
 |---|---|---|
 | `bank_pair` | SIGNOFF PASS (S53) | SIGNOFF PASS (S56), the same layout as the base |
 | `parity_bank` | SIGNOFF PASS (S54) | not signed off: static drop on VSS 1.71% (at most 1%), every other check passes (S57) |
-| `bank_group` (top) | not signed off: setup misses by 2.9 ps at one scan input port (S55), and slew, routing, DRC and LVS are open | not signed off: slew, routing, DRC and LVS open; timing passes (S58) |
+| `bank_group` (top) | not signed off: slew, routing, DRC and LVS open; timing passes (S65) | not signed off: slew, routing, DRC and LVS open; timing passes (S66) |
 
 Runs with `--release` exist only for the layouts of release 1.1 (F31 and
 R11, S29 to S32, S43, S45), all listed in the Releases below.
 
-The final top closes setup and hold at sign-off in every mode. The base top
-misses setup at `scan_in[2]` into `u_pair0` by 2.9 ps, on a path that the
-flow reads at +26.9 ps, because sign-off counts an input's external delay
-from a clock arrival 22 ps later than the flow's (runs/update_order.rst).
-The final revision's repeaters on those scan inputs made the base worse
-(-17.7 ps on F41), so they stay in the final revision only. Both tops stay
+Both tops close setup and hold at sign-off in every mode. Both tops stay
 open on the same physical classes, each listed in `signoff/pending` with its
 best figure and cause, after three or more attempts each
 (runs/top_closure.rst):
 
-- Slew: 76 pins over 320 ps at SS, up to 658 ps, in the base (S55), and 57
-  pins, up to 556 ps, in the final (S58). Exit repeaters at the column's
+- Slew: 76 pins over 320 ps at SS, up to 658 ps, in the base (S65), and 57
+  pins, up to 557 ps, in the final (S66). Exit repeaters at the column's
   edge drive 260 to 370 um of route over a partition, where no repeater can
   stand, and the wire alone then exceeds the limit (doc/plan.rst, Long
   wires). The worst base pin is the reset wire to `u_pair1`.
-- Routing: 23 failing rule items in the base (S55; the router counted 226
-  violations after its repair), at the column's east edge between y 234 and
-  278 um, and 28 violations in the final (S58).
-- DRC and LVS: the same markers, seen in the GDS (12 DRC markers and 51
-  shorts in the base, 2 DRC markers and 18 shorts in the final; the final's
-  DRC from S62, run alone after S58's stopped in one window).
-- `m6_top_wires`: 8 (base, F42) and 4 (final, R21) top M6 shapes over the
+- Routing: 24 failing rule items in the base (S65), at the column's east
+  edge between y 234 and 278 um, and 18 in the final (S66).
+- DRC and LVS: the same markers, seen in the GDS (22 DRC markers and 63
+  shorts in the base, 16 DRC markers and 22 shorts in the final).
+- `m6_top_wires`: 16 (base, F43) and 8 (final, R22) top M6 shapes over the
   partitions' rims, the router's via pads on M5 pins.
 
 | Target | Limit | Base | Final |
 |---|---|---|---|
-| Lookup rate, one update per 16 cycles | at least 1.9 per cycle with keys spread over the banks | 2.0 (S55, `+test=workload`) | 2.0, also with the scrubber on (S58) |
-| Lookup latency, direct or rebuilt | at most 14 cycles | 12 in every bench run (S55); 15 in two directed tests of two parity errors at full rate (`make known-misses`, listed) | 12 in every bench run (S58); 15 in the same two tests (`make final-known-misses`, listed) |
+| Lookup rate, one update per 16 cycles | at least 1.9 per cycle with keys spread over the banks | 2.0 (S65, `+test=workload`) | 2.0, also with the scrubber on (S66) |
+| Lookup latency, direct or rebuilt | at most 14 cycles | 12 in every bench run (S65); 15 in two directed tests of two parity errors at full rate (`make known-misses`, listed) | 12 in every bench run (S66); 15 in the same two tests (`make final-known-misses`, listed) |
 | Setup slack at SS, bank_pair | 0 | +33.8 ps (S53) | +33.8 ps (S56) |
 | Hold slack at FF, bank_pair | 0 | +7.7 ps (S53) | +7.7 ps (S56) |
 | Setup slack at SS, parity_bank | 0 | +18.0 ps (S54) | +22.2 ps (S57) |
 | Hold slack at FF, parity_bank | 0 | +5.9 ps (S54) | +8.1 ps (S57) |
-| Setup slack at SS, top | 0 | -2.9 ps at `scan_in[2]`, one endpoint (S55: fails) | +4.6 ps (S58) |
-| Hold slack at FF, top | 0 | +6.9 ps (S55) | +5.8 ps (S58) |
-| Flat timing across the hierarchy, every mode | 0 | setup +10.6 ps at SS, hold +1.1 ps at FF (`make flat-timing`, F42) | setup +2.7 ps at SS; hold -3.4 ps at FF at `lookup1_key[98]` into `u_front1` (`make final-flat-timing`, R21: fails) |
-| Slew at SS, top | at most 320 ps | 658 ps, 76 pins over (S55) | 556 ps, 57 pins over (S58) |
-| SLVT share per level | at most 28% | 9.0%, 4.9%, 18.2% of cells (pair, parity, top; `make targets`, F42) | 9.0%, 6.1%, 17.1% (`make final-targets`, R21) |
+| Setup slack at SS, top | 0 | +18.0 ps (S65) | +20.0 ps (S66) |
+| Hold slack at FF, top | 0 | +6.7 ps (S65) | +5.8 ps (S66) |
+| Flat timing across the hierarchy, every mode | 0 | setup +10.2 ps at SS, hold +1.0 ps at FF (`make flat-timing`, F43) | setup +2.7 ps at SS; hold -3.5 ps at FF at `lookup1_key[98]` into `u_front1` (`make final-flat-timing`, R22: fails) |
+| Slew at SS, top | at most 320 ps | 658 ps, 76 pins over (S65) | 557 ps, 57 pins over (S66) |
+| SLVT share per level | at most 28% | 9.0%, 4.9%, 18.2% of cells (pair, parity, top; `make targets`, F43) | 9.0%, 6.1%, 17.1% (`make final-targets`, R22) |
 | Utilization, partitions | 55% | 51.6% (pair), 54.7% (parity), macros counted, measured on the base netlist (`make targets`) | 51.6% (pair), 54.8% (parity) |
 | Top channels | at most 12 um | 10.824 um at most (`make targets`) | same floorplan |
-| Power at TT, whole block | none | 289 mW (S55) | 290 mW (S58) |
-| Static IR drop, partition plus top | at most 3% on each rail | 1.98% (VDD, pair plus top), 2.39% (VSS, parity plus top), from S53, S54 and the top's drop alone on F42 (S61) (`make targets`) | 2.06% (VDD, parity plus top), 3.43% (VSS, parity plus top: over), from S58, S56 and S57 (`make final-targets`) |
-| Scan shift through every chain | every chain | 4, 4 and 24 chains pass on the routed netlists (`make scan-LEVEL`; the top on F42) | 4, 4 and 24 chains pass (`make final-scan-LEVEL`; the top on R21) |
+| Power at TT, whole block | none | 289 mW (S65) | 290 mW (S66) |
+| Static IR drop, partition plus top | at most 3% on each rail | 1.98% (VDD, pair plus top), 2.39% (VSS, parity plus top), from S53, S54 and S65 (`make targets`) | 2.06% (VDD, parity plus top), 3.43% (VSS, parity plus top: over), from S66, S56 and S57 (`make final-targets`) |
+| Scan shift through every chain | every chain | 4, 4 and 24 chains pass on the routed netlists (`make scan-LEVEL`; the top on F43) | 4, 4 and 24 chains pass (`make final-scan-LEVEL`; the top on R22) |
 | Control outputs after reset | never unknown | pass on the RTL and the gates (`make reset-xcheck`) | pass on the RTL and the gates (`make final-reset-xcheck`) |
 | Scrubber coverage, repair, syndrome, restart, workload | pass | | pass, with lookup rate 2.0 and latency 12 with the scrubber on (`make final-bench-runs`) |
 
@@ -162,15 +156,14 @@ final RTL.
   case S14): `make reset-counters` reads zero in all 50 reads of
   `counter_reset` and `scrub_reset`, which read 3 and 2 stale counts
   before, and CI runs it.
-- The base top misses setup at sign-off by 2.9 ps at `scan_in[2]` into
-  `u_pair0` (S55), a port path that the flow reads 16 ps better than
-  sign-off before any wire, because the two count the input delay from
-  different clock arrivals (runs/update_order.rst). The row of four BUFx2
-  at that port was not removed, and the flow's input reference was not
-  brought to sign-off's.
-- Hold is thin: +6.9 ps (base top, S55) and +5.8 ps (final top, S58) at
-  sign-off. Flat timing across the hierarchy reads +1.1 ps of hold on the
-  base (F42) and fails by 3.4 ps on the final (R21) at one endpoint,
+- Port paths into a partition read up to 30 ps worse at sign-off than in
+  the flow, because sign-off's extraction spreads a long wire's capacitance
+  along it (runs/port_rows.rst). The routed stage removes buffer rows at
+  input ports under 50 ps of slack, but the flow itself still times those
+  paths optimistically.
+- Hold is thin: +6.7 ps (base top, S65) and +5.8 ps (final top, S66) at
+  sign-off. Flat timing across the hierarchy reads +1.0 ps of hold on the
+  base (F43) and fails by 3.5 ps on the final (R22) at one endpoint,
   `lookup1_key[98]` into `u_front1.accept_key[98]` at FF, which sign-off
   reads at +5.8 ps or more. The final routed repair was not run again with
   more hold margin.
@@ -185,8 +178,7 @@ final RTL.
   directed test `update_order` checks the order across buckets
   (tb/README.rst).
 - Not done for these layouts: a clean checkout, `--release` runs, and the
-  hand-off views. The final top's DRC in S58 stopped in one window, killed
-  from outside, and was run again alone (S62).
+  hand-off views.
 
 ## Releases
 
@@ -194,7 +186,7 @@ Release 1.1 is commit 22caa1e, before the counter fix and the update-order
 fix: its tops are F31 and R11, its counter reads after a core reset can be
 stale, and a later update can become visible before an earlier move. The
 commits after it carry both fixes (from 8cf8b9e and b577e0a) and the
-layouts F36 and R17, then F42 and R21, and are not released. For release 1.1, `make signoff` from a clean checkout reproduced that release's figures (runs/clean_checkout.rst) for both revisions on df61957, whose
+layouts F36 and R17, then F42 and R21, then F43 and R22, and are not released. For release 1.1, `make signoff` from a clean checkout reproduced that release's figures (runs/clean_checkout.rst) for both revisions on df61957, whose
 netlists and layouts 22caa1e keeps: in the clone of df61957, a checkout
 of 22caa1e rebuilt no stage of either revision (C2, C3). Every miss is listed in
 `signoff/pending` with its best figure and cause, except the final top's
