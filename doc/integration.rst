@@ -152,9 +152,9 @@ power-up.
      - unchanged
    * - ``ring_in_*``
      - unchanged, the ring keeps running
-     - bytes arriving in reset are dropped. A frame whose first byte comes at
-       the fourth ``ring_clk`` edge after ``ring_rst_n`` rises, or later, is
-       served, and an earlier one is dropped whole or in part
+     - bytes arriving in reset are dropped. Which frames after the release
+       are served, cut or dropped is given on the interface page (Resets,
+       Ring reset)
    * - ``ring_out_*``
      - unchanged
      - the ring registers return to their reset values, bytes inside the

@@ -393,8 +393,10 @@ Ring reset (``ring_rst_n`` low)
   after the release come out. The core keeps its last seed and enables, so
   lookups and updates go on unchanged, and the counters keep counting. A
   frame whose first byte arrives at the fourth rising edge of ``ring_clk``
-  after ``ring_rst_n`` rises, or later, is served normally. An earlier frame
-  is dropped, whole or in part, and changes no register.
+  after ``ring_rst_n`` rises, or later, is served normally. A frame whose
+  first byte arrives at the third edge is served or cut, depending on where
+  the release falls in the ``ring_clk`` cycle, and an earlier frame is
+  dropped, whole or in part. A dropped or cut frame changes no register.
   Note that after a ring reset alone, ``SEED`` and ``ENABLE`` read back as
   their reset values while the core still uses the old ones, until they are
   written again or the core is reset.
