@@ -254,14 +254,18 @@ Where requests meet
        cycle for each. The parity partition keeps the rows of the last two
        replays. A flagged lookup of the row last replayed shares that replay
        and costs no slot. One that waits in the replay queue also shares the
-       replay before it, once the word's repair is recorded.
+       replay before it, once the word's repair is recorded. A shared lookup
+       that meets a forced slot (below) waits one slot for its share, and it
+       and the lookups behind it on its pipe leave one cycle later.
    * - An update that has waited 16 cycles at the head of the update queue
      - It takes the next slot on its bank and the parity bank. Pipe 1 is
        held for that slot, and pipe 0 too if it needs either bank. Forced
        slots are at least five slots apart. While a waiting lookup has
        already been held for two slots, the update waits, and it gets its
        slot within four slots more when no more than two parity errors fall
-       within 12 cycles.
+       within 12 cycles. Shared lookups of a flagged row never take the slot.
+       An update whose read failed parity waits for the replay of its read
+       in the same way, counted from the failed read.
    * - Seed or enable change with lookups in flight
      - The core changes the value between two slots. A lookup or update uses
        the seed in force when it is hashed. Lookups accepted within 100

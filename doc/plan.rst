@@ -277,7 +277,21 @@ Forced slot
   too if it needs either bank (R2). Forced slots are at least five slots
   apart, so an accepted lookup meets at most one. The slot is put off while
   a waiting lookup has already been held for two slots (see Stall budget
-  below).
+  below). An update replay that has waited 16 cycles takes its slot in the
+  same way, and since it goes first in any slot that lookups leave, one
+  issued while a forced slot is due counts as that forced slot.
+
+  Lookups of one flagged row that join its replay can come in every slot,
+  and a join slot has no room for an update read, pending write or repair,
+  because it uses the parity partition and the write bus. A forced slot
+  therefore goes ahead of a single new need at the held row: the need is
+  queued and leaves in the next slot, with an age of one. For example, with
+  the row of a move's source entry flagged and looked up in every cycle, the
+  move's read, its replay and the repair of the word each get their forced
+  slot within a few slots of becoming due, where joins used to hold all
+  three until the lookups stopped. The need is not queued while the queue
+  is in use or while a pipe held lookups in two of the last seven cycles
+  (see Stall budget below).
 
 Replay
   A flagged direct read is replayed at c+4 as a rebuild of its bank and row.
@@ -332,6 +346,16 @@ Stall budget
     because the write bus still holds the replay's buffer entry,
   - a new lookup replay or join need goes into the replay queue and leaves
     in the next slot, with an age of one.
+
+  A need queued so that a forced slot can go first makes its lookup, and
+  those behind it on the pipe, leave one cycle late until the pipe next has
+  an empty slot. That is one slot of the budget, so it is done only when no
+  pipe held lookups in two of the last seven cycles. Seven cycles cover the
+  whole wait of every lookup that the delay can reach: the queued lookup
+  issued three slots before, and the lookups behind it issued since. The
+  flagged lookup of a new row is not queued for a forced slot, because its
+  own replay follows and would hold the lookups a third time (review case
+  CE-5).
 
   The flag is formed from registers only, so it selects among the candidate
   commands before the partition flags pick one (see the late flags below).

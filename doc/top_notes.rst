@@ -89,7 +89,12 @@ In a normal slot a repair goes before a pending write, and a pending write
 before an update read, because they share the write bus and at most one of
 them fits. A forced slot serves an overdue pending write first, then an
 overdue repair, then an overdue update read. Forced slots are at least five
-slots apart.
+slots apart. An update replay goes before all three in any slot the lookups
+leave, and it counts as the forced slot when one is due. While a forced slot
+or an overdue update replay is due, a single new need at the held row is
+queued for one slot, so that joins of a flagged row offered in every cycle
+cannot keep it out. This waits while the replay queue is in use or a pipe
+held lookups in two of the last seven cycles, to keep the stall budget.
 
 Everything the scheduler needs is in registers except the partition flags of
 the slot issued three edges earlier. We therefore build every candidate

@@ -220,6 +220,7 @@ module bank_group
   logic                      readback_update_valid;
   logic [1:0]                readback_update_index;
   logic                      replay_valid;
+  logic                      replay_overdue;
   logic [1:0]                replay_index;
   logic [BANK_W-1:0]         replay_bank;
   logic [ROW_W-1:0]          replay_row;
@@ -283,6 +284,7 @@ module bank_group
     .readback_index    (readback_update_index),
     .readback_entry    (readback_entry),
     .replay_valid      (replay_valid),
+    .replay_overdue    (replay_overdue),
     .replay_index      (replay_index),
     .replay_bank       (replay_bank),
     .replay_row        (replay_row),
@@ -368,6 +370,7 @@ module bank_group
     .write_zero_ways       (write_zero_ways),
     .write_issue           (write_issue),
     .replay_valid          (replay_valid),
+    .replay_overdue        (replay_overdue),
     .replay_index          (replay_index),
     .replay_bank           (replay_bank),
     .replay_row            (replay_row),

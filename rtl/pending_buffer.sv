@@ -46,6 +46,7 @@ module pending_buffer
 
   // Replay of a failed read
   output logic                      replay_valid,
+  output logic                      replay_overdue,
   output logic [1:0]                replay_index,
   output logic [BANK_W-1:0]         replay_bank,
   output logic [ROW_W-1:0]          replay_row,
@@ -194,6 +195,7 @@ module pending_buffer
     end
   end
 
+  assign replay_overdue = wait_count[replay_index] == 5'(FORCE_WAIT);
   assign replay_bank = bank[replay_index];
   assign replay_row = row[replay_index];
   assign replay_op = (op[replay_index] == UPDATE_MOVE && parity_only[replay_index]) ? UPDATE_MOVE_GIVEN : op[replay_index];
@@ -305,7 +307,9 @@ module pending_buffer
           if (data_ready[i] && age[i] != 3'(VISIBLE_WAIT)) begin
             age[i] <= age[i] + 3'd1;
           end
-          if (writable[i] && wait_count[i] != 5'(FORCE_WAIT)) begin
+          if (replay_issue && replay_index == 2'(i)) begin
+            wait_count[i] <= '0;
+          end else if ((writable[i] || state[i] == STATE_REPLAY_WAIT) && wait_count[i] != 5'(FORCE_WAIT)) begin
             wait_count[i] <= wait_count[i] + 5'd1;
           end
         end

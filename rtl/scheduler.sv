@@ -54,6 +54,7 @@ module scheduler
   input  logic [WAYS-1:0]              write_zero_ways,
   output logic                         write_issue,
   input  logic                         replay_valid,
+  input  logic                         replay_overdue,
   input  logic [1:0]                   replay_index,
   input  logic [BANK_W-1:0]            replay_bank,
   input  logic [ROW_W-1:0]             replay_row,
@@ -537,6 +538,51 @@ module scheduler
 
   assign spent = running && |budget_spent;
 
+  // Cycles in which each pipe held its lookup, over the last seven
+  localparam int HELD_CYCLES = 7;
+
+  logic [1:0][HELD_CYCLES-1:0] held_history;
+  logic [1:0]                  held_twice;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_history <= '0;
+    end else begin
+      for (int p = 0; p < 2; p++) begin
+        held_history[p] <= {held_history[p][HELD_CYCLES-2:0], running && bucket_valid[p] && !issue[p]};
+      end
+    end
+  end
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      held_twice[p] = 1'b0;
+      for (int i = 0; i < HELD_CYCLES; i++) begin
+        for (int j = i + 1; j < HELD_CYCLES; j++) begin
+          held_twice[p] = held_twice[p] || (held_history[p][i] && held_history[p][j]);
+        end
+      end
+    end
+  end
+
+  // A due forced slot or overdue update replay goes ahead of a single new need
+  // at the held row, which is queued and leaves one slot later. Joins of one
+  // flagged row would otherwise take every slot. The queued lookup and those
+  // behind it leave one cycle late, so this waits while the queue is in use or
+  // a pipe has held lookups twice in the last seven cycles, the longest wait
+  // of a lookup that can still be delayed. That keeps every lookup within its
+  // two-slot budget. The row compare is from registers, so the flags only pick
+  // the command as before.
+  logic replay_forced;
+  logic slot_due;
+  logic forced_first;
+  logic forced_first_a;
+  logic forced_first_b;
+
+  assign forced_first_a = forced_first && held_valid && held_kind == KIND_REBUILD && held_bank == check_bank[0]
+                       && held_row == check_row[0];
+  assign forced_first_b = forced_first && held_valid && held_kind == kind_b && held_bank == check_bank[1] && held_row == check_row[1];
+
   // Replay selection. The oldest queued entry goes first. A join rides beside
   // a replay on the other pipe and compares the row that the replay replaces.
   // A need that finds the queue full fails.
@@ -569,7 +615,7 @@ module scheduler
         defer_a = need_a;
         defer_b = need_b;
       end
-    end else if (spent) begin
+    end else if (spent || (need_a ? forced_first_a && !need_b : forced_first_b)) begin
       defer_a = need_a;
       defer_b = need_b;
     end else if (need_a && need_b) begin
@@ -683,6 +729,10 @@ module scheduler
   assign forced_write = write_valid && write_overdue;
   assign forced_read = read_ready && head_overdue;
   assign forced = since_forced >= 3'(FORCE_SPACING) && !spent && (forced_write || forced_repair || forced_read);
+  assign replay_forced = running && replay_valid && replay_overdue;
+  assign slot_due = since_forced >= 3'(FORCE_SPACING) && !spent
+                 && (forced_write || forced_repair || forced_read || replay_forced);
+  assign forced_first = slot_due && !deferred_valid && !(|held_twice);
 
   always_comb begin
     if (forced_write) begin
@@ -943,6 +993,7 @@ module scheduler
     update_command.buffer_index = replay_index;
     update_command.readback_way = replay_way;
     update_command.update_replay = 1'b1;
+    update_command.forced = slot_due;
   end
 
   // An update replay waits with the forced slot, and the write bus stays with
@@ -976,6 +1027,13 @@ module scheduler
       a_command = quiet_command;
       b_command = quiet_command;
       both_command = quiet_command;
+    end else begin
+      if (forced_first_a) begin
+        a_command = quiet_command;
+      end
+      if (forced_first_b) begin
+        b_command = quiet_command;
+      end
     end
   end
 
