@@ -49,12 +49,14 @@ reset-counters: final-src
 	$(call known_miss,$(KNOWN_MISSES_FINAL),scrub_reset,$(KNOWN_MISSES_DIR)/final); \
 	test $$failed = 0
 
-# Updates of two buckets in acceptance order, on both revisions
+# Updates of two buckets in acceptance order, and updates behind joined lookups, on both revisions
 update-order: final-src
 	@test -n "$(CELL_MODELS)" || { echo "FAIL: no cell models beside $(ICG_MODEL)"; exit 1; }
 	@failed=0; \
 	$(call known_miss,$(KNOWN_MISSES_BASE),update_order,$(KNOWN_MISSES_DIR)/base); \
+	$(call known_miss,$(KNOWN_MISSES_BASE),update_starvation,$(KNOWN_MISSES_DIR)/base); \
 	$(call known_miss,$(KNOWN_MISSES_FINAL),update_order,$(KNOWN_MISSES_DIR)/final); \
+	$(call known_miss,$(KNOWN_MISSES_FINAL),update_starvation,$(KNOWN_MISSES_DIR)/final); \
 	test $$failed = 0
 
 .PHONY: known-misses final-known-misses reset-counters update-order

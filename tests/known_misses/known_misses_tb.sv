@@ -141,6 +141,10 @@ module known_misses_tb;
   observed_t observed [$];
   bit keep_observed = 0;
 
+  // While set, a result may also show the bucket as it was before the
+  // window, because update_starvation counts those results itself
+  bit stale_counted = 0;
+
   // Latencies of the phase being measured, and of lookups whose row holds no
   // flipped word, whose wait at the scheduler is their latency less 12
   longint latencies [$];
@@ -202,7 +206,7 @@ module known_misses_tb;
     oldest = model.index_at(bucket, record.accepted - VISIBLE_AFTER);
     newest = model.index_at(bucket, record.accepted);
     matched = 0;
-    for (int index = oldest; index <= newest; index++) begin
+    for (int index = stale_counted ? 0 : oldest; index <= newest; index++) begin
       answer = model.answer_of(bucket, index, record.key);
       if (answer.hit == result_hit[pipe] && answer.action == result_action[pipe])
         matched = 1;
@@ -313,6 +317,7 @@ module known_misses_tb;
       watch_results();
     end
     follow_move();
+    follow_starved_move();
     drive_lookups();
     drive_update();
     -> tick_done;
@@ -1105,9 +1110,8 @@ module known_misses_tb;
 
   // The flip is made two cycles after the move is accepted and lands at the
   // next edge, after that edge's read, so a lookup that meets it is replayed
-  // after the move's read. A flip that lookups meet a few cycles earlier is
-  // replayed in the slots the move needs, and the move then waits for its
-  // read or its replay until the lookups of A stop.
+  // after the move's read. A flip that lookups meet earlier is the case of
+  // update_starvation.
   localparam longint FLIP_AFTER_MOVE = 2;
 
   int flipped_bank = -1;
@@ -1388,6 +1392,402 @@ module known_misses_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Update starvation behind joined lookups. The traffic of update_order runs
+  // for 400 cycles, and way 0 of A's row in A's bank, the move's source, is
+  // flipped a few cycles before the move's read. The first flagged lookup of
+  // the row is replayed and the later ones join that replay, which costs no
+  // slot (Bank group interface, Where requests meet). The move must then read
+  // within the bound of the forced-slot row, and every lookup accepted 128
+  // cycles or more after an update must see it (Bank group interface,
+  // Updates).
+  //
+  // With a free slot the move reads d0 cycles after its acceptance, which we
+  // take from the control with the word intact. Joins are not parity errors,
+  // so only the first replay and the move's own replay can fall within 12
+  // cycles. The forced-slot row then allows 16 cycles at the head of the
+  // update queue and four slots more while a lookup has used its budget, and
+  // a slot is one cycle, so the read must come by d0 + 20.
+
+  localparam int STARVE_RUNS = 24;
+  localparam int STARVE_STREAM = 400;
+  localparam longint FORCED_WAIT = 16;
+  localparam longint FORCED_DEFER = 4;
+  localparam longint READ_MARGIN = FORCED_WAIT + FORCED_DEFER;
+
+  // Rows that update_order leaves alone
+  localparam int STARVE_MOVE_ROW = 112;
+  localparam int STARVE_OTHER_ROW = 208;
+
+  // Run i lands the flip STARVE_AHEAD[i % 6] cycles before the edge of the
+  // control's move read. One cycle ahead, the move's read is the first to
+  // meet the word. A little earlier a lookup of A reads it first, and ten
+  // cycles ahead is before the first lookup of A.
+  localparam int STARVE_AHEAD [6] = '{1, 2, 3, 4, 6, 10};
+
+  // Bound of the self-test of the read check, one cycle below the control
+  localparam longint SELFTEST_MARGIN = -1;
+
+  // Row of each macro's last access, kept by macro_row_probe
+  int macro_row [sram_fault_pkg::MACRO_BANKS][sram_fault_pkg::MACRO_WAYS];
+
+  bind fakeram_256x128 macro_row_probe row_probe (.clk(clk), .ce(ce_in), .addr(addr_in), .bank(bank), .way(way));
+
+  int starved_bank = -1;
+  int starved_other = 0;
+  int starved_row = 0;
+  int starved_bit = 0;
+  longint starved_flip = -1;
+  bit starved_was_flipped = 0;
+  longint starved_read = -1;
+  bit starved_read_flipped = 0;
+  longint starved_lookup_met = -1;
+
+  // Late lookups are counted for the move (0) and for B's update (1)
+  typedef struct {
+    longint read;
+    bit read_flipped;
+    longint lookup_met;
+    longint landed;
+    int told [2];
+    int stale [2];
+    longint first_seen;
+    longint last_before;
+    bit caught;
+  } starve_figure_t;
+
+  longint starve_reference [STARVE_RUNS];
+  starve_figure_t starve_figures [2][STARVE_RUNS];
+
+  function automatic bit row_read(int bank, int row);
+    return way0_read(bank) && macro_row[bank][0] == row;
+  endfunction
+
+  // The move's read is the first edge after its acceptance at which way 0 of
+  // A's bank and of the parity bank are read at A's row while a bank other
+  // than A's and B's is idle. A direct lookup of A reads A's bank alone, and
+  // a replay of A reads every bank but A's. Any other read of A's word while
+  // it is flipped is a lookup meeting the flip.
+  function automatic void follow_starved_move();
+    bit idle;
+    if (starved_bank < 0)
+      return;
+    if (cycle == starved_flip)
+      inject(starved_bank, 0, starved_row, starved_bit);
+    if (row_read(starved_bank, starved_row)) begin
+      idle = 0;
+      for (int bank = 0; bank < MODEL_BANKS; bank++)
+        if (bank != starved_bank && bank != starved_other && !way0_read(bank))
+          idle = 1;
+      if (starved_read < 0 && last_move_cycle >= 0 && cycle > last_move_cycle && idle &&
+          row_read(sram_fault_pkg::PARITY_BANK, starved_row)) begin
+        starved_read = cycle;
+        starved_read_flipped = starved_was_flipped;
+      end else if (starved_was_flipped && starved_lookup_met < 0) begin
+        starved_lookup_met = cycle;
+      end
+    end
+    starved_was_flipped = sram_fault_pkg::word_corrupted(starved_bank, 0, starved_row);
+  endfunction
+
+  function automatic bit starve_clear(int run);
+    return ((run % 6) + (run / 6)) % 2 == 1;
+  endfunction
+
+  // Lookups accepted VISIBLE_AFTER cycles or more after the change that tell
+  // whether it is in effect, and those of them that saw the bucket before it
+  function automatic void count_late(observed_t list [$], change_t change, output int told, output int stale);
+    int state;
+    told = 0;
+    stale = 0;
+    foreach (list[x]) begin
+      if (list[x].accepted < change.accepted + VISIBLE_AFTER)
+        continue;
+      state = sees(list[x], change);
+      if (state >= 0)
+        told++;
+      if (state == 0)
+        stale++;
+    end
+  endfunction
+
+  function automatic bit read_late(longint delay, longint reference, longint margin);
+    return delay < 0 || delay > reference + margin;
+  endfunction
+
+  // A copy of the results in which the earliest late lookup that saw the
+  // move gets its answer from before the move
+  function automatic bit selftest_stale(observed_t list [$], change_t move);
+    observed_t bad [$];
+    answer_t earlier;
+    int target;
+    int told;
+    int stale;
+    bad = list;
+    target = -1;
+    foreach (bad[i])
+      if (bad[i].accepted >= move.accepted + VISIBLE_AFTER && sees(bad[i], move) == 1 &&
+          (target < 0 || bad[i].accepted < bad[target].accepted))
+        target = i;
+    if (target < 0)
+      return 0;
+    earlier = model.answer_of(move.bucket, move.index - 1, bad[target].key);
+    bad[target].hit = earlier.hit;
+    bad[target].action = earlier.action;
+    count_late(bad, move, told, stale);
+    return stale != 0;
+  endfunction
+
+  function automatic string offset(longint value, string none);
+    return value < 0 ? none : $sformatf("+%0d", value);
+  endfunction
+
+  function automatic string signed_offset(longint value);
+    return value < 0 ? $sformatf("%0d", value) : $sformatf("+%0d", value);
+  endfunction
+
+  function automatic bit met_by_lookup(starve_figure_t figure);
+    return figure.lookup_met >= 0 && (figure.read < 0 || figure.lookup_met < figure.read);
+  endfunction
+
+  // Runs 6 to 11 and 18 to 23 start the move one cycle later in the stream,
+  // runs 12 to 23 swap the pipes, and B's update is an insert or a clear 1,
+  // 3 or 5 cycles after the move
+  task automatic run_update_starvation(bit flip);
+    key_t moved [STARVE_RUNS];
+    key_t overwritten [STARVE_RUNS];
+    key_t other [STARVE_RUNS];
+    change_t first;
+    change_t second;
+    starve_figure_t figure;
+    int bank;
+    int row;
+    int pipe;
+    int gap;
+    int lead;
+    bit clear;
+    longint planned;
+    longint since_move;
+    string flip_note;
+    string seen_note;
+
+    // Buckets A and B
+    for (int i = 0; i < STARVE_RUNS; i++) begin
+      bank = (2 + 5 * i) % 8;
+      moved[i] = key_at(bank, STARVE_MOVE_ROW + i);
+      overwritten[i] = key_at(bank, STARVE_MOVE_ROW + i);
+      other[i] = key_at((bank + 1) % 8, STARVE_OTHER_ROW + i);
+      push_update(OP_INSERT, moved[i], 0);
+      push_update(OP_INSERT, overwritten[i], 2);
+      if (starve_clear(i))
+        push_update(OP_INSERT, other[i], 1);
+    end
+    settle();
+
+    for (int i = 0; i < STARVE_RUNS; i++) begin
+      bank = (2 + 5 * i) % 8;
+      row = STARVE_MOVE_ROW + i;
+      lead = 2 + (i / 6) % 2;
+      pipe = (i / 12) % 2;
+      clear = starve_clear(i);
+      gap = ORDER_GAPS[i % 3];
+
+      // Lookup stream
+      observed.delete();
+      keep_observed = 1;
+      stale_counted = 1;
+      for (int slot = 0; slot < STARVE_STREAM; slot += 2) begin
+        offer(pipe, overwritten[i]);
+        offer(1 - pipe, moved[i]);
+        skip(pipe);
+        offer(1 - pipe, other[i]);
+      end
+
+      // The move is accepted at the second edge after it is queued, and a
+      // flip due before now is made at once
+      planned = cycle + lead + 2;
+      starved_bank = bank;
+      starved_other = (bank + 1) % 8;
+      starved_row = row;
+      starved_bit = 40 + i;
+      starved_was_flipped = 0;
+      starved_read = -1;
+      starved_lookup_met = -1;
+      starved_flip = -1;
+      if (flip) begin
+        starved_flip = planned + starve_reference[i] - STARVE_AHEAD[i % 6] - 1;
+        if (starved_flip <= cycle) begin
+          inject(bank, 0, row, starved_bit);
+          starved_flip = cycle;
+        end
+      end
+      last_move_cycle = -1;
+      step(longint'(lead));
+
+      // Move and B's update
+      push_update(OP_MOVE, moved[i], 0, 2);
+      if (gap == 1)
+        push_update(clear ? OP_CLEAR : OP_INSERT, other[i], 1);
+      wait_updates();
+      if (gap > 1) begin
+        step(longint'(gap - 2));
+        push_update(clear ? OP_CLEAR : OP_INSERT, other[i], 1);
+        wait_updates();
+      end
+      first = last_change(moved[i]);
+      second = last_change(other[i]);
+      wait_directed();
+      keep_observed = 0;
+      stale_counted = 0;
+
+      // A move held to the end of the stream reads once the lookups stop
+      step(VISIBLE_AFTER);
+      starved_bank = -1;
+
+      // Figures of the run
+      figure.read = since(starved_read, first.accepted);
+      figure.read_flipped = starved_read >= 0 && starved_read_flipped;
+      figure.lookup_met = since(starved_lookup_met, first.accepted);
+      figure.landed = flip ? starved_flip + 1 - first.accepted : 0;
+      count_late(observed, first, figure.told[0], figure.stale[0]);
+      count_late(observed, second, figure.told[1], figure.stale[1]);
+      figure.first_seen = -1;
+      figure.last_before = -1;
+      foreach (observed[x]) begin
+        since_move = observed[x].accepted - first.accepted;
+        if (sees(observed[x], first) == 1 && (figure.first_seen < 0 || since_move < figure.first_seen))
+          figure.first_seen = since_move;
+        if (sees(observed[x], first) == 0 && since_move > figure.last_before)
+          figure.last_before = since_move;
+      end
+      figure.caught = !flip && selftest_stale(observed, first);
+      if (!flip)
+        starve_reference[i] = figure.read;
+      starve_figures[flip][i] = figure;
+
+      // Run line
+      flip_note = "";
+      if (flip)
+        flip_note = $sformatf(", word flipped at %s, %0d before the control's read, met first by %s",
+                              signed_offset(figure.landed), STARVE_AHEAD[i % 6],
+                              met_by_lookup(figure) ? $sformatf("a lookup at +%0d", figure.lookup_met) :
+                              figure.read_flipped ? "the move's read" : "no read");
+      seen_note = figure.first_seen < 0 ? "no lookup saw the move" :
+                  $sformatf("first lookup seeing the move at +%0d", figure.first_seen);
+      $display("%srun %0d, move in bank %0d row 0x%02h at +%0d in the stream, overwritten key on pipe %0d, %s of bank %0d row 0x%02h at +%0d%s: move read at %s%s, bound +%0d, %s, last lookup seeing the bucket before it at %s, late lookups of A seeing it before the move %0d of %0d, of B before its update %0d of %0d%s",
+               flip ? "flip " : "control ", i, bank, row, lead, pipe, clear ? "clear" : "insert", (bank + 1) % 8,
+               row_of(second.bucket), second.accepted - first.accepted, flip_note, offset(figure.read, "no edge"),
+               figure.read_flipped ? " on the flipped word" : "", starve_reference[i] + READ_MARGIN, seen_note,
+               offset(figure.last_before, "none"), figure.stale[0], figure.told[0], figure.stale[1], figure.told[1],
+               flip ? "" : figure.caught ? ", fabricated stale lookup caught" : ", fabricated stale lookup NOT caught");
+      settle();
+    end
+  endtask
+
+  typedef struct {
+    longint largest_read;
+    int unread;
+    int over;
+    int told [2];
+    int stale [2];
+    int stale_runs;
+    longint latest_seen;
+    int unseen;
+    int untold;
+    int held [2];
+    int replayed [2];
+    int caught;
+  } starve_total_t;
+
+  function automatic starve_total_t starve_total(bit flip);
+    starve_total_t total;
+    starve_figure_t figure;
+    int pipe;
+    total = '{0, 0, 0, '{0, 0}, '{0, 0}, 0, 0, 0, 0, '{0, 0}, '{0, 0}, 0};
+    for (int i = 0; i < STARVE_RUNS; i++) begin
+      figure = starve_figures[flip][i];
+      pipe = (i / 12) % 2;
+      if (figure.read < 0)
+        total.unread++;
+      if (figure.read > total.largest_read)
+        total.largest_read = figure.read;
+      if (read_late(figure.read, starve_reference[i], READ_MARGIN))
+        total.over++;
+      for (int kind = 0; kind < 2; kind++) begin
+        total.told[kind] += figure.told[kind];
+        total.stale[kind] += figure.stale[kind];
+      end
+      if (figure.stale[0] != 0 || figure.stale[1] != 0)
+        total.stale_runs++;
+      if (figure.first_seen < 0 || figure.first_seen >= VISIBLE_AFTER)
+        total.unseen++;
+      else if (figure.first_seen > total.latest_seen)
+        total.latest_seen = figure.first_seen;
+      if (figure.told[0] == 0 || figure.told[1] == 0)
+        total.untold++;
+      if (met_by_lookup(figure))
+        total.held[pipe]++;
+      if (figure.read_flipped)
+        total.replayed[pipe]++;
+      if (figure.caught)
+        total.caught++;
+    end
+    return total;
+  endfunction
+
+  task automatic test_update_starvation();
+    starve_total_t control;
+    starve_total_t measured;
+    int read_caught;
+    bit covered;
+    bit broken;
+    bit pass;
+
+    // Control and self-tests
+    start_phase("control: the update_order traffic over 400 cycles with every word intact", 64'h57a4);
+    run_update_starvation(0);
+    control = starve_total(0);
+    read_caught = 0;
+    for (int i = 0; i < STARVE_RUNS; i++)
+      if (starve_figures[0][i].read >= 0 && read_late(starve_figures[0][i].read, starve_reference[i], SELFTEST_MARGIN))
+        read_caught++;
+    $display("control: move read at most +%0d cycles after acceptance (%0d runs without it), first lookup seeing the move at +%0d at the latest (%0d runs without one in %0d cycles), late lookups of A seeing it before the move %0d of %0d, of B before its update %0d of %0d",
+             control.largest_read, control.unread, control.latest_seen, control.unseen, VISIBLE_AFTER,
+             control.stale[0], control.told[0], control.stale[1], control.told[1]);
+    $display("SELFTEST control: the read check with the bound %0d cycle below the control's own read %s (%0d of %0d runs)",
+             -SELFTEST_MARGIN, read_caught == STARVE_RUNS ? "fails as it must" : "passes, so it cannot fail",
+             read_caught, STARVE_RUNS);
+    $display("SELFTEST control: the 128-cycle check on the results with one late lookup of the overwritten key answered as before the move %s (%0d of %0d runs)",
+             control.caught == STARVE_RUNS ? "fails as it must" : "passes, so it cannot fail", control.caught,
+             STARVE_RUNS);
+
+    // Flipped runs
+    core_reset(10);
+    start_phase("the move's source word flipped 1 to 10 cycles before the control's read", 64'h57a4);
+    run_update_starvation(1);
+    measured = starve_total(1);
+    $display("measured: move read at most %s cycles after acceptance, %0d of %0d runs over control + %0d; late lookups of A seeing it before the move %0d of %0d, of B before its update %0d of %0d, in %0d runs; first lookup seeing the move at +%0d at the latest, none in %0d cycles in %0d runs",
+             measured.unread != 0 ? "never" : $sformatf("+%0d", measured.largest_read), measured.over, STARVE_RUNS,
+             READ_MARGIN, measured.stale[0], measured.told[0], measured.stale[1], measured.told[1],
+             measured.stale_runs, measured.latest_seen, VISIBLE_AFTER, measured.unseen);
+    $display("measured: a lookup met the flip before the move's read in %0d and %0d runs, and the move's read met it in %0d and %0d, with the overwritten key on pipe 0 and on pipe 1",
+             measured.held[0], measured.held[1], measured.replayed[0], measured.replayed[1]);
+
+    // Both kinds of run on both pipes, or the sweep missed what it is for
+    covered = measured.held[0] != 0 && measured.held[1] != 0 && measured.replayed[0] != 0 &&
+              measured.replayed[1] != 0;
+    broken = control.unread != 0 || control.stale[0] != 0 || control.stale[1] != 0 || control.unseen != 0 ||
+             control.untold != 0 || read_caught != STARVE_RUNS || control.caught != STARVE_RUNS || !covered ||
+             measured.untold != 0;
+    pass = measured.over == 0 && measured.stale[0] == 0 && measured.stale[1] == 0 && !broken;
+    $display("RESULT update_starvation %s: move read at most %s cycles after acceptance, bound control + %0d, %0d of %0d runs over; %0d of %0d lookups of A accepted 128 cycles or more after the move saw the bucket before it, and %0d of %0d of B after its update, bound 0, in %0d of %0d runs; first lookup seeing the move at +%0d at the latest, none within 128 cycles in %0d runs; control read at most +%0d, late lookups seeing the bucket before the update %0d of %0d, first seeing the move at +%0d at the latest%s",
+             pass ? "PASS" : "FAIL", measured.unread != 0 ? "never" : $sformatf("+%0d", measured.largest_read),
+             READ_MARGIN, measured.over, STARVE_RUNS, measured.stale[0], measured.told[0], measured.stale[1],
+             measured.told[1], measured.stale_runs, STARVE_RUNS, measured.latest_seen, measured.unseen,
+             control.largest_read, control.stale[0] + control.stale[1], control.told[0] + control.told[1],
+             control.latest_seen, broken ? ", CONTROL BROKEN" : "");
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Test selection
 
   initial begin
@@ -1400,10 +1800,26 @@ module known_misses_tb;
       "scrub_reset": test_scrub_reset();
       "counter_reset": test_counter_reset();
       "update_order": test_update_order();
+      "update_starvation": test_update_starvation();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     $display("known_misses_tb: %0d lookups checked, end at cycle %0d", lookups_checked, cycle);
     $finish;
   end
+
+endmodule
+
+// Row of every macro access, for the checks that need to know where a read went
+module macro_row_probe (
+  input logic       clk,
+  input logic       ce,
+  input logic [7:0] addr,
+  input int         bank,
+  input int         way
+);
+
+  always @(posedge clk)
+    if (ce === 1'b1 && bank >= 0 && way >= 0)
+      known_misses_tb.macro_row[bank][way] = int'(addr);
 
 endmodule
