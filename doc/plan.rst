@@ -1961,6 +1961,15 @@ therefore removes the rows of buffers that repairs stack at an input port
 with less than 50 ps of setup slack, as long as hold keeps 20 ps for each
 buffer removed (run record, Buffer rows at the top's input ports).
 
+Hold at the front ends' pin registers reads up to about 10 ps worse at
+sign-off for the same reason, the port's reference register being clocked
+later there than the pin register. Run F44 read +5.9 ps of hold at
+``lookup0_key[8]`` in the flow and -3.5 ps at sign-off (S68). The final
+revision's routed repair keeps 15 ps of hold margin for this, and in both
+revisions the routed stage puts HB2xp67 in place of an input's first BUFx2
+where hold has less than 15 ps and setup more than 100 ps. HB2xp67 has
+BUFx2's footprint and adds about 13 ps at FF.
+
 RTL freeze
 ----------
 

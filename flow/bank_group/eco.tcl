@@ -68,7 +68,26 @@ foreach bterm [$block getBTerms] {
     flow::log "[$bterm getName]: [llength $cut] buffers in front of [[lindex $row end 0] getName]"
 }
 
-if {$scan_ports || [llength $row_buffers] > 0} {
+# Hold buffers at input ports. Sign-off read F44's pin registers in the front ends 9.4 ps worse
+# for hold than the flow (lookup0_key[8] at +5.9 ps here and -3.5 ps in S68), as it read the
+# final revision's from R7 on, where the routed repair keeps 15 ps for that reason. An input
+# with less than 15 ps of hold and 100 ps of setup to spare, whose first cell is a BUFx2 a few
+# um ahead of the next buffer, gets HB2xp67 in its place: the same footprint, and about 13 ps
+# more at FF.
+set hold_buffers {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue
+    set port [get_ports [$bterm getName]]
+    if {[get_property $port slack_min] >= 15.0 || [get_property $port slack_max] < 100.0} continue
+    set row [flow::port_row $bterm]
+    if {[llength $row] < 2} continue
+    set inst [lindex $row 0 0]
+    if {![string match BUFx2_* [[$inst getMaster] getName]] || [$inst getName] in $row_buffers} continue
+    lappend hold_buffers $inst
+    flow::log "[$bterm getName]: hold [format %.1f [get_property $port slack_min]] ps, [$inst getName] to HB2xp67"
+}
+
+if {$scan_ports || [llength $row_buffers] > 0 || [llength $hold_buffers] > 0} {
     remove_fillers
     global_route -start_incremental
 
@@ -76,9 +95,15 @@ if {$scan_ports || [llength $row_buffers] > 0} {
     foreach name $row_buffers { remove_buffers $name }
     set rewired $row_ends
 
+    set added {}
+    foreach inst $hold_buffers {
+        replace_cell [$inst getName] HB2xp67_ASAP7_75t_R
+        lappend added $inst
+    }
+
     # Scan output drivers
     set removed {}
-    set added {}
+    set kept {}
     for {set chain 0} {$chain < ($scan_ports ? 20 : 0)} {incr chain} {
         set port "scan_out\[$chain\]"
         set bterm [$block findBTerm $port]
@@ -97,13 +122,14 @@ if {$scan_ports || [llength $row_buffers] > 0} {
         }
         if {[llength $repeaters] < 2 || [get_property [get_ports $port] slack_max] >= 30} continue
         foreach inst [lrange $repeaters 0 end-1] { lappend removed [$inst getName] }
-        lappend added [lindex $repeaters end]
+        lappend kept [lindex $repeaters end]
     }
     if {[llength $removed] > 0} {
         foreach name $removed { remove_buffers $name }
-        foreach inst $added { replace_cell [$inst getName] BUFx16f_ASAP7_75t_SL }
+        foreach inst $kept { replace_cell [$inst getName] BUFx16f_ASAP7_75t_SL }
     }
-    flow::log "[llength $removed] repeaters removed from [llength $added] scan outputs"
+    lappend added {*}$kept
+    flow::log "[llength $removed] repeaters removed from [llength $kept] scan outputs"
 
     # Scan input repeaters
     foreach {pin x} [expr {$scan_ports ? {1 42.5 2 38.5 3 40.5} : {}}] {
@@ -141,7 +167,7 @@ if {$scan_ports || [llength $row_buffers] > 0} {
             incr touched
         }
     }
-    flow::log "[llength $added] repeaters placed or resized, $touched nets to route again"
+    flow::log "[llength $added] repeaters and hold buffers placed or resized, $touched nets to route again"
     global_route -end_incremental
     detailed_route -bottom_routing_layer M2 -top_routing_layer $top -verbose 1 {*}$passes
     filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
