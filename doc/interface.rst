@@ -263,7 +263,8 @@ Where requests meet
        slots are at least five slots apart. While a waiting lookup has
        already been held for two slots, the update waits, and it gets its
        slot within four slots more when no more than two parity errors fall
-       within 12 cycles. Shared lookups of a flagged row never take the slot.
+       within 12 cycles. Shared lookups of a flagged row are not parity
+       errors in this sense, and they wait for the forced slot.
        An update whose read failed parity waits for the replay of its read
        in the same way, counted from the failed read.
    * - Seed or enable change with lookups in flight

@@ -1462,3 +1462,143 @@ placement parasitics.
      - 18 routing items, 16 DRC markers, 22 LVS shorts, slew 57 pins up to 557 ps
      - 5,877
      - port_rows.rst
+   * - F44
+     - bank_group
+     - the scheduler fix for updates behind joined lookups, flow unchanged
+     - +10.4 (flow)
+     - 0
+     - +5.9
+     - 0 edges short
+     - not run
+     - not kept
+     - update_starvation.rst
+   * - R23
+     - bank_group (final)
+     - the same RTL fix, flow unchanged; make gave the same DEF again with the hold step of c08961b (no input qualifies)
+     - +10.9 (flow)
+     - 0
+     - +10.7
+     - 0 edges short
+     - 12 routing items (S70)
+     - 5,948
+     - update_starvation.rst
+   * - S67
+     - bank_group (final)
+     - slack alone on R23: pass
+     - +14.4
+     - 0
+     - +6.6 (FF)
+     - as R23
+     - not run
+     - 5,948
+     - update_starvation.rst
+   * - S68
+     - bank_group
+     - slack alone on F44: hold -3.5 ps at lookup0_key[8] into u_front0.accept_key[8], 3 endpoints
+     - +5.2
+     - 0
+     - -3.5 (FF)
+     - as F44
+     - not run
+     - not kept
+     - update_starvation.rst
+   * - F45
+     - bank_group
+     - hold step in the routed stage: HB2xp67 in place of the first BUFx2 at 14 inputs under 15 ps of hold
+     - +8.9 (flow)
+     - 0
+     - +7.9
+     - 0 edges short
+     - 20 routing items (S71)
+     - 5,272
+     - update_starvation.rst
+   * - S69
+     - bank_group
+     - slack alone on F45: pass, setup at scan_in[1] into u_pair0
+     - +2.3
+     - 0
+     - +4.4 (FF)
+     - as F45
+     - not run
+     - 5,272
+     - update_starvation.rst
+   * - S70
+     - bank_group (final)
+     - whole sign-off with --record on R23: SIGNOFF OPEN on routing, DRC, LVS, slew and levels (partitions' runs older than the RTL)
+     - +14.4
+     - 0
+     - +6.6 (FF)
+     - as R23
+     - 12 routing items, 14 DRC markers, 18 LVS shorts, slew 51 pins up to 519 ps
+     - 5,948
+     - update_starvation.rst
+   * - S71
+     - bank_group
+     - whole sign-off with --record on F45: SIGNOFF FAIL on levels (partitions' runs older than the RTL), OPEN on routing, DRC, LVS and slew
+     - +2.3
+     - 0
+     - +4.4 (FF)
+     - as F45
+     - 20 routing items, 9 DRC markers, 33 LVS shorts, slew 36 pins up to 563 ps
+     - 5,272
+     - update_starvation.rst
+   * - S72
+     - bank_pair
+     - whole sign-off with --record on the DEF of F36, on the RTL with the scheduler fix: SIGNOFF PASS
+     - +33.8
+     - 0
+     - +7.7 (FF)
+     - as F36
+     - none
+     - as F36
+     - update_starvation.rst
+   * - S73
+     - parity_bank
+     - whole sign-off with --record on the DEF of F36, same RTL: SIGNOFF PASS
+     - +18.0
+     - 0
+     - +5.9 (FF)
+     - as F36
+     - none
+     - as F36
+     - update_starvation.rst
+   * - S74
+     - bank_pair (final)
+     - whole sign-off with --record, same DEF: SIGNOFF PASS
+     - +33.8
+     - 0
+     - +7.7 (FF)
+     - as F36
+     - none
+     - as F36
+     - update_starvation.rst
+   * - S75
+     - parity_bank (final)
+     - whole sign-off with --record on the DEF of R2: SIGNOFF OPEN on the listed VSS drop of 1.71%
+     - +22.2
+     - 0
+     - +8.1 (FF)
+     - as R2
+     - none
+     - 5,553
+     - update_starvation.rst
+   * - S76
+     - bank_group
+     - levels alone after S72 and S73, for F45: pass
+     - not run
+     - not run
+     - not run
+     - as F45
+     - not run
+     - as F45
+     - update_starvation.rst
+   * - S77
+     - bank_group (final)
+     - levels alone after S74 and S75, for R23: open on the final parity partition's listed drop
+     - not run
+     - not run
+     - not run
+     - as R23
+     - not run
+     - as R23
+     - update_starvation.rst

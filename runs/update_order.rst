@@ -58,6 +58,8 @@ replay or join, and the move waited 47 cycles at the head of the update
 queue, on both RTLs. In a 400-cycle stream of that kind a lookup accepted
 128 cycles after the move still saw the old entry, against the interface's
 128-cycle rule.
+Both are mended since, and the directed test ``update_starvation`` covers
+them (run record, Updates behind joined lookups).
 
 Layout
 ------

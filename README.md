@@ -10,7 +10,7 @@ It is built in ASAP7 as a top level with two hardened partitions, `bank_pair`
 
 ![bank_group routed](doc/images/bank_group_routed.png)
 
-The picture shows the routed base top of run F43: the four pairs and the parity
+The picture shows the routed base top of run F45: the four pairs and the parity
 partition as blocks, the top's own logic in the west column, the channels
 between, the top's wires in the M6 band over each pair row, and the M7 legs
 from the bands to the north and south channels.
@@ -29,24 +29,27 @@ sign-off configuration in `signoff/final/` holds them by a `[frozen]` table.
 
 ## Status
 
-Updates now become visible in acceptance order across buckets: a
-pending-write entry forwards only once every entry granted before it
-forwards, so a later insert no longer overtakes a move that waits for its
-read-back or its replay (design review case C9, directed test
-`update_order`, runs/update_order.rst). Both tops were laid out again from
-this RTL. The top's routed stage now also removes the rows of buffers that
-repairs stack at input ports with little setup slack (runs/port_rows.rst),
-which closed the base top's last setup miss. With the scripts of commit
-aab5397 make gives the base top F43 and the final top R22, signed off as
-S65 and S66. The partitions' layouts did not change since S53, S54, S56
-and S57. There is no clean checkout or `--release` run of
-these layouts. Only SIGNOFF PASS is signed off.
+Shared lookups of a flagged row no longer hold updates back. While a
+forced slot or an overdue update replay is due, a new join at the held row
+waits one slot for it, and an update replay that has waited 16 cycles is
+overdue like a forced update (doc/plan.rst, Forced slot; directed test
+`update_starvation`, runs/update_starvation.rst). Before, with a move's
+source row flipped and looked up in every cycle, the move was never seen
+while the lookups went on. Updates stay visible in acceptance order across
+buckets (directed test `update_order`, runs/update_order.rst). Both tops
+were laid out again from this RTL, and the top's routed stage now also puts
+a hold buffer at inputs with little hold, which closed the base top's hold
+at sign-off. With the scripts of commit c08961b make gives the base top F45
+and the final top R23, signed off as S71 and S70. The partitions' layouts
+did not change since S53, S54, S56 and S57, and their sign-off was run
+again on this RTL (S72 to S75). There is no clean checkout or `--release`
+run of these layouts. Only SIGNOFF PASS is signed off.
 
 | Level | Base revision | Final revision |
 |---|---|---|
-| `bank_pair` | SIGNOFF PASS (S53) | SIGNOFF PASS (S56), the same layout as the base |
-| `parity_bank` | SIGNOFF PASS (S54) | not signed off: static drop on VSS 1.71% (at most 1%), every other check passes (S57) |
-| `bank_group` (top) | not signed off: slew, routing, DRC and LVS open; timing passes (S65) | not signed off: slew, routing, DRC and LVS open; timing passes (S66) |
+| `bank_pair` | SIGNOFF PASS (S72) | SIGNOFF PASS (S74), the same layout as the base |
+| `parity_bank` | SIGNOFF PASS (S73) | not signed off: static drop on VSS 1.71% (at most 1%), every other check passes (S75) |
+| `bank_group` (top) | not signed off: slew, routing, DRC and LVS open; timing passes (S71, whose levels item failed on the partitions' runs made before the RTL change; levels passes in S76 after S72 and S73) | not signed off: slew, routing, DRC and LVS open; timing passes (S70, levels in S77) |
 
 Runs with `--release` exist only for the layouts of release 1.1 (F31 and
 R11, S29 to S32, S43, S45), all listed in the Releases below.
@@ -56,36 +59,36 @@ open on the same physical classes, each listed in `signoff/pending` with its
 best figure and cause, after three or more attempts each
 (runs/top_closure.rst):
 
-- Slew: 76 pins over 320 ps at SS, up to 658 ps, in the base (S65), and 57
-  pins, up to 557 ps, in the final (S66). Exit repeaters at the column's
+- Slew: 36 pins over 320 ps at SS, up to 563 ps, in the base (S71), and 51
+  pins, up to 519 ps, in the final (S70). Exit repeaters at the column's
   edge drive 260 to 370 um of route over a partition, where no repeater can
   stand, and the wire alone then exceeds the limit (doc/plan.rst, Long
-  wires). The worst base pin is the reset wire to `u_pair1`.
-- Routing: 24 failing rule items in the base (S65), at the column's east
-  edge between y 234 and 278 um, and 18 in the final (S66).
-- DRC and LVS: the same markers, seen in the GDS (22 DRC markers and 63
-  shorts in the base, 16 DRC markers and 22 shorts in the final).
-- `m6_top_wires`: 16 (base, F43) and 8 (final, R22) top M6 shapes over the
+  wires).
+- Routing: 20 failing rule items in the base (S71), at the column's east
+  edge between y 267 and 279 um, and 12 in the final (S70).
+- DRC and LVS: the same markers, seen in the GDS (9 DRC markers and 33
+  shorts in the base, 14 DRC markers and 18 shorts in the final).
+- `m6_top_wires`: 22 (base, F45) and 16 (final, R23) top M6 shapes over the
   partitions' rims, the router's via pads on M5 pins.
 
 | Target | Limit | Base | Final |
 |---|---|---|---|
-| Lookup rate, one update per 16 cycles | at least 1.9 per cycle with keys spread over the banks | 2.0 (S65, `+test=workload`) | 2.0, also with the scrubber on (S66) |
-| Lookup latency, direct or rebuilt | at most 14 cycles | 12 in every bench run (S65); 15 in two directed tests of two parity errors at full rate (`make known-misses`, listed) | 12 in every bench run (S66); 15 in the same two tests (`make final-known-misses`, listed) |
-| Setup slack at SS, bank_pair | 0 | +33.8 ps (S53) | +33.8 ps (S56) |
-| Hold slack at FF, bank_pair | 0 | +7.7 ps (S53) | +7.7 ps (S56) |
-| Setup slack at SS, parity_bank | 0 | +18.0 ps (S54) | +22.2 ps (S57) |
-| Hold slack at FF, parity_bank | 0 | +5.9 ps (S54) | +8.1 ps (S57) |
-| Setup slack at SS, top | 0 | +18.0 ps (S65) | +20.0 ps (S66) |
-| Hold slack at FF, top | 0 | +6.7 ps (S65) | +5.8 ps (S66) |
-| Flat timing across the hierarchy, every mode | 0 | setup +10.2 ps at SS, hold +1.0 ps at FF (`make flat-timing`, F43) | setup +2.7 ps at SS; hold -3.5 ps at FF at `lookup1_key[98]` into `u_front1` (`make final-flat-timing`, R22: fails) |
-| Slew at SS, top | at most 320 ps | 658 ps, 76 pins over (S65) | 557 ps, 57 pins over (S66) |
-| SLVT share per level | at most 28% | 9.0%, 4.9%, 18.2% of cells (pair, parity, top; `make targets`, F43) | 9.0%, 6.1%, 17.1% (`make final-targets`, R22) |
+| Lookup rate, one update per 16 cycles | at least 1.9 per cycle with keys spread over the banks | 2.0 (S71, `+test=workload`) | 2.0, also with the scrubber on (S70) |
+| Lookup latency, direct or rebuilt | at most 14 cycles | 12 in every bench run (S71); 15 in two directed tests of two parity errors at full rate (`make known-misses`, listed) | 12 in every bench run (S70); 15 in the same two tests (`make final-known-misses`, listed) |
+| Setup slack at SS, bank_pair | 0 | +33.8 ps (S72) | +33.8 ps (S74) |
+| Hold slack at FF, bank_pair | 0 | +7.7 ps (S72) | +7.7 ps (S74) |
+| Setup slack at SS, parity_bank | 0 | +18.0 ps (S73) | +22.2 ps (S75) |
+| Hold slack at FF, parity_bank | 0 | +5.9 ps (S73) | +8.1 ps (S75) |
+| Setup slack at SS, top | 0 | +2.3 ps (S71) | +14.4 ps (S70) |
+| Hold slack at FF, top | 0 | +4.4 ps (S71) | +6.6 ps (S70) |
+| Flat timing across the hierarchy, every mode | 0 | setup +6.7 ps at SS; hold -5.6 ps at FF at `lookup0_key[29]` and `[37]` into `u_front0`, 22 endpoints (`make flat-timing`, F45: fails) | setup +10.9 ps at SS, hold +3.4 ps at FF (`make final-flat-timing`, R23) |
+| Slew at SS, top | at most 320 ps | 563 ps, 36 pins over (S71) | 519 ps, 51 pins over (S70) |
+| SLVT share per level | at most 28% | 9.0%, 4.9%, 23.6% of cells (pair, parity, top; `make targets`, F45) | 9.0%, 6.1%, 17.3% (`make final-targets`, R23) |
 | Utilization, partitions | 55% | 51.6% (pair), 54.7% (parity), macros counted, measured on the base netlist (`make targets`) | 51.6% (pair), 54.8% (parity) |
 | Top channels | at most 12 um | 10.824 um at most (`make targets`) | same floorplan |
-| Power at TT, whole block | none | 289 mW (S65) | 290 mW (S66) |
-| Static IR drop, partition plus top | at most 3% on each rail | 1.98% (VDD, pair plus top), 2.39% (VSS, parity plus top), from S53, S54 and S65 (`make targets`) | 2.06% (VDD, parity plus top), 3.43% (VSS, parity plus top: over), from S66, S56 and S57 (`make final-targets`) |
-| Scan shift through every chain | every chain | 4, 4 and 24 chains pass on the routed netlists (`make scan-LEVEL`; the top on F43) | 4, 4 and 24 chains pass (`make final-scan-LEVEL`; the top on R22) |
+| Power at TT, whole block | none | 289 mW (S71) | 290 mW (S70) |
+| Static IR drop, partition plus top | at most 3% on each rail | 1.98% (VDD, pair plus top), 2.39% (VSS, parity plus top), from S72, S73 and S71 (`make targets`) | 2.06% (VDD, parity plus top), 3.43% (VSS, parity plus top: over), from S70, S74 and S75 (`make final-targets`) |
+| Scan shift through every chain | every chain | 4, 4 and 24 chains pass on the routed netlists (`make scan-LEVEL`; the top on F45) | 4, 4 and 24 chains pass (`make final-scan-LEVEL`; the top on R23) |
 | Control outputs after reset | never unknown | pass on the RTL and the gates (`make reset-xcheck`) | pass on the RTL and the gates (`make final-reset-xcheck`) |
 | Scrubber coverage, repair, syndrome, restart, workload | pass | | pass, with lookup rate 2.0 and latency 12 with the scrubber on (`make final-bench-runs`) |
 
@@ -132,7 +135,7 @@ final RTL.
   from 1.66 mW to about 0.3 mW, but each left 64 to 221 gcell edges short at
   the partition's east mouth and a route that extraction refused
   (runs/closure_attempts_4.rst). Every
-  timing, routing and layout check of its sign-off runs S25, S41 and S57 passes. With the
+  timing, routing and layout check of its sign-off runs S25, S41, S57 and S75 passes. With the
   final top's own drop, the VSS drop of the parity partition and the top
   together is 3.43% (at most 3%, `make final-targets`), and the final
   top's levels check fails on the parity partition's run.
@@ -161,19 +164,22 @@ final RTL.
   along it (runs/port_rows.rst). The routed stage removes buffer rows at
   input ports under 50 ps of slack, but the flow itself still times those
   paths optimistically.
-- Hold is thin: +6.7 ps (base top, S65) and +5.8 ps (final top, S66) at
-  sign-off. Flat timing across the hierarchy reads +1.0 ps of hold on the
-  base (F43) and fails by 3.5 ps on the final (R22) at one endpoint,
-  `lookup1_key[98]` into `u_front1.accept_key[98]` at FF, which sign-off
-  reads at +5.8 ps or more. The final routed repair was not run again with
-  more hold margin.
-- Update order: a move that meets a row whose lookups keep it flagged can
-  wait at the head of the update queue for many cycles (47 in a scratch
-  run, on the RTL before and after the order fix), and in a 400-cycle
-  stream of such lookups a lookup accepted 128 cycles after the move still
-  saw the entry from before it, against the interface's 128-cycle rule.
-  This was seen beside the directed test and no test of the project
-  covers it.
+- Timing is thin at the top: setup +2.3 ps at `scan_in[1]` into `u_pair0`
+  and hold +4.4 ps at `lookup0_key[37]` (base, S71), and +14.4 ps and
+  +6.6 ps (final, S70). Flat timing across the hierarchy, which counts the
+  inputs' delay from an earlier reference clock than sign-off, fails hold
+  on the base (F45) by 5.6 ps at 22 of the `lookup0_key` pin registers in
+  `u_front0`, where sign-off reads +4.4 ps or more. It passes on the final
+  (R23: +3.4 ps). A scratch trial of the routed stage's hold step at 25 ps
+  and on BUFx2 to BUFx4 swapped 43 inputs and left one endpoint at -0.6 ps
+  (`lookup1_key[88]`), and was not laid out by make or signed off
+  (runs/update_starvation.rst).
+- Updates behind parity errors: the 128-cycle rule names no exception, but
+  a stream of lookups that meet more than two unshared parity errors within
+  12 cycles can still hold an update, as the interface lets such errors do
+  (Where requests meet). No test drives such a stream long enough to tell.
+  The pipeline model (model/) does not have the rule that puts a forced
+  slot ahead of a join.
 - The main bench keeps its ordering floors per bucket, so only the
   directed test `update_order` checks the order across buckets
   (tb/README.rst).
@@ -186,7 +192,8 @@ Release 1.1 is commit 22caa1e, before the counter fix and the update-order
 fix: its tops are F31 and R11, its counter reads after a core reset can be
 stale, and a later update can become visible before an earlier move. The
 commits after it carry both fixes (from 8cf8b9e and b577e0a) and the
-layouts F36 and R17, then F42 and R21, then F43 and R22, and are not released. For release 1.1, `make signoff` from a clean checkout reproduced that release's figures (runs/clean_checkout.rst) for both revisions on df61957, whose
+layouts F36 and R17, then F42 and R21, then F43 and R22, and from d892604
+on the fix for updates behind joined lookups with F45 and R23, and are not released. For release 1.1, `make signoff` from a clean checkout reproduced that release's figures (runs/clean_checkout.rst) for both revisions on df61957, whose
 netlists and layouts 22caa1e keeps: in the clone of df61957, a checkout
 of 22caa1e rebuilt no stage of either revision (C2, C3). Every miss is listed in
 `signoff/pending` with its best figure and cause, except the final top's
