@@ -129,6 +129,7 @@ module known_misses_tb;
   slot_t directed [2][$];
   lookup_t inflight [2][$];
   bit lookup_taken [2] = '{1'b0, 1'b0};
+  longint last_accepted [2] = '{-1, -1};
 
   // Results kept for checks across lookups
   typedef struct {
@@ -179,6 +180,7 @@ module known_misses_tb;
     record.clean = !sram_fault_pkg::row_corrupted(row_of(bucket));
     record.unreadable = bucket_lost(bucket);
     inflight[pipe].push_back(record);
+    last_accepted[pipe] = when;
   endfunction
 
   // A result may show the bucket as it was at any update accepted between
@@ -239,10 +241,14 @@ module known_misses_tb;
     end
   endfunction
 
-  // A lookup with no result after twice the bound is lost, not late
+  // A lookup with no result after twice the bound is lost, not late. The
+  // tests of held streams raise the limit, since there a lookup can wait
+  // until the stream ends.
+  longint lost_after = 2 * LATENCY_LIMIT;
+
   function automatic void watch_results();
     for (int pipe = 0; pipe < 2; pipe++)
-      if (inflight[pipe].size() != 0 && cycle - inflight[pipe][0].accepted > 2 * LATENCY_LIMIT)
+      if (inflight[pipe].size() != 0 && cycle - inflight[pipe][0].accepted > lost_after)
         fail($sformatf("pipe %0d lookup accepted at %0d has no result", pipe, inflight[pipe][0].accepted));
   endfunction
 
@@ -318,6 +324,8 @@ module known_misses_tb;
     end
     follow_move();
     follow_starved_move();
+    follow_words();
+    follow_update_read();
     drive_lookups();
     drive_update();
     -> tick_done;
@@ -1417,6 +1425,12 @@ module known_misses_tb;
   // Rows that update_order leaves alone
   localparam int STARVE_MOVE_ROW = 112;
   localparam int STARVE_OTHER_ROW = 208;
+  localparam int STARVE_BESIDE_ROW = 240;
+
+  // Traffic beside the lookups of A: update_order's, a lookup of A's bank
+  // at a row of its own in place of the moved key, or the same lookup two
+  // banks on
+  typedef enum {STARVE_ORDER, STARVE_REBUILD, STARVE_DIRECT} starve_traffic_t;
 
   // Run i lands the flip STARVE_AHEAD[i % 6] cycles before the edge of the
   // control's move read. One cycle ahead, the move's read is the first to
@@ -1453,6 +1467,9 @@ module known_misses_tb;
     longint first_seen;
     longint last_before;
     bit caught;
+    longint longest;
+    bit met;
+    longint repair;
   } starve_figure_t;
 
   longint starve_reference [STARVE_RUNS];
@@ -1552,10 +1569,11 @@ module known_misses_tb;
   // Runs 6 to 11 and 18 to 23 start the move one cycle later in the stream,
   // runs 12 to 23 swap the pipes, and B's update is an insert or a clear 1,
   // 3 or 5 cycles after the move
-  task automatic run_update_starvation(bit flip);
+  task automatic run_update_starvation(bit flip, starve_traffic_t traffic = STARVE_ORDER);
     key_t moved [STARVE_RUNS];
     key_t overwritten [STARVE_RUNS];
     key_t other [STARVE_RUNS];
+    key_t beside [STARVE_RUNS];
     change_t first;
     change_t second;
     starve_figure_t figure;
@@ -1569,6 +1587,8 @@ module known_misses_tb;
     longint since_move;
     string flip_note;
     string seen_note;
+    string beside_note;
+    int from;
 
     // Buckets A and B
     for (int i = 0; i < STARVE_RUNS; i++) begin
@@ -1581,6 +1601,12 @@ module known_misses_tb;
       if (starve_clear(i))
         push_update(OP_INSERT, other[i], 1);
     end
+
+    // Drawn after the others, so that the keys and actions of update_order's
+    // traffic stay as they are
+    if (traffic != STARVE_ORDER)
+      for (int i = 0; i < STARVE_RUNS; i++)
+        beside[i] = key_at((2 + 5 * i + (traffic == STARVE_DIRECT ? 2 : 0)) % 8, STARVE_BESIDE_ROW - i);
     settle();
 
     for (int i = 0; i < STARVE_RUNS; i++) begin
@@ -1595,12 +1621,20 @@ module known_misses_tb;
       observed.delete();
       keep_observed = 1;
       stale_counted = 1;
+      from = latencies.size();
       for (int slot = 0; slot < STARVE_STREAM; slot += 2) begin
         offer(pipe, overwritten[i]);
-        offer(1 - pipe, moved[i]);
-        skip(pipe);
+        if (traffic == STARVE_ORDER) begin
+          offer(1 - pipe, moved[i]);
+          skip(pipe);
+        end else begin
+          offer(1 - pipe, beside[i]);
+          offer(pipe, overwritten[i]);
+        end
         offer(1 - pipe, other[i]);
       end
+      unwatch_words();
+      watch_word(bank, 0, row);
 
       // The move is accepted at the second edge after it is queued, and a
       // flip due before now is made at once
@@ -1660,6 +1694,9 @@ module known_misses_tb;
           figure.last_before = since_move;
       end
       figure.caught = !flip && selftest_stale(observed, first);
+      figure.longest = longest_from(from);
+      figure.met = word_met(0);
+      figure.repair = repair_delay(0);
       if (!flip)
         starve_reference[i] = figure.read;
       starve_figures[flip][i] = figure;
@@ -1673,11 +1710,18 @@ module known_misses_tb;
                               figure.read_flipped ? "the move's read" : "no read");
       seen_note = figure.first_seen < 0 ? "no lookup saw the move" :
                   $sformatf("first lookup seeing the move at +%0d", figure.first_seen);
-      $display("%srun %0d, move in bank %0d row 0x%02h at +%0d in the stream, overwritten key on pipe %0d, %s of bank %0d row 0x%02h at +%0d%s: move read at %s%s, bound +%0d, %s, last lookup seeing the bucket before it at %s, late lookups of A seeing it before the move %0d of %0d, of B before its update %0d of %0d%s",
+      beside_note = "";
+      if (traffic != STARVE_ORDER)
+        beside_note = $sformatf(", longest lookup %0d cycles%s", figure.longest,
+                                !flip ? "" : !figure.met ? ", flipped word never read" :
+                                figure.repair < 0 ? ", word not repaired" :
+                                $sformatf(", word repaired %0d cycles after its first flagged read", figure.repair));
+      $display("%srun %0d, move in bank %0d row 0x%02h at +%0d in the stream, overwritten key on pipe %0d, %s of bank %0d row 0x%02h at +%0d%s: move read at %s%s, bound +%0d, %s, last lookup seeing the bucket before it at %s, late lookups of A seeing it before the move %0d of %0d, of B before its update %0d of %0d%s%s",
                flip ? "flip " : "control ", i, bank, row, lead, pipe, clear ? "clear" : "insert", (bank + 1) % 8,
                row_of(second.bucket), second.accepted - first.accepted, flip_note, offset(figure.read, "no edge"),
                figure.read_flipped ? " on the flipped word" : "", starve_reference[i] + READ_MARGIN, seen_note,
                offset(figure.last_before, "none"), figure.stale[0], figure.told[0], figure.stale[1], figure.told[1],
+               beside_note,
                flip ? "" : figure.caught ? ", fabricated stale lookup caught" : ", fabricated stale lookup NOT caught");
       settle();
     end
@@ -1788,6 +1832,675 @@ module known_misses_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Flipped words, followed on the SRAM models until each holds a correct
+  // entry again
+
+  // A flagged read reaches the macro at c+2 and its replay goes out at c+4,
+  // with the repair record one cycle later. The repair waits 16 cycles for
+  // its bank and takes the next slot, which the stall budget can put off by
+  // four slots. Up to three other forced slots can fall due in the same
+  // window (two repairs and the insert in three_rows), five slots apart, and
+  // the write reaches the macro two edges after its slot.
+  localparam longint FORCED_SPACING = 5;
+  localparam longint FORCED_AHEAD = 3;
+  localparam longint REPAIR_BOUND = 2 + 1 + FORCED_WAIT + 1 + FORCED_DEFER + FORCED_AHEAD * FORCED_SPACING + 2;
+
+  // A replay serves a slot 4 to 8 slots back, so a replay read more than 8
+  // edges after the repair write comes from a read of the repaired word
+  localparam longint REPLAY_REACH = 8;
+
+  // Held streams run until the lookups stop, so a lookup is lost only after this
+  localparam longint HELD_LIMIT = 2000;
+
+  localparam int WATCHED_MOST = 3;
+
+  typedef struct {
+    int bank;
+    int way;
+    int row;
+    int bucket;
+    longint flipped;
+    longint first_read;
+    longint repaired;
+    bit was_flipped;
+  } watched_t;
+
+  watched_t watched [$];
+
+  // Edges at which the parity bank read a watched word's row, in the order of watched
+  longint replay_edges [WATCHED_MOST][$];
+
+  function automatic void watch_word(int bank, int way, int row);
+    watched_t word;
+    if (watched.size() == WATCHED_MOST)
+      fail("more flipped words than the testbench follows");
+    word.bank = bank;
+    word.way = way;
+    word.row = row;
+    word.bucket = bucket_at(bank, row);
+    word.flipped = -1;
+    word.first_read = -1;
+    word.repaired = -1;
+    word.was_flipped = 0;
+    replay_edges[watched.size()].delete();
+    watched.push_back(word);
+  endfunction
+
+  function automatic bit macro_access(int bank, int way, int row, logic write);
+    return sram_fault_pkg::macro_ce[bank][way] === 1'b1 && sram_fault_pkg::macro_we[bank][way] === write &&
+           macro_row[bank][way] == row;
+  endfunction
+
+  // The stored word equals its way's entry in a state of the bucket that a
+  // lookup at the flip could still see, or in a later one. A repair writes
+  // the entry as it was before an update whose write is still to come.
+  function automatic bit holds_entry(watched_t word);
+    bucket_t data;
+    for (int index = model.index_at(word.bucket, word.flipped - VISIBLE_AFTER); index <= model.last_index(word.bucket);
+         index++) begin
+      data = model.history[word.bucket][index].data;
+      if (data[128 * word.way +: 128] === sram_fault_pkg::image[word.bank][word.way][word.row])
+        return 1;
+    end
+    return 0;
+  endfunction
+
+  // A fault lands after the read of its edge, so a read meets the flip when
+  // the word was already flipped at the tick before. A replay of a data word
+  // is a rebuild, which reads the parity bank at the word's row.
+  function automatic void follow_words();
+    bit flipped;
+    foreach (watched[k]) begin
+      flipped = sram_fault_pkg::word_corrupted(watched[k].bank, watched[k].way, watched[k].row);
+      if (flipped && watched[k].flipped < 0)
+        watched[k].flipped = cycle;
+      if (watched[k].was_flipped && watched[k].first_read < 0 &&
+          macro_access(watched[k].bank, watched[k].way, watched[k].row, 1'b0))
+        watched[k].first_read = cycle;
+      if (watched[k].flipped >= 0 && watched[k].repaired < 0 && !flipped &&
+          macro_access(watched[k].bank, watched[k].way, watched[k].row, 1'b1) && holds_entry(watched[k]))
+        watched[k].repaired = cycle;
+      if (watched[k].flipped >= 0 && macro_access(sram_fault_pkg::PARITY_BANK, watched[k].way, watched[k].row, 1'b0))
+        replay_edges[k].push_back(cycle);
+      watched[k].was_flipped = flipped;
+    end
+  endfunction
+
+  function automatic void unwatch_words();
+    watched.delete();
+  endfunction
+
+  function automatic bit word_met(int k);
+    return k < watched.size() && watched[k].first_read >= 0;
+  endfunction
+
+  // Cycles from the first read that met the flip to the repair, or -1
+  function automatic longint repair_delay(int k);
+    if (k >= watched.size() || watched[k].first_read < 0 || watched[k].repaired < 0)
+      return -1;
+    return watched[k].repaired - watched[k].first_read;
+  endfunction
+
+  function automatic int replays_after(longint repaired, longint edges [$]);
+    int count;
+    count = 0;
+    if (repaired < 0)
+      return 0;
+    foreach (edges[i])
+      if (edges[i] > repaired + REPLAY_REACH)
+        count++;
+    return count;
+  endfunction
+
+  typedef struct {
+    int words;
+    int unmet;
+    int unrepaired;
+    int late;
+    longint longest;
+  } repair_figure_t;
+
+  longint repair_delays [$];
+
+  function automatic void add_repairs(ref repair_figure_t figure);
+    longint delay;
+    foreach (watched[k]) begin
+      figure.words++;
+      delay = repair_delay(k);
+      if (watched[k].first_read < 0)
+        figure.unmet++;
+      else if (delay < 0)
+        figure.unrepaired++;
+      else
+        repair_delays.push_back(delay);
+      if (watched[k].first_read >= 0 && (delay < 0 || delay > REPAIR_BOUND))
+        figure.late++;
+      if (delay > figure.longest)
+        figure.longest = delay;
+    end
+  endfunction
+
+  function automatic repair_figure_t no_repairs();
+    repair_figure_t figure;
+    figure = '{default: 0};
+    figure.longest = -1;
+    repair_delays.delete();
+    return figure;
+  endfunction
+
+  function automatic string repair_text(repair_figure_t figure);
+    return $sformatf("%0d of %0d words not repaired within %0d cycles of their first flagged read (%0d never read flipped, %0d never repaired), longest %s",
+                     figure.late, figure.words, REPAIR_BOUND, figure.unmet, figure.unrepaired,
+                     figure.longest < 0 ? "none" : $sformatf("%0d", figure.longest));
+  endfunction
+
+  function automatic bit repair_passes(repair_figure_t figure);
+    return figure.words != 0 && figure.unmet == 0 && figure.late == 0;
+  endfunction
+
+  // Bad inputs for the repair and latency checks: the bound one cycle below
+  // the control's own figure
+  function automatic bit selftest_below(string label, string check, longint values [$], longint figure);
+    bit caught;
+    caught = values.size() != 0 && count_over(values, figure - 1) != 0;
+    $display("SELFTEST %s: the %s check with the bound at %0d cycles %s", label, check, figure - 1,
+             caught ? "fails as it must" : "passes, so it cannot fail");
+    return caught;
+  endfunction
+
+  // First edge after an update's acceptance at which its bank and the parity
+  // bank are read at its row, way 0
+  int read_bank = -1;
+  int read_row = 0;
+  longint read_after = -1;
+  longint read_seen = -1;
+
+  function automatic void follow_update_read();
+    if (read_bank < 0 || read_after < 0 || read_seen >= 0 || cycle <= read_after)
+      return;
+    if (row_read(read_bank, read_row) && row_read(sram_fault_pkg::PARITY_BANK, read_row))
+      read_seen = cycle;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // One flipped word looked up in every cycle. Pipe 0 offers key A of the
+  // flipped row from four cycles after the flip, and pipe 1 an empty row of
+  // the same bank, which is rebuilt. The first flagged lookup of A is
+  // replayed and every later one joins that replay. The runs put the pair in
+  // three banks, with pipe 1 offering a lookup in every cycle or in one of
+  // eight.
+
+  localparam int JOIN_RUNS = 6;
+  localparam int JOIN_PLACES = 3;
+  localparam int JOIN_STREAM = 200;
+  localparam int JOIN_SPARSE = 8;
+  localparam int JOIN_ROW = 'h14;
+  localparam int JOIN_EMPTY_ROW = 'hc8;
+
+  // The flip lands at edge f and the first lookups are offered at f+4
+  localparam longint JOIN_START = 4;
+
+  typedef enum {JOIN_FLIPPED, JOIN_DIRECT, JOIN_INTACT} join_case_t;
+
+  typedef struct {
+    latency_figure_t latency;
+    int over_runs;
+    longint span;
+    repair_figure_t repair;
+  } join_figure_t;
+
+  function automatic int join_bank(int run);
+    return (2 + 3 * (run % JOIN_PLACES)) % 8;
+  endfunction
+
+  task automatic run_join(join_case_t kind, string label, output join_figure_t figure);
+    key_t held [JOIN_PLACES];
+    key_t empty;
+    key_t beside;
+    int bank;
+    int row;
+    int from;
+    longint start;
+    longint span;
+    longint longest;
+    bit sparse;
+    string repair_note;
+    figure.over_runs = 0;
+    figure.span = 0;
+    figure.repair = no_repairs();
+    for (int place = 0; place < JOIN_PLACES; place++) begin
+      held[place] = key_at(join_bank(place), JOIN_ROW + place);
+      push_update(OP_INSERT, held[place], 0);
+    end
+    settle();
+    latencies.delete();
+    clean_latencies.delete();
+
+    for (int i = 0; i < JOIN_RUNS; i++) begin
+      bank = join_bank(i);
+      row = JOIN_ROW + i % JOIN_PLACES;
+      sparse = i >= JOIN_PLACES;
+      empty = key_at(bank, JOIN_EMPTY_ROW + i % JOIN_PLACES);
+      beside = key_at((bank + 1) % 8, JOIN_EMPTY_ROW + i % JOIN_PLACES);
+      watched.delete();
+      if (kind != JOIN_INTACT) begin
+        watch_word(bank, 0, row);
+        inject(bank, 0, row, 20 + 9 * i);
+      end
+      step(JOIN_START - 1);
+
+      start = cycle + 2;
+      from = latencies.size();
+      for (int slot = 0; slot < JOIN_STREAM; slot++) begin
+        offer(0, held[i % JOIN_PLACES]);
+        if (sparse && slot % JOIN_SPARSE != 0)
+          skip(1);
+        else
+          offer(1, kind == JOIN_DIRECT ? beside : empty);
+      end
+      wait_directed();
+      span = (last_accepted[0] > last_accepted[1] ? last_accepted[0] : last_accepted[1]) - start + 1;
+
+      // A repair held to the end of the stream goes out once the lookups stop
+      step(VISIBLE_AFTER);
+
+      longest = longest_from(from);
+      if (longest > LATENCY_LIMIT)
+        figure.over_runs++;
+      if (span > figure.span)
+        figure.span = span;
+      add_repairs(figure.repair);
+      repair_note = "";
+      if (kind != JOIN_INTACT)
+        repair_note = $sformatf(", word first read flipped at f%s and %s, %0d replays of its row", 
+                                signed_offset(watched[0].first_read - start + JOIN_START),
+                                watched[0].repaired < 0 ? "never repaired" :
+                                $sformatf("repaired at f%s, %0d cycles later",
+                                          signed_offset(watched[0].repaired - start + JOIN_START),
+                                          repair_delay(0)),
+                                replay_edges[0].size());
+      $display("run %0d, A at bank %0d row 0x%02h, pipe 1 at bank %0d row 0x%02h %s: longest lookup %0d cycles, the %0d slots of the stream accepted in %0d cycles%s",
+               i, bank, row, kind == JOIN_DIRECT ? (bank + 1) % 8 : bank, JOIN_EMPTY_ROW + i % JOIN_PLACES,
+               sparse ? "in one cycle of eight" : "in every cycle", longest, JOIN_STREAM, span, repair_note);
+      watched.delete();
+      step(30);
+    end
+    figure.latency = latency_figure(label);
+  endtask
+
+  task automatic test_join_hold();
+    join_figure_t measured;
+    join_figure_t direct;
+    join_figure_t intact;
+    bit caught;
+    bit broken;
+    bit pass;
+    lost_after = HELD_LIMIT;
+    watchdog_cycles = 100000;
+
+    start_phase("one flipped word looked up in every cycle beside a rebuilt lookup of its bank", 64'h501d);
+    run_join(JOIN_FLIPPED, "measured", measured);
+    $display("measured: %s", repair_text(measured.repair));
+
+    // Control, with pipe 1 read directly, and self-tests on it
+    core_reset(10);
+    start_phase("control with pipe 1 on the next bank", 64'h501d);
+    run_join(JOIN_DIRECT, "control with pipe 1 on the next bank", direct);
+    $display("control with pipe 1 on the next bank: %s", repair_text(direct.repair));
+    caught = selftest_below("control with pipe 1 on the next bank", "latency", latencies, direct.latency.longest);
+    caught = selftest_below("control with pipe 1 on the next bank", "repair", repair_delays, direct.repair.longest) &&
+             caught;
+
+    core_reset(10);
+    start_phase("control with the word intact", 64'h501d);
+    run_join(JOIN_INTACT, "control with the word intact", intact);
+
+    broken = direct.latency.over != 0 || !repair_passes(direct.repair) || intact.latency.over != 0 || !caught;
+    pass = measured.latency.over == 0 && repair_passes(measured.repair) && !broken;
+    $display("RESULT join_hold %s: longest lookup %0d cycles, bound %0d (%0d of %0d lookups over, in %0d of %0d runs), the %0d slots of a stream accepted in up to %0d cycles; %0d of %0d flipped words repaired late, longest %s cycles after the first flagged read, bound %0d; controls %0d cycles and repair within %0d with pipe 1 on the next bank, %0d cycles with the word intact%s",
+             pass ? "PASS" : "FAIL", measured.latency.longest, LATENCY_LIMIT, measured.latency.over,
+             measured.latency.count, measured.over_runs, JOIN_RUNS, JOIN_STREAM, measured.span,
+             measured.repair.late + measured.repair.unmet, measured.repair.words,
+             measured.repair.longest < 0 ? "never" : $sformatf("%0d", measured.repair.longest), REPAIR_BOUND,
+             direct.latency.longest, direct.repair.longest, intact.latency.longest, broken ? ", CONTROL BROKEN" : "");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // update_starvation with the lookups of the overwritten key in every cycle,
+  // and with the moved key's lookups replaced by lookups of A's bank at a row
+  // of their own, which are rebuilt. The read bound and the 128-cycle count
+  // are those of update_starvation, and every lookup must also leave within
+  // 14 cycles and the flipped word be repaired. A's bank is busy in every
+  // cycle, so the move reads on its forced slot in the control.
+
+  typedef struct {
+    starve_total_t total;
+    latency_figure_t latency;
+    repair_figure_t repair;
+  } rebuild_figure_t;
+
+  function automatic repair_figure_t starve_repairs();
+    repair_figure_t figure;
+    figure = no_repairs();
+    for (int i = 0; i < STARVE_RUNS; i++) begin
+      figure.words++;
+      if (!starve_figures[1][i].met)
+        figure.unmet++;
+      else if (starve_figures[1][i].repair < 0)
+        figure.unrepaired++;
+      else
+        repair_delays.push_back(starve_figures[1][i].repair);
+      if (starve_figures[1][i].met && (starve_figures[1][i].repair < 0 || starve_figures[1][i].repair > REPAIR_BOUND))
+        figure.late++;
+      if (starve_figures[1][i].repair > figure.longest)
+        figure.longest = starve_figures[1][i].repair;
+    end
+    return figure;
+  endfunction
+
+  function automatic void show_rebuild(string label, rebuild_figure_t figure);
+    $display("%s: move read at most %s cycles after acceptance, %0d of %0d runs over control + %0d; late lookups of A seeing it before the move %0d of %0d, of B before its update %0d of %0d, in %0d runs; a lookup met the flip first in %0d and %0d runs, the move's read in %0d and %0d, with the overwritten key on pipe 0 and on pipe 1",
+             label, figure.total.unread != 0 ? "never" : $sformatf("+%0d", figure.total.largest_read),
+             figure.total.over, STARVE_RUNS, READ_MARGIN, figure.total.stale[0], figure.total.told[0],
+             figure.total.stale[1], figure.total.told[1], figure.total.stale_runs, figure.total.held[0],
+             figure.total.held[1], figure.total.replayed[0], figure.total.replayed[1]);
+    $display("%s: %s", label, repair_text(figure.repair));
+  endfunction
+
+  task automatic test_starvation_rebuild();
+    rebuild_figure_t control;
+    rebuild_figure_t measured;
+    rebuild_figure_t direct;
+    int read_caught;
+    bit caught;
+    bit broken;
+    bit pass;
+    lost_after = HELD_LIMIT;
+    watchdog_cycles = 200000;
+
+    // Control with every word intact, which gives the reads, and self-tests
+    start_phase("control: A in every cycle beside rebuilt lookups of its bank, every word intact", 64'h57a5);
+    run_update_starvation(0, STARVE_REBUILD);
+    control.total = starve_total(0);
+    control.latency = latency_figure("control with every word intact");
+    read_caught = 0;
+    for (int i = 0; i < STARVE_RUNS; i++)
+      if (starve_figures[0][i].read >= 0 && read_late(starve_figures[0][i].read, starve_reference[i], SELFTEST_MARGIN))
+        read_caught++;
+    $display("control: move read at most +%0d cycles after acceptance (%0d runs without it), first lookup seeing the move at +%0d at the latest, late lookups of A seeing it before the move %0d of %0d, of B before its update %0d of %0d",
+             control.total.largest_read, control.total.unread, control.total.latest_seen, control.total.stale[0],
+             control.total.told[0], control.total.stale[1], control.total.told[1]);
+    $display("SELFTEST control: the read check with the bound %0d cycle below the control's own read %s (%0d of %0d runs)",
+             -SELFTEST_MARGIN, read_caught == STARVE_RUNS ? "fails as it must" : "passes, so it cannot fail",
+             read_caught, STARVE_RUNS);
+    $display("SELFTEST control: the 128-cycle check on the results with one late lookup of the overwritten key answered as before the move %s (%0d of %0d runs)",
+             control.total.caught == STARVE_RUNS ? "fails as it must" : "passes, so it cannot fail",
+             control.total.caught, STARVE_RUNS);
+    caught = selftest_below("control with every word intact", "latency", latencies, control.latency.longest);
+
+    // Flipped runs. As in update_starvation, a lookup must meet the flip
+    // first in some runs and the move's read in others, on both pipes.
+    core_reset(10);
+    start_phase("the move's source word flipped, beside rebuilt lookups of its bank", 64'h57a5);
+    run_update_starvation(1, STARVE_REBUILD);
+    measured.total = starve_total(1);
+    measured.latency = latency_figure("measured");
+    measured.repair = starve_repairs();
+    show_rebuild("measured", measured);
+
+    // The cause removed: the lookups beside A go two banks on and are read directly
+    core_reset(10);
+    start_phase("control with the flip and the lookups beside A two banks on", 64'h57a5);
+    run_update_starvation(1, STARVE_DIRECT);
+    direct.total = starve_total(1);
+    direct.latency = latency_figure("control with the lookups two banks on");
+    direct.repair = starve_repairs();
+    show_rebuild("control with the lookups two banks on", direct);
+    caught = selftest_below("control with the lookups two banks on", "repair", repair_delays, direct.repair.longest) &&
+             caught;
+
+    broken = control.total.unread != 0 || control.total.stale[0] != 0 || control.total.stale[1] != 0 ||
+             control.total.unseen != 0 || control.total.untold != 0 || control.latency.over != 0 ||
+             read_caught != STARVE_RUNS || control.total.caught != STARVE_RUNS || !caught ||
+             direct.total.over != 0 || direct.total.stale[0] != 0 || direct.total.stale[1] != 0 ||
+             direct.latency.over != 0 || !repair_passes(direct.repair) || measured.total.untold != 0 ||
+             measured.total.held[0] == 0 || measured.total.held[1] == 0 || measured.total.replayed[0] == 0 ||
+             measured.total.replayed[1] == 0;
+    pass = measured.total.over == 0 && measured.total.stale[0] == 0 && measured.total.stale[1] == 0 &&
+           measured.latency.over == 0 && repair_passes(measured.repair) && !broken;
+    $display("RESULT starvation_rebuild %s: move read at most %s cycles after acceptance, bound control + %0d, %0d of %0d runs over; %0d of %0d lookups of A accepted 128 cycles or more after the move saw the bucket before it, and %0d of %0d of B after its update, bound 0, in %0d of %0d runs; longest lookup %0d cycles, bound %0d (%0d of %0d over); %0d of %0d flipped words repaired late, longest %s cycles after the first flagged read, bound %0d; control read at most +%0d and lookups within %0d cycles with every word intact, read at most +%0d, lookups within %0d and repair within %0d with the lookups beside A two banks on%s",
+             pass ? "PASS" : "FAIL",
+             measured.total.unread != 0 ? "never" : $sformatf("+%0d", measured.total.largest_read), READ_MARGIN,
+             measured.total.over, STARVE_RUNS, measured.total.stale[0], measured.total.told[0],
+             measured.total.stale[1], measured.total.told[1], measured.total.stale_runs, STARVE_RUNS,
+             measured.latency.longest, LATENCY_LIMIT, measured.latency.over, measured.latency.count,
+             measured.repair.late + measured.repair.unmet, measured.repair.words,
+             measured.repair.longest < 0 ? "never" : $sformatf("%0d", measured.repair.longest), REPAIR_BOUND,
+             control.total.largest_read, control.latency.longest, direct.total.largest_read, direct.latency.longest,
+             direct.repair.longest, broken ? ", CONTROL BROKEN" : "");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Three flipped rows looked up in turn. Way 0 of three consecutive rows of
+  // bank 1 holds a key and is flipped, and pipe 0 offers the three keys in
+  // turn in every cycle while pipe 1 offers key U of an empty row of bank 5.
+  // An insert of U is accepted 22 cycles after the stream starts. A row
+  // looked up again after two other flagged rows is a parity error of its
+  // own, so the latency bound does not hold here (Bank group interface,
+  // Where requests meet). The words must still be repaired, the replays of a
+  // repaired row must stop, and the insert must get its read and be seen.
+  //
+  // Pipe 1 holds bank 5 in every cycle, so the insert reads on its forced
+  // slot in the control with every word intact. With the words flipped it
+  // may wait four slots more while a lookup has used its budget, and behind
+  // the three repairs' forced slots, five slots apart.
+
+  localparam int ROWS_RUNS = 4;
+  localparam int ROWS_STREAM = 400;
+  localparam int ROWS_BANK = 1;
+  localparam int ROWS_FIRST = 40;
+  localparam int ROWS_UPDATE_BANK = 5;
+  localparam int ROWS_UPDATE_ROW = 'h96;
+  localparam longint ROWS_INSERT_AT = 22;
+  localparam longint ROWS_READ_MARGIN = FORCED_DEFER + FORCED_AHEAD * FORCED_SPACING;
+
+  typedef struct {
+    longint largest_read;
+    int unread;
+    int reads_over;
+    int told;
+    int stale;
+    int stale_runs;
+    int caught;
+    repair_figure_t repair;
+    int replays;
+    int late_replays;
+    int replay_caught;
+    int replay_tried;
+    longint longest;
+  } rows_figure_t;
+
+  longint rows_reference [ROWS_RUNS];
+  longint rows_reads [ROWS_RUNS];
+
+  function automatic int rows_row(int run, int k);
+    return ROWS_FIRST + 3 * run + k;
+  endfunction
+
+  task automatic run_three_rows(int flips, output rows_figure_t figure);
+    key_t held [ROWS_RUNS][3];
+    key_t probe;
+    change_t insert;
+    longint start;
+    longint read;
+    longint fabricated [$];
+    int told;
+    int stale;
+    int late;
+    int replays;
+    string word_notes;
+    figure = '{default: 0};
+    figure.repair = no_repairs();
+    for (int i = 0; i < ROWS_RUNS; i++)
+      for (int k = 0; k < 3; k++) begin
+        held[i][k] = key_at(ROWS_BANK, rows_row(i, k));
+        push_update(OP_INSERT, held[i][k], 0);
+      end
+    settle();
+    latencies.delete();
+    clean_latencies.delete();
+
+    for (int i = 0; i < ROWS_RUNS; i++) begin
+      probe = key_at(ROWS_UPDATE_BANK, ROWS_UPDATE_ROW + i);
+      watched.delete();
+      for (int k = 0; k < flips; k++) begin
+        watch_word(ROWS_BANK, 0, rows_row(i, k));
+        inject(ROWS_BANK, 0, rows_row(i, k), 30 + 11 * k + i);
+      end
+      step(2);
+
+      // Lookup stream, then the insert of U
+      observed.delete();
+      keep_observed = 1;
+      stale_counted = 1;
+      for (int slot = 0; slot < ROWS_STREAM; slot++) begin
+        offer(0, held[i][slot % 3]);
+        offer(1, probe);
+      end
+      start = cycle + 2;
+      read_bank = ROWS_UPDATE_BANK;
+      read_row = ROWS_UPDATE_ROW + i;
+      read_after = -1;
+      read_seen = -1;
+      wait_until(start + ROWS_INSERT_AT - 2);
+      push_update(OP_INSERT, probe, 0);
+      wait_updates();
+      insert = last_change(probe);
+      if (insert.accepted - start != ROWS_INSERT_AT)
+        fail($sformatf("run %0d: insert accepted %0d cycles after the stream started, not %0d", i,
+                       insert.accepted - start, ROWS_INSERT_AT));
+      read_after = insert.accepted;
+      wait_directed();
+      keep_observed = 0;
+      stale_counted = 0;
+
+      // An insert or repair held to the end of the stream goes out once the lookups stop
+      step(VISIBLE_AFTER);
+      read = since(read_seen, insert.accepted);
+      read_bank = -1;
+
+      // Figures of the run
+      rows_reads[i] = read;
+      if (flips == 0)
+        rows_reference[i] = read;
+      if (read < 0)
+        figure.unread++;
+      if (read > figure.largest_read)
+        figure.largest_read = read;
+      if (read < 0 || read > rows_reference[i] + ROWS_READ_MARGIN)
+        figure.reads_over++;
+      count_late(observed, insert, told, stale);
+      figure.told += told;
+      figure.stale += stale;
+      if (stale != 0)
+        figure.stale_runs++;
+      if (selftest_stale(observed, insert))
+        figure.caught++;
+      if (longest_from(0) > figure.longest)
+        figure.longest = longest_from(0);
+      add_repairs(figure.repair);
+      word_notes = "";
+      foreach (watched[k]) begin
+        replays = replay_edges[k].size();
+        late = replays_after(watched[k].repaired, replay_edges[k]);
+        figure.replays += replays;
+        figure.late_replays += late;
+        if (watched[k].repaired >= 0) begin
+          fabricated = replay_edges[k];
+          fabricated.push_back(watched[k].repaired + REPLAY_REACH + 1);
+          figure.replay_tried++;
+          if (replays_after(watched[k].repaired, fabricated) != 0)
+            figure.replay_caught++;
+        end
+        word_notes = {word_notes, $sformatf(", row %0d %s, %0d replays, %0d after the repair", watched[k].row,
+                                            watched[k].repaired < 0 ? "never repaired" :
+                                            $sformatf("repaired at +%0d (%0d after its first flagged read)",
+                                                      watched[k].repaired - start, repair_delay(k)),
+                                            replays, late)};
+      end
+      $display("run %0d, rows %0d to %0d of bank %0d, %0d flipped, U at bank %0d row 0x%02h: insert read at %s, bound +%0d, late lookups of U seeing it before the insert %0d of %0d, last lookup of the three rows accepted at +%0d%s",
+               i, rows_row(i, 0), rows_row(i, 2), ROWS_BANK, flips, ROWS_UPDATE_BANK, ROWS_UPDATE_ROW + i,
+               offset(read, "no edge"), rows_reference[i] + ROWS_READ_MARGIN, stale, told,
+               last_accepted[0] - start, word_notes);
+      watched.delete();
+      settle();
+    end
+  endtask
+
+  task automatic test_three_rows();
+    rows_figure_t reference;
+    rows_figure_t measured;
+    rows_figure_t pair;
+    int read_caught;
+    bit caught;
+    bit broken;
+    bit pass;
+    lost_after = HELD_LIMIT;
+    watchdog_cycles = 100000;
+
+    start_phase("control with every word intact, which gives the insert's read", 64'h3c0b);
+    run_three_rows(0, reference);
+    $display("control with every word intact: insert read at most +%0d cycles after acceptance (%0d runs without it), late lookups of U seeing the bucket before the insert %0d of %0d, longest lookup %0d cycles",
+             reference.largest_read, reference.unread, reference.stale, reference.told, reference.longest);
+
+    core_reset(10);
+    start_phase("three flipped rows looked up in turn", 64'h3c0b);
+    run_three_rows(3, measured);
+    $display("measured: insert read at most %s cycles after acceptance, %0d of %0d runs over control + %0d; late lookups of U seeing the bucket before the insert %0d of %0d, in %0d runs; %0d replays of the flipped rows, %0d after their repair; longest lookup %0d cycles",
+             measured.unread != 0 ? "never" : $sformatf("+%0d", measured.largest_read), measured.reads_over, ROWS_RUNS,
+             ROWS_READ_MARGIN, measured.stale, measured.told, measured.stale_runs, measured.replays,
+             measured.late_replays, measured.longest);
+    $display("measured: %s", repair_text(measured.repair));
+
+    // Control with two of the three words flipped, and self-tests on it
+    core_reset(10);
+    start_phase("control with two of the three rows flipped", 64'h3c0b);
+    run_three_rows(2, pair);
+    $display("control with two rows flipped: insert read at most %s cycles after acceptance, %0d of %0d runs over control + %0d; late lookups of U seeing the bucket before the insert %0d of %0d; %0d replays of the flipped rows, %0d after their repair; longest lookup %0d cycles",
+             pair.unread != 0 ? "never" : $sformatf("+%0d", pair.largest_read), pair.reads_over, ROWS_RUNS,
+             ROWS_READ_MARGIN, pair.stale, pair.told, pair.replays, pair.late_replays, pair.longest);
+    $display("control with two rows flipped: %s", repair_text(pair.repair));
+    caught = selftest_below("control with two rows flipped", "repair", repair_delays, pair.repair.longest);
+    read_caught = 0;
+    for (int i = 0; i < ROWS_RUNS; i++)
+      if (rows_reads[i] >= 0 && read_late(rows_reads[i], rows_reference[i], SELFTEST_MARGIN))
+        read_caught++;
+    $display("SELFTEST control with two rows flipped: the read check with the bound %0d cycle below the read with every word intact %s (%0d of %0d runs)",
+             -SELFTEST_MARGIN, read_caught == ROWS_RUNS ? "fails as it must" : "passes, so it cannot fail",
+             read_caught, ROWS_RUNS);
+    $display("SELFTEST control with two rows flipped: the 128-cycle check on the results with one late lookup of U answered as before the insert %s (%0d of %0d runs)",
+             pair.caught == ROWS_RUNS ? "fails as it must" : "passes, so it cannot fail", pair.caught, ROWS_RUNS);
+    $display("SELFTEST control with two rows flipped: the replay check with one replay read added %0d cycles after the repair %s (%0d of %0d words)",
+             REPLAY_REACH + 1, pair.replay_tried != 0 && pair.replay_caught == pair.replay_tried ?
+             "fails as it must" : "passes, so it cannot fail", pair.replay_caught, pair.replay_tried);
+    caught = caught && read_caught == ROWS_RUNS && pair.caught == ROWS_RUNS && pair.replay_tried != 0 &&
+             pair.replay_caught == pair.replay_tried;
+
+    broken = reference.unread != 0 || reference.stale != 0 || reference.told == 0 || pair.reads_over != 0 ||
+             pair.stale != 0 || pair.told == 0 || !repair_passes(pair.repair) || pair.late_replays != 0 ||
+             pair.longest > LATENCY_LIMIT || !caught;
+    pass = measured.reads_over == 0 && measured.stale == 0 && repair_passes(measured.repair) &&
+           measured.late_replays == 0 && measured.told != 0 && !broken;
+    $display("RESULT three_rows %s: insert read at most %s cycles after acceptance, bound control + %0d, %0d of %0d runs over; %0d of %0d lookups of U accepted 128 cycles or more after the insert saw the bucket before it, bound 0, in %0d of %0d runs; %0d of %0d flipped words repaired late, longest %s cycles after the first flagged read, bound %0d; %0d replays of the flipped rows, %0d of them after the repair, bound 0; longest lookup %0d cycles; control read at most +%0d with every word intact, and with two rows flipped read at most +%0d, repair within %0d and lookups within %0d cycles%s",
+             pass ? "PASS" : "FAIL", measured.unread != 0 ? "never" : $sformatf("+%0d", measured.largest_read),
+             ROWS_READ_MARGIN, measured.reads_over, ROWS_RUNS, measured.stale, measured.told, measured.stale_runs,
+             ROWS_RUNS, measured.repair.late + measured.repair.unmet, measured.repair.words,
+             measured.repair.longest < 0 ? "never" : $sformatf("%0d", measured.repair.longest), REPAIR_BOUND,
+             measured.replays, measured.late_replays, measured.longest, reference.largest_read, pair.largest_read,
+             pair.repair.longest, pair.longest, broken ? ", CONTROL BROKEN" : "");
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Test selection
 
   initial begin
@@ -1801,6 +2514,9 @@ module known_misses_tb;
       "counter_reset": test_counter_reset();
       "update_order": test_update_order();
       "update_starvation": test_update_starvation();
+      "join_hold": test_join_hold();
+      "starvation_rebuild": test_starvation_rebuild();
+      "three_rows": test_three_rows();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     $display("known_misses_tb: %0d lookups checked, end at cycle %0d", lookups_checked, cycle);
