@@ -379,7 +379,7 @@ diff --git a/rtl/scheduler.sv b/rtl/scheduler.sv
  // is known from registers, so each candidate command is formed early and the
  // flags only pick among them.
  module scheduler
-@@ -76,6 +77,16 @@ module scheduler
+@@ -78,6 +79,16 @@
    input  logic [ENTRY_W-1:0]           readback_entry,
    input  logic                         readback_flag,
  
@@ -396,26 +396,43 @@ diff --git a/rtl/scheduler.sv b/rtl/scheduler.sv
    // Next command
    output logic [BANKS-1:0][1:0]        next_bank_op,
    output logic [BANKS-1:0][ROW_W-1:0]  next_bank_row,
-@@ -778,6 +789,7 @@ module scheduler
+@@ -833,6 +844,7 @@
+   logic [REPAIR_W-1:0] ready_index;
+   logic [REPAIR_W-1:0] ride_index;
+   logic                ride_ok;
++  logic                scrub_write_go;
+   logic [1:0]          ride_busy;
+   logic                repair_issue;
+ 
+@@ -848,7 +860,8 @@
+   end
+ 
+   assign ride_index = normal_repair ? repair_slot_index : ready_index;
+-  assign ride_ok = running && !replay_valid && !normal_write && !normal_read && (normal_repair || ride_ready);
++  assign ride_ok = running && !replay_valid && !normal_write && !normal_read && !scrub_write_go
++                && (normal_repair || ride_ready);
+   assign ride_busy = {lookup1 && bucket_bank[1] == repair_bank[ride_index], lookup0 && bucket_bank[0] == repair_bank[ride_index]};
+ 
+   // Blind lookups. With both lookups in one bank at different rows, a lookup
+@@ -985,6 +998,7 @@
      logic                        repair;
      logic                        forced;
      logic                        update_replay;
 +    logic                        scrub_write;
-     logic                        taken;
+     logic [1:0]                  blind;
+     logic [1:0]                  taken;
    } command_t;
- 
-@@ -879,6 +891,10 @@ module scheduler
+@@ -1136,6 +1150,9 @@
    command_t b_command;
    command_t both_command;
    command_t command;
 +  logic [BANKS:0] scrub_free;
 +  logic           scrub_bus_free;
 +  logic           scrub_read_go;
-+  logic           scrub_write_go;
  
    // Table clear, or lookups with a forced or free update read, pending write or repair
    always_comb begin
-@@ -919,6 +935,44 @@ module scheduler
+@@ -1176,6 +1193,44 @@
        normal_command.parity_row = write_row;
        normal_command.buffer_index = write_index;
      end
@@ -460,22 +477,22 @@ diff --git a/rtl/scheduler.sv b/rtl/scheduler.sv
      if (clearing) begin
        normal_command = '0;
        for (int b = 0; b < BANKS; b++) begin
-@@ -1023,6 +1077,7 @@ module scheduler
+@@ -1304,6 +1359,7 @@
    assign repair_issue = command.repair;
    assign forced_issue = command.forced;
    assign replay_issue = command.update_replay;
 +  assign scrub_write_issue = command.scrub_write;
    // A join of a replayed direct read repairs its word from the held row. A
    // join of the previous row comes only after that word's repair was recorded.
-   assign repair_kind = now_kind == KIND_REBUILD || (now_kind == KIND_JOIN && !now_previous && held_kind == KIND_REBUILD);
-@@ -1075,6 +1130,8 @@ module scheduler
+   // A blind lookup's word was recorded before it issued, and once that repair
+@@ -1360,6 +1416,8 @@
        next_write_entry = buffer_entry;
-     end else if (normal_repair) begin
-       next_write_entry = repair_data[repair_slot_index];
+     end else if (normal_read) begin
+       next_write_entry = head_entry;
 +    end else if (scrub_write_go) begin
 +      next_write_entry = scrub_entry;
      end else begin
-       next_write_entry = head_entry;
+       next_write_entry = repair_data[ride_index];
      end
 diff --git a/rtl/scrubber.sv b/rtl/scrubber.sv
 new file mode 100644

@@ -120,13 +120,14 @@ module bank_group
   logic                   core_ready;
   logic [1:0]             issue;
   logic                   issue_rebuilt;
-  logic                   slot_taken;
+  logic [1:0]             slot_taken;
   logic [1:0]             bucket_valid;
   logic [1:0][KEY_W-1:0]  bucket_key;
   logic [1:0][BANK_W-1:0] bucket_bank;
   logic [1:0][ROW_W-1:0]  bucket_row;
   logic [1:0][2:0]        occupancy;
   logic [1:0]             budget_spent;
+  logic [1:0]             skid_empty;
 
   lookup_front u_front0 (
     .clk          (clk),
@@ -139,12 +140,13 @@ module bank_group
     .lookup_ready (lookup0_ready),
     .lookup_key   (lookup0_key),
     .issue        (issue[0]),
-    .slot_taken   (slot_taken),
+    .slot_taken   (slot_taken[0]),
     .bucket_valid (bucket_valid[0]),
     .bucket_key   (bucket_key[0]),
     .bucket_bank  (bucket_bank[0]),
     .bucket_row   (bucket_row[0]),
     .occupancy    (occupancy[0]),
+    .skid_empty   (skid_empty[0]),
     .budget_spent (budget_spent[0])
   );
 
@@ -159,12 +161,13 @@ module bank_group
     .lookup_ready (lookup1_ready),
     .lookup_key   (lookup1_key),
     .issue        (issue[1]),
-    .slot_taken   (slot_taken),
+    .slot_taken   (slot_taken[1]),
     .bucket_valid (bucket_valid[1]),
     .bucket_key   (bucket_key[1]),
     .bucket_bank  (bucket_bank[1]),
     .bucket_row   (bucket_row[1]),
     .occupancy    (occupancy[1]),
+    .skid_empty   (skid_empty[1]),
     .budget_spent (budget_spent[1])
   );
 
@@ -343,6 +346,7 @@ module bank_group
     .config_request        (config_request),
     .bucket_valid          (bucket_valid),
     .budget_spent          (budget_spent),
+    .skid_empty            (skid_empty),
     .bucket_bank           (bucket_bank),
     .bucket_row            (bucket_row),
     .forward_skip          (forward_skip),

@@ -26,6 +26,7 @@ module lookup_front
   output logic [BANK_W-1:0] bucket_bank,
   output logic [ROW_W-1:0]  bucket_row,
   output logic [2:0]        occupancy,
+  output logic              skid_empty,
   output logic              budget_spent
 );
 
@@ -159,6 +160,7 @@ module lookup_front
   end
 
   assign occupancy = 3'(accept_valid) + 3'(skid_valid[0]) + 3'(skid_valid[1]) + 3'(bucket_valid);
+  assign skid_empty = !skid_valid[0];
 
   // The oldest waiting lookup has been held for two slots once it is older
   // than every acceptance of the last three edges. The pipe is in order, so

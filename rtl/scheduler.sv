@@ -23,12 +23,13 @@ module scheduler
   // Lookups at the bucket stage
   input  logic [1:0]                   bucket_valid,
   input  logic [1:0]                   budget_spent,
+  input  logic [1:0]                   skid_empty,
   input  logic [1:0][BANK_W-1:0]       bucket_bank,
   input  logic [1:0][ROW_W-1:0]        bucket_row,
   input  logic [1:0][WAYS-1:0]         forward_skip,
   output logic [1:0]                   issue,
   output logic                         issue_rebuilt,
-  output logic                         slot_taken,
+  output logic [1:0]                   slot_taken,
 
   // Update head
   input  logic                         head_ready,
@@ -222,6 +223,9 @@ module scheduler
   logic [RECORDS-1:0]                  record_rebuilt;
   logic [RECORDS-1:0]                  record_shared;
   logic [RECORDS-1:0]                  record_update;
+  logic [RECORDS-1:0][1:0]             record_blind;
+  logic [RECORDS-1:0]                  record_held;
+  logic [RECORDS-1:0][1:0][WAY_W-1:0]  record_blind_way;
   logic [RECORDS-1:0][BANK_W-1:0]      record_update_bank;
   logic [RECORDS-1:0][WAYS-1:0]        record_update_ways;
   logic [RECORDS-1:0][1:0]             record_update_index;
@@ -236,6 +240,7 @@ module scheduler
   logic [1:0][WAYS-1:0]             queue_skip [QUEUE];
   logic [WAY_W-1:0]                 queue_readback_way [QUEUE];
   logic [AGE_W-1:0]                 queue_age [QUEUE];
+  logic [QUEUE-1:0]                 queue_blind;
 
   logic                  deferred_valid;
   logic [1:0]            deferred_kind;
@@ -263,6 +268,13 @@ module scheduler
   logic [BANK_W-1:0]     held_bank;
   logic [ROW_W-1:0]      held_row;
   logic [WAYS-1:0]       held_ways;
+  logic                  held_clean;
+
+  // Blind lookups at the held row, and their grace after its repair
+  logic [1:0]            blind_match;
+  logic [1:0][WAY_W-1:0] blind_ways;
+  logic [2:0]            grace_count;
+  logic [WAY_W-1:0]      grace_way;
 
   // Row that the last replay replaced, kept in the parity partition as the
   // previous row until the next replay
@@ -310,6 +322,8 @@ module scheduler
   logic [1:0]              pair_a;
   logic [1:0]              pair_b;
   logic                    flag_a0;
+  logic [1:0]              check_blind;
+  logic [1:0][WAY_W-1:0]   check_blind_way;
   logic                    flag_a1;
   logic                    need_a;
   logic [1:0]              pipes_a;
@@ -339,12 +353,16 @@ module scheduler
 
   // Pipe 0, with pipe 1 when both shared its read. A replay or join compares
   // only the flagged ways, and the other ways come from the lookup's own read.
-  assign flag_a0 = check_lookup[0] && flag_direct[2 * pair_a];
+  // A blind lookup made no read, and every way that it did not take from
+  // the pending-write buffer comes from the held row
+  assign check_blind = record_blind[CHECK];
+  assign check_blind_way = record_blind_way[CHECK];
+  assign flag_a0 = check_lookup[0] && (flag_direct[2 * pair_a] || check_blind[0]);
   assign flag_a1 = check_shared && flag_direct[2 * pair_a + 1];
   assign need_a = flag_a0 || flag_a1;
   assign pipes_a = {flag_a1, flag_a0};
   assign bank_ways_a = flag_bank[check_bank[0] * WAYS +: WAYS];
-  assign skip_a[0] = ~(bank_ways_a & ~check_skip[0]);
+  assign skip_a[0] = check_blind[0] ? check_skip[0] : ~(bank_ways_a & ~check_skip[0]);
   assign skip_a[1] = ~(bank_ways_a & ~check_skip[1]);
   assign flagged_a = (flag_a0 ? ~skip_a[0] : '0) | (flag_a1 ? ~skip_a[1] : '0);
 
@@ -360,14 +378,14 @@ module scheduler
   assign parity_select_b = check_rebuilt ? ~check_skip[1] : '0;
 
   always_comb begin
-    flagged_b = flag_parity & parity_select_b;
+    flagged_b = (flag_parity & parity_select_b) | (check_blind[1] ? ~check_skip[1] : '0);
     for (int b = 0; b < BANKS; b++) begin
       flagged_b = flagged_b | (flag_bank[b * WAYS +: WAYS] & source_select_b[b]);
     end
   end
 
   assign separate_b = check_lookup[1] && !check_shared;
-  assign direct_b = separate_b && !check_rebuilt && flag_direct[2 * pair_b + 1];
+  assign direct_b = separate_b && !check_rebuilt && (flag_direct[2 * pair_b + 1] || check_blind[1]);
   assign rebuild_b = separate_b && check_rebuilt && |flagged_b;
   assign need_b = direct_b || rebuild_b;
   assign skip_b = {~flagged_b, {WAYS{1'b1}}};
@@ -377,15 +395,16 @@ module scheduler
   // join_b and covered_b is gated by need_b.
   assign kind_b = check_rebuilt ? KIND_DIRECT : KIND_REBUILD;
 
-  assign readback_way_a = lowest_way(flagged_a);
-  assign readback_way_b = lowest_way(flagged_b);
+  assign readback_way_a = check_blind[0] ? check_blind_way[0] : lowest_way(flagged_a);
+  assign readback_way_b = check_blind[1] ? check_blind_way[1] : lowest_way(flagged_b);
 
   // Direct-read failures for the counter, registered off the flag path
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       direct_errors <= '0;
     end else begin
-      direct_errors <= 2'(flag_a0) + 2'(flag_a1) + 2'(direct_b);
+      direct_errors <= 2'(check_lookup[0] && flag_direct[2 * pair_a]) + 2'(flag_a1)
+                     + 2'(separate_b && !check_rebuilt && flag_direct[2 * pair_b + 1]);
     end
   end
 
@@ -521,8 +540,9 @@ module scheduler
     end
   end
 
-  assign covered_a = |(lowest_mask(flagged_a) & recorded_a);
-  assign covered_b = kind_b != KIND_REBUILD || |(lowest_mask(flagged_b) & recorded_b);
+  assign covered_a = |((check_blind[0] ? way_mask(check_blind_way[0]) : lowest_mask(flagged_a)) & recorded_a);
+  assign covered_b = kind_b != KIND_REBUILD
+                  || |((check_blind[1] ? way_mask(check_blind_way[1]) : lowest_mask(flagged_b)) & recorded_b);
 
   assign rides_a = join_a && (covered_a || !DEFER);
   assign rides_b = join_b && (covered_b || !DEFER);
@@ -583,6 +603,21 @@ module scheduler
                        && held_row == check_row[0];
   assign forced_first_b = forced_first && held_valid && held_kind == kind_b && held_bank == check_bank[1] && held_row == check_row[1];
 
+  // A single join need goes ahead while a budget is spent, because its slot
+  // issues the lookups of a normal one. With both lookups in one bank it
+  // holds one pipe, as it would a slot later if it were queued. It is judged
+  // on the held row alone, with all its ways, to keep the flags out of it.
+  logic join_free;
+  logic held_join_a;
+  logic held_join_b;
+
+  assign held_join_a = held_valid && held_kind == KIND_REBUILD && held_bank == check_bank[0] && held_row == check_row[0]
+                    && &held_ways;
+  assign held_join_b = held_valid && held_kind == kind_b && held_bank == check_bank[1] && held_row == check_row[1]
+                    && &held_ways;
+
+  assign join_free = need_a ? held_join_a && !need_b : need_b && held_join_b;
+
   // Replay selection. The oldest queued entry goes first. A join rides beside
   // a replay on the other pipe and compares the row that the replay replaces.
   // A need that finds the queue full fails.
@@ -615,7 +650,7 @@ module scheduler
         defer_a = need_a;
         defer_b = need_b;
       end
-    end else if (spent || (need_a ? forced_first_a && !need_b : forced_first_b)) begin
+    end else if ((spent && !join_free) || (need_a ? forced_first_a && !need_b : forced_first_b)) begin
       defer_a = need_a;
       defer_b = need_b;
     end else if (need_a && need_b) begin
@@ -656,6 +691,7 @@ module scheduler
   logic [WAY_W-1:0]     now_readback_way;
   logic                 replay_now;
   logic                 now_previous;
+  logic                 now_blind;
 
   always_comb begin
     if (deferred_valid) begin
@@ -678,6 +714,7 @@ module scheduler
 
   assign lookup_now = deferred_valid || take_a || take_b;
   assign now_previous = deferred_valid && deferred_previous;
+  assign now_blind = deferred_valid ? queue_blind[0] : (take_a ? check_blind[0] : check_blind[1]);
   assign replay_now = lookup_now && now_kind != KIND_JOIN;
 
   // Fates of the check stage's lookups
@@ -728,9 +765,20 @@ module scheduler
   assign read_ready = running && head_ready && free_valid && !row_busy;
   assign forced_write = write_valid && write_overdue;
   assign forced_read = read_ready && head_overdue;
-  assign forced = since_forced >= 3'(FORCE_SPACING) && !spent && (forced_write || forced_repair || forced_read);
+  // No forced slot is taken within four slots of a lookup replay, nor while
+  // the blind lookups of a repaired row are still in flight, because the
+  // joins that follow can still hold the lookups once each
+  logic replay_recent;
+  logic blind_recent;
+  logic repair_only;
+
+  assign replay_recent = |record_held;
+  assign blind_recent = |record_blind && ((grace_count != '0 && !held_live) || !(|blind_match));
+  assign repair_only = !forced_write && forced_repair;
+  assign forced = since_forced >= 3'(FORCE_SPACING) && !spent && !replay_recent && !(blind_recent && !repair_only)
+               && (forced_write || forced_repair || forced_read);
   assign replay_forced = running && replay_valid && replay_overdue;
-  assign slot_due = since_forced >= 3'(FORCE_SPACING) && !spent
+  assign slot_due = since_forced >= 3'(FORCE_SPACING) && !spent && !replay_recent && !(blind_recent && !repair_only)
                  && (forced_write || forced_repair || forced_read || replay_forced);
   assign forced_first = slot_due && !deferred_valid && !(|held_twice);
 
@@ -778,6 +826,103 @@ module scheduler
 
   assign repair_slot_index = forced ? overdue_index : repair_index;
 
+  // A ready repair also goes with a lookup replay or join that leaves its
+  // bank idle, when the write bus is free. Replays of flagged rows looked up
+  // in turn would otherwise keep the bank busy until the lookups stop.
+  logic                ride_ready;
+  logic [REPAIR_W-1:0] ready_index;
+  logic [REPAIR_W-1:0] ride_index;
+  logic                ride_ok;
+  logic [1:0]          ride_busy;
+  logic                repair_issue;
+
+  always_comb begin
+    ride_ready = 1'b0;
+    ready_index = '0;
+    for (int i = REPAIRS - 1; i >= 0; i--) begin
+      if (repair_state[i] == REPAIR_READY) begin
+        ride_ready = 1'b1;
+        ready_index = REPAIR_W'(i);
+      end
+    end
+  end
+
+  assign ride_index = normal_repair ? repair_slot_index : ready_index;
+  assign ride_ok = running && !replay_valid && !normal_write && !normal_read && (normal_repair || ride_ready);
+  assign ride_busy = {lookup1 && bucket_bank[1] == repair_bank[ride_index], lookup0 && bucket_bank[0] == repair_bank[ride_index]};
+
+  // Blind lookups. With both lookups in one bank at different rows, a lookup
+  // at the held row while a word of that row waits for repair issues without
+  // reading, and the other pipe reads the bank. Its read would fail parity,
+  // so it is served by a join of the held row four slots later, with the
+  // flipped way known from the repair record. Without this, every lookup of
+  // the row would cost one of the pipes a slot until the word is repaired.
+  // Pipe 1 goes blind only in a join slot, since a normal slot rebuilds it.
+  logic                  blind0;
+  logic                  blind1;
+
+  // Lookups stay blind for a few cycles after the held row's repair is
+  // written, so that the joins still in flight do not meet lookups that read
+  // the bank in four slots in a row, one pipe held in each
+  localparam int GRACE = 4;
+
+  // Live repair of the held row, registered so that only the held row's
+  // compare stays on the path from the bucket registers
+  logic             held_live;
+  logic [WAY_W-1:0] held_live_way;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_live <= 1'b0;
+    end else begin
+      held_live <= 1'b0;
+      for (int i = 0; i < REPAIRS; i++) begin
+        if (repair_live[i] && repair_bank[i] == held_bank && repair_row[i] == held_row) begin
+          held_live <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = REPAIRS - 1; i >= 0; i--) begin
+      if (repair_live[i] && repair_bank[i] == held_bank && repair_row[i] == held_row) begin
+        held_live_way <= repair_way[i];
+      end
+    end
+  end
+
+  // The grace runs out four cycles after the held row's repair record is
+  // gone, its repair written or cancelled
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      grace_count <= '0;
+    end else if (clearing) begin
+      grace_count <= '0;
+    end else if (held_live) begin
+      grace_count <= 3'(GRACE);
+    end else if (grace_count != '0) begin
+      grace_count <= grace_count - 3'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (held_live) begin
+      grace_way <= held_live_way;
+    end
+  end
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      blind_match[p] = (held_live || grace_count != '0) && held_valid && held_clean && held_kind == KIND_REBUILD
+                    && held_bank == bucket_bank[p] && held_row == bucket_row[p];
+      blind_ways[p] = held_live ? held_live_way : grace_way;
+    end
+  end
+
+  assign blind0 = conflict && blind_match[0];
+  assign blind1 = conflict && blind_match[1];
+
   // A forced slot holds pipe 1, and pipe 0 when it reads the forced bank
   always_comb begin
     if (forced) begin
@@ -790,16 +935,28 @@ module scheduler
     end else begin
       normal_issue[0] = lookup0;
       normal_issue[1] = lookup1;
-      normal_rebuild = conflict;
+      normal_rebuild = conflict && !blind0;
       normal_repair = !replay_valid && repair_ready;
       normal_write = !replay_valid && !normal_repair && write_valid && !conflict && !lookup_busy[write_bank];
       normal_read = !replay_valid && !normal_repair && !normal_write && read_ready && !conflict && !lookup_busy[head_bank];
     end
   end
 
-  // A join slot has no rebuild, so pipe 1 waits if it needs one
-  assign join_issue[0] = lookup0;
-  assign join_issue[1] = lookup1 && !conflict;
+  // A join slot has no rebuild, so with both lookups in one bank at different
+  // rows and neither blind, one pipe waits. Pipe 0 waits unless its budget
+  // is spent, because its flagged direct reads are what make joins, and a
+  // slot in which it waits makes none four slots later.
+  // A due forced repair needs only its bank and the write bus, so it takes a
+  // join slot as it would a normal one, where a queued join may hold the slot
+  // for as long as the lookups come.
+  logic join_hold0;
+  logic join_forced;
+
+  assign join_hold0 = !budget_spent[0] && skid_empty[0];
+  assign join_forced = forced && !forced_write && forced_repair && !replay_valid;
+  assign join_issue[0] = lookup0 && (join_forced ? bucket_bank[0] != forced_bank || blind_match[0]
+                                                 : !(conflict && !blind0 && !blind1 && join_hold0));
+  assign join_issue[1] = lookup1 && !join_forced && !(conflict && !blind0 && !blind1 && !join_hold0);
 
   // Candidate commands, all formed from registers
   typedef struct packed {
@@ -828,28 +985,31 @@ module scheduler
     logic                        repair;
     logic                        forced;
     logic                        update_replay;
-    logic                        taken;
+    logic [1:0]                  blind;
+    logic [1:0]                  taken;
   } command_t;
 
   // Direct reads of the issued lookups, and the other banks for a rebuild
-  function automatic command_t lookup_command(input logic [1:0] lookup_issue, input logic rebuild,
+  function automatic command_t lookup_command(input logic [1:0] lookup_issue, input logic rebuild, input logic [1:0] blind,
                                               input logic [1:0][BANK_W-1:0] banks, input logic [1:0][ROW_W-1:0] rows);
     command_t command;
     command = '0;
     command.issue = lookup_issue;
     command.rebuilt = rebuild;
-    command.lookup_valid = {lookup_issue[1] && !rebuild, lookup_issue[0]};
+    command.blind = blind & lookup_issue;
+    command.lookup_valid = {lookup_issue[1] && !rebuild && !blind[1], lookup_issue[0] && !blind[0]};
+    command.taken = {lookup1 && !lookup_issue[1], lookup0 && !lookup_issue[0]};
     for (int b = 0; b < BANKS; b++) begin
       if (rebuild && banks[0] != BANK_W'(b)) begin
         command.bank_op[b] = BANK_READ;
         command.bank_row[b] = rows[1];
         command.bus_enable[b] = 1'b1;
       end
-      if (lookup_issue[1] && !rebuild && banks[1] == BANK_W'(b)) begin
+      if (lookup_issue[1] && !rebuild && !blind[1] && banks[1] == BANK_W'(b)) begin
         command.bank_op[b] = BANK_READ;
         command.bank_row[b] = rows[1];
       end
-      if (lookup_issue[0] && banks[0] == BANK_W'(b)) begin
+      if (lookup_issue[0] && !blind[0] && banks[0] == BANK_W'(b)) begin
         command.bank_op[b] = BANK_READ;
         command.bank_row[b] = rows[0];
       end
@@ -868,7 +1028,7 @@ module scheduler
                                               input logic direct);
     command_t command;
     command = '0;
-    command.taken = 1'b1;
+    command.taken = 2'b11;
     for (int b = 0; b < BANKS; b++) begin
       if ((bank == BANK_W'(b)) == direct) begin
         command.bank_op[b] = BANK_READ;
@@ -877,6 +1037,52 @@ module scheduler
       command.bank_row[b] = row;
     end
     command.parity_row = row;
+    return command;
+  endfunction
+
+  // Ready repair on a bank that the slot leaves idle. The bank is judged from
+  // the replay's kind and the bucket registers rather than from the slot's
+  // own bank operations, which keeps the test short.
+  function automatic command_t add_repair(input command_t slot, input logic [1:0] kind, input logic [BANK_W-1:0] bank,
+                                          input logic [1:0] served);
+    command_t command;
+    command = slot;
+    if (ride_ok && (kind == KIND_JOIN ? !(|ride_busy) || join_forced
+                                      : !(|(ride_busy & ~served)) && (repair_bank[ride_index] == bank) == (kind == KIND_REBUILD))) begin
+      command.bank_op[repair_bank[ride_index]] = BANK_WRITE;
+      command.bank_row[repair_bank[ride_index]] = repair_row[ride_index];
+      command.write_ways[repair_bank[ride_index]] = way_mask(repair_way[ride_index]);
+      command.repair = 1'b1;
+    end
+    return command;
+  endfunction
+
+  // A lookup replay leaves idle the replayed bank of a rebuild, or every other
+  // bank of a direct read, and the lookup of a pipe that the replay does not
+  // serve reads such a bank as in a normal slot. It must not pass a lookup of
+  // the same bucket accepted before it, so it goes only at another bucket than
+  // the other pipe's and with that pipe's skid buffer empty (a lookup still in
+  // the pin register was accepted after it).
+  function automatic command_t add_lookups(input command_t slot, input logic [1:0] kind, input logic [BANK_W-1:0] bank,
+                                           input logic [1:0] served);
+    command_t   command;
+    logic [1:0] lookup_issue;
+    command = slot;
+    for (int p = 0; p < 2; p++) begin
+      lookup_issue[p] = (p == 0 ? lookup0 : lookup1) && !served[p] && (bucket_bank[p] == bank) == (kind == KIND_REBUILD)
+                     && skid_empty[1-p] && !((p == 0 ? lookup1 : lookup0) && same_bank && same_row);
+    end
+    for (int b = 0; b < BANKS; b++) begin
+      for (int p = 0; p < 2; p++) begin
+        if (lookup_issue[p] && bucket_bank[p] == BANK_W'(b)) begin
+          command.bank_op[b] = BANK_READ;
+          command.bank_row[b] = bucket_row[p];
+        end
+      end
+    end
+    command.issue = lookup_issue;
+    command.lookup_valid = lookup_issue;
+    command.taken = {lookup1 && !lookup_issue[1], lookup0 && !lookup_issue[0]};
     return command;
   endfunction
 
@@ -892,14 +1098,14 @@ module scheduler
       command.parity_row = row;
       command.replay_previous = previous ? pipes : 2'b00;
     end else begin
-      command = stolen_command(bank, row, kind == KIND_DIRECT);
+      command = add_lookups(stolen_command(bank, row, kind == KIND_DIRECT), kind, bank, pipes);
       command.parity_op = PARITY_REPLAY;
       command.include_parity = kind == KIND_REBUILD;
     end
     command.replay_pipes = pipes;
     command.replay_age = {age, age};
     command.replay_skip_ways = skip;
-    return command;
+    return add_repair(command, kind, bank, pipes);
   endfunction
 
   // A join beside the slot's replay or join, on its own pipes. With a replay
@@ -919,6 +1125,7 @@ module scheduler
     return command;
   endfunction
 
+
   command_t normal_command;
   command_t update_command;
   command_t quiet_command;
@@ -932,12 +1139,12 @@ module scheduler
 
   // Table clear, or lookups with a forced or free update read, pending write or repair
   always_comb begin
-    normal_command = lookup_command(normal_issue, normal_rebuild, bucket_bank, bucket_row);
+    normal_command = lookup_command(normal_issue, normal_rebuild, {1'b0, blind0 && !forced}, bucket_bank, bucket_row);
     normal_command.grant = normal_read;
     normal_command.write = normal_write;
     normal_command.repair = normal_repair;
     normal_command.forced = forced;
-    normal_command.taken = forced;
+    normal_command.taken = {2{forced}};
     normal_command.update_op = head_op;
     normal_command.update_way = head_way;
     normal_command.update_dest_way = head_dest_way;
@@ -999,42 +1206,59 @@ module scheduler
   // An update replay waits with the forced slot, and the write bus stays with
   // its buffer entry, so the normal slot it leaves carries lookups alone
   assign quiet_command = (running && replay_valid && !spent) ? update_command : normal_command;
-  assign join_lookups = lookup_command(join_issue, 1'b0, bucket_bank, bucket_row);
+  always_comb begin
+    join_lookups = lookup_command(join_issue, 1'b0, join_forced ? {1'b0, blind_match[0] && bucket_bank[0] == forced_bank}
+                                                                : {blind1, blind0}, bucket_bank, bucket_row);
+    join_lookups.forced = join_forced;
+    join_lookups.taken = join_forced ? 2'b11 : join_lookups.taken;
+  end
 
-  // The read-back way of a new replay comes from the flags themselves
+  // The read-back way of a new replay comes from the flags themselves. The
+  // join and the replay of each pipe are built apart, from registers, so that
+  // join_a and join_b only pick between them.
+  command_t a_join;
+  command_t a_replay;
+  command_t a_raw;
+  command_t b_join;
+  command_t b_replay;
+  command_t b_raw;
+
   always_comb begin
     deferred_command = replay_command(deferred_kind, deferred_bank, deferred_row, deferred_pipes, deferred_skip, deferred_age,
                                       deferred_previous, join_lookups);
     deferred_command.readback_way = deferred_readback_way;
-    a_command = replay_command(join_a ? KIND_JOIN : KIND_REBUILD, check_bank[0], check_row[0], pipes_a, skip_a, NEW_AGE, 1'b0,
-                               join_lookups);
-    a_command.readback_way = readback_way_a;
-    b_command = replay_command(join_b ? KIND_JOIN : (check_rebuilt ? KIND_DIRECT : KIND_REBUILD), check_bank[1], check_row[1], 2'b10,
-                               skip_b, NEW_AGE, 1'b0, join_lookups);
-    b_command.readback_way = readback_way_b;
+    a_join = replay_command(KIND_JOIN, check_bank[0], check_row[0], pipes_a, skip_a, NEW_AGE, 1'b0, join_lookups);
+    a_join.readback_way = readback_way_a;
+    a_replay = replay_command(KIND_REBUILD, check_bank[0], check_row[0], pipes_a, skip_a, NEW_AGE, 1'b0, join_lookups);
+    a_replay.readback_way = readback_way_a;
+    b_join = replay_command(KIND_JOIN, check_bank[1], check_row[1], 2'b10, skip_b, NEW_AGE, 1'b0, join_lookups);
+    b_join.readback_way = readback_way_b;
+    b_replay = replay_command(check_rebuilt ? KIND_DIRECT : KIND_REBUILD, check_bank[1], check_row[1], 2'b10, skip_b, NEW_AGE,
+                              1'b0, join_lookups);
+    b_replay.readback_way = readback_way_b;
+    a_raw = join_a ? a_join : a_replay;
+    b_raw = join_b ? b_join : b_replay;
     if (ride_a) begin
       deferred_ride_command = add_rider(deferred_command, pipes_a, skip_a, NEW_AGE, deferred_replays);
-      both_command = add_rider(b_command, pipes_a, skip_a, NEW_AGE, 1'b1);
+      both_command = add_rider(b_raw, pipes_a, skip_a, NEW_AGE, 1'b1);
     end else begin
       deferred_ride_command = add_rider(deferred_command, 2'b10, skip_b, NEW_AGE, deferred_replays);
       if (ride_b) begin
-        both_command = add_rider(a_command, 2'b10, skip_b, NEW_AGE, 1'b1);
+        both_command = add_rider(a_raw, 2'b10, skip_b, NEW_AGE, 1'b1);
       end else begin
-        both_command = take_b ? b_command : a_command;
+        both_command = take_b ? b_raw : a_raw;
       end
     end
     if (spent) begin
-      a_command = quiet_command;
-      b_command = quiet_command;
       both_command = quiet_command;
-    end else begin
-      if (forced_first_a) begin
-        a_command = quiet_command;
-      end
-      if (forced_first_b) begin
-        b_command = quiet_command;
-      end
     end
+
+    // A single join goes ahead of a spent budget, and a forced slot ahead of
+    // a single need at the held row
+    a_command = join_a ? (forced_first_a ? quiet_command : a_join)
+                       : ((spent || forced_first_a) ? quiet_command : a_replay);
+    b_command = join_b ? (forced_first_b ? quiet_command : b_join)
+                       : ((spent || forced_first_b) ? quiet_command : b_replay);
   end
 
   // The flags pick the command
@@ -1050,7 +1274,6 @@ module scheduler
 
   // Slot outcome
   logic       forced_issue;
-  logic       repair_issue;
   logic       repair_create;
   logic       repair_free;
   logic [REPAIR_W-1:0] repair_free_index;
@@ -1083,7 +1306,10 @@ module scheduler
   assign replay_issue = command.update_replay;
   // A join of a replayed direct read repairs its word from the held row. A
   // join of the previous row comes only after that word's repair was recorded.
-  assign repair_kind = now_kind == KIND_REBUILD || (now_kind == KIND_JOIN && !now_previous && held_kind == KIND_REBUILD);
+  // A blind lookup's word was recorded before it issued, and once that repair
+  // is written the join must not record it again, or the row would stay blind.
+  assign repair_kind = now_kind == KIND_REBUILD
+                    || (now_kind == KIND_JOIN && !now_previous && !now_blind && held_kind == KIND_REBUILD);
 
   // The repair record is written one cycle after the slot, to keep the flags
   // out of the record compare. Its read-back is tagged one stage later to match.
@@ -1127,14 +1353,15 @@ module scheduler
   assign next_buffer_index = command.buffer_index;
   assign next_readback_way = command.readback_way;
 
-  // The write bus does not depend on the flags: lookup replays do not use it
+  // The write bus does not depend on the flags. Lookup replays and joins use
+  // it only for a repair that goes with them.
   always_comb begin
     if (replay_valid || normal_write) begin
       next_write_entry = buffer_entry;
-    end else if (normal_repair) begin
-      next_write_entry = repair_data[repair_slot_index];
-    end else begin
+    end else if (normal_read) begin
       next_write_entry = head_entry;
+    end else begin
+      next_write_entry = repair_data[ride_index];
     end
   end
 
@@ -1149,12 +1376,18 @@ module scheduler
       record_rebuilt <= '0;
       record_shared <= '0;
       record_update <= '0;
+      record_blind <= '0;
+      record_held <= '0;
     end else begin
       record_valid[0] <= issue;
       record_rebuilt[0] <= issue_rebuilt;
       record_shared[0] <= issue[0] && issue[1] && same_bank && same_row;
       record_update[0] <= grant;
+      record_blind[0] <= command.blind;
+      record_held[0] <= replay_now && now_kind == KIND_REBUILD;
       for (int s = 1; s < RECORDS; s++) begin
+        record_blind[s] <= record_blind[s-1];
+        record_held[s] <= record_held[s-1];
         record_valid[s] <= record_valid[s-1];
         record_rebuilt[s] <= record_rebuilt[s-1];
         record_shared[s] <= record_shared[s-1];
@@ -1170,7 +1403,9 @@ module scheduler
     record_update_bank[0] <= head_bank;
     record_update_ways[0] <= head_ways;
     record_update_index[0] <= free_index;
+    record_blind_way[0] <= blind_ways;
     for (int s = 1; s < RECORDS; s++) begin
+      record_blind_way[s] <= record_blind_way[s-1];
       record_bank[s] <= record_bank[s-1];
       record_row[s] <= record_row[s-1];
       record_skip[s] <= record_skip[s-1];
@@ -1228,6 +1463,7 @@ module scheduler
       queue_skip[i] <= queue_skip[i+1];
       queue_readback_way[i] <= queue_readback_way[i+1];
       queue_age[i] <= queue_age[i+1];
+      queue_blind[i] <= queue_blind[i+1];
     end
     for (int i = 0; i < QUEUE; i++) begin
       if (write_a[i]) begin
@@ -1238,6 +1474,7 @@ module scheduler
         queue_skip[i] <= skip_a;
         queue_readback_way[i] <= readback_way_a;
         queue_age[i] <= AGE_W'(i + 1);
+        queue_blind[i] <= check_blind[0];
       end else if (write_b[i]) begin
         queue_kind[i] <= kind_b;
         queue_bank[i] <= check_bank[1];
@@ -1246,7 +1483,22 @@ module scheduler
         queue_skip[i] <= skip_b;
         queue_readback_way[i] <= readback_way_b;
         queue_age[i] <= AGE_W'(i + 1);
+        queue_blind[i] <= check_blind[1];
       end
+    end
+  end
+
+  // A held rebuilt row is clean when none of the words that its replay read
+  // failed parity, so that every way of it can serve a blind lookup. The
+  // flags of the replay's reads arrive at its check stage, and a later replay
+  // replaces the row before that.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_clean <= 1'b0;
+    end else if (clearing || replay_now) begin
+      held_clean <= 1'b0;
+    end else if (record_held[CHECK] && !(|record_held[CHECK-1:0])) begin
+      held_clean <= !(|flag_bank) && !(|flag_parity);
     end
   end
 
@@ -1331,7 +1583,7 @@ module scheduler
         end
       end else if (cancel_here) begin
         repair_state[i] <= (repair_state[i] == REPAIR_WAIT) ? REPAIR_STALE : REPAIR_IDLE;
-      end else if (repair_issue && repair_slot_index == REPAIR_W'(i)) begin
+      end else if (repair_issue && ride_index == REPAIR_W'(i)) begin
         repair_state[i] <= REPAIR_IDLE;
       end else if (create_here) begin
         repair_state[i] <= create_stale ? REPAIR_STALE : REPAIR_WAIT;

@@ -1288,6 +1288,18 @@ module bank_group_tb;
     $display("counters %s: DIRECT_ERRORS %0d, REBUILD_FAILURES %0d", where, direct, rebuild);
   endtask
 
+  // The rise is also added to the run's expected range, so check_counters agrees
+  task automatic expect_direct_rise(logic [31:0] previous, int low, int high, string what, output logic [31:0] current);
+    longint rise;
+    step(REGISTER_DELAY + 10);
+    ring_read(REG_DIRECT_ERRORS, current);
+    rise = longint'(current) - longint'(previous);
+    if (rise < longint'(low) || rise > longint'(high))
+      fail($sformatf("%s: DIRECT_ERRORS rose by %0d, expected %0d to %0d", what, rise, low, high));
+    expect_direct_errors(low, high);
+    $display("counters %s: DIRECT_ERRORS rose by %0d", what, rise);
+  endtask
+
   // ---------------------------------------------------------------------------
   // Resets
 
@@ -2468,6 +2480,9 @@ module bank_group_tb;
     int length;
     key_t fresh;
     key_t other;
+    key_t blind_key;
+    logic [31:0] direct_before;
+    logic [31:0] direct_after;
     longint stalls;
     int bank;
     int row;
@@ -2720,6 +2735,38 @@ module bank_group_tb;
         for (int r = 0; r < 2; r++)
           expect_repaired(grid_banks[round][b], grid_ways[b], 100 + 2 * round + r);
     end
+
+    // Key A is looked up on pipe 0 in every cycle beside an empty bucket C of
+    // the same bank. The first flagged read is replayed four slots later, and
+    // the scheduler learns that the replay was clean at its check stage three
+    // slots after that. Only then do lookups of A go blind, so at most seven
+    // of them read the flipped word: four up to the replay, one in each of the
+    // three slots after it.
+    phase("blind lookups, then a second flip");
+    blind_key = key_at(3, 90);
+    insert(blind_key, rng.action(), 2);
+    other = key_at(3, 93);
+    settle();
+    step(REGISTER_DELAY + 10);
+    ring_read(REG_DIRECT_ERRORS, direct_before);
+    inject(3, 2, 90, 77);
+    step(2);
+    for (int i = 0; i < 48; i++)
+      lookup_pair(blind_key, other);
+    wait_directed();
+    expect_repaired(3, 2, 90);
+    expect_direct_rise(direct_before, 1, 7, "a stream of blind lookups", direct_after);
+
+    // Lookups of A read the bank again four cycles after the repair, so the
+    // new flip must be counted and repaired
+    inject(3, 2, 90, 12);
+    step(2);
+    direct_before = direct_after;
+    for (int i = 0; i < 3; i++)
+      lookup_pair(blind_key, other);
+    wait_directed();
+    expect_direct_rise(direct_before, 1, 3, "a second flip of the same word", direct_after);
+    expect_repaired(3, 2, 90);
 
     quiet();
     check_array("after the replay cases");

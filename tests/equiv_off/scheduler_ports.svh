@@ -11,12 +11,13 @@
   // Lookups at the bucket stage
   input  logic [1:0]                   bucket_valid,
   input  logic [1:0]                   budget_spent,
+  input  logic [1:0]                   skid_empty,
   input  logic [1:0][BANK_W-1:0]       bucket_bank,
   input  logic [1:0][ROW_W-1:0]        bucket_row,
   input  logic [1:0][WAYS-1:0]         forward_skip,
   output logic [1:0]                   issue,
   output logic                         issue_rebuilt,
-  output logic                         slot_taken,
+  output logic [1:0]                   slot_taken,
 
   // Update head
   input  logic                         head_ready,
