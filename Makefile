@@ -78,7 +78,7 @@ $(addprefix synth-,$(LEVELS)): synth-%: $(BUILD)/%/synth.v ; @cat $(BUILD)/$*/sy
 # final top's).
 SYNTH_EXTRA_SDC_bank_pair ?=
 SYNTH_EXTRA_SDC_parity_bank ?=
-SYNTH_EXTRA_SDC_bank_group ?=
+SYNTH_EXTRA_SDC_bank_group ?= constraints/bank_group_synth.sdc
 
 # The top reads the partitions' slow views, so that it times the flag paths through them.
 SYNTH_MACROS_bank_pair := $(MACRO_LIB)

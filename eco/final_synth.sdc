@@ -12,4 +12,9 @@
 # uncertainty and setup time. The bound was chosen from trial syntheses of the final top at 370,
 # 400, 440 and 600 ps; 440 gave the skid gate path 272 ps (430 ps without the bound) and the top's
 # worst slack at synthesis -125 ps (-139 ps without).
-set_max_delay 440 -through [get_pins {u_pair1/direct_flag* u_pair3/direct_flag* u_pair1/bank_flags* u_pair3/bank_flags*}]
+#
+# The scheduler's handling of flagged-row streams lengthened the logic behind every flag, and the
+# bound now covers every pair and the parity partition at 400 ps, as the base revision's
+# constraints/bank_group_synth.sdc does (with 440 ps on the far pairs alone the final layout missed
+# setup by 44 ps on the command registers).
+set_max_delay 400 -through [get_pins {u_pair*/direct_flag* u_pair*/bank_flags* u_parity/parity_flags* u_parity/readback_*}]

@@ -69,16 +69,16 @@ foreach bterm [$block getBTerms] {
 }
 
 # Hold buffers at input ports. Sign-off read F44's pin registers in the front ends 9.4 ps worse
-# for hold than the flow (lookup0_key[8] at +5.9 ps here and -3.5 ps in S68), as it read the
-# final revision's from R7 on, where the routed repair keeps 15 ps for that reason. An input
-# with less than 15 ps of hold and 100 ps of setup to spare, whose first cell is a BUFx2 a few
-# um ahead of the next buffer, gets HB2xp67 in its place: the same footprint, and about 13 ps
-# more at FF.
+# for hold than the flow (lookup0_key[8] at +5.9 ps here and -3.5 ps in S68), and the flat
+# timing check read F45's unswapped ones 20.6 ps or more worse (lookup0_key pins at -5.6 ps with
+# 15 ps or more here). An input with less than 30 ps of hold and 100 ps of setup to spare,
+# whose first cell is a BUFx2 a few um ahead of the next buffer, gets HB2xp67 in its place:
+# the same footprint, and about 13 ps more at FF.
 set hold_buffers {}
 foreach bterm [$block getBTerms] {
     if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue
     set port [get_ports [$bterm getName]]
-    if {[get_property $port slack_min] >= 15.0 || [get_property $port slack_max] < 100.0} continue
+    if {[get_property $port slack_min] >= 30.0 || [get_property $port slack_max] < 100.0} continue
     set row [flow::port_row $bterm]
     if {[llength $row] < 2} continue
     set inst [lindex $row 0 0]
