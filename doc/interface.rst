@@ -250,20 +250,34 @@ Where requests meet
      - The replay's repair write is cancelled if an update write to the
        same bank, row and way is issued first. The update takes effect.
    * - Two parity errors in one cycle, or in consecutive cycles
-     - Each is replayed in a slot of its own, and later lookups stall one
-       cycle for each. The parity partition keeps the rows of the last two
-       replays. A flagged lookup of the row last replayed shares that replay
-       and costs no slot. One that waits in the replay queue also shares the
-       replay before it, once the word's repair is recorded. A shared lookup
-       that meets a forced slot (below) waits one slot for its share, and it
-       and the lookups behind it on its pipe leave one cycle later.
+     - Each is replayed in a slot of its own, and later lookups stall at
+       most one cycle for each. A lookup on the other pipe whose bank the
+       replay leaves idle can go in the replay's slot. The parity partition
+       keeps the rows of the last two replays. A flagged lookup of the row
+       last replayed shares that replay and costs no slot. One that waits in
+       the replay queue also shares the replay before it, once the word's
+       repair is recorded. A shared lookup that meets a forced slot (below)
+       waits one slot for its share, and it and the lookups behind it on its
+       pipe leave one cycle later. If the other pipe's lookup is in the same
+       bank at another row, the shared lookup's slot cannot rebuild it, and
+       one of the two pipes stalls one cycle. From the fourth slot after the
+       replay, unless another word that the replay read failed parity, a
+       lookup of that row in such a pair is answered from the shared replay
+       without reading its bank, neither pipe stalls, and the lookup is not
+       counted in ``DIRECT_ERRORS``. This ends at most six cycles after the
+       word's repair write, and a later lookup reads the bank again, so a
+       new error in the same word is counted and repaired. The word's repair write
+       needs its bank free of lookups, and it takes a forced slot (below)
+       where lookups keep the bank busy.
    * - An update that has waited 16 cycles at the head of the update queue
      - It takes the next slot on its bank and the parity bank. Pipe 1 is
        held for that slot, and pipe 0 too if it needs either bank. Forced
        slots are at least five slots apart. While a waiting lookup has
-       already been held for two slots, the update waits, and it gets its
-       slot within four slots more when no more than two parity errors fall
-       within 12 cycles. Shared lookups of a flagged row are not parity
+       already been held for two slots, within four slots after a lookup
+       replay, and while lookups answered from a shared replay without
+       reading are still in flight after the word's repair, the update
+       waits. It gets its slot within eight slots more when no more than two
+       parity errors fall within 12 cycles. Shared lookups of a flagged row are not parity
        errors in this sense, and they wait for the forced slot.
        An update whose read failed parity waits for the replay of its read
        in the same way, counted from the failed read.

@@ -281,23 +281,40 @@ Forced slot
   same way, and since it goes first in any slot that lookups leave, one
   issued while a forced slot is due counts as that forced slot.
 
+  No forced slot is taken within four slots after a lookup replay of the
+  rebuild kind, nor while blind lookups (see Stall budget) of a row whose
+  repair has been written are still in flight, unless the slot carries a
+  repair alone. The joins of the lookups in flight then can still hold each
+  pipe once, and a forced slot just before them would hold the same lookups
+  a third time.
+
   Lookups of one flagged row that join its replay can come in every slot,
-  and a join slot has no room for an update read, pending write or repair,
-  because it uses the parity partition and the write bus. A forced slot
-  therefore goes ahead of a single new need at the held row: the need is
-  queued and leaves in the next slot, with an age of one. For example, with
-  the row of a move's source entry flagged and looked up in every cycle, the
-  move's read, its replay and the repair of the word each get their forced
-  slot within a few slots of becoming due, where joins used to hold all
-  three until the lookups stopped. The need is not queued while the queue
-  is in use or while a pipe held lookups in two of the last seven cycles
-  (see Stall budget below).
+  and a join slot has no room for an update read or pending write, because
+  it uses the parity partition. A forced slot therefore goes ahead of a
+  single new need at the held row: the need is queued and leaves in the
+  next slot, with an age of one. For example, with the row of a move's
+  source entry flagged and looked up in every cycle, the move's read and
+  its replay each get their forced slot within a few slots of becoming due.
+  The need is not queued while the queue is in use or while a pipe held
+  lookups in two of the last seven cycles (see Stall budget below). A repair
+  needs only its bank and the write bus, so an overdue repair takes a join
+  slot as it would a normal one: pipe 1 waits, pipe 0 waits if it reads the
+  repair's bank, and the repair write goes with the join. A queued join can
+  then not keep the repair out, even when one leaves in every slot.
 
 Replay
-  A flagged direct read is replayed at c+4 as a rebuild of its bank and row.
-  A replay takes every bank for one slot. A rebuilt lookup whose contributing
-  bank or parity row is flagged is replayed as a direct read of its own
-  bank. Flagged lookups of the same bank and row as the replay held in the
+  A flagged direct read is replayed at c+4 as a rebuild of its bank and row,
+  which reads every other bank. A rebuilt lookup whose contributing bank or
+  parity row is flagged is replayed as a direct read of its own bank. A
+  replay takes the slot from the pipes it serves, because their next
+  lookups are likely of the same flagged rows and would make a replay in
+  every slot. The other pipe's lookup reads its bank beside the replay if
+  the replay leaves that bank idle (the replayed bank of a rebuild, any
+  other bank of a direct read), but only where it cannot pass a lookup of
+  the same bucket accepted before it: the served pipe's waiting lookup must
+  be at another bucket and its skid buffer empty. A lookup in the served
+  pipe's pin register was accepted after it, so it does not count. Flagged
+  lookups of the same bank and row as the replay held in the
   parity partition join it and cost no slot, provided the held row is of the
   kind they would replay with. A replayed or joined lookup takes only its
   flagged ways from the replay row and the other ways from its own read
@@ -327,8 +344,12 @@ Repair write
   row. The repair is cancelled if any update write to that bank, row and way
   was issued since the replay's read, because the rebuilt entry is then
   stale. A write to another way of the row leaves the repaired entry valid.
-  A repair that has waited 16 cycles for its bank takes a forced slot, under
-  the same spacing as forced update slots.
+  A ready repair also goes with any lookup replay or join that leaves its
+  bank idle, when no update replay, pending write or update read holds the
+  write bus. Replays of flagged rows looked up in turn then repair their
+  words within a few slots, where the lookups would otherwise keep the
+  banks busy. A repair that has waited 16 cycles for its bank takes a
+  forced slot, under the same spacing as forced update slots.
 
 Stall budget
   Every slot taken from lookups (a lookup replay, an update replay or a
@@ -344,8 +365,58 @@ Stall budget
   - a forced slot is not taken,
   - an update replay waits, and the normal slot then carries lookups alone,
     because the write bus still holds the replay's buffer entry,
-  - a new lookup replay or join need goes into the replay queue and leaves
-    in the next slot, with an age of one.
+  - a new lookup replay need, or two needs in one slot, go into the replay
+    queue and leave in the next slot, with an age of one.
+
+  A single new join need still takes its slot, because a join slot issues
+  the slot's lookups. The need counts as a join here only when it is at the
+  held row and the held row has kept all its ways, which keeps the flags
+  out of this choice. A join slot has no rebuild, though, so with both
+  lookups in one bank at different rows one pipe waits. Pipe 0 waits and
+  pipe 1 reads the bank directly, unless pipe 0 has used its budget. Pipe
+  0's flagged direct reads are what make the joins, and a slot in which it
+  waits makes none four slots later. The waiting pipe's ready drops for one
+  cycle, as for a slot taken from both.
+
+  Pipe 0 waits only if its skid buffer is empty, since pipe 1's lookup must
+  not pass a pipe 0 lookup of the same bucket accepted before it (see
+  Replay above).
+
+  That wait would come back with every lookup of a flagged row offered
+  beside lookups of its bank, so such a lookup issues blind once the row is
+  known. When both lookups are in one bank at different rows and one of
+  them is at the held row while a word of that row waits for repair, that
+  lookup does not read, the other pipe reads the bank, and the blind lookup
+  is treated at the check stage as flagged on every way that it did not take
+  from the pending-write buffer, with the repair record's way as its
+  read-back way. It joins the held row four slots later, or is replayed if
+  the held row has changed or lost a way to an update write by then. Pipe 0
+  issues blind in a normal or join slot, pipe 1 only in a join slot, since a
+  normal slot rebuilds it.
+
+  A blind lookup takes every way from the held row, so the held row must be
+  clean: none of the words that its replay read may have failed parity, or
+  a way that the lookup's own read would have found good would come back as
+  an error. The scheduler learns this from the replay's flags at its check
+  stage, three slots after the replay, and only then lets lookups go blind.
+  A blind lookup's join records no repair, since its word was recorded
+  before it issued, and it is not counted as a direct read error. Lookups
+  stay blind for four cycles after the row's repair record is gone (its
+  repair written or cancelled), so that the joins still in flight then are
+  spread out rather than meeting four lookups that read the bank, one pipe
+  held in each. The scheduler keeps a registered flag for a live repair of
+  the held row, so that only the held row's compare lies on the path from
+  the bucket registers.
+
+  For example, with key A of a flipped word looked up on pipe 0 in every
+  cycle and key C of the same bank on pipe 1, A's first flagged read is
+  replayed, and pipe 1 reads C beside the replay. The three lookups of A
+  issued before the flag join in the next three slots, each holding one
+  pipe (two on pipe 0, then pipe 1 once pipe 0 has used its budget). From
+  the fourth slot after the replay the lookups of A issue blind and both
+  pipes issue in every slot. The repair takes its forced slot about 20
+  cycles later, and the lookups of A read the bank again at most six cycles
+  after it.
 
   A need queued so that a forced slot can go first makes its lookup, and
   those behind it on the pipe, leave one cycle late until the pipe next has
@@ -368,14 +439,32 @@ Stall budget
   s+5 and leaves after 14 cycles, and B's replay goes out at s+6, one slot
   late, so B leaves after 13.
 
-  The deferral ends on its own. A lookup can only have used its budget if
-  it was accepted by the edge of the second slot taken, and a pipe holds at
-  most three such lookups. In every slot that is not taken the oldest of
-  them issues, and while the flag is up the only slots taken are those of
-  needs already queued. With no more than two parity errors within 12
-  cycles that is at most one, so a forced slot waits at most four slots
-  more and the update is never starved. The interface gives the update's
-  wait with this allowance.
+  With replays alone the deferral ends on its own. A lookup can only have
+  used its budget if it was accepted by the edge of the second slot taken,
+  and a pipe holds at most three such lookups. In every slot that is not
+  taken the oldest of them issues, and while the flag is up the only slots
+  taken are those of needs already queued. With no more than two parity
+  errors within 12 cycles that is at most one, so the budget holds a forced
+  slot back by at most four slots. The four slots after each lookup replay
+  overlap with that wait, and with two replays they end at most eight slots
+  after the update became due, which is the wait the interface gives.
+
+  Joins hold a pipe only where both lookups are in one bank, and with blind
+  lookups only in the first slots after a row's replay and as the blind
+  lookups end, which bounds them in the same way. This is checked by
+  simulation and not proved. The directed tests ``join_hold``,
+  ``starvation_rebuild`` and ``three_rows`` drive streams of flagged
+  lookups beside rebuilt lookups, a move and an insert (Known misses).
+
+  The budget is also missed in a case of one parity error that is close to
+  review case CE-5. A forced slot is decided just before the first flagged
+  read of a row is known, the row's replay follows, and the lookups issued
+  before the flag join while the other pipe's lookups are in the same bank
+  at another row. The held row is not yet known to be clean, so the joins
+  hold a pipe each, and lookups of the pipe that has already met the forced
+  slot and the replay are held a third time, and a few a fourth time. The
+  directed test ``starvation_rebuild`` shows this in runs where the word is
+  flipped just before the move reads it (Known misses).
 
   The budget can't be kept in one case. A forced slot is decided before the
   flags of the three lookups issued ahead of it are known. If two of them

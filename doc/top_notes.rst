@@ -70,11 +70,16 @@ order of priority:
      - every bank writes zeros at the clear row
      - none
    * - lookup replay
-     - every bank but the replayed one (rebuild), or only that bank (direct)
-     - none
+     - every bank but the replayed one (rebuild), or only that bank (direct),
+       and a ready repair on an idle bank
+     - the other pipe's lookup on an idle bank, if it passes no earlier
+       lookup of its bucket
    * - join
-     - the slot's direct lookups, parity bank joins the held row
-     - pipe 1 waits if it needs a rebuild
+     - the slot's direct lookups, parity bank joins the held row, and a
+       ready or forced repair on an idle bank
+     - with both in one bank at different rows, a lookup at the held row
+       goes blind, or else pipe 0 waits (pipe 1 if pipe 0's budget is spent
+       or its skid buffer holds a lookup)
    * - update replay
      - every bank but the update's bank, parity with the buses
      - none
@@ -95,6 +100,11 @@ or an overdue update replay is due, a single new need at the held row is
 queued for one slot, so that joins of a flagged row offered in every cycle
 cannot keep it out. This waits while the replay queue is in use or a pipe
 held lookups in two of the last seven cycles, to keep the stall budget.
+No forced slot is taken within four slots after a lookup replay, nor while
+the blind lookups of a repaired row are in flight, unless it carries a
+repair alone, because the joins that follow could hold the same lookups a
+third time. A ready repair also goes with a lookup replay or join that
+leaves its bank idle, when the normal slot would not use the write bus.
 
 Everything the scheduler needs is in registers except the partition flags of
 the slot issued three edges earlier. We therefore build every candidate

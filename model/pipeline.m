@@ -7,9 +7,21 @@ const
   WAYS: 2;
   BUFFER_ENTRIES: 2;
 
-  -- forced slots, scaled down from 16 cycles and 5 slots
+  -- forced slots, scaled down from 16 cycles and 5 slots, and a ready repair's wait for
+  -- its forced slot, scaled down from 16 cycles with the forced-slot wait
   FORCE_WAIT: 2;
   FORCE_SPACING: 3;
+  REPAIR_PATIENCE: 2;
+
+  -- Holds are looked at over 7 cycles as in the block. The window follows from the
+  -- pipeline stages and the stall budget, and neither is scaled.
+  HELD_CYCLES: 7;
+
+  -- Slots after a rebuild replay or a blind lookup in which no forced slot is taken, and
+  -- cycles that lookups stay blind after the held row's repair write. Both cover the
+  -- joins still in flight, so they follow the unscaled stages.
+  RECENT_SLOTS: 4;
+  GRACE: 4;
 
   STALL_BUDGET: 2;
 
@@ -49,6 +61,8 @@ type
   row_t: scalarset(ROWS);
   way_t: scalarset(WAYS);
   pipe_t: 0..1;
+  pipe_set: array [pipe_t] of boolean;
+  hold_age: 0..HELD_CYCLES;
   bit_t: 0..1;
   age_t: 0..7;
   lookup_id: 0..LOOKUPS-1;
@@ -85,6 +99,8 @@ type
     read: row_entries;
     bad: way_set;
     previous: boolean;
+    blind: boolean;
+    way: way_t;
   end;
 
   op_t: enum { OP_INSERT, OP_CLEAR, OP_MOVE };
@@ -116,6 +132,7 @@ type
     row: row_t;
     age: age_t;
     data: row_entries;
+    clean: boolean;
   end;
 
   -- scheduler's record of a row in the parity partition
@@ -195,8 +212,23 @@ var
   visible_updates: update_count;
   point: update_count;
   since_forced: 0..FORCE_SPACING;
+  -- Cycles back to each pipe's last two holds, HELD_CYCLES once out of the window. This
+  -- answers the question that the block asks of its bit history with fewer states.
+  last_hold: array [pipe_t] of hold_age;
+  earlier_hold: array [pipe_t] of hold_age;
   flips_left: 0..FLIPS;
   flipped: array [row_t] of boolean;
+
+  -- blind lookups
+  held_clean: boolean;
+  grace: 0..GRACE;
+  grace_way: way_t;
+  rebuild_slots: 0..RECENT_SLOTS;
+  blind_slots: 0..RECENT_SLOTS;
+  -- Set by the load of a rebuild replay and consumed by the scheduler in the same cycle,
+  -- so it holds no state between cycles.
+  clean_seen: boolean;
+  clean_value: boolean;
 
 
 -- Entry arithmetic
@@ -444,6 +476,16 @@ begin
   return way;
 end;
 
+-- A blind lookup reads back the way of the repair record that made it blind.
+function lookup_way(i: lookup_id): way_t;
+begin
+  if lookups[i].blind then
+    return lookups[i].way;
+  else
+    return readback_way(lookups[i].bad);
+  endif;
+end;
+
 function lookup_joins(t: tag_t; i: lookup_id): boolean;
 begin
   return can_join(t, need_kind(i), lookups[i].bank, lookups[i].row, lookups[i].bad);
@@ -456,7 +498,7 @@ begin
   if need_kind(i) != K_REBUILD then
     return true;
   endif;
-  way := readback_way(lookups[i].bad);
+  way := lookup_way(i);
   if candidate.valid & candidate.bank = lookups[i].bank & candidate.row = lookups[i].row
      & candidate.way = way then
     return true;
@@ -511,7 +553,7 @@ begin
   lookups[i].age := 0;
   lookups[i].previous := from_previous;
   if need_kind(i) = K_REBUILD then
-    way := readback_way(lookups[i].bad);
+    way := lookup_way(i);
     if !good(data_bank[lookups[i].bank][lookups[i].row][way]) then
       served[lookups[i].bank][lookups[i].row][way] := true;
     endif;
@@ -580,11 +622,29 @@ begin
       replays[j].data[w] := data_bank[replays[j].bank][replays[j].row][w];
     endif;
   endfor;
+
+  -- The block checks the row with every flag of the slot, so a lookup that read the
+  -- replayed bank beside the replay (issued one cycle before this read) counts too.
+  if !replays[j].update & replays[j].kind = K_REBUILD then
+    replays[j].clean := forall w: way_t do
+        rebuild_good(replays[j].bank, replays[j].row, w)
+      endforall
+      & forall i: lookup_id do
+          !(lookups[i].phase = L_FLIGHT & lookups[i].age = 1)
+          | forall w: way_t do good(data_bank[lookups[i].bank][lookups[i].row][w]) endforall
+        endforall;
+  endif;
 end;
 
 -- A lookup replay loads the held row at c+3, and the row it replaces becomes the previous row.
 procedure load_replay(j: replay_id);
 begin
+  -- held row checked at the replay's check stage, unless a newer replay follows
+  if !replays[j].update & replays[j].kind = K_REBUILD then
+    clean_seen := forall k: replay_id do k = j | !replays[k].busy | replays[k].update endforall;
+    clean_value := clean_seen & replays[j].clean;
+  endif;
+
   if !replays[j].update then
     if FLIPS > 1 then
       previous_row := held_row;
@@ -628,7 +688,7 @@ begin
           repairs[k].data := held_row.data[repairs[k].way];
           if good(repairs[k].data) then
             repairs[k].phase := P_READY;
-            undefine repairs[k].age;
+            repairs[k].age := 0;
           else
             undefine repairs[k];
             repairs[k].phase := P_IDLE;
@@ -637,6 +697,10 @@ begin
           undefine repairs[k];
           repairs[k].phase := P_IDLE;
         endif;
+      endif;
+    case P_READY:
+      if repairs[k].age < REPAIR_PATIENCE then
+        repairs[k].age := repairs[k].age + 1;
       endif;
     case P_FLIGHT:
       repairs[k].age := repairs[k].age + 1;
@@ -682,6 +746,8 @@ begin
         undefine lookups[i].rebuilt;
         undefine lookups[i].bad;
         undefine lookups[i].previous;
+        undefine lookups[i].blind;
+        undefine lookups[i].way;
       endif;
     endif;
   endfor;
@@ -807,6 +873,9 @@ begin
     endfor;
     if forwarded[w] then
       lookups[i].bad[w] := false;
+    elsif lookups[i].blind then
+      -- no read, so the way is taken from the held row at the check stage
+      lookups[i].bad[w] := true;
     elsif lookups[i].rebuilt then
       lookups[i].read[w] := rebuild_entry(x, r, w);
       lookups[i].bad[w] := !rebuild_good(x, r, w);
@@ -827,14 +896,14 @@ begin
       if lookups[i].age = 2 then
         access_lookup(i);
       elsif lookups[i].age = 3 then
-        if exists w: way_t do lookups[i].bad[w] endexists then
+        -- A blind lookup is a need even when every way came from the buffer.
+        if lookups[i].blind | exists w: way_t do lookups[i].bad[w] endexists then
           lookups[i].phase := L_FLAGGED;
           undefine lookups[i].age;
         else
           undefine lookups[i].bad;
-          if FLIPS > 1 then
-            undefine lookups[i].pipe;
-          endif;
+          undefine lookups[i].pipe;
+          undefine lookups[i].blind;
         endif;
       elsif (lookups[i].age = 4 & !lookups[i].rebuilt) | lookups[i].age = 5 then
         lookups[i].phase := L_READY;
@@ -939,9 +1008,14 @@ begin
   lookups[i].rebuilt := rebuilt;
   lookups[i].age := 0;
   undefine lookups[i].stalls;
-  if FLIPS = 1 then
-    undefine lookups[i].pipe;
-  endif;
+  lookups[i].blind := false;
+end;
+
+procedure issue_blind(i: lookup_id; way: way_t);
+begin
+  issue_lookup(i, false);
+  lookups[i].blind := true;
+  lookups[i].way := way;
 end;
 
 -- A write takes the ways it writes out of both rows in the parity partition, and cancels
@@ -1033,8 +1107,8 @@ end;
 -- The oldest queued need leaves in every slot and is judged then, against the rows in the
 -- parity partition. A flagged lookup rides beside it only when it joins the held row with
 -- its repair on record and nothing is queued on its pipe.
-procedure choose_service(spent: boolean; var service: boolean; var kind: kind_t; var owner: lookup_id;
-                         var from_previous: boolean);
+procedure choose_service(spent: boolean; forced_first: boolean; var service: boolean; var kind: kind_t;
+                         var owner: lookup_id; var owner_pipe: pipe_t; var from_previous: boolean);
 var
   a: lookup_id;
   b: lookup_id;
@@ -1048,6 +1122,8 @@ var
   fits_b: boolean;
   head_join: boolean;
   held_back: boolean;
+  join_free: boolean;
+  single_first: boolean;
 begin
   need_a := false;
   need_b := false;
@@ -1055,14 +1131,9 @@ begin
   join_b := false;
   rides_a := false;
   rides_b := false;
-  -- With one flip the pipe of a need does not matter, and it is not kept.
   for i: lookup_id do
     if lookups[i].phase = L_FLAGGED then
-      assert FLIPS > 1 | !need_a "two needs with one flip";
-      if FLIPS = 1 then
-        need_a := true;
-        a := i;
-      elsif lookups[i].pipe = 0 then
+      if lookups[i].pipe = 0 then
         need_a := true;
         a := i;
       else
@@ -1071,6 +1142,7 @@ begin
       endif;
     endif;
   endfor;
+  assert FLIPS > 1 | !(need_a & need_b) "two needs with one flip";
   if need_a then
     join_a := lookup_joins(held, a);
     rides_a := join_a & covered(a);
@@ -1079,6 +1151,18 @@ begin
     join_b := lookup_joins(held, b);
     rides_b := join_b & covered(b);
   endif;
+
+  -- A single need at the held row is queued for a due forced slot or update replay. The
+  -- row is matched without its ways, as in the block.
+  single_first := false;
+  if forced_first & (need_a != need_b) then
+    if need_a then owner := a; else owner := b; endif;
+    single_first := held.valid & held.kind = need_kind(owner) & held.bank = lookups[owner].bank
+                  & held.row = lookups[owner].row;
+  endif;
+
+  -- a single join need goes ahead of a spent budget
+  join_free := (need_a & join_a & !need_b) | (need_b & join_b & !need_a);
 
   -- With one flip two needs never meet, so nothing is queued and the previous row is
   -- never looked at. Those runs do not keep it.
@@ -1109,6 +1193,7 @@ begin
       kind := need_kind(owner);
     endif;
     pop_need();
+    owner_pipe := lookups[owner].pipe;
     serve(owner, from_previous);
     if need_a & fits_a then
       serve(a, kind != K_JOIN & PREVIOUS_RULE != 3);
@@ -1120,9 +1205,10 @@ begin
       if need_a then push_need(a); endif;
       if need_b then push_need(b); endif;
     endif;
-  elsif spent then
-    -- a waiting lookup held for two slots takes this slot
-    cover "need queued for a lookup held twice" FLIPS = 1 | need_a | need_b;
+  elsif (spent & (!join_free | queue[0].valid)) | single_first then
+    -- a waiting lookup held for two slots, or a due forced slot, takes this slot
+    cover "need queued for a lookup held twice" FLIPS = 1 | (spent & (need_a | need_b));
+    cover "single join need queued for a forced slot" single_first;
     if need_a then push_need(a); endif;
     if need_b then push_need(b); endif;
   elsif need_a & need_b then
@@ -1145,18 +1231,24 @@ begin
     else
       kind := need_kind(owner);
     endif;
+    owner_pipe := lookups[owner].pipe;
     serve(owner, false);
   elsif need_a | need_b then
     service := true;
     if need_a then owner := a; else owner := b; endif;
+    cover "join need goes ahead of a spent budget" spent;
     if lookup_joins(held, owner) then
       kind := K_JOIN;
     else
       kind := need_kind(owner);
     endif;
+    owner_pipe := lookups[owner].pipe;
     serve(owner, false);
   endif;
 
+  -- Blind lookups need two rows.
+  cover "blind need joins the held row" ROWS = 1 | (service & kind = K_JOIN & lookups[owner].blind);
+  cover "blind need replayed" ROWS = 1 | (service & kind != K_JOIN & lookups[owner].blind);
   cover "queued need joins the held row" FLIPS = 1 | head_join;
   cover "queued need joins the previous row" FLIPS = 1 | from_previous;
 end;
@@ -1169,32 +1261,119 @@ begin
          endexists;
 end;
 
+function held_twice(p: pipe_t): boolean;
+begin
+  return earlier_hold[p] < HELD_CYCLES;
+end;
+
+procedure note_hold(p: pipe_t; hold: boolean);
+begin
+  if hold then
+    earlier_hold[p] := last_hold[p];
+    last_hold[p] := 0;
+  elsif last_hold[p] < HELD_CYCLES then
+    last_hold[p] := last_hold[p] + 1;
+  endif;
+  if earlier_hold[p] < HELD_CYCLES then
+    earlier_hold[p] := earlier_hold[p] + 1;
+  endif;
+end;
+
+procedure start_repair(k: repair_id);
+begin
+  repairs[k].phase := P_FLIGHT;
+  repairs[k].age := 0;
+end;
+
+-- A waiting lookup at the clean held row matches while a word of its row has a live
+-- repair record, or while the grace after the row's repair write runs. The lowest record
+-- wins over the grace way, as in the block.
+procedure match_blind(i: lookup_id; var match: boolean; var way: way_t);
+var found: boolean;
+begin
+  found := false;
+  for k: repair_id do
+    if !found & (repairs[k].phase = P_WAIT | repairs[k].phase = P_READY)
+       & repairs[k].bank = lookups[i].bank & repairs[k].row = lookups[i].row then
+      found := true;
+      way := repairs[k].way;
+    endif;
+  endfor;
+  if !found & grace > 0 then
+    found := true;
+    way := grace_way;
+  endif;
+  match := found & held.valid & held_clean & held.kind = K_REBUILD
+         & held.bank = lookups[i].bank & held.row = lookups[i].row;
+end;
+
 procedure schedule();
 var
   bank_busy: array [bank_t] of boolean;
-  parity_busy: boolean;
-  forced: boolean;
-  forced_bank: bank_t;
   first: lookup_id;
   second: lookup_id;
   has_first: boolean;
   has_second: boolean;
+  spent_first: boolean;
+  spent: boolean;
+  stalled: boolean;
+  conflict: boolean;
+  split: boolean;
+  match_first: boolean;
+  match_second: boolean;
+  way_first: way_t;
+  way_second: way_t;
+  blind_first: boolean;
+  blind_second: boolean;
+  go_blind_first: boolean;
+  go_blind_second: boolean;
+  hold: boolean;
+  hold_first: boolean;
   issue_first: boolean;
   issue_second: boolean;
-  done: boolean;
+  asking: boolean;
+  unknown: boolean;
+  replay_recent: boolean;
+  blind_recent: boolean;
+  repair_only: boolean;
+  spacing_met: boolean;
+  quiet_slot: boolean;
+  write_due: boolean;
+  write_index: update_id;
+  repair_due: boolean;
+  overdue_repair: repair_id;
+  read_due: boolean;
+  read_index: update_id;
+  replay_forced: boolean;
+  forced: boolean;
+  slot_due: boolean;
+  forced_first: boolean;
+  join_forced: boolean;
+  forced_bank: bank_t;
+  normal_repair: boolean;
+  normal_repair_index: repair_id;
+  normal_write: boolean;
+  normal_write_index: update_id;
+  normal_read: boolean;
+  normal_read_index: update_id;
+  ready_any: boolean;
+  ready_index: repair_id;
+  ride_ok: boolean;
+  ride_index: repair_id;
   service: boolean;
   kind: kind_t;
   owner: lookup_id;
+  owner_pipe: pipe_t;
   from_previous: boolean;
   records: boolean;
   stolen: boolean;
-  spent: boolean;
-  unknown: boolean;
-  asking: boolean;
+  replay_bank: bank_t;
+  replay_now: boolean;
+  repaired: boolean;
+  repaired_index: repair_id;
   slot: replay_id;
 begin
   for b: bank_t do bank_busy[b] := false; endfor;
-  parity_busy := false;
   if since_forced < FORCE_SPACING then
     since_forced := since_forced + 1;
   endif;
@@ -1213,21 +1392,153 @@ begin
     endif;
   endfor;
 
-  spent := (has_first & lookups[first].stalls = STALL_BUDGET)
-         | (has_second & lookups[second].stalls = STALL_BUDGET);
-  choose_service(spent, service, kind, owner, from_previous);
+  spent_first := has_first & lookups[first].stalls = STALL_BUDGET;
+  spent := spent_first | (has_second & lookups[second].stalls = STALL_BUDGET);
+  stalled := (has_first & lookups[first].stalls > 0) | (has_second & lookups[second].stalls > 0);
+  conflict := has_first & has_second & lookups[first].bank = lookups[second].bank;
+  asking := exists i: update_id do updates[i].phase = U_ASKING endexists;
 
   -- lookups issued in the last two slots, whose flags are not known yet
   unknown := exists i: lookup_id do lookups[i].phase = L_FLIGHT & lookups[i].age < 3 endexists;
 
-  -- repair records, one cycle behind their slot
+  -- blind candidates, both lookups in one bank at different rows
+  match_first := false;
+  match_second := false;
+  if has_first then match_blind(first, match_first, way_first); endif;
+  if has_second then match_blind(second, match_second, way_second); endif;
+  split := conflict & lookups[first].row != lookups[second].row;
+  blind_first := split & match_first;
+  blind_second := split & match_second;
+
+  -- Forced candidates, oldest update first: pending write, overdue repair, update read
+  spacing_met := since_forced = FORCE_SPACING & !spent & !((STALL_RULE = 2 | STALL_RULE = 3) & unknown);
+  write_due := false;
+  for i: update_id do
+    if !write_due & data_ready(i) & updates[i].phase = U_PENDING & updates[i].wait >= FORCE_WAIT
+       & !(STALL_RULE = 4 & flags_pending(updates[i].bank)) then
+      write_due := true;
+      write_index := i;
+    endif;
+  endfor;
+  repair_due := false;
+  for k: repair_id do
+    if !repair_due & repairs[k].phase = P_READY & repairs[k].age >= REPAIR_PATIENCE
+       & !(STALL_RULE = 4 & flags_pending(repairs[k].bank)) then
+      repair_due := true;
+      overdue_repair := k;
+    endif;
+  endfor;
+  read_due := false;
+  for i: update_id do
+    if !read_due & updates[i].phase = U_WAITING & updates[i].wait >= FORCE_WAIT & can_read(i)
+       & !(STALL_RULE = 4 & flags_pending(updates[i].bank)) then
+      read_due := true;
+      read_index := i;
+    endif;
+  endfor;
+  replay_forced := exists i: update_id do updates[i].phase = U_ASKING & updates[i].wait >= FORCE_WAIT endexists;
+
+  -- The joins of a recent rebuild replay, and those of blind lookups once the lookups at
+  -- the bank no longer go blind, can still hold a pipe in each slot, so no forced slot is
+  -- taken then. A forced repair needs no parity bank and may still go beside blind lookups.
+  replay_recent := rebuild_slots > 0;
+  blind_recent := blind_slots > 0 & (grace > 0 | !(match_first | match_second));
+  repair_only := !write_due & repair_due;
+  quiet_slot := !replay_recent & !(blind_recent & !repair_only);
+  cover "forced slot put off by a recent replay"
+    spacing_met & replay_recent & (write_due | repair_due | read_due | replay_forced);
+  cover "forced slot put off by blind lookups"
+    ROWS = 1 | (spacing_met & !replay_recent & blind_recent & !repair_only
+                & (write_due | read_due | replay_forced));
+
+  forced := spacing_met & quiet_slot & (write_due | repair_due | read_due);
+  slot_due := spacing_met & quiet_slot & (write_due | repair_due | read_due | replay_forced);
+  forced_first := slot_due & !queue[0].valid & !held_twice(0) & !held_twice(1);
+  join_forced := forced & !write_due & repair_due & !asking;
+  cover "forced repair beside blind lookups" ROWS = 1 | (forced & blind_recent);
+  if write_due then
+    forced_bank := updates[write_index].bank;
+  elsif repair_due then
+    forced_bank := repairs[overdue_repair].bank;
+  elsif read_due then
+    forced_bank := updates[read_index].bank;
+  endif;
+
+  -- Normal slot, from registers. A ready repair goes before a pending write or update
+  -- read, and each of them needs the write bus, so only one goes.
+  normal_repair := false;
+  normal_write := false;
+  normal_read := false;
+  if forced then
+    if write_due then
+      normal_write := true;
+      normal_write_index := write_index;
+    elsif repair_due then
+      normal_repair := true;
+      normal_repair_index := overdue_repair;
+    else
+      normal_read := true;
+      normal_read_index := read_index;
+    endif;
+  else
+    if has_first then bank_busy[lookups[first].bank] := true; endif;
+    if has_second then bank_busy[lookups[second].bank] := true; endif;
+    if conflict then
+      for b: bank_t do bank_busy[b] := true; endfor;
+    endif;
+    if !asking then
+      for k: repair_id do
+        if !normal_repair & repairs[k].phase = P_READY & !bank_busy[repairs[k].bank] then
+          normal_repair := true;
+          normal_repair_index := k;
+        endif;
+      endfor;
+    endif;
+    if !asking & !normal_repair & !conflict then
+      for i: update_id do
+        if !normal_write & updates[i].phase = U_PENDING & !bank_busy[updates[i].bank] then
+          normal_write := true;
+          normal_write_index := i;
+        endif;
+      endfor;
+      for i: update_id do
+        if !normal_write & !normal_read & updates[i].phase = U_WAITING & !bank_busy[updates[i].bank]
+           & can_read(i) then
+          normal_read := true;
+          normal_read_index := i;
+        endif;
+      endfor;
+    endif;
+    for b: bank_t do bank_busy[b] := false; endfor;
+  endif;
+
+  -- Repair that rides in a lookup replay or join when the write bus is free. It is the
+  -- normal slot's own repair, else the lowest ready one.
+  ready_any := false;
+  for k: repair_id do
+    if !ready_any & repairs[k].phase = P_READY then
+      ready_any := true;
+      ready_index := k;
+    endif;
+  endfor;
+  ride_ok := !asking & !normal_write & !normal_read & (normal_repair | ready_any);
+  if normal_repair then
+    ride_index := normal_repair_index;
+  elsif ready_any then
+    ride_index := ready_index;
+  endif;
+
+  choose_service(spent, forced_first, service, kind, owner, owner_pipe, from_previous);
+
+  -- Repair records, one cycle behind their slot. A blind lookup's word is on record
+  -- already, and once that repair is written a second record would keep the row blind.
   record_candidate();
   if service then
     if kind = K_JOIN then
       if from_previous then
         records := PREVIOUS_RULE = 1;
       else
-        records := held.kind = K_REBUILD;
+        records := held.kind = K_REBUILD & !lookups[owner].blind;
       endif;
     else
       records := kind = K_REBUILD;
@@ -1236,7 +1547,7 @@ begin
       candidate.valid := true;
       candidate.bank := lookups[owner].bank;
       candidate.row := lookups[owner].row;
-      candidate.way := readback_way(lookups[owner].bad);
+      candidate.way := lookup_way(owner);
     endif;
     if kind != K_JOIN then
       if FLIPS > 1 then
@@ -1251,7 +1562,8 @@ begin
     endif;
   endif;
 
-  stolen := service & kind != K_JOIN;
+  -- An update replay issued while a forced slot is due counts as that slot.
+  stolen := false;
   if !service then
     for i: update_id do
       if !stolen & !spent & updates[i].phase = U_ASKING & !(STALL_RULE = 3 & unknown) then
@@ -1268,115 +1580,129 @@ begin
           held.row := updates[i].row;
           for w: way_t do held.ways[w] := true; endfor;
         endif;
+        if slot_due then
+          cover "update replay taken as the forced slot" true;
+          since_forced := 0;
+        endif;
       endif;
     endfor;
   endif;
 
+  -- Pipe 0 waits in a join slot unless its budget is spent. The block also lets it go
+  -- while its skid buffer holds a lookup, which never happens here, because a pipe
+  -- holds one waiting lookup at most.
+  hold_first := !spent_first;
+  issue_first := false;
+  issue_second := false;
+  go_blind_first := false;
+  go_blind_second := false;
   if stolen then
-    -- replay slot, every bank
-    issue_first := false;
-    issue_second := false;
-  elsif service then
-    -- join slot, lookups only, and pipe 1 waits if it needs a rebuild
+    -- update replay, every bank
+  elsif service & kind = K_JOIN then
     cover "join slot with a lookup" has_first | has_second;
-    issue_first := has_first;
-    issue_second := has_second & !(has_first & lookups[second].bank = lookups[first].bank);
-    if issue_first then
+    if join_forced then
+      issue_first := has_first & (lookups[first].bank != forced_bank | match_first);
+      go_blind_first := issue_first & match_first & lookups[first].bank = forced_bank;
+      cover "forced repair takes a join slot" true;
+      cover "blind lookup beside a forced repair" ROWS = 1 | go_blind_first;
+      since_forced := 0;
+    else
+      hold := conflict & !blind_first & !blind_second;
+      issue_first := has_first & !(hold & hold_first);
+      issue_second := has_second & !(hold & !hold_first);
+      go_blind_first := blind_first;
+      go_blind_second := blind_second;
+      cover "join slot holds pipe 1 for a spent budget" hold & issue_first;
+      cover "blind lookup in a join slot" ROWS = 1 | blind_first;
+      cover "pipe 1 blind in a join slot" ROWS = 1 | blind_second;
+    endif;
+  elsif service then
+    -- A rebuild replay leaves its own bank idle and a direct one every other bank. The
+    -- other pipe's lookup reads an idle bank unless the served pipe waits at its bucket,
+    -- since that lookup may be the older one.
+    replay_bank := lookups[owner].bank;
+    for b: bank_t do
+      bank_busy[b] := (b = replay_bank) != (kind = K_REBUILD);
+    endfor;
+    issue_first := has_first & owner_pipe = 1 & !bank_busy[lookups[first].bank]
+                 & !(has_second & lookups[second].bank = lookups[first].bank
+                     & lookups[second].row = lookups[first].row);
+    issue_second := has_second & owner_pipe = 0 & !bank_busy[lookups[second].bank]
+                  & !(has_first & lookups[first].bank = lookups[second].bank
+                      & lookups[first].row = lookups[second].row);
+    cover "lookup beside a lookup replay" issue_first | issue_second;
+    cover "lookup beside a replay waits for the other pipe's bucket"
+      has_first & has_second & lookups[first].bank = lookups[second].bank
+      & lookups[first].row = lookups[second].row
+      & !bank_busy[lookups[first].bank];
+  else
+    if forced then
+      issue_first := has_first & lookups[first].bank != forced_bank;
+    else
+      issue_first := has_first;
+      issue_second := has_second;
+      go_blind_first := blind_first;
+      cover "blind lookup in a normal slot" ROWS = 1 | blind_first;
+    endif;
+  endif;
+
+  -- lookups
+  if issue_first then
+    if go_blind_first then
+      issue_blind(first, way_first);
+    else
+      bank_busy[lookups[first].bank] := true;
       issue_lookup(first, false);
     endif;
-    if issue_second then
+  endif;
+  if issue_second then
+    if !service & issue_first & conflict & !go_blind_first then
+      for b: bank_t do
+        if b != lookups[first].bank then bank_busy[b] := true; endif;
+      endfor;
+      issue_lookup(second, true);
+    elsif go_blind_second then
+      issue_blind(second, way_second);
+    else
+      bank_busy[lookups[second].bank] := true;
       issue_lookup(second, false);
     endif;
-  else
-    -- forced slot, oldest first, one slot later while a lookup has been held twice
-    forced := false;
-    if since_forced = FORCE_SPACING & !spent & !((STALL_RULE = 2 | STALL_RULE = 3) & unknown) then
-      for i: update_id do
-        if !forced & data_ready(i) & updates[i].phase = U_PENDING & updates[i].wait >= FORCE_WAIT
-           & !(STALL_RULE = 4 & flags_pending(updates[i].bank)) then
-          forced := true;
-          forced_bank := updates[i].bank;
-          issue_write(i);
-        endif;
-      endfor;
-      for i: update_id do
-        if !forced & updates[i].phase = U_WAITING & updates[i].wait >= FORCE_WAIT & can_read(i)
-           & !(STALL_RULE = 4 & flags_pending(updates[i].bank)) then
-          forced := true;
-          forced_bank := updates[i].bank;
-          grant_read(i);
-        endif;
-      endfor;
+  endif;
+  cover "blind lookup while the grace runs" ROWS = 1 | ((go_blind_first | go_blind_second) & grace > 0);
+
+  repaired := false;
+  if service then
+    -- The repair rides only on a bank that the slot leaves idle.
+    if ride_ok then
+      if !bank_busy[repairs[ride_index].bank] then
+        cover "repair rides in a lookup replay or join" true;
+        cover "repair rides in a lookup replay" kind != K_JOIN;
+        start_repair(ride_index);
+        repaired := true;
+        repaired_index := ride_index;
+      endif;
+    endif;
+  elsif !stolen then
+    if forced then
+      cover "forced slot with a lookup held" has_first | has_second;
+      cover "forced slot after a replay stall" stalled;
+      cover "forced repair slot" normal_repair;
+      since_forced := 0;
     endif;
     cover "forced slot held back by the spacing"
       UPDATES = 1 | since_forced < FORCE_SPACING
       & exists i: update_id do
           (updates[i].phase = U_PENDING | updates[i].phase = U_WAITING) & updates[i].wait >= FORCE_WAIT
         endexists;
-    if forced then
-      cover "forced slot with a lookup held" has_first | has_second;
-      cover "forced slot after a replay stall" (has_first & lookups[first].stalls > 0)
-                                            | (has_second & lookups[second].stalls > 0);
-      since_forced := 0;
-      bank_busy[forced_bank] := true;
-      parity_busy := true;
+    if normal_repair then
+      start_repair(normal_repair_index);
+      repaired := true;
+      repaired_index := normal_repair_index;
+    elsif normal_write then
+      issue_write(normal_write_index);
+    elsif normal_read then
+      grant_read(normal_read_index);
     endif;
-
-    -- lookups
-    issue_first := has_first & !(forced & lookups[first].bank = forced_bank);
-    issue_second := has_second & !forced;
-    if issue_first then
-      bank_busy[lookups[first].bank] := true;
-      issue_lookup(first, false);
-    endif;
-    if issue_second then
-      if issue_first & lookups[second].bank = lookups[first].bank then
-        for b: bank_t do
-          if b != lookups[first].bank then bank_busy[b] := true; endif;
-        endfor;
-        parity_busy := true;
-        issue_lookup(second, true);
-      else
-        bank_busy[lookups[second].bank] := true;
-        issue_lookup(second, false);
-      endif;
-    endif;
-
-    -- pending write, else update read, when its bank and the parity bank are free and
-    -- no update replay waits, which keeps the write bus
-    asking := exists i: update_id do updates[i].phase = U_ASKING endexists;
-    if !forced & !parity_busy & !asking then
-      done := false;
-      for i: update_id do
-        if !done & updates[i].phase = U_PENDING & !bank_busy[updates[i].bank] then
-          done := true;
-          bank_busy[updates[i].bank] := true;
-          parity_busy := true;
-          issue_write(i);
-        endif;
-      endfor;
-      for i: update_id do
-        if !done & updates[i].phase = U_WAITING & !bank_busy[updates[i].bank] & can_read(i) then
-          done := true;
-          bank_busy[updates[i].bank] := true;
-          parity_busy := true;
-          grant_read(i);
-        endif;
-      endfor;
-    endif;
-
-    -- one repair write, data bank only
-    done := asking;
-    for k: repair_id do
-      if !done & repairs[k].phase = P_READY then
-        if !bank_busy[repairs[k].bank] then
-          done := true;
-          bank_busy[repairs[k].bank] := true;
-          repairs[k].phase := P_FLIGHT;
-          repairs[k].age := 0;
-        endif;
-      endif;
-    endfor;
   endif;
 
   -- stall budget
@@ -1389,6 +1715,45 @@ begin
     assert lookups[second].stalls < STALL_BUDGET "lookup stalled past its budget";
     lookups[second].stalls := lookups[second].stalls + 1;
   endif;
+  note_hold(0, has_first & !issue_first);
+  note_hold(1, has_second & !issue_second);
+
+  -- slot history for the forced slot and blind lookups
+  replay_now := service & kind != K_JOIN;
+  if replay_now & kind = K_REBUILD then
+    rebuild_slots := RECENT_SLOTS;
+  elsif rebuild_slots > 0 then
+    rebuild_slots := rebuild_slots - 1;
+  endif;
+  if go_blind_first | go_blind_second then
+    blind_slots := RECENT_SLOTS;
+  elsif blind_slots > 0 then
+    blind_slots := blind_slots - 1;
+  endif;
+
+  -- The grace way follows every repair write, as in the block.
+  if replay_now then
+    grace := 0;
+  elsif repaired & held.valid & repairs[repaired_index].bank = held.bank
+        & repairs[repaired_index].row = held.row then
+    grace := GRACE;
+  elsif grace > 0 then
+    grace := grace - 1;
+  endif;
+  if repaired then
+    grace_way := repairs[repaired_index].way;
+  endif;
+  if grace = 0 then
+    undefine grace_way;
+  endif;
+
+  if replay_now then
+    held_clean := false;
+  elsif clean_seen then
+    held_clean := clean_value;
+  endif;
+  clean_seen := false;
+  clean_value := false;
 
   -- wait counters
   for i: update_id do
@@ -1465,10 +1830,21 @@ startstate "reset"
   visible_updates := 0;
   point := 0;
   since_forced := FORCE_SPACING;
+  for p: pipe_t do
+    last_hold[p] := HELD_CYCLES;
+    earlier_hold[p] := HELD_CYCLES;
+  endfor;
   flips_left := FLIPS;
   for r: row_t do
     flipped[r] := false;
   endfor;
+  held_clean := false;
+  grace := 0;
+  undefine grace_way;
+  rebuild_slots := 0;
+  blind_slots := 0;
+  clean_seen := false;
+  clean_value := false;
 endstartstate;
 
 

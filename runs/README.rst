@@ -1602,3 +1602,83 @@ placement parasitics.
      - not run
      - as R23
      - update_starvation.rst
+   * - F46
+     - bank_group
+     - first version of the scheduler for flagged streams, hold step at 30 ps
+     - -49.9 (flow)
+     - -4,597
+     - +5.5
+     - not kept
+     - not run
+     - not kept
+     - flagged_streams.rst
+   * - R24
+     - bank_group (final)
+     - blind lookups, before the timing changes
+     - -14.6 (flow)
+     - -227
+     - +5.1
+     - not kept
+     - not run
+     - not kept
+     - flagged_streams.rst
+   * - F47
+     - bank_group
+     - registered live flag, riders' idle test from the bucket registers
+     - -79.3 (flow)
+     - -11,196
+     - +9.3
+     - not kept
+     - not run
+     - not kept
+     - flagged_streams.rst
+   * - R25
+     - bank_group (final)
+     - as F47
+     - -43.8 (flow)
+     - -1,394
+     - +5.7
+     - not kept
+     - not run
+     - not kept
+     - flagged_streams.rst
+   * - F48
+     - bank_group
+     - as committed (6e28dbf): split join and replay candidates, synthesis bound of 400 ps on every flag path
+     - -3.6 (flow), one port path
+     - -3.6
+     - +9.5
+     - not kept
+     - not run
+     - not kept
+     - flagged_streams.rst
+   * - R26
+     - bank_group (final)
+     - as F48
+     - -61.7 (flow)
+     - -11,600
+     - +5.0
+     - not kept
+     - not run
+     - not kept
+     - flagged_streams.rst
+   * - S78
+     - bank_group
+     - slack alone on F48: setup at u_commands.row_key[12] into u_pair1/lookup_key[12], 1 endpoint
+     - -22.8
+     - -22.8
+     - +3.3 (FF)
+     - as F48
+     - not run
+     - not kept
+     - flagged_streams.rst
+   * - S79
+     - bank_group (final)
+     - slack alone on R26: 388 endpoints behind the flags
+     - -47.1
+     - -3,398
+     - +1.9 (FF)
+     - as R26
+     - not run
+     - not kept
+     - flagged_streams.rst

@@ -29,33 +29,43 @@ sign-off configuration in `signoff/final/` holds them by a `[frozen]` table.
 
 ## Status
 
-Shared lookups of a flagged row no longer hold updates back. While a
-forced slot or an overdue update replay is due, a new join at the held row
-waits one slot for it, and an update replay that has waited 16 cycles is
-overdue like a forced update (doc/plan.rst, Forced slot; directed test
-`update_starvation`, runs/update_starvation.rst). Before, with a move's
-source row flipped and looked up in every cycle, the move was never seen
-while the lookups went on. Updates stay visible in acceptance order across
-buckets (directed test `update_order`, runs/update_order.rst). Both tops
-were laid out again from this RTL, and the top's routed stage now also puts
-a hold buffer at inputs with little hold, which closed the base top's hold
-at sign-off. With the scripts of commit c08961b make gives the base top F45
-and the final top R23, signed off as S71 and S70. The partitions' layouts
-did not change since S53, S54, S56 and S57, and their sign-off was run
-again on this RTL (S72 to S75). There is no clean checkout or `--release`
-run of these layouts. Only SIGNOFF PASS is signed off.
+Streams of lookups of a flagged row no longer hold the other pipe, the
+word's repair or updates until the stream ends. With both lookups in one
+bank at different rows, a lookup of the flagged row issues blind once the
+row's replay is known clean, and is answered from the shared replay while
+the other pipe reads the bank. A ready repair goes with a replay or join
+that leaves its bank idle, and a forced repair can take a join slot
+(doc/plan.rst, Forced slot, Replay, Repair write and Stall budget; directed
+tests `join_hold` and `three_rows`, runs/flagged_streams.rst). The
+directed test `starvation_rebuild` still has 11 of 19,200 lookups at 15 or
+16 cycles and is listed. Updates stay visible in acceptance order and are
+not held behind joins (`update_order`, `update_starvation`).
+
+The scheduler's new logic lies on the path from the partitions' flags to
+the command registers, and the tops laid out from this RTL miss setup.
+With the scripts of commit 6e28dbf make gives the base top F48 and the
+final top R26. Sign-off with slack alone reads F48 at -22.8 ps setup on one
+endpoint, the port path from `u_commands.row_key[12]` into
+`u_pair1/lookup_key[12]` (S78, hold +3.3 ps), and R26 at -47.1 ps on 388
+endpoints behind the flags (S79, hold +1.9 ps). Neither was signed off as
+a whole, and the partitions' sign-off was not run
+again on this RTL, so the levels item of both tops is open. The table
+below and the targets further down still give the sign-off runs of F45 and
+R23 (RTL of commit 3fae459), which closed timing; they are not the figures
+of the current RTL's layouts. There is no clean checkout or `--release`
+run of any of these layouts. Only SIGNOFF PASS is signed off.
 
 | Level | Base revision | Final revision |
 |---|---|---|
 | `bank_pair` | SIGNOFF PASS (S72) | SIGNOFF PASS (S74), the same layout as the base |
 | `parity_bank` | SIGNOFF PASS (S73) | not signed off: static drop on VSS 1.71% (at most 1%), every other check passes (S75) |
-| `bank_group` (top) | not signed off: slew, routing, DRC and LVS open; timing passes (S71, whose levels item failed on the partitions' runs made before the RTL change; levels passes in S76 after S72 and S73) | not signed off: slew, routing, DRC and LVS open; timing passes (S70, levels in S77) |
+| `bank_group` (top) | not signed off: the layout of the current RTL (F48) misses setup by 22.8 ps on one port path (S78, slack alone); F45, of the previous RTL, had slew, routing, DRC and LVS open and timing passing (S71, levels in S76) | not signed off: the layout of the current RTL (R26) misses setup by 47.1 ps on 388 endpoints (S79, slack alone); R23, of the previous RTL, had slew, routing, DRC and LVS open and timing passing (S70, levels in S77) |
 
 Runs with `--release` exist only for the layouts of release 1.1 (F31 and
 R11, S29 to S32, S43, S45), all listed in the Releases below.
 
-Both tops close setup and hold at sign-off in every mode. Both tops stay
-open on the same physical classes, each listed in `signoff/pending` with its
+F45 and R23 close setup and hold at sign-off in every mode; F48 and R26 do
+not. Both tops stay open on the same physical classes, each listed in `signoff/pending` with its
 best figure and cause, after three or more attempts each
 (runs/top_closure.rst):
 
@@ -74,12 +84,12 @@ best figure and cause, after three or more attempts each
 | Target | Limit | Base | Final |
 |---|---|---|---|
 | Lookup rate, one update per 16 cycles | at least 1.9 per cycle with keys spread over the banks | 2.0 (S71, `+test=workload`) | 2.0, also with the scrubber on (S70) |
-| Lookup latency, direct or rebuilt | at most 14 cycles | 12 in every bench run (S71); 15 in two directed tests of two parity errors at full rate (`make known-misses`, listed) | 12 in every bench run (S70); 15 in the same two tests (`make final-known-misses`, listed) |
+| Lookup latency, direct or rebuilt | at most 14 cycles | 12 in every bench run (S71); 15 in two directed tests of two parity errors at full rate, and 16 in `starvation_rebuild` (`make known-misses`, listed) | 12 in every bench run (S70); the same in the same three tests (`make final-known-misses`, listed) |
 | Setup slack at SS, bank_pair | 0 | +33.8 ps (S72) | +33.8 ps (S74) |
 | Hold slack at FF, bank_pair | 0 | +7.7 ps (S72) | +7.7 ps (S74) |
 | Setup slack at SS, parity_bank | 0 | +18.0 ps (S73) | +22.2 ps (S75) |
 | Hold slack at FF, parity_bank | 0 | +5.9 ps (S73) | +8.1 ps (S75) |
-| Setup slack at SS, top | 0 | +2.3 ps (S71) | +14.4 ps (S70) |
+| Setup slack at SS, top | 0 | +2.3 ps (S71, F45); -22.8 ps on F48 (S78) | +14.4 ps (S70, R23); -47.1 ps on R26 (S79) |
 | Hold slack at FF, top | 0 | +4.4 ps (S71) | +6.6 ps (S70) |
 | Flat timing across the hierarchy, every mode | 0 | setup +6.7 ps at SS; hold -5.6 ps at FF at `lookup0_key[29]` and `[37]` into `u_front0`, 22 endpoints (`make flat-timing`, F45: fails) | setup +10.9 ps at SS, hold +3.4 ps at FF (`make final-flat-timing`, R23) |
 | Slew at SS, top | at most 320 ps | 563 ps, 36 pins over (S71) | 519 ps, 51 pins over (S70) |
@@ -164,22 +174,29 @@ final RTL.
   along it (runs/port_rows.rst). The routed stage removes buffer rows at
   input ports under 50 ps of slack, but the flow itself still times those
   paths optimistically.
-- Timing is thin at the top: setup +2.3 ps at `scan_in[1]` into `u_pair0`
-  and hold +4.4 ps at `lookup0_key[37]` (base, S71), and +14.4 ps and
-  +6.6 ps (final, S70). Flat timing across the hierarchy, which counts the
-  inputs' delay from an earlier reference clock than sign-off, fails hold
-  on the base (F45) by 5.6 ps at 22 of the `lookup0_key` pin registers in
-  `u_front0`, where sign-off reads +4.4 ps or more. It passes on the final
-  (R23: +3.4 ps). A scratch trial of the routed stage's hold step at 25 ps
-  and on BUFx2 to BUFx4 swapped 43 inputs and left one endpoint at -0.6 ps
-  (`lookup1_key[88]`), and was not laid out by make or signed off
-  (runs/update_starvation.rst).
-- Updates behind parity errors: the 128-cycle rule names no exception, but
-  a stream of lookups that meet more than two unshared parity errors within
-  12 cycles can still hold an update, as the interface lets such errors do
-  (Where requests meet). No test drives such a stream long enough to tell.
-  The pipeline model (model/) does not have the rule that puts a forced
-  slot ahead of a join.
+- Setup of the tops on the current RTL: F48 misses by 22.8 ps at sign-off
+  on one port path into `u_pair1` (S78), and R26 by 47.1 ps on 388
+  endpoints, the command registers behind the partitions' flags (S79). The
+  first layouts of the new scheduler
+  missed by 79 and 44 ps, and a synthesis bound on every flag path
+  (constraints/bank_group_synth.sdc, eco/final_synth.sdc) shortened those
+  paths at synthesis but not after routing (runs/flagged_streams.rst). The
+  partitions' sign-off was not run again on this RTL, so the tops' levels
+  item is open too, and flat timing was not run on F48 and R26.
+- Latency in `starvation_rebuild`: 11 of 19,200 lookups take 15 or 16
+  cycles, in runs where a forced slot is decided just before a row's first
+  flagged read and the lookups issued before the flag join while the other
+  pipe reads the same bank (doc/plan.rst, Stall budget). Listed with
+  `make known-misses`.
+- Updates behind parity errors: a word that only rebuilt lookups read (a
+  parity-bank word, for example) is never repaired by lookups, so a stream
+  that meets three or more such rows can still hold an update, as the
+  interface lets more than two unshared errors do. No test drives it.
+- The pipeline model (model/) has the new rules as of an earlier step of
+  this change, and `make -C model` fails: the two-flip run on its known
+  stall-budget case, and the one-flip runs on covers that three lookups
+  cannot reach. Four details of the RTL as committed were not modelled
+  (model/README.rst, Left out).
 - The main bench keeps its ordering floors per bucket, so only the
   directed test `update_order` checks the order across buckets
   (tb/README.rst).
