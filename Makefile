@@ -64,7 +64,10 @@ FORCE:
 .PHONY: FORCE
 
 FLOW_LIB := $(sort $(wildcard flow/lib/*.tcl)) flow/plan.json $(PNR_EXTRAS)
-FLOW_DEPS = $(FLOW_LIB) $(wildcard flow/$(1)/*.tcl) constraints/$(1).sdc tools/tools.mk $(FLOW_EXTRA_DEPS)
+# A level's hooks (flow/LEVEL/*.tcl) count for every stage, except its routed stage's eco.tcl,
+# which only 9_eco sources.
+FLOW_DEPS = $(FLOW_LIB) $(filter-out flow/$(1)/eco.tcl,$(wildcard flow/$(1)/*.tcl)) constraints/$(1).sdc tools/tools.mk $(FLOW_EXTRA_DEPS)
+HOOK_DEPS = $(if $(filter 9_eco,$(2)),$(wildcard flow/$(1)/eco.tcl))
 
 .PHONY: all ci-place ci-gates-selftest check-selftest $(addprefix synth-,$(LEVELS)) $(addprefix place-,$(LEVELS)) \
   $(addprefix views-,$(PARTITIONS)) $(addprefix equiv-,$(LEVELS)) $(addprefix check-,$(LEVELS))
@@ -115,7 +118,7 @@ $(BUILD)/%/1_floorplan.odb: $$(call hashes,$(BUILD)/$$*/synth.v $$(call FLOW_DEP
 	$(call pnr_env,$*,1_floorplan) $(PNR) flow/stages/1_floorplan.tcl 2>&1 | tee $(BUILD)/$*/1_floorplan.log
 
 define stage_rule
-$$(BUILD)/%/$(1).odb: $$$$(call hashes,$$(BUILD)/$$$$*/$$(PREV_$(1)).odb $$$$(call FLOW_DEPS,$$$$*) flow/stages/$(1).tcl)
+$$(BUILD)/%/$(1).odb: $$$$(call hashes,$$(BUILD)/$$$$*/$$(PREV_$(1)).odb $$$$(call FLOW_DEPS,$$$$*) $$$$(call HOOK_DEPS,$$$$*,$(1)) flow/stages/$(1).tcl)
 	$$(call pnr_env,$$*,$(1)) $$(PNR) flow/stages/$(1).tcl 2>&1 | tee $$(BUILD)/$$*/$(1).log
 endef
 $(foreach s,$(filter-out 1_floorplan,$(STAGES)),$(eval $(call stage_rule,$(s))))

@@ -87,7 +87,196 @@ foreach bterm [$block getBTerms] {
     flow::log "[$bterm getName]: hold [format %.1f [get_property $port slack_min]] ps, [$inst getName] to HB2xp67"
 }
 
-if {$scan_ports || [llength $row_buffers] > 0 || [llength $hold_buffers] > 0} {
+# Repeater chains that turn back. Legalization moves repeaters that repair put beside the
+# fence out of it (only the fence's own cells stand there) into the nearest channel or band, and
+# later repairs build the long wires' trees around them, so that a chain may run out along a
+# band, back to the fence's edge and out again, or a load in the fence may hang off a repeater
+# 100 um away. A load with less setup slack here than the gap to sign-off on such wires (25 ps,
+# doc/plan.rst, Flow timing against sign-off), whose chain runs more than 100 um longer than the
+# way from an earlier node of the same polarity, is moved onto that node's net. A repeater stands
+# every 90 um on the new way (repair's longest wire is 100 um), which must keep clear of the
+# partitions and the fence, and repeaters left without a load are removed.
+proc flow::detour_center {iterm} {
+    set inst [$iterm getInst]
+    set box [expr {[[$inst getMaster] isBlock] ? [$iterm getBBox] : [$inst getBBox]}]
+    list [flow::to_um [expr {([$box xMin] + [$box xMax]) / 2}]] [flow::to_um [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc flow::detour_repeater {inst} {
+    set name [[$inst getMaster] getName]
+    expr {![[$inst getMaster] isBlock] && ([string match BUF* $name] || [string match INV* $name])}
+}
+
+proc flow::detour_output {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { return $iterm }
+    }
+    return NULL
+}
+
+# The chain from the first cell that is not a repeater down to the net of a load: a list of
+# nodes {iterm x y length parity}, where iterm is the node's output pin, length the route
+# through the chain's cells to it and parity the count of inverters after it, mod 2.
+proc flow::detour_chain {load} {
+    set nodes {}
+    set net [$load getNet]
+    for {set depth 0} {$depth < 100} {incr depth} {
+        set driver NULL
+        foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver $iterm } }
+        if {$driver eq "NULL"} { return {} }
+        set nodes [linsert $nodes 0 $driver]
+        set inst [$driver getInst]
+        if {![flow::detour_repeater $inst]} break
+        set in NULL
+        foreach iterm [$inst getITerms] { if {[$iterm isInputSignal]} { set in $iterm } }
+        if {$in eq "NULL" || [$in getNet] eq "NULL"} { return {} }
+        set net [$in getNet]
+    }
+    set chain {}
+    set length 0.0
+    set previous {}
+    set inverters 0
+    foreach node $nodes {
+        if {[string match INV* [[[$node getInst] getMaster] getName]]} { incr inverters }
+    }
+    foreach node $nodes {
+        lassign [flow::detour_center $node] x y
+        if {$previous ne ""} { set length [expr {$length + abs($x - [lindex $previous 0]) + abs($y - [lindex $previous 1])}] }
+        set inst [$node getInst]
+        if {[string match INV* [[$inst getMaster] getName]] && $previous ne ""} { incr inverters -1 }
+        lappend chain [list $node $x $y $length [expr {$inverters % 2}]]
+        set previous [list $x $y]
+    }
+    return $chain
+}
+
+# 1 when the repeaters of a hop stand clear of the partitions and the fence
+proc flow::detour_free {nx ny lx ly step} {
+    set hops [expr {int(ceil((abs($lx - $nx) + abs($ly - $ny)) / $step))}]
+    set boxes {}
+    foreach inst [flow::macros] {
+        set box [$inst getBBox]
+        lappend boxes [list [flow::to_um [$box xMin]] [flow::to_um [$box yMin]] [flow::to_um [$box xMax]] [flow::to_um [$box yMax]]]
+    }
+    if {[dict exists [flow::block_plan] fence]} { lappend boxes [dict get [flow::block_plan] fence box] }
+    for {set i 1} {$i < $hops} {incr i} {
+        set x [expr {$nx + ($lx - $nx) * $i / double($hops)}]
+        set y [expr {$ny + ($ly - $ny) * $i / double($hops)}]
+        foreach box $boxes {
+            lassign $box x0 y0 x1 y1
+            if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} { return 0 }
+        }
+    }
+    return 1
+}
+
+# Loads with less than `limit` ps of setup slack whose chain runs more than `excess` um longer
+# than the way from one of its nodes of the same polarity. Each move is {load node}.
+proc flow::detour_moves {limit excess step} {
+    set moves {}
+    foreach inst [[flow::block] getInsts] {
+        if {[flow::detour_repeater $inst]} continue
+        foreach load [$inst getITerms] {
+            if {![$load isInputSignal] || [$load getNet] eq "NULL"} continue
+            if {[[$load getNet] getSigType] ni {SIGNAL}} continue
+            set pin [sta::find_pin "[$inst getName]/[[$load getMTerm] getName]"]
+            if {$pin eq "" || [get_property $pin slack_max] >= $limit} continue
+            set chain [flow::detour_chain $load]
+            if {[llength $chain] < 2} continue
+            lassign [flow::detour_center $load] lx ly
+            lassign [lindex $chain end] last x y length parity
+            set route [expr {$length + abs($lx - $x) + abs($ly - $y)}]
+            set options {}
+            foreach node [lrange $chain 0 end-1] {
+                lassign $node iterm nx ny nlength nparity
+                if {$nparity != $parity} continue
+                lappend options [list [expr {$nlength + abs($lx - $nx) + abs($ly - $ny)}] $iterm $nx $ny]
+            }
+            set best ""
+            foreach option [lsort -real -index 0 $options] {
+                if {[lindex $option 0] > $route - $excess} break
+                if {[flow::detour_free {*}[lrange $option 2 3] $lx $ly $step]} { set best $option; break }
+            }
+            if {$best eq ""} continue
+            lassign $best way iterm nx ny
+            flow::log [format "%s/%s: %.1f ps, chain of %d cells runs %.0f um, %.0f um from %s" [$inst getName] \
+                [[$load getMTerm] getName] [get_property $pin slack_max] [expr {[llength $chain] - 1}] $route $way \
+                [[$iterm getInst] getName]]
+            lappend moves [list $load $iterm $nx $ny $lx $ly]
+        }
+    }
+    return $moves
+}
+
+# Moves each load onto its node's net, with repeaters every `step` um on the way when it is
+# longer than that, and removes the repeaters that no longer drive anything. Returns the new
+# repeaters and the nets to route again.
+proc flow::detour_apply {moves step cell} {
+    set block [flow::block]
+    set added {}
+    set nets {}
+    set count 0
+    foreach move $moves {
+        lassign $move load node nx ny lx ly
+        set old [$load getNet]
+        set new [$node getNet]
+        lappend nets [$old getName] [$new getName]
+        $load disconnect
+        $load connect $new
+        set distance [expr {abs($lx - $nx) + abs($ly - $ny)}]
+        set hops [expr {int(ceil($distance / $step))}]
+        set target $load
+        for {set i [expr {$hops - 1}]} {$i >= 1} {incr i -1} {
+            set x [expr {$nx + ($lx - $nx) * $i / double($hops)}]
+            set y [expr {$ny + ($ly - $ny) * $i / double($hops)}]
+            set pin [sta::find_pin "[[$target getInst] getName]/[[$target getMTerm] getName]"]
+            set name detour_[incr count]
+            set buffer [insert_buffer -buffer_cell $cell -load_pins $pin -location [list $x $y] \
+                -buffer_name $name -net_name ${name}_net]
+            set inst [$block findInst [get_full_name $buffer]]
+            lappend added $inst
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isInputSignal]} { set target $iterm }
+                if {[$iterm getNet] ne "NULL"} { lappend nets [[$iterm getNet] getName] }
+            }
+        }
+    }
+    # Repeaters left without a load
+    set removed 0
+    set more 1
+    while {$more} {
+        set more 0
+        foreach inst [$block getInsts] {
+            if {![flow::detour_repeater $inst] || $inst in $added} continue
+            set out [flow::detour_output $inst]
+            if {$out eq "NULL"} continue
+            set net [$out getNet]
+            if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0} continue
+            foreach iterm [$inst getITerms] {
+                set n [$iterm getNet]
+                if {$n ne "NULL" && [$n getSigType] eq "SIGNAL"} { lappend nets [$n getName] }
+                $iterm disconnect
+            }
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $net
+            incr removed
+            set more 1
+        }
+    }
+    set live {}
+    foreach name [lsort -unique $nets] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} continue
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] == 0} { odb::dbNet_destroy $net; continue }
+        lappend live $net
+    }
+    flow::log "[llength $moves] loads moved, [llength $added] repeaters added, $removed removed, [llength $live] nets to route again"
+    list $added $live
+}
+
+set detour_moves [flow::detour_moves 25.0 100.0 90.0]
+
+if {$scan_ports || [llength $row_buffers] > 0 || [llength $hold_buffers] > 0 || [llength $detour_moves] > 0} {
     remove_fillers
     global_route -start_incremental
 
@@ -147,6 +336,13 @@ if {$scan_ports || [llength $row_buffers] > 0 || [llength $hold_buffers] > 0} {
         lappend added [$block findInst [get_full_name $buffer]]
     }
 
+    # Chains that turn back
+    set detour_nets {}
+    if {[llength $detour_moves] > 0} {
+        lassign [flow::detour_apply $detour_moves 90.0 BUFx12f_ASAP7_75t_SL] detour_added detour_nets
+        lappend added {*}$detour_added
+    }
+
     # Only the new repeaters move.
     set held {}
     foreach inst [$block getInsts] {
@@ -166,6 +362,10 @@ if {$scan_ports || [llength $row_buffers] > 0 || [llength $hold_buffers] > 0} {
             if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
             incr touched
         }
+    }
+    foreach net $detour_nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire; incr touched }
     }
     flow::log "[llength $added] repeaters and hold buffers placed or resized, $touched nets to route again"
     global_route -end_incremental
