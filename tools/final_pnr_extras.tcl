@@ -22,3 +22,22 @@ if {$::env(FLOW_LEVEL) eq "bank_group" && [info commands repair_routed_timing] n
         global_connect
     }
 }
+
+# The final top's repairs, from detailed placement on, price 1 % of the period at 10 % of cell
+# area (set_opt_config -area_per_period; laypnr's default is 1.2). The top has room (about
+# 21,600 um^2 free), and at the default the routed repair and the threshold swaps after it stopped
+# with RSZ-9933 while R26 still missed setup by 61.7 ps on 711 endpoints. The setting is stored in
+# the design, so it is set again after each stage reads its database. Of five trials from R26's
+# databases (runs R27 to R31 in runs/detour_chains.rst), 10 from detailed placement on came out
+# best: -27.2 ps (TNS -762 ps) in the flow, against -31.6 and -27.9 ps for 10 and 30 in the routed
+# stage alone, -46.5 ps for 10 from global placement on and -41.7 ps for 30 from detailed
+# placement on.
+if {$::env(FLOW_LEVEL) eq "bank_group" && [info exists ::env(FLOW_STAGE)]
+    && $::env(FLOW_STAGE) in {5_dplace 6_cts 7_groute 8_route 9_eco}
+    && [info commands set_opt_config] ne "" && [info commands ::flow_read_db] eq ""} {
+    rename ::read_db ::flow_read_db
+    proc ::read_db {args} {
+        ::flow_read_db {*}$args
+        set_opt_config -area_per_period 10
+    }
+}
