@@ -2056,8 +2056,26 @@ later there than the pin register. Run F44 read +5.9 ps of hold at
 ``lookup0_key[8]`` in the flow and -3.5 ps at sign-off (S68). The final
 revision's routed repair keeps 15 ps of hold margin for this, and in both
 revisions the routed stage puts HB2xp67 in place of an input's first BUFx2
-where hold has less than 15 ps and setup more than 100 ps. HB2xp67 has
+where hold has less than 30 ps and setup more than 100 ps. HB2xp67 has
 BUFx2's footprint and adds about 13 ps at FF.
+
+Legalization moves the repeaters that repair puts beside the fence out of
+it, into the nearest channel or band or to the fence's edge, and later
+repairs build the long wires' trees around them. A chain can then run out
+along a band, back to the fence's edge and out again, or a load in the
+fence can hang off a repeater 100 um away in a channel. The routed stage
+moves a load with less than 25 ps of setup slack, whose chain runs more
+than 100 um longer than the way from an earlier node of the same polarity,
+onto that node's net, with a repeater every 90 um on a new way that keeps
+clear of the partitions and the fence, and removes the repeaters left
+without a load (runs/detour_chains.rst: one load of F49, the key bit
+``u_pair1/lookup_key[12]``, and six key-bit loads of ``u_pair1`` and
+``u_pair3`` in R29).
+
+The final top's repairs price 1% of the period at 10% of cell area from
+detailed placement on, where the default price stopped the routed repair
+with hundreds of endpoints still short and about 21,600 um2 of the top
+free (runs/detour_chains.rst).
 
 RTL freeze
 ----------

@@ -1682,3 +1682,143 @@ placement parasitics.
      - not run
      - not kept
      - flagged_streams.rst
+   * - F49
+     - bank_group
+     - routed, scripts of d1e70cf: F48 with the detour step in the routed stage (make, DEF 1172dcd5...)
+     - +9.8 (flow)
+     - 0
+     - +9.5
+     - not kept
+     - 117 markers (S85)
+     - not kept
+     - detour_chains.rst
+   * - S80
+     - bank_group
+     - slack alone on F49
+     - +8.6
+     - 0
+     - +3.4 (FF)
+     - as F49
+     - not run
+     - not kept
+     - detour_chains.rst
+   * - S81
+     - bank_pair
+     - sign-off again on this machine's build: PASS
+     - +33.8
+     - 0
+     - +7.7 (FF)
+     - as S72
+     - pass
+     - 1,957
+     - detour_chains.rst
+   * - S82
+     - parity_bank
+     - sign-off again on this machine's build: PASS
+     - +18.0
+     - 0
+     - +5.9 (FF)
+     - as S73
+     - pass
+     - 5,523
+     - detour_chains.rst
+   * - S83
+     - bank_pair (final)
+     - sign-off again: PASS (a first start stopped on the frozen check, its start DEF not made)
+     - +33.8
+     - 0
+     - +7.7 (FF)
+     - as S74
+     - pass
+     - 1,957
+     - detour_chains.rst
+   * - S84
+     - parity_bank (final)
+     - sign-off again: OPEN on the listed VSS drop 1.71%
+     - +22.2
+     - 0
+     - +8.1 (FF)
+     - as S75
+     - pass
+     - 5,553
+     - detour_chains.rst
+   * - S85
+     - bank_group
+     - whole, --record, on F49: OPEN (routing 31 items, DRC 117 markers, LVS 82 shorts, slew 135 pins up to 540 ps, all listed); levels PASS; 291.8 mW
+     - +8.6
+     - 0
+     - +3.4 (FF)
+     - as F49
+     - 117 markers
+     - 5,501
+     - detour_chains.rst
+   * - R27
+     - bank_group (final)
+     - trial from R26's 8_route: repair price 10 in the routed stage alone, with the detour step
+     - -31.6 (flow)
+     - -2,676
+     - +15.0
+     - not kept
+     - not run
+     - not kept
+     - detour_chains.rst
+   * - R28
+     - bank_group (final)
+     - as R27 with price 30
+     - -27.9 (flow)
+     - -1,691
+     - +15.0
+     - not kept
+     - not run
+     - not kept
+     - detour_chains.rst
+   * - R29
+     - bank_group (final)
+     - price 10 from detailed placement on, with the detour step; make gave the same DEF with the scripts of 1288b59 (5221169...)
+     - -27.2 (flow)
+     - -762
+     - +13.4
+     - not kept
+     - 2 markers (S87)
+     - not kept
+     - detour_chains.rst
+   * - R30
+     - bank_group (final)
+     - trial: price 10 from global placement on
+     - -46.5 (flow)
+     - -2,760
+     - +8.8
+     - not kept
+     - not run
+     - not kept
+     - detour_chains.rst
+   * - R31
+     - bank_group (final)
+     - trial: price 30 from detailed placement on
+     - -41.7 (flow)
+     - not kept
+     - not kept
+     - not kept
+     - not run
+     - not kept
+     - detour_chains.rst
+   * - S86
+     - bank_group (final)
+     - slack alone on R29: setup at u_front1.bucket_row[4] into u_commands.pair_op[11], 55 endpoints
+     - -17.6
+     - -361
+     - +12.3 (FF)
+     - as R29
+     - not run
+     - not kept
+     - detour_chains.rst
+   * - S87
+     - bank_group (final)
+     - whole, --record, on R29: OPEN (setup -17.6 ps listed, routing 14 items, DRC 2 markers, LVS 6 shorts, slew 71 pins up to 703 ps, levels on S84); 293.7 mW
+     - -17.6
+     - -361
+     - +12.3 (FF)
+     - as R29
+     - 2 markers
+     - 6,389
+     - detour_chains.rst

@@ -2,37 +2,37 @@ name,figure,value
 bank_group,bench_cycles,4632
 bank_group,bench_lookup_latency_max,12
 bank_group,bench_lookup_rate,2
-bank_group,cell_area_um2,5272.49
+bank_group,cell_area_um2,5501.43
 bank_group,core_area_um2,156123
 bank_group,die_area_um2,156123
 bank_group,excepted_endpoints,648
 bank_group,exceptions,14
-bank_group,hold_slack_ns,0.004448
+bank_group,hold_slack_ns,0.00335
 bank_group,max_delays_ns,11
 bank_group,period_ns,1
-bank_group,power_mw,288.669
-bank_group,setup_slack_ns,0.002295
-bank_group,synth_cells,18933
-bank_group,timed_endpoints,45103
-bank_group,wire_length_um,922132
+bank_group,power_mw,291.762
+bank_group,setup_slack_ns,0.008608
+bank_group,synth_cells,20049
+bank_group,timed_endpoints,45409
+bank_group,wire_length_um,979610
 bank_group_final,bench_cycles,4632
 bank_group_final,bench_lookup_latency_max,12
 bank_group_final,bench_lookup_rate,2
 bank_group_final,bench_scrub_lookup_latency_max,12
 bank_group_final,bench_scrub_lookup_rate,2
-bank_group_final,cell_area_um2,5948.14
+bank_group_final,cell_area_um2,6388.52
 bank_group_final,core_area_um2,156123
 bank_group_final,die_area_um2,156123
 bank_group_final,excepted_endpoints,1524
 bank_group_final,exceptions,14
-bank_group_final,hold_slack_ns,0.0066
+bank_group_final,hold_slack_ns,0.012276
 bank_group_final,max_delays_ns,11
 bank_group_final,period_ns,1
-bank_group_final,power_mw,290.241
-bank_group_final,setup_slack_ns,0.014431
-bank_group_final,synth_cells,22676
-bank_group_final,timed_endpoints,49237
-bank_group_final,wire_length_um,976749
+bank_group_final,power_mw,293.697
+bank_group_final,setup_slack_ns,-0.01757
+bank_group_final,synth_cells,23720
+bank_group_final,timed_endpoints,49543
+bank_group_final,wire_length_um,1.01421e+06
 bank_pair,bench_cycles,4632
 bank_pair,bench_lookup_latency_max,12
 bank_pair,bench_lookup_rate,2

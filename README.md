@@ -10,7 +10,7 @@ It is built in ASAP7 as a top level with two hardened partitions, `bank_pair`
 
 ![bank_group routed](doc/images/bank_group_routed.png)
 
-The picture shows the routed base top of run F45: the four pairs and the parity
+The picture shows the routed base top of run F49: the four pairs and the parity
 partition as blocks, the top's own logic in the west column, the channels
 between, the top's wires in the M6 band over each pair row, and the M7 legs
 from the bands to the north and south channels.
@@ -41,64 +41,66 @@ directed test `starvation_rebuild` still has 11 of 19,200 lookups at 15 or
 16 cycles and is listed. Updates stay visible in acceptance order and are
 not held behind joins (`update_order`, `update_starvation`).
 
-The scheduler's new logic lies on the path from the partitions' flags to
-the command registers, and the tops laid out from this RTL miss setup.
-With the scripts of commit 6e28dbf make gives the base top F48 and the
-final top R26. Sign-off with slack alone reads F48 at -22.8 ps setup on one
-endpoint, the port path from `u_commands.row_key[12]` into
-`u_pair1/lookup_key[12]` (S78, hold +3.3 ps), and R26 at -47.1 ps on 388
-endpoints behind the flags (S79, hold +1.9 ps). Neither was signed off as
-a whole, and the partitions' sign-off was not run
-again on this RTL, so the levels item of both tops is open. The table
-below and the targets further down still give the sign-off runs of F45 and
-R23 (RTL of commit 3fae459), which closed timing; they are not the figures
-of the current RTL's layouts. There is no clean checkout or `--release`
-run of any of these layouts. Only SIGNOFF PASS is signed off.
+The figures below come from the layouts that make gives with the scripts of
+commit 1288b59: F49 (base top) and R29 (final top). The base top closes setup and
+hold at sign-off (S85: +8.6 ps and +3.4 ps) since the routed stage moves
+loads off repeater chains that turn back (runs/detour_chains.rst). The
+final top misses setup by 17.6 ps on 55 endpoints inside the top's logic
+column (S86), listed in `signoff/pending`; its repairs price period higher
+from detailed placement on, which took it from -47.1 ps on 388 endpoints
+(S79). Both tops stay open on the physical classes listed below, so
+neither is signed off. The partitions were signed off again from the same
+build (S81 to S84). There is no clean checkout or `--release` run of F49 or
+R29. Only SIGNOFF PASS is signed off.
 
 | Level | Base revision | Final revision |
 |---|---|---|
-| `bank_pair` | SIGNOFF PASS (S72) | SIGNOFF PASS (S74), the same layout as the base |
-| `parity_bank` | SIGNOFF PASS (S73) | not signed off: static drop on VSS 1.71% (at most 1%), every other check passes (S75) |
-| `bank_group` (top) | not signed off: the layout of the current RTL (F48) misses setup by 22.8 ps on one port path (S78, slack alone); F45, of the previous RTL, had slew, routing, DRC and LVS open and timing passing (S71, levels in S76) | not signed off: the layout of the current RTL (R26) misses setup by 47.1 ps on 388 endpoints (S79, slack alone); R23, of the previous RTL, had slew, routing, DRC and LVS open and timing passing (S70, levels in S77) |
+| `bank_pair` | SIGNOFF PASS (S81) | SIGNOFF PASS (S83), the same layout as the base |
+| `parity_bank` | SIGNOFF PASS (S82) | not signed off: static drop on VSS 1.71% (at most 1%), every other check passes (S84) |
+| `bank_group` (top) | not signed off: SIGNOFF OPEN on F49 (S85), with routing, DRC, LVS and slew open and listed, timing and levels passing | not signed off: R29 misses setup by 17.6 ps on 55 endpoints (S86, listed); whole run S87 OPEN, with setup, routing, DRC, LVS, slew and levels (the final parity partition's drop) open and listed |
 
 Runs with `--release` exist only for the layouts of release 1.1 (F31 and
 R11, S29 to S32, S43, S45), all listed in the Releases below.
 
-F45 and R23 close setup and hold at sign-off in every mode; F48 and R26 do
-not. Both tops stay open on the same physical classes, each listed in `signoff/pending` with its
-best figure and cause, after three or more attempts each
-(runs/top_closure.rst):
+F49 closes setup and hold at sign-off in every mode; R29 misses setup at
+SS in the functional mode. Both tops stay open on the same physical
+classes, each listed in `signoff/pending` with its figure and cause, after
+three or more attempts each (runs/top_closure.rst). Against F45 and R23,
+laid out from the RTL before the flagged-stream mend, all four rose in the
+base, and in the final slew and routing rose while DRC markers and shorts
+fell:
 
-- Slew: 36 pins over 320 ps at SS, up to 563 ps, in the base (S71), and 51
-  pins, up to 519 ps, in the final (S70). Exit repeaters at the column's
-  edge drive 260 to 370 um of route over a partition, where no repeater can
-  stand, and the wire alone then exceeds the limit (doc/plan.rst, Long
-  wires).
-- Routing: 20 failing rule items in the base (S71), at the column's east
-  edge between y 267 and 279 um, and 12 in the final (S70).
-- DRC and LVS: the same markers, seen in the GDS (9 DRC markers and 33
-  shorts in the base, 14 DRC markers and 18 shorts in the final).
-- `m6_top_wires`: 22 (base, F45) and 16 (final, R23) top M6 shapes over the
-  partitions' rims, the router's via pads on M5 pins.
+- Slew: 135 pins over 320 ps at SS, up to 540 ps, in the base (S85; F45:
+  36 pins, 563 ps), and 71 pins, up to 703 ps, in the final (S87; R23: 51 pins, 519 ps). Exit repeaters at
+  the column's edge drive 260 to 370 um of route over a partition, where no
+  repeater can stand, and the wire alone then exceeds the limit
+  (doc/plan.rst, Long wires).
+- Routing: 31 failing rule items in the base (S85; F45: 20), at the
+  column's east part and the bands, and 14 in the final (S87; R23: 12).
+- DRC and LVS: the same markers, seen in the GDS (117 DRC markers and 82
+  shorts in the base, 2 DRC markers and 6 shorts in the final; the DRC deck
+  ran on 320 of the die's 1,596 windows in each run).
+- `m6_top_wires`: 27 (base, F49) and 11 (final, R29) top M6 shapes
+  over the partitions' rims, the router's via pads on M5 pins.
 
 | Target | Limit | Base | Final |
 |---|---|---|---|
-| Lookup rate, one update per 16 cycles | at least 1.9 per cycle with keys spread over the banks | 2.0 (S71, `+test=workload`) | 2.0, also with the scrubber on (S70) |
-| Lookup latency, direct or rebuilt | at most 14 cycles | 12 in every bench run (S71); 15 in two directed tests of two parity errors at full rate, and 16 in `starvation_rebuild` (`make known-misses`, listed) | 12 in every bench run (S70); the same in the same three tests (`make final-known-misses`, listed) |
-| Setup slack at SS, bank_pair | 0 | +33.8 ps (S72) | +33.8 ps (S74) |
-| Hold slack at FF, bank_pair | 0 | +7.7 ps (S72) | +7.7 ps (S74) |
-| Setup slack at SS, parity_bank | 0 | +18.0 ps (S73) | +22.2 ps (S75) |
-| Hold slack at FF, parity_bank | 0 | +5.9 ps (S73) | +8.1 ps (S75) |
-| Setup slack at SS, top | 0 | +2.3 ps (S71, F45); -22.8 ps on F48 (S78) | +14.4 ps (S70, R23); -47.1 ps on R26 (S79) |
-| Hold slack at FF, top | 0 | +4.4 ps (S71) | +6.6 ps (S70) |
-| Flat timing across the hierarchy, every mode | 0 | setup +6.7 ps at SS; hold -5.6 ps at FF at `lookup0_key[29]` and `[37]` into `u_front0`, 22 endpoints (`make flat-timing`, F45: fails) | setup +10.9 ps at SS, hold +3.4 ps at FF (`make final-flat-timing`, R23) |
-| Slew at SS, top | at most 320 ps | 563 ps, 36 pins over (S71) | 519 ps, 51 pins over (S70) |
-| SLVT share per level | at most 28% | 9.0%, 4.9%, 23.6% of cells (pair, parity, top; `make targets`, F45) | 9.0%, 6.1%, 17.3% (`make final-targets`, R23) |
+| Lookup rate, one update per 16 cycles | at least 1.9 per cycle with keys spread over the banks | 2.0 (S85, `+test=workload`) | 2.0, also with the scrubber on (S87) |
+| Lookup latency, direct or rebuilt | at most 14 cycles | 12 in every bench run (S85); 15 in two directed tests of two parity errors at full rate, and 16 in `starvation_rebuild` (`make known-misses`, listed) | 12 in every bench run (S87); the same in the same three tests (`make final-known-misses`, listed) |
+| Setup slack at SS, bank_pair | 0 | +33.8 ps (S81) | +33.8 ps (S83) |
+| Hold slack at FF, bank_pair | 0 | +7.7 ps (S81) | +7.7 ps (S83) |
+| Setup slack at SS, parity_bank | 0 | +18.0 ps (S82) | +22.2 ps (S84) |
+| Hold slack at FF, parity_bank | 0 | +5.9 ps (S82) | +8.1 ps (S84) |
+| Setup slack at SS, top | 0 | +8.6 ps (S85, F49) | -17.6 ps on 55 endpoints (S86, R29; listed) |
+| Hold slack at FF, top | 0 | +3.4 ps (S85) | +12.3 ps (S86) |
+| Flat timing across the hierarchy, every mode | 0 | setup +10.3 ps at SS; hold -3.3 ps at FF at `lookup0_key[63]` and `[55]` into `u_front0`, 2 endpoints (`make flat-timing`, F49: fails) | setup -27.2 ps at SS on 81 endpoints, hold +4.2 ps at FF (`make final-flat-timing`, R29: fails) |
+| Slew at SS, top | at most 320 ps | 540 ps, 135 pins over (S85) | 703 ps, 71 pins over (S87) |
+| SLVT share per level | at most 28% | 9.0%, 4.9%, 21.6% of cells (pair, parity, top; `make targets`, F49) | 9.0%, 6.1%, 24.9% (`make final-targets`, R29) |
 | Utilization, partitions | 55% | 51.6% (pair), 54.7% (parity), macros counted, measured on the base netlist (`make targets`) | 51.6% (pair), 54.8% (parity) |
 | Top channels | at most 12 um | 10.824 um at most (`make targets`) | same floorplan |
-| Power at TT, whole block | none | 289 mW (S71) | 290 mW (S70) |
-| Static IR drop, partition plus top | at most 3% on each rail | 1.98% (VDD, pair plus top), 2.39% (VSS, parity plus top), from S72, S73 and S71 (`make targets`) | 2.06% (VDD, parity plus top), 3.43% (VSS, parity plus top: over), from S70, S74 and S75 (`make final-targets`) |
-| Scan shift through every chain | every chain | 4, 4 and 24 chains pass on the routed netlists (`make scan-LEVEL`; the top on F45) | 4, 4 and 24 chains pass (`make final-scan-LEVEL`; the top on R23) |
+| Power at TT, whole block | none | 292 mW (S85) | 294 mW (S87) |
+| Static IR drop, partition plus top | at most 3% on each rail | 2.05% (VDD, pair plus top), 2.40% (VSS, parity plus top), from S81, S82 and S85 (`make targets`) | 2.07% (VDD, parity plus top), 3.45% (VSS, parity plus top: over), from S83, S84 and S87 (`make final-targets`) |
+| Scan shift through every chain | every chain | 4, 4 and 24 chains pass on the routed netlists (`make scan-LEVEL`; the top on F49) | 4, 4 and 24 chains pass (`make final-scan-LEVEL`; the top on R29) |
 | Control outputs after reset | never unknown | pass on the RTL and the gates (`make reset-xcheck`) | pass on the RTL and the gates (`make final-reset-xcheck`) |
 | Scrubber coverage, repair, syndrome, restart, workload | pass | | pass, with lookup rate 2.0 and latency 12 with the scrubber on (`make final-bench-runs`) |
 
@@ -145,9 +147,9 @@ final RTL.
   from 1.66 mW to about 0.3 mW, but each left 64 to 221 gcell edges short at
   the partition's east mouth and a route that extraction refused
   (runs/closure_attempts_4.rst). Every
-  timing, routing and layout check of its sign-off runs S25, S41, S57 and S75 passes. With the
+  timing, routing and layout check of its sign-off runs S25, S41, S57, S75 and S84 passes. With the
   final top's own drop, the VSS drop of the parity partition and the top
-  together is 3.43% (at most 3%, `make final-targets`), and the final
+  together is 3.45% on R29 (at most 3%, `make final-targets`), and the final
   top's levels check fails on the parity partition's run.
 - Lookup latency with two parity errors and a lookup offered in every cycle:
   two directed tests (`make known-misses`, tests/known_misses/README.rst)
@@ -174,15 +176,19 @@ final RTL.
   along it (runs/port_rows.rst). The routed stage removes buffer rows at
   input ports under 50 ps of slack, but the flow itself still times those
   paths optimistically.
-- Setup of the tops on the current RTL: F48 misses by 22.8 ps at sign-off
-  on one port path into `u_pair1` (S78), and R26 by 47.1 ps on 388
-  endpoints, the command registers behind the partitions' flags (S79). The
-  first layouts of the new scheduler
-  missed by 79 and 44 ps, and a synthesis bound on every flag path
-  (constraints/bank_group_synth.sdc, eco/final_synth.sdc) shortened those
-  paths at synthesis but not after routing (runs/flagged_streams.rst). The
-  partitions' sign-off was not run again on this RTL, so the tops' levels
-  item is open too, and flat timing was not run on F48 and R26.
+- Setup of the final top: R29 misses by 17.6 ps at SS on 55 endpoints
+  (S86), paths of 25 to 30 cells inside the top's logic column from the
+  front ends' bucket registers into the command registers and the repair
+  state. Its repairs price period at 10% of area from detailed placement on
+  (tools/final_pnr_extras.tcl), which took R26's -47.1 ps on 388 endpoints
+  (S79) to this; four other prices and starting stages did no better
+  (runs/detour_chains.rst). Flat timing reads R29 at -27.2 ps on 81
+  endpoints. The base top closes since the routed stage moves loads off
+  repeater chains that turn back (F48 missed by 22.8 ps on one such chain,
+  S78).
+- Hold in the base's flat timing: -3.3 ps at FF on two pin registers of
+  front end 0 (`lookup0_key[63]` and `[55]`, F49), where sign-off reads
+  +3.4 ps or more.
 - Latency in `starvation_rebuild`: 11 of 19,200 lookups take 15 or 16
   cycles, in runs where a forced slot is decided just before a row's first
   flagged read and the lookups issued before the flag join while the other
@@ -210,7 +216,7 @@ fix: its tops are F31 and R11, its counter reads after a core reset can be
 stale, and a later update can become visible before an earlier move. The
 commits after it carry both fixes (from 8cf8b9e and b577e0a) and the
 layouts F36 and R17, then F42 and R21, then F43 and R22, and from d892604
-on the fix for updates behind joined lookups with F45 and R23, and are not released. For release 1.1, `make signoff` from a clean checkout reproduced that release's figures (runs/clean_checkout.rst) for both revisions on df61957, whose
+on the fix for updates behind joined lookups with F45 and R23, then from 22df0eb on the flagged-stream mend with F49 and R29 (scripts of 1288b59), and are not released. For release 1.1, `make signoff` from a clean checkout reproduced that release's figures (runs/clean_checkout.rst) for both revisions on df61957, whose
 netlists and layouts 22caa1e keeps: in the clone of df61957, a checkout
 of 22caa1e rebuilt no stage of either revision (C2, C3). Every miss is listed in
 `signoff/pending` with its best figure and cause, except the final top's
