@@ -72,4 +72,17 @@ flagged-streams: final-src
 	$(call known_miss,$(KNOWN_MISSES_FINAL),three_rows,$(KNOWN_MISSES_DIR)/final); \
 	test $$failed = 0
 
-.PHONY: known-misses final-known-misses reset-counters update-order flagged-streams
+# Parity-error bounds: a forced slot behind two errors, an insert behind three unrepaired
+# rows, and a flagged row whose replay is never clean, on both revisions
+parity-bounds: final-src
+	@test -n "$(CELL_MODELS)" || { echo "FAIL: no cell models beside $(ICG_MODEL)"; exit 1; }
+	@failed=0; \
+	$(call known_miss,$(KNOWN_MISSES_BASE),forced_behind_errors,$(KNOWN_MISSES_DIR)/base); \
+	$(call known_miss,$(KNOWN_MISSES_BASE),unrepaired_rows,$(KNOWN_MISSES_DIR)/base); \
+	$(call known_miss,$(KNOWN_MISSES_BASE),flagged_replay_hold,$(KNOWN_MISSES_DIR)/base); \
+	$(call known_miss,$(KNOWN_MISSES_FINAL),forced_behind_errors,$(KNOWN_MISSES_DIR)/final); \
+	$(call known_miss,$(KNOWN_MISSES_FINAL),unrepaired_rows,$(KNOWN_MISSES_DIR)/final); \
+	$(call known_miss,$(KNOWN_MISSES_FINAL),flagged_replay_hold,$(KNOWN_MISSES_DIR)/final); \
+	test $$failed = 0
+
+.PHONY: known-misses final-known-misses reset-counters update-order flagged-streams parity-bounds

@@ -2501,6 +2501,491 @@ module known_misses_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // An insert on its forced slot behind two parity errors. Pipe 1 reads bank
+  // 5 in every cycle, so an insert into row 0x14 of bank 5 waits 16 cycles at
+  // the head of the update queue and takes a forced slot. Pipe 0 looks up
+  // empty rows of bank 3, and at two slots the flipped words of bank 1 and
+  // bank 2, which are two parity errors that no lookup shares. With no more
+  // than two errors within 12 cycles the insert must read within four slots
+  // of becoming due, which is the edge at which the control reads it.
+
+  localparam int BEHIND_STREAM = 120;
+  localparam int BEHIND_SPACINGS = 11;
+  localparam int BEHIND_LEADS = 27;
+  localparam int BEHIND_RUNS = BEHIND_SPACINGS * BEHIND_LEADS;
+  localparam int BEHIND_KEYS = 16;
+  localparam int BEHIND_FIRST_BANK = 1;
+  localparam int BEHIND_FIRST_ROW = 40;
+  localparam int BEHIND_SECOND_BANK = 2;
+  localparam int BEHIND_SECOND_ROW = 60;
+  localparam int BEHIND_FILLER_BANK = 3;
+  localparam int BEHIND_FILLER_ROW = 'h80;
+  localparam int BEHIND_FILLER_ROWS = 64;
+  localparam int BEHIND_PROBE_BANK = 5;
+  localparam int BEHIND_PROBE_ROW = 'hf0;
+  localparam int BEHIND_UPDATE_ROW = 'h14;
+  localparam longint BEHIND_INSERT_AT = 22;
+
+  // Every run ends with the lookups, so an insert held to the end reads in
+  // the first free slots after them
+  localparam longint BEHIND_TAIL = 40;
+
+  // Run 93 puts the errors at slots 34 and 38
+  localparam int BEHIND_PLAIN = 3 * BEHIND_LEADS + 12;
+
+  typedef struct {
+    longint largest_read;
+    longint most_after_due;
+    int unread;
+    int over;
+    int unmet;
+    int left_flipped;
+    int caught;
+    longint longest;
+  } behind_figure_t;
+
+  longint behind_due [BEHIND_RUNS];
+  longint behind_reads [BEHIND_RUNS];
+
+  function automatic int behind_spacing(int run);
+    return 1 + run / BEHIND_LEADS;
+  endfunction
+
+  function automatic int behind_lead(int run);
+    return run % BEHIND_LEADS;
+  endfunction
+
+  function automatic bit behind_late(longint read, longint due);
+    return read < 0 || due < 0 || read > due + FORCED_DEFER;
+  endfunction
+
+  function automatic int behind_bit(int word, int spacing);
+    return 20 + 10 * word + 7 * spacing;
+  endfunction
+
+  // Run i places the errors behind_spacing(i) cycles apart, the first
+  // behind_lead(i) cycles after the insert, on rows of bank 1 and bank 2
+  // chosen by the spacing
+  task automatic run_forced_behind(bit flip, output behind_figure_t figure);
+    key_t first [BEHIND_KEYS];
+    key_t second [BEHIND_KEYS];
+    key_t fillers [BEHIND_FILLER_ROWS];
+    key_t probe;
+    key_t written;
+    change_t insert;
+    int spacing;
+    int first_slot;
+    int second_slot;
+    longint start;
+    longint read;
+    int from;
+    string word_note;
+    figure = '{default: 0};
+    for (int k = 0; k < BEHIND_KEYS; k++) begin
+      first[k] = key_at(BEHIND_FIRST_BANK, BEHIND_FIRST_ROW + k);
+      second[k] = key_at(BEHIND_SECOND_BANK, BEHIND_SECOND_ROW + k);
+      push_update(OP_INSERT, first[k], 0);
+      push_update(OP_INSERT, second[k], 0);
+    end
+    for (int k = 0; k < BEHIND_FILLER_ROWS; k++)
+      fillers[k] = key_at(BEHIND_FILLER_BANK, BEHIND_FILLER_ROW + k);
+    probe = key_at(BEHIND_PROBE_BANK, BEHIND_PROBE_ROW);
+    written = key_at(BEHIND_PROBE_BANK, BEHIND_UPDATE_ROW);
+    settle();
+    latencies.delete();
+    clean_latencies.delete();
+
+    for (int i = 0; i < BEHIND_RUNS; i++) begin
+      spacing = behind_spacing(i);
+      first_slot = int'(BEHIND_INSERT_AT) + behind_lead(i);
+      second_slot = first_slot + spacing;
+      unwatch_words();
+      if (flip) begin
+        watch_word(BEHIND_FIRST_BANK, 0, BEHIND_FIRST_ROW + spacing);
+        watch_word(BEHIND_SECOND_BANK, 0, BEHIND_SECOND_ROW + spacing);
+        inject(BEHIND_FIRST_BANK, 0, BEHIND_FIRST_ROW + spacing, behind_bit(0, spacing));
+        inject(BEHIND_SECOND_BANK, 0, BEHIND_SECOND_ROW + spacing, behind_bit(1, spacing));
+      end
+      step(2);
+
+      // Lookup stream, then the insert
+      from = latencies.size();
+      for (int slot = 0; slot < BEHIND_STREAM; slot++) begin
+        if (slot == first_slot)
+          offer(0, first[spacing]);
+        else if (slot == second_slot)
+          offer(0, second[spacing]);
+        else
+          offer(0, fillers[slot % BEHIND_FILLER_ROWS]);
+        offer(1, probe);
+      end
+      start = cycle + 2;
+      read_bank = BEHIND_PROBE_BANK;
+      read_row = BEHIND_UPDATE_ROW;
+      read_after = -1;
+      read_seen = -1;
+      wait_until(start + BEHIND_INSERT_AT - 2);
+      push_update(OP_INSERT, written, 0);
+      wait_updates();
+      insert = last_change(written);
+      if (insert.accepted - start != BEHIND_INSERT_AT)
+        fail($sformatf("run %0d: insert accepted %0d cycles after the stream started, not %0d", i,
+                       insert.accepted - start, BEHIND_INSERT_AT));
+      read_after = insert.accepted;
+      wait_directed();
+      step(BEHIND_TAIL);
+      read = since(read_seen, insert.accepted);
+      read_bank = -1;
+
+      // Figures of the run
+      behind_reads[i] = read;
+      if (!flip)
+        behind_due[i] = read;
+      if (read < 0)
+        figure.unread++;
+      if (read > figure.largest_read)
+        figure.largest_read = read;
+      if (read >= 0 && behind_due[i] >= 0 && read - behind_due[i] > figure.most_after_due)
+        figure.most_after_due = read - behind_due[i];
+      if (behind_late(read, behind_due[i]))
+        figure.over++;
+      if (!flip && behind_late(behind_due[i] + FORCED_DEFER + 1, behind_due[i]))
+        figure.caught++;
+      if (longest_from(from) > figure.longest)
+        figure.longest = longest_from(from);
+      word_note = "";
+      foreach (watched[k]) begin
+        if (watched[k].first_read < 0)
+          figure.unmet++;
+        word_note = {word_note, $sformatf(", bank %0d row %0d %s", watched[k].bank, watched[k].row,
+                                          watched[k].first_read < 0 ? "never read flipped" :
+                                          $sformatf("read flipped at a%s",
+                                                    signed_offset(watched[k].first_read - insert.accepted)))};
+      end
+      $display("run %0d, errors at slots %0d and %0d, %0d cycles apart, the first %0d after the insert: insert due at %s, read at %s, %s, bound due + %0d, longest lookup %0d cycles%s",
+               i, first_slot, second_slot, spacing, first_slot - BEHIND_INSERT_AT, offset(behind_due[i], "no edge"),
+               offset(read, "no edge"),
+               read < 0 || behind_due[i] < 0 ? "no figure" : $sformatf("%0d slots after due", read - behind_due[i]),
+               FORCED_DEFER, longest_from(from), word_note);
+
+      // A word still flipped is put back, so that the next run of its row flips it again
+      foreach (watched[k])
+        if (sram_fault_pkg::word_corrupted(watched[k].bank, watched[k].way, watched[k].row)) begin
+          figure.left_flipped++;
+          inject(watched[k].bank, watched[k].way, watched[k].row, behind_bit(k, spacing));
+        end
+      unwatch_words();
+      step(2);
+    end
+  endtask
+
+  task automatic test_forced_behind_errors();
+    behind_figure_t control;
+    behind_figure_t measured;
+    bit broken;
+    bit pass;
+    lost_after = HELD_LIMIT;
+    watchdog_cycles = 200000;
+
+    // Control with every word intact, which gives the edge at which the insert is due
+    start_phase("control: the insert beside pipe 1 on its bank, every word intact", 64'hbe41);
+    run_forced_behind(0, control);
+    $display("control: insert read at +%0d cycles after acceptance at most (%0d runs without it), longest lookup %0d cycles",
+             control.largest_read, control.unread, control.longest);
+    $display("SELFTEST control: the read check with a read at due + %0d %s (%0d of %0d runs)", FORCED_DEFER + 1,
+             control.caught == BEHIND_RUNS ? "fails as it must" : "passes, so it cannot fail", control.caught,
+             BEHIND_RUNS);
+
+    core_reset(10);
+    start_phase("two parity errors 1 to 11 cycles apart, 0 to 26 cycles after the insert", 64'hbe41);
+    run_forced_behind(1, measured);
+    $display("measured: insert read at most %s cycles after acceptance, at most %0d slots after it was due, %0d of %0d runs over due + %0d; longest lookup %0d cycles; %0d flipped words never read flipped, %0d left flipped at the end of a run",
+             measured.unread != 0 ? "never" : $sformatf("+%0d", measured.largest_read), measured.most_after_due,
+             measured.over, BEHIND_RUNS, FORCED_DEFER, measured.longest, measured.unmet, measured.left_flipped);
+
+    broken = control.unread != 0 || control.over != 0 || control.caught != BEHIND_RUNS || measured.unmet != 0;
+    pass = measured.over == 0 && !broken;
+    $display("RESULT forced_behind_errors %s: insert read at most %s cycles after acceptance, at most %0d slots after it was due, bound %0d, %0d of %0d runs over; errors 4 cycles apart at slots 34 and 38 read at %s against due at %s; control due at up to +%0d%s",
+             pass ? "PASS" : "FAIL", measured.unread != 0 ? "never" : $sformatf("+%0d", measured.largest_read),
+             measured.most_after_due, FORCED_DEFER, measured.over, BEHIND_RUNS,
+             offset(behind_reads[BEHIND_PLAIN], "no edge"), offset(behind_due[BEHIND_PLAIN], "no edge"),
+             control.largest_read, broken ? ", CONTROL BROKEN" : "");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Three rows whose lookups are rebuilt over a flipped word. Keys Y0 to Y2
+  // sit at way 0 of rows 60 to 62 of bank 1, and way 0 of the parity bank (or
+  // of bank 3) is flipped at those rows. Pipe 0 looks up an empty row of bank
+  // 1 in three cycles of four and key U of bank 5 in the fourth, and pipe 1
+  // offers Y0, Y1 and Y2 in turn, so most of them are rebuilt over a flipped
+  // word and replayed. An insert of U is accepted 24 cycles into the stream.
+  // Three errors within 12 cycles may hold lookups past 14 cycles, but the
+  // insert must still read and be seen by every lookup accepted 128 cycles or
+  // more after it (Bank group interface, Updates).
+  //
+  // The bound on the read is that of three_rows. With every word intact the
+  // insert reads on its forced slot. It may then wait four slots more while a
+  // lookup has used its budget, and behind three other forced slots, five
+  // slots apart.
+
+  localparam int UNREPAIRED_STREAM = 600;
+  localparam int UNREPAIRED_BANK = 1;
+  localparam int UNREPAIRED_ROW = 60;
+  localparam int UNREPAIRED_EMPTY_ROW = 220;
+  localparam int UNREPAIRED_UPDATE_BANK = 5;
+  localparam int UNREPAIRED_UPDATE_ROW = 170;
+  localparam int UNREPAIRED_BESIDE_BANK = 3;
+  localparam int UNREPAIRED_PERIOD = 4;
+  localparam longint UNREPAIRED_INSERT_AT = 24;
+  localparam longint UNREPAIRED_READ_MARGIN = FORCED_DEFER + FORCED_AHEAD * FORCED_SPACING;
+
+  typedef struct {
+    longint read;
+    longint stream_end [2];
+    int told;
+    int stale;
+    longint first_seen;
+    longint longest;
+    int over;
+    int met;
+    bit caught;
+  } unrepaired_figure_t;
+
+  longint unrepaired_reference = -1;
+
+  function automatic bit unrepaired_late(longint read, longint margin);
+    return read < 0 || unrepaired_reference < 0 || read > unrepaired_reference + margin;
+  endfunction
+
+  task automatic run_unrepaired(int flip_bank, int flips, string label, output unrepaired_figure_t figure);
+    key_t held [3];
+    key_t empty;
+    key_t probe;
+    change_t insert;
+    longint start;
+    string word_notes;
+    figure = '{default: 0};
+    for (int k = 0; k < 3; k++) begin
+      held[k] = key_at(UNREPAIRED_BANK, UNREPAIRED_ROW + k);
+      push_update(OP_INSERT, held[k], 0);
+    end
+    empty = key_at(UNREPAIRED_BANK, UNREPAIRED_EMPTY_ROW);
+    probe = key_at(UNREPAIRED_UPDATE_BANK, UNREPAIRED_UPDATE_ROW);
+    settle();
+    latencies.delete();
+    clean_latencies.delete();
+
+    unwatch_words();
+    for (int k = 0; k < flips; k++) begin
+      watch_word(flip_bank, 0, UNREPAIRED_ROW + k);
+      inject(flip_bank, 0, UNREPAIRED_ROW + k, 30 + 11 * k);
+    end
+    step(2);
+
+    // Lookup stream, then the insert of U
+    observed.delete();
+    keep_observed = 1;
+    stale_counted = 1;
+    for (int slot = 0; slot < UNREPAIRED_STREAM; slot++) begin
+      offer(0, slot % UNREPAIRED_PERIOD == UNREPAIRED_PERIOD - 1 ? probe : empty);
+      offer(1, held[slot % 3]);
+    end
+    start = cycle + 2;
+    read_bank = UNREPAIRED_UPDATE_BANK;
+    read_row = UNREPAIRED_UPDATE_ROW;
+    read_after = -1;
+    read_seen = -1;
+    wait_until(start + UNREPAIRED_INSERT_AT - 2);
+    push_update(OP_INSERT, probe, 0);
+    wait_updates();
+    insert = last_change(probe);
+    if (insert.accepted - start != UNREPAIRED_INSERT_AT)
+      fail($sformatf("%s: insert accepted %0d cycles after the stream started, not %0d", label,
+                     insert.accepted - start, UNREPAIRED_INSERT_AT));
+    read_after = insert.accepted;
+    wait_directed();
+    keep_observed = 0;
+    stale_counted = 0;
+
+    // An insert held to the end of the stream reads once the lookups stop
+    step(VISIBLE_AFTER);
+    figure.read = since(read_seen, insert.accepted);
+    read_bank = -1;
+
+    // Figures of the run
+    for (int pipe = 0; pipe < 2; pipe++)
+      figure.stream_end[pipe] = last_accepted[pipe] - insert.accepted;
+    count_late(observed, insert, figure.told, figure.stale);
+    figure.caught = selftest_stale(observed, insert);
+    figure.first_seen = -1;
+    foreach (observed[x])
+      if (sees(observed[x], insert) == 1 &&
+          (figure.first_seen < 0 || observed[x].accepted - insert.accepted < figure.first_seen))
+        figure.first_seen = observed[x].accepted - insert.accepted;
+    figure.longest = largest(latencies);
+    figure.over = count_over(latencies, LATENCY_LIMIT);
+    word_notes = "";
+    foreach (watched[k]) begin
+      if (watched[k].first_read >= 0)
+        figure.met++;
+      word_notes = {word_notes, $sformatf(", bank %0d row %0d %s, %0d replays of its row", watched[k].bank,
+                                          watched[k].row, watched[k].repaired < 0 ? "never repaired" :
+                                          $sformatf("repaired at +%0d", watched[k].repaired - insert.accepted),
+                                          replay_edges[k].size())};
+    end
+    $display("%s: insert read at %s, bound %s, last lookups accepted at +%0d and +%0d on pipes 0 and 1; late lookups of U seeing the bucket before the insert %0d of %0d, first lookup seeing it at %s; longest lookup %0d cycles, %0d of %0d over %0d%s",
+             label, offset(figure.read, "no edge"),
+             unrepaired_reference < 0 ? "none yet" : $sformatf("+%0d", unrepaired_reference + UNREPAIRED_READ_MARGIN),
+             figure.stream_end[0], figure.stream_end[1], figure.stale, figure.told, offset(figure.first_seen, "no edge"),
+             figure.longest, figure.over, latencies.size(), LATENCY_LIMIT, word_notes);
+    unwatch_words();
+  endtask
+
+  task automatic test_unrepaired_rows();
+    unrepaired_figure_t reference;
+    unrepaired_figure_t parity;
+    unrepaired_figure_t parity_pair;
+    unrepaired_figure_t beside;
+    unrepaired_figure_t beside_pair;
+    bit caught;
+    bit read_caught;
+    bit broken;
+    bit pass;
+    lost_after = HELD_LIMIT;
+    watchdog_cycles = 100000;
+
+    start_phase("control with every word intact, which gives the insert's forced slot", 64'h0e1b);
+    run_unrepaired(sram_fault_pkg::PARITY_BANK, 0, "control with every word intact", reference);
+    unrepaired_reference = reference.read;
+
+    core_reset(10);
+    start_phase("the parity bank's words of the three rows flipped", 64'h0e1b);
+    run_unrepaired(sram_fault_pkg::PARITY_BANK, 3, "parity bank, three rows flipped", parity);
+
+    // Control with two of the three words flipped, and self-tests on it
+    core_reset(10);
+    start_phase("control with the parity bank's words of two rows flipped", 64'h0e1b);
+    run_unrepaired(sram_fault_pkg::PARITY_BANK, 2, "parity bank, two rows flipped", parity_pair);
+    read_caught = unrepaired_late(parity_pair.read, -1);
+    $display("SELFTEST parity bank, two rows flipped: the read check with the bound 1 cycle below the read with every word intact %s",
+             read_caught ? "fails as it must" : "passes, so it cannot fail");
+    $display("SELFTEST parity bank, two rows flipped: the 128-cycle check on the results with one late lookup of U answered as before the insert %s",
+             parity_pair.caught ? "fails as it must" : "passes, so it cannot fail");
+    caught = read_caught && parity_pair.caught;
+
+    core_reset(10);
+    start_phase("bank 3's words of the three rows flipped", 64'h0e1b);
+    run_unrepaired(UNREPAIRED_BESIDE_BANK, 3, "bank 3, three rows flipped", beside);
+
+    core_reset(10);
+    start_phase("control with bank 3's words of two rows flipped", 64'h0e1b);
+    run_unrepaired(UNREPAIRED_BESIDE_BANK, 2, "bank 3, two rows flipped", beside_pair);
+    read_caught = unrepaired_late(beside_pair.read, -1);
+    $display("SELFTEST bank 3, two rows flipped: the read check with the bound 1 cycle below the read with every word intact %s",
+             read_caught ? "fails as it must" : "passes, so it cannot fail");
+    $display("SELFTEST bank 3, two rows flipped: the 128-cycle check on the results with one late lookup of U answered as before the insert %s",
+             beside_pair.caught ? "fails as it must" : "passes, so it cannot fail");
+    caught = caught && read_caught && beside_pair.caught;
+
+    broken = reference.read < 0 || reference.stale != 0 || reference.told == 0 ||
+             unrepaired_late(parity_pair.read, UNREPAIRED_READ_MARGIN) || parity_pair.stale != 0 ||
+             parity_pair.told == 0 || unrepaired_late(beside_pair.read, UNREPAIRED_READ_MARGIN) ||
+             beside_pair.stale != 0 || beside_pair.told == 0 || parity.met != 3 || beside.met != 3 || !caught;
+    pass = !unrepaired_late(parity.read, UNREPAIRED_READ_MARGIN) && parity.stale == 0 && parity.told != 0 &&
+           !unrepaired_late(beside.read, UNREPAIRED_READ_MARGIN) && beside.stale == 0 && beside.told != 0 && !broken;
+    $display("RESULT unrepaired_rows %s: insert read at %s with the parity bank's words flipped and at %s with bank 3's, bound +%0d (control + %0d); %0d of %0d and %0d of %0d lookups of U accepted 128 cycles or more after the insert saw the bucket before it, bound 0; pipe 0's stream ended at +%0d and +%0d; longest lookup %0d and %0d cycles, no bound; controls read at %s with every word intact and at %s and %s with two rows flipped, %0d of %0d late lookups stale%s",
+             pass ? "PASS" : "FAIL", offset(parity.read, "no edge"), offset(beside.read, "no edge"),
+             reference.read + UNREPAIRED_READ_MARGIN, UNREPAIRED_READ_MARGIN, parity.stale, parity.told, beside.stale,
+             beside.told, parity.stream_end[0], beside.stream_end[0], parity.longest, beside.longest,
+             offset(reference.read, "no edge"), offset(parity_pair.read, "no edge"), offset(beside_pair.read, "no edge"),
+             reference.stale + parity_pair.stale + beside_pair.stale, reference.told + parity_pair.told + beside_pair.told,
+             broken ? ", CONTROL BROKEN" : "");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // A flagged row whose replay is never clean. Key A sits at way 0 of row 20
+  // of bank 2, and A's word and way 1 of bank 4 at the same row are flipped,
+  // so the replay that rebuilds A's row reads a second word that fails
+  // parity and the lookups of A never go blind. Pipe 0 then offers A in every
+  // cycle and pipe 1 an empty row of bank 2, which is rebuilt. The later
+  // lookups of A share the first one's replay, so there is one parity error
+  // and every lookup must leave within 14 cycles (Bank group interface,
+  // Lookups). The control leaves bank 4's word intact.
+
+  localparam int HOLD_STREAM = 200;
+  localparam int HOLD_BANK = 2;
+  localparam int HOLD_ROW = 20;
+  localparam int HOLD_EMPTY_ROW = 200;
+  localparam int HOLD_OTHER_BANK = 4;
+  localparam int HOLD_OTHER_WAY = 1;
+
+  typedef struct {
+    latency_figure_t latency;
+    bit met;
+    longint repair;
+  } hold_figure_t;
+
+  task automatic run_replay_hold(bit second_flip, string label, output hold_figure_t figure);
+    key_t held;
+    key_t empty;
+    held = key_at(HOLD_BANK, HOLD_ROW);
+    empty = key_at(HOLD_BANK, HOLD_EMPTY_ROW);
+    push_update(OP_INSERT, held, 0);
+    settle();
+    latencies.delete();
+    clean_latencies.delete();
+
+    unwatch_words();
+    watch_word(HOLD_BANK, 0, HOLD_ROW);
+    inject(HOLD_BANK, 0, HOLD_ROW, 45);
+    if (second_flip)
+      inject(HOLD_OTHER_BANK, HOLD_OTHER_WAY, HOLD_ROW, 77);
+    step(2);
+
+    for (int slot = 0; slot < HOLD_STREAM; slot++) begin
+      offer(0, held);
+      offer(1, empty);
+    end
+    wait_directed();
+    step(VISIBLE_AFTER);
+
+    figure.latency = latency_figure(label);
+    figure.met = word_met(0);
+    figure.repair = repair_delay(0);
+    $display("%s: A's word %s", label, !figure.met ? "never read flipped" : figure.repair < 0 ? "never repaired" :
+             $sformatf("repaired %0d cycles after its first flagged read", figure.repair));
+    unwatch_words();
+  endtask
+
+  task automatic test_flagged_replay_hold();
+    hold_figure_t measured;
+    hold_figure_t control;
+    longint fabricated [$];
+    bit caught;
+    bit broken;
+    bit pass;
+    lost_after = HELD_LIMIT;
+
+    start_phase("A's row replayed over a second flipped word, beside rebuilt lookups of its bank", 64'h40a1);
+    run_replay_hold(1, "measured", measured);
+
+    core_reset(10);
+    start_phase("control with bank 4's word intact", 64'h40a1);
+    run_replay_hold(0, "control with bank 4's word intact", control);
+    fabricated = latencies;
+    fabricated.push_back(LATENCY_LIMIT + 1);
+    caught = count_over(fabricated, LATENCY_LIMIT) != 0;
+    $display("SELFTEST control with bank 4's word intact: the latency check with one lookup of %0d cycles added %s",
+             LATENCY_LIMIT + 1, caught ? "fails as it must" : "passes, so it cannot fail");
+
+    broken = control.latency.over != 0 || !control.met || !caught;
+    pass = measured.latency.over == 0 && measured.met && !broken;
+    $display("RESULT flagged_replay_hold %s: longest lookup %0d cycles, bound %0d (%0d of %0d lookups over); control %0d cycles with bank 4's word intact%s",
+             pass ? "PASS" : "FAIL", measured.latency.longest, LATENCY_LIMIT, measured.latency.over,
+             measured.latency.count, control.latency.longest, broken ? ", CONTROL BROKEN" : "");
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Test selection
 
   initial begin
@@ -2517,6 +3002,9 @@ module known_misses_tb;
       "join_hold": test_join_hold();
       "starvation_rebuild": test_starvation_rebuild();
       "three_rows": test_three_rows();
+      "forced_behind_errors": test_forced_behind_errors();
+      "unrepaired_rows": test_unrepaired_rows();
+      "flagged_replay_hold": test_flagged_replay_hold();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     $display("known_misses_tb: %0d lookups checked, end at cycle %0d", lookups_checked, cycle);
