@@ -302,7 +302,7 @@ feed-points:
 # steps run side by side, the benches at four jobs, to keep CI near 20 minutes; each step's
 # output is printed whole once all have ended.
 CI_BENCH := bench final-bench
-CI_LAYOUT := reset-counters update-order flagged-streams ci-place ci-gates-selftest check-selftest targets-selftest feed-points equiv-bank_pair early-bank_pair early-parity_bank early-bank_group
+CI_LAYOUT := reset-counters update-order flagged-streams parity-bounds ci-place ci-gates-selftest check-selftest targets-selftest feed-points equiv-bank_pair early-bank_pair early-parity_bank early-bank_group
 CI_STEPS := final-src $(CI_BENCH) $(CI_LAYOUT)
 CI_LOGS = $(BUILD)/ci/logs
 ci:

@@ -11,7 +11,7 @@ diff --git a/rtl/bank_group.sv b/rtl/bank_group.sv
  module bank_group
    import bank_group_pkg::*;
  (
-@@ -82,6 +83,13 @@ module bank_group
+@@ -82,6 +83,13 @@
    logic [1:0]  rebuild_failure_events;
    logic [31:0] direct_errors;
    logic [31:0] rebuild_failures;
@@ -25,7 +25,7 @@ diff --git a/rtl/bank_group.sv b/rtl/bank_group.sv
  
    config_ring u_ring (
      .ring_clk         (ring_clk),
-@@ -95,9 +103,16 @@ module bank_group
+@@ -95,9 +103,16 @@
      .config_request   (config_request),
      .seed             (seed),
      .enable           (enable),
@@ -43,7 +43,7 @@ diff --git a/rtl/bank_group.sv b/rtl/bank_group.sv
    );
  
    assign rebuild_failure_events = 2'(lookup1_result_valid && lookup1_result_error) + 2'(lookup0_result_valid && lookup0_result_error);
-@@ -329,6 +344,13 @@ module bank_group
+@@ -334,6 +349,13 @@
    logic [ENTRY_W-1:0]          next_write_entry;
    logic [1:0]                  fate_waiting;
    logic [1:0]                  fate_failed;
@@ -57,7 +57,7 @@ diff --git a/rtl/bank_group.sv b/rtl/bank_group.sv
  
    scheduler #(
      .FLAG_STAGES (FLAG_STAGES)
-@@ -387,6 +409,13 @@ module bank_group
+@@ -394,6 +416,13 @@
      .readback_valid        (readback_valid),
      .readback_entry        (readback_entry),
      .readback_flag         (readback_flag),
@@ -71,7 +71,7 @@ diff --git a/rtl/bank_group.sv b/rtl/bank_group.sv
      .next_bank_op          (next_bank_op),
      .next_bank_row         (next_bank_row),
      .next_bus_enable       (next_bus_enable),
-@@ -494,6 +523,36 @@ module bank_group
+@@ -501,6 +530,36 @@
      .row_entry               (row_entry)
    );
  
@@ -117,8 +117,8 @@ diff --git a/rtl/config_ring.sv b/rtl/config_ring.sv
 +// node chain (SEED, ENABLE, the two counters and the scrubber's block 0x04 to
  // 0x07). SEED and ENABLE are sent to the core after a write and whenever the
  // core asks after its reset, and the core's counters are sent to the ring
- // continuously.
-@@ -19,11 +19,20 @@ module config_ring (
+ // continuously. While the core asks, the ring side's counters read zero.
+@@ -19,11 +19,20 @@
    input  logic        config_request,
    output logic [31:0] seed,
    output logic [2:0]  enable,
@@ -140,7 +140,7 @@ diff --git a/rtl/config_ring.sv b/rtl/config_ring.sv
    localparam int NODES = 5;
  
    // Pin registers
-@@ -41,11 +50,14 @@ module config_ring (
+@@ -41,11 +50,14 @@
    end
  
    // Node chain
@@ -160,7 +160,7 @@ diff --git a/rtl/config_ring.sv b/rtl/config_ring.sv
  
    ring_node #(
      .ADDRESS      (7'h00),
-@@ -69,8 +81,9 @@ module config_ring (
+@@ -69,8 +81,9 @@
      .ADDRESS      (7'h01),
      .ADDRESS_MASK (7'h7F),
      .WRITABLE     (1'b1),
@@ -172,7 +172,7 @@ diff --git a/rtl/config_ring.sv b/rtl/config_ring.sv
    ) u_enable (
      .clk        (ring_clk),
      .rst_n      (ring_rst_n),
-@@ -120,23 +133,37 @@ module config_ring (
+@@ -120,23 +133,37 @@
      .written    ()
    );
  
@@ -217,7 +217,7 @@ diff --git a/rtl/config_ring.sv b/rtl/config_ring.sv
      .value      (),
      .written    ()
    );
-@@ -153,7 +180,7 @@ module config_ring (
+@@ -153,7 +180,7 @@
    logic        seed_dirty;
    logic        enable_dirty;
    logic        config_taken;
@@ -226,7 +226,7 @@ diff --git a/rtl/config_ring.sv b/rtl/config_ring.sv
    logic        config_arrived;
  
    sync_cell #(
-@@ -177,13 +204,13 @@ module config_ring (
+@@ -177,13 +204,13 @@
    end
  
    ring_crossing #(
@@ -242,7 +242,7 @@ diff --git a/rtl/config_ring.sv b/rtl/config_ring.sv
      .source_taken (config_taken),
      .dest_clk     (clk),
      .dest_rst_n   (core_rst_n),
-@@ -196,32 +223,37 @@ module config_ring (
+@@ -196,32 +223,37 @@
      if (!core_rst_n) begin
        seed <= 32'hFFFF_FFFF;
        enable <= 3'h7;
@@ -296,7 +296,7 @@ diff --git a/rtl/parity_bank.sv b/rtl/parity_bank.sv
  module parity_bank
    import bank_group_pkg::*;
  (
-@@ -170,6 +171,11 @@ module parity_bank
+@@ -170,6 +171,11 @@
      command_c4 <= command_c3;
    end
  
@@ -308,7 +308,7 @@ diff --git a/rtl/parity_bank.sv b/rtl/parity_bank.sv
    // Pending parity buffer
    logic [WAYS-1:0][ENTRY_W-1:0]        buffer_parity [BUFFER_ENTRIES];
    logic [BUFFER_ENTRIES-1:0][WAYS-1:0] buffer_mask;
-@@ -182,9 +188,23 @@ module parity_bank
+@@ -182,9 +188,23 @@
      logic               access;
      logic [ENTRY_W-1:0] write_data;
  
@@ -334,7 +334,7 @@ diff --git a/rtl/parity_bank.sv b/rtl/parity_bank.sv
  
      sram_256x128 u_sram (
        .clk   (clk),
-@@ -415,7 +435,7 @@ module parity_bank
+@@ -415,7 +435,7 @@
  
    // A join has no rebuilt row of its own, so it reads back the held row that
    // it compares. The scheduler repairs the joined word from it.
@@ -346,7 +346,7 @@ diff --git a/rtl/parity_bank.sv b/rtl/parity_bank.sv
 diff --git a/rtl/ring_node.sv b/rtl/ring_node.sv
 --- a/rtl/ring_node.sv
 +++ b/rtl/ring_node.sv
-@@ -10,7 +10,9 @@ module ring_node #(
+@@ -10,7 +10,9 @@
    // A reserved node reads as zero and keeps no value
    parameter bit               RESERVED = 1'b0,
    parameter int               WIDTH = 32,
@@ -357,7 +357,7 @@ diff --git a/rtl/ring_node.sv b/rtl/ring_node.sv
  ) (
    input  logic             clk,
    input  logic             rst_n,
-@@ -125,7 +127,7 @@ module ring_node #(
+@@ -125,7 +127,7 @@
        if (!rst_n) begin
          value <= RESET_VALUE;
        end else if (written) begin
@@ -396,7 +396,7 @@ diff --git a/rtl/scheduler.sv b/rtl/scheduler.sv
    // Next command
    output logic [BANKS-1:0][1:0]        next_bank_op,
    output logic [BANKS-1:0][ROW_W-1:0]  next_bank_row,
-@@ -833,6 +844,7 @@
+@@ -872,6 +883,7 @@
    logic [REPAIR_W-1:0] ready_index;
    logic [REPAIR_W-1:0] ride_index;
    logic                ride_ok;
@@ -404,7 +404,7 @@ diff --git a/rtl/scheduler.sv b/rtl/scheduler.sv
    logic [1:0]          ride_busy;
    logic                repair_issue;
  
-@@ -848,7 +860,8 @@
+@@ -887,7 +899,8 @@
    end
  
    assign ride_index = normal_repair ? repair_slot_index : ready_index;
@@ -414,7 +414,7 @@ diff --git a/rtl/scheduler.sv b/rtl/scheduler.sv
    assign ride_busy = {lookup1 && bucket_bank[1] == repair_bank[ride_index], lookup0 && bucket_bank[0] == repair_bank[ride_index]};
  
    // Blind lookups. With both lookups in one bank at different rows, a lookup
-@@ -985,6 +998,7 @@
+@@ -1061,6 +1074,7 @@
      logic                        repair;
      logic                        forced;
      logic                        update_replay;
@@ -422,7 +422,7 @@ diff --git a/rtl/scheduler.sv b/rtl/scheduler.sv
      logic [1:0]                  blind;
      logic [1:0]                  taken;
    } command_t;
-@@ -1136,6 +1150,9 @@
+@@ -1213,6 +1227,9 @@
    command_t b_command;
    command_t both_command;
    command_t command;
@@ -432,7 +432,7 @@ diff --git a/rtl/scheduler.sv b/rtl/scheduler.sv
  
    // Table clear, or lookups with a forced or free update read, pending write or repair
    always_comb begin
-@@ -1176,6 +1193,44 @@
+@@ -1253,6 +1270,44 @@
        normal_command.parity_row = write_row;
        normal_command.buffer_index = write_index;
      end
@@ -477,7 +477,7 @@ diff --git a/rtl/scheduler.sv b/rtl/scheduler.sv
      if (clearing) begin
        normal_command = '0;
        for (int b = 0; b < BANKS; b++) begin
-@@ -1304,6 +1359,7 @@
+@@ -1380,6 +1435,7 @@
    assign repair_issue = command.repair;
    assign forced_issue = command.forced;
    assign replay_issue = command.update_replay;
@@ -485,7 +485,7 @@ diff --git a/rtl/scheduler.sv b/rtl/scheduler.sv
    // A join of a replayed direct read repairs its word from the held row. A
    // join of the previous row comes only after that word's repair was recorded.
    // A blind lookup's word was recorded before it issued, and once that repair
-@@ -1360,6 +1416,8 @@
+@@ -1436,6 +1492,8 @@
        next_write_entry = buffer_entry;
      end else if (normal_read) begin
        next_write_entry = head_entry;

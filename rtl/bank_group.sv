@@ -127,7 +127,7 @@ module bank_group
   logic [1:0][ROW_W-1:0]  bucket_row;
   logic [1:0][2:0]        occupancy;
   logic [1:0]             budget_spent;
-  logic [1:0]             skid_empty;
+  logic [1:0]             skid_same;
 
   lookup_front u_front0 (
     .clk          (clk),
@@ -146,7 +146,7 @@ module bank_group
     .bucket_bank  (bucket_bank[0]),
     .bucket_row   (bucket_row[0]),
     .occupancy    (occupancy[0]),
-    .skid_empty   (skid_empty[0]),
+    .skid_same    (skid_same[0]),
     .budget_spent (budget_spent[0])
   );
 
@@ -167,7 +167,7 @@ module bank_group
     .bucket_bank  (bucket_bank[1]),
     .bucket_row   (bucket_row[1]),
     .occupancy    (occupancy[1]),
-    .skid_empty   (skid_empty[1]),
+    .skid_same    (skid_same[1]),
     .budget_spent (budget_spent[1])
   );
 
@@ -346,7 +346,7 @@ module bank_group
     .config_request        (config_request),
     .bucket_valid          (bucket_valid),
     .budget_spent          (budget_spent),
-    .skid_empty            (skid_empty),
+    .skid_same             (skid_same),
     .bucket_bank           (bucket_bank),
     .bucket_row            (bucket_row),
     .forward_skip          (forward_skip),

@@ -2,7 +2,7 @@
 // and the bucket register, which takes the oldest waiting key and its hash
 // whenever it is empty or the scheduler issues the lookup it holds. Ready is
 // registered from the state after the coming edge, so the skid buffer cannot
-// overflow, and it is low for one cycle for every slot taken from lookups.
+// overflow, and it is low for one cycle for every slot that holds this pipe.
 module lookup_front
   import bank_group_pkg::*;
 (
@@ -26,7 +26,7 @@ module lookup_front
   output logic [BANK_W-1:0] bucket_bank,
   output logic [ROW_W-1:0]  bucket_row,
   output logic [2:0]        occupancy,
-  output logic              skid_empty,
+  output logic              skid_same,
   output logic              budget_spent
 );
 
@@ -146,7 +146,7 @@ module lookup_front
   end
 
   // Ready stays low while the skid buffer and the pin register hold two keys,
-  // and for one cycle when a replay or forced update takes the slot
+  // and for one cycle when a slot holds this pipe's waiting lookup
   logic ready_next;
 
   assign ready_next = enable && core_ready && !slot_taken && (!skid_valid_next[0] || (!skid_valid_next[1] && !accept));
@@ -160,7 +160,10 @@ module lookup_front
   end
 
   assign occupancy = 3'(accept_valid) + 3'(skid_valid[0]) + 3'(skid_valid[1]) + 3'(bucket_valid);
-  assign skid_empty = !skid_valid[0];
+
+  // Keys waiting in the skid buffer all equal the bucket's key, so none of
+  // them is at another bucket than the one the scheduler sees
+  assign skid_same = (!skid_valid[0] || skid_head == bucket_key) && (!skid_valid[1] || skid_tail == bucket_key);
 
   // The oldest waiting lookup has been held for two slots once it is older
   // than every acceptance of the last three edges. The pipe is in order, so

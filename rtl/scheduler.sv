@@ -23,7 +23,7 @@ module scheduler
   // Lookups at the bucket stage
   input  logic [1:0]                   bucket_valid,
   input  logic [1:0]                   budget_spent,
-  input  logic [1:0]                   skid_empty,
+  input  logic [1:0]                   skid_same,
   input  logic [1:0][BANK_W-1:0]       bucket_bank,
   input  logic [1:0][ROW_W-1:0]        bucket_row,
   input  logic [1:0][WAYS-1:0]         forward_skip,
@@ -311,6 +311,7 @@ module scheduler
   logic [TAG_STAGES-1:0][REPAIR_W-1:0] tag_index;
 
   logic [2:0]            since_forced;
+  logic                  forced_issue;
 
   // Check stage
   logic [1:0]              check_lookup;
@@ -650,7 +651,7 @@ module scheduler
         defer_a = need_a;
         defer_b = need_b;
       end
-    end else if ((spent && !join_free) || (need_a ? forced_first_a && !need_b : forced_first_b)) begin
+    end else if ((spent && !join_free) || overdue_first || (need_a ? forced_first_a && !need_b : forced_first_b)) begin
       defer_a = need_a;
       defer_b = need_b;
     end else if (need_a && need_b) begin
@@ -775,12 +776,50 @@ module scheduler
   assign replay_recent = |record_held;
   assign blind_recent = |record_blind && ((grace_count != '0 && !held_live) || !(|blind_match));
   assign repair_only = !forced_write && forced_repair;
-  assign forced = since_forced >= 3'(FORCE_SPACING) && !spent && !replay_recent && !(blind_recent && !repair_only)
-               && (forced_write || forced_repair || forced_read);
   assign replay_forced = running && replay_valid && replay_overdue;
-  assign slot_due = since_forced >= 3'(FORCE_SPACING) && !spent && !replay_recent && !(blind_recent && !repair_only)
-                 && (forced_write || forced_repair || forced_read || replay_forced);
-  assign forced_first = slot_due && !deferred_valid && !(|held_twice);
+
+  // Slots that a due request has waited. The waits after a replay or blind
+  // lookups end after URGENT_SLOTS, so that two replays cannot put the slot
+  // off twice. From OVERDUE_SLOTS the slot goes even while a budget is spent,
+  // which only more than two parity errors within 12 cycles keep up so long.
+  localparam int URGENT_SLOTS = 3;
+  localparam int OVERDUE_SLOTS = 4;
+
+  logic       due_any;
+  logic [2:0] due_wait;
+  logic       urgent;
+  logic       overdue;
+  logic       due_open;
+
+  assign due_any = running && since_forced >= 3'(FORCE_SPACING)
+                && (forced_write || forced_repair || forced_read || replay_forced);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      due_wait <= '0;
+    end else if (!due_any || forced_issue) begin
+      due_wait <= '0;
+    end else if (due_wait != '1) begin
+      due_wait <= due_wait + 3'd1;
+    end
+  end
+
+  assign urgent = due_wait >= 3'(URGENT_SLOTS);
+  assign overdue = due_wait >= 3'(OVERDUE_SLOTS);
+  assign due_open = overdue || (!spent && (urgent || (!replay_recent && !(blind_recent && !repair_only))));
+  assign forced = since_forced >= 3'(FORCE_SPACING) && due_open && (forced_write || forced_repair || forced_read);
+  assign slot_due = due_any && due_open;
+  assign forced_first = slot_due && !deferred_valid && (urgent || !(|held_twice));
+
+  // An overdue slot goes ahead of every new need, which is queued and leaves
+  // one slot later, and keeps the lookups back while the queue drains, since
+  // each lookup issued could make another need. An urgent one goes ahead of
+  // a single new need at the held row even when lookups were held twice.
+  logic overdue_first;
+  logic drain;
+
+  assign overdue_first = slot_due && overdue && !deferred_valid;
+  assign drain = overdue && slot_due && deferred_valid;
 
   always_comb begin
     if (forced_write) begin
@@ -824,7 +863,7 @@ module scheduler
     end
   end
 
-  assign repair_slot_index = forced ? overdue_index : repair_index;
+  assign repair_slot_index = forced ? overdue_index : (early_repair ? early_index : repair_index);
 
   // A ready repair also goes with a lookup replay or join that leaves its
   // bank idle, when the write bus is free. Replays of flagged rows looked up
@@ -892,6 +931,42 @@ module scheduler
     end
   end
 
+  // Early repair. With both lookups in one bank at different rows and pipe
+  // 0 at the held row, whose ready repair is waiting, pipe 0 waits and the
+  // repair takes its bank beside pipe 1's rebuild. Pipe 0's read would fail
+  // parity again and make one more join, and joins would hold one of the
+  // pipes in every other slot until the forced repair. The match with the
+  // held row is registered, and a replay in the last slot voids it.
+  logic                early_valid;
+  logic [REPAIR_W-1:0] early_index;
+  logic                early_repair;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      early_valid <= 1'b0;
+    end else begin
+      early_valid <= 1'b0;
+      for (int i = 0; i < REPAIRS; i++) begin
+        if (repair_state[i] == REPAIR_READY && repair_bank[i] == held_bank && repair_row[i] == held_row
+            && !replay_now) begin
+          early_valid <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = REPAIRS - 1; i >= 0; i--) begin
+      if (repair_state[i] == REPAIR_READY && repair_bank[i] == held_bank && repair_row[i] == held_row) begin
+        early_index <= REPAIR_W'(i);
+      end
+    end
+  end
+
+  assign early_repair = early_valid && repair_state[early_index] == REPAIR_READY && conflict && !blind0
+                     && held_valid && held_kind == KIND_REBUILD && held_bank == bucket_bank[0] && held_row == bucket_row[0]
+                     && !budget_spent[0] && skid_same[0] && !replay_valid;
+
   // The grace runs out four cycles after the held row's repair record is
   // gone, its repair written or cancelled
   always_ff @(posedge clk) begin
@@ -933,10 +1008,10 @@ module scheduler
       normal_write = forced_write;
       normal_read = !forced_write && !forced_repair;
     end else begin
-      normal_issue[0] = lookup0;
+      normal_issue[0] = lookup0 && !early_repair;
       normal_issue[1] = lookup1;
       normal_rebuild = conflict && !blind0;
-      normal_repair = !replay_valid && repair_ready;
+      normal_repair = early_repair || (!replay_valid && repair_ready);
       normal_write = !replay_valid && !normal_repair && write_valid && !conflict && !lookup_busy[write_bank];
       normal_read = !replay_valid && !normal_repair && !normal_write && read_ready && !conflict && !lookup_busy[head_bank];
     end
@@ -945,18 +1020,19 @@ module scheduler
   // A join slot has no rebuild, so with both lookups in one bank at different
   // rows and neither blind, one pipe waits. Pipe 0 waits unless its budget
   // is spent, because its flagged direct reads are what make joins, and a
-  // slot in which it waits makes none four slots later.
+  // slot in which it waits makes none four slots later. Pipe 1 then passes
+  // it, so its skid buffer must hold nothing but its bucket stage's key.
   // A due forced repair needs only its bank and the write bus, so it takes a
   // join slot as it would a normal one, where a queued join may hold the slot
   // for as long as the lookups come.
   logic join_hold0;
   logic join_forced;
 
-  assign join_hold0 = !budget_spent[0] && skid_empty[0];
+  assign join_hold0 = !budget_spent[0] && skid_same[0];
   assign join_forced = forced && !forced_write && forced_repair && !replay_valid;
-  assign join_issue[0] = lookup0 && (join_forced ? bucket_bank[0] != forced_bank || blind_match[0]
+  assign join_issue[0] = lookup0 && !drain && (join_forced ? bucket_bank[0] != forced_bank || blind_match[0]
                                                  : !(conflict && !blind0 && !blind1 && join_hold0));
-  assign join_issue[1] = lookup1 && !join_forced && !(conflict && !blind0 && !blind1 && !join_hold0);
+  assign join_issue[1] = lookup1 && !drain && !join_forced && !(conflict && !blind0 && !blind1 && !join_hold0);
 
   // Candidate commands, all formed from registers
   typedef struct packed {
@@ -1061,16 +1137,17 @@ module scheduler
   // bank of a direct read, and the lookup of a pipe that the replay does not
   // serve reads such a bank as in a normal slot. It must not pass a lookup of
   // the same bucket accepted before it, so it goes only at another bucket than
-  // the other pipe's and with that pipe's skid buffer empty (a lookup still in
-  // the pin register was accepted after it).
+  // the other pipe's, and only while that pipe's skid buffer is empty or holds
+  // the same key as its bucket stage (a lookup still in the pin register was
+  // accepted after it).
   function automatic command_t add_lookups(input command_t slot, input logic [1:0] kind, input logic [BANK_W-1:0] bank,
                                            input logic [1:0] served);
     command_t   command;
     logic [1:0] lookup_issue;
     command = slot;
     for (int p = 0; p < 2; p++) begin
-      lookup_issue[p] = (p == 0 ? lookup0 : lookup1) && !served[p] && (bucket_bank[p] == bank) == (kind == KIND_REBUILD)
-                     && skid_empty[1-p] && !((p == 0 ? lookup1 : lookup0) && same_bank && same_row);
+      lookup_issue[p] = (p == 0 ? lookup0 : lookup1) && !served[p] && !drain && (bucket_bank[p] == bank) == (kind == KIND_REBUILD)
+                     && skid_same[1-p] && !((p == 0 ? lookup1 : lookup0) && same_bank && same_row);
     end
     for (int b = 0; b < BANKS; b++) begin
       for (int p = 0; p < 2; p++) begin
@@ -1144,7 +1221,7 @@ module scheduler
     normal_command.write = normal_write;
     normal_command.repair = normal_repair;
     normal_command.forced = forced;
-    normal_command.taken = {2{forced}};
+    normal_command.taken = {forced, forced || (early_repair && !clearing)};
     normal_command.update_op = head_op;
     normal_command.update_way = head_way;
     normal_command.update_dest_way = head_dest_way;
@@ -1205,7 +1282,7 @@ module scheduler
 
   // An update replay waits with the forced slot, and the write bus stays with
   // its buffer entry, so the normal slot it leaves carries lookups alone
-  assign quiet_command = (running && replay_valid && !spent) ? update_command : normal_command;
+  assign quiet_command = (running && replay_valid && (!spent || overdue)) ? update_command : normal_command;
   always_comb begin
     join_lookups = lookup_command(join_issue, 1'b0, join_forced ? {1'b0, blind_match[0] && bucket_bank[0] == forced_bank}
                                                                 : {blind1, blind0}, bucket_bank, bucket_row);
@@ -1249,16 +1326,16 @@ module scheduler
         both_command = take_b ? b_raw : a_raw;
       end
     end
-    if (spent) begin
+    if (spent || overdue_first) begin
       both_command = quiet_command;
     end
 
     // A single join goes ahead of a spent budget, and a forced slot ahead of
     // a single need at the held row
-    a_command = join_a ? (forced_first_a ? quiet_command : a_join)
-                       : ((spent || forced_first_a) ? quiet_command : a_replay);
-    b_command = join_b ? (forced_first_b ? quiet_command : b_join)
-                       : ((spent || forced_first_b) ? quiet_command : b_replay);
+    a_command = join_a ? ((forced_first_a || overdue_first) ? quiet_command : a_join)
+                       : ((spent || forced_first_a || overdue_first) ? quiet_command : a_replay);
+    b_command = join_b ? ((forced_first_b || overdue_first) ? quiet_command : b_join)
+                       : ((spent || forced_first_b || overdue_first) ? quiet_command : b_replay);
   end
 
   // The flags pick the command
@@ -1273,7 +1350,6 @@ module scheduler
   end
 
   // Slot outcome
-  logic       forced_issue;
   logic       repair_create;
   logic       repair_free;
   logic [REPAIR_W-1:0] repair_free_index;
