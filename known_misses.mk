@@ -29,7 +29,6 @@ known-misses:
 	@failed=0; \
 	$(call known_miss,$(KNOWN_MISSES_BASE),ce5_full_rate,$(KNOWN_MISSES_DIR)/base); \
 	$(call known_miss,$(KNOWN_MISSES_BASE),two_flips,$(KNOWN_MISSES_DIR)/base); \
-	$(call known_miss,$(KNOWN_MISSES_BASE),starvation_rebuild,$(KNOWN_MISSES_DIR)/base); \
 	test $$failed = 0
 
 # Runs on the sources that make final-src has written, and never rewrites them
@@ -39,7 +38,6 @@ final-known-misses:
 	@failed=0; \
 	$(call known_miss,$(KNOWN_MISSES_FINAL),ce5_full_rate,$(KNOWN_MISSES_DIR)/final); \
 	$(call known_miss,$(KNOWN_MISSES_FINAL),two_flips,$(KNOWN_MISSES_DIR)/final); \
-	$(call known_miss,$(KNOWN_MISSES_FINAL),starvation_rebuild,$(KNOWN_MISSES_DIR)/final); \
 	test $$failed = 0
 
 # Counter reads after a core reset, on both revisions
@@ -61,14 +59,16 @@ update-order: final-src
 	$(call known_miss,$(KNOWN_MISSES_FINAL),update_starvation,$(KNOWN_MISSES_DIR)/final); \
 	test $$failed = 0
 
-# Streams of lookups of flagged rows beside rebuilt lookups and beside an insert, on both
-# revisions. The third stream, with a move, still fails and runs with the known misses.
+# Streams of lookups of flagged rows beside rebuilt lookups, a move and an insert, on both
+# revisions
 flagged-streams: final-src
 	@test -n "$(CELL_MODELS)" || { echo "FAIL: no cell models beside $(ICG_MODEL)"; exit 1; }
 	@failed=0; \
 	$(call known_miss,$(KNOWN_MISSES_BASE),join_hold,$(KNOWN_MISSES_DIR)/base); \
+	$(call known_miss,$(KNOWN_MISSES_BASE),starvation_rebuild,$(KNOWN_MISSES_DIR)/base); \
 	$(call known_miss,$(KNOWN_MISSES_BASE),three_rows,$(KNOWN_MISSES_DIR)/base); \
 	$(call known_miss,$(KNOWN_MISSES_FINAL),join_hold,$(KNOWN_MISSES_DIR)/final); \
+	$(call known_miss,$(KNOWN_MISSES_FINAL),starvation_rebuild,$(KNOWN_MISSES_DIR)/final); \
 	$(call known_miss,$(KNOWN_MISSES_FINAL),three_rows,$(KNOWN_MISSES_DIR)/final); \
 	test $$failed = 0
 

@@ -43,7 +43,7 @@ diff --git a/rtl/bank_group.sv b/rtl/bank_group.sv
    );
  
    assign rebuild_failure_events = 2'(lookup1_result_valid && lookup1_result_error) + 2'(lookup0_result_valid && lookup0_result_error);
-@@ -334,6 +349,13 @@
+@@ -340,6 +355,13 @@
    logic [ENTRY_W-1:0]          next_write_entry;
    logic [1:0]                  fate_waiting;
    logic [1:0]                  fate_failed;
@@ -57,7 +57,7 @@ diff --git a/rtl/bank_group.sv b/rtl/bank_group.sv
  
    scheduler #(
      .FLAG_STAGES (FLAG_STAGES)
-@@ -394,6 +416,13 @@
+@@ -402,6 +424,13 @@
      .readback_valid        (readback_valid),
      .readback_entry        (readback_entry),
      .readback_flag         (readback_flag),
@@ -71,7 +71,7 @@ diff --git a/rtl/bank_group.sv b/rtl/bank_group.sv
      .next_bank_op          (next_bank_op),
      .next_bank_row         (next_bank_row),
      .next_bus_enable       (next_bus_enable),
-@@ -501,6 +530,36 @@
+@@ -509,6 +538,36 @@
      .row_entry               (row_entry)
    );
  
@@ -379,7 +379,7 @@ diff --git a/rtl/scheduler.sv b/rtl/scheduler.sv
  // is known from registers, so each candidate command is formed early and the
  // flags only pick among them.
  module scheduler
-@@ -78,6 +79,16 @@
+@@ -80,6 +81,16 @@
    input  logic [ENTRY_W-1:0]           readback_entry,
    input  logic                         readback_flag,
  
@@ -396,7 +396,7 @@ diff --git a/rtl/scheduler.sv b/rtl/scheduler.sv
    // Next command
    output logic [BANKS-1:0][1:0]        next_bank_op,
    output logic [BANKS-1:0][ROW_W-1:0]  next_bank_row,
-@@ -872,6 +883,7 @@
+@@ -889,6 +900,7 @@
    logic [REPAIR_W-1:0] ready_index;
    logic [REPAIR_W-1:0] ride_index;
    logic                ride_ok;
@@ -404,7 +404,7 @@ diff --git a/rtl/scheduler.sv b/rtl/scheduler.sv
    logic [1:0]          ride_busy;
    logic                repair_issue;
  
-@@ -887,7 +899,8 @@
+@@ -904,7 +916,8 @@
    end
  
    assign ride_index = normal_repair ? repair_slot_index : ready_index;
@@ -414,7 +414,7 @@ diff --git a/rtl/scheduler.sv b/rtl/scheduler.sv
    assign ride_busy = {lookup1 && bucket_bank[1] == repair_bank[ride_index], lookup0 && bucket_bank[0] == repair_bank[ride_index]};
  
    // Blind lookups. With both lookups in one bank at different rows, a lookup
-@@ -1061,6 +1074,7 @@
+@@ -1081,6 +1094,7 @@
      logic                        repair;
      logic                        forced;
      logic                        update_replay;
@@ -422,7 +422,7 @@ diff --git a/rtl/scheduler.sv b/rtl/scheduler.sv
      logic [1:0]                  blind;
      logic [1:0]                  taken;
    } command_t;
-@@ -1213,6 +1227,9 @@
+@@ -1233,6 +1247,9 @@
    command_t b_command;
    command_t both_command;
    command_t command;
@@ -432,7 +432,7 @@ diff --git a/rtl/scheduler.sv b/rtl/scheduler.sv
  
    // Table clear, or lookups with a forced or free update read, pending write or repair
    always_comb begin
-@@ -1253,6 +1270,44 @@
+@@ -1273,6 +1290,44 @@
        normal_command.parity_row = write_row;
        normal_command.buffer_index = write_index;
      end
@@ -477,7 +477,7 @@ diff --git a/rtl/scheduler.sv b/rtl/scheduler.sv
      if (clearing) begin
        normal_command = '0;
        for (int b = 0; b < BANKS; b++) begin
-@@ -1380,6 +1435,7 @@
+@@ -1400,6 +1455,7 @@
    assign repair_issue = command.repair;
    assign forced_issue = command.forced;
    assign replay_issue = command.update_replay;
@@ -485,7 +485,7 @@ diff --git a/rtl/scheduler.sv b/rtl/scheduler.sv
    // A join of a replayed direct read repairs its word from the held row. A
    // join of the previous row comes only after that word's repair was recorded.
    // A blind lookup's word was recorded before it issued, and once that repair
-@@ -1436,6 +1492,8 @@
+@@ -1456,6 +1512,8 @@
        next_write_entry = buffer_entry;
      end else if (normal_read) begin
        next_write_entry = head_entry;

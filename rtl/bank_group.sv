@@ -127,7 +127,9 @@ module bank_group
   logic [1:0][ROW_W-1:0]  bucket_row;
   logic [1:0][2:0]        occupancy;
   logic [1:0]             budget_spent;
-  logic [1:0]             skid_same;
+  logic [1:0][1:0]             skid_held;
+  logic [1:0][1:0][BANK_W-1:0] skid_bank;
+  logic [1:0][1:0][ROW_W-1:0]  skid_row;
 
   lookup_front u_front0 (
     .clk          (clk),
@@ -146,7 +148,9 @@ module bank_group
     .bucket_bank  (bucket_bank[0]),
     .bucket_row   (bucket_row[0]),
     .occupancy    (occupancy[0]),
-    .skid_same    (skid_same[0]),
+    .skid_held    (skid_held[0]),
+    .skid_bank    (skid_bank[0]),
+    .skid_row     (skid_row[0]),
     .budget_spent (budget_spent[0])
   );
 
@@ -167,7 +171,9 @@ module bank_group
     .bucket_bank  (bucket_bank[1]),
     .bucket_row   (bucket_row[1]),
     .occupancy    (occupancy[1]),
-    .skid_same    (skid_same[1]),
+    .skid_held    (skid_held[1]),
+    .skid_bank    (skid_bank[1]),
+    .skid_row     (skid_row[1]),
     .budget_spent (budget_spent[1])
   );
 
@@ -346,7 +352,9 @@ module bank_group
     .config_request        (config_request),
     .bucket_valid          (bucket_valid),
     .budget_spent          (budget_spent),
-    .skid_same             (skid_same),
+    .skid_held             (skid_held),
+    .skid_bank             (skid_bank),
+    .skid_row              (skid_row),
     .bucket_bank           (bucket_bank),
     .bucket_row            (bucket_row),
     .forward_skip          (forward_skip),

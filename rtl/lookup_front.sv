@@ -26,7 +26,9 @@ module lookup_front
   output logic [BANK_W-1:0] bucket_bank,
   output logic [ROW_W-1:0]  bucket_row,
   output logic [2:0]        occupancy,
-  output logic              skid_same,
+  output logic [1:0]              skid_held,
+  output logic [1:0][BANK_W-1:0]  skid_bank,
+  output logic [1:0][ROW_W-1:0]   skid_row,
   output logic              budget_spent
 );
 
@@ -137,12 +139,30 @@ module lookup_front
     );
   end
 
+  // Each key in the skid buffer keeps its bucket, hashed from the pin
+  // register, so that the scheduler can tell whether the other pipe passes a
+  // lookup of its own bucket. A seed change between this hash and the
+  // bucket stage's can make them differ, as the interface allows.
+  logic [BANK_W-1:0] accept_bank;
+  logic [ROW_W-1:0]  accept_row;
+
+  crc_hash u_accept_hash (
+    .seed (seed),
+    .key  (accept_key),
+    .bank (accept_bank),
+    .row  (accept_row)
+  );
+
   always_ff @(posedge skid_clk[0]) begin
     skid_head <= (pop && skid_valid[1]) ? skid_tail : accept_key;
+    skid_bank[0] <= (pop && skid_valid[1]) ? skid_bank[1] : accept_bank;
+    skid_row[0] <= (pop && skid_valid[1]) ? skid_row[1] : accept_row;
   end
 
   always_ff @(posedge skid_clk[1]) begin
     skid_tail <= accept_key;
+    skid_bank[1] <= accept_bank;
+    skid_row[1] <= accept_row;
   end
 
   // Ready stays low while the skid buffer and the pin register hold two keys,
@@ -161,9 +181,7 @@ module lookup_front
 
   assign occupancy = 3'(accept_valid) + 3'(skid_valid[0]) + 3'(skid_valid[1]) + 3'(bucket_valid);
 
-  // Keys waiting in the skid buffer all equal the bucket's key, so none of
-  // them is at another bucket than the one the scheduler sees
-  assign skid_same = (!skid_valid[0] || skid_head == bucket_key) && (!skid_valid[1] || skid_tail == bucket_key);
+  assign skid_held = skid_valid;
 
   // The oldest waiting lookup has been held for two slots once it is older
   // than every acceptance of the last three edges. The pipe is in order, so

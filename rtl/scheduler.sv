@@ -23,7 +23,9 @@ module scheduler
   // Lookups at the bucket stage
   input  logic [1:0]                   bucket_valid,
   input  logic [1:0]                   budget_spent,
-  input  logic [1:0]                   skid_same,
+  input  logic [1:0][1:0]              skid_held,
+  input  logic [1:0][1:0][BANK_W-1:0]  skid_bank,
+  input  logic [1:0][1:0][ROW_W-1:0]   skid_row,
   input  logic [1:0][BANK_W-1:0]       bucket_bank,
   input  logic [1:0][ROW_W-1:0]        bucket_row,
   input  logic [1:0][WAYS-1:0]         forward_skip,
@@ -559,6 +561,21 @@ module scheduler
 
   assign spent = running && |budget_spent;
 
+  // No lookup waits in a pipe's skid buffer at the other pipe's bucket, so the
+  // other pipe can pass it
+  logic [1:0] skid_clear;
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      skid_clear[p] = 1'b1;
+      for (int i = 0; i < 2; i++) begin
+        if (skid_held[p][i] && skid_bank[p][i] == bucket_bank[1-p] && skid_row[p][i] == bucket_row[1-p]) begin
+          skid_clear[p] = 1'b0;
+        end
+      end
+    end
+  end
+
   // Cycles in which each pipe held its lookup, over the last seven
   localparam int HELD_CYCLES = 7;
 
@@ -965,7 +982,7 @@ module scheduler
 
   assign early_repair = early_valid && repair_state[early_index] == REPAIR_READY && conflict && !blind0
                      && held_valid && held_kind == KIND_REBUILD && held_bank == bucket_bank[0] && held_row == bucket_row[0]
-                     && !budget_spent[0] && skid_same[0] && !replay_valid;
+                     && !budget_spent[0] && skid_clear[0] && !replay_valid;
 
   // The grace runs out four cycles after the held row's repair record is
   // gone, its repair written or cancelled
@@ -998,11 +1015,14 @@ module scheduler
   assign blind0 = conflict && blind_match[0];
   assign blind1 = conflict && blind_match[1];
 
-  // A forced slot holds pipe 1, and pipe 0 when it reads the forced bank
+  // A forced slot holds a pipe that reads the forced bank, and pipe 1 when it
+  // would be rebuilt. Pipe 1 that reads another bank goes as in a normal slot
+  // if it passes no earlier lookup of its bucket.
   always_comb begin
     if (forced) begin
       normal_issue[0] = lookup0 && bucket_bank[0] != forced_bank;
-      normal_issue[1] = 1'b0;
+      normal_issue[1] = lookup1 && bucket_bank[1] != forced_bank && !conflict
+                     && (bucket_bank[0] != forced_bank || skid_clear[0]);
       normal_rebuild = 1'b0;
       normal_repair = !forced_write && forced_repair;
       normal_write = forced_write;
@@ -1028,7 +1048,7 @@ module scheduler
   logic join_hold0;
   logic join_forced;
 
-  assign join_hold0 = !budget_spent[0] && skid_same[0];
+  assign join_hold0 = !budget_spent[0] && skid_clear[0];
   assign join_forced = forced && !forced_write && forced_repair && !replay_valid;
   assign join_issue[0] = lookup0 && !drain && (join_forced ? bucket_bank[0] != forced_bank || blind_match[0]
                                                  : !(conflict && !blind0 && !blind1 && join_hold0));
@@ -1147,7 +1167,7 @@ module scheduler
     command = slot;
     for (int p = 0; p < 2; p++) begin
       lookup_issue[p] = (p == 0 ? lookup0 : lookup1) && !served[p] && !drain && (bucket_bank[p] == bank) == (kind == KIND_REBUILD)
-                     && skid_same[1-p] && !((p == 0 ? lookup1 : lookup0) && same_bank && same_row);
+                     && skid_clear[1-p] && !((p == 0 ? lookup1 : lookup0) && same_bank && same_row);
     end
     for (int b = 0; b < BANKS; b++) begin
       for (int p = 0; p < 2; p++) begin
