@@ -149,10 +149,10 @@ that covers the case.
        over that band, which they had covered whole. Repeaters of the top's
        own wide nets (scan_en, resets) join the column's fence, and global
        route counts the channels' horizontal tracks at half, so that wires
-       take the band. The parity commands still enter from the north.
-     - global route of the top, runs F1 to F17: the first route passes from
-       F5 on; in F17 detailed route still ends with 8,204 markers in the
-       channels beside the column (open, see the run record)
+       take the band. The parity commands enter from the north.
+     - global route of the top, runs F1 to F17: global route passes from
+       F5 on. Detailed route leaves markers, which stay open (see the run
+       record)
    * - C5
      - Two flagged rows in different banks are looked up in turn on both
        pipes. A lookup of the held row cannot ride the replay while the
@@ -160,8 +160,8 @@ that covers the case.
        the two rows are replayed in turn five times. Lookups take 17 cycles.
      - high
      - fixed: a need that waits in the replay queue is judged when it
-       leaves, and joins the held or the previous row. The two rows now cost
-       two replays, and the run's longest lookup takes 14 cycles.
+       leaves, and joins the held or the previous row. The two rows cost two
+       replays, and the run's longest lookup takes 14 cycles.
      - ``+test=starvation``, its last phase, and the two-flip run of the
        pipeline model, which checks the queue's exit choice and every join
        of the held and previous rows (model/README.rst, Results). That run
@@ -173,10 +173,10 @@ that covers the case.
        again. A lookup took 21 cycles where the testbench, counting one
        error per bank and row, allowed 20.
      - medium
-     - specification: the interface now says which lookups share a replay,
-       and that every other flagged lookup is an error of its own in the
+     - specification: the interface says which lookups share a replay, and
+       that every other flagged lookup is an error of its own in the
        allowance for more than two errors within 12 cycles. The bound of 14
-       cycles for two errors or fewer is unchanged.
+       cycles for two errors or fewer stands.
      - ``+test=replay``, its last phase
    * - C7
      - The four keys of one bucket are looked up on pipe 0 at edges 0 to 3
@@ -197,15 +197,14 @@ that covers the case.
      - fixed: the forced slot counts against the stall budget. While a
        waiting lookup has been held for two slots, the forced slot and an
        update replay wait and a new replay need is queued for one slot. The
-       case now takes 14 cycles at most. Open: with a lookup offered in
-       every cycle after the flagged ones, the lookup behind the first
-       one still takes 15 cycles, and no slot rule can prevent it (plan,
-       Stall budget).
+       case takes 14 cycles at most. Open: with a lookup offered in every
+       cycle after the flagged ones, the lookup behind the first one takes
+       15 cycles, and no slot rule can prevent it (plan, Stall budget).
      - ``+test=cases``, case CE-5. The open part fails in the directed
        test ``ce5_full_rate`` (``make known-misses``, 15 cycles). The
-       two-flip run of the pipeline model, now held to two slots, fails on
-       a related case that is open: a need already in the replay queue
-       still leaves while a lookup has used its budget (Scheduler models,
+       two-flip run of the pipeline model, held to two slots, fails on a
+       related case that is open: a need already in the replay queue
+       leaves while a lookup has used its budget (Scheduler models,
        Results). The directed test ``two_flips`` shows it on the design,
        with three held slots and 15 cycles
    * - C8
@@ -230,8 +229,8 @@ that covers the case.
        is their acceptance order. The same holds when the move's read is
        replayed.
      - directed test ``update_order`` (``make update-order``, both
-       revisions): 32 of 3,080 lookup pairs out of order before the fix, 0
-       after it, and 324 of 5,572 against 0 with the move's read replayed
+       revisions): no lookup pair out of order, with or without the move's
+       read replayed (tests/known_misses/README.rst)
 
 Scrubber of the final revision
 ------------------------------
@@ -253,7 +252,7 @@ named are runs of the final revision's bench.
      - Way 1 of the parity word at row 0x40 has a flipped bit, and its repair
        record holds the old parity P. An insert to bank 2, row 0x40, way 1
        forms its new parity from the data banks (R4) and writes it, and the
-       record then writes P over it. Parity no longer matches bank 2, and a
+       record then writes P over it. The parity fails to match bank 2, and a
        later rebuild of bank 6 there returns an even but wrong entry.
      - high
      - A parity-word record is cancelled by any data write to its row and
@@ -345,7 +344,7 @@ named are runs of the final revision's bench.
      - The 8.0% was taken against P1, not against the frozen base, and the
        top's area used a lower ratio than the parity estimate.
      - low
-     - Sizes are quoted against the frozen base (now 4.5%), and the top is
+     - Sizes are quoted against the frozen base (4.5%), and the top is
        planned at its own routed ratio, with the column's fill.
      - not covered
    * - S12
@@ -375,7 +374,5 @@ named are runs of the final revision's bench.
        the ring side's copy of every counter reads zero while the core asks
        for its configuration, which it does from its reset until ``SEED``
        and ``ENABLE`` have arrived
-     - ``scrub_reset`` (``make final-known-misses``) failed on 2 of 50 reads
-       and ``counter_reset`` (``make known-misses``, both revisions) on 3 of
-       50 before the fix; both read zero in all 50 after it
-       (``make reset-counters``)
+     - ``scrub_reset`` (final revision) and ``counter_reset`` (both
+       revisions) read zero in all 50 reads (``make reset-counters``)

@@ -99,10 +99,10 @@ ports                    delay    why
 cmd_*, lookup_key,       in 800   From the top's command registers in the west column, up to ~500 um
 write_entry                       away (the east pairs).  The key and entry buses go to all five
                                   partitions: at the slow corner, on placement wires, the repeated
-                                  broadcast took 500-700 ps, and 650 (the first budget) left the top
+                                  broadcast takes 500-700 ps, and a budget of 650 leaves the top
                                   short at u_pair3.  The partition registers them at the pin (c+1):
-                                  170 ps less uncertainty holds one input buffer and the setup; it
-                                  used 5-45 ps.  -min 20 ps: the top's fastest clock-to-output.
+                                  170 ps less uncertainty holds one input buffer and the setup,
+                                  which take 5-45 ps.  -min 20 ps: the top's fastest clock-to-output.
 rst_n                    in 600   The top's reset distribution register (one copy per partition),
                                   used as a synchronous reset: 200 ps less than the commands for the
                                   reset's buffer tree inside.
@@ -126,8 +126,8 @@ The flags budget is the one to watch: at the top the path is pair flag register 
 wire -> scheduler -> command register, and ``report::level_paths`` reports it through the
 pairs' ``direct_flag``/``bank_flags`` pins (``build/bank_group/5_dplace*.rpt``).  The pairs'
 flag pins sit at the east end of their north edge: in every orientation that is within ~300 um
-of the top column (at the west end the MY/R180 copies put them 500 um away, and the first
-layout missed by 280 ps there).
+of the top column (at the west end the MY/R180 copies would put them 500 um away, where the
+path misses by about 280 ps).
 
 Floorplan (``flow/plan.json``)
 ------------------------------
@@ -201,15 +201,15 @@ M8     2.0        1.2         10.8    67.2%
 M9     2.0        1.6         7.2     55.6%
 =====  =========  ==========  ======  ======================================
 
-M7 joins the partitions' M6 pins (cut pitch 0.34/0.08 for V6, six cuts at each crossing).
-M7 can be no wider than 0.544 um (the kit's width table), so a lower drop through M7 takes
-more straps, not wider ones.  M8 and M9 carry no signals (the top routes to M7), and both
-are at their widest (2.0 um; the DRC deck's rule M9.W.5 flagged the 6.4 um M9 straps of runs
-F20 to F22).  Three M9 straps of each net stand in each 21.6 um, and the feed points keep the
-21.6 um pitch of the switch grid above, on every third strap.  ``scripts/power_sources.py``
-reads the M9 straps and the feed pitch from the same entry and writes the feed points for
-signoff's ``power.sources`` into signoff/bank_group.toml, every 50 um in y; rerun it with
-``--write`` after any change to M9.
+M7 joins the partitions' M6 pins (cut pitch 0.34/0.08 for V6, six cuts at each crossing). M7
+can be no wider than 0.544 um (the kit's width table), so a lower drop through M7 takes more
+straps, not wider ones.  M8 and M9 carry no signals (the top routes to M7), and both are at
+their widest (2.0 um; the DRC deck's rule M9.W.5 flags wider M9 straps, such as the 6.4 um ones
+of runs F20 to F22).  Three M9 straps of each net stand in each 21.6 um, and the feed points
+keep the 21.6 um pitch of the switch grid above, on every third strap.
+``scripts/power_sources.py`` reads the M9 straps and the feed pitch from the same entry and
+writes the feed points for signoff's ``power.sources`` into signoff/bank_group.toml, every 50
+um in y; rerun it with ``--write`` after any change to M9.
 
 Signoff's drop solver sees a partition through its abstract and draws the partition's whole
 current from one point on each of its pin shapes, the point nearest the partition's centre
@@ -232,18 +232,20 @@ SLVT buffers (BUFx4 to BUFx12), with ``set_wire_rc -clock`` on M5 and a skew bou
 The tree builder would put the SRAMs on a macro tree of their own, clocked well before the
 registers, so each SRAM clock pin is first taken off the clock net and given a buffer of its
 own beside the pin. The tree builder then balances that buffer's input with the register
-clock pins. We first hung the pins on the finished register tree instead, but most register
-leaves are behind clock gates and the nearest free leaf was up to 100 um away.
+clock pins. Hanging the pins on the finished register tree would not work, because most
+register leaves are behind clock gates and the nearest free leaf can be 100 um away.
 
 The pairs' ten flag registers take their clock from the net above their leaf buffer, about
 one buffer (20 ps) earlier than the other registers. The flags keep only 120 ps after the
-mean clock arrival, and with 5% OCV on a 230 ps tree a flag register clocked late missed by
-36 ps.
+mean clock arrival, and with 5% OCV on a 230 ps tree a flag register clocked late misses by
+about 36 ps.
 
-At the top the tree builder balances the top's registers against the insertion delay in the
-partitions' timing views (about 200 ps in bank_pair and 250 ps in parity_bank), so the top's
-registers see 340 to 620 ps. ring_clk gets its own tree in the column (180 ps). A hand-built
-trunk down the parity column has not been tried.
+At the top a planned trunk (``clock_trunk`` in ``flow/plan.json``) places buffers about 60 um
+apart from a root below the clk pin to the top of the column and to each partition's clock pin,
+along the north channel and down the channels beside u_parity, and the tree builder builds only
+the column's trees below it. Each partition pin is then delayed until its arrival plus the
+partition's own insertion delay reaches the mean arrival at the top's registers (doc/plan.rst,
+Clock tree). ring_clk gets its own tree in the column (180 ps).
 
 Scan
 ~~~~
@@ -277,13 +279,12 @@ not fixed, overlapping, not R0/MY, not the planned count) or an unconnected supp
 Placement stage
 ---------------
 
-Global placement is timing driven at the plan's density.  Detailed placement runs two rounds
-of ``repair_design`` (repeaters at most 100 um apart, in LVT/RVT, and a fan-out bound of 32
-set in the session only, not in the SDC) and ``repair_timing``, each
-followed by legalisation: at the top, the first legalisation moved the repeaters that repair
-had put over the partitions into the channels, and the broadcast wires lost 900 ps; the second
-round mends them.  SLVT is left to ``repair_timing``; ``tools/synth.tcl``'s ``leak_price``
-keeps it rare in synthesis.
+Global placement is timing driven at the plan's density.  Detailed placement runs two rounds of
+``repair_design`` (repeaters at most 100 um apart, in LVT/RVT, and a fan-out bound of 32 set in
+the session only, not in the SDC) and ``repair_timing``, each followed by legalisation: at the
+top, the first legalisation moves the repeaters that repair puts over the partitions into the
+channels, which costs the broadcast wires about 900 ps, and the second round mends them.  SLVT
+is left to ``repair_timing``; ``tools/synth.tcl``'s ``leak_price`` keeps it rare in synthesis.
 
 Routing stages
 --------------
@@ -319,8 +320,8 @@ tracks, and 2 edges were short of real tracks. The detailed router still ended w
 violation. A wider parity partition is the real remedy.
 
 Soft placement blockages keep global placement out of bank_pair's four SRAM channels, which
-carry the escape routes of 790 SRAM pins each. With logic there the first global route of
-bank_pair overflowed by 9,000 tracks.
+carry the escape routes of 790 SRAM pins each. With logic there, global route of bank_pair
+overflows by about 9,000 tracks.
 
 The supply straps stop short of the die edge, so under a group of M5 pins the outermost rail
 has no via and feeds its cells from far along the row. At bank_pair's north pins a hold
@@ -426,15 +427,14 @@ The whole sign-off runs ended as follows.
 
 In parity_bank the inputs' window was what failed. They keep 170 ps at SS after the mean clock
 arrival, OCV on its 250 ps tree takes about 33 ps at each end, and a test-mode -min 0 needed
-about 40 ps of delay at FF (90 ps at SS). The functional inputs now keep their functional
+about 40 ps of delay at FF (90 ps at SS). The functional inputs keep their functional
 earliest arrival (20 ps) in the test modes too, since the same registers drive them on the
 same tree, and the partition passes hold in every mode without test-mode hold repair (S3).
 
-The top did not route on the first floorplan: 3,537 nets had to cross the column's east edge,
-where the global router counted 1,414 tracks (GRT-1285). The floorplan of runs F1 to F13 widens
-the channels and the top's M6 band, and opens the band in the partitions' abstracts, which had
-covered it; the top then routes globally, and detailed route ends with DRC markers in the north
-and south channels (see the run record).
+On the first floorplan 3,537 nets had to cross the column's east edge, where the global router
+counted 1,414 tracks (GRT-1285), so the top was not routed.  The present floorplan (runs F1 to
+F13) widens the channels and the top's M6 band and opens the band in the partitions' abstracts.
+The top routes globally on it, and detailed route ends with DRC markers (see the run record).
 
 Port budgets for signoff
 ------------------------

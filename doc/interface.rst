@@ -183,8 +183,8 @@ keeps an update's bank or the parity bank busy in every slot therefore gets
 at least 1.75 lookups per cycle, and the update port then takes about one
 update every 17 cycles.
 ``lookupP_ready`` is low while the pipe is disabled, while the core is in
-reset or clearing the table, and for the cycles that the scheduler takes for
-a replay or a forced update slot.
+reset or clearing the table, and for the cycles that the scheduler takes
+from that pipe for a replay, a join or a forced update slot.
 
 Updates
 -------
@@ -427,8 +427,8 @@ The final revision reads every row of the table in the background, writes
 back words that fail entry parity and counts what it finds. The scrubber has
 no ports of its own. A lookup or update sees the same ready, latency and
 result with the scrubber enabled as with it disabled, except that a word the
-scrubber has repaired no longer costs a replay, so that lookup is not counted
-in ``DIRECT_ERRORS`` and takes no slot. The scrubber's effects are the words
+scrubber has repaired costs no replay, so a lookup of it is not counted in
+``DIRECT_ERRORS`` and takes no slot. The scrubber's effects are the words
 it repairs and the ring registers below. As long as bit 3 of ``ENABLE`` has
 not been set since the core reset, the final revision behaves as the base
 revision at every port, except that ``ENABLE`` reads back ``SCRUB_GAP`` as

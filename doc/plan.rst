@@ -330,8 +330,8 @@ Replay
   recorded. Only otherwise is it queued as a replay. For example, two
   flagged rows A and B looked up in turn on both pipes cost two replays (A,
   then B), and every later lookup of either row joins. Queued as replays,
-  they used to alternate A, B, A, B, A, and lookups took 17 cycles (review
-  case C5).
+  they would alternate A, B, A, B, A, and lookups would take 17 cycles
+  (review case C5).
 
 Repair write
   A replay of a flagged direct read writes the rebuilt entry back to the
@@ -353,11 +353,11 @@ Repair write
 
 Stall budget
   Every slot taken from lookups (a lookup replay, an update replay or a
-  forced slot) costs the lookups waiting at the scheduler one cycle. An
-  unstalled lookup leaves at edge 12, so each lookup may be held for two
-  slots at most, and the forced slot counts against those two like a
-  replay. A lookup accepted at edge e that is still waiting in the cycle
-  before slot e + 4 has used both. Each front end flags this
+  forced slot) costs one cycle to each lookup waiting at the scheduler that
+  it does not issue. An unstalled lookup leaves at edge 12, so each lookup
+  may be held for two slots at most, and the forced slot counts against
+  those two like a replay. A lookup accepted at edge e that is still waiting
+  in the cycle before slot e + 4 has used both. Each front end flags this
   (``budget_spent``) when more lookups wait in it than it accepted at the
   last three edges, since the pipe is in order. While either pipe flags it,
   the scheduler takes no new slot from lookups:
@@ -489,12 +489,12 @@ Stall budget
   (directed test ``two_flips``). Deferring queued needs as well could hold
   the flagged lookups themselves longer, and is not built.
 
-  Seven other rules were tried in the pipeline model (Scheduler models,
-  Other stall rules), among them deferring queued needs, holding the forced
-  slot until the flags of the lookups ahead of it are known, and letting
-  more lookups join a replay. None keeps the budget in the two-flip run,
-  and the rules that never decide a forced slot ahead of the flags starve
-  updates when a lookup issues in every slot.
+  The pipeline model has seven other rules (Scheduler models, Other stall
+  rules), among them deferring queued needs, holding the forced slot until
+  the flags of the lookups ahead of it are known, and letting more lookups
+  join a replay. None keeps the budget in the two-flip run, and the rules
+  that never decide a forced slot ahead of the flags starve updates when a
+  lookup issues in every slot.
 
 Table clear
   After every core reset the scheduler writes zeros to every row of all nine
@@ -646,7 +646,7 @@ column could be reached sooner, but ``u_pair2`` and ``u_pair3`` would then run
 behind the top's registers. The figures below are late arrivals at SS after
 global route, from a trial of the trunk on run F17's placement. On the routed
 layout of run F18 the clock report gives 289 to 499 ps of insertion delay at
-SS, against 594 to 818 ps with the tree builder alone in F17.
+SS, where the tree builder alone gives 594 to 818 ps (F17).
 
 .. list-table::
    :header-rows: 1
@@ -679,10 +679,11 @@ Sizes and margins
 The bank group is built from four copies of ``bank_pair``, one
 ``parity_bank`` and the top level logic in the west column. This section
 derives the sizes that follow from that split and the margins that each part
-keeps. It was worked out on the first floorplan (530.064 x 270 um, 6.48 um
-north and south channels, a 62.208 um parity partition and a 6.4 um top M6
-band), and its channel count led to the present floorplan, whose sizes are
-given under Floorplan above and in the run record of runs F1 to F8. Every figure comes from the placement run P1 (``make place-LEVEL``,
+keeps. Its figures are those of the first floorplan (530.064 x 270 um,
+6.48 um north and south channels, a 62.208 um parity partition and a 6.4 um
+top M6 band), whose channel count sets the present floorplan. The present
+sizes are given under Floorplan above and in the run record of runs F1 to
+F8. Every figure comes from the placement run P1 (``make place-LEVEL``,
 the run that doc/flow_notes.rst reports). The tables of cells, registers,
 WAYS, areas, channels, pins, IR drop, SLVT and M6 bands are printed by
 ``scripts/plan_figures.py`` from that run's ``build/`` directory, and the
@@ -1244,8 +1245,8 @@ carry 936 signals against 344 usable tracks, and the review's case of one
 copy per partition would carry 1,272 (the review estimated about 990).
 Moving signals between channels cannot help either, because 1,709 signals
 must cross the column's east edge, while the three channels and both bands
-offer 1,140 usable tracks (1,521 before derating). R6 is therefore still
-open, and global route of the top will overflow on this floorplan.
+offer 1,140 usable tracks (1,521 before derating). R6 alone therefore does
+not fit, and global route of the top overflows on that floorplan.
 
 The north channel gives 55 free tracks per micron. Two changes would go most
 of the way. ``u_parity`` could take the north row's key and entry bus, since
@@ -1253,20 +1254,14 @@ its copy holds the same values, which takes 336 signals out of the north
 channel. North and south channels at the 12 um limit would offer about 570
 usable tracks each, band included. The north channel would then carry 600
 signals against about 570 tracks, and 559 (97%) if the parity partition's 41
-command signals came through the middle channel. That is still too full to
-route with confidence, so the broadcast from the column needs another
-arrangement before the top is routed.
-
-Since P1 the parity partition takes the north copy of the keys and write
-entry, so the north channel's west end carries 600 signals. The next
-floorplan widens the north and south channels to the 12 um limit and widens
-the top's own M6 band over each pair row from 6.4 um to about 19 um, which
-adds about 200 usable tracks to each of those channels, and brings the
-parity partition's commands in through the middle channel. The north channel
-would then carry 559 signals against about 770 usable tracks (73%). The band
-stays outside the reserved third, and the pair keeps about 59 um of M6 for
-its supply straps. This floorplan is not built yet, and this case stays open
-(review finding R9) until the top routes globally without overflow.
+command signals came through the middle channel. That is too full to route
+with confidence, so the present floorplan goes further (review finding R9).
+The parity partition takes the north copy of the keys and write entry, so
+the north channel's west end carries 600 signals. The north, middle and
+south channels are 10.8 um, and the top's own M6 band over each pair row is
+33.12 um, open in the partitions' abstracts. The band stays outside the
+reserved third. The parity partition's commands enter from the north. The
+top routes globally on this floorplan.
 
 The pair buses cross the vertical channels straight, each pin facing its
 partner at the same height, on M4 every 0.192 um (one track in four):
@@ -1839,24 +1834,21 @@ wherever they can stand, and the x4 inverter or buffer is the weakest that
 should drive more than 40 um.
 
 Over a partition no repeater can stand. An exit repeater at the column's
-edge that serves a pin or a channel repeater beyond a partition drives
-175 to 240 um (Manhattan) and 260 to 370 um of route. Those stages break the
+edge that serves a pin or a channel repeater beyond a partition drives 175
+to 240 um (Manhattan) and 260 to 370 um of route. Those stages break the
 limit whatever their driver. A wire twice as wide on M4 to M7 would halve r
 and raise c by about a fifth, so rc would fall to about 0.6 of the above and
-320 ps would hold up to about 335 um of route. Run F32 built exactly that
-for the 282 exit wires with a load beyond 150 um, and sized 572 weak drivers
-of exit repeaters to x4. The router then took the wide wires through M2 and
-M3, where the rule keeps the normal width, and those nets read 30 to
-34 ohm/um at sign-off. The slow pins rose from 47 to 63 and the worst slew
-from 562 to 668 ps, so F32 was not kept. Run F33 held the same wide wires to
-M4 to M7 by the router's per-net layer range. The weak drivers then left the
-list, but the wide exits to the north channel's repeaters read 6.3 to
-7.4 kohm at sign-off and 79 pins were over the limit, up to 634 ps (S46,
-runs/closure_attempts_4.rst), so F33 was not kept either. Within this
-floorplan the spans
-over the partitions stay over the limit. Repeater sites in the partitions
-under the top's bands, or partition pins that face the column, would remove
-them.
+320 ps would hold up to about 335 um of route. The router does not give
+that. With the wide rule alone it takes the wide wires through M2 and M3,
+where the rule keeps the normal width, and those nets read 30 to 34 ohm/um
+at sign-off (run F32, with the 282 exit wires that have a load beyond 150 um
+made wide and 572 weak drivers of exit repeaters sized to x4). Held to M4 to
+M7 by the router's per-net layer range, the wide exits to the north
+channel's repeaters read 6.3 to 7.4 kohm at sign-off, and 79 pins are over
+the limit, up to 634 ps (run F33, S46, runs/closure_attempts_4.rst). Neither
+layout is kept. Within this floorplan the spans over the partitions are over
+the limit. Repeater sites in the partitions under the top's bands, or
+partition pins that face the column, would remove them.
 
 .. list-table:: Slow nets of S19 at SS
    :header-rows: 1
@@ -1962,7 +1954,7 @@ settings). On the worst path the derates cost 79.0 ps (25.8 ps of it on the
 clock paths and 13.5 ps on the nets), the uncertainty 30 ps, and the
 pessimism removal gives back 7.5 ps.
 
-The top's extraction now keeps straight wires whole (``extract_max_res`` in
+The top's extraction keeps straight wires whole (``extract_max_res`` in
 ``flow/plan.json``). On F23 it reads -15.4 ps (TNS -339.0 ps, 57 endpoints),
 and the rest of the gap is the placement of the coupling, which no option
 of the router's extraction reaches. To size the margins, C1 compared every
@@ -2073,30 +2065,29 @@ without a load (runs/detour_chains.rst: one load of F49, the key bit
 ``u_pair3`` in R29).
 
 The final top's repairs price 1% of the period at 10% of cell area from
-detailed placement on, where the default price stopped the routed repair
-with hundreds of endpoints still short and about 21,600 um2 of the top
-free (runs/detour_chains.rst).
+detailed placement on, because with the default price the routed repair
+stops with hundreds of endpoints short and about 21,600 um2 of the top free
+(runs/detour_chains.rst).
 
 RTL freeze
 ----------
 
-The RTL is frozen from the commit that carries this section. The first full
-pass called for three RTL changes, and each has been made:
+The RTL is frozen from the commit that carries this section. It holds the
+three RTL changes that the first full pass called for:
 
 - The scheduler's join rule (review case C5). A flagged lookup that waits in
   the replay queue is judged when it leaves and joins the held or the
   previous row, so two flagged rows looked up in turn cost two replays and
   no lookup takes more than 14 cycles (``+test=starvation``).
 - The path from the pairs' flags into the scheduler's repair records. The
-  record is written one cycle after the slot, from registers. A first try
-  that judged queued needs on entry put the flags through about 750 ps of
-  logic into the queue (-200.9 ps at SS after the tree, run F18), so the
-  queue's choice was moved to the entry's exit. After the tree the worst
-  flag path misses by 45.8 ps at SS in run F19 (u_commands.pair_bus_enable),
-  and by 46.4 ps after routing, where it had about 690 ps of logic before.
+  record is written one cycle after the slot, from registers, and a queued
+  need is judged when it leaves the queue. Judging it on entry would put the
+  flags through about 750 ps of logic into the queue (-200.9 ps at SS after
+  the tree, run F18). In run F19 the worst flag path read -45.8 ps at SS
+  after the tree (u_commands.pair_bus_enable) and -46.4 ps after routing.
 - The test-mode bypass of the resets in ``reset_control``, as an inverter
   and an AND-OR cell instantiated in the ``reset_bypass`` wrapper, which
-  synthesis keeps. In functional mode the mode select now cuts the pin reset
+  synthesis keeps. In functional mode the mode select cuts the pin reset
   off by case analysis.
 
 Later RTL changes need a reason from a report, a review or a failing test.
@@ -2205,7 +2196,7 @@ The scrubber never holds a lookup, an update read, a pending write or a
 lookup repair, never asks for a forced slot and never holds the row
 interlock. A lookup or update therefore sees the same ready, latency and
 result with the scrubber enabled as without it, except that a word the
-scrubber has repaired no longer costs a replay.
+scrubber has repaired costs no replay.
 
 Scrub reads in the parity partition
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -2345,7 +2336,7 @@ Two failed words in one row
 
 A failed word in the parity bank
   It is found by the last probe and written through the parity partition's
-  write port. Lookups still never repair parity words. A rebuilt lookup
+  write port. Lookups never repair parity words. A rebuilt lookup
   that meets one is served by a direct replay (C3) until the scrubber has
   written it back.
 
@@ -2529,25 +2520,26 @@ in the core is:
      -
      -
 
-The counter crossing carries 187 bits instead of 64 (64 + 3 x 32 + 27 for
-``SCRUB_STATUS``), in one word as before, so a counter read is still at most
-about 55 ns old. The node at 0x04 keeps its place in the ring and serves all
-four addresses, so a byte still takes six ring cycles from ``ring_in`` to
-``ring_out``.
+The counter crossing carries 187 bits, against 64 in the base revision
+(64 + 3 x 32 + 27 for ``SCRUB_STATUS``), in one word, so a counter read is
+at most about 55 ns old. The node at 0x04 keeps its place in the ring and
+serves all four addresses, so a byte takes six ring cycles from ``ring_in``
+to ``ring_out`` in both revisions.
 
 Timing
 ~~~~~~
 
 The scrubber adds no logic to the stages with the least margin and no load
-to the flag nets. The flags pick among the same candidates as before, and
-the scrubber's request adds one gate to the bank fields of the normal
-command, which is built from registers at c = 2, and one input to the write
-bus select, which does not depend on the flags. The request's drop compares
-the registered request with the command registers. The scrubber reads the
-command registers beside the scheduler, and its read-back path from the
-parity partition is that of the lookup repair records, plus one XOR. In the
-parity partition the read-back of a scrub read uses the existing c+5 select,
-and the write data of the parity macros gains one select in the c+2 stage.
+to the flag nets. The flags pick among the same candidates as in the base
+revision, and the scrubber's request adds one gate to the bank fields of the
+normal command, which is built from registers at c = 2, and one input to the
+write bus select, which does not depend on the flags. The request's drop
+compares the registered request with the command registers. The scrubber
+reads the command registers beside the scheduler, and its read-back path
+from the parity partition is that of the lookup repair records, plus one
+XOR. In the parity partition the read-back of a scrub read uses the existing
+c+5 select, and the write data of the parity macros gains one select in the
+c+2 stage.
 
 Sizes
 ~~~~~

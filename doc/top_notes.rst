@@ -44,15 +44,17 @@ buffer is empty, so the bucket register always takes the oldest waiting key.
 The ready register is computed from the state after the coming edge: ready
 stays high while the skid buffer and the pin register hold at most one key
 between them, so the skid buffer cannot overflow however many slots in a row
-are taken. Ready is also low for exactly one cycle for every slot taken from
-the lookups (a lookup replay, an update replay or a forced slot), on both
-pipes and whether or not a key is waiting. With a request every cycle both
-rules give the same single cycle.
+are taken. Ready is also low for exactly one cycle for every update replay
+or forced slot, on both pipes whether or not a key is waiting, and for every
+lookup replay or join slot on each pipe whose waiting lookup that slot does
+not issue. For example, a rebuild replay does not lower ready on a pipe
+whose lookup goes out beside it, nor on a pipe with no lookup waiting.
+With a request every cycle both rules give the same single cycle.
 
 The CRC is written as one XOR per hash bit over the key and seed bits that
 reach it. The bit masks are worked out by a constant function at
-elaboration. Synthesis builds a balanced tree from this form, while the
-serial definition gave a chain of 33 XOR gates.
+elaboration. Synthesis builds a balanced tree from this form, where the
+serial definition would give a chain of 33 XOR gates.
 
 Slots
 -----
@@ -366,9 +368,9 @@ Size
 Synthesis of the top with the partitions as black boxes gave 15,736 cells,
 of which 4,999 are registers, against the plan's estimate of 13,000. Each
 register costs an inverter as well, because the scan flop has an inverted
-output only. These figures predate the replay queue, the three added repair
-entries and the longer output queues, which add about 700 registers, 432 of
-them in the repair entries. The registers are spread as follows:
+output only. These figures leave out the replay queue, three of the six
+repair entries and the longer output queues, which add about 700 registers,
+432 of them in the repair entries. The registers are spread as follows:
 
 .. list-table::
    :header-rows: 1

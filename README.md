@@ -29,54 +29,46 @@ sign-off configuration in `signoff/final/` holds them by a `[frozen]` table.
 
 ## Status
 
-Streams of lookups of a flagged row no longer hold the other pipe, the
-word's repair or updates until the stream ends. With both lookups in one
+Lookups of a flagged row share the row's replay. With both lookups in one
 bank at different rows, a lookup of the flagged row issues blind once the
 row's replay is known clean, and is answered from the shared replay while
 the other pipe reads the bank. A ready repair goes with a replay or join
-that leaves its bank idle, and a forced repair can take a join slot
-(doc/plan.rst, Forced slot, Replay, Repair write and Stall budget; directed
-tests `join_hold` and `three_rows`, runs/flagged_streams.rst). The
-directed test `starvation_rebuild` still has 11 of 19,200 lookups at 15 or
-16 cycles and is listed. Updates stay visible in acceptance order and are
-not held behind joins (`update_order`, `update_starvation`).
+that leaves its bank idle, and a forced repair can take a join slot, so the
+other pipe, the word's repair and waiting updates keep their bounds through
+a stream of lookups of one flagged row (doc/plan.rst, Forced slot, Replay,
+Repair write and Stall budget; directed tests `join_hold` and `three_rows`,
+runs/flagged_streams.rst). The directed test `starvation_rebuild` misses
+the latency bound and is listed (Open). Updates are visible in acceptance
+order and are not held behind joins (`update_order`, `update_starvation`).
 
 The figures below come from the layouts that make gives with the scripts of
-commit 1288b59: F49 (base top) and R29 (final top). The base top closes setup and
-hold at sign-off (S85: +8.6 ps and +3.4 ps) since the routed stage moves
-loads off repeater chains that turn back (runs/detour_chains.rst). The
-final top misses setup by 17.6 ps on 55 endpoints inside the top's logic
-column (S86), listed in `signoff/pending`; its repairs price period higher
-from detailed placement on, which took it from -47.1 ps on 388 endpoints
-(S79). Both tops stay open on the physical classes listed below, so
-neither is signed off. The partitions were signed off again from the same
-build (S81 to S84). There is no clean checkout or `--release` run of F49 or
-R29. Only SIGNOFF PASS is signed off.
+commit 1288b59: F49 (base top) and R29 (final top). The routed stage moves
+loads off repeater chains that turn back (runs/detour_chains.rst), and the
+base top closes setup and hold at sign-off in every mode (S85). The final
+top misses setup at SS in the functional mode, on paths inside the top's
+logic column (S86), and the miss is listed in `signoff/pending`. Both tops
+stay open on the physical classes listed below the first table, so neither
+is signed off. The partitions' sign-off runs S81 to S84 come from the same
+build. Only SIGNOFF PASS is signed off.
 
 | Level | Base revision | Final revision |
 |---|---|---|
 | `bank_pair` | SIGNOFF PASS (S81) | SIGNOFF PASS (S83), the same layout as the base |
 | `parity_bank` | SIGNOFF PASS (S82) | not signed off: static drop on VSS 1.71% (at most 1%), every other check passes (S84) |
-| `bank_group` (top) | not signed off: SIGNOFF OPEN on F49 (S85), with routing, DRC, LVS and slew open and listed, timing and levels passing | not signed off: R29 misses setup by 17.6 ps on 55 endpoints (S86, listed); whole run S87 OPEN, with setup, routing, DRC, LVS, slew and levels (the final parity partition's drop) open and listed |
+| `bank_group` (top) | not signed off: SIGNOFF OPEN on F49 (S85), with routing, DRC, LVS and slew open and listed, timing and levels passing | not signed off: R29 misses setup (S86, listed); whole run S87 OPEN, with setup, routing, DRC, LVS, slew and levels (the final parity partition's drop) open and listed |
 
 Runs with `--release` exist only for the layouts of release 1.1 (F31 and
 R11, S29 to S32, S43, S45), all listed in the Releases below.
 
-F49 closes setup and hold at sign-off in every mode; R29 misses setup at
-SS in the functional mode. Both tops stay open on the same physical
-classes, each listed in `signoff/pending` with its figure and cause, after
-three or more attempts each (runs/top_closure.rst). Against F45 and R23,
-laid out from the RTL before the flagged-stream mend, all four rose in the
-base, and in the final slew and routing rose while DRC markers and shorts
-fell:
+Each physical class is listed in `signoff/pending` with its figure and
+cause, and runs/top_closure.rst records the attempts at each:
 
-- Slew: 135 pins over 320 ps at SS, up to 540 ps, in the base (S85; F45:
-  36 pins, 563 ps), and 71 pins, up to 703 ps, in the final (S87; R23: 51 pins, 519 ps). Exit repeaters at
-  the column's edge drive 260 to 370 um of route over a partition, where no
-  repeater can stand, and the wire alone then exceeds the limit
-  (doc/plan.rst, Long wires).
-- Routing: 31 failing rule items in the base (S85; F45: 20), at the
-  column's east part and the bands, and 14 in the final (S87; R23: 12).
+- Slew: exit repeaters at the column's edge drive 260 to 370 um of route
+  over a partition, where no repeater can stand, and the wire alone then
+  exceeds the limit (doc/plan.rst, Long wires). The table below gives the
+  pins over the limit.
+- Routing: 31 failing rule items in the base (S85), at the column's east
+  part and the bands, and 14 in the final (S87).
 - DRC and LVS: the same markers, seen in the GDS (117 DRC markers and 82
   shorts in the base, 2 DRC markers and 6 shorts in the final; the DRC deck
   ran on 320 of the die's 1,596 windows in each run).
@@ -121,87 +113,82 @@ final RTL.
 ## Open
 
 - The top's slew, routing, DRC, LVS and `m6_top_wires` in both revisions,
-  as above. Two more attempts did not help (runs/closure_attempts_4.rst):
-  wide exit wires held to M4 to M7 took the base top's slew misses from 47
-  to 79 pins (F33, S46), and the router's marker mending step on the routed
-  databases left F31's 136 and R11's markers where they were (F34, R15), and routing the 27 nets of F31's routing items again raised the count to 178 (F35).
-- Before the counter fix the final top closed timing in three steps (runs/final_revision.rst,
-  runs R8 to R11). Synthesis now bounds the paths through the far pairs'
-  flags (`eco/final_synth.sdc`), because it saw neither their wire nor the
-  pairs' clock latency and had built the flag's logic for area. The routed
-  repair keeps 15 ps of hold margin, and a scripted step after it puts a
-  repeater in front of three scan inputs of `u_pair0` and drives late scan
-  outputs from the repeater at the partition's pin (`flow/bank_group/eco.tcl`,
-  turned on by `eco/final_flow.tcl`). Setup went from
-  -68.7 ps on 492 endpoints (S28 on R7) to -16.4 ps on 3 (S34 on R8) and
-  +3.9 ps (S39 on R11, and S42 from a clean checkout). Its route has more
-  markers than R7's.
-- The final parity partition (layout R2) drops 1.71% on VSS (at most 1%)
-  under the top's M6 band between its upper macros, where it has no M6
-  straps and where 902 of its busiest registers sit. Two layouts that held
-  that strip's density (R4, R5) emptied it but failed routing with M6 shorts
-  at the macros' outer edges, and a third that traded those registers for
-  gated ones outside it (R9) left 21,925 gcell edges short of tracks. Three
-  more (R12 to R14) kept only the busy key line registers out of the strip's
-  middle by placement regions, which took the strip's current at placement
-  from 1.66 mW to about 0.3 mW, but each left 64 to 221 gcell edges short at
-  the partition's east mouth and a route that extraction refused
-  (runs/closure_attempts_4.rst). Every
-  timing, routing and layout check of its sign-off runs S25, S41, S57, S75 and S84 passes. With the
+  as above. Wide exit wires held to M4 to M7 leave more pins over the slew
+  limit (F33, S46), the router's marker mending step on the routed
+  databases leaves the markers where they are (F34, R15), and routing the
+  nets of the failing routing items again adds markers (F35), so none of
+  them is kept (runs/closure_attempts_4.rst).
+- Steps that keep the tops' timing (runs/final_revision.rst, runs R8 to R11).
+  Synthesis bounds the paths through every partition's flags at 400 ps in
+  both revisions (`constraints/bank_group_synth.sdc`, `eco/final_synth.sdc`),
+  because it sees neither their wire nor the pairs' clock latency and would
+  otherwise build the flag's logic for area. The final top's routed repair
+  keeps 15 ps of hold margin, and a scripted step after it puts a repeater
+  in front of three scan inputs of `u_pair0` and drives late scan outputs
+  from the repeater at the partition's pin (`flow/bank_group/eco.tcl`,
+  turned on by `eco/final_flow.tcl`).
+- The final parity partition (layout R2) misses its static drop on VSS
+  (S84, in the first table) under the top's M6 band between its upper
+  macros, where it has no M6 straps and where 902 of its busiest registers
+  sit. Holding that strip's density empties it but fails routing with M6
+  shorts at the macros' outer edges (R4, R5). Trading those registers for
+  gated ones outside it leaves 21,925 gcell edges short of tracks (R9).
+  Keeping only the busy key line registers out of the strip's middle by
+  placement regions cuts the strip's current at placement to about 0.3 mW,
+  but leaves 64 to 221 gcell edges short at the partition's east mouth and
+  a route that extraction refuses (R12 to R14, runs/closure_attempts_4.rst).
+  Every timing, routing and layout check of its sign-off passes. With the
   final top's own drop, the VSS drop of the parity partition and the top
-  together is 3.45% on R29 (at most 3%, `make final-targets`), and the final
-  top's levels check fails on the parity partition's run.
+  together is over its 3% on R29 (in the second table, `make
+  final-targets`), and the final top's levels check fails on the parity
+  partition's run.
 - Lookup latency with two parity errors and a lookup offered in every cycle:
   two directed tests (`make known-misses`, tests/known_misses/README.rst)
-  fail on both revisions, with one lookup taking 15 cycles (at most 14).
-  In case CE-5 a forced slot just before two replays holds the lookups
-  behind them, because the forced slot is decided before those flags are
-  known, and no slot rule can keep the bound there (doc/plan.rst, Stall
-  budget). In the pipeline model's two-flip case a replay need already
-  queued still leaves while a lookup has used its stall budget, so lookups
-  are held for three slots (budget two), as the model's two-flip run fails
-  (model/README.rst, Results). Seven other stall rules in the pipeline
-  model keep neither case (model/README.rst, Other stall rules). The directed CE-5 case of the main bench,
-  with a few filler cycles, passes in 14 cycles.
-- Mutants of the final revision: 26 of 30 caught (bar 85%, S39, S44), 7
-  survivors listed in the bench README, one of them a counter that needs 255
-  walks. On a fully loaded machine one equivalent mutant was counted as a
-  survivor and the item failed (S42, 25 of 30); S44 and S45 read 26 of 30.
-- The counter reads after a core reset are fixed in both revisions (review
-  case S14): `make reset-counters` reads zero in all 50 reads of
-  `counter_reset` and `scrub_reset`, which read 3 and 2 stale counts
-  before, and CI runs it.
+  fail their bound on both revisions, by one cycle (figures in the second
+  table). In case CE-5 a forced slot just before two replays holds the
+  lookups behind them, because the forced slot is decided before those
+  flags are known, and no slot rule can keep the bound there (doc/plan.rst,
+  Stall budget). In the pipeline model's two-flip case a replay need
+  already queued leaves while a lookup has used its stall budget, so
+  lookups are held for three slots (budget two), as the model's two-flip
+  run fails (model/README.rst, Results). Seven other stall rules in the
+  pipeline model keep neither case (model/README.rst, Other stall rules).
+  The directed CE-5 case of the main bench, with a few filler cycles,
+  passes in 14 cycles.
+- Mutants of the final revision: 26 of 30 caught (bar 85%, S39, S44, S45),
+  7 survivors listed in the bench README, one of them a counter that needs
+  255 walks. On a fully loaded machine one equivalent mutant can be counted
+  as a survivor, and the item then fails (S42, 25 of 30).
+- Counter reads after a core reset (review case S14): `make reset-counters`
+  reads zero in all 50 reads of `counter_reset` (both revisions) and of
+  `scrub_reset` (final revision), and CI runs it.
 - Port paths into a partition read up to 30 ps worse at sign-off than in
   the flow, because sign-off's extraction spreads a long wire's capacitance
   along it (runs/port_rows.rst). The routed stage removes buffer rows at
-  input ports under 50 ps of slack, but the flow itself still times those
-  paths optimistically.
-- Setup of the final top: R29 misses by 17.6 ps at SS on 55 endpoints
-  (S86), paths of 25 to 30 cells inside the top's logic column from the
-  front ends' bucket registers into the command registers and the repair
-  state. Its repairs price period at 10% of area from detailed placement on
-  (tools/final_pnr_extras.tcl), which took R26's -47.1 ps on 388 endpoints
-  (S79) to this; four other prices and starting stages did no better
-  (runs/detour_chains.rst). Flat timing reads R29 at -27.2 ps on 81
-  endpoints. The base top closes since the routed stage moves loads off
-  repeater chains that turn back (F48 missed by 22.8 ps on one such chain,
-  S78).
-- Hold in the base's flat timing: -3.3 ps at FF on two pin registers of
-  front end 0 (`lookup0_key[63]` and `[55]`, F49), where sign-off reads
-  +3.4 ps or more.
-- Latency in `starvation_rebuild`: 11 of 19,200 lookups take 15 or 16
-  cycles, in runs where a forced slot is decided just before a row's first
-  flagged read and the lookups issued before the flag join while the other
-  pipe reads the same bank (doc/plan.rst, Stall budget). Listed with
+  input ports under 50 ps of slack, but the flow itself times those paths
+  optimistically.
+- Setup of the final top (S86, in the second table): paths of 25 to 30
+  cells inside the top's logic column from the front ends' bucket registers
+  into the command registers and the repair state. Its repairs price 1% of
+  the period at 10% of cell area from detailed placement on
+  (tools/final_pnr_extras.tcl), and four other prices and starting stages
+  do no better (runs/detour_chains.rst). Flat timing of R29 fails on setup
+  too (second table).
+- Hold in the base's flat timing at FF on two pin registers of front end 0
+  (second table, F49), where sign-off passes (S85).
+- Latency in `starvation_rebuild`: 11 of 19,200 lookups go over the bound,
+  in runs where a forced slot is decided just before a row's first flagged
+  read and the lookups issued before the flag join while the other pipe
+  reads the same bank (doc/plan.rst, Stall budget). Listed with
   `make known-misses`.
 - Updates behind parity errors: a word that only rebuilt lookups read (a
   parity-bank word, for example) is never repaired by lookups, so a stream
-  that meets three or more such rows can still hold an update, as the
-  interface lets more than two unshared errors do. No test drives it.
-- The pipeline model (model/) has the new rules as of an earlier step of
-  this change, and `make -C model` fails: the two-flip run on its known
+  that meets three or more such rows can hold an update, as the interface
+  lets more than two unshared errors do. No test drives it.
+- The pipeline model (model/) has the flagged-stream rules of an earlier
+  form of the RTL, and `make -C model` fails: the two-flip run on its known
   stall-budget case, and the one-flip runs on covers that three lookups
-  cannot reach. Four details of the RTL as committed were not modelled
+  cannot reach. Four details of the RTL as committed are not modelled
   (model/README.rst, Left out).
 - The main bench keeps its ordering floors per bucket, so only the
   directed test `update_order` checks the order across buckets
@@ -211,23 +198,26 @@ final RTL.
 
 ## Releases
 
-Release 1.1 is commit 22caa1e, before the counter fix and the update-order
-fix: its tops are F31 and R11, its counter reads after a core reset can be
-stale, and a later update can become visible before an earlier move. The
-commits after it carry both fixes (from 8cf8b9e and b577e0a) and the
-layouts F36 and R17, then F42 and R21, then F43 and R22, and from d892604
-on the fix for updates behind joined lookups with F45 and R23, then from 22df0eb on the flagged-stream mend with F49 and R29 (scripts of 1288b59), and are not released. For release 1.1, `make signoff` from a clean checkout reproduced that release's figures (runs/clean_checkout.rst) for both revisions on df61957, whose
-netlists and layouts 22caa1e keeps: in the clone of df61957, a checkout
-of 22caa1e rebuilt no stage of either revision (C2, C3). Every miss is listed in
+Release 1.1 is commit 22caa1e, with the tops F31 and R11. It has neither
+the counter fix nor the update-order fix, so its counter reads after a core
+reset can be stale, and a later update can become visible before an
+earlier move. The commits after it carry both fixes (from 8cf8b9e and
+b577e0a), the fix for updates behind joined lookups (from d892604) and the
+flagged-stream rules (from 22df0eb), and are not released. For release
+1.1, `make signoff` from a clean checkout reproduced that release's figures
+(runs/clean_checkout.rst) for both revisions on df61957, whose netlists and
+layouts 22caa1e keeps: in the clone of df61957, a checkout of 22caa1e
+rebuilt no stage of either revision (C2, C3). Every miss is listed in
 `signoff/pending` with its best figure and cause, except the final top's
 mutants item, which failed in S42 on a loaded machine and passed alone
-(S44) and in the final top's `--release` run (S45). Signed off, also with `--release`: `bank_pair` in both revisions and
-`parity_bank` in the base. Not signed off: both tops and the final
-`parity_bank`. Early silicon takes the base revision.
+(S44) and in the final top's `--release` run (S45). Signed off, also with
+`--release`: `bank_pair` in both revisions and `parity_bank` in the base.
+Not signed off: both tops and the final `parity_bank`. Early silicon takes
+the base revision.
 
 Release 1.0 is commit ed72b9f. Its base revision is the one above, and its
-final revision's figures came from layouts that were later replaced (R7 and
-older) and were never rebuilt from a clean checkout.
+final revision's figures come from layouts R7 and older, which no clean
+checkout has rebuilt.
 
 ## Using it
 
@@ -248,7 +238,7 @@ protocol models.
 | `make final-scan-LEVEL`, `make final-reset-xcheck`, `make final-flat-timing`, `make final-targets` | the own checks on the final revision's RTL and layouts |
 | `make final-equiv-off`, `make final-equiv-off-selftest` | the final revision's RTL against the base with the scrubber off, unit by unit, one line per unit, failing on a unit that differs, fails or stays undecided; and the check that four broken copies of the final RTL fail it |
 | `make known-misses`, `make final-known-misses` | the directed tests of the known misses (tests/known_misses/README.rst) on the base and the final RTL, one line each with the figure and its bound; they fail, as listed in `signoff/pending` |
-| `make reset-counters` | the counter reads after a core reset on both revisions, which pass since the fix (CI runs it) |
+| `make reset-counters` | the counter reads after a core reset on both revisions (CI runs it) |
 | `make update-order` | the order in which a move and a later update of another bucket become visible, on both revisions (CI runs it) |
 | `make scan-LEVEL`, `make reset-xcheck` | scan shift through every chain of the routed netlist, and no unknown control output after reset (RTL and gates), in the four-state simulator |
 | `make flat-timing` | setup at SS and hold at FF in every mode across the hierarchy, from every level's routed netlist and parasitics |
