@@ -11,7 +11,9 @@
   // Lookups at the bucket stage
   input  logic [1:0]                   bucket_valid,
   input  logic [1:0]                   budget_spent,
-  input  logic [1:0]                   skid_empty,
+  input  logic [1:0][1:0]              skid_held,
+  input  logic [1:0][1:0][BANK_W-1:0]  skid_bank,
+  input  logic [1:0][1:0][ROW_W-1:0]   skid_row,
   input  logic [1:0][BANK_W-1:0]       bucket_bank,
   input  logic [1:0][ROW_W-1:0]        bucket_row,
   input  logic [1:0][WAYS-1:0]         forward_skip,
@@ -43,6 +45,7 @@
   input  logic [WAYS-1:0]              write_zero_ways,
   output logic                         write_issue,
   input  logic                         replay_valid,
+  input  logic                         replay_overdue,
   input  logic [1:0]                   replay_index,
   input  logic [BANK_W-1:0]            replay_bank,
   input  logic [ROW_W-1:0]             replay_row,
