@@ -125,18 +125,18 @@ for unit in $units; do
       property_top=config_ring_enable_off
       binds=enable_stream_ring.sv
       case $unit in top_*) property_top=bank_group_off; binds=enable_stream_top.sv ;; esac
-      property="read_slang --top $property_top"
+      property="read_slang --allow-use-before-declare --top $property_top"
       property_files="$(source_files $side) $checks $harness/enable_stream_check.sv $harness/$binds"
       property_setup="" ;;
     scrub_node)
-      property="read_slang --top config_ring_off"
+      property="read_slang --allow-use-before-declare --top config_ring_off"
       property_top=config_ring_off
       property_files="$(source_files final) $checks $harness/scrub_node_check.sv"
       property_setup="" ;;
     scrub_enable_low)
       # The scheduler's config_request is left free, so the cells outside the ring and the
       # reset path play no part
-      property="read_slang --top bank_group_off"
+      property="read_slang --allow-use-before-declare --top bank_group_off"
       property_top=bank_group_off
       property_files="$(source_files final) $checks $harness/scrub_enable_check.sv"
       property_setup="cutpoint w:u_top.u_ring.config_request" ;;
@@ -147,17 +147,17 @@ for unit in $units; do
       property_setup="chparam -set WIDTH 46 -set KEPT 37 -set TWO_PHASE 0 crossing_check"
       [ $unit = counter_crossing_zero ] && property_setup="chparam -set WIDTH 187 -set KEPT 64 -set TWO_PHASE 1 crossing_check" ;;
     parity_command)
-      property="read_slang --top parity_bank_off"
+      property="read_slang --allow-use-before-declare --top parity_bank_off"
       property_top=parity_bank_off
       property_files="$(source_files final) $checks $harness/parity_command_check.sv"
       property_setup="" ;;
     replay_age)
-      property="read_slang --top scheduler"
+      property="read_slang --allow-use-before-declare --top scheduler"
       property_top=scheduler
       property_files="$(source_files base) $checks $harness/replay_age_check.sv"
       property_setup="" ;;
     replay_key_base|replay_key_final)
-      property="read_slang --top parity_bank_off"
+      property="read_slang --allow-use-before-declare --top parity_bank_off"
       property_top=parity_bank_off
       property_files="$(source_files ${unit##*_}) $checks $harness/replay_key_check.sv"
       property_setup="" ;;
