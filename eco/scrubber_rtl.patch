@@ -396,7 +396,7 @@ diff --git a/rtl/scheduler.sv b/rtl/scheduler.sv
    // Next command
    output logic [BANKS-1:0][1:0]        next_bank_op,
    output logic [BANKS-1:0][ROW_W-1:0]  next_bank_row,
-@@ -889,6 +900,7 @@
+@@ -897,6 +908,7 @@
    logic [REPAIR_W-1:0] ready_index;
    logic [REPAIR_W-1:0] ride_index;
    logic                ride_ok;
@@ -404,17 +404,17 @@ diff --git a/rtl/scheduler.sv b/rtl/scheduler.sv
    logic [1:0]          ride_busy;
    logic                repair_issue;
  
-@@ -904,7 +916,8 @@
+@@ -916,7 +928,8 @@
    end
  
-   assign ride_index = normal_repair ? repair_slot_index : ready_index;
+   assign ride_index = slot_repair ? repair_slot_index : ready_index;
 -  assign ride_ok = running && !replay_valid && !normal_write && !normal_read && (normal_repair || ride_ready);
 +  assign ride_ok = running && !replay_valid && !normal_write && !normal_read && !scrub_write_go
 +                && (normal_repair || ride_ready);
    assign ride_busy = {lookup1 && bucket_bank[1] == repair_bank[ride_index], lookup0 && bucket_bank[0] == repair_bank[ride_index]};
  
    // Blind lookups. With both lookups in one bank at different rows, a lookup
-@@ -1081,6 +1094,7 @@
+@@ -1091,6 +1104,7 @@
      logic                        repair;
      logic                        forced;
      logic                        update_replay;
@@ -422,7 +422,7 @@ diff --git a/rtl/scheduler.sv b/rtl/scheduler.sv
      logic [1:0]                  blind;
      logic [1:0]                  taken;
    } command_t;
-@@ -1233,6 +1247,9 @@
+@@ -1243,6 +1257,9 @@
    command_t b_command;
    command_t both_command;
    command_t command;
@@ -432,7 +432,7 @@ diff --git a/rtl/scheduler.sv b/rtl/scheduler.sv
  
    // Table clear, or lookups with a forced or free update read, pending write or repair
    always_comb begin
-@@ -1273,6 +1290,44 @@
+@@ -1288,6 +1305,44 @@
        normal_command.parity_row = write_row;
        normal_command.buffer_index = write_index;
      end
@@ -477,7 +477,7 @@ diff --git a/rtl/scheduler.sv b/rtl/scheduler.sv
      if (clearing) begin
        normal_command = '0;
        for (int b = 0; b < BANKS; b++) begin
-@@ -1400,6 +1455,7 @@
+@@ -1417,6 +1472,7 @@
    assign repair_issue = command.repair;
    assign forced_issue = command.forced;
    assign replay_issue = command.update_replay;
@@ -485,7 +485,7 @@ diff --git a/rtl/scheduler.sv b/rtl/scheduler.sv
    // A join of a replayed direct read repairs its word from the held row. A
    // join of the previous row comes only after that word's repair was recorded.
    // A blind lookup's word was recorded before it issued, and once that repair
-@@ -1456,6 +1512,8 @@
+@@ -1473,6 +1529,8 @@
        next_write_entry = buffer_entry;
      end else if (normal_read) begin
        next_write_entry = head_entry;

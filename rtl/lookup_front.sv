@@ -61,18 +61,25 @@ module lookup_front
   logic                  load_bucket;
   logic [BANK_W-1:0]     hash_bank;
   logic [ROW_W-1:0]      hash_row;
+  logic [BANK_W-1:0]     accept_bank;
+  logic [ROW_W-1:0]      accept_row;
 
   assign source_valid = skid_valid[0] || accept_valid;
   assign source_key = skid_valid[0] ? skid_head : accept_key;
   assign bucket_free = !bucket_valid || issue;
   assign load_bucket = bucket_free && source_valid;
 
+  // Keys are hashed in the pin register, and each key in the skid buffer
+  // keeps its bucket beside it
   crc_hash u_hash (
     .seed (seed),
-    .key  (source_key),
-    .bank (hash_bank),
-    .row  (hash_row)
+    .key  (accept_key),
+    .bank (accept_bank),
+    .row  (accept_row)
   );
+
+  assign hash_bank = skid_valid[0] ? skid_bank[0] : accept_bank;
+  assign hash_row = skid_valid[0] ? skid_row[0] : accept_row;
 
   // Bucket register
   logic bucket_clk;
@@ -139,20 +146,8 @@ module lookup_front
     );
   end
 
-  // Each key in the skid buffer keeps its bucket, hashed from the pin
-  // register, so that the scheduler can tell whether the other pipe passes a
-  // lookup of its own bucket. A seed change between this hash and the
-  // bucket stage's can make them differ, as the interface allows.
-  logic [BANK_W-1:0] accept_bank;
-  logic [ROW_W-1:0]  accept_row;
-
-  crc_hash u_accept_hash (
-    .seed (seed),
-    .key  (accept_key),
-    .bank (accept_bank),
-    .row  (accept_row)
-  );
-
+  // The buckets in the skid buffer also tell the scheduler whether the other
+  // pipe would pass a lookup of its own bucket
   always_ff @(posedge skid_clk[0]) begin
     skid_head <= (pop && skid_valid[1]) ? skid_tail : accept_key;
     skid_bank[0] <= (pop && skid_valid[1]) ? skid_bank[1] : accept_bank;

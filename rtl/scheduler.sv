@@ -277,6 +277,14 @@ module scheduler
   logic [1:0][WAY_W-1:0] blind_ways;
   logic [2:0]            grace_count;
   logic [WAY_W-1:0]      grace_way;
+  logic                  held_live;
+  logic [WAY_W-1:0]      held_live_way;
+
+  // Ready repair of the held row, for the early repair
+  logic                  early_valid;
+  logic [REPAIR_W-1:0]   early_index;
+  logic                  early_ready;
+  logic                  early_repair;
 
   // Row that the last replay replaced, kept in the parity partition as the
   // previous row until the next replay
@@ -614,6 +622,8 @@ module scheduler
   logic replay_forced;
   logic slot_due;
   logic forced_first;
+  logic overdue_first;
+  logic drain;
   logic forced_first_a;
   logic forced_first_b;
 
@@ -766,6 +776,7 @@ module scheduler
   logic [1:0]           normal_issue;
   logic                 normal_rebuild;
   logic                 normal_repair;
+  logic                 slot_repair;
   logic                 normal_write;
   logic                 normal_read;
   logic [1:0]           join_issue;
@@ -832,11 +843,8 @@ module scheduler
   // one slot later, and keeps the lookups back while the queue drains, since
   // each lookup issued could make another need. An urgent one goes ahead of
   // a single new need at the held row even when lookups were held twice.
-  logic overdue_first;
-  logic drain;
-
-  assign overdue_first = slot_due && overdue && !deferred_valid;
-  assign drain = overdue && slot_due && deferred_valid;
+  assign overdue_first = overdue && !deferred_valid;
+  assign drain = overdue && deferred_valid;
 
   always_comb begin
     if (forced_write) begin
@@ -880,7 +888,7 @@ module scheduler
     end
   end
 
-  assign repair_slot_index = forced ? overdue_index : (early_repair ? early_index : repair_index);
+  assign repair_slot_index = forced ? overdue_index : repair_index;
 
   // A ready repair also goes with a lookup replay or join that leaves its
   // bank idle, when the write bus is free. Replays of flagged rows looked up
@@ -892,6 +900,7 @@ module scheduler
   logic [1:0]          ride_busy;
   logic                repair_issue;
 
+  // The held row's ready repair rides first, as the early repair takes it
   always_comb begin
     ride_ready = 1'b0;
     ready_index = '0;
@@ -901,9 +910,12 @@ module scheduler
         ready_index = REPAIR_W'(i);
       end
     end
+    if (early_ready) begin
+      ready_index = early_index;
+    end
   end
 
-  assign ride_index = normal_repair ? repair_slot_index : ready_index;
+  assign ride_index = slot_repair ? repair_slot_index : ready_index;
   assign ride_ok = running && !replay_valid && !normal_write && !normal_read && (normal_repair || ride_ready);
   assign ride_busy = {lookup1 && bucket_bank[1] == repair_bank[ride_index], lookup0 && bucket_bank[0] == repair_bank[ride_index]};
 
@@ -924,9 +936,6 @@ module scheduler
 
   // Live repair of the held row, registered so that only the held row's
   // compare stays on the path from the bucket registers
-  logic             held_live;
-  logic [WAY_W-1:0] held_live_way;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       held_live <= 1'b0;
@@ -954,10 +963,6 @@ module scheduler
   // parity again and make one more join, and joins would hold one of the
   // pipes in every other slot until the forced repair. The match with the
   // held row is registered, and a replay in the last slot voids it.
-  logic                early_valid;
-  logic [REPAIR_W-1:0] early_index;
-  logic                early_repair;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       early_valid <= 1'b0;
@@ -980,9 +985,10 @@ module scheduler
     end
   end
 
-  assign early_repair = early_valid && repair_state[early_index] == REPAIR_READY && conflict && !blind0
+  assign early_ready = early_valid && repair_state[early_index] == REPAIR_READY;
+  assign early_repair = early_ready && conflict && !blind0
                      && held_valid && held_kind == KIND_REBUILD && held_bank == bucket_bank[0] && held_row == bucket_row[0]
-                     && !budget_spent[0] && skid_clear[0] && !replay_valid;
+                     && !budget_spent[0] && skid_clear[0] && !replay_valid && !forced;
 
   // The grace runs out four cycles after the held row's repair record is
   // gone, its repair written or cancelled
@@ -1024,18 +1030,22 @@ module scheduler
       normal_issue[1] = lookup1 && bucket_bank[1] != forced_bank && !conflict
                      && (bucket_bank[0] != forced_bank || skid_clear[0]);
       normal_rebuild = 1'b0;
-      normal_repair = !forced_write && forced_repair;
+      slot_repair = !forced_write && forced_repair;
       normal_write = forced_write;
       normal_read = !forced_write && !forced_repair;
     end else begin
       normal_issue[0] = lookup0 && !early_repair;
       normal_issue[1] = lookup1;
       normal_rebuild = conflict && !blind0;
-      normal_repair = early_repair || (!replay_valid && repair_ready);
-      normal_write = !replay_valid && !normal_repair && write_valid && !conflict && !lookup_busy[write_bank];
-      normal_read = !replay_valid && !normal_repair && !normal_write && read_ready && !conflict && !lookup_busy[head_bank];
+      slot_repair = !replay_valid && repair_ready;
+      normal_write = !replay_valid && !slot_repair && write_valid && !conflict && !lookup_busy[write_bank];
+      normal_read = !replay_valid && !slot_repair && !normal_write && read_ready && !conflict && !lookup_busy[head_bank];
     end
   end
+
+  // The early repair's write comes from registers alone, so that the bucket
+  // compares only gate it
+  assign normal_repair = slot_repair || early_repair;
 
   // A join slot has no rebuild, so with both lookups in one bank at different
   // rows and neither blind, one pipe waits. Pipe 0 waits unless its budget
@@ -1259,10 +1269,15 @@ module scheduler
         normal_command.write_ways[b] = write_ways;
         normal_command.zero_ways[b] = write_zero_ways;
       end
-      if (normal_repair && repair_bank[repair_slot_index] == BANK_W'(b)) begin
+      if (slot_repair && repair_bank[repair_slot_index] == BANK_W'(b)) begin
         normal_command.bank_op[b] = BANK_WRITE;
         normal_command.bank_row[b] = repair_row[repair_slot_index];
         normal_command.write_ways[b] = way_mask(repair_way[repair_slot_index]);
+      end
+      if (early_repair && repair_bank[ready_index] == BANK_W'(b)) begin
+        normal_command.bank_op[b] = BANK_WRITE;
+        normal_command.bank_row[b] = repair_row[ready_index];
+        normal_command.write_ways[b] = way_mask(repair_way[ready_index]);
       end
     end
     if (normal_read) begin
@@ -1346,22 +1361,24 @@ module scheduler
         both_command = take_b ? b_raw : a_raw;
       end
     end
-    if (spent || overdue_first) begin
+    if (spent) begin
       both_command = quiet_command;
     end
 
     // A single join goes ahead of a spent budget, and a forced slot ahead of
     // a single need at the held row
-    a_command = join_a ? ((forced_first_a || overdue_first) ? quiet_command : a_join)
-                       : ((spent || forced_first_a || overdue_first) ? quiet_command : a_replay);
-    b_command = join_b ? ((forced_first_b || overdue_first) ? quiet_command : b_join)
-                       : ((spent || forced_first_b || overdue_first) ? quiet_command : b_replay);
+    a_command = join_a ? (forced_first_a ? quiet_command : a_join)
+                       : ((spent || forced_first_a) ? quiet_command : a_replay);
+    b_command = join_b ? (forced_first_b ? quiet_command : b_join)
+                       : ((spent || forced_first_b) ? quiet_command : b_replay);
   end
 
   // The flags pick the command
   always_comb begin
     if (deferred_valid) begin
       command = (ride_a || ride_b) ? deferred_ride_command : deferred_command;
+    end else if (overdue_first) begin
+      command = quiet_command;
     end else if (need_a) begin
       command = need_b ? both_command : a_command;
     end else begin
