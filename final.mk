@@ -20,7 +20,7 @@ final-src: $(FINAL_SRC)/applied
 # The same rules, on the copy and in the final build folder
 FINAL_MAKE = $(MAKE) --no-print-directory BUILD=$(FINAL_BUILD) RTL_DIR=$(FINAL_SRC)/rtl \
   PKG_FILE=$(FINAL_SRC)/rtl/bank_group_pkg.sv PNR_EXTRAS=eco/final_flow.tcl \
-  FLOW_EXTRA_DEPS=tools/final_pnr_extras.tcl SYNTH_EXTRA_SDC_bank_group=eco/final_synth.sdc
+  FLOW_EXTRA_DEPS=tools/pnr_extras.tcl SYNTH_EXTRA_SDC_bank_group=eco/final_synth.sdc
 
 $(addprefix final-route-,$(LEVELS)): final-route-%: final-src
 	$(FINAL_MAKE) route-$*

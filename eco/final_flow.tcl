@@ -1,6 +1,5 @@
 # Flow settings of the final revision, on top of the base revision's
 source [file dirname [info script]]/../tools/pnr_extras.tcl
-source [file dirname [info script]]/../tools/final_pnr_extras.tcl
 
 # The parity partition's scrub repair feeds the write entry to the data pins of all four
 # macros. With the base's placement, the cells at the mouth of the strip east of way 1 (below
@@ -20,6 +19,3 @@ if {$::env(FLOW_LEVEL) eq "parity_bank" && [info commands ::base_global_placemen
         }
     }
 }
-
-# The top's scan port step after the routed repair (flow/bank_group/eco.tcl)
-set ::flow::scan_port_repairs 1

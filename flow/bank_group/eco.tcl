@@ -23,13 +23,14 @@
 # itself. Each repeater is removed by a call of its own, because a list given to one call lost
 # only some of them, without a message.
 #
-# The final revision's flow turns the two scan steps on (eco/final_flow.tcl). In the base
-# revision the repeaters cost scan inputs 2 and 3 their direct wire: F41 read -17.7 ps at
-# sign-off at scan input 3, against -2.9 ps at scan input 2 without the step (F39, S55). All
-# steps run after the routed repair, and only the nets of new, kept and removed buffers are
-# routed again.
+# Both revisions run the two scan steps. In the base revision's layout F41 the repeaters cost
+# scan inputs 2 and 3 their direct wire (-17.7 ps at sign-off at scan input 3, against -2.9 ps
+# at scan input 2 without the step in F39, S55), but with the top's repair settings of both
+# revisions (tools/pnr_extras.tcl) F52 meets its scan ports with the steps on. All steps run
+# after the routed repair, and only the nets of new, kept and removed buffers are routed
+# again.
 set block [ord::get_db_block]
-set scan_ports [expr {[info exists ::flow::scan_port_repairs] && $::flow::scan_port_repairs}]
+set scan_ports 1
 
 # Buffer rows at input ports
 proc flow::port_row {bterm} {
