@@ -70,7 +70,7 @@
    "+test=power_up",
    "+test=random +seed=1",
    "+test=random +seed=2",
-   "+test=cases"
+   "+test=cases,repair_ways,pass_order"
   ],
   "timescale": "1ns/1ps"
  },

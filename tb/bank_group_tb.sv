@@ -80,6 +80,7 @@ module bank_group_tb;
   string test_name = "workload";
   int run_seed = 1;
   longint watchdog_cycles = 20000;
+  longint test_start_cycle = 0;
   random_source rng;
   table_model model;
 
@@ -275,6 +276,7 @@ module bank_group_tb;
   logic [31:0] ring_seed_reg = RESET_SEED;
   logic [31:0] ring_enable_reg = 32'h7;
   bit ring_armed = 0;
+  bit ring_draw_skip = 0;
   longint ring_release_edge = -1;
   bit ring_in_reset = 1;
   longint ring_fall_edge = -1;
@@ -857,8 +859,8 @@ module bank_group_tb;
   // inputs for the next one, so neither side races the other.
 
   function automatic void core_tick();
-    if (cycle > watchdog_cycles)
-      fail($sformatf("watchdog: run still going after %0d cycles", watchdog_cycles));
+    if (cycle - test_start_cycle > watchdog_cycles)
+      fail($sformatf("watchdog: test still going after %0d cycles", watchdog_cycles));
     if (reset_fall_cycle >= 0 && cycle >= reset_fall_cycle + RESET_DROP_WINDOW && !outputs_armed)
       outputs_armed = 1;
     if (outputs_armed)
@@ -975,7 +977,10 @@ module bank_group_tb;
 
     // Input stream
     ring_in_valid = 1'b0;
-    ring_in_data = 8'(rng.next());
+    if (ring_draw_skip)
+      ring_draw_skip = 0;
+    else
+      ring_in_data = 8'(rng.next());
     if (ring_position < 0) begin
       if (ring_gap > 0)
         ring_gap--;
@@ -1420,7 +1425,7 @@ module bank_group_tb;
     wait_ready();
   endtask
 
-  task automatic finish_run();
+  task automatic finish_test();
     stop_traffic();
     ring_idle();
     $display("lookups accepted %0d, dropped in reset %0d, checked %0d, hits %0d, errors %0d, latency max %0d",
@@ -1430,10 +1435,91 @@ module bank_group_tb;
     if (inflight[0].size() != 0 || inflight[1].size() != 0)
       fail("lookups left without results");
     $display("macro enables checked at %0d edges in reset and %0d while idle", macro_reset_edges, macro_idle_edges);
+  endtask
+
+  task automatic finish_run();
     $display("FIGURE cycles %0d", cycle);
     $display("BENCH PASS");
     $finish;
   endtask
+
+  // Settings and counts of one test back at their power-on values
+  function automatic void clear_test_state();
+    traffic = '{TRAFFIC_IDLE, TRAFFIC_IDLE};
+    hit_percent = 70;
+    duty_percent = 100;
+    row_low = 0;
+    row_high = MODEL_ROWS - 1;
+    shared_bank = 0;
+    offered_at = '{0, 0};
+    max_wait = '{0, 0};
+    background_keys.delete();
+    for (int bank = 0; bank < MODEL_BANKS; bank++)
+      bank_keys[bank].delete();
+    update_queue.delete();
+    update_every = 0;
+    ignored_percent = 0;
+    updates_paused = 0;
+    burst_accepts.delete();
+    burst_recording = 0;
+    last_stall_cycle = -1000;
+    stall_cycles = 0;
+    update_ready_fell = 0;
+    ring_idle_between = 1;
+    accepted_lookups = 0;
+    dropped_lookups = 0;
+    checked_lookups = 0;
+    hit_results = 0;
+    latency_max = 0;
+    measuring = 0;
+    accepted_updates = 0;
+    macro_reset_edges = 0;
+    macro_idle_edges = 0;
+  endfunction
+
+  // A test after the first of a run starts from both resets, released as at
+  // power-on. Its random source is renewed on a cycle that is a multiple of 80,
+  // where the ring clock and the update rates stand as they did at time 0, and
+  // the first ring edge after that draws nothing, because power-on has no ring
+  // edge there. The test then does cycle for cycle what it does in a run alone.
+  localparam longint RESTART_ALIGN = 80;
+
+  task automatic restart(string name, int seed);
+    if (name == "power_up")
+      fail("power_up needs random SRAM contents at power-on, so it must be the first test of its run");
+    clear_test_state();
+    @(tick_done);
+    core_reset_assert();
+    ring_reset_assert();
+    do
+      @(tick_done);
+    while (cycle % RESTART_ALIGN != 0);
+
+    test_name = name;
+    run_seed = seed;
+    rng = new(64'(run_seed) * 64'h1000_0001 + 64'(test_name.len()));
+    ring_draw_skip = 1;
+    test_start_cycle = cycle;
+    $display("bank_group_tb: test %s, seed %0d, from cycle %0d", test_name, run_seed, test_start_cycle);
+
+    // Release as power_on does
+    #(0.25ns);
+    step(22);
+    ring_reset_release();
+    @(tick_done);
+    core_reset_release();
+    wait_ready();
+  endtask
+
+  function automatic void split_list(string text, output string items [$]);
+    int start;
+    start = 0;
+    for (int i = 0; i <= text.len(); i++)
+      if (i == text.len() || text[i] == ",") begin
+        items.push_back(text.substr(start, i - 1));
+        start = i + 1;
+      end
+  endfunction
 
   // ---------------------------------------------------------------------------
   // Runs
@@ -3648,6 +3734,219 @@ module bank_group_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Repairs at every word position
+
+  // Cycles from the first lookup of a flipped word to its repair write, with
+  // margin (tb/README.rst, Repairs and order)
+  localparam longint REPAIR_BOUND = 48;
+
+  longint repair_delay_max = 0;
+
+  task automatic expect_repaired_within(int bank, int way, int row, longint offered, string what);
+    while (sram_fault_pkg::image[bank][way][row] !== model.entry(bucket_at(bank, row), way)) begin
+      if (cycle > offered + REPAIR_BOUND)
+        fail($sformatf("%s: bank %0d way %0d row 0x%02h not repaired %0d cycles after its first lookup",
+                       what, bank, way, row, REPAIR_BOUND));
+      @(tick_done);
+    end
+    if (cycle - offered > repair_delay_max)
+      repair_delay_max = cycle - offered;
+  endtask
+
+  task automatic run_repair_ways();
+    key_t free_keys [8][4];
+    key_t forced_keys [8][4];
+    key_t early_keys [8][4];
+    key_t second_keys [8][4];
+    key_t empty;
+    longint offered;
+    int second_bank;
+    int second_way;
+    int row;
+    watchdog_cycles = 12000;
+    for (int bank = 0; bank < MODEL_BANKS; bank++)
+      for (int way = 0; way < MODEL_WAYS; way++) begin
+        free_keys[bank][way] = key_at(bank, 8 + 4 * bank + way);
+        insert(free_keys[bank][way], rng.action(), way);
+        forced_keys[bank][way] = key_at(bank, 40 + 4 * bank + way);
+        insert(forced_keys[bank][way], rng.action(), way);
+        early_keys[bank][way] = key_at(bank, 72 + 4 * bank + way);
+        insert(early_keys[bank][way], rng.action(), way);
+        second_keys[bank][way] = key_at((bank + 3) % 8, 72 + 4 * bank + way);
+        insert(second_keys[bank][way], rng.action(), (way + 1) % 4);
+      end
+    settle();
+
+    // One lookup with the other pipe elsewhere, so the repair goes in the
+    // next slot that leaves its bank free
+    phase("repairs in free slots");
+    repair_delay_max = 0;
+    for (int bank = 0; bank < MODEL_BANKS; bank++)
+      for (int way = 0; way < MODEL_WAYS; way++) begin
+        row = 8 + 4 * bank + way;
+        inject(bank, way, row, 3 + 9 * way + bank);
+        step(2);
+        offered = cycle;
+        lookup_alone((bank + way) % 2, free_keys[bank][way]);
+        expect_direct_errors(1, 1);
+        expect_repaired_within(bank, way, row, offered, "free slot");
+        wait_directed();
+      end
+    $display("repairs in free slots: longest %0d cycles", repair_delay_max);
+
+    // Both pipes then read the bank at two other rows in every cycle. Every
+    // slot rebuilds pipe 1, so the repair has to take a forced slot.
+    phase("repairs forced past a busy bank");
+    repair_delay_max = 0;
+    for (int bank = 0; bank < MODEL_BANKS; bank++)
+      for (int way = 0; way < MODEL_WAYS; way++) begin
+        row = 40 + 4 * bank + way;
+        inject(bank, way, row, 40 + 9 * way + bank);
+        step(2);
+        hot_key[0] = key_at(bank, 200 + way);
+        hot_key[1] = key_at(bank, 210 + way);
+        offered = cycle;
+        lookup_alone(0, forced_keys[bank][way]);
+        traffic[0] = TRAFFIC_HOT;
+        traffic[1] = TRAFFIC_HOT;
+        expect_direct_errors(1, 1);
+        expect_repaired_within(bank, way, row, offered, "forced slot");
+        step(8);
+        stop_traffic();
+        step(10);
+      end
+    $display("repairs forced past a busy bank: longest %0d cycles", repair_delay_max);
+
+    // Key A on pipe 0 in every cycle beside an empty bucket of its bank on
+    // pipe 1. A second flipped word of A's row, in another bank and way, keeps
+    // A's replay from being clean, so A's lookups read the bank and join until
+    // the repair takes the bank beside pipe 1's rebuild. The stream runs past
+    // the bound, so a repair that writes nothing is seen.
+    phase("early repairs beside rebuilt lookups");
+    repair_delay_max = 0;
+    for (int bank = 0; bank < MODEL_BANKS; bank++)
+      for (int way = 0; way < MODEL_WAYS; way++) begin
+        row = 72 + 4 * bank + way;
+        second_bank = (bank + 3) % 8;
+        second_way = (way + 1) % 4;
+        inject(bank, way, row, 70 + 9 * way + bank);
+        inject(second_bank, second_way, row, 20 + 9 * way + bank);
+        step(2);
+        empty = key_at(bank, 160 + 4 * bank + way);
+        offered = cycle;
+        for (int i = 0; i < 64; i++)
+          lookup_pair(early_keys[bank][way], empty);
+        expect_direct_errors(1, 64);
+        expect_repaired_within(bank, way, row, offered, "early repair");
+        wait_directed();
+
+        // The second word is looked up alone
+        offered = cycle;
+        lookup_alone(1, second_keys[bank][way]);
+        expect_direct_errors(1, 1);
+        expect_repaired_within(second_bank, second_way, row, offered, "second word");
+        wait_directed();
+      end
+    $display("early repairs beside rebuilt lookups: longest %0d cycles", repair_delay_max);
+
+    quiet();
+    check_array("after the repairs");
+    check_counters("after the repairs");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Order across the pipes
+
+  key_t order_keys [4];
+  action_t order_actions [4];
+  key_t order_flagged [4][3];
+
+  // The held pipe looks up three flagged rows of one bank, and its third
+  // replay is queued behind its spent budget. The other pipe reads that bank
+  // beside the replays and reaches the shared bucket while an older lookup
+  // of it waits in the held pipe's skid buffer, so it must not go beside the
+  // queued replay. The insert of the shared key waits for the busy bank and
+  // reads in the first slot after that replay that leaves the bank free.
+  task automatic order_case(int held, int bank, int riders, int gap, int delay);
+    key_t shared;
+    key_t busy;
+    key_t beside;
+    key_t held_other;
+    key_t free_other;
+    int other;
+    other = 1 - held;
+    shared = order_keys[bank / 2];
+    busy = key_at(bank, 30);
+    beside = key_at(bank, 31);
+    held_other = key_at((bank + 1) % 8, 32);
+    free_other = key_at((bank + 5) % 8, 33);
+    for (int i = 0; i < 3; i++)
+      inject(bank, 1, 21 + i, 5 + 11 * i);
+    step(2);
+
+    // Held pipe
+    for (int i = 0; i < 10; i++)
+      offer(held, busy);
+    for (int i = 0; i < 3; i++)
+      offer(held, order_flagged[bank / 2][i]);
+    for (int i = 0; i < gap; i++)
+      offer(held, held_other);
+    for (int i = 0; i < 3; i++)
+      offer(held, shared);
+    for (int i = 0; i < 6; i++)
+      offer(held, held_other);
+    expect_direct_errors(3, 3);
+
+    // Other pipe
+    for (int i = 0; i < 13; i++)
+      skip(other);
+    for (int i = 0; i < riders; i++)
+      offer(other, beside);
+    offer(other, shared);
+    for (int i = 0; i < 6; i++)
+      offer(other, free_other);
+
+    step(longint'(delay));
+    order_actions[bank / 2] = order_actions[bank / 2] + 1;
+    insert(shared, order_actions[bank / 2], 0);
+    wait_directed();
+    step(30);
+    for (int i = 0; i < 3; i++)
+      expect_repaired(bank, 1, 21 + i);
+  endtask
+
+  task automatic run_pass_order();
+    int count;
+    watchdog_cycles = 12000;
+    for (int i = 0; i < 4; i++) begin
+      order_keys[i] = key_at(2 * i, 20);
+      order_actions[i] = rng.action();
+      insert(order_keys[i], order_actions[i], 0);
+      for (int row = 0; row < 3; row++) begin
+        order_flagged[i][row] = key_at(2 * i, 21 + row);
+        insert(order_flagged[i][row], rng.action(), 1);
+      end
+    end
+    settle();
+
+    // Each pipe held in turn, over banks 0, 2, 4 and 6
+    phase("passes beside queued replays");
+    count = 0;
+    for (int held = 1; held >= 0; held--)
+      for (int riders = 3; riders <= 5; riders++)
+        for (int gap = 2; gap <= 4; gap++)
+          for (int delay = 4; delay <= 13; delay += 3) begin
+            order_case(held, 2 * (count % 4), riders, gap, delay);
+            count++;
+          end
+    $display("passes beside queued replays: %0d cases, longest lookup %0d cycles", count, latency_max);
+
+    quiet();
+    check_array("after the order cases");
+    check_counters("after the order cases");
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Random mixture
 
   task automatic run_random();
@@ -3702,15 +4001,7 @@ module bank_group_tb;
     check_counters("after the random phases");
   endtask
 
-  initial begin
-    void'($value$plusargs("test=%s", test_name));
-    void'($value$plusargs("seed=%d", run_seed));
-    void'($value$plusargs("period_ns=%f", period_ns));
-    sram_fault_pkg::power_up_garbage = (test_name == "power_up");
-    sram_fault_pkg::garbage_seed ^= 64'(run_seed);
-    rng = new(64'(run_seed) * 64'h1000_0001 + 64'(test_name.len()));
-    $display("bank_group_tb: test %s, seed %0d, clk period %0.3f ns", test_name, run_seed, period_ns);
-    power_on();
+  task automatic run_test();
     case (test_name)
       "workload": run_workload();
       "full_rate": run_full_rate();
@@ -3723,8 +4014,40 @@ module bank_group_tb;
       "power_up": run_power_up();
       "random": run_random();
       "cases": run_cases();
+      "repair_ways": run_repair_ways();
+      "pass_order": run_pass_order();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
+    finish_test();
+  endtask
+
+  // Tests and seeds may be lists (+test=cases,pass_order +seed=1,2), which
+  // run every test with every seed in turn
+  initial begin
+    string tests_text;
+    string seeds_text;
+    string tests [$];
+    string seeds [$];
+    tests_text = test_name;
+    seeds_text = "1";
+    void'($value$plusargs("test=%s", tests_text));
+    void'($value$plusargs("seed=%s", seeds_text));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    split_list(tests_text, tests);
+    split_list(seeds_text, seeds);
+    test_name = tests[0];
+    run_seed = seeds[0].atoi();
+    sram_fault_pkg::power_up_garbage = (test_name == "power_up");
+    sram_fault_pkg::garbage_seed ^= 64'(run_seed);
+    rng = new(64'(run_seed) * 64'h1000_0001 + 64'(test_name.len()));
+    $display("bank_group_tb: test %s, seed %0d, clk period %0.3f ns", test_name, run_seed, period_ns);
+    power_on();
+    foreach (tests[i])
+      foreach (seeds[j]) begin
+        if (i != 0 || j != 0)
+          restart(tests[i], seeds[j].atoi());
+        run_test();
+      end
     finish_run();
   end
 

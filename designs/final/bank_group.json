@@ -72,7 +72,7 @@
    "+test=reset",
    "+test=power_up",
    "+test=random +seed=1,2",
-   "+test=cases",
+   "+test=cases,repair_ways,pass_order",
    "+test=scrub_cover,scrub_repair,scrub_syndrome,scrub_restart,scrub_workload"
   ],
   "timescale": "1ns/1ps"
