@@ -5,10 +5,10 @@ set -uo pipefail
 root=$(pwd)
 work=$(readlink -f "$WORK")
 harness="$root/tests/equiv_off"
-units=${UNITS:-"ring_node scrubber scheduler scheduler_guard replay_age parity_command replay_key_base
-  replay_key_final parity_bank enable_node enable_stream_base enable_stream_final config_crossing_zero
-  config_crossing_mask config_ring_enable counter_crossing_zero scrub_node config_ring_mask config_ring
-  top_stream_base top_stream_final scrub_enable_low bank_group"}
+units=${UNITS:-"ring_node scrubber scheduler scheduler_guard early_repair_base early_repair_final
+  replay_age parity_command replay_key_base replay_key_final parity_bank enable_node enable_stream_base
+  enable_stream_final config_crossing_zero config_crossing_mask config_ring_enable counter_crossing_zero
+  scrub_node config_ring_mask config_ring top_stream_base top_stream_final scrub_enable_low bank_group"}
 budget=${BUDGET_S:-600}
 rm -rf "$work"
 mkdir -p "$work/in/lib"
@@ -45,6 +45,18 @@ renamed_node() {
   mkdir -p "$(dirname "$out")"
   sed 's/^module ring_node #(/module ring_node_rtl #(/' "$dir/ring_node.sv" > "$out"
   grep -q '^module ring_node_rtl #(' "$out"
+}
+
+# The revision's scheduler whose early repair is ready only while early_index names a repair
+# record. early_index has no reset, and the checker can't find on its own that it is in range
+# whenever early_valid is set, which early_repair_base and early_repair_final show.
+reduced_scheduler() {
+  local side=$1 out=$2 dir
+  case "$side" in base) dir=$BASE_RTL_DIR ;; final) dir=$FINAL_RTL_DIR ;; esac
+  mkdir -p "$(dirname "$out")"
+  sed 's/^\(  assign early_ready = early_valid && \)\(repair_state\[early_index\] == REPAIR_READY;\)$/\1early_index < REPAIR_W'"'"'(REPAIRS) \&\& \2/' \
+    "$dir/scheduler.sv" > "$out"
+  [ "$(diff "$dir/scheduler.sv" "$out" | grep -c '^>')" = 1 ]
 }
 
 # Properties go to the open model checker, which exits 0 if they hold and 2 if one fails
@@ -156,6 +168,11 @@ for unit in $units; do
       property_top=scheduler
       property_files="$(source_files base) $checks $harness/replay_age_check.sv"
       property_setup="" ;;
+    early_repair_base|early_repair_final)
+      property="read_slang --allow-use-before-declare --top scheduler"
+      property_top=scheduler
+      property_files="$(source_files ${unit##*_}) $checks $harness/early_repair_check.sv"
+      property_setup="" ;;
     replay_key_base|replay_key_final)
       property="read_slang --allow-use-before-declare --top parity_bank_off"
       property_top=parity_bank_off
@@ -210,10 +227,14 @@ for unit in $units; do
       extra="control_rule: off" ;;
     scrubber)
       golden_top=scrubber_off; bridge_top=scrubber_off ;;
-    scheduler)
-      golden_top=scheduler_off; bridge_top=scheduler_off ;;
-    scheduler_guard)
-      golden_top=scheduler; bridge_side=base; bridge_top=scheduler_guarded ;;
+    scheduler|scheduler_guard)
+      golden_top=scheduler_off; bridge_top=scheduler_off
+      case $unit in scheduler_guard) golden_top=scheduler; bridge_side=base; bridge_top=scheduler_guarded ;; esac
+      reduced_scheduler base "$work/in/$unit/base/scheduler.sv" \
+        && reduced_scheduler $bridge_side "$work/in/$unit/$bridge_side/scheduler.sv" \
+        || { summary+=("$unit: REFUSED (early repair line of the scheduler not found)"); failed=1; continue; }
+      golden_swaps=("scheduler.sv=$work/in/$unit/base/scheduler.sv")
+      bridge_swaps=("scheduler.sv=$work/in/$unit/$bridge_side/scheduler.sv") ;;
     parity_bank)
       # Both partitions read the served key at age 0 in place of ages 5 to 7, beyond the end
       # of the key line, which replay_key_base and replay_key_final show are never compared.
@@ -242,9 +263,14 @@ for unit in $units; do
       renamed_node base "$work/in/$unit/base/ring_node_rtl.sv" \
         && renamed_node final "$work/in/$unit/final/ring_node_rtl.sv" \
         || { summary+=("$unit: REFUSED (ring node not renamed)"); failed=1; continue; }
-      golden_swaps=("ring_node.sv=$work/in/$unit/base/ring_node_rtl.sv $harness/node_shell.sv")
+      reduced_scheduler base "$work/in/$unit/base/scheduler.sv" \
+        && reduced_scheduler final "$work/in/$unit/final/scheduler.sv" \
+        || { summary+=("$unit: REFUSED (early repair line of the scheduler not found)"); failed=1; continue; }
+      golden_swaps=("ring_node.sv=$work/in/$unit/base/ring_node_rtl.sv $harness/node_shell.sv"
+        "scheduler.sv=$work/in/$unit/base/scheduler.sv")
       bridge_swaps=("ring_node.sv=$work/in/$unit/final/ring_node_rtl.sv $harness/node_shell.sv"
-        "ring_crossing.sv=$harness/crossing_kept.sv" "scrubber.sv=$harness/scrubber_idle.sv")
+        "ring_crossing.sv=$harness/crossing_kept.sv" "scrubber.sv=$harness/scrubber_idle.sv"
+        "scheduler.sv=$work/in/$unit/final/scheduler.sv")
       clocks="[clk, ring_clk]"
       claim=$'mode: reset\nunset_registers: coupled\nreset: {rst_n: 0, ring_rst_n: 0}\nreset_cycles: 6'
       extra="control_rule: off" ;;
