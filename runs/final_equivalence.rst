@@ -42,8 +42,8 @@ base module with the same ports (``tests/equiv_off/base.sv`` and
 Most units are equivalence proofs. Where the equivalence tool can't find a
 fact on its own, we state the fact as a property of one revision and prove it
 with the open model checker, and the equivalence proof then gets a stand-in
-that has the fact built in. There are six kinds of stand-in, all in
-``tests/equiv_off``:
+that has the fact built in. There are seven kinds of stand-in, all in
+``tests/equiv_off`` or made by the script from the revisions' files:
 
 .. list-table::
    :header-rows: 1
@@ -77,6 +77,10 @@ that has the fact built in. There are six kinds of stand-in, all in
      - final
      - three terms of the partition
      - the constants they hold behind the guards
+   * - reduced ``scheduler``
+     - both
+     - the early repair's ready term
+     - the same term, which also needs ``early_index`` below 6
 
 The ring node shell boxes the ``ENABLE`` node only with the two parameter
 sets that unit enable_node proves, so a changed parameter leaves the real
@@ -87,7 +91,10 @@ for ages 0 to 4 and at ``REPLAY_TAP`` for the others, which the key line's
 eleven entries would not reach. The final one also has three terms written
 as constants: ``entry_write_c1`` (0), ``!include_c1`` in ``pending_write``
 (1), and ``PARITY_SCRUB_READ`` in ``readback_active`` (never held by
-``op_c4``).
+``op_c4``). The reduced scheduler is made the same way for units scheduler,
+scheduler_guard and bank_group, on both sides. Its ``early_ready`` also
+needs ``early_index < REPAIRS``, so that the repair record is read only
+inside the six records.
 
 Units and assumptions
 ---------------------
@@ -112,12 +119,17 @@ other unit is an equivalence of the base side (first) and the final side.
      - scrub_enable_low
    * - scheduler
      - ``scrub_read`` and ``scrub_write`` low, the request's data free,
-       ``scrub_write_issue`` against 0
-     - no scrub request
-     - scrubber
+       ``scrub_write_issue`` against 0, both reduced
+     - no scrub request, the reduced early repair
+     - scrubber, early_repair_base, early_repair_final
    * - scheduler_guard
      - the base scheduler against itself with its parity command through the
-       command guard
+       command guard, both reduced
+     - the reduced early repair
+     - early_repair_base
+   * - early_repair_base, early_repair_final
+     - property of the scheduler: ``early_index`` is below 6 whenever
+       ``early_valid`` is set
      - nothing
      -
    * - replay_age
@@ -190,12 +202,12 @@ other unit is an equivalence of the base side (first) and the final side.
      - definition of off
    * - bank_group
      - whole top, partitions as boxes, with the ring node shell, the
-       crossing stand-in and the idle scrubber
+       crossing stand-in, the idle scrubber and the reduced scheduler
      - the ring filter, the stand-ins, the partition boxes
      - definition of off, enable_node, top_stream, config_crossing_mask,
        config_crossing_zero, counter_crossing_zero, scrub_node, scrubber,
-       scheduler, scrub_enable_low, parity_bank (``bank_pair`` is the same
-       file in both)
+       scheduler, early_repair_base, early_repair_final, scrub_enable_low,
+       parity_bank (``bank_pair`` is the same file in both)
 
 In its units the parity partition sits behind two guards. The command guard
 maps a scrub read to idle and clears ``cmd_include_parity`` on a write.
@@ -213,6 +225,12 @@ unless its replay is active, and replay_key_base and replay_key_final show
 that an active replay never meets such a key. The properties follow every
 load of ``served_key``, test mode included, because its clock gate is then
 open in every cycle.
+
+The reduced ready term differs from the scheduler's own only while
+``early_valid`` is set and ``early_index`` is 6 or 7. Both registers load at
+the same edge, ``early_valid`` only when some ready record matches the held
+row and ``early_index`` with the lowest such record, so early_repair_base
+and early_repair_final hold.
 
 The crossing stand-in rests on two facts. config_crossing_mask shows that the
 ring reads a crossing's word only on ``dest_update``, and the crossing
@@ -304,11 +322,33 @@ more), which have no partner in the base. In unit scrubber its enable is a
 constant and synthesis removes that logic, while at the top it is a register
 whose value stays low only by induction.
 
+Scheduler. After the scheduler's recent changes (blind lookups, riding
+repairs, the forced-slot wait, early repair and the skid buckets, all in
+both revisions), scheduler, scheduler_guard and bank_group ran out of their
+budgets. In unit scheduler the tool listed 251 outputs as different
+(``issue``, ``next_bank_op`` and more) but found no run in which they part,
+and open nets of the golden were among the inputs of several of them. Such
+nets come from reads past the end of the six repair records. The early
+repair's ready term (``early_ready``) reads ``repair_state[early_index]``,
+and ``early_index`` is a 3-bit register without a reset. At 6 or 7 the base
+reference reads an x, which the tool takes as a free value, and the bridge
+netlist a value of its own. Through ``ready_index`` and ``ride_index`` the
+same index also selects the bank, row, way and data of the repair that is
+written. The term counts only while ``early_valid`` is set, and then
+``early_index`` is always in range, but that is an invariant of one design
+rather than a relation between the two, and the tool did not find it.
+
+We handled it as the parity partition's key read. The three units take the
+reduced scheduler on both sides. early_repair_base and early_repair_final
+show that the added condition holds whenever ``early_valid`` is set, so the
+reduced ``early_ready`` always equals the scheduler's own. All three units
+are then decided well inside the budget.
+
 Results
 -------
 
-The make target ``final-equiv-off`` gave these verdicts in one run of 330 s
-and ended with exit 0. The parity partition is now proved in under a minute.
+``make final-equiv-off``, with every unit, gave these verdicts in one run of
+212 s and ended with exit 0.
 
 .. list-table::
    :header-rows: 1
@@ -319,35 +359,35 @@ and ended with exit 0. The parity partition is now proved in under a minute.
      - Leg b (s)
    * - ring_node
      - equivalent
-     - 2
+     - 1
      - 0
    * - scrubber
      - equivalent
-     - 3
+     - 1
      - 1
    * - scheduler
      - equivalent
-     - 5
      - 4
+     - 2
    * - scheduler_guard
      - equivalent
-     - 48
-     - 4
+     - 40
+     - 3
    * - parity_bank
      - equivalent
-     - 14
-     - 15
+     - 9
+     - 8
    * - enable_node
      - equivalent
-     - 3
-     - 0
+     - 1
+     - 1
    * - config_crossing_mask
      - equivalent
-     - 2
+     - 1
      - 0
    * - config_ring_enable
      - equivalent
-     - 2
+     - 1
      - 1
    * - config_ring_mask
      - equivalent
@@ -355,12 +395,12 @@ and ended with exit 0. The parity partition is now proved in under a minute.
      - 1
    * - config_ring
      - equivalent
-     - 6
+     - 3
      - 1
    * - bank_group
      - equivalent
-     - 59
-     - 11
+     - 20
+     - 5
 
 .. list-table::
    :header-rows: 1
@@ -368,21 +408,27 @@ and ended with exit 0. The parity partition is now proved in under a minute.
    * - Property
      - Result
      - Time (s)
-   * - replay_age
-     - holds
-     - 9
-   * - parity_command
+   * - early_repair_base
      - holds
      - 3
+   * - early_repair_final
+     - holds
+     - 4
+   * - replay_age
+     - holds
+     - 4
+   * - parity_command
+     - holds
+     - 1
    * - replay_key_base
      - holds
      - 2
    * - replay_key_final
      - holds
-     - 3
+     - 2
    * - enable_stream_base
      - holds
-     - 2
+     - 1
    * - enable_stream_final
      - holds
      - 2
@@ -391,21 +437,46 @@ and ended with exit 0. The parity partition is now proved in under a minute.
      - 1
    * - counter_crossing_zero
      - holds
-     - 4
+     - 3
    * - scrub_node
      - holds
      - 22
    * - top_stream_base
      - holds
-     - 15
+     - 11
    * - top_stream_final
      - holds
-     - 19
+     - 10
    * - scrub_enable_low
      - holds
-     - 27
+     - 17
 
-The parity partition before and after the change:
+The scheduler's units before and after the reduced scheduler. The run before
+took the script as it was, with ``UNITS="scheduler scheduler_guard
+bank_group"`` put in front of the command that ``make -n final-equiv-off``
+prints. Leg b runs only after leg a passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Before, leg a (s)
+     - After, leg a (s)
+     - After, leg b (s)
+   * - scheduler
+     - undecided, 473
+     - 4
+     - 2
+   * - scheduler_guard
+     - undecided, 570
+     - 40
+     - 3
+   * - bank_group
+     - undecided, 485
+     - 20
+     - 5
+
+The parity partition before and after its change, from the earlier record:
 
 .. list-table::
    :header-rows: 1
@@ -431,17 +502,17 @@ The parity partition before and after the change:
      - 14
      - 15
 
-The whole run took 35 minutes before, 29 of them in parity_bank. Before the
-split, config_ring_enable, config_ring, parity_bank and bank_group were
-undecided after 128, 202, 573 and 553 s. The script prints one line per
-unit, for example:
+In that record the whole run took 35 minutes before the change, 29 of them
+in parity_bank, and before the split config_ring_enable, config_ring,
+parity_bank and bank_group were undecided after 128, 202, 573 and 553 s. The
+script prints one line per unit, for example:
 
 ::
 
-   UNIT replay_age: HOLDS, property 9 s
-   UNIT parity_bank: EQUIVALENT, leg a 14 s, leg b 15 s
-   UNIT config_ring: EQUIVALENT, leg a 6 s, leg b 1 s
-   UNIT bank_group: EQUIVALENT, leg a 59 s, leg b 11 s
+   UNIT early_repair_final: HOLDS, property 4 s
+   UNIT scheduler_guard: EQUIVALENT, leg a 40 s, leg b 3 s
+   UNIT parity_bank: EQUIVALENT, leg a 9 s, leg b 8 s
+   UNIT bank_group: EQUIVALENT, leg a 20 s, leg b 5 s
 
 We checked once that each property can fail. With a false assertion in its
 place, enable_stream_base, scrub_node, top_stream_final and scrub_enable_low
@@ -450,13 +521,19 @@ ring whose scrubber node reads the inverted row counter. replay_age failed on
 a copy of the base scheduler that gives a new replay the age 5 in place of 0
 (``NEW_AGE``). Its model checker found the failure in 137 s, but could not
 write the trace through the scheduler's stubbed clock gates, so the unit ended
-as no answer (exit 16). replay_key_final fails in the self-test.
+as no answer (exit 16). early_repair_base ended the same way, after 4 s, on a
+copy of the base scheduler whose reset sets ``early_valid``. On a copy that
+loads ``early_index`` with two more than the record's number, the model
+checker found no failure within 600 s. There ``early_valid`` is set only once
+a parity error has left a ready repair at the held row, many cycles after the
+reset. replay_key_final fails in the self-test.
 
 Self-test
 ---------
 
 ``make final-equiv-off-selftest`` patches four copies of the final RTL and
-runs the units that must catch each. It passed in 75 s:
+runs the units that must catch each. It passed in 39 s after the full run
+above:
 
 .. list-table::
    :header-rows: 1
@@ -468,19 +545,19 @@ runs the units that must catch each. It passed in 75 s:
    * - ``broken_scheduler.patch``
      - ``next_include_parity`` inverted while ``scrub_read`` is low
      - scheduler
-     - not equivalent, 14 s
+     - not equivalent, 11 s
    * - ``broken_parity_bank.patch``
      - ``include_c1`` always set
      - parity_command
-     - fails, 7 s
+     - fails, 3 s
    * - ``broken_parity_key.patch``
      - ``replay_age_c1`` one higher than ``cmd_replay_age``
      - replay_key_final
-     - fails, 41 s
+     - fails, 16 s
    * - ``broken_config_ring.patch``
      - ``scrub_enable`` taken from bit 36 of the configuration word
      - config_ring_enable
-     - not equivalent, 3 s
+     - not equivalent, 1 s
 
 The last three check the new methods. The reduced partition rests on
 parity_command and replay_key_final, and the configuration ring's stand-ins
@@ -494,8 +571,10 @@ A failing property in the scheduler or at the top ends as no answer rather
 than as a difference, because the trace writer of the model checker meets a
 loop through the stubbed clock gates in the scheduler. It still fails the
 check. The properties are proved by an open tool, not by the equivalence
-tool, and the reduced partitions rest on text substitutions that the script
-checks line by line. The replay_key properties follow the clock gate of
-``served_key`` through a copy of its enable in the check, not through the
+tool, and the reduced partitions and the reduced scheduler rest on text
+substitutions that the script checks line by line. No broken copy in the
+self-test checks the reduced scheduler, because a failing early_repair
+property ends as no answer. The replay_key properties follow the clock gate
+of ``served_key`` through a copy of its enable in the check, not through the
 gate itself. Not covered are a revision whose scrubber ran before the last
 core reset, and ``SCRUB_GAP`` writes, which read back by design.
