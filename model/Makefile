@@ -41,6 +41,16 @@ stall-rules: $(STALL_RUNS:%=$(OUT)/%.pass)
 
 .PHONY: stall-rules
 
+# Three lookups never make an overdue slot at the make's sizes, so these runs cut the
+# urgent and overdue counts from 3 and 4 slots to 1 and 2.
+DUE_RUNS := pipeline_one_row_due pipeline_one_way_due
+pipeline_one_row_due_SET := $(pipeline_one_row_SET) URGENT_SLOTS=1 OVERDUE_SLOTS=2
+pipeline_one_way_due_SET := $(pipeline_one_way_SET) URGENT_SLOTS=1 OVERDUE_SLOTS=2
+
+due-slots: $(DUE_RUNS:%=$(OUT)/%.pass)
+
+.PHONY: due-slots
+
 set_constant = -e 's/^  $(word 1,$(subst =, ,$(1))): [0-9]*;/  $(word 1,$(subst =, ,$(1))): $(word 2,$(subst =, ,$(1)));/'
 
 $(OUT)/pipeline_%.m: pipeline.m | $(OUT)

@@ -23,6 +23,12 @@ const
   RECENT_SLOTS: 4;
   GRACE: 4;
 
+  -- Slots that a due forced slot has waited before the recent replays and blind lookups
+  -- no longer hold it, and before it goes while a budget is spent. Both are counted from
+  -- the slot being due and stand against the unscaled recent slots and stall budget.
+  URGENT_SLOTS: 3;
+  OVERDUE_SLOTS: 4;
+
   STALL_BUDGET: 2;
 
   -- replays in flight, replay queue (4 in the block) and repair records (6 in the block)
@@ -229,6 +235,11 @@ var
   -- so it holds no state between cycles.
   clean_seen: boolean;
   clean_value: boolean;
+
+  -- due forced slot and early repair
+  due_wait: 0..OVERDUE_SLOTS;
+  early_valid: boolean;
+  early_index: repair_id;
 
 
 -- Entry arithmetic
@@ -1107,8 +1118,9 @@ end;
 -- The oldest queued need leaves in every slot and is judged then, against the rows in the
 -- parity partition. A flagged lookup rides beside it only when it joins the held row with
 -- its repair on record and nothing is queued on its pipe.
-procedure choose_service(spent: boolean; forced_first: boolean; var service: boolean; var kind: kind_t;
-                         var owner: lookup_id; var owner_pipe: pipe_t; var from_previous: boolean);
+procedure choose_service(spent: boolean; forced_first: boolean; overdue_first: boolean; var service: boolean;
+                         var kind: kind_t; var owner: lookup_id; var owner_pipe: pipe_t;
+                         var from_previous: boolean);
 var
   a: lookup_id;
   b: lookup_id;
@@ -1205,10 +1217,11 @@ begin
       if need_a then push_need(a); endif;
       if need_b then push_need(b); endif;
     endif;
-  elsif (spent & (!join_free | queue[0].valid)) | single_first then
-    -- a waiting lookup held for two slots, or a due forced slot, takes this slot
+  elsif (spent & (!join_free | queue[0].valid)) | single_first | overdue_first then
+    -- a waiting lookup held for two slots, or a due or overdue forced slot, takes this slot
     cover "need queued for a lookup held twice" FLIPS = 1 | (spent & (need_a | need_b));
     cover "single join need queued for a forced slot" single_first;
+    cover "need queued behind an overdue slot" overdue_first & (need_a | need_b);
     if need_a then push_need(a); endif;
     if need_b then push_need(b); endif;
   elsif need_a & need_b then
@@ -1350,6 +1363,16 @@ var
   forced_first: boolean;
   join_forced: boolean;
   forced_bank: bank_t;
+  due_any: boolean;
+  urgent: boolean;
+  overdue: boolean;
+  due_open: boolean;
+  overdue_first: boolean;
+  drain: boolean;
+  forced_taken: boolean;
+  early_match: boolean;
+  early_match_index: repair_id;
+  early_repair: boolean;
   normal_repair: boolean;
   normal_repair_index: repair_id;
   normal_write: boolean;
@@ -1401,6 +1424,18 @@ begin
   -- lookups issued in the last two slots, whose flags are not known yet
   unknown := exists i: lookup_id do lookups[i].phase = L_FLIGHT & lookups[i].age < 3 endexists;
 
+  -- ready repair of the held row, registered for the next slot
+  early_match := false;
+  if held.valid then
+    for k: repair_id do
+      if !early_match & repairs[k].phase = P_READY & repairs[k].bank = held.bank
+         & repairs[k].row = held.row then
+        early_match := true;
+        early_match_index := k;
+      endif;
+    endfor;
+  endif;
+
   -- blind candidates, both lookups in one bank at different rows
   match_first := false;
   match_second := false;
@@ -1411,7 +1446,7 @@ begin
   blind_second := split & match_second;
 
   -- Forced candidates, oldest update first: pending write, overdue repair, update read
-  spacing_met := since_forced = FORCE_SPACING & !spent & !((STALL_RULE = 2 | STALL_RULE = 3) & unknown);
+  spacing_met := since_forced = FORCE_SPACING & !((STALL_RULE = 2 | STALL_RULE = 3) & unknown);
   write_due := false;
   for i: update_id do
     if !write_due & data_ready(i) & updates[i].phase = U_PENDING & updates[i].wait >= FORCE_WAIT
@@ -1445,17 +1480,41 @@ begin
   blind_recent := blind_slots > 0 & (grace > 0 | !(match_first | match_second));
   repair_only := !write_due & repair_due;
   quiet_slot := !replay_recent & !(blind_recent & !repair_only);
-  cover "forced slot put off by a recent replay"
-    spacing_met & replay_recent & (write_due | repair_due | read_due | replay_forced);
-  cover "forced slot put off by blind lookups"
-    ROWS = 1 | (spacing_met & !replay_recent & blind_recent & !repair_only
-                & (write_due | read_due | replay_forced));
 
-  forced := spacing_met & quiet_slot & (write_due | repair_due | read_due);
-  slot_due := spacing_met & quiet_slot & (write_due | repair_due | read_due | replay_forced);
-  forced_first := slot_due & !queue[0].valid & !held_twice(0) & !held_twice(1);
+  -- Once urgent the slot no longer waits for recent replays or blind lookups, and once
+  -- overdue not for a spent budget either.
+  due_any := spacing_met & (write_due | repair_due | read_due | replay_forced);
+  urgent := due_wait >= URGENT_SLOTS;
+  overdue := due_wait >= OVERDUE_SLOTS;
+  due_open := overdue | (!spent & (urgent | quiet_slot));
+  cover "forced slot put off by a recent replay" due_any & !spent & !urgent & replay_recent;
+  cover "forced slot put off by blind lookups"
+    ROWS = 1 | (due_any & !spent & !urgent & !replay_recent & blind_recent & !repair_only
+                & (write_due | read_due | replay_forced));
+  cover "urgent slot goes past a recent replay" due_any & !spent & urgent & !quiet_slot;
+  cover "overdue slot goes past a spent budget" due_any & spent & overdue;
+
+  forced := spacing_met & due_open & (write_due | repair_due | read_due);
+  slot_due := due_any & due_open;
+  forced_first := slot_due & !queue[0].valid & (urgent | (!held_twice(0) & !held_twice(1)));
   join_forced := forced & !write_due & repair_due & !asking;
   cover "forced repair beside blind lookups" ROWS = 1 | (forced & blind_recent);
+
+  -- An overdue slot goes ahead of every new need, and holds the lookups of queued slots
+  -- until the queue is empty, since each lookup issued could flag another need. Both
+  -- come from the wait count alone, as in the RTL, which can hold a need one slot
+  -- after the request was served in the slot before.
+  overdue_first := overdue & !queue[0].valid;
+  drain := overdue & queue[0].valid;
+
+  -- Early repair. Pipe 0 at the held row would fail parity again and make one more
+  -- join, so it waits and the row's ready repair writes the bank beside pipe 1's rebuild.
+  early_repair := !forced & early_valid & split & !blind_first & !spent_first & !asking;
+  if early_repair then
+    early_repair := repairs[early_index].phase = P_READY & held.valid & held.kind = K_REBUILD
+                  & held.bank = lookups[first].bank & held.row = lookups[first].row;
+  endif;
+
   if write_due then
     forced_bank := updates[write_index].bank;
   elsif repair_due then
@@ -1485,6 +1544,10 @@ begin
     if has_second then bank_busy[lookups[second].bank] := true; endif;
     if conflict then
       for b: bank_t do bank_busy[b] := true; endfor;
+    endif;
+    if early_repair then
+      normal_repair := true;
+      normal_repair_index := early_index;
     endif;
     if !asking then
       for k: repair_id do
@@ -1528,7 +1591,7 @@ begin
     ride_index := ready_index;
   endif;
 
-  choose_service(spent, forced_first, service, kind, owner, owner_pipe, from_previous);
+  choose_service(spent, forced_first, overdue_first, service, kind, owner, owner_pipe, from_previous);
 
   -- Repair records, one cycle behind their slot. A blind lookup's word is on record
   -- already, and once that repair is written a second record would keep the row blind.
@@ -1563,10 +1626,11 @@ begin
   endif;
 
   -- An update replay issued while a forced slot is due counts as that slot.
+  forced_taken := false;
   stolen := false;
   if !service then
     for i: update_id do
-      if !stolen & !spent & updates[i].phase = U_ASKING & !(STALL_RULE = 3 & unknown) then
+      if !stolen & (!spent | overdue) & updates[i].phase = U_ASKING & !(STALL_RULE = 3 & unknown) then
         stolen := true;
         updates[i].phase := U_REPLAY;
         start_replay(K_REBUILD, STALL_RULE != 7, updates[i].bank, updates[i].row, updates[i].replay);
@@ -1582,6 +1646,8 @@ begin
         endif;
         if slot_due then
           cover "update replay taken as the forced slot" true;
+          cover "update replay goes past a spent budget" spent;
+          forced_taken := true;
           since_forced := 0;
         endif;
       endif;
@@ -1589,8 +1655,8 @@ begin
   endif;
 
   -- Pipe 0 waits in a join slot unless its budget is spent. The block also lets it go
-  -- while its skid buffer holds a lookup, which never happens here, because a pipe
-  -- holds one waiting lookup at most.
+  -- while its skid buffer holds a lookup at pipe 1's bucket, which never happens here,
+  -- because a pipe holds one waiting lookup at most.
   hold_first := !spent_first;
   issue_first := false;
   issue_second := false;
@@ -1601,15 +1667,16 @@ begin
   elsif service & kind = K_JOIN then
     cover "join slot with a lookup" has_first | has_second;
     if join_forced then
-      issue_first := has_first & (lookups[first].bank != forced_bank | match_first);
+      issue_first := has_first & !drain & (lookups[first].bank != forced_bank | match_first);
       go_blind_first := issue_first & match_first & lookups[first].bank = forced_bank;
       cover "forced repair takes a join slot" true;
       cover "blind lookup beside a forced repair" ROWS = 1 | go_blind_first;
+      forced_taken := true;
       since_forced := 0;
     else
       hold := conflict & !blind_first & !blind_second;
-      issue_first := has_first & !(hold & hold_first);
-      issue_second := has_second & !(hold & !hold_first);
+      issue_first := has_first & !drain & !(hold & hold_first);
+      issue_second := has_second & !drain & !(hold & !hold_first);
       go_blind_first := blind_first;
       go_blind_second := blind_second;
       cover "join slot holds pipe 1 for a spent budget" hold & issue_first;
@@ -1624,10 +1691,10 @@ begin
     for b: bank_t do
       bank_busy[b] := (b = replay_bank) != (kind = K_REBUILD);
     endfor;
-    issue_first := has_first & owner_pipe = 1 & !bank_busy[lookups[first].bank]
+    issue_first := has_first & owner_pipe = 1 & !drain & !bank_busy[lookups[first].bank]
                  & !(has_second & lookups[second].bank = lookups[first].bank
                      & lookups[second].row = lookups[first].row);
-    issue_second := has_second & owner_pipe = 0 & !bank_busy[lookups[second].bank]
+    issue_second := has_second & owner_pipe = 0 & !drain & !bank_busy[lookups[second].bank]
                   & !(has_first & lookups[first].bank = lookups[second].bank
                       & lookups[first].row = lookups[second].row);
     cover "lookup beside a lookup replay" issue_first | issue_second;
@@ -1636,15 +1703,22 @@ begin
       & lookups[first].row = lookups[second].row
       & !bank_busy[lookups[first].bank];
   else
+    -- A forced slot rebuilds nothing, so pipe 1 waits at the forced bank and at pipe 0's
+    -- bank. At pipe 0's row the block shares the read instead.
     if forced then
       issue_first := has_first & lookups[first].bank != forced_bank;
+      issue_second := has_second & lookups[second].bank != forced_bank & !conflict;
+      cover "pipe 1 issued in a forced slot" issue_second;
+      cover "pipe 1 passes pipe 0 in a forced slot" issue_second & has_first & !issue_first;
     else
-      issue_first := has_first;
+      issue_first := has_first & !early_repair;
       issue_second := has_second;
       go_blind_first := blind_first;
       cover "blind lookup in a normal slot" ROWS = 1 | blind_first;
+      cover "early repair beside a rebuild" ROWS = 1 | early_repair;
     endif;
   endif;
+  cover "lookup held while the queue drains" drain & (has_first | has_second);
 
   -- lookups
   if issue_first then
@@ -1656,7 +1730,7 @@ begin
     endif;
   endif;
   if issue_second then
-    if !service & issue_first & conflict & !go_blind_first then
+    if !service & conflict & !go_blind_first then
       for b: bank_t do
         if b != lookups[first].bank then bank_busy[b] := true; endif;
       endfor;
@@ -1687,6 +1761,8 @@ begin
       cover "forced slot with a lookup held" has_first | has_second;
       cover "forced slot after a replay stall" stalled;
       cover "forced repair slot" normal_repair;
+      cover "overdue forced slot" overdue;
+      forced_taken := true;
       since_forced := 0;
     endif;
     cover "forced slot held back by the spacing"
@@ -1729,6 +1805,21 @@ begin
     blind_slots := RECENT_SLOTS;
   elsif blind_slots > 0 then
     blind_slots := blind_slots - 1;
+  endif;
+
+  -- due wait, saturating once overdue
+  if !due_any | forced_taken then
+    due_wait := 0;
+  elsif due_wait < OVERDUE_SLOTS then
+    due_wait := due_wait + 1;
+  endif;
+
+  -- A replay in this slot loads another held row, so it voids the early repair.
+  early_valid := early_match & !replay_now;
+  if early_valid then
+    early_index := early_match_index;
+  else
+    undefine early_index;
   endif;
 
   -- The grace way follows every repair write, as in the block.
@@ -1845,6 +1936,9 @@ startstate "reset"
   blind_slots := 0;
   clean_seen := false;
   clean_value := false;
+  due_wait := 0;
+  early_valid := false;
+  undefine early_index;
 endstartstate;
 
 
