@@ -184,7 +184,8 @@ at least 1.75 lookups per cycle, and the update port then takes about one
 update every 17 cycles.
 ``lookupP_ready`` is low while the pipe is disabled, while the core is in
 reset or clearing the table, and for the cycles that the scheduler takes
-from that pipe for a replay, a join or a forced update slot.
+from that pipe for a replay, a join, a repair write or a forced update
+slot.
 
 Updates
 -------
@@ -270,15 +271,17 @@ Where requests meet
        needs its bank free of lookups, and it takes a forced slot (below)
        where lookups keep the bank busy.
    * - An update that has waited 16 cycles at the head of the update queue
-     - It takes the next slot on its bank and the parity bank. Pipe 1 is
-       held for that slot, and pipe 0 too if it needs either bank. Forced
-       slots are at least five slots apart. While a waiting lookup has
-       already been held for two slots, within four slots after a lookup
-       replay, and while lookups answered from a shared replay without
-       reading are still in flight after the word's repair, the update
-       waits. It gets its slot within eight slots more when no more than two
-       parity errors fall within 12 cycles. Shared lookups of a flagged row are not parity
-       errors in this sense, and they wait for the forced slot.
+     - It takes the next slot on its bank and the parity bank. A pipe whose
+       lookup needs that bank is held for that slot, and so is pipe 1 when
+       its lookup would be rebuilt. Forced slots are at least five slots
+       apart. While a waiting lookup has already been held for two slots,
+       within four slots after a lookup replay, and while lookups answered
+       from a shared replay without reading are still in flight after the
+       word's repair, the update may wait. It gets its slot within four
+       slots more when no more than two parity errors fall within 12 cycles.
+       Shared lookups of a flagged row are not parity errors in this sense,
+       and they wait for the forced slot. With more errors it gets its slot
+       once the replays already queued have left, and lookups wait for it.
        An update whose read failed parity waits for the replay of its read
        in the same way, counted from the failed read.
    * - Seed or enable change with lookups in flight
@@ -288,7 +291,8 @@ Where requests meet
    * - More than two parity errors within 12 cycles
      - Each error costs one stalled slot. A lookup that meets more than two
        stolen slots can exceed the 14-cycle latency bound, by one cycle for
-       each. This is the one case in which the bound does not hold. An error
+       each. This is the one case in which the bound does not hold, and
+       updates still get their forced slots as above. An error
        here is a flagged lookup of a row that is not shared as above, so a
        row looked up again after two other flagged rows were replayed is an
        error of its own.

@@ -273,20 +273,36 @@ Pending write
 
 Forced slot
   An update or pending write that has waited 16 cycles takes the next slot
-  on its bank and the parity bank. Pipe 1 is held for that slot, and pipe 0
-  too if it needs either bank (R2). Forced slots are at least five slots
-  apart, so an accepted lookup meets at most one. The slot is put off while
-  a waiting lookup has already been held for two slots (see Stall budget
-  below). An update replay that has waited 16 cycles takes its slot in the
-  same way, and since it goes first in any slot that lookups leave, one
-  issued while a forced slot is due counts as that forced slot.
+  on its bank and the parity bank. A pipe whose lookup reads that bank is
+  held for the slot, and so is pipe 1 when it would be rebuilt, because the
+  parity partition serves the update (R2). Pipe 1 on another bank reads it
+  directly, as in a normal slot with an update read, provided it passes no
+  waiting lookup of its bucket (see Replay below). Forced slots are at least
+  five slots apart, so an accepted lookup meets at most one. An update
+  replay that has waited 16 cycles takes its slot in the same way, and since
+  it goes first in any slot that lookups leave, one issued while a forced
+  slot is due counts as that forced slot. A repair that has waited 16 cycles
+  is forced in the same way too (see Repair write).
 
-  No forced slot is taken within four slots after a lookup replay of the
-  rebuild kind, nor while blind lookups (see Stall budget) of a row whose
+  A due slot is put off while a waiting lookup has already been held for two
+  slots (see Stall budget below), within four slots after a lookup replay of
+  the rebuild kind, and while blind lookups (see Stall budget) of a row whose
   repair has been written are still in flight, unless the slot carries a
-  repair alone. The joins of the lookups in flight then can still hold each
-  pipe once, and a forced slot just before them would hold the same lookups
-  a third time.
+  repair alone. The joins of the lookups in flight can still hold each pipe
+  once, and a forced slot just before them would hold the same lookups a
+  third time. The scheduler counts the slots that a due request has waited.
+  From the third, the waits after a replay and after blind lookups end, so
+  two replays four slots apart cannot put it off four slots each. From the
+  fourth, it goes even while a budget is spent: every new need in that slot
+  is queued behind it, and while a queued replay or join still leaves, those
+  slots issue no lookups, since each lookup could make another need. The
+  forced slot therefore goes at most four slots after it became due when no
+  more than two parity errors fall within 12 cycles, and within a few slots
+  more whatever the lookups do. For example, with three rows whose
+  parity-bank words are flipped looked up in turn, each lookup is replayed
+  as a direct read that repairs nothing and a budget stays spent, and an
+  insert still reads 25 cycles after its acceptance (directed test
+  ``unrepaired_rows``).
 
   Lookups of one flagged row that join its replay can come in every slot,
   and a join slot has no room for an update read or pending write, because
@@ -295,12 +311,13 @@ Forced slot
   next slot, with an age of one. For example, with the row of a move's
   source entry flagged and looked up in every cycle, the move's read and
   its replay each get their forced slot within a few slots of becoming due.
-  The need is not queued while the queue is in use or while a pipe held
-  lookups in two of the last seven cycles (see Stall budget below). A repair
-  needs only its bank and the write bus, so an overdue repair takes a join
-  slot as it would a normal one: pipe 1 waits, pipe 0 waits if it reads the
-  repair's bank, and the repair write goes with the join. A queued join can
-  then not keep the repair out, even when one leaves in every slot.
+  Until the third slot of its wait, the need is not queued while the queue
+  is in use or while a pipe held lookups in two of the last seven cycles
+  (see Stall budget below). A repair needs only its bank and the write bus,
+  so an overdue repair takes a join slot as it would a normal one: pipe 1
+  waits, pipe 0 waits if it reads the repair's bank, and the repair write
+  goes with the join. A queued join can then not keep the repair out, even
+  when one leaves in every slot.
 
 Replay
   A flagged direct read is replayed at c+4 as a rebuild of its bank and row,
@@ -311,9 +328,14 @@ Replay
   every slot. The other pipe's lookup reads its bank beside the replay if
   the replay leaves that bank idle (the replayed bank of a rebuild, any
   other bank of a direct read), but only where it cannot pass a lookup of
-  the same bucket accepted before it: the served pipe's waiting lookup must
-  be at another bucket and its skid buffer empty. A lookup in the served
-  pipe's pin register was accepted after it, so it does not count. Flagged
+  the same bucket accepted before it: the served pipe's waiting lookup and
+  every key in its skid buffer must be at another bucket. Each front end
+  hashes the key in its pin register as well, and keeps the bucket with
+  every key that goes into its skid buffer, so the scheduler compares
+  registered buckets. A lookup in the served pipe's pin register was
+  accepted after it, so it does not count. The same rule holds wherever one
+  pipe issues while the other waits (a join slot, an early repair below and
+  a forced slot). Flagged
   lookups of the same bank and row as the replay held in the
   parity partition join it and cost no slot, provided the held row is of the
   kind they would replay with. A replayed or joined lookup takes only its
@@ -351,6 +373,19 @@ Repair write
   banks busy. A repair that has waited 16 cycles for its bank takes a
   forced slot, under the same spacing as forced update slots.
 
+  With both lookups in one bank at different rows, pipe 0's lookup at the
+  held row and the held row's repair ready, pipe 0 waits one slot and the
+  repair writes the bank beside pipe 1's rebuild, which leaves that bank
+  idle (early repair). Pipe 0's read would fail parity again, and its join
+  would hold one of the pipes four slots later. This is done only while pipe
+  0 has budget left, no update replay waits for the write bus, the slot is
+  not forced and pipe 1 passes no waiting lookup of its bucket. The match of the ready repair with
+  the held row is registered, and a replay in the slot before voids it. For
+  example, with A's word flipped and a second word of A's row flipped in
+  another bank, A's replay is never clean, so lookups of A never go blind,
+  and without this the joins of A would hold a pipe in every other slot
+  until the repair's forced slot (directed test ``flagged_replay_hold``).
+
 Stall budget
   Every slot taken from lookups (a lookup replay, an update replay or a
   forced slot) costs one cycle to each lookup waiting at the scheduler that
@@ -362,7 +397,8 @@ Stall budget
   last three edges, since the pipe is in order. While either pipe flags it,
   the scheduler takes no new slot from lookups:
 
-  - a forced slot is not taken,
+  - a forced slot is not taken until it has waited four slots (see Forced
+    slot above),
   - an update replay waits, and the normal slot then carries lookups alone,
     because the write bus still holds the replay's buffer entry,
   - a new lookup replay need, or two needs in one slot, go into the replay
@@ -378,9 +414,9 @@ Stall budget
   waits makes none four slots later. The waiting pipe's ready drops for one
   cycle, as for a slot taken from both.
 
-  Pipe 0 waits only if its skid buffer is empty, since pipe 1's lookup must
-  not pass a pipe 0 lookup of the same bucket accepted before it (see
-  Replay above).
+  Pipe 0 waits only if no key in its skid buffer is at pipe 1's bucket,
+  since pipe 1's lookup must not pass a pipe 0 lookup of the same bucket
+  accepted before it (see Replay above).
 
   That wait would come back with every lookup of a flagged row offered
   beside lookups of its bank, so such a lookup issues blind once the row is
@@ -420,8 +456,9 @@ Stall budget
 
   A need queued so that a forced slot can go first makes its lookup, and
   those behind it on the pipe, leave one cycle late until the pipe next has
-  an empty slot. That is one slot of the budget, so it is done only when no
-  pipe held lookups in two of the last seven cycles. Seven cycles cover the
+  an empty slot. That is one slot of the budget, so until the forced slot
+  has waited three slots it is done only when no pipe held lookups in two of
+  the last seven cycles. Seven cycles cover the
   whole wait of every lookup that the delay can reach: the queued lookup
   issued three slots before, and the lookups behind it issued since. The
   flagged lookup of a new row is not queued for a forced slot, because its
@@ -444,10 +481,10 @@ Stall budget
   and a pipe holds at most three such lookups. In every slot that is not
   taken the oldest of them issues, and while the flag is up the only slots
   taken are those of needs already queued. With no more than two parity
-  errors within 12 cycles that is at most one, so the budget holds a forced
-  slot back by at most four slots. The four slots after each lookup replay
-  overlap with that wait, and with two replays they end at most eight slots
-  after the update became due, which is the wait the interface gives.
+  errors within 12 cycles that is at most one. The count of the slots that
+  the forced slot has waited then bounds its wait at four slots whatever
+  the replays and the budget do (see Forced slot above), and with more
+  errors it still goes once the queue has drained.
 
   Joins hold a pipe only where both lookups are in one bank, and with blind
   lookups only in the first slots after a row's replay and as the blind
@@ -456,15 +493,16 @@ Stall budget
   ``starvation_rebuild`` and ``three_rows`` drive streams of flagged
   lookups beside rebuilt lookups, a move and an insert (Known misses).
 
-  The budget is also missed in a case of one parity error that is close to
-  review case CE-5. A forced slot is decided just before the first flagged
-  read of a row is known, the row's replay follows, and the lookups issued
-  before the flag join while the other pipe's lookups are in the same bank
-  at another row. The held row is not yet known to be clean, so the joins
-  hold a pipe each, and lookups of the pipe that has already met the forced
-  slot and the replay are held a third time, and a few a fourth time. The
-  directed test ``starvation_rebuild`` shows this in runs where the word is
-  flipped just before the move reads it (Known misses).
+  A case of one parity error close to review case CE-5 needs the pass rule
+  of the Replay above. A forced slot is decided just before the first
+  flagged read of a row is known, the row's replay follows, and the lookups
+  issued before the flag join while the other pipe's lookups are in the same
+  bank at another row. The held row is not yet known to be clean, so each
+  join holds one pipe. The hold falls on pipe 0 while it has budget and no
+  key in its skid buffer is at pipe 1's bucket, and a forced slot lets pipe
+  1 read another bank, so the pipe that met the forced slot and the replay
+  is not held a third time. The directed test ``starvation_rebuild`` drives
+  this, with the word flipped just before the move reads it.
 
   The budget can't be kept in one case. A forced slot is decided before the
   flags of the three lookups issued ahead of it are known. If two of them
@@ -475,7 +513,13 @@ Stall budget
   slots, or the flagged lookups exceed the bound themselves. One lookup
   then takes 15 cycles (the queued replay of B holds the lookup after F).
   This is open, see the design review, and the directed test
-  ``ce5_full_rate`` shows it (Known misses). More than two parity errors
+  ``ce5_full_rate`` shows it (Known misses). The directed test
+  ``forced_behind_errors`` meets the same case where its two errors fall
+  one to three cycles apart, just before or just after the insert becomes
+  due: either the forced slot waits more than four slots, or a lookup of
+  the pipe that reads the insert's bank is held by it and both replays. The
+  scheduler keeps the four slots, and in 6 of its 297 runs a lookup takes
+  15 cycles. More than two parity errors
   within 12 cycles can also exceed the bound, and that case is listed in the
   interface page.
 
@@ -485,7 +529,7 @@ Stall budget
   that word and one rebuilt over another flipped word. The first replay
   takes its slot, and the second need, already queued, still leaves in the
   next slot while a lookup has used its budget, because only new needs are
-  deferred. Lookups are then held for three slots and one takes 15 cycles
+  deferred. Lookups are then held for three slots and some take 15 cycles
   (directed test ``two_flips``). Deferring queued needs as well could hold
   the flagged lookups themselves longer, and is not built.
 
@@ -2045,9 +2089,8 @@ buffer removed (run record, Buffer rows at the top's input ports).
 Hold at the front ends' pin registers reads up to about 10 ps worse at
 sign-off for the same reason, the port's reference register being clocked
 later there than the pin register. Run F44 read +5.9 ps of hold at
-``lookup0_key[8]`` in the flow and -3.5 ps at sign-off (S68). The final
-revision's routed repair keeps 15 ps of hold margin for this, and in both
-revisions the routed stage puts HB2xp67 in place of an input's first BUFx2
+``lookup0_key[8]`` in the flow and -3.5 ps at sign-off (S68). The routed
+repair keeps 15 ps of hold margin for this, and the routed stage puts HB2xp67 in place of an input's first BUFx2
 where hold has less than 30 ps and setup more than 100 ps. HB2xp67 has
 BUFx2's footprint and adds about 13 ps at FF.
 
@@ -2064,10 +2107,14 @@ without a load (runs/detour_chains.rst: one load of F49, the key bit
 ``u_pair1/lookup_key[12]``, and six key-bit loads of ``u_pair1`` and
 ``u_pair3`` in R29).
 
-The final top's repairs price 1% of the period at 10% of cell area from
-detailed placement on, because with the default price the routed repair
-stops with hundreds of endpoints short and about 21,600 um2 of the top free
-(runs/detour_chains.rst).
+The top's repairs, in both revisions, price 1% of the period at 10% of
+cell area from detailed placement on, because with the default price the
+routed repair stops with endpoints short and about 21,600 um2 of the top
+free (runs/detour_chains.rst, runs/parity_bounds.rst). The routed repair
+leaves out repair_design and keeps 15 ps of hold margin, and the routed
+stage's scan port steps (a repeater in front of three scan inputs of
+``u_pair0``, and late scan outputs driven from the repeater at the
+partition's pin) run in both revisions.
 
 RTL freeze
 ----------

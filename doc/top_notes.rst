@@ -39,16 +39,21 @@ Lookup front end
 ----------------
 
 Each pipe has a pin register, a two-entry skid buffer and the bucket
-register. The hasher reads the skid head, or the pin register when the skid
-buffer is empty, so the bucket register always takes the oldest waiting key.
+register. The hasher reads the pin register, and every key that enters the
+skid buffer keeps its bucket beside it. The bucket register takes the skid
+head with its bucket, or the pin register's key with the hasher's bucket when
+the skid buffer is empty, so it always takes the oldest waiting key. The
+scheduler compares the skid buffer's registered buckets with the other
+pipe's bucket before one pipe passes the other.
 The ready register is computed from the state after the coming edge: ready
 stays high while the skid buffer and the pin register hold at most one key
 between them, so the skid buffer cannot overflow however many slots in a row
 are taken. Ready is also low for exactly one cycle for every update replay
 or forced slot, on both pipes whether or not a key is waiting, and for every
 lookup replay or join slot on each pipe whose waiting lookup that slot does
-not issue. For example, a rebuild replay does not lower ready on a pipe
-whose lookup goes out beside it, nor on a pipe with no lookup waiting.
+not issue. An early repair lowers ready on pipe 0. For example, a rebuild
+replay does not lower ready on a pipe whose lookup goes out beside it, nor
+on a pipe with no lookup waiting.
 With a request every cycle both rules give the same single cycle.
 
 The CRC is written as one XOR per hash bit over the key and seed bits that
@@ -75,22 +80,25 @@ order of priority:
      - every bank but the replayed one (rebuild), or only that bank (direct),
        and a ready repair on an idle bank
      - the other pipe's lookup on an idle bank, if it passes no earlier
-       lookup of its bucket
+       lookup of its bucket; none while an overdue forced slot waits for the
+       queue to drain
    * - join
      - the slot's direct lookups, parity bank joins the held row, and a
        ready or forced repair on an idle bank
      - with both in one bank at different rows, a lookup at the held row
        goes blind, or else pipe 0 waits (pipe 1 if pipe 0's budget is spent
-       or its skid buffer holds a lookup)
+       or its skid buffer holds a lookup at pipe 1's bucket); none while an
+       overdue forced slot waits for the queue to drain
    * - update replay
      - every bank but the update's bank, parity with the buses
      - none
    * - forced
      - the forced bank, and the parity bank unless it is a repair
-     - pipe 1 waits, pipe 0 waits if it reads the forced bank
+     - a pipe that reads the forced bank waits, and pipe 1 waits if it would
+       be rebuilt or would pass an earlier lookup of its bucket
    * - normal
      - both lookups, then one of repair, pending write or update read
-     - both
+     - both, but pipe 0 waits for an early repair of the held row
 
 In a normal slot a repair goes before a pending write, and a pending write
 before an update read, because they share the write bus and at most one of
@@ -100,13 +108,20 @@ slots apart. An update replay goes before all three in any slot the lookups
 leave, and it counts as the forced slot when one is due. While a forced slot
 or an overdue update replay is due, a single new need at the held row is
 queued for one slot, so that joins of a flagged row offered in every cycle
-cannot keep it out. This waits while the replay queue is in use or a pipe
-held lookups in two of the last seven cycles, to keep the stall budget.
-No forced slot is taken within four slots after a lookup replay, nor while
-the blind lookups of a repaired row are in flight, unless it carries a
-repair alone, because the joins that follow could hold the same lookups a
-third time. A ready repair also goes with a lookup replay or join that
-leaves its bank idle, when the normal slot would not use the write bus.
+cannot keep it out. Until the request has waited three slots this waits
+while the replay queue is in use or a pipe held lookups in two of the last
+seven cycles, to keep the stall budget. No forced slot is taken within four
+slots after a lookup replay, nor while the blind lookups of a repaired row
+are in flight, unless it carries a repair alone, because the joins that
+follow could hold the same lookups a third time. A register counts the
+slots that a due request has waited. From the third these two waits end,
+and from the fourth the slot goes even while a budget is spent: new needs
+are queued behind it, and queued replays and joins issue no lookups until
+the queue is empty. A ready repair also goes with a lookup replay or join
+that leaves its bank idle, when the normal slot would not use the write
+bus. With both lookups in one bank at different rows and pipe 0 at the held
+row, a ready repair of that row goes in a normal slot in place of pipe 0's
+lookup (early repair), while pipe 0 has budget left.
 
 Everything the scheduler needs is in registers except the partition flags of
 the slot issued three edges earlier. We therefore build every candidate

@@ -1822,3 +1822,173 @@ placement parasitics.
      - 2 markers
      - 6,389
      - detour_chains.rst
+   * - F50
+     - bank_group
+     - routed, make of 34a848c (second hasher, overdue choice in every candidate's select)
+     - -142.6 (flow)
+     - -24,419
+     - +4.8
+     - not kept
+     - not run
+     - not kept
+     - parity_bounds.rst
+   * - R32
+     - bank_group (final)
+     - routed, make of 34a848c
+     - -28.9 (flow)
+     - -4,641
+     - +6.8
+     - not kept
+     - not run
+     - not kept
+     - parity_bounds.rst
+   * - F51
+     - bank_group
+     - routed, make of 0587330 with the base's repair settings (DEF c8012f65...)
+     - -54.6 (flow)
+     - -618
+     - +11.4
+     - not kept
+     - not run
+     - not kept
+     - parity_bounds.rst
+   * - R33
+     - bank_group (final)
+     - routed, make of 0587330 (DEF 86ea3a70...)
+     - +10.0 (flow)
+     - 0
+     - +14.9
+     - not kept
+     - 2 markers (S90)
+     - 6,270
+     - parity_bounds.rst
+   * - S88
+     - bank_group (final)
+     - slack alone on R33: PASS apart from the pending row of R29's miss, then removed
+     - +19.3
+     - 0
+     - +13.7 (FF)
+     - as R33
+     - not run
+     - not kept
+     - parity_bounds.rst
+   * - S89
+     - bank_group
+     - slack alone on F51: 15 endpoints from u_front0.bucket_bank[1] into u_commands.pair_row, and scan_out[8] at -2.7 ps
+     - -25.9
+     - -205
+     - +11.3 (FF)
+     - as F51
+     - not run
+     - not kept
+     - parity_bounds.rst
+   * - F52
+     - bank_group
+     - scratch from F51's stitched placement with the final's repair settings (price 10 from detailed placement on, routed repair without repair_design, scan port steps)
+     - +10.2 (flow)
+     - 0
+     - +14.8
+     - not kept
+     - not run
+     - not kept
+     - parity_bounds.rst
+   * - F53
+     - bank_group
+     - routed, make of e8ccd1a (DEF 1195b141..., the same as F52)
+     - +10.2 (flow)
+     - 0
+     - +14.8
+     - not kept
+     - see S92
+     - not kept
+     - parity_bounds.rst
+   * - S90
+     - bank_group (final)
+     - whole, --record, on R33: OPEN (routing 15 items, DRC 2 markers, LVS 10 shorts, slew 37 pins up to 437 ps, all listed; mutants 25 of 30 with the bench before repair_ways and pass_order; levels: the partitions' reports predate the RTL change); 293.2 mW
+     - +19.3
+     - 0
+     - +13.7 (FF)
+     - as R33
+     - 2 markers
+     - 6,270
+     - parity_bounds.rst
+   * - S91
+     - bank_group
+     - slack alone on F53: PASS
+     - +26.6
+     - 0
+     - +13.4 (FF)
+     - as F53
+     - not run
+     - not kept
+     - parity_bounds.rst
+   * - S92
+     - bank_group
+     - whole, --record, on F53: OPEN (routing 19 items, DRC 8 markers, LVS 15 shorts, slew 97 pins up to 620 ps); levels failed and power read 21.8 mW because the partitions' own runs S94 and S95 emptied their folders while it ran; replaced by S98
+     - +26.6
+     - 0
+     - +13.4 (FF)
+     - as F53
+     - 8 markers
+     - 5,597
+     - parity_bounds.rst
+   * - S93
+     - bank_group (final)
+     - lock, design, bench and mutants (make final-bench) with the runs repair_ways and pass_order: PASS, 27 of 30 caught, 17 of 20 in control
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not kept
+     - parity_bounds.rst
+   * - S94
+     - bank_pair
+     - sign-off again for the RTL of 0587330 (the same layout): PASS
+     - +33.8
+     - 0
+     - +7.7 (FF)
+     - as S81
+     - pass
+     - 1,957
+     - parity_bounds.rst
+   * - S95
+     - parity_bank
+     - sign-off again for the RTL of 0587330 (the same layout): PASS
+     - +18.0
+     - 0
+     - +5.9 (FF)
+     - as S82
+     - pass
+     - 5,523
+     - parity_bounds.rst
+   * - S96
+     - parity_bank (final)
+     - sign-off again for the RTL of 0587330 (the same layout): OPEN on the listed VSS drop 1.71%
+     - +22.2
+     - 0
+     - +8.1 (FF)
+     - as S84
+     - pass
+     - 5,553
+     - parity_bounds.rst
+   * - S97
+     - bank_pair (final)
+     - sign-off again for the RTL of 0587330 (the same layout): PASS
+     - +33.8
+     - 0
+     - +7.7 (FF)
+     - as S83
+     - pass
+     - 1,957
+     - parity_bounds.rst
+   * - S98
+     - bank_group
+     - whole, --record, on F53 again after the partitions' runs: OPEN (routing 19 items, DRC 8 markers, LVS 15 shorts, slew 97 pins up to 620 ps, all listed); levels and mutants PASS; 291.8 mW
+     - +26.6
+     - 0
+     - +13.4 (FF)
+     - as F53
+     - 8 markers
+     - 5,597
+     - parity_bounds.rst

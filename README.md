@@ -10,7 +10,7 @@ It is built in ASAP7 as a top level with two hardened partitions, `bank_pair`
 
 ![bank_group routed](doc/images/bank_group_routed.png)
 
-The picture shows the routed base top of run F49: the four pairs and the parity
+The picture shows the routed base top of run F53: the four pairs and the parity
 partition as blocks, the top's own logic in the west column, the channels
 between, the top's wires in the M6 band over each pair row, and the M7 legs
 from the bands to the north and south channels.
@@ -29,33 +29,38 @@ sign-off configuration in `signoff/final/` holds them by a `[frozen]` table.
 
 ## Status
 
-Lookups of a flagged row share the row's replay. With both lookups in one
-bank at different rows, a lookup of the flagged row issues blind once the
-row's replay is known clean, and is answered from the shared replay while
-the other pipe reads the bank. A ready repair goes with a replay or join
-that leaves its bank idle, and a forced repair can take a join slot, so the
-other pipe, the word's repair and waiting updates keep their bounds through
-a stream of lookups of one flagged row (doc/plan.rst, Forced slot, Replay,
-Repair write and Stall budget; directed tests `join_hold` and `three_rows`,
-runs/flagged_streams.rst). The directed test `starvation_rebuild` misses
-the latency bound and is listed (Open). Updates are visible in acceptance
-order and are not held behind joins (`update_order`, `update_starvation`).
+A due forced slot (an update read or write, a repair, or an update replay
+that has waited 16 cycles) goes at most four slots after it becomes due when
+no more than two parity errors fall within 12 cycles. From its fourth slot
+of waiting it goes even while a lookup has used its stall budget, so rows
+that stay flagged, such as rows whose parity-bank word is flipped, cannot
+hold an update or a repair for as long as their lookups come (doc/plan.rst,
+Forced slot). Lookups of a flagged row share the row's replay. With both
+lookups in one bank at different rows, a lookup of the flagged row issues
+blind once the row's replay is known clean, or gives its slot to the row's
+ready repair when the replay is not clean (early repair). One pipe issues
+while the other waits only where no waiting lookup of the other pipe is at
+its bucket (doc/plan.rst, Replay, Repair write and Stall budget). The
+directed tests `forced_behind_errors`, `unrepaired_rows`,
+`flagged_replay_hold`, `join_hold`, `starvation_rebuild`, `three_rows`,
+`update_order` and `update_starvation` pass on both revisions
+(tests/known_misses/README.rst, runs/parity_bounds.rst). `ce5_full_rate`
+and `two_flips`, cases of two parity errors at full rate, fail by one cycle
+and are listed.
 
 The figures below come from the layouts that make gives with the scripts of
-commit 1288b59: F49 (base top) and R29 (final top). The routed stage moves
-loads off repeater chains that turn back (runs/detour_chains.rst), and the
-base top closes setup and hold at sign-off in every mode (S85). The final
-top misses setup at SS in the functional mode, on paths inside the top's
-logic column (S86), and the miss is listed in `signoff/pending`. Both tops
-stay open on the physical classes listed below the first table, so neither
-is signed off. The partitions' sign-off runs S81 to S84 come from the same
-build. Only SIGNOFF PASS is signed off.
+commit e8ccd1a: F53 (base top) and R34 (final top, the same DEF as R33).
+Both tops meet setup and hold at sign-off in every mode and in flat timing.
+Both stay open on the physical classes listed below the first table, so
+neither is signed off. Make rebuilt the partitions' layouts unchanged from
+these scripts, and they were signed off again for the new RTL (S94 to S97).
+Only SIGNOFF PASS is signed off.
 
 | Level | Base revision | Final revision |
 |---|---|---|
-| `bank_pair` | SIGNOFF PASS (S81) | SIGNOFF PASS (S83), the same layout as the base |
-| `parity_bank` | SIGNOFF PASS (S82) | not signed off: static drop on VSS 1.71% (at most 1%), every other check passes (S84) |
-| `bank_group` (top) | not signed off: SIGNOFF OPEN on F49 (S85), with routing, DRC, LVS and slew open and listed, timing and levels passing | not signed off: R29 misses setup (S86, listed); whole run S87 OPEN, with setup, routing, DRC, LVS, slew and levels (the final parity partition's drop) open and listed |
+| `bank_pair` | SIGNOFF PASS (S94) | SIGNOFF PASS (S97), the same layout as the base |
+| `parity_bank` | SIGNOFF PASS (S95) | not signed off: static drop on VSS 1.71% (at most 1%), every other check passes (S96) |
+| `bank_group` (top) | not signed off: SIGNOFF OPEN on F53 (S98), with routing, DRC, LVS and slew open and listed, timing, mutants and levels passing | not signed off: SIGNOFF OPEN on R34 (S90), with routing, DRC, LVS and slew open and listed, levels on the parity partition, and mutants (25 of 30 with the earlier bench; 27 of 30 with the current one, S93) |
 
 Runs with `--release` exist only for the layouts of release 1.1 (F31 and
 R11, S29 to S32, S43, S45), all listed in the Releases below.
@@ -65,34 +70,37 @@ cause, and runs/top_closure.rst records the attempts at each:
 
 - Slew: exit repeaters at the column's edge drive 260 to 370 um of route
   over a partition, where no repeater can stand, and the wire alone then
-  exceeds the limit (doc/plan.rst, Long wires). The table below gives the
-  pins over the limit.
-- Routing: 31 failing rule items in the base (S85), at the column's east
-  part and the bands, and 14 in the final (S87).
-- DRC and LVS: the same markers, seen in the GDS (117 DRC markers and 82
-  shorts in the base, 2 DRC markers and 6 shorts in the final; the DRC deck
+  exceeds the limit (doc/plan.rst, Long wires). In F53 the pins over the
+  limit are mostly inputs of repair buffers at the ends of those wires,
+  which the routed repair no longer resizes, since it leaves out
+  repair_design. The table below gives the pins over the limit.
+- Routing: 19 failing rule items in the base (S98) and 15 in the final
+  (S90), at the column's east part near y 133 to 146 and 222 to 233 um and
+  at `u_pair3`'s south edge.
+- DRC and LVS: the same markers, seen in the GDS (8 DRC markers and 15
+  shorts in the base, 2 DRC markers and 10 shorts in the final; the DRC deck
   ran on 320 of the die's 1,596 windows in each run).
-- `m6_top_wires`: 27 (base, F49) and 11 (final, R29) top M6 shapes
-  over the partitions' rims, the router's via pads on M5 pins.
+- `m6_top_wires`: 18 (base, F53) and 8 (final, R34) top M6 shapes over
+  the partitions' rims, the router's via pads on M5 pins.
 
 | Target | Limit | Base | Final |
 |---|---|---|---|
-| Lookup rate, one update per 16 cycles | at least 1.9 per cycle with keys spread over the banks | 2.0 (S85, `+test=workload`) | 2.0, also with the scrubber on (S87) |
-| Lookup latency, direct or rebuilt | at most 14 cycles | 12 in every bench run (S85); 15 in two directed tests of two parity errors at full rate, and 16 in `starvation_rebuild` (`make known-misses`, listed) | 12 in every bench run (S87); the same in the same three tests (`make final-known-misses`, listed) |
-| Setup slack at SS, bank_pair | 0 | +33.8 ps (S81) | +33.8 ps (S83) |
-| Hold slack at FF, bank_pair | 0 | +7.7 ps (S81) | +7.7 ps (S83) |
-| Setup slack at SS, parity_bank | 0 | +18.0 ps (S82) | +22.2 ps (S84) |
-| Hold slack at FF, parity_bank | 0 | +5.9 ps (S82) | +8.1 ps (S84) |
-| Setup slack at SS, top | 0 | +8.6 ps (S85, F49) | -17.6 ps on 55 endpoints (S86, R29; listed) |
-| Hold slack at FF, top | 0 | +3.4 ps (S85) | +12.3 ps (S86) |
-| Flat timing across the hierarchy, every mode | 0 | setup +10.3 ps at SS; hold -3.3 ps at FF at `lookup0_key[63]` and `[55]` into `u_front0`, 2 endpoints (`make flat-timing`, F49: fails) | setup -27.2 ps at SS on 81 endpoints, hold +4.2 ps at FF (`make final-flat-timing`, R29: fails) |
-| Slew at SS, top | at most 320 ps | 540 ps, 135 pins over (S85) | 703 ps, 71 pins over (S87) |
-| SLVT share per level | at most 28% | 9.0%, 4.9%, 21.6% of cells (pair, parity, top; `make targets`, F49) | 9.0%, 6.1%, 24.9% (`make final-targets`, R29) |
+| Lookup rate, one update per 16 cycles | at least 1.9 per cycle with keys spread over the banks | 2.0 (S98, `+test=workload`) | 2.0, also with the scrubber on (S90) |
+| Lookup latency, direct or rebuilt | at most 14 cycles | 12 in every bench run (S98); 15 in the directed tests `ce5_full_rate` (8 of 522 lookups) and `two_flips` (9 of 414) of two parity errors at full rate (`make known-misses`, listed) | 12 in every bench run (S90); the same in the same two tests (`make final-known-misses`, listed) |
+| Setup slack at SS, bank_pair | 0 | +33.8 ps (S94) | +33.8 ps (S97) |
+| Hold slack at FF, bank_pair | 0 | +7.7 ps (S94) | +7.7 ps (S97) |
+| Setup slack at SS, parity_bank | 0 | +18.0 ps (S95) | +22.2 ps (S96) |
+| Hold slack at FF, parity_bank | 0 | +5.9 ps (S95) | +8.1 ps (S96) |
+| Setup slack at SS, top | 0 | +26.6 ps (S91, S98; F53) | +19.3 ps (S88, S90; R34) |
+| Hold slack at FF, top | 0 | +13.4 ps (S91, S98) | +13.7 ps (S88, S90) |
+| Flat timing across the hierarchy, every mode | 0 | setup +10.2 ps at SS, hold +6.6 ps at FF (`make flat-timing`, F53) | setup +10.0 ps at SS, hold +7.8 ps at FF (`make final-flat-timing`, R34) |
+| Slew at SS, top | at most 320 ps | 620 ps, 97 pins over (S98) | 437 ps, 37 pins over (S90) |
+| SLVT share per level | at most 28% | 9.0%, 4.9%, 22.4% of cells (pair, parity, top; `make targets`, F53) | 9.0%, 6.1%, 24.7% (`make final-targets`, R34) |
 | Utilization, partitions | 55% | 51.6% (pair), 54.7% (parity), macros counted, measured on the base netlist (`make targets`) | 51.6% (pair), 54.8% (parity) |
 | Top channels | at most 12 um | 10.824 um at most (`make targets`) | same floorplan |
-| Power at TT, whole block | none | 292 mW (S85) | 294 mW (S87) |
-| Static IR drop, partition plus top | at most 3% on each rail | 2.05% (VDD, pair plus top), 2.40% (VSS, parity plus top), from S81, S82 and S85 (`make targets`) | 2.07% (VDD, parity plus top), 3.45% (VSS, parity plus top: over), from S83, S84 and S87 (`make final-targets`) |
-| Scan shift through every chain | every chain | 4, 4 and 24 chains pass on the routed netlists (`make scan-LEVEL`; the top on F49) | 4, 4 and 24 chains pass (`make final-scan-LEVEL`; the top on R29) |
+| Power at TT, whole block | none | 292 mW (S98) | 293 mW (S90) |
+| Static IR drop, partition plus top | at most 3% on each rail | 2.05% (VDD, pair plus top), 2.40% (VSS, parity plus top), from S94, S95 and S98 (`make targets`) | 2.07% (VDD, parity plus top), 3.45% (VSS, parity plus top: over), from S97, S96 and S90 (`make final-targets`) |
+| Scan shift through every chain | every chain | 4, 4 and 24 chains pass on the routed netlists (`make scan-LEVEL`; the top on F53) | 4, 4 and 24 chains pass (`make final-scan-LEVEL`; the top on R34) |
 | Control outputs after reset | never unknown | pass on the RTL and the gates (`make reset-xcheck`) | pass on the RTL and the gates (`make final-reset-xcheck`) |
 | Scrubber coverage, repair, syndrome, restart, workload | pass | | pass, with lookup rate 2.0 and latency 12 with the scrubber on (`make final-bench-runs`) |
 
@@ -102,7 +110,7 @@ every run is listed in `runs/README.rst` with its record.
 
 Equivalence of the final revision against the base with the scrubber off
 is proved at RTL for every unit, the parity partition, the configuration
-ring and the whole top included (`make final-equiv-off`, 5 minutes,
+ring and the whole top included (`make final-equiv-off`, 4 minutes,
 runs/final_equivalence.rst). Where the equivalence tool could not find a
 fact, the fact is a property of one revision proved by the open model
 checker, and the proof uses a stand-in with that fact built in. The top
@@ -118,15 +126,16 @@ final RTL.
   databases leaves the markers where they are (F34, R15), and routing the
   nets of the failing routing items again adds markers (F35), so none of
   them is kept (runs/closure_attempts_4.rst).
-- Steps that keep the tops' timing (runs/final_revision.rst, runs R8 to R11).
-  Synthesis bounds the paths through every partition's flags at 400 ps in
-  both revisions (`constraints/bank_group_synth.sdc`, `eco/final_synth.sdc`),
-  because it sees neither their wire nor the pairs' clock latency and would
-  otherwise build the flag's logic for area. The final top's routed repair
-  keeps 15 ps of hold margin, and a scripted step after it puts a repeater
-  in front of three scan inputs of `u_pair0` and drives late scan outputs
-  from the repeater at the partition's pin (`flow/bank_group/eco.tcl`,
-  turned on by `eco/final_flow.tcl`).
+- Steps that keep the tops' timing in both revisions (runs/final_revision.rst,
+  runs R8 to R11, and runs/parity_bounds.rst). Synthesis bounds the paths
+  through every partition's flags at 400 ps (`constraints/bank_group_synth.sdc`,
+  `eco/final_synth.sdc`), because it sees neither their wire nor the pairs'
+  clock latency and would otherwise build the flag's logic for area. The
+  top's repairs price 1% of the period at 10% of cell area from detailed
+  placement on, the routed repair leaves out repair_design and keeps 15 ps
+  of hold margin (tools/pnr_extras.tcl), and a scripted step after it puts a
+  repeater in front of three scan inputs of `u_pair0` and drives late scan
+  outputs from the repeater at the partition's pin (`flow/bank_group/eco.tcl`).
 - The final parity partition (layout R2) misses its static drop on VSS
   (S84, in the first table) under the top's M6 band between its upper
   macros, where it has no M6 straps and where 902 of its busiest registers
@@ -139,13 +148,15 @@ final RTL.
   a route that extraction refuses (R12 to R14, runs/closure_attempts_4.rst).
   Every timing, routing and layout check of its sign-off passes. With the
   final top's own drop, the VSS drop of the parity partition and the top
-  together is over its 3% on R29 (in the second table, `make
-  final-targets`), and the final top's levels check fails on the parity
-  partition's run.
+  together is over its 3% (in the second table, `make final-targets`), and
+  the final top's levels check fails on the parity partition's run.
 - Lookup latency with two parity errors and a lookup offered in every cycle:
   two directed tests (`make known-misses`, tests/known_misses/README.rst)
   fail their bound on both revisions, by one cycle (figures in the second
-  table). In case CE-5 a forced slot just before two replays holds the
+  table), and `forced_behind_errors`, which checks the forced read and not
+  latency, has one lookup at 15 cycles in 6 of its 297 runs, where the two
+  errors fall one to three cycles apart around the moment the insert
+  becomes due. In case CE-5 a forced slot just before two replays holds the
   lookups behind them, because the forced slot is decided before those
   flags are known, and no slot rule can keep the bound there (doc/plan.rst,
   Stall budget). In the pipeline model's two-flip case a replay need
@@ -155,10 +166,9 @@ final RTL.
   pipeline model keep neither case (model/README.rst, Other stall rules).
   The directed CE-5 case of the main bench, with a few filler cycles,
   passes in 14 cycles.
-- Mutants of the final revision: 26 of 30 caught (bar 85%, S39, S44, S45),
-  7 survivors listed in the bench README, one of them a counter that needs
-  255 walks. On a fully loaded machine one equivalent mutant can be counted
-  as a survivor, and the item then fails (S42, 25 of 30).
+- Mutants: the whole run S90 of the final top caught 25 of 30 (bar 26)
+  with the bench before the runs `repair_ways` and `pass_order`, whose
+  survivors were the repair write's way and the pass rule; MUTANTS_LINE
 - Counter reads after a core reset (review case S14): `make reset-counters`
   reads zero in all 50 reads of `counter_reset` (both revisions) and of
   `scrub_reset` (final revision), and CI runs it.
@@ -167,29 +177,22 @@ final RTL.
   along it (runs/port_rows.rst). The routed stage removes buffer rows at
   input ports under 50 ps of slack, but the flow itself times those paths
   optimistically.
-- Setup of the final top (S86, in the second table): paths of 25 to 30
-  cells inside the top's logic column from the front ends' bucket registers
-  into the command registers and the repair state. Its repairs price 1% of
-  the period at 10% of cell area from detailed placement on
-  (tools/final_pnr_extras.tcl), and four other prices and starting stages
-  do no better (runs/detour_chains.rst). Flat timing of R29 fails on setup
-  too (second table).
-- Hold in the base's flat timing at FF on two pin registers of front end 0
-  (second table, F49), where sign-off passes (S85).
-- Latency in `starvation_rebuild`: 11 of 19,200 lookups go over the bound,
-  in runs where a forced slot is decided just before a row's first flagged
-  read and the lookups issued before the flag join while the other pipe
-  reads the same bank (doc/plan.rst, Stall budget). Listed with
-  `make known-misses`.
-- Updates behind parity errors: a word that only rebuilt lookups read (a
-  parity-bank word, for example) is never repaired by lookups, so a stream
-  that meets three or more such rows can hold an update, as the interface
-  lets more than two unshared errors do. No test drives it.
-- The pipeline model (model/) has the flagged-stream rules of an earlier
-  form of the RTL, and `make -C model` fails: the two-flip run on its known
-  stall-budget case, and the one-flip runs on covers that three lookups
-  cannot reach. Four details of the RTL as committed are not modelled
-  (model/README.rst, Left out).
+- Words that only rebuilt lookups read (a parity-bank word, for example)
+  are never repaired by lookups, so rows with such a word stay flagged and
+  each of their lookups is a parity error. With three or more such rows in
+  turn, lookups take up to 17 cycles (`unrepaired_rows`, which the
+  interface allows for more than two errors within 12 cycles), while
+  updates still get their forced slots.
+- A forced slot issues pipe 0 on another bank than the forced one without
+  checking pipe 1's skid buffer for a lookup of pipe 0's bucket, so pipe 0
+  could pass an older lookup of its bucket on pipe 1 there. A probe of 756
+  cases on the bench found no failure, and no test drives the case.
+- The pipeline model (model/) follows the RTL of 0587330, and `make -C
+  model` fails: the two-flip run on its known stall-budget case, and the
+  one-flip runs on covers that three lookups cannot reach, among them the
+  overdue slot and the early repair (`make -C model due-slots` reaches the
+  overdue slot with the counts cut). The skid buffers' buckets and four
+  older details are not modelled (model/README.rst, Left out).
 - The main bench keeps its ordering floors per bucket, so only the
   directed test `update_order` checks the order across buckets
   (tb/README.rst).
@@ -202,8 +205,9 @@ Release 1.1 is commit 22caa1e, with the tops F31 and R11. It has neither
 the counter fix nor the update-order fix, so its counter reads after a core
 reset can be stale, and a later update can become visible before an
 earlier move. The commits after it carry both fixes (from 8cf8b9e and
-b577e0a), the fix for updates behind joined lookups (from d892604) and the
-flagged-stream rules (from 22df0eb), and are not released. For release
+b577e0a), the fix for updates behind joined lookups (from d892604), the
+flagged-stream rules (from 22df0eb) and the forced-slot wait count, early
+repair and skid buckets (from 59c60e3 to 0587330), and are not released. For release
 1.1, `make signoff` from a clean checkout reproduced that release's figures
 (runs/clean_checkout.rst) for both revisions on df61957, whose netlists and
 layouts 22caa1e keeps: in the clone of df61957, a checkout of 22caa1e
@@ -229,7 +233,7 @@ protocol models.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the CI test: lock, design, bench, coverage and mutants of the RTL; lock, design, bench and mutants of the final revision; the counter and update-order directed tests on both revisions; bank_pair through global placement with its gates; equivalence of that netlist; early sign-off of every level; floorplan check, the supply feed points against the die, and the checks' self-tests |
+| `make ci` | the CI test: lock, design, bench, coverage and mutants of the RTL; lock, design, bench and mutants of the final revision; the counter, update-order, flagged-stream and parity-bound directed tests on both revisions; bank_pair through global placement with its gates; equivalence of that netlist; early sign-off of every level; floorplan check, the supply feed points against the die, and the checks' self-tests |
 | `make place-LEVEL` | synthesis and placement of `bank_pair`, `parity_bank` or `bank_group` |
 | `make route-LEVEL` | the layout of one level to GDS, through the repair stage on the routed design |
 | `make signoff` | every level of both revisions from synthesis to GDS, the sign-off command on each, and the own checks below |
@@ -240,6 +244,7 @@ protocol models.
 | `make known-misses`, `make final-known-misses` | the directed tests of the known misses (tests/known_misses/README.rst) on the base and the final RTL, one line each with the figure and its bound; they fail, as listed in `signoff/pending` |
 | `make reset-counters` | the counter reads after a core reset on both revisions (CI runs it) |
 | `make update-order` | the order in which a move and a later update of another bucket become visible, on both revisions (CI runs it) |
+| `make flagged-streams`, `make parity-bounds` | streams of lookups of flagged rows beside rebuilt lookups, a move and an insert; and updates, repairs and lookups behind parity errors, on both revisions (CI runs both) |
 | `make scan-LEVEL`, `make reset-xcheck` | scan shift through every chain of the routed netlist, and no unknown control output after reset (RTL and gates), in the four-state simulator |
 | `make flat-timing` | setup at SS and hold at FF in every mode across the hierarchy, from every level's routed netlist and parasitics |
 | `make clock-LEVEL` | clock insertion delay and skew of a level's routed layout |
