@@ -183,7 +183,7 @@ check passes on both revisions' RTL and gates.
 Physical classes
 ~~~~~~~~~~~~~~~~
 
-The issue set the bar at the listed classes of F45 (base) and R23 (final),
+The bar is the listed classes of F45 (base) and R23 (final),
 the layouts of the RTL before the flagged-stream rules. S98 and S90 are the
 whole sign-off runs of F53 and R34 (R34 is R33 made again by make from the
 scripts of e8ccd1a, with the same DEF).
