@@ -1890,9 +1890,25 @@ made wide and 572 weak drivers of exit repeaters sized to x4). Held to M4 to
 M7 by the router's per-net layer range, the wide exits to the north
 channel's repeaters read 6.3 to 7.4 kohm at sign-off, and 79 pins are over
 the limit, up to 634 ps (run F33, S46, runs/closure_attempts_4.rst). Neither
-layout is kept. Within this floorplan the spans over the partitions are over
-the limit. Repeater sites in the partitions under the top's bands, or
-partition pins that face the column, would remove them.
+layout is kept.
+
+The routed stage therefore breaks such a wire into stages whose repeaters
+stand in the column and the channels (``flow/bank_group/eco.tcl``, last
+step). On the extracted
+parasitics of the routed top, with the limit's 10% in hand (288 ps), the
+driver of each pin over it first goes to the SLVT cell of its footprint,
+which moves no wire. A net of 150 um of route or more that still misses
+then gets BUFx12f repeaters at most 100 um (Manhattan) apart on the way to
+its farthest load, along the column first and then along the channel when
+its driver stands in the column, and along the channel first otherwise.
+Each repeater drives the loads beyond it and the next repeater. A net whose
+farthest load lies within 100 um, or with a repeater point inside a
+partition, is left. Only the new repeaters are
+placed, with every other cell held, and only their nets are routed again.
+Sign-off then reads 2 pins over the limit on each top, up to 338 ps on
+the base and 347 ps on the final, on nets that the step leaves: wires from
+a pin on ``u_pair0``'s north edge, whose way west runs along the pair's
+edge, and in the base one of 112 um from an INVx1 (runs/exit_slew.rst).
 
 .. list-table:: Slow nets of S19 at SS
    :header-rows: 1

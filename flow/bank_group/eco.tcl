@@ -386,3 +386,185 @@ read_spef $flow::dir/9_eco_swaps.spef
 
 lassign [dict get [flow::block_plan] routed_margins] setup_margin
 repair_timing -setup -setup_margin $setup_margin -sequence "vt_swap"
+
+# Slew at the far ends of long wires. The routed repair leaves out repair_design (tools/
+# pnr_extras.tcl), and sign-off read F53's slew over the 320 ps limit on 97 pins, up to 620 ps
+# (S98): the inputs of repeaters at the far ends of wires that run from the column's east edge
+# down or up it and then along the south or north channel (220 to 350 um of wire from one
+# BUFx12f), and the loads of weak drivers in the column (INVx1 and scan flops on 30 to 110 um).
+# repair_design on those nets alone (trials on F53's routed database) inserted 153 to 167
+# buffers at the wires' Steiner points, many over the partitions: with small buffers setup fell
+# to -187 ps, and with only large ones the router ended with 749 markers against 161. This step
+# works on the extracted parasitics of the routed design, with 10 % of the limit in hand (the
+# flow reads these pins 10 to 25 ps worse than sign-off):
+# 1. the driver of each such pin goes to the SLVT cell of its footprint, which moves no wire;
+# 2. a wire of 150 um or more that still misses gets BUFx12f repeaters at most 100 um apart on
+#    its way to the farthest load: first along the column, then along the channel, which keeps
+#    them clear of the partitions, each driving the loads beyond it and the next repeater.
+# Only the new repeaters move, and only their nets are routed again. On F53's routed database
+# the step left 3 of 120 pins over the limit in the flow (up to 354 ps, the loads of INVx1 cells
+# 110 um of wire up the column), setup and hold unchanged, and the router's count of markers went
+# from 161 to 164. Larger cells in place of those INVx1 (a third step in a trial) cleared the
+# last pins, but the column has no room for them: the router then ended with 784 markers.
+set slew_target [expr {0.9 * 320.0}]
+set_max_transition $slew_target [current_design]
+
+proc flow::slew_pins {} {
+    set file $flow::dir/9_eco_slew.rpt
+    report_check_types -max_slew -violators > $file
+    set channel [open $file]
+    set pins {}
+    foreach line [split [read $channel] \n] {
+        if {[regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+\s+\(VIOLATED\)} $line -> pin]} { lappend pins $pin }
+    }
+    close $channel
+    file delete $file
+    lsort -unique $pins
+}
+
+proc flow::slew_driver {pin} {
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"]
+    if {[llength $driver] != 1} { return NULL }
+    [flow::block] findInst [get_full_name [get_cells -of_objects $driver]]
+}
+
+proc flow::pin_xy {iterm} {
+    set average [$iterm getAvgXY]
+    if {[lindex $average 0]} { return [list [flow::to_um [lindex $average 1]] [flow::to_um [lindex $average 2]]] }
+    set box [[$iterm getInst] getBBox]
+    list [flow::to_um [expr {([$box xMin] + [$box xMax]) / 2}]] [flow::to_um [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set slew_first [flow::slew_pins]
+set slew_swaps 0
+foreach round {1 2} {
+    set drivers {}
+    foreach pin [flow::slew_pins] {
+        set inst [flow::slew_driver $pin]
+        if {$inst ne "NULL" && $inst ni $drivers} { lappend drivers $inst }
+    }
+    foreach inst [flow::sort_by_name $drivers] {
+        if {[[$inst getMaster] isBlock]} continue
+        if {![regexp {^(.*)_ASAP7_75t_(R|L)$} [[$inst getMaster] getName] -> base]} continue
+        if {[[ord::get_db] findMaster ${base}_ASAP7_75t_SL] eq "NULL"} continue
+        replace_cell [$inst getName] ${base}_ASAP7_75t_SL
+        incr slew_swaps
+    }
+}
+set slew_left [flow::slew_pins]
+flow::log "slew: [llength $slew_first] pins over [format %.0f $slew_target] ps, $slew_swaps drivers to SLVT, [llength $slew_left] pins left"
+
+set slew_long {}
+foreach pin $slew_left {
+    set net [$block findNet [get_full_name [get_nets -of_objects [get_pins $pin]]]]
+    if {[llength [$net getBTerms]] > 0 || [$net getWire] eq "NULL"} continue
+    if {[flow::to_um [[$net getWire] getLength]] >= 150.0 && $net ni $slew_long} { lappend slew_long $net }
+}
+
+if {[llength $slew_long] > 0} {
+    set boxes {}
+    foreach inst [flow::macros] {
+        set box [$inst getBBox]
+        lappend boxes [list [flow::to_um [$box xMin]] [flow::to_um [$box yMin]] [flow::to_um [$box xMax]] [flow::to_um [$box yMax]]]
+    }
+    set column_x1 [lindex [dict get [flow::block_plan] column] 2]
+    remove_fillers
+    global_route -start_incremental
+    set added {}
+    set count 0
+    foreach net [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $slew_long] {
+        set driver NULL
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm } elseif {[$iterm isInputSignal]} { lappend loads $iterm }
+        }
+        if {$driver eq "NULL"} continue
+        lassign [flow::pin_xy $driver] dx dy
+        set far -1
+        set distances {}
+        foreach load $loads {
+            lassign [flow::pin_xy $load] lx ly
+            set distance [expr {abs($lx - $dx) + abs($ly - $dy)}]
+            lappend distances [list $load $distance]
+            if {$distance > $far} { set far $distance; set fx $lx; set fy $ly }
+        }
+        set hops [expr {int(ceil($far / 100.0))}]
+        if {$hops < 2} continue
+        set points {}
+        for {set i 1} {$i < $hops} {incr i} {
+            set s [expr {$far * $i / double($hops)}]
+            if {$dx < $column_x1} {
+                set v [expr {abs($fy - $dy)}]
+                if {$s <= $v} {
+                    set x $dx; set y [expr {$fy > $dy ? $dy + $s : $dy - $s}]
+                } else {
+                    set y $fy; set x [expr {$fx > $dx ? $dx + $s - $v : $dx - $s + $v}]
+                }
+            } else {
+                set h [expr {abs($fx - $dx)}]
+                if {$s <= $h} {
+                    set y $dy; set x [expr {$fx > $dx ? $dx + $s : $dx - $s}]
+                } else {
+                    set x $fx; set y [expr {$fy > $dy ? $dy + $s - $h : $dy - $s + $h}]
+                }
+            }
+            set clear 1
+            foreach box $boxes {
+                lassign $box x0 y0 x1 y1
+                if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} { set clear 0 }
+            }
+            if {!$clear} break
+            lappend points [list $s $x $y]
+        }
+        if {[llength $points] != $hops - 1} {
+            flow::log "slew: [$net getName] has a repeater point in a partition and is left"
+            continue
+        }
+        # From the far end back: each repeater drives the loads beyond it and the next one.
+        set next ""
+        foreach point [lreverse $points] {
+            lassign $point s x y
+            set pins {}
+            foreach entry $distances {
+                lassign $entry load distance
+                if {$distance > $s && [$load getNet] eq $net} {
+                    lappend pins [sta::find_pin "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+                }
+            }
+            if {$next ne ""} { lappend pins $next }
+            set name slew_repeater_[incr count]
+            set buffer [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -load_pins $pins -location [list $x $y] \
+                -buffer_name $name -net_name ${name}_net]
+            set inst [$block findInst [get_full_name $buffer]]
+            lappend added $inst
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isInputSignal]} { set next [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"] }
+            }
+        }
+    }
+    flow::log "slew: $count repeaters on [llength $slew_long] long wires"
+
+    set held {}
+    foreach inst [$block getInsts] {
+        if {[$inst isFixed] || [[$inst getMaster] isBlock] || $inst in $added} continue
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+    }
+    detailed_placement
+    foreach inst $held { $inst setPlacementStatus PLACED }
+    set touched 0
+    foreach inst $added {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            set wire [$net getWire]
+            if {$wire ne "NULL"} { odb::dbWire_destroy $wire; incr touched }
+        }
+    }
+    flow::log "slew: $touched nets to route again"
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer M2 -top_routing_layer $top -verbose 1 {*}$passes
+    filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+    global_connect
+}
+set_max_transition 320.0 [current_design]
