@@ -1992,3 +1992,123 @@ placement parasitics.
      - 8 markers
      - 5,597
      - parity_bounds.rst
+   * - F54
+     - bank_group
+     - routed, make of 2254a10 from an empty build folder (DEF 8aad4859...): the routed stage's slew step, 45 repeaters
+     - +10.4 (flow)
+     - 0
+     - +14.8
+     - not kept
+     - see S105
+     - not kept
+     - exit_slew.rst
+   * - R35
+     - bank_group (final)
+     - routed, make of 2254a10 from an empty build folder (DEF 3f204c11...): the routed stage's slew step, 43 repeaters
+     - +10.1 (flow)
+     - 0
+     - +14.9
+     - not kept
+     - see S106
+     - not kept
+     - exit_slew.rst
+   * - R36
+     - bank_group (final)
+     - routed, R35's scripts with a 50% density blockage on the column round the registers' clock tap in global placement; not kept
+     - -16.6 (flow)
+     - -463
+     - +11.9
+     - not kept
+     - 176 router markers (R35: 153)
+     - not kept
+     - exit_slew.rst
+   * - R37
+     - bank_group (final)
+     - routed, R35's scripts with one free site on each side of the 2,611 cells round the registers' clock tap in the legalization after the clock tree's repair; not kept
+     - -14.6 (flow)
+     - -37
+     - +9.0
+     - not kept
+     - 175 router markers
+     - not kept
+     - exit_slew.rst
+   * - S99
+     - bank_pair
+     - sign-off again on this machine (the same layout): PASS
+     - +33.8
+     - 0
+     - +7.7 (FF)
+     - as S81
+     - pass
+     - 1,957
+     - exit_slew.rst
+   * - S100
+     - parity_bank
+     - sign-off again on this machine (the same layout): PASS
+     - +18.0
+     - 0
+     - +5.9 (FF)
+     - as S82
+     - pass
+     - 5,523
+     - exit_slew.rst
+   * - S101
+     - bank_pair (final)
+     - sign-off again on this machine (the same layout): PASS
+     - +33.8
+     - 0
+     - +7.7 (FF)
+     - as S83
+     - pass
+     - 1,957
+     - exit_slew.rst
+   * - S102
+     - parity_bank (final)
+     - sign-off again on this machine (the same layout): OPEN on the listed VSS drop 1.71%
+     - +22.2
+     - 0
+     - +8.1 (FF)
+     - as S84
+     - pass
+     - 5,553
+     - exit_slew.rst
+   * - S103
+     - bank_group
+     - routing and electrical alone on F54: routing 14 items, slew 2 pins up to 338 ps
+     - not run
+     - not run
+     - not run
+     - as F54
+     - not run
+     - not kept
+     - exit_slew.rst
+   * - S104
+     - bank_group (final)
+     - routing and electrical alone on R35: routing 18 items, slew 2 pins up to 347 ps
+     - not run
+     - not run
+     - not run
+     - as R35
+     - not run
+     - not kept
+     - exit_slew.rst
+   * - S105
+     - bank_group
+     - whole, --record, on F54: OPEN (routing 14 items, DRC 6 markers, LVS 13 shorts, slew 2 pins up to 338 ps, all listed); levels and mutants (28 of 30) PASS; 291.8 mW
+     - +26.6
+     - 0
+     - +13.4 (FF)
+     - as F54
+     - 6 markers
+     - 5,609
+     - exit_slew.rst
+   * - S106
+     - bank_group (final)
+     - whole, --record, on R35: OPEN (routing 18 items, DRC 4 markers, LVS 14 shorts, slew 2 pins up to 347 ps, levels on the parity partition, all listed); mutants 27 of 30 PASS; 293.2 mW
+     - +19.9
+     - 0
+     - +13.7 (FF)
+     - as R35
+     - 4 markers
+     - 6,281
+     - exit_slew.rst

@@ -228,7 +228,9 @@ repair buffers at the far ends of exit wires (32 ``rebuffer`` and 16
 F53's setup leaves out repair_design, which in R3 put 2,500 buffers into
 the routed top. R34's routing items sit at the column's east part near
 y 228 to 237 um and at ``u_pair3``'s south edge. Neither was attempted
-further in this change; both are listed in ``signoff/pending``.
+further in this change; both are listed in ``signoff/pending``. The next
+layouts of this RTL, F54 and R35, and their classes are in
+runs/exit_slew.rst.
 
 The partitions were signed off again for the new RTL on the same layouts
 (S94, S95, S97 and S96), since their reports name every RTL file. S92, the

@@ -2,7 +2,7 @@ name,figure,value
 bank_group,bench_cycles,4632
 bank_group,bench_lookup_latency_max,12
 bank_group,bench_lookup_rate,2
-bank_group,cell_area_um2,5596.97
+bank_group,cell_area_um2,5608.78
 bank_group,core_area_um2,156123
 bank_group,die_area_um2,156123
 bank_group,excepted_endpoints,648
@@ -10,29 +10,29 @@ bank_group,exceptions,14
 bank_group,hold_slack_ns,0.013368
 bank_group,max_delays_ns,11
 bank_group,period_ns,1
-bank_group,power_mw,291.757
-bank_group,setup_slack_ns,0.026591
+bank_group,power_mw,291.794
+bank_group,setup_slack_ns,0.026576
 bank_group,synth_cells,20612
 bank_group,timed_endpoints,45715
-bank_group,wire_length_um,980654
+bank_group,wire_length_um,980308
 bank_group_final,bench_cycles,4632
 bank_group_final,bench_lookup_latency_max,12
 bank_group_final,bench_lookup_rate,2
 bank_group_final,bench_scrub_lookup_latency_max,12
 bank_group_final,bench_scrub_lookup_rate,2
-bank_group_final,cell_area_um2,6269.94
+bank_group_final,cell_area_um2,6281.22
 bank_group_final,core_area_um2,156123
 bank_group_final,die_area_um2,156123
 bank_group_final,excepted_endpoints,1524
 bank_group_final,exceptions,14
-bank_group_final,hold_slack_ns,0.01374
+bank_group_final,hold_slack_ns,0.013738
 bank_group_final,max_delays_ns,11
 bank_group_final,period_ns,1
-bank_group_final,power_mw,293.153
-bank_group_final,setup_slack_ns,0.019263
+bank_group_final,power_mw,293.191
+bank_group_final,setup_slack_ns,0.019886
 bank_group_final,synth_cells,24048
 bank_group_final,timed_endpoints,49849
-bank_group_final,wire_length_um,993562
+bank_group_final,wire_length_um,993180
 bank_pair,bench_cycles,4632
 bank_pair,bench_lookup_latency_max,12
 bank_pair,bench_lookup_rate,2

@@ -10,7 +10,7 @@ It is built in ASAP7 as a top level with two hardened partitions, `bank_pair`
 
 ![bank_group routed](doc/images/bank_group_routed.png)
 
-The picture shows the routed base top of run F53: the four pairs and the parity
+The picture shows the routed base top of run F54: the four pairs and the parity
 partition as blocks, the top's own logic in the west column, the channels
 between, the top's wires in the M6 band over each pair row, and the M7 legs
 from the bands to the north and south channels.
@@ -49,58 +49,62 @@ and `two_flips`, cases of two parity errors at full rate, fail by one cycle
 and are listed.
 
 The figures below come from the layouts that make gives with the scripts of
-commit e8ccd1a: F53 (base top) and R34 (final top, the same DEF as R33).
-Both tops meet setup and hold at sign-off in every mode and in flat timing.
-Both stay open on the physical classes listed below the first table, so
-neither is signed off. Make rebuilt the partitions' layouts unchanged from
-these scripts, and they were signed off again for the new RTL (S94 to S97).
-Only SIGNOFF PASS is signed off.
+commit 2254a10: F54 (base top) and R35 (final top), laid out from an empty
+build folder with every level. Both tops meet setup and hold at sign-off in
+every mode and in flat timing. Both stay open on the physical classes
+listed below the first table, so neither is signed off. The partitions'
+layouts are those of the earlier runs, and their sign-off was run again
+with the tops' (S99 to S102). Only SIGNOFF PASS is signed off.
 
 | Level | Base revision | Final revision |
 |---|---|---|
-| `bank_pair` | SIGNOFF PASS (S94) | SIGNOFF PASS (S97), the same layout as the base |
-| `parity_bank` | SIGNOFF PASS (S95) | not signed off: static drop on VSS 1.71% (at most 1%), every other check passes (S96) |
-| `bank_group` (top) | not signed off: SIGNOFF OPEN on F53 (S98), with routing, DRC, LVS and slew open and listed, timing, mutants and levels passing | not signed off: SIGNOFF OPEN on R34 (S90), with routing, DRC, LVS and slew open and listed, levels on the parity partition, and mutants (25 of 30 with the earlier bench; 27 of 30 with the current one, S93) |
+| `bank_pair` | SIGNOFF PASS (S99) | SIGNOFF PASS (S101), the same layout as the base |
+| `parity_bank` | SIGNOFF PASS (S100) | not signed off: static drop on VSS 1.71% (at most 1%), every other check passes (S102) |
+| `bank_group` (top) | not signed off: SIGNOFF OPEN on F54 (S105), with routing, DRC, LVS and slew open and listed, timing, mutants (28 of 30) and levels passing | not signed off: SIGNOFF OPEN on R35 (S106), with routing, DRC, LVS and slew open and listed, and levels on the parity partition; timing and mutants (27 of 30) pass |
 
 Runs with `--release` exist only for the layouts of release 1.1 (F31 and
 R11, S29 to S32, S43, S45), all listed in the Releases below.
 
 Each physical class is listed in `signoff/pending` with its figure and
-cause, and runs/top_closure.rst records the attempts at each:
+cause, and runs/top_closure.rst and runs/exit_slew.rst record the attempts
+at each:
 
-- Slew: exit repeaters at the column's edge drive 260 to 370 um of route
-  over a partition, where no repeater can stand, and the wire alone then
-  exceeds the limit (doc/plan.rst, Long wires). In F53 the pins over the
-  limit are mostly inputs of repair buffers at the ends of those wires,
-  which the routed repair no longer resizes, since it leaves out
-  repair_design. The table below gives the pins over the limit.
-- Routing: 19 failing rule items in the base (S98) and 15 in the final
-  (S90), at the column's east part near y 133 to 146 and 222 to 233 um and
-  at `u_pair3`'s south edge.
-- DRC and LVS: the same markers, seen in the GDS (8 DRC markers and 15
-  shorts in the base, 2 DRC markers and 10 shorts in the final; the DRC deck
+- Slew: 2 pins over the limit on each top (up to 338 ps on the base, 347 ps
+  on the final), on nets that the routed stage's last step leaves. That
+  step gives the drivers of the pins over the limit the SLVT cell of their
+  footprint, and breaks exit wires of 150 um or more into stages whose
+  repeaters stand in the column and the channels (doc/plan.rst, Long
+  wires).
+- Routing: 14 failing rule items in the base (S105) and 18 in the final
+  (S106), at the column's east part near y 133 to 146 and 222 to 223 um,
+  in the final also in the column near y 228 to 237 um, where the repair
+  after the clock tree fills 92 to 100% of the area, and at `u_pair3`'s
+  south edge.
+- DRC and LVS: the same markers, seen in the GDS (6 DRC markers and 13
+  shorts in the base, 4 DRC markers and 14 shorts in the final; the DRC deck
   ran on 320 of the die's 1,596 windows in each run).
-- `m6_top_wires`: 18 (base, F53) and 8 (final, R34) top M6 shapes over
-  the partitions' rims, the router's via pads on M5 pins.
+- `m6_top_wires`: 15 (base, F54) and 12 (final, R35) top M6 shapes over
+  the partitions' rims, the router's via pads on M5 pins, and in the base
+  3 shapes of one such via pad in a reserved band.
 
 | Target | Limit | Base | Final |
 |---|---|---|---|
-| Lookup rate, one update per 16 cycles | at least 1.9 per cycle with keys spread over the banks | 2.0 (S98, `+test=workload`) | 2.0, also with the scrubber on (S90) |
-| Lookup latency, direct or rebuilt | at most 14 cycles | 12 in every bench run (S98); 15 in the directed tests `ce5_full_rate` (8 of 522 lookups) and `two_flips` (9 of 414) of two parity errors at full rate (`make known-misses`, listed) | 12 in every bench run (S90); the same in the same two tests (`make final-known-misses`, listed) |
-| Setup slack at SS, bank_pair | 0 | +33.8 ps (S94) | +33.8 ps (S97) |
-| Hold slack at FF, bank_pair | 0 | +7.7 ps (S94) | +7.7 ps (S97) |
-| Setup slack at SS, parity_bank | 0 | +18.0 ps (S95) | +22.2 ps (S96) |
-| Hold slack at FF, parity_bank | 0 | +5.9 ps (S95) | +8.1 ps (S96) |
-| Setup slack at SS, top | 0 | +26.6 ps (S91, S98; F53) | +19.3 ps (S88, S90; R34) |
-| Hold slack at FF, top | 0 | +13.4 ps (S91, S98) | +13.7 ps (S88, S90) |
-| Flat timing across the hierarchy, every mode | 0 | setup +10.2 ps at SS, hold +6.6 ps at FF (`make flat-timing`, F53) | setup +10.0 ps at SS, hold +7.8 ps at FF (`make final-flat-timing`, R34) |
-| Slew at SS, top | at most 320 ps | 620 ps, 97 pins over (S98) | 437 ps, 37 pins over (S90) |
-| SLVT share per level | at most 28% | 9.0%, 4.9%, 22.4% of cells (pair, parity, top; `make targets`, F53) | 9.0%, 6.1%, 24.7% (`make final-targets`, R34) |
+| Lookup rate, one update per 16 cycles | at least 1.9 per cycle with keys spread over the banks | 2.0 (S105, `+test=workload`) | 2.0, also with the scrubber on (S106) |
+| Lookup latency, direct or rebuilt | at most 14 cycles | 12 in every bench run (S105); 15 in the directed tests `ce5_full_rate` (8 of 522 lookups) and `two_flips` (9 of 414) of two parity errors at full rate (`make known-misses`, listed) | 12 in every bench run (S106); the same in the same two tests (`make final-known-misses`, listed) |
+| Setup slack at SS, bank_pair | 0 | +33.8 ps (S99) | +33.8 ps (S101) |
+| Hold slack at FF, bank_pair | 0 | +7.7 ps (S99) | +7.7 ps (S101) |
+| Setup slack at SS, parity_bank | 0 | +18.0 ps (S100) | +22.2 ps (S102) |
+| Hold slack at FF, parity_bank | 0 | +5.9 ps (S100) | +8.1 ps (S102) |
+| Setup slack at SS, top | 0 | +26.6 ps (S105; F54) | +19.9 ps (S106; R35) |
+| Hold slack at FF, top | 0 | +13.4 ps (S105) | +13.7 ps (S106) |
+| Flat timing across the hierarchy, every mode | 0 | setup +10.4 ps at SS, hold +6.6 ps at FF (`make flat-timing`, F54) | setup +10.1 ps at SS, hold +7.5 ps at FF (`make final-flat-timing`, R35) |
+| Slew at SS, top | at most 320 ps | 338 ps, 2 pins over (S105) | 347 ps, 2 pins over (S106) |
+| SLVT share per level | at most 28% | 9.0%, 4.9%, 22.7% of cells (pair, parity, top; `make targets`, F54) | 9.0%, 6.1%, 24.9% (`make final-targets`, R35) |
 | Utilization, partitions | 55% | 51.6% (pair), 54.7% (parity), macros counted, measured on the base netlist (`make targets`) | 51.6% (pair), 54.8% (parity) |
 | Top channels | at most 12 um | 10.824 um at most (`make targets`) | same floorplan |
-| Power at TT, whole block | none | 292 mW (S98) | 293 mW (S90) |
-| Static IR drop, partition plus top | at most 3% on each rail | 2.05% (VDD, pair plus top), 2.40% (VSS, parity plus top), from S94, S95 and S98 (`make targets`) | 2.07% (VDD, parity plus top), 3.45% (VSS, parity plus top: over), from S97, S96 and S90 (`make final-targets`) |
-| Scan shift through every chain | every chain | 4, 4 and 24 chains pass on the routed netlists (`make scan-LEVEL`; the top on F53) | 4, 4 and 24 chains pass (`make final-scan-LEVEL`; the top on R34) |
+| Power at TT, whole block | none | 292 mW (S105) | 293 mW (S106) |
+| Static IR drop, partition plus top | at most 3% on each rail | 2.05% (VDD, pair plus top), 2.40% (VSS, parity plus top), from S99, S100 and S105 (`make targets`) | 2.07% (VDD, parity plus top), 3.45% (VSS, parity plus top: over), from S101, S102 and S106 (`make final-targets`) |
+| Scan shift through every chain | every chain | 4, 4 and 24 chains pass on the routed netlists (`make scan-LEVEL`; the top on F54) | 4, 4 and 24 chains pass (`make final-scan-LEVEL`; the top on R35) |
 | Control outputs after reset | never unknown | pass on the RTL and the gates (`make reset-xcheck`) | pass on the RTL and the gates (`make final-reset-xcheck`) |
 | Scrubber coverage, repair, syndrome, restart, workload | pass | | pass, with lookup rate 2.0 and latency 12 with the scrubber on (`make final-bench-runs`) |
 
@@ -125,7 +129,12 @@ final RTL.
   limit (F33, S46), the router's marker mending step on the routed
   databases leaves the markers where they are (F34, R15), and routing the
   nets of the failing routing items again adds markers (F35), so none of
-  them is kept (runs/closure_attempts_4.rst).
+  them is kept (runs/closure_attempts_4.rst). The final top's routing items
+  are over the bar of the layouts before the flagged-stream rules (18
+  against R23's 12): holding the column's densest spot to half its area in
+  placement (R36) or spreading it after the clock tree (R37) cost 25 to
+  27 ps of setup and raised the router's count of markers
+  (runs/exit_slew.rst).
 - Steps that keep the tops' timing in both revisions (runs/final_revision.rst,
   runs R8 to R11, and runs/parity_bounds.rst). Synthesis bounds the paths
   through every partition's flags at 400 ps (`constraints/bank_group_synth.sdc`,
@@ -137,7 +146,7 @@ final RTL.
   repeater in front of three scan inputs of `u_pair0` and drives late scan
   outputs from the repeater at the partition's pin (`flow/bank_group/eco.tcl`).
 - The final parity partition (layout R2) misses its static drop on VSS
-  (S84, in the first table) under the top's M6 band between its upper
+  (S102, in the first table) under the top's M6 band between its upper
   macros, where it has no M6 straps and where 902 of its busiest registers
   sit. Holding that strip's density empties it but fails routing with M6
   shorts at the macros' outer edges (R4, R5). Trading those registers for
@@ -166,9 +175,13 @@ final RTL.
   pipeline model keep neither case (model/README.rst, Other stall rules).
   The directed CE-5 case of the main bench, with a few filler cycles,
   passes in 14 cycles.
-- Mutants: the whole run S90 of the final top caught 25 of 30 (bar 26)
-  with the bench before the runs `repair_ways` and `pass_order`, whose
-  survivors were the repair write's way and the pass rule; MUTANTS_LINE
+- Mutants: the whole runs catch 28 of 30 on the base top (S105) and 27 of
+  30 on the final (S106), over the bar of 26, but three kinds survive and
+  no test catches them yet: bit 0 of the parity partition's update way
+  stuck at 1 in the compare that picks the way its write takes (both
+  revisions), bit 1 of the scheduler's `record_update` stuck at 1 in its
+  reset branch (both revisions), and bit 0 of the parity operation stuck
+  at 0 in the scrubber's compare that marks a parity row written (final).
 - Counter reads after a core reset (review case S14): `make reset-counters`
   reads zero in all 50 reads of `counter_reset` (both revisions) and of
   `scrub_reset` (final revision), and CI runs it.
