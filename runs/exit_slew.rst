@@ -121,7 +121,8 @@ in the legalization after the repair that follows the clock tree (x 16 to
 32 um, y 218 to 238 um). Setup at that stage read -26.9 ps against R35's
 -23.2 ps, the routed stage ended at -14.6 ps, and the router again ended
 with more markers (175), so R37 is not kept either. Neither trial was
-signed off.
+signed off. Their settings files are ``runs/trials/r36_column_density.tcl``
+and ``runs/trials/r37_column_padding.tcl``, which make does not read.
 
 Sign-off
 --------
