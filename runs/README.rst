@@ -2112,3 +2112,13 @@ placement parasitics.
      - 4 markers
      - 6,281
      - exit_slew.rst
+   * - S107
+     - bank_group (final)
+     - routing alone on R37 (not kept): 17 items, 40 of 83 marker lines in the column's dense spot
+     - not run
+     - not run
+     - not run
+     - as R37
+     - not run
+     - not kept
+     - exit_slew.rst

@@ -120,8 +120,11 @@ spread only the window's cells, by one free site on each side of each cell
 in the legalization after the repair that follows the clock tree (x 16 to
 32 um, y 218 to 238 um). Setup at that stage read -26.9 ps against R35's
 -23.2 ps, the routed stage ended at -14.6 ps, and the router again ended
-with more markers (175), so R37 is not kept either. Neither trial was
-signed off. Their settings files are ``runs/trials/r36_column_density.tcl``
+with more markers (175), so R37 is not kept either. Routing alone on R37
+(S107) read 17 failing items, with 40 of its 83 marker lines in the same
+spot (R35: 23 of 58), so spreading the spot's cells did not clear it: the
+items there follow the wires through the spot more than its cells. R36 was
+not signed off. Their settings files are ``runs/trials/r36_column_density.tcl``
 and ``runs/trials/r37_column_padding.tcl``, which make does not read.
 
 Sign-off

@@ -133,8 +133,8 @@ final RTL.
   are over the bar of the layouts before the flagged-stream rules (18
   against R23's 12): holding the column's densest spot to half its area in
   placement (R36) or spreading it after the clock tree (R37) cost 25 to
-  27 ps of setup and raised the router's count of markers
-  (runs/exit_slew.rst).
+  27 ps of setup and raised the router's count of markers, and R37 left
+  more items at that spot, not fewer (runs/exit_slew.rst).
 - Steps that keep the tops' timing in both revisions (runs/final_revision.rst,
   runs R8 to R11, and runs/parity_bounds.rst). Synthesis bounds the paths
   through every partition's flags at 400 ps (`constraints/bank_group_synth.sdc`,
