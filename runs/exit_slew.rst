@@ -113,9 +113,10 @@ took the cell area round the registers' clock tap at (22, 235) um from 55
 to 75% after placement to 92 to 100% in 6 um windows between x 18 and
 30 um and y 222 and 234 um, and 6 of R34's 15 failing routing items lay
 there. R36 put a blockage of 50% density on x 12 to 32 um, y 214 to 242 um
-during global placement. The window's cells spread, but the paths through
-them grew longer: setup missed by 16.6 ps in the flow and the router ended
-with more markers, so R36 is not kept. R37 left placement as R35's and
+during global placement. The window's cells spread (about 30% of its
+area after placement), but setup missed by 16.6 ps in the flow and the
+router ended with more markers, so R36 is not kept; its worst paths were
+not read. R37 left placement as R35's and
 spread only the window's cells, by one free site on each side of each cell
 in the legalization after the repair that follows the clock tree (x 16 to
 32 um, y 218 to 238 um). Setup at that stage read -26.9 ps against R35's
@@ -124,8 +125,12 @@ with more markers (175), so R37 is not kept either. Routing alone on R37
 (S107) read 17 failing items, with 40 of its 83 marker lines in the same
 spot (R35: 23 of 58), so spreading the spot's cells did not clear it: the
 items there follow the wires through the spot more than its cells. R36 was
-not signed off. Their settings files are ``runs/trials/r36_column_density.tcl``
-and ``runs/trials/r37_column_padding.tcl``, which make does not read.
+not signed off. R35's global route (the congestion report of the
+global route stage) marks 414 of its 3,782 congested gcell edges in the
+column between y 222 and 240 um, 327 of them vertical, that is, wires that
+run along the column through the spot. The trials' settings files are
+``runs/trials/r36_column_density.tcl`` and
+``runs/trials/r37_column_padding.tcl``, which make does not read.
 
 Sign-off
 --------
